@@ -320,6 +320,8 @@ it, and keeps the frame order:
 
 Every drop or loss marks the frame's end marker ``incomplete``. The end
 markers of dropped frames leave in order between those of the admitted frames.
+Such a marker has ``dropped`` and ``incomplete`` set, and its other flags and
+both counts are 0; the frame's flags still reach ``FRAME_FLAGS``.
 
 APB
 ---
