@@ -157,9 +157,10 @@ be low for any number of cycles at any point.
   ``THRESHOLD``. The threshold register is sampled at each ``pix_sof``, so a
   frame is labelled with one threshold from start to end.
 * After reset the design ignores pairs until the first ``pix_sof``.
-* A frame that receives a ``pix_sof`` before its 32,768th pair is short. Its
-  open clusters are discarded, its end marker carries the ``short`` flag, and
-  the new frame starts with that ``pix_sof``.
+* A frame that receives a ``pix_sof`` before its 32,768th pair is short. A
+  cluster is still reported if row y_max + 1 was complete before the cut; every
+  other cluster of the frame is discarded. The end marker carries the ``short``
+  flag, and the new frame starts with that ``pix_sof``.
 * Pairs after the 32,768th of a frame and before the next ``pix_sof`` are
   ignored, and the end marker of that frame carries the ``long`` flag. The frame
   itself ends normally after its 32,768th pair.
