@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it,
+and a second set of cases was worked through the plan and the requirements
+later. Each finding below has its failing case in a sentence, its severity, the
+fix or the reason for none, and the test or run that covers it. Run names are
+the testbench's ``+test=`` values and the records in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A label absorbed by a merge is never freed, or closes as a stale
+       one-pixel cluster; 256 labels are gone after about ten frames of
+       merging clusters.
+     - high
+     - The absorbed label is marked, never closed or reported, and freed
+       without a record at the end of the row after the merge row.
+     - labeler Murphi model; ``+test=labels`` (U and V clusters over several
+       frames, label count checked by repeated exhaustion margin)
+   * - R2
+     - The frame barrier stops the classifier at every frame boundary, and a
+       six-row cluster at the top of the next frame loses its rows.
+     - high
+     - The classifier never waits on the event path; three clusters at most
+       queued per fitter; the merger holds the next frame's events in a
+       32-event queue.
+     - link Murphi model; ``+test=workload`` (back-to-back frames, no lost
+       cluster)
+   * - R3
+     - The labeler and the classifier apply the threshold at different times,
+       and an enclosed pixel is counted twice.
+     - medium
+     - Cluster flags stored in the stripe word; the threshold takes effect at
+       ``pix_sof``.
+     - ``+test=tables`` (threshold written mid-frame)
+   * - R4
+     - A table access hangs behind a stalled event stream.
+     - medium
+     - One ``lnk`` and one ``res`` credit kept for configuration; answers
+       bypass events and the frame barrier.
+     - ``+test=stall`` (table and status reads with ``evt_ready`` low)
+   * - R5
+     - A table reload during traffic mixes old and new entries.
+     - medium
+     - Table writes only with dispatch held and every fitter idle, otherwise
+       ``apb_pslverr``.
+     - ``+test=tables`` (load with and without hold, write while busy)
+   * - R6
+     - The bridge cannot give the stated outcome when one reset acts alone.
+     - high
+     - Core half reset by ``presetn`` only; it answers ``apb_pslverr`` during a
+       core reset; toggle handshake with a sequence bit.
+     - ``+test=reset_core``, ``+test=reset_apb``
+   * - R7
+     - The two-spot normal matrix is singular for 3 to 5 pixels and for
+       one-electron clusters.
+     - high
+     - Fixed diagonal damping and a floor on every pivot (fit note).
+     - fit vectors in the fitter unit bench; ``+test=onepix``
+   * - R8
+     - 15 cycles per iteration is too little for solve, fan-in and refill.
+     - high
+     - 60-cycle serial budget per iteration; a fit takes at most
+       3,840 / ``COLUMNS`` + 240 cycles.
+     - ``+test=workload`` (``FIGURE fit_interval_cycles``); fitter unit bench
+       cycle count
+   * - R9
+     - An early SRAM clock tap breaks the skew budget.
+     - medium
+     - No intentional offset; 512x32 reads take two cycles with an assertion.
+     - assertions on every 512x32 read port in every bench run; skew at every
+       corner in the sign-off runs
+   * - R10
+     - Region T is too small for six SRAMs and the labeler.
+     - high
+     - Labeler and its SRAMs in a deeper band under T; T and band sized from
+       the first synthesis; notch kept at a fifth.
+     - placement runs of clf_top with utilization by region
+   * - R11
+     - The row buffer has no background code, and labels return a row late.
+     - medium
+     - 18-bit row-buffer entries with a valid bit; closed labels freed at close.
+     - labeler Murphi model; ``+test=limits`` (dot grid)
+   * - R12
+     - The 18-bit charge wraps on large clusters.
+     - low
+     - Charge and count saturate on add and merge; the oversize event says so.
+     - ``+test=limits`` (full-scale blob)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An asynchronous reset assertion clears SRAM address and enable
+       registers inside the macro's setup and hold window and disturbs the
+       kept tables; the bridge's halves clear while the other samples them.
+     - high
+     - Assertion and release of every reset are synchronized in each domain;
+       SRAMs are disabled two cycles before the registers are reset; the
+       direct path is kept for ``test_mode`` only.
+     - recovery and removal checks in the sign-off timing runs;
+       ``+test=reset_core`` (tables read back after ``rst_n``)
+   * - S2
+     - An output stall longer than a frame overruns the frame-end tokens, and
+       markers go missing or events appear under the wrong frame.
+     - high
+     - At most two open frames; later frames are dropped whole and counted;
+       every owed marker is sent in order, marked ``dropped``.
+     - link Murphi model; ``+test=stall`` (stall over several frames)
+   * - S3
+     - After a ``presetn`` pulse an old table answer completes a new read with
+       wrong data.
+     - high
+     - The outstanding flag, tag and copied request live in ``csr``, reset by
+       ``rst_n`` only; ``csr`` finishes the old request and discards its
+       answer before it takes a new one.
+     - link Murphi model; ``+test=reset_apb``
+   * - S4
+     - ``rst_n`` during an outstanding table access leaves ``apb_pready`` low
+       until ``presetn``.
+     - high
+     - The core half ends an outstanding request with ``apb_pslverr`` when it
+       sees the core reset, latched so a short pulse is not missed.
+     - link Murphi model; ``+test=reset_core``
