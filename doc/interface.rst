@@ -162,17 +162,23 @@ be low for any number of cycles at any point.
   other cluster of the frame is discarded. The end marker carries the ``short``
   flag, and the new frame starts with that ``pix_sof``.
 * Pairs after the 32,768th of a frame and before the next ``pix_sof`` are
-  ignored, and the end marker of that frame carries the ``long`` flag. The frame
-  itself ends normally after its 32,768th pair.
+  ignored and set ``FRAME_FLAGS`` bit 1. The frame itself ends normally after
+  its 32,768th pair. Its end marker carries the ``long`` flag when such a pair
+  arrives within 128 cycles after the 32,768th, which is the case for a source
+  that simply sends too many pairs.
 
 Clusters
 --------
 
 A cluster is a set of above-threshold pixels connected through their eight
 neighbours, within one frame. The labeler has 256 labels. A run of
-above-threshold pixels that would need a new label when none is free is treated
-as background: it joins no cluster, it is counted in ``LABEL_MISS`` and the
-frame's end marker carries the ``label`` flag.
+above-threshold pixels takes a new label when no labelled pixel of the row above
+touches the pixels of its first pair (pixels 2k and 2k+1 arrive as one pair). A
+run that needs a new label when none is free is treated as background: it joins
+no cluster, it is counted in ``LABEL_MISS`` and the frame's end marker carries
+the ``label`` flag. When labels are freed follows the labeler note, so an image
+that runs out of labels is checked by its counters, flags and the frames after
+it, not event by event.
 
 Every cluster gives events by its size:
 
