@@ -529,10 +529,12 @@ clusters, never inside one.
      - 31:0
      - write data
 
-A pixel entry is {valid [31], 0 [30:29], dx [28:24], 0 [23], dy [22:20],
-0 [19:12], value [11:0]}, where dx and dy count from the window origin. A cluster
-of n pixels has ceil(n/2) pixel flits in raster order within the window, and the
-second entry of the last flit is invalid when n is odd.
+A pixel entry is {0 [31:29], dx [28:24], 0 [23], dy [22:20], 0 [19:12],
+value [11:0]}, where dx and dy count from the window origin. In the second
+entry, bits 31:30 are the flit's type. A cluster of n pixels has ceil(n/2)
+pixel flits in raster order within the window. The pixel count of the header
+tells which entries are used, and the second entry of the last flit is 0 when n
+is odd.
 
 Result flits
 ------------

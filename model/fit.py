@@ -295,7 +295,7 @@ def header_flit(cluster):
 
 
 def pixel_entry(dx, dy, value):
-    return (1 << 31) | (dx << 24) | (dy << 20) | value
+    return (dx << 24) | (dy << 20) | value
 
 
 def cluster_flits(cluster):
@@ -316,8 +316,9 @@ def decode_flits(flits):
                       height=((header >> 24) & 0x7) + 1, width=((header >> 19) & 0x1F) + 1,
                       pixels=[])
     for flit in flits[1:]:
-        for entry in (flit & 0xFFFFFFFF, flit >> 32 & 0xFFFFFFFF):
-            if entry >> 31:
+        assert flit >> 62 == 1
+        for entry in (flit & 0xFFFFFFFF, flit >> 32 & 0x3FFFFFFF):
+            if len(cluster.pixels) < count:
                 cluster.pixels.append(((entry >> 24) & 0x1F, (entry >> 20) & 0x7, entry & 0xFFF))
     assert len(cluster.pixels) == count
     return cluster
