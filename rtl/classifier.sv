@@ -44,4 +44,398 @@ module classifier
   output logic             count_lost
 );
 
+  // A read of row y_min that starts while row y_min + 7 has been written for fewer
+  // cycles than this ends before row y_min + 8 can start (see the classifier notes).
+  localparam int ROW_SAFE_CYCLES = 100;
+
+  // RECORD STAGE
+  logic          record_valid;
+  close_record_t record;
+  logic          record_take;
+  logic          record_done;
+
+  // Ready comes from a flop, so the labeler sees none of the decision logic. A record
+  // therefore takes at least two cycles.
+  assign close_ready = !record_valid;
+  assign record_take = close_valid && close_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else if (record_take) begin
+      record_valid <= 1'b1;
+    end else if (record_done) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_take) begin
+      record <= close_data;
+    end
+  end
+
+  // CLASS
+  logic [7:0] height_m1;
+  logic [7:0] width_m1;
+  logic       class_single;
+  logic       class_pair;
+  logic       class_fit;
+
+  assign height_m1 = record.y_max - record.y_min;
+  assign width_m1 = record.x_max - record.x_min;
+  assign class_single = (record.count == 6'd1);
+  assign class_pair = (record.count == 6'd2) && (height_m1 <= 8'd1) && (width_m1 <= 8'd1);
+  assign class_fit = (record.count >= 6'(FIT_MIN_PIXELS)) && (record.count <= 6'(FIT_MAX_PIXELS))
+                  && (height_m1 <= 8'(FIT_MAX_ROWS - 1)) && (width_m1 <= 8'(FIT_MAX_COLUMNS - 1));
+
+  // ROWS OVERWRITTEN
+  // Rows of the next frame count from 256. Row y_min is safe while the writer is
+  // at most at row y_min + 6, or early enough in row y_min + 7.
+  logic [8:0] write_row;
+  logic [6:0] write_row_age;
+  logic [8:0] write_linear;
+  logic [8:0] last_safe_row;
+  logic       rows_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_row <= '0;
+      write_row_age <= '0;
+    end else begin
+      write_row <= stripe_write_row;
+      if (stripe_write_row != write_row) begin
+        write_row_age <= '0;
+      end else if (write_row_age != '1) begin
+        write_row_age <= write_row_age + 7'd1;
+      end
+    end
+  end
+
+  assign write_linear = {write_row[8] ^ record.frame[0], write_row[7:0]};
+  assign last_safe_row = {1'b0, record.y_min} + 9'd7;
+  assign rows_lost = (write_linear > last_safe_row)
+                  || ((write_linear == last_safe_row) && (write_row_age >= 7'(ROW_SAFE_CYCLES)));
+
+  // FRAME
+  logic        frame_open;
+  logic        frame_admit;
+  logic        frame_incomplete;
+  logic [15:0] frame_clusters;
+  logic [15:0] frame_distance;
+
+  assign frame_distance = record.frame - out_frame;
+
+  // FITTER CHOICE
+  // Fewest queued clusters first, then the lowest index. A configuration flit sent
+  // in this cycle takes its credit first. The window is idle whenever a choice is
+  // used, so no link is held by a cluster and the flit goes if it has a credit.
+  logic [3:0][3:0] credit;
+  logic [3:0][1:0] queued;
+  logic [3:0]      cfg_send;
+  logic [3:0]      cluster_send;
+  logic [3:0]      eligible;
+  logic            fitter_found;
+  logic [1:0]      fitter_choice;
+
+  always_comb begin
+    logic [1:0] best_queue;
+    fitter_found = 1'b0;
+    fitter_choice = '0;
+    best_queue = '1;
+    for (int f = 0; f < FITTERS; f++) begin
+      logic config_waiting;
+      config_waiting = cfg_valid && (cfg_fitter == 2'(f));
+      eligible[f] = (queued[f] < 2'(FITTER_QUEUE)) && (credit[f] >= (config_waiting ? 4'd3 : 4'd2));
+      if (eligible[f] && (!fitter_found || (queued[f] < best_queue))) begin
+        fitter_found = 1'b1;
+        fitter_choice = 2'(f);
+        best_queue = queued[f];
+      end
+    end
+  end
+
+  // RECORD ACTIONS
+  logic window_busy;
+  logic window_busy_fit;
+  logic pair_busy;
+  logic pair_event_valid;
+  logic begin_now;
+  logic act_now;
+  logic end_now;
+  logic drop_frame_now;
+  logic local_now;
+  logic fetch_ready;
+  logic lost_now;
+  logic pair_now;
+  logic drop_fit_now;
+  logic fit_now;
+
+  assign begin_now = record_valid && !frame_open;
+  assign act_now = record_valid && frame_open;
+  assign end_now = act_now && record.frame_end && !pair_busy;
+  assign drop_frame_now = act_now && !record.frame_end && !frame_admit;
+
+  assign local_now = act_now && !record.frame_end && frame_admit && !class_pair && !class_fit && !pair_event_valid;
+
+  assign fetch_ready = act_now && !record.frame_end && frame_admit && !window_busy && !(class_pair && pair_busy);
+  assign lost_now = fetch_ready && (class_pair || class_fit) && rows_lost;
+  assign pair_now = fetch_ready && class_pair && !rows_lost;
+  assign drop_fit_now = fetch_ready && class_fit && !rows_lost && (hold || !fitter_found);
+  assign fit_now = fetch_ready && class_fit && !rows_lost && !hold && fitter_found;
+
+  assign record_done = end_now || drop_frame_now || local_now || lost_now || pair_now || drop_fit_now || fit_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+      frame_admit <= 1'b0;
+      frame_incomplete <= 1'b0;
+      frame_clusters <= '0;
+    end else begin
+      if (begin_now) begin
+        frame_open <= 1'b1;
+        frame_admit <= (frame_distance <= 16'd1);
+        frame_incomplete <= 1'b0;
+        frame_clusters <= '0;
+      end
+      if (end_now) begin
+        frame_open <= 1'b0;
+      end
+      if (record_done && !record.frame_end && (frame_clusters != '1)) begin
+        frame_clusters <= frame_clusters + 16'd1;
+      end
+      if (lost_now || drop_fit_now) begin
+        frame_incomplete <= 1'b1;
+      end
+    end
+  end
+
+  // MERGER AND COUNTER PULSES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_begin <= 1'b0;
+      frame_begin_number <= '0;
+      frame_begin_admit <= 1'b0;
+      frame_end <= 1'b0;
+      frame_end_flags <= '0;
+      frame_end_clusters <= '0;
+      dispatch <= 1'b0;
+      count_cluster <= 1'b0;
+      count_fit <= 1'b0;
+      count_drop_fit <= 1'b0;
+      count_drop_frame <= 1'b0;
+      count_lost <= 1'b0;
+    end else begin
+      frame_begin <= begin_now;
+      if (begin_now) begin
+        frame_begin_number <= record.frame;
+        frame_begin_admit <= (frame_distance <= 16'd1);
+      end
+      frame_end <= end_now;
+      if (end_now) begin
+        frame_end_flags[4] <= !frame_admit;
+        frame_end_flags[3] <= !frame_admit || frame_incomplete || record.incomplete;
+        frame_end_flags[2] <= record.label_miss;
+        frame_end_flags[1] <= record.long_frame;
+        frame_end_flags[0] <= record.short_frame;
+        frame_end_clusters <= frame_clusters;
+      end
+      dispatch <= fit_now;
+      count_cluster <= record_done && !record.frame_end;
+      count_fit <= fit_now;
+      count_drop_fit <= drop_fit_now;
+      count_drop_frame <= drop_frame_now;
+      count_lost <= lost_now;
+    end
+  end
+
+  // LOCAL EVENTS
+  // A pair result has the output first; a waiting single or oversize event goes a cycle later.
+  logic [63:0] pair_event_data;
+  logic [63:0] record_event;
+
+  always_comb begin
+    if (class_single) begin
+      record_event = {KIND_ELECTRON, record.frame[5:0], SOURCE_SINGLE, 1'b0,
+                      record.y_min, 5'b0, record.x_first, 5'b0, 3'b0, record.charge, record.count};
+    end else begin
+      record_event = {KIND_OVERSIZE, record.frame[5:0], record.y_min, record.y_max,
+                      record.x_min, record.x_max, record.charge, record.count};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_valid <= 1'b0;
+    end else begin
+      local_valid <= pair_event_valid || local_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_event_valid) begin
+      local_data <= pair_event_data;
+    end else if (local_now) begin
+      local_data <= record_event;
+    end
+  end
+
+  // WINDOW AND PAIR UNITS
+  logic        pair_values_valid;
+  logic [11:0] pair_first_value;
+  logic [11:0] pair_second_value;
+  logic        flit_valid;
+  logic [63:0] flit_data;
+  logic        flit_ready;
+
+  classifier_window u_window (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (pair_now || fit_now),
+    .start_pair        (class_pair),
+    .x_min             (record.x_min),
+    .x_max             (record.x_max),
+    .y_min             (record.y_min),
+    .y_max             (record.y_max),
+    .x_first           (record.x_first),
+    .count             (record.count[4:0]),
+    .busy              (window_busy),
+    .busy_fit          (window_busy_fit),
+    .stripe_rd_en      (stripe_rd_en),
+    .stripe_rd_addr    (stripe_rd_addr),
+    .stripe_rd_data    (stripe_rd_data),
+    .pair_valid        (pair_values_valid),
+    .pair_first_value  (pair_first_value),
+    .pair_second_value (pair_second_value),
+    .flit_valid        (flit_valid),
+    .flit_data         (flit_data),
+    .flit_ready        (flit_ready)
+  );
+
+  classifier_pair u_pair (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (pair_now),
+    .frame        (record.frame[5:0]),
+    .x_min        (record.x_min),
+    .x_max        (record.x_max),
+    .y_min        (record.y_min),
+    .y_max        (record.y_max),
+    .x_first      (record.x_first),
+    .charge       (record.charge),
+    .count        (record.count),
+    .busy         (pair_busy),
+    .value_valid  (pair_values_valid),
+    .first_value  (pair_first_value),
+    .second_value (pair_second_value),
+    .event_valid  (pair_event_valid),
+    .event_data   (pair_event_data)
+  );
+
+  // CLUSTER SENDER
+  // The cluster owns its link from dispatch until its last pixel flit, so no
+  // configuration flit can come between its header and its pixels.
+  logic [1:0]  send_link;
+  logic        header_pending;
+  logic [63:0] header_flit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_link <= '0;
+      header_pending <= 1'b0;
+    end else begin
+      if (fit_now) begin
+        send_link <= fitter_choice;
+        header_pending <= 1'b1;
+      end else if (cluster_send[send_link] && header_pending) begin
+        header_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!window_busy) begin
+      header_flit <= {FLIT_HEADER, record.frame[5:0], frame_clusters[7:0], record.count[4:0],
+                      record.x_min, record.y_min, height_m1[2:0], width_m1[4:0], 19'b0};
+    end
+  end
+
+  assign flit_ready = !header_pending && (credit[send_link] >= 4'd2);
+
+  // LINKS
+  always_comb begin
+    for (int f = 0; f < FITTERS; f++) begin
+      logic owned;
+      owned = window_busy_fit && (send_link == 2'(f));
+      cluster_send[f] = owned && (header_pending || flit_valid) && (credit[f] >= 4'd2);
+      cfg_send[f] = cfg_valid && (cfg_fitter == 2'(f)) && !owned && (credit[f] != 4'd0);
+    end
+  end
+
+  assign cfg_ready = |cfg_send;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lnk_valid <= '0;
+      credit <= '0;
+      queued <= '0;
+    end else begin
+      for (int f = 0; f < FITTERS; f++) begin
+        lnk_valid[f] <= cluster_send[f] || cfg_send[f];
+        credit[f] <= credit[f] + 4'(lnk_credit[f]) - 4'(cluster_send[f] || cfg_send[f]);
+        queued[f] <= queued[f] + 2'(fit_now && (fitter_choice == 2'(f))) - 2'(result_done[f]);
+      end
+    end
+  end
+
+  // Only one link carries a cluster flit and only one a configuration flit in a
+  // cycle, so the four links share two flit registers.
+  logic [63:0] cluster_out;
+  logic [63:0] config_out;
+  logic [3:0]  out_is_config;
+
+  always_ff @(posedge clk) begin
+    if (|cluster_send) begin
+      cluster_out <= header_pending ? header_flit : flit_data;
+    end
+    if (cfg_ready) begin
+      config_out <= cfg_flit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_is_config <= '0;
+    end else begin
+      for (int f = 0; f < FITTERS; f++) begin
+        if (cfg_send[f] || cluster_send[f]) begin
+          out_is_config[f] <= cfg_send[f];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < FITTERS; f++) begin
+      lnk_data[f] = out_is_config[f] ? config_out : cluster_out;
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < FITTERS; f++) begin
+      fitter_idle[f] = (queued[f] == 2'd0);
+    end
+  end
+
+  // CHECKS
+  for (genvar f = 0; f < FITTERS; f++) begin : g_check
+    credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credit[f] <= 4'(LNK_CREDITS));
+    queue_bound: assert property (@(posedge clk) disable iff (!rst_n) queued[f] <= 2'(FITTER_QUEUE));
+    done_when_queued: assert property (@(posedge clk) disable iff (!rst_n) result_done[f] |-> (queued[f] != 2'd0));
+  end
+
+  local_in_frame: assert property (@(posedge clk) disable iff (!rst_n) local_valid |-> frame_open);
+  cfg_ready_valid: assert property (@(posedge clk) disable iff (!rst_n) cfg_ready |-> cfg_valid);
+
 endmodule

@@ -1,0 +1,759 @@
+// Unit testbench of the classifier with a stripe-buffer model and four fitter link models.
+module classifier_tb;
+  import clf_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4 clk = ~clk;
+
+  // DUT
+  logic             close_valid;
+  logic             close_ready;
+  close_record_t    close_data;
+  logic [8:0]       stripe_write_row;
+  logic [3:0]       stripe_rd_en;
+  logic [3:0][7:0]  stripe_rd_addr;
+  logic [3:0][31:0] stripe_rd_data;
+  logic [3:0]       lnk_valid;
+  logic [3:0][63:0] lnk_data;
+  logic [3:0]       lnk_credit;
+  logic             cfg_valid = 1'b0;
+  logic [1:0]       cfg_fitter;
+  logic [63:0]      cfg_flit;
+  logic             cfg_ready;
+  logic             hold;
+  logic [15:0]      out_frame;
+  logic [3:0]       result_done;
+  logic             frame_begin;
+  logic [15:0]      frame_begin_number;
+  logic             frame_begin_admit;
+  logic             local_valid;
+  logic [63:0]      local_data;
+  logic             dispatch;
+  logic             frame_end;
+  logic [4:0]       frame_end_flags;
+  logic [15:0]      frame_end_clusters;
+  logic [3:0]       fitter_idle;
+  logic             count_cluster;
+  logic             count_fit;
+  logic             count_drop_fit;
+  logic             count_drop_frame;
+  logic             count_lost;
+
+  classifier dut (.*);
+
+  int errors = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("ERROR %0t: %s", $time, what);
+  endtask
+
+  // STRIPE BUFFER MODEL
+  // Four banks of 256 words; read data two cycles after rd_en, held until the next read.
+  logic [31:0]      bank_word [4][256];
+  logic [3:0][31:0] read_stage;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (stripe_rd_en[b]) begin
+        read_stage[b] <= bank_word[b][stripe_rd_addr[b]];
+      end
+      stripe_rd_data[b] <= read_stage[b];
+    end
+  end
+
+  function automatic void stripe_clear();
+    for (int b = 0; b < 4; b++) begin
+      for (int a = 0; a < 256; a++) begin
+        bank_word[b][a] = 32'h0;
+      end
+    end
+  endfunction
+
+  function automatic void stripe_put(input int x, input int y, input int value, input bit flag);
+    int bank;
+    int address;
+    bank = y % 4;
+    address = 128 * ((y / 4) % 2) + x / 2;
+    if (x % 2 == 0) begin
+      bank_word[bank][address][11:0] = 12'(value);
+      bank_word[bank][address][STRIPE_FLAG0] = flag;
+    end else begin
+      bank_word[bank][address][23:12] = 12'(value);
+      bank_word[bank][address][STRIPE_FLAG1] = flag;
+    end
+  endfunction
+
+  // CLUSTERS
+  typedef struct {
+    int x;
+    int y;
+    int value;
+  } pixel_t;
+
+  typedef pixel_t pixel_list_t[$];
+
+  int frame_number = 0;
+
+  function automatic close_record_t make_record(input pixel_list_t pixels, input int count_override);
+    close_record_t r;
+    int charge;
+    int first;
+    r = '0;
+    r.frame = 16'(frame_number);
+    r.x_min = 8'd255;
+    r.y_min = 8'd255;
+    charge = 0;
+    first = 0;
+    foreach (pixels[i]) begin
+      if (pixels[i].x < int'(r.x_min)) r.x_min = 8'(pixels[i].x);
+      if (pixels[i].x > int'(r.x_max)) r.x_max = 8'(pixels[i].x);
+      if (pixels[i].y < int'(r.y_min)) r.y_min = 8'(pixels[i].y);
+      if (pixels[i].y > int'(r.y_max)) r.y_max = 8'(pixels[i].y);
+      if ((pixels[i].y < pixels[first].y) || ((pixels[i].y == pixels[first].y) && (pixels[i].x < pixels[first].x))) begin
+        first = i;
+      end
+      charge += pixels[i].value;
+    end
+    r.charge = (charge > 262143) ? 18'h3FFFF : 18'(charge);
+    r.count = (count_override > 0) ? 6'(count_override) : ((pixels.size() > 63) ? 6'd63 : 6'(pixels.size()));
+    r.x_first = 8'(pixels[first].x);
+    return r;
+  endfunction
+
+  function automatic void place(input pixel_list_t pixels);
+    foreach (pixels[i]) begin
+      stripe_put(pixels[i].x, pixels[i].y, pixels[i].value, 1'b1);
+    end
+  endfunction
+
+  function automatic pixel_list_t raster_sorted(input pixel_list_t pixels);
+    pixel_list_t sorted;
+    sorted = pixels;
+    sorted.sort() with (item.y * 256 + item.x);
+    return sorted;
+  endfunction
+
+  // EXPECTED EVENTS AND CLUSTERS
+  logic [63:0] expected_events[$];
+
+  typedef struct {
+    logic [63:0] header;
+    logic [31:0] entries[$];
+  } cluster_t;
+
+  cluster_t expected_clusters[$];
+
+  function automatic logic [63:0] single_event(input close_record_t r);
+    return {KIND_ELECTRON, r.frame[5:0], SOURCE_SINGLE, 1'b0, r.y_min, 5'b0, r.x_first, 5'b0, 3'b0, r.charge, r.count};
+  endfunction
+
+  function automatic logic [63:0] oversize_event(input close_record_t r);
+    return {KIND_OVERSIZE, r.frame[5:0], r.y_min, r.y_max, r.x_min, r.x_max, r.charge, r.count};
+  endfunction
+
+  // x = floor((32 * (x_a * v_a + x_b * v_b) + (v_a + v_b) / 2) / (v_a + v_b)), the same for y
+  function automatic logic [63:0] pair_event(input close_record_t r, input pixel_t a, input pixel_t b);
+    longint sum;
+    longint x;
+    longint y;
+    sum = longint'(a.value) + longint'(b.value);
+    x = (32 * (longint'(a.x) * a.value + longint'(b.x) * b.value) + sum / 2) / sum;
+    y = (32 * (longint'(a.y) * a.value + longint'(b.y) * b.value) + sum / 2) / sum;
+    return {KIND_ELECTRON, r.frame[5:0], SOURCE_PAIR, 1'b0, 13'(y), 13'(x), 3'b0, r.charge, r.count};
+  endfunction
+
+  function automatic cluster_t fit_cluster(input close_record_t r, input pixel_list_t members, input int cluster_number);
+    cluster_t c;
+    pixel_list_t sorted;
+    int n;
+    n = int'(r.count);
+    c.header = {FLIT_HEADER, r.frame[5:0], 8'(cluster_number), 5'(n), r.x_min, r.y_min,
+                3'(r.y_max - r.y_min), 5'(r.x_max - r.x_min), 19'b0};
+    sorted = raster_sorted(members);
+    for (int i = 0; i < n; i++) begin
+      if (i < sorted.size()) begin
+        c.entries.push_back({1'b1, 2'b0, 5'(sorted[i].x - int'(r.x_min)), 1'b0, 3'(sorted[i].y - int'(r.y_min)), 8'b0, 12'(sorted[i].value)});
+      end else begin
+        c.entries.push_back(32'h0);
+      end
+    end
+    return c;
+  endfunction
+
+  // RECORD DRIVER
+  close_record_t record_queue[$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+    end else begin
+      if (close_valid && close_ready) begin
+        void'(record_queue.pop_front());
+      end
+      if (record_queue.size() > 0) begin
+        close_valid <= 1'b1;
+        close_data <= record_queue[0];
+      end else begin
+        close_valid <= 1'b0;
+      end
+    end
+  end
+
+  // FITTER LINK MODELS
+  // Each fitter grants eight credits after reset and returns one a cycle for every flit,
+  // unless its returns are stalled.
+  int  credits_owed [4];
+  bit  credit_stall [4];
+  bit  auto_done = 1'b1;
+  int  done_requests [4];
+  int  done_given [4];
+  int  pulses_now [4];
+  int  pulses_before [4];
+  int  flits_seen [4];
+  int  queued_model [4];
+  int  cluster_left [4];
+  int  headers_seen [4];
+  int  config_seen [4];
+  cluster_t receiving [4];
+  cluster_t received_clusters[$];
+  int  received_links[$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lnk_credit <= '0;
+      result_done <= '0;
+      for (int f = 0; f < 4; f++) begin
+        credits_owed[f] = LNK_CREDITS;
+        pulses_now[f] = 0;
+        pulses_before[f] = 0;
+        flits_seen[f] = 0;
+        queued_model[f] = 0;
+        cluster_left[f] = 0;
+        done_requests[f] = 0;
+        done_given[f] = 0;
+      end
+    end else begin
+      for (int f = 0; f < 4; f++) begin
+        logic [1:0] kind;
+        int         spare;
+        bit         done_now;
+        kind = lnk_data[f][63:62];
+        done_now = 1'b0;
+
+        // credit rule: decided one cycle earlier with the credits of that cycle
+        spare = pulses_before[f] - flits_seen[f];
+        if (lnk_valid[f]) begin
+          flits_seen[f]++;
+          credits_owed[f]++;
+          if ((kind == FLIT_CONFIG) && (spare < 1)) fail($sformatf("link %0d: configuration flit without a credit", f));
+          if ((kind != FLIT_CONFIG) && (spare < 2)) fail($sformatf("link %0d: cluster flit with %0d credits", f, spare));
+          case (kind)
+            FLIT_HEADER: begin
+              if (cluster_left[f] != 0) fail($sformatf("link %0d: header inside a cluster", f));
+              receiving[f].header = lnk_data[f];
+              receiving[f].entries.delete();
+              cluster_left[f] = int'(lnk_data[f][47:43]);
+              headers_seen[f]++;
+              queued_model[f]++;
+            end
+            FLIT_PIXELS: begin
+              if (cluster_left[f] == 0) fail($sformatf("link %0d: pixel flit outside a cluster", f));
+              receiving[f].entries.push_back(lnk_data[f][31:0]);
+              cluster_left[f]--;
+              if (cluster_left[f] > 0) begin
+                receiving[f].entries.push_back({2'b00, lnk_data[f][61:32]});
+                cluster_left[f]--;
+              end else if (lnk_data[f][63:32] != {FLIT_PIXELS, 30'b0}) begin
+                fail($sformatf("link %0d: upper half of an odd last flit not empty", f));
+              end
+              if (cluster_left[f] == 0) begin
+                received_clusters.push_back(receiving[f]);
+                received_links.push_back(f);
+                done_now = auto_done;
+              end
+            end
+            FLIT_CONFIG: begin
+              if (cluster_left[f] != 0) fail($sformatf("link %0d: configuration flit inside a cluster", f));
+              config_seen[f]++;
+            end
+            default: fail($sformatf("link %0d: flit of type %b", f, kind));
+          endcase
+        end
+        pulses_before[f] = pulses_now[f];
+        pulses_now[f] += int'(lnk_credit[f]);
+
+        lnk_credit[f] <= !credit_stall[f] && (credits_owed[f] > 0);
+        if (!credit_stall[f] && (credits_owed[f] > 0)) credits_owed[f]--;
+
+        if (!done_now && (done_given[f] < done_requests[f])) begin
+          done_now = 1'b1;
+          done_given[f]++;
+        end
+        result_done[f] <= done_now;
+        if (done_now) queued_model[f]--;
+      end
+    end
+  end
+
+  // MERGER-SIDE MONITOR
+  bit          frame_is_open = 1'b0;
+  int          begins_seen = 0;
+  logic [15:0] begin_numbers[$];
+  logic        begin_admits[$];
+  logic [4:0]  end_flags[$];
+  logic [15:0] end_clusters[$];
+  int          dispatches = 0;
+  int          counted_cluster = 0;
+  int          counted_fit = 0;
+  int          counted_drop_fit = 0;
+  int          counted_drop_frame = 0;
+  int          counted_lost = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (frame_begin) begin
+        if (frame_is_open) fail("frame_begin while a frame is open");
+        frame_is_open = 1'b1;
+        begin_numbers.push_back(frame_begin_number);
+        begin_admits.push_back(frame_begin_admit);
+      end
+      if (local_valid) begin
+        int found;
+        found = -1;
+        if (!frame_is_open) fail("local event outside a frame");
+        foreach (expected_events[i]) begin
+          if ((found < 0) && (expected_events[i] == local_data)) found = i;
+        end
+        if (found < 0) begin
+          fail($sformatf("unexpected local event %h", local_data));
+        end else begin
+          expected_events.delete(found);
+        end
+      end
+      if (dispatch) begin
+        if (!frame_is_open) fail("dispatch outside a frame");
+        dispatches++;
+      end
+      if (frame_end) begin
+        if (!frame_is_open) fail("frame_end without frame_begin");
+        frame_is_open = 1'b0;
+        end_flags.push_back(frame_end_flags);
+        end_clusters.push_back(frame_end_clusters);
+      end
+      if (count_fit != dispatch) fail("count_fit differs from dispatch");
+      counted_cluster += int'(count_cluster);
+      counted_fit += int'(count_fit);
+      counted_drop_fit += int'(count_drop_fit);
+      counted_drop_frame += int'(count_drop_frame);
+      counted_lost += int'(count_lost);
+    end
+  end
+
+  // TEST SETTINGS
+  // The test sequence sets these; a clocked process applies them, so the DUT inputs
+  // never change at the clock edge from the sequence itself.
+  logic [8:0]  write_row_setting = '0;
+  logic        hold_setting = 1'b0;
+  logic [15:0] out_frame_setting = '0;
+  logic [1:0]  cfg_fitter_setting = '0;
+  logic [63:0] cfg_flit_setting = '0;
+  int          cfg_requests = 0;
+  int          cfg_sent = 0;
+
+  always @(posedge clk) begin
+    stripe_write_row <= write_row_setting;
+    hold <= hold_setting;
+    out_frame <= out_frame_setting;
+    if (cfg_valid && cfg_ready) begin
+      cfg_valid <= 1'b0;
+      cfg_sent++;
+    end else if (!cfg_valid && (cfg_sent < cfg_requests)) begin
+      cfg_valid <= 1'b1;
+      cfg_fitter <= cfg_fitter_setting;
+      cfg_flit <= cfg_flit_setting;
+    end
+  end
+
+  // TEST STEPS
+  task automatic wait_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < 60) begin
+      @(posedge clk);
+      if ((record_queue.size() == 0) && !close_valid && (lnk_valid == '0) && !local_valid) quiet++;
+      else quiet = 0;
+    end
+  endtask
+
+  task automatic check_clusters();
+    for (int f = 0; f < 4; f++) begin
+      if (fitter_idle[f] != (queued_model[f] == 0)) fail($sformatf("fitter_idle[%0d] is %b with %0d queued", f, fitter_idle[f], queued_model[f]));
+    end
+    while (received_clusters.size() > 0) begin
+      cluster_t got;
+      int found;
+      got = received_clusters.pop_front();
+      void'(received_links.pop_front());
+      found = -1;
+      foreach (expected_clusters[i]) begin
+        if ((found < 0) && (expected_clusters[i].header == got.header)) found = i;
+      end
+      if (found < 0) begin
+        fail($sformatf("unexpected cluster header %h", got.header));
+      end else begin
+        if (got.entries.size() != expected_clusters[found].entries.size()) begin
+          fail($sformatf("cluster %h: %0d entries, expected %0d", got.header, got.entries.size(), expected_clusters[found].entries.size()));
+        end else begin
+          foreach (got.entries[i]) begin
+            logic [31:0] want;
+            want = expected_clusters[found].entries[i];
+            if (i % 2 == 1) want[31:30] = 2'b00;
+            if (got.entries[i] != want) fail($sformatf("cluster %h entry %0d: %h, expected %h", got.header, i, got.entries[i], want));
+          end
+        end
+        expected_clusters.delete(found);
+      end
+    end
+    if (expected_clusters.size() != 0) begin
+      fail($sformatf("%0d expected clusters not received", expected_clusters.size()));
+      expected_clusters.delete();
+    end
+    if (expected_events.size() != 0) begin
+      foreach (expected_events[i]) fail($sformatf("expected local event %h not seen", expected_events[i]));
+      expected_events.delete();
+    end
+  endtask
+
+  task automatic check_frame(input logic admit, input logic [4:0] flags, input int clusters);
+    if (begin_numbers.size() != 1 || end_flags.size() != 1) begin
+      fail($sformatf("frame %0d: %0d begins and %0d ends", frame_number, begin_numbers.size(), end_flags.size()));
+    end else begin
+      if (begin_numbers[0] != 16'(frame_number)) fail($sformatf("frame_begin_number %0d, expected %0d", begin_numbers[0], frame_number));
+      if (begin_admits[0] != admit) fail($sformatf("frame %0d admit %b, expected %b", frame_number, begin_admits[0], admit));
+      if (end_flags[0] != flags) fail($sformatf("frame %0d flags %b, expected %b", frame_number, end_flags[0], flags));
+      if (end_clusters[0] != 16'(clusters)) fail($sformatf("frame %0d clusters %0d, expected %0d", frame_number, end_clusters[0], clusters));
+    end
+    begin_numbers.delete();
+    begin_admits.delete();
+    end_flags.delete();
+    end_clusters.delete();
+  endtask
+
+  task automatic check_counts(input int cluster, input int fit, input int drop_fit, input int drop_frame, input int lost);
+    if (counted_cluster != cluster) fail($sformatf("count_cluster %0d, expected %0d", counted_cluster, cluster));
+    if (counted_fit != fit) fail($sformatf("count_fit %0d, expected %0d", counted_fit, fit));
+    if (counted_drop_fit != drop_fit) fail($sformatf("count_drop_fit %0d, expected %0d", counted_drop_fit, drop_fit));
+    if (counted_drop_frame != drop_frame) fail($sformatf("count_drop_frame %0d, expected %0d", counted_drop_frame, drop_frame));
+    if (counted_lost != lost) fail($sformatf("count_lost %0d, expected %0d", counted_lost, lost));
+    counted_cluster = 0;
+    counted_fit = 0;
+    counted_drop_fit = 0;
+    counted_drop_frame = 0;
+    counted_lost = 0;
+  endtask
+
+  function automatic close_record_t frame_end_record(input bit incomplete, input bit label_miss, input bit long_frame, input bit short_frame);
+    close_record_t r;
+    r = '0;
+    r.frame_end = 1'b1;
+    r.frame = 16'(frame_number);
+    r.incomplete = incomplete;
+    r.label_miss = label_miss;
+    r.long_frame = long_frame;
+    r.short_frame = short_frame;
+    return r;
+  endfunction
+
+  function automatic pixel_t px(input int x, input int y, input int value);
+    pixel_t p;
+    p.x = x;
+    p.y = y;
+    p.value = value;
+    return p;
+  endfunction
+
+  // A cluster that is classified locally or fitted, with its expected outcome
+  int cluster_index = 0;
+
+  task automatic add_cluster(input pixel_list_t pixels, input int count_override, input pixel_list_t members);
+    close_record_t r;
+    r = make_record(pixels, count_override);
+    place(pixels);
+    record_queue.push_back(r);
+    if (r.count == 6'd1) begin
+      expected_events.push_back(single_event(r));
+    end else if ((r.count == 6'd2) && (r.y_max - r.y_min <= 1) && (r.x_max - r.x_min <= 1)) begin
+      pixel_list_t sorted;
+      sorted = raster_sorted(pixels);
+      expected_events.push_back(pair_event(r, sorted[0], sorted[1]));
+    end else if ((r.count >= 3) && (r.count <= 25) && (r.y_max - r.y_min <= 5) && (r.x_max - r.x_min <= 24)) begin
+      expected_clusters.push_back(fit_cluster(r, (members.size() > 0) ? members : pixels, cluster_index));
+    end else begin
+      expected_events.push_back(oversize_event(r));
+    end
+    cluster_index++;
+  endtask
+
+  // The write row defaults to row 0 of the frame, which keeps every window readable.
+  task automatic start_frame(input int number);
+    frame_number = number;
+    write_row_setting = {1'(number), 8'd0};
+    cluster_index = 0;
+    stripe_clear();
+  endtask
+
+  // TESTS
+  pixel_list_t empty_list;
+
+  initial begin
+    pixel_list_t c;
+    pixel_list_t m;
+    close_data = '0;
+    for (int f = 0; f < 4; f++) begin
+      credit_stall[f] = 1'b0;
+      headers_seen[f] = 0;
+      config_seen[f] = 0;
+    end
+    stripe_clear();
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+
+    // single, pairs, oversize
+    start_frame(0);
+    c = '{px(10, 20, 100)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(30, 40, 100), px(31, 40, 300)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(51, 60, 4095), px(50, 61, 7)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(61, 60, 100), px(60, 61, 300)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(70, 80, 1), px(70, 81, 2)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(0, 3, 9), px(1, 4, 4094)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(254, 99, 300), px(255, 99, 301)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(90, 100, 5), px(91, 100, 6)};
+    add_cluster(c, 30, empty_list);
+    c = '{px(120, 10, 9), px(120, 11, 9), px(120, 12, 9), px(120, 13, 9), px(120, 14, 9), px(120, 15, 9), px(120, 16, 9)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(20, 150, 1000), px(21, 150, 1000), px(22, 150, 1000)};
+    add_cluster(c, 63, empty_list);
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b00000, 10);
+    check_counts(10, 0, 0, 0, 0);
+    $display("frame 0: single, pair and oversize events done");
+
+    // fitted clusters: a U with another cluster inside its box, an odd window origin,
+    // six rows across all banks, and a 25-pixel row longer than the credits
+    start_frame(1);
+    out_frame_setting = 16'd1;
+    c = '{px(101, 10, 11), px(101, 11, 12), px(101, 12, 13), px(101, 13, 14), px(102, 13, 15), px(103, 13, 16),
+          px(104, 13, 17), px(105, 13, 18), px(105, 12, 19), px(105, 11, 20), px(105, 10, 21)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(103, 10, 500), px(103, 11, 600)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(7, 2, 31), px(7, 3, 32), px(7, 4, 33), px(7, 5, 34), px(8, 6, 35), px(9, 7, 36), px(10, 7, 37)};
+    add_cluster(c, 0, empty_list);
+    c.delete();
+    for (int x = 3; x <= 27; x++) c.push_back(px(x, 1, 100 + x));
+    add_cluster(c, 0, empty_list);
+    c = '{px(200, 0, 1), px(201, 1, 2), px(202, 0, 3)};
+    add_cluster(c, 0, empty_list);
+    record_queue.push_back(frame_end_record(1'b0, 1'b1, 1'b0, 1'b0));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b00100, 5);
+    check_counts(5, 4, 0, 0, 0);
+    $display("frame 1: fitted clusters done");
+
+    // pixel count differs from the flood fill: more members than counted, then fewer
+    start_frame(2);
+    out_frame_setting = 16'd1;
+    c = '{px(40, 30, 1), px(41, 30, 2), px(42, 31, 3), px(43, 32, 4), px(44, 32, 5), px(45, 33, 6), px(46, 33, 7)};
+    add_cluster(c, 5, empty_list);
+    c = '{px(60, 30, 8), px(61, 31, 9), px(62, 32, 10), px(63, 33, 11)};
+    m = c;
+    add_cluster(c, 6, m);
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b1, 1'b0));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b00010, 2);
+    check_counts(2, 2, 0, 0, 0);
+    $display("frame 2: count mismatch done");
+
+    // rows overwritten: beyond y_min + 7, at y_min + 7 for a long time, and early in y_min + 7
+    start_frame(3);
+    out_frame_setting = 16'd3;
+    c = '{px(10, 50, 1), px(11, 50, 2), px(12, 51, 3)};
+    write_row_setting = {1'b1, 8'd58};
+    @(posedge clk);
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    wait_idle();
+    write_row_setting = {1'b1, 8'd57};
+    repeat (120) @(posedge clk);
+    c = '{px(20, 50, 1), px(21, 51, 2)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    wait_idle();
+    c = '{px(30, 50, 1), px(31, 50, 2), px(32, 51, 3)};
+    write_row_setting = {1'b1, 8'd56};
+    cluster_index = 2;
+    repeat (2) @(posedge clk);
+    write_row_setting = {1'b1, 8'd57};
+    @(posedge clk);
+    add_cluster(c, 0, empty_list);
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b1));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b01001, 3);
+    check_counts(3, 1, 0, 0, 2);
+    $display("frame 3: lost rule done");
+
+    // a cluster of frame 4 read while the writer is in frame 5, then one from too far back
+    start_frame(4);
+    out_frame_setting = 16'd3;
+    write_row_setting = {1'b1, 8'd1};
+    @(posedge clk);
+    c = '{px(10, 250, 1), px(11, 251, 2), px(11, 252, 3), px(12, 253, 4), px(12, 254, 5), px(12, 255, 6)};
+    add_cluster(c, 0, empty_list);
+    c = '{px(40, 246, 1), px(41, 247, 2), px(42, 248, 3)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b01000, 2);
+    check_counts(2, 1, 0, 0, 1);
+    $display("frame 4: frame wrap of the lost rule done");
+
+    // hold, then every queue full
+    start_frame(5);
+    out_frame_setting = 16'd5;
+    write_row_setting = {1'b1, 8'd0};
+    hold_setting = 1'b1;
+    @(posedge clk);
+    c = '{px(10, 50, 1), px(11, 50, 2), px(12, 51, 3)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    wait_idle();
+    hold_setting = 1'b0;
+    auto_done = 1'b0;
+    cluster_index = 1;
+    for (int i = 0; i < 12; i++) begin
+      c = '{px(2 + 10 * i, 60, 1 + i), px(3 + 10 * i, 60, 2), px(4 + 10 * i, 61, 3)};
+      add_cluster(c, 0, empty_list);
+    end
+    c = '{px(10, 70, 1), px(11, 70, 2), px(12, 71, 3)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    wait_idle();
+    // fewest queued first: the twelve clusters go round the four fitters
+    for (int i = 0; i < 12; i++) begin
+      if (received_links[i] != i % 4) fail($sformatf("cluster %0d went to fitter %0d, expected %0d", i, received_links[i], i % 4));
+    end
+    check_clusters();
+    for (int f = 0; f < 4; f++) begin
+      if (headers_seen[f] < 3) fail($sformatf("fitter %0d got %0d clusters before the queues filled", f, headers_seen[f]));
+      if (fitter_idle[f]) fail($sformatf("fitter %0d idle with a full queue", f));
+    end
+    // one place frees at fitter 2, so the next cluster must go there
+    for (int f = 0; f < 4; f++) headers_seen[f] = 0;
+    done_requests[2]++;
+    repeat (3) @(posedge clk);
+    cluster_index = 14;
+    c = '{px(10, 80, 1), px(11, 80, 2), px(12, 81, 3)};
+    add_cluster(c, 0, empty_list);
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0));
+    wait_idle();
+    check_clusters();
+    if (headers_seen[2] != 1) fail("the cluster after a free place did not go to fitter 2");
+    check_frame(1'b1, 5'b01000, 15);
+    check_counts(15, 13, 2, 0, 0);
+    for (int f = 0; f < 4; f++) begin
+      done_requests[f] += 3;
+    end
+    repeat (20) @(posedge clk);
+    auto_done = 1'b1;
+    $display("frame 5: hold and full queues done");
+
+    // configuration flits: one at idle, one on the link that a long cluster holds
+    start_frame(6);
+    out_frame_setting = 16'd6;
+    write_row_setting = {1'b0, 8'd0};
+    cfg_fitter_setting = 2'd3;
+    cfg_flit_setting = {FLIT_CONFIG, 1'b1, 1'b0, 3'b0, 9'd17, 8'h5A, 8'h0, 32'h0};
+    cfg_requests++;
+    while (cfg_sent < 1) @(posedge clk);
+    // fitter 0 returns no credits, so the 14-flit cluster stops after seven flits
+    // with one credit left, which it must keep
+    credit_stall[0] = 1'b1;
+    c.delete();
+    for (int x = 3; x <= 27; x++) c.push_back(px(x, 14, 200 + x));
+    add_cluster(c, 0, empty_list);
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0));
+    repeat (12) @(posedge clk);
+    if (headers_seen[0] != 1) fail("the long cluster did not start on fitter 0");
+    cfg_fitter_setting = 2'd0;
+    cfg_requests++;
+    begin
+      int first_flit;
+      first_flit = flits_seen[0] - 1;
+      while (flits_seen[0] < first_flit + 7) @(posedge clk);
+      repeat (30) @(posedge clk);
+      if (flits_seen[0] != first_flit + 7) fail($sformatf("%0d flits sent without credit returns", flits_seen[0] - first_flit));
+    end
+    if ((cfg_sent != 1) || (config_seen[0] != 0)) fail("configuration flit sent into a cluster");
+    credit_stall[0] = 1'b0;
+    while (cfg_sent < 2) @(posedge clk);
+    wait_idle();
+    check_clusters();
+    if ((config_seen[3] != 1) || (config_seen[0] != 1)) fail($sformatf("configuration flits seen %0d and %0d", config_seen[3], config_seen[0]));
+    check_frame(1'b1, 5'b00000, 1);
+    check_counts(1, 1, 0, 0, 0);
+    $display("frame 6: configuration flits done");
+
+    // a frame that is not admitted, then an empty frame that is
+    start_frame(9);
+    out_frame_setting = 16'd7;
+    c = '{px(10, 50, 1)};
+    record_queue.push_back(make_record(c, 0));
+    c = '{px(20, 50, 1), px(21, 50, 2), px(22, 51, 3)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    record_queue.push_back(frame_end_record(1'b0, 1'b1, 1'b0, 1'b0));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b0, 5'b11100, 2);
+    check_counts(2, 0, 0, 2, 0);
+    start_frame(10);
+    out_frame_setting = 16'd9;
+    record_queue.push_back(frame_end_record(1'b1, 1'b0, 1'b0, 1'b0));
+    wait_idle();
+    check_frame(1'b1, 5'b01000, 0);
+    check_counts(0, 0, 0, 0, 0);
+    $display("frames 9 and 10: admission done");
+
+    if (errors == 0) begin
+      $display("PASS classifier_tb");
+    end else begin
+      $error("FAIL classifier_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2_000_000;
+    $error("FAIL classifier_tb: time-out");
+    $finish;
+  end
+
+endmodule
