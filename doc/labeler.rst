@@ -1,0 +1,386 @@
+Labeler and stripe buffer
+=========================
+
+The labeler groups the above-threshold pixels of a frame into 8-connected
+clusters in a single pass. It takes one pixel pair in every cycle and never
+stalls. Labels are 0 to 255. The bounding box and the charge record of every
+label are held in two 256 x 32 two-port SRAMs, and every closed cluster leaves
+as one ``close_record_t`` on the closed-cluster FIFO. The union-based merging
+follows the connected-components section (3.1.3) of "OpenCL-Based Efficient
+HLS Implementation of Iterative Graph Algorithms on FPGA": a merge points one
+root at another, and every label in the equivalence table points straight at
+its root.
+
+In this note pair j of a row holds pixels 2j and 2j+1. ``a(x)`` is pixel x of
+the row above, as held in the row buffer: a valid bit and the label that its
+run was given. ``u0`` to ``u3`` are ``a(2j-1)`` to ``a(2j+2)``, the four
+pixels above that pair j can touch.
+
+Pipeline
+--------
+
+A pair that is on the labeler's ``pix_*`` inputs in cycle t moves through the
+stages below, one stage a cycle. Every stage carries a valid bit, so a cycle
+with ``pix_valid`` low is a bubble that flows down the pipeline like a pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - stage
+     - cycle
+     - work
+   * - S
+     - t
+     - frame, row and pair counters, threshold compare (value > threshold)
+   * - L
+     - t+1
+     - row buffer shift; ``u2`` and ``u3`` read from the row buffer and looked
+       up in the equivalence table (two 256:1 read ports)
+   * - B
+     - t+2
+     - bypass of ``u2`` and ``u3`` by the merges of cycles t and t+1
+   * - K
+     - t+3
+     - the one-cycle loop: bypass by the merge of cycle t+2, label choice,
+       merge decision, label allocation, row buffer write
+   * - X
+     - t+4
+     - label state table update, equivalence table rewrite, stripe word out,
+       record reads issued to the SRAMs
+   * - Y
+     - t+5
+     - SRAM read; ``*_rdata`` is registered at the macro
+   * - F
+     - t+6
+     - records folded; a flushed record is placed in the write history
+
+Row buffer and lookup
+---------------------
+
+The row buffer is a shift register of 128 entries of 18 bits: valid and label
+for pixel 2k+1, valid and label for pixel 2k. It shifts by one entry whenever
+a valid pair is in stage L, and a placeholder with both valid bits clear
+enters at entry 0. When pair j is in L, entry 127 holds pair j of the row
+above and entry 126 holds pair j+1, so ``u2`` is the high half of entry 127
+and ``u3`` the low half of entry 126. Stage K writes the pair's labels back
+into the entry that holds its placeholder, which is entry 0, 1 or 2
+depending on how many valid pairs are in stages B and L in that cycle.
+
+``u0`` and ``u1`` are not looked up again: they are the previous pair's
+``u2`` and ``u3``, carried in stage K. For pair 0, ``u0`` is invalid and
+``u1`` is the ``u3`` of pair 127 of the previous row, whose read naturally
+returns pixel 0 of the row just finished. In pair 127, ``u3`` is masked for the
+label choice but still carried. In row 0 all four are masked.
+
+Stage L reads ``eq[label]`` for ``u2`` and ``u3``. The equivalence table is
+256 x 8 flip-flops, and ``eq[n]`` always holds the root of label n.
+
+Bypass
+------
+
+A merge decided in stage K in cycle c is registered as ``merge1`` (valid,
+absorbed root, surviving root). In cycle c+1 every table entry equal to the
+absorbed root is rewritten to the surviving root, so a lookup in cycle c+2
+sees it. ``merge2`` is ``merge1`` one cycle later. The bypass step on a root
+r is: if the merge is valid and r equals its absorbed root, r becomes its
+surviving root.
+
+* Stage B applies ``merge2`` and then ``merge1`` to ``u2`` and ``u3``.
+* Stage K applies ``merge1`` to ``u2`` and ``u3``, and ``merge_last`` to the
+  carried ``u0`` and ``u1``. ``merge_last`` is the merge of the last valid
+  pair in stage K, held across bubbles, because the carried values were last
+  corrected in that pair's own cycle.
+
+A lookup in cycle c therefore reflects every merge decided up to cycle c-2,
+stage B adds cycles c-1 and c, and stage K adds cycle c+1, which is the
+cycle before its own.
+
+The one-cycle loop
+------------------
+
+Stage K keeps the state of the run that contains the pixel to the left,
+``run`` (a root ``run_root`` is open), ``run_miss`` (the run is treated as
+background) or neither. The run's root never changes while the run is open,
+because every merge absorbs the other root into the run's root.
+
+A valid pixel above that a joined pixel has touched always has the run's
+root after the bypass, and two valid pixels next to each other in the row
+above always have the same root. The choice therefore looks only at pixels
+above that the run has not touched yet, and the four pixels above a pair
+hold at most two separate runs. This gives at most one merge per pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - pixels
+     - root of the pair
+     - merge
+   * - p0 = 1, left pixel in ``run``
+     - ``run_root``
+     - ``c`` into ``run_root`` when ``c`` is valid and differs from it, where
+       ``c`` is ``u2`` if valid, else ``u3`` if p1 = 1
+   * - p0 = 1, no run on the left
+     - first valid root among ``u0``, ``u1``, ``u2``, and ``u3`` if p1 = 1;
+       a new label if none
+     - the second run into the first, if their roots differ; the second run
+       starts at ``u2`` (``u0`` valid, ``u1`` not) or at ``u3`` (p1 = 1,
+       ``u2`` not valid, ``u0`` or ``u1`` valid)
+   * - p0 = 0, p1 = 1
+     - first valid root among ``u1``, ``u2``, ``u3``; a new label if none
+     - ``u3`` into ``u1`` when ``u1`` valid, ``u2`` not, roots differ
+   * - left pixel in ``run_miss``, p0 = 1
+     - none, background
+     - none
+
+A run that needs a new label when none is free goes into ``run_miss``: all of
+its pixels are background, ``label_miss`` pulses once and the frame's label
+flag is set. A run that starts on a pixel above never misses.
+
+New labels come from ``next_label``, a register that always holds a free
+label when one exists. In every cycle it is refilled with the lowest-numbered
+free label other than itself and the label allocated in the cycle before,
+whose state only changes in stage X.
+
+The pair's joined flags, root and merge are registered at the end of K. The
+loop is therefore: bypass compare, first and second root selection, root
+compare, and the registers ``run_root``, ``merge1`` and ``merge_last``.
+
+Label states
+------------
+
+The state table holds, per label, a state, a ``touched`` bit and the frame
+parity of a pending close. It is updated in stage X from the registered
+outputs of stage K.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - state
+     - meaning and exit
+   * - FREE
+     - allocated by stage K, becomes ROOT in X
+   * - ROOT
+     - a cluster's root; ``touched`` is set in every row in which a pixel
+       joins it. At a row end a ROOT with ``touched`` clear becomes CLOSING;
+       at a frame end every ROOT becomes CLOSING
+   * - ABSORBED
+     - absorbed by a merge; its ``eq`` entry stays. It becomes ABSORBED_OLD
+       at the end of the merge row
+   * - ABSORBED_OLD
+     - becomes FREE at the next row end, without a record. No row buffer
+       entry can name it by then
+   * - CLOSING
+     - waits for the close reader, which frees it when it reads its record
+
+The row end is the stage X cycle of pair 127. Its pair is applied first, so
+a root touched by pair 127 does not close. ``touched`` is then cleared.
+
+A closing root has no pixel in the row that just ended, so no row buffer
+entry names it, and neither the loop nor a lookup can reach it again. Its
+label is freed as soon as its record is read.
+
+Record unit
+-----------
+
+A record is {x_min, x_max, y_min, y_max} in the bounding-box SRAM and
+{charge, count, x_first} in the charge SRAM, at the label's address. Every
+access reads or writes both SRAMs at one address. Folding two records takes
+the minimum and maximum of the box fields, the sum of charge and count
+saturating at 262,143 and 63, and the ``x_first`` of the record with the
+smaller ``y_min`` (the smaller ``x_first`` on a tie). The empty record has
+x_min = y_min = x_first = 255 and zeros elsewhere.
+
+The record unit keeps one delta: the pixels and absorbed records gathered
+for one root since that root was last written. A flag ``fresh`` marks a
+delta of a new label, whose SRAM word is stale. In stage X the delta root
+is compared with the pair's root:
+
+* The delta is flushed when a pair joins a different root or a new label,
+  and in the first cycle after the row's last pair in stage X, whether or
+  not a pair is there. A flush of a non-fresh delta reads the root's word in
+  X and writes the fold of word and delta in F; a fresh delta is written as
+  it is.
+* A merge reads the absorbed root's word in X. If the absorbed root is the
+  delta root being flushed, only one read is made and no write: the word and
+  the old delta are folded into the new delta.
+* In F the new delta is the fold of the kept delta (or the empty record),
+  the absorbed record and the pair's pixels.
+
+Flushed records wait in a write history of six entries, newest first, of
+which at most the three newest are still unwritten. Every word read from an
+SRAM is replaced in F by the newest history entry with the same label,
+which covers a read issued before a write of the same label. The match is
+made in stage Y against the history as it will stand in F (the entry that F
+writes in that cycle becomes entry 0), so stage F only selects.
+
+Folding uses {y_min, x_first} as one 16-bit key: the smallest key gives
+both fields of the result.
+
+Ports in stage X, in priority order:
+
+#. the pair's reads (flush and absorbed root), port B first, then port A;
+#. the oldest unwritten history entry, on a free port, one write a cycle;
+#. one close read on a port that is still free.
+
+Per pair there are at most two reads, and a pair with two reads is always
+followed by a pair with at most one read and no flush. The row-end flush can
+add one more such cycle. Writes are at most one per pair, so the history
+holds at most three unwritten entries. An assertion checks this bound.
+
+The worst case named in the plan, a row of one-pixel runs at every even
+pixel under runs at every odd pixel, keeps one root for the whole row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - cycle (stage X)
+     - port B
+     - port A
+   * - pair 0
+     - read of the flushed root of the previous row
+     - write or close read
+   * - pair j, 1 to 127
+     - read of the root absorbed at pixel 2j
+     - write or close read
+   * - after pair 127
+     - read of the delta root (row flush)
+     - close read
+
+Closing
+-------
+
+The close reader takes the lowest-numbered CLOSING label, oldest frame first,
+in any cycle with a free port, starting four cycles after a row end so that
+the row-end flush is already in the write history. It reads both SRAMs,
+frees the label in the same cycle, and two cycles later pushes the record,
+with the frame number of its frame, into the FIFO.
+
+The FIFO holds 16 records. A close record is pushed only while at least two
+entries are free; otherwise it is dropped and ``close_lost`` pulses. The one
+held entry is for frame-end records, which wait for space and are never
+dropped. The frame number is not stored: records leave in frame order and
+every frame ends with exactly one frame-end record, so ``close_data.frame``
+is the number of frame-end records popped since reset. Sixteen entries hold about a row of classifier work at tens of
+cycles per fitted cluster, and a record that waits longer is past the
+stripe buffer's window anyway.
+
+Frames
+------
+
+* ``pix_sof`` with ``pix_valid`` starts a frame at row 0, pair 0, samples
+  ``threshold`` for the whole frame and pulses ``frame_started``. The frame
+  number counts from 0 at the first ``pix_sof`` after reset. Pairs before the
+  first ``pix_sof`` are ignored.
+* The frame ends after pair 127 of row 255. Every ROOT closes, every
+  ABSORBED label is freed, and a frame-end entry {frame, flags} is queued.
+* Pairs after the end and before the next ``pix_sof`` are ignored and set
+  the long flag.
+* A ``pix_sof`` before the end cuts the frame short. In stage X of the new
+  frame's first pair every ROOT and ABSORBED label of the old frame is freed
+  without a record, the delta is dropped, and the frame-end entry has the
+  short flag. CLOSING labels, whose close came from complete rows, are still
+  reported.
+* The frame-end record (``frame_end`` = 1, the frame number, the four flags,
+  all record fields zero) is pushed when no label of that frame is CLOSING
+  or in the close read, and, for a frame that was not cut, either 128 cycles
+  after its last pair reaches stage X or when the next frame's first pair
+  does, so that a long frame is seen. A pair past the end that arrives after
+  that is ignored without setting ``long``. ``incomplete`` is set when a
+  close of the frame was dropped.
+
+Frames may follow each other with no idle cycle, so the closes of frame n
+overlap row 0 of frame n+1. A CLOSING label carries its frame's parity, and
+the frame-end queue holds two entries. An assertion checks that no third
+frame ends while two wait.
+
+Stripe buffer
+-------------
+
+Stage X writes the word {6'b0, joined flag of pixel 2j+1, joined flag of
+pixel 2j, pixel 2j+1, pixel 2j} for every pair of a frame, with
+``stripe_row`` = {frame[0], row}. The stripe buffer registers the write at
+its macros, so the word reaches SRAM (row mod 4), address 128 x ((row / 4)
+mod 2) + pair, one cycle later, and ``write_row`` follows with that word's
+row. Port B of each bank serves the classifier; ``rd_data`` is registered at
+the macro and valid two cycles after ``rd_en``.
+
+All SRAM enables are gated by ``mem_enable``. SRAM contents are never trusted
+after reset: a new label's first write is a fresh flush, and every read is of
+a label that was written before in the same frame.
+
+Checks
+------
+
+The unit bench (``tb/unit/labeler_tb.sv``) sends seven frames and labels
+each one again with a flood fill in the bench. Every record is compared
+field by field, keyed by y_min and x_first, and every stripe word, row and
+pair is compared. After each frame followed by idle cycles, all 256 labels
+must be FREE. The frames are:
+
+* the plan's worst case (one-pixel runs under every odd pixel, merging at
+  every even one) at two places, the shapes of review findings R1 and R11,
+  a U, a V, a comb and a full-scale blob that saturates charge and count,
+  over 3% noise;
+* 12% noise with ``threshold`` changed mid-frame, followed at once by
+* a frame cut in row 20 and one cut in row 3;
+* 5% noise with the classifier stalled for 3,000 cycles and 40 pairs past
+  the end, so records are dropped and ``incomplete`` and ``long`` are set;
+* 6% noise at a threshold of 300 with 30% bubbles in the pixel stream;
+* shapes that need the stage B bypass (on ``u2`` and on ``u3``), the write
+  history, and the late free of absorbed labels.
+
+Assertions in the RTL check that a merge absorbs a ROOT, that a new label
+was FREE, that the history never holds an unwritten entry beyond its third
+place, and that the frame-end queue never overflows.
+
+Results
+-------
+
+Runs made for this note, in the build folder of the labeler:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - result
+   * - bench, Verilator, seeds 1 to 8
+     - pass, about 14,000 records a seed
+   * - bench, Poppy, seed 1
+     - pass, 14,056 records
+   * - mutants (bypass in K on u2 and on the carried u1, bypass in B on u2
+       and on u3, no write-history forwarding, no row-end flush, no second
+       run at u2, absorbed labels freed one row early)
+     - all eight fail the bench; the two stage B mutants are caught by the
+       merge assertion
+   * - trial synthesis of the labeler alone (flow synthesis script, slow
+       1.08 V 125 C library, ideal clock, no derates), second run
+     - 36,890 cells, 7,883 registers, two SRAMs; worst slack +0.25 ns at
+       8 ns with 0.24 ns uncertainty
+
+Slow-corner library delay of the main paths in that run (OpenSTA on the
+synthesized netlist, wires by fan-out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - path
+     - delay
+   * - label loop, ``merge1_from`` to ``merge1_valid``
+     - 4.21 ns
+   * - lookup, row buffer to ``l_root``
+     - 2.49 ns
+   * - delta loop in stage F
+     - 4.75 ns
+   * - flushed record into the write history
+     - 7.27 ns, over the 6 ns aim
+
+Not yet done: no bench image exhausts the labels, so the ``label_miss``
+path has not run; the bound on unwritten history entries and on the
+frame-end queue rests on the argument above and on the assertions, not on
+a proof; the Murphi model of this pipeline is separate work.

@@ -1,0 +1,281 @@
+// Frame-end records, frame flags and the closed-cluster FIFO of the labeler.
+module labeler_close
+  import clf_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  // PAIR IN STAGE X
+  input  logic          x_valid,
+  input  logic          x_first,
+  input  logic          x_cut,
+  input  logic          x_row_last,
+  input  logic          x_frame_last,
+  input  logic          x_miss,
+  input  logic          x_long,         // pairs past the frame's end seen, aligned to stage X
+  // CLOSE READ
+  input  logic          close_any,
+  input  logic          close_inflight,
+  output logic          close_allow,
+  output logic          close_restrict,
+  output logic          close_parity,
+  // CLOSED RECORD FROM STAGE F
+  input  logic          record_valid,
+  input  logic [7:0]    record_x_min,
+  input  logic [7:0]    record_x_max,
+  input  logic [7:0]    record_y_min,
+  input  logic [7:0]    record_y_max,
+  input  logic [17:0]   record_charge,
+  input  logic [5:0]    record_count,
+  input  logic [7:0]    record_x_first,
+  // CLOSED CLUSTERS
+  output logic          close_valid,
+  input  logic          close_ready,
+  output close_record_t close_data,
+  output logic          close_lost
+);
+
+  localparam int DEPTH = 16;
+  localparam int HOLD_CYCLES = 128;      // a normal frame end waits this long for a late pair
+  localparam int CLOSE_WAIT = 4;         // cycles after a row end before the next close read
+
+  // FRAME IN STAGE X
+  logic        frame_started;
+  logic [15:0] frame;
+  logic        label_flag;
+  logic        incomplete_flag;
+
+  // FRAME-END QUEUE
+  // Entry 0 is the oldest.
+  typedef struct packed {
+    logic        valid;
+    logic        released;               // no pair of the frame can still come
+    logic [15:0] frame;
+    logic        short_frame;
+    logic        long_frame;
+    logic        label_miss;
+    logic        incomplete;
+  } frame_end_t;
+
+  frame_end_t [1:0] ends;
+  frame_end_t [1:0] ends_next;
+  logic [6:0]       hold_count;
+  logic [2:0]       close_wait;
+
+  // FIFO
+  // The frame number is not stored: records leave in frame order and every
+  // frame ends with exactly one frame-end record, so a count of those gives it.
+  typedef struct packed {
+    logic        frame_end;
+    logic [7:0]  x_min;                  // {short, long, label, incomplete} in a frame-end entry
+    logic [7:0]  x_max;
+    logic [7:0]  y_min;
+    logic [7:0]  y_max;
+    logic [17:0] charge;
+    logic [5:0]  count;
+    logic [7:0]  x_first;
+  } entry_t;
+
+  entry_t [DEPTH-1:0] fifo;
+  logic [15:0] out_frame;
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [4:0] count;
+
+  // CLOSE CONTROL
+  assign close_restrict = ends[0].valid;
+  assign close_parity = ends[0].frame[0];
+  assign close_allow = close_any & close_wait == 3'd0;
+
+  // FIFO WRITE SELECTION
+  logic          pop;
+  logic          record_push;
+  logic          record_drop;
+  logic          end_push;
+  entry_t        record;
+  entry_t        end_record;
+  entry_t        head;
+
+  assign pop = close_valid & close_ready;
+  assign record_push = record_valid & count < 5'(DEPTH - 1);
+  assign record_drop = record_valid & ~record_push;
+  assign end_push = ends[0].valid & ends[0].released & ~close_any & ~close_inflight & ~record_valid
+                    & count < 5'(DEPTH);
+
+  always_comb begin
+    record.frame_end = 1'b0;
+    record.x_min = record_x_min;
+    record.x_max = record_x_max;
+    record.y_min = record_y_min;
+    record.y_max = record_y_max;
+    record.charge = record_charge;
+    record.count = record_count;
+    record.x_first = record_x_first;
+  end
+
+  always_comb begin
+    end_record = '0;
+    end_record.frame_end = 1'b1;
+    end_record.x_min = {4'd0, ends[0].short_frame, ends[0].long_frame, ends[0].label_miss, ends[0].incomplete};
+  end
+
+  // FIFO STORAGE
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      fifo[write_pointer] <= record;
+    end else if (end_push) begin
+      fifo[write_pointer] <= end_record;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      count <= 5'd0;
+      close_lost <= 1'b0;
+      out_frame <= 16'd0;
+    end else begin
+      if (pop && head.frame_end) begin
+        out_frame <= out_frame + 16'd1;
+      end
+      if (record_push || end_push) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count <= count + {4'd0, record_push | end_push} - {4'd0, pop};
+      close_lost <= record_drop;
+    end
+  end
+
+  assign close_valid = count != 5'd0;
+  assign head = fifo[read_pointer];
+
+  always_comb begin
+    close_data = '0;
+    close_data.frame_end = head.frame_end;
+    close_data.frame = out_frame;
+    if (head.frame_end) begin
+      close_data.short_frame = head.x_min[3];
+      close_data.long_frame = head.x_min[2];
+      close_data.label_miss = head.x_min[1];
+      close_data.incomplete = head.x_min[0];
+    end else begin
+      close_data.x_min = head.x_min;
+      close_data.x_max = head.x_max;
+      close_data.y_min = head.y_min;
+      close_data.y_max = head.y_max;
+      close_data.charge = head.charge;
+      close_data.count = head.count;
+      close_data.x_first = head.x_first;
+    end
+  end
+
+  // FRAME FLAGS
+  logic end_create;
+  logic end_create_short;
+  logic end_release;
+
+  assign end_create = x_valid & ((x_first & x_cut) | x_frame_last);
+  assign end_create_short = x_first & x_cut;
+  assign end_release = (x_valid & x_first & ~x_cut) | hold_count == 7'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_started <= 1'b0;
+      frame <= 16'd0;
+      label_flag <= 1'b0;
+      incomplete_flag <= 1'b0;
+    end else begin
+      if (x_valid && x_first) begin
+        frame_started <= 1'b1;
+        frame <= frame_started ? frame + 16'd1 : 16'd0;
+      end
+      if (end_create || (x_valid && x_first)) begin
+        label_flag <= x_valid & x_miss & ~x_frame_last;
+        incomplete_flag <= 1'b0;
+      end else begin
+        if (x_valid && x_miss) begin
+          label_flag <= 1'b1;
+        end
+        if (record_drop && !ends[0].valid) begin
+          incomplete_flag <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // HOLD AND CLOSE WAIT
+  // Close reads wait after a row end until the row-end flush is in the write history.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= 7'd0;
+      close_wait <= 3'd0;
+    end else begin
+      if (x_valid && x_frame_last) begin
+        hold_count <= 7'(HOLD_CYCLES - 1);
+      end else if (end_release) begin
+        hold_count <= 7'd0;
+      end else if (hold_count != 7'd0) begin
+        hold_count <= hold_count - 7'd1;
+      end
+      if (x_valid && (x_row_last || x_first)) begin
+        close_wait <= 3'(CLOSE_WAIT);
+      end else if (close_wait != 3'd0) begin
+        close_wait <= close_wait - 3'd1;
+      end
+    end
+  end
+
+  // END QUEUE
+  frame_end_t created;
+
+  always_comb begin
+    created.valid = 1'b1;
+    created.released = end_create_short;
+    created.frame = frame;
+    created.short_frame = end_create_short;
+    created.long_frame = 1'b0;
+    created.label_miss = label_flag | (x_miss & x_frame_last);
+    created.incomplete = incomplete_flag | (record_drop & ~ends[0].valid);
+  end
+
+  always_comb begin
+    ends_next = ends;
+    for (int i = 0; i < 2; i++) begin
+      if (ends[i].valid && !ends[i].released) begin
+        ends_next[i].long_frame = ends[i].long_frame | x_long;
+        ends_next[i].released = end_release;
+      end
+    end
+    if (record_drop && ends[0].valid) begin
+      ends_next[0].incomplete = 1'b1;
+    end
+    if (end_push) begin
+      ends_next[0] = ends_next[1];
+      ends_next[1] = '0;
+    end
+    if (end_create) begin
+      if (ends_next[0].valid) begin
+        ends_next[1] = created;
+      end else begin
+        ends_next[0] = created;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ends <= '0;
+    end else begin
+      ends <= ends_next;
+    end
+  end
+
+  // CHECKS
+  end_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    end_create |-> !ends[1].valid || end_push)
+    else $error("labeler: a third frame ended while two frame-end records wait");
+
+endmodule

@@ -1,0 +1,180 @@
+// Label state table, free label choice and close candidate of the labeler.
+module labeler_labels (
+  input  logic       clk,
+  input  logic       rst_n,
+  // PAIR IN STAGE X
+  input  logic       x_valid,
+  input  logic       x_join,
+  input  logic [7:0] x_root,
+  input  logic       x_new,
+  input  logic       x_merge,
+  input  logic [7:0] x_absorbed,
+  input  logic       x_row_last,
+  input  logic       x_frame_last,
+  input  logic       x_cut,            // first pair of a frame that cut the previous one short
+  input  logic       x_parity,         // frame[0] of the pair
+  // NEW LABEL
+  input  logic       next_taken,
+  output logic       next_valid,
+  output logic [7:0] next_label,
+  // CLOSE
+  input  logic       close_restrict,   // serve only closes of close_parity
+  input  logic       close_parity,
+  output logic       close_any,
+  output logic [7:0] close_pick,
+  input  logic       close_take
+);
+
+  typedef enum logic [2:0] {
+    FREE = 3'd0,
+    ROOT = 3'd1,
+    ABSORBED = 3'd2,
+    ABSORBED_OLD = 3'd3,
+    CLOSING = 3'd4
+  } label_state_t;
+
+  label_state_t [255:0] state;
+  logic [255:0] touched;
+  logic [255:0] parity;                  // frame parity of a CLOSING label
+
+  // STATE UPDATE
+  // Order within a cycle: cut, the pair itself, row end, close.
+  label_state_t [255:0] state_next;
+  logic [255:0] touched_next;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      state_next[i] = state[i];
+      touched_next[i] = touched[i];
+
+      if (x_valid && x_cut) begin
+        if (state[i] != CLOSING) begin
+          state_next[i] = FREE;
+        end
+        touched_next[i] = 1'b0;
+      end
+
+      if (x_valid && x_join && x_root == 8'(i)) begin
+        if (x_new) begin
+          state_next[i] = ROOT;
+        end
+        touched_next[i] = 1'b1;
+      end
+      if (x_valid && x_merge && x_absorbed == 8'(i)) begin
+        state_next[i] = ABSORBED;
+      end
+
+      if (x_valid && x_row_last) begin
+        if (x_frame_last) begin
+          if (state_next[i] == ROOT) begin
+            state_next[i] = CLOSING;
+          end else if (state_next[i] != CLOSING) begin
+            state_next[i] = FREE;
+          end
+        end else begin
+          if (state_next[i] == ROOT && !touched_next[i]) begin
+            state_next[i] = CLOSING;
+          end else if (state_next[i] == ABSORBED_OLD) begin
+            state_next[i] = FREE;
+          end else if (state_next[i] == ABSORBED) begin
+            state_next[i] = ABSORBED_OLD;
+          end
+        end
+        touched_next[i] = 1'b0;
+      end
+
+      if (close_take && close_pick == 8'(i)) begin
+        state_next[i] = FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 256; i++) begin
+        state[i] <= FREE;
+      end
+      touched <= '0;
+    end else begin
+      state <= state_next;
+      touched <= touched_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 256; i++) begin
+      if (state[i] != CLOSING && state_next[i] == CLOSING) begin
+        parity[i] <= x_parity;
+      end
+    end
+  end
+
+  // FREE LABEL CHOICE
+  // The label allocated in the cycle before is still FREE here, so it is left out.
+  logic [255:0] free_vector;
+  logic         free_found;
+  logic [7:0]   free_first;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      free_vector[i] = state[i] == FREE;
+    end
+    if (next_valid) begin
+      free_vector[next_label] = 1'b0;
+    end
+    if (x_valid && x_new) begin
+      free_vector[x_root] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    free_found = 1'b0;
+    free_first = 8'd0;
+    for (int i = 255; i >= 0; i--) begin
+      if (free_vector[i]) begin
+        free_found = 1'b1;
+        free_first = 8'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_label <= 8'd0;
+    end else if (!next_valid || next_taken) begin
+      next_valid <= free_found;
+      next_label <= free_first;
+    end
+  end
+
+  // CLOSE CANDIDATE
+  logic [255:0] close_vector;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      close_vector[i] = state[i] == CLOSING && (!close_restrict || parity[i] == close_parity);
+    end
+  end
+
+  always_comb begin
+    close_any = 1'b0;
+    close_pick = 8'd0;
+    for (int i = 255; i >= 0; i--) begin
+      if (close_vector[i]) begin
+        close_any = 1'b1;
+        close_pick = 8'(i);
+      end
+    end
+  end
+
+  // CHECKS
+  merge_of_root: assert property (@(posedge clk) disable iff (!rst_n)
+    x_valid && x_merge |-> state[x_absorbed] == ROOT)
+    else $error("labeler: merge absorbs label %0d, which is not a root", x_absorbed);
+
+  allocation_of_free: assert property (@(posedge clk) disable iff (!rst_n)
+    x_valid && x_new |-> state[x_root] == FREE)
+    else $error("labeler: label %0d allocated while in use", x_root);
+
+endmodule

@@ -1,0 +1,329 @@
+// Row buffer, equivalence table and the one-cycle label choice of the labeler.
+module labeler_loop (
+  input  logic       clk,
+  input  logic       rst_n,
+  // PAIR IN STAGE L
+  input  logic       s_valid,
+  input  logic       s_row_first,      // row 0 of a frame
+  input  logic       s_pair_first,     // pair 0 of a row
+  input  logic       s_pair_last,      // pair 127 of a row
+  input  logic       s_above0,         // pixel 2j above threshold
+  input  logic       s_above1,         // pixel 2j+1 above threshold
+  // NEW LABEL
+  input  logic       next_valid,
+  input  logic [7:0] next_label,
+  output logic       next_taken,
+  // PAIR IN STAGE X
+  output logic       x_valid,
+  output logic       x_join0,          // pixel 2j joined a cluster
+  output logic       x_join1,
+  output logic [7:0] x_root,
+  output logic       x_new,            // x_root was allocated by this pair
+  output logic       x_merge,
+  output logic [7:0] x_absorbed,       // merged into x_root
+  output logic       x_miss            // a run found no free label
+);
+
+  localparam int ENTRIES = 128;
+
+  // ROW BUFFER
+  // Entry: {valid 2j+1, label 2j+1, valid 2j, label 2j}.
+  logic [ENTRIES-1:0]      row_valid_high;
+  logic [ENTRIES-1:0]      row_valid_low;
+  logic [ENTRIES-1:0][7:0] row_label_high;
+  logic [ENTRIES-1:0][7:0] row_label_low;
+
+  // EQUIVALENCE TABLE
+  logic [255:0][7:0] equivalence;
+
+  // STAGE B REGISTERS
+  logic       l_valid;
+  logic       l_row_first;
+  logic       l_pair_first;
+  logic       l_pair_last;
+  logic       l_above0;
+  logic       l_above1;
+  logic       l_valid2;
+  logic       l_valid3;
+  logic [7:0] l_root2;
+  logic [7:0] l_root3;
+
+  // STAGE K REGISTERS
+  logic       b_valid;
+  logic       b_row_first;
+  logic       b_pair_first;
+  logic       b_pair_last;
+  logic       b_above0;
+  logic       b_above1;
+  logic       b_valid2;
+  logic       b_valid3;
+  logic [7:0] b_root2;
+  logic [7:0] b_root3;
+
+  // LOOP STATE
+  logic       run_active;                // the left pixel joined run_root
+  logic       run_miss;                  // the left pixel is in a run without a label
+  logic [7:0] run_root;
+  logic       carry_valid0;              // u0 and u1 of the next pair
+  logic       carry_valid1;
+  logic [7:0] carry_root0;
+  logic [7:0] carry_root1;
+  logic       merge1_valid;              // merge of the previous cycle
+  logic [7:0] merge1_from;
+  logic [7:0] merge1_to;
+  logic       merge2_valid;              // merge of two cycles ago
+  logic [7:0] merge2_from;
+  logic [7:0] merge2_to;
+  logic       last_valid;                // merge of the last valid pair
+  logic [7:0] last_from;
+  logic [7:0] last_to;
+
+  function automatic logic [7:0] bypass(input logic [7:0] root, input logic valid,
+                                        input logic [7:0] from, input logic [7:0] to);
+    return (valid && root == from) ? to : root;
+  endfunction
+
+  // STAGE L: LOOKUP
+  logic       read_valid2;
+  logic       read_valid3;
+  logic [7:0] read_label2;
+  logic [7:0] read_label3;
+
+  assign read_valid2 = row_valid_high[ENTRIES-1];
+  assign read_label2 = row_label_high[ENTRIES-1];
+  assign read_valid3 = row_valid_low[ENTRIES-2];
+  assign read_label3 = row_label_low[ENTRIES-2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_valid <= 1'b0;
+    end else begin
+      l_valid <= s_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l_row_first <= s_row_first;
+    l_pair_first <= s_pair_first;
+    l_pair_last <= s_pair_last;
+    l_above0 <= s_above0;
+    l_above1 <= s_above1;
+    l_valid2 <= read_valid2;
+    l_valid3 <= read_valid3;
+    l_root2 <= equivalence[read_label2];
+    l_root3 <= equivalence[read_label3];
+  end
+
+  // STAGE B: BYPASS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= l_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_row_first <= l_row_first;
+    b_pair_first <= l_pair_first;
+    b_pair_last <= l_pair_last;
+    b_above0 <= l_above0;
+    b_above1 <= l_above1;
+    b_valid2 <= l_valid2;
+    b_valid3 <= l_valid3;
+    b_root2 <= bypass(bypass(l_root2, merge2_valid, merge2_from, merge2_to), merge1_valid, merge1_from, merge1_to);
+    b_root3 <= bypass(bypass(l_root3, merge2_valid, merge2_from, merge2_to), merge1_valid, merge1_from, merge1_to);
+  end
+
+  // STAGE K: LABEL CHOICE
+  logic       valid0;
+  logic       valid1;
+  logic       valid2;
+  logic       valid3;
+  logic [7:0] root0;
+  logic [7:0] root1;
+  logic [7:0] root2;
+  logic [7:0] root3;
+
+  assign root0 = bypass(carry_root0, last_valid, last_from, last_to);
+  assign root1 = bypass(carry_root1, last_valid, last_from, last_to);
+  assign root2 = bypass(b_root2, merge1_valid, merge1_from, merge1_to);
+  assign root3 = bypass(b_root3, merge1_valid, merge1_from, merge1_to);
+  assign valid0 = carry_valid0 & ~b_pair_first & ~b_row_first;
+  assign valid1 = carry_valid1 & ~b_row_first;
+  assign valid2 = b_valid2 & ~b_row_first;
+  assign valid3 = b_valid3 & ~b_row_first & ~b_pair_last;
+
+  // Run continuing from the left pixel: only u2, or u3 through pixel 2j+1, is new.
+  logic       left_run;
+  logic       left_miss;
+  logic       continue_valid;
+  logic [7:0] continue_root;
+
+  assign left_run = run_active & ~b_pair_first;
+  assign left_miss = run_miss & ~b_pair_first;
+  assign continue_valid = valid2 | (b_above1 & valid3);
+  assign continue_root = valid2 ? root2 : root3;
+
+  // Run starting at pixel 2j.
+  logic       start0_first_valid;
+  logic [7:0] start0_first_root;
+  logic       start0_second_valid;
+  logic [7:0] start0_second_root;
+  logic       start0_second_at2;
+
+  assign start0_first_valid = valid0 | valid1 | valid2 | (b_above1 & valid3);
+  assign start0_first_root = valid0 ? root0 : valid1 ? root1 : valid2 ? root2 : root3;
+  assign start0_second_at2 = valid0 & ~valid1 & valid2;
+  assign start0_second_valid = start0_second_at2 | (b_above1 & valid3 & ~valid2 & (valid0 | valid1));
+  assign start0_second_root = start0_second_at2 ? root2 : root3;
+
+  // Run starting at pixel 2j+1.
+  logic       start1_first_valid;
+  logic [7:0] start1_first_root;
+  logic       start1_second_valid;
+
+  assign start1_first_valid = valid1 | valid2 | valid3;
+  assign start1_first_root = valid1 ? root1 : valid2 ? root2 : root3;
+  assign start1_second_valid = valid1 & ~valid2 & valid3;
+
+  // Decision.
+  logic       start;
+  logic       start_first_valid;
+  logic [7:0] start_first_root;
+  logic       start_second_valid;
+  logic [7:0] start_second_root;
+  logic       joined;
+  logic       join0;
+  logic       join1;
+  logic [7:0] root;
+  logic       allocate;
+  logic       miss;
+  logic       merge_candidate;
+  logic       merge;
+  logic [7:0] absorbed;
+
+  assign start = b_above0 ? ~left_run & ~left_miss : b_above1;
+  assign start_first_valid = b_above0 ? start0_first_valid : start1_first_valid;
+  assign start_first_root = b_above0 ? start0_first_root : start1_first_root;
+  assign start_second_valid = b_above0 ? start0_second_valid : start1_second_valid;
+  assign start_second_root = b_above0 ? start0_second_root : root3;
+
+  assign allocate = start & ~start_first_valid & next_valid;
+  assign miss = start & ~start_first_valid & ~next_valid;
+  assign joined = b_above0 ? left_run | (start & ~miss) : start & ~miss;
+  assign join0 = b_above0 & joined;
+  assign join1 = b_above1 & joined;
+
+  always_comb begin
+    if (b_above0 && left_run) begin
+      root = run_root;
+      merge_candidate = continue_valid && continue_root != run_root;
+      absorbed = continue_root;
+    end else if (start_first_valid) begin
+      root = start_first_root;
+      merge_candidate = start_second_valid && start_second_root != start_first_root;
+      absorbed = start_second_root;
+    end else begin
+      root = next_label;
+      merge_candidate = 1'b0;
+      absorbed = start_second_root;
+    end
+  end
+
+  assign merge = joined & merge_candidate;
+  assign next_taken = b_valid & allocate;
+
+  // LOOP REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_active <= 1'b0;
+      run_miss <= 1'b0;
+      merge1_valid <= 1'b0;
+      merge2_valid <= 1'b0;
+      last_valid <= 1'b0;
+      x_valid <= 1'b0;
+    end else begin
+      if (b_valid) begin
+        run_active <= b_above1 & joined;
+        run_miss <= b_above1 & (miss | (b_above0 & left_miss));
+        last_valid <= merge;
+      end
+      merge1_valid <= b_valid & merge;
+      merge2_valid <= merge1_valid;
+      x_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      run_root <= root;
+      carry_valid0 <= b_valid2;
+      carry_valid1 <= b_valid3;
+      carry_root0 <= root2;
+      carry_root1 <= root3;
+      last_from <= absorbed;
+      last_to <= root;
+    end
+    merge1_from <= absorbed;
+    merge1_to <= root;
+    merge2_from <= merge1_from;
+    merge2_to <= merge1_to;
+    x_join0 <= join0;
+    x_join1 <= join1;
+    x_root <= root;
+    x_new <= allocate;
+    x_merge <= merge;
+    x_absorbed <= absorbed;
+    x_miss <= miss;
+  end
+
+  // ROW BUFFER SHIFT AND WRITE
+  // The pair in K finds its placeholder one entry further for every valid pair behind it in B and L.
+  logic [1:0] write_index;
+
+  assign write_index = {1'b0, l_valid} + {1'b0, s_valid};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_valid_high <= '0;
+      row_valid_low <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (b_valid && i == int'(write_index)) begin
+          row_valid_high[i] <= join1;
+          row_valid_low[i] <= join0;
+        end else if (s_valid) begin
+          row_valid_high[i] <= (i == 0) ? 1'b0 : row_valid_high[i-1];
+          row_valid_low[i] <= (i == 0) ? 1'b0 : row_valid_low[i-1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (b_valid && i == int'(write_index)) begin
+        row_label_high[i] <= root;
+        row_label_low[i] <= root;
+      end else if (s_valid && i > 0) begin
+        row_label_high[i] <= row_label_high[i-1];
+        row_label_low[i] <= row_label_low[i-1];
+      end
+    end
+  end
+
+  // EQUIVALENCE TABLE UPDATE
+  // A merge rewrites every entry that points at the absorbed root one cycle
+  // after the loop, to keep the table's comparators out of the loop.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 256; i++) begin
+      if (x_valid && x_new && x_root == 8'(i)) begin
+        equivalence[i] <= 8'(i);
+      end else if (merge1_valid && equivalence[i] == merge1_from) begin
+        equivalence[i] <= merge1_to;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,9 @@
+-Irtl
+rtl/clf_pkg.sv
+rtl/sram_2p_256x32.sv
+rtl/labeler_loop.sv
+rtl/labeler_labels.sv
+rtl/labeler_record.sv
+rtl/labeler_close.sv
+rtl/labeler.sv
+tb/unit/labeler_tb.sv
