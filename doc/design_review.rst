@@ -90,7 +90,9 @@ First review
    * - R11
      - The row buffer has no background code, and labels return a row late.
      - medium
-     - 18-bit row-buffer entries with a valid bit; closed labels freed at close.
+     - Row-buffer entries with a valid bit for each pixel (one label serves
+       both pixels of a pair, because both always take the pair's root);
+       closed labels freed at close.
      - labeler Murphi model; ``+test=limits`` (dot grid)
    * - R12
      - The 18-bit charge wraps on large clusters.

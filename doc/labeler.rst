@@ -35,8 +35,9 @@ with ``pix_valid`` low is a bubble that flows down the pipeline like a pair.
      - frame, row and pair counters, threshold compare (value > threshold)
    * - L
      - t+1
-     - row buffer shift; ``u2`` and ``u3`` read from the row buffer and looked
-       up in the equivalence table (two 256:1 read ports)
+     - row buffer shift; ``u3`` read from the row buffer and looked up in the
+       equivalence table (one 256:1 read port); ``u2`` taken from the lookup
+       of the cycle before
    * - B
      - t+2
      - bypass of ``u2`` and ``u3`` by the merges of cycles t and t+1
@@ -50,7 +51,8 @@ with ``pix_valid`` low is a bubble that flows down the pipeline like a pair.
        record reads issued to the SRAMs
    * - Y
      - t+5
-     - SRAM read; ``*_rdata`` is registered at the macro
+     - SRAM read; ``*_rdata`` is registered at the macro; each read's label is
+       looked up in the write history
    * - F
      - t+6
      - records folded; a flushed record is placed in the write history
@@ -58,14 +60,16 @@ with ``pix_valid`` low is a bubble that flows down the pipeline like a pair.
 Row buffer and lookup
 ---------------------
 
-The row buffer is a shift register of 128 entries of 18 bits: valid and label
-for pixel 2k+1, valid and label for pixel 2k. It shifts by one entry whenever
-a valid pair is in stage L, and a placeholder with both valid bits clear
-enters at entry 0. When pair j is in L, entry 127 holds pair j of the row
-above and entry 126 holds pair j+1, so ``u2`` is the high half of entry 127
-and ``u3`` the low half of entry 126. Stage K writes the pair's labels back
-into the entry that holds its placeholder, which is entry 0, 1 or 2
-depending on how many valid pairs are in stages B and L in that cycle.
+The row buffer is a shift register of 128 entries of 10 bits: a valid bit for
+pixel 2k+1, a valid bit for pixel 2k and one label. Both pixels of a pair are
+always written with the pair's root, so one label serves both. The buffer
+shifts by one entry whenever a valid pair is in stage L, and a placeholder
+with both valid bits clear enters at entry 0. When pair j is in L, entry 127
+holds pair j of the row above and entry 126 holds pair j+1, so ``u2`` is the
+high half of entry 127 and ``u3`` the low half of entry 126. Stage K writes
+the pair's label back into the entry that holds its placeholder, which is
+entry 0, 1 or 2 depending on how many valid pairs are in stages B and L in
+that cycle.
 
 ``u0`` and ``u1`` are not looked up again: they are the previous pair's
 ``u2`` and ``u3``, carried in stage K. For pair 0, ``u0`` is invalid and
@@ -73,8 +77,16 @@ depending on how many valid pairs are in stages B and L in that cycle.
 returns pixel 0 of the row just finished. In pair 127, ``u3`` is masked for the
 label choice but still carried. In row 0 all four are masked.
 
-Stage L reads ``eq[label]`` for ``u2`` and ``u3``. The equivalence table is
-256 x 8 flip-flops, and ``eq[n]`` always holds the root of label n.
+Stage L reads ``eq[label]`` for ``u3`` only. The equivalence table is
+256 x 8 flip-flops, and ``eq[n]`` always holds the root of label n. When a
+valid pair has just moved into L, entry 127 holds what entry 126 held in the
+cycle before, so the root of ``u2`` is the ``u3`` root looked up in that
+cycle. After a bubble entry 127 is unchanged and the ``u2`` root of that
+cycle is kept. Either is corrected by ``merge2`` (defined below), the merge
+that rewrote the table in between, so the result equals a lookup made in this
+cycle. Entries 126 and 127 never name
+a label that is being allocated, so the table's reset of a new label's entry
+needs no such correction.
 
 Bypass
 ------
@@ -212,9 +224,13 @@ is compared with the pair's root:
 Flushed records wait in a write history of six entries, newest first, of
 which at most the three newest are still unwritten. Every word read from an
 SRAM is replaced in F by the newest history entry with the same label,
-which covers a read issued before a write of the same label. The match is
-made in stage Y against the history as it will stand in F (the entry that F
-writes in that cycle becomes entry 0), so stage F only selects.
+which covers a read issued before a write of the same label. Stage Y looks
+the label up in the history as it stands in Y and registers the newest
+matching record. It also flags a match with the record that F writes in the
+same cycle, which is entry 0 when the read reaches F and takes precedence.
+Stage F therefore chooses among three registered sources (that entry, the
+registered record and the SRAM word) before it folds, which keeps the path
+from a flushed record into the history within the cycle.
 
 Folding uses {y_min, x_first} as one 16-bit key: the smallest key gives
 both fields of the result.
@@ -297,6 +313,27 @@ overlap row 0 of frame n+1. A CLOSING label carries its frame's parity, and
 the frame-end queue holds two entries. An assertion checks that no third
 frame ends while two wait.
 
+Running out of labels
+---------------------
+
+A label is in use while its cluster is open, until the row end after its
+merge row when it was absorbed, and until the close reader takes it when it
+closes. We found no image that uses up the 256 labels while the classifier
+takes records, and expect none. A run takes a new label only where three
+pixels above its first pixel are background, so at most 64 runs a row take one unless the row above
+is empty, and the close reader frees one label in every cycle that leaves a
+port free, which every pair that allocates does (a new label's first flush
+is a write without a read). The densest patterns we ran peaked at 130 labels
+in use (probe run in the results below).
+
+Labels do run out when closes are held. While the frame-end record of a
+frame waits for space in a full FIFO, the close reader serves only that
+frame, so the closing labels of the next frame stay CLOSING. A checkerboard
+of dots (x = 0 mod 4 on even rows, x = 2 mod 4 on odd rows) allocates 64
+labels a row and closes each of them one row later, so it uses all 256 in
+row 4, and every run that starts after that is background until the FIFO
+drains.
+
 Stripe buffer
 -------------
 
@@ -315,7 +352,7 @@ a label that was written before in the same frame.
 Checks
 ------
 
-The unit bench (``tb/unit/labeler_tb.sv``) sends seven frames and labels
+The unit bench (``tb/unit/labeler_tb.sv``) sends eleven frames and labels
 each one again with a flood fill in the bench. Every record is compared
 field by field, keyed by y_min and x_first, and every stripe word, row and
 pair is compared. After each frame followed by idle cycles, all 256 labels
@@ -330,8 +367,25 @@ must be FREE. The frames are:
 * 5% noise with the classifier stalled for 3,000 cycles and 40 pairs past
   the end, so records are dropped and ``incomplete`` and ``long`` are set;
 * 6% noise at a threshold of 300 with 30% bubbles in the pixel stream;
-* shapes that need the stage B bypass (on ``u2`` and on ``u3``), the write
-  history, and the late free of absorbed labels.
+* shapes that need the stage B bypass (on ``u2`` and on ``u3``), the
+  correction of ``u2`` by ``merge2`` in stage L (a U absorbed four pairs
+  before its other leg is the only pixel above a run), the write history,
+  and the late free of absorbed labels;
+* 5% noise with the classifier stopped from row 200, a frame cut in row 10
+  whose end record then waits, and the checkerboard of dots described above,
+  which runs out of labels in row 4 until the classifier resumes in row 40.
+  In this frame records are counted but not matched. The bench checks that a
+  run is never partly background, that every run written to the stripe
+  buffer without flags matches one ``label_miss`` pulse, that the frame-end
+  record carries the ``label`` flag, and that all labels are FREE after the
+  frame. The frame that follows is checked record by record.
+
+The stripe buffer is connected to the labeler's write port. Every bank is
+read at a random address in half of the cycles, and ``rd_data`` is compared
+two cycles after ``rd_en`` with a model of the four banks that takes each
+word one cycle after ``stripe_we``. ``write_row`` must name the row of the
+word that reached the macro in the cycle before. A read of the word that
+reaches the macro in the same cycle is not checked.
 
 Assertions in the RTL check that a merge absorbs a ROOT, that a new label
 was FREE, that the history never holds an unwritten entry beyond its third
@@ -340,7 +394,10 @@ place, and that the frame-end queue never overflows.
 Results
 -------
 
-Runs made for this note, in the build folder of the labeler:
+Runs made for this revision, in the labeler's build folder. The trial
+synthesis uses the flow's synthesis script with the slow 1.08 V 125 C
+library and an ideal clock, with no derates, on the labeler alone and on each
+sub-module alone.
 
 .. list-table::
    :header-rows: 1
@@ -349,38 +406,98 @@ Runs made for this note, in the build folder of the labeler:
    * - run
      - result
    * - bench, Verilator, seeds 1 to 8
-     - pass, about 14,000 records a seed
-   * - bench, Poppy, seed 1
-     - pass, 14,056 records
-   * - mutants (bypass in K on u2 and on the carried u1, bypass in B on u2
-       and on u3, no write-history forwarding, no row-end flush, no second
-       run at u2, absorbed labels freed one row early)
-     - all eight fail the bench; the two stage B mutants are caught by the
-       merge assertion
-   * - trial synthesis of the labeler alone (flow synthesis script, slow
-       1.08 V 125 C library, ideal clock, no derates), second run
-     - 36,890 cells, 7,883 registers, two SRAMs; worst slack +0.25 ns at
-       8 ns with 0.24 ns uncertainty
+     - pass, 18,500 to 18,800 records and about 564,000 stripe buffer reads a
+       seed; seed 1 misses 2,306 runs for want of a label in the
+       checkerboard frame
+   * - bench, four-state simulator (see tools), seed 1
+     - pass, 18,757 records and 563,890 stripe buffer reads
+   * - mutants, seed 1: no ``label_miss`` pulse, no frame ``label`` flag,
+       stripe bank address from row bit 1, stripe read data not registered,
+       ``write_row`` one cycle early, no forwarding of the entry that F
+       writes, ``u2`` not corrected by ``merge2`` in stage L, ``u2`` taken
+       from the last ``u3`` after a bubble, classifier never stopped, and
+       four from the previous revision (stage B bypass on ``u2``, stage K
+       bypass on ``u2``, no row-end flush, absorbed labels freed one row
+       early)
+     - all thirteen fail the bench, the stage B mutant by the merge
+       assertion; the ``merge2`` mutant passed until the U shape of rows 80
+       to 82 was added to the hazard frame
+   * - probe of image patterns (not part of the bench): checkerboard of dots,
+       staircase of two-pixel runs, teeth and runs, dots merging at every
+       pixel, columns beside a checkerboard, a checkerboard in the last rows
+     - at most 130 labels in use, no label miss
+   * - trial synthesis, 8 ns clock, 0.24 ns uncertainty
+     - 33,157 cells and 7,039 registers (before: 36,890 and 7,883)
+   * - trial synthesis, 6.4 ns clock, 0.24 ns uncertainty, so that synthesis
+       aims at the 6 ns budget
+     - 33,440 cells, worst slack +0.03 ns (before: 37,229 cells, worst slack
+       -0.18 ns in the delta loop and the write history)
 
-Slow-corner library delay of the main paths in that run (OpenSTA on the
-synthesized netlist, wires by fan-out):
+Cells and registers of each sub-module synthesized alone (8 ns clock):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 25 25 25 25
+
+   * - module
+     - before
+     - after
+     - change
+   * - ``labeler_loop``
+     - 20,837 / 4,492
+     - 15,457 / 3,468
+     - one table read port, one label a row buffer entry
+   * - ``labeler_labels``
+     - 13,523 / 1,289
+     - 13,272 / 1,289
+     - lowest-set-bit trees
+   * - ``labeler_record``
+     - 5,103 / 797
+     - 5,765 / 977
+     - forwarded records registered in stage Y
+   * - ``labeler_close``
+     - 3,897 / 1,098
+     - unchanged
+     - none
+
+Library delay of the main paths at the slow corner in the 6.4 ns runs, by
+OpenSTA on the synthesized netlist with wires by fan-out (the synthesis run's
+own report, which adds its layout estimate, is about 2 ns longer on these
+paths):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
 
    * - path
-     - delay
-   * - label loop, ``merge1_from`` to ``merge1_valid``
-     - 4.21 ns
-   * - lookup, row buffer to ``l_root``
-     - 2.49 ns
-   * - delta loop in stage F
-     - 4.75 ns
+     - before
+     - after
    * - flushed record into the write history
-     - 7.27 ns, over the 6 ns aim
+     - 4.11 ns
+     - 3.85 ns
+   * - delta loop in stage F
+     - 4.03 ns
+     - 3.94 ns
+   * - label loop
+     - 3.38 ns
+     - 3.54 ns
+   * - lookup, row buffer to ``l_root``
+     - 2.47 ns
+     - 2.57 ns
+   * - frame-end queue to the label states
+     - 3.97 ns
+     - 4.12 ns
 
-Not yet done: no bench image exhausts the labels, so the ``label_miss``
-path has not run; the bound on unwritten history entries and on the
-frame-end queue rests on the argument above and on the assertions, not on
-a proof; the Murphi model of this pipeline is separate work.
+With the 8 ns clock synthesis spends the slack on smaller adders, so the
+write-history path there is 7.54 ns in its own report (7.27 ns before). The
+6 ns budget is met only when synthesis is given it, by the flow's derates or
+a tighter trial clock.
+
+The labels module is now the largest. Replacing its two searches by trees
+saved only 251 cells, so most of its size is the per-label state logic and
+the decoders of ``x_root``, ``x_absorbed``, ``close_pick`` and
+``next_label``.
+
+Not yet done: the bound on unwritten history entries and on the frame-end
+queue rests on the argument above and on the assertions, not on a proof; the
+Murphi model of this pipeline is separate work.

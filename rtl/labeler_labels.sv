@@ -37,6 +37,23 @@ module labeler_labels (
   logic [255:0] touched;
   logic [255:0] parity;                  // frame parity of a CLOSING label
 
+  // LOWEST SET BIT
+  // A balanced tree of 2:1 choices, eight levels deep, rather than a chain
+  // of 256.
+  function automatic logic [8:0] lowest_set(input logic [255:0] vector);
+    logic [255:0]      found;
+    logic [255:0][7:0] index;
+    found = vector;
+    index = '0;
+    for (int level = 0; level < 8; level++) begin
+      for (int i = 0; i < (128 >> level); i++) begin
+        index[i] = found[2*i] ? index[2*i] : index[2*i+1] | 8'(1 << level);
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
   // STATE UPDATE
   // Order within a cycle: cut, the pair itself, row end, close.
   label_state_t [255:0] state_next;
@@ -127,16 +144,7 @@ module labeler_labels (
     end
   end
 
-  always_comb begin
-    free_found = 1'b0;
-    free_first = 8'd0;
-    for (int i = 255; i >= 0; i--) begin
-      if (free_vector[i]) begin
-        free_found = 1'b1;
-        free_first = 8'(i);
-      end
-    end
-  end
+  assign {free_found, free_first} = lowest_set(free_vector);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,16 +165,7 @@ module labeler_labels (
     end
   end
 
-  always_comb begin
-    close_any = 1'b0;
-    close_pick = 8'd0;
-    for (int i = 255; i >= 0; i--) begin
-      if (close_vector[i]) begin
-        close_any = 1'b1;
-        close_pick = 8'(i);
-      end
-    end
-  end
+  assign {close_any, close_pick} = lowest_set(close_vector);
 
   // CHECKS
   merge_of_root: assert property (@(posedge clk) disable iff (!rst_n)

@@ -27,11 +27,11 @@ module labeler_loop (
   localparam int ENTRIES = 128;
 
   // ROW BUFFER
-  // Entry: {valid 2j+1, label 2j+1, valid 2j, label 2j}.
+  // Entry: valid 2j+1, valid 2j and one label, since both pixels of a pair
+  // are always written with the pair's root.
   logic [ENTRIES-1:0]      row_valid_high;
   logic [ENTRIES-1:0]      row_valid_low;
-  logic [ENTRIES-1:0][7:0] row_label_high;
-  logic [ENTRIES-1:0][7:0] row_label_low;
+  logic [ENTRIES-1:0][7:0] row_label;
 
   // EQUIVALENCE TABLE
   logic [255:0][7:0] equivalence;
@@ -84,15 +84,16 @@ module labeler_loop (
   endfunction
 
   // STAGE L: LOOKUP
+  // Only u3 is read from the table. Entry 126 moves to entry 127 with every
+  // valid pair, so u2 is the u3 read one cycle earlier (or u2 itself after a
+  // bubble), corrected by the merge that rewrote the table in between.
   logic       read_valid2;
   logic       read_valid3;
-  logic [7:0] read_label2;
   logic [7:0] read_label3;
 
   assign read_valid2 = row_valid_high[ENTRIES-1];
-  assign read_label2 = row_label_high[ENTRIES-1];
   assign read_valid3 = row_valid_low[ENTRIES-2];
-  assign read_label3 = row_label_low[ENTRIES-2];
+  assign read_label3 = row_label[ENTRIES-2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,7 +111,7 @@ module labeler_loop (
     l_above1 <= s_above1;
     l_valid2 <= read_valid2;
     l_valid3 <= read_valid3;
-    l_root2 <= equivalence[read_label2];
+    l_root2 <= bypass(l_valid ? l_root3 : l_root2, merge2_valid, merge2_from, merge2_to);
     l_root3 <= equivalence[read_label3];
   end
 
@@ -304,11 +305,9 @@ module labeler_loop (
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (b_valid && i == int'(write_index)) begin
-        row_label_high[i] <= root;
-        row_label_low[i] <= root;
+        row_label[i] <= root;
       end else if (s_valid && i > 0) begin
-        row_label_high[i] <= row_label_high[i-1];
-        row_label_low[i] <= row_label_low[i-1];
+        row_label[i] <= row_label[i-1];
       end
     end
   end

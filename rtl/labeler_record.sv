@@ -90,6 +90,22 @@ module labeler_record (
     return result;
   endfunction
 
+  function automatic record_t fold2(input record_t a, input record_t b);
+    record_t     result;
+    logic [18:0] charge;
+    logic [6:0]  count;
+    charge = {1'b0, a.charge} + {1'b0, b.charge};
+    count = {1'b0, a.count} + {1'b0, b.count};
+    result.x_min = (a.x_min <= b.x_min) ? a.x_min : b.x_min;
+    result.x_max = (a.x_max >= b.x_max) ? a.x_max : b.x_max;
+    {result.y_min, result.x_first} = ({a.y_min, a.x_first} <= {b.y_min, b.x_first}) ? {a.y_min, a.x_first}
+                                                                                      : {b.y_min, b.x_first};
+    result.y_max = (a.y_max >= b.y_max) ? a.y_max : b.y_max;
+    result.charge = charge[18] ? 18'h3FFFF : charge[17:0];
+    result.count = count[6] ? 6'd63 : count[5:0];
+    return result;
+  endfunction
+
   // DELTA AT STAGE X
   logic       delta_valid;
   logic [7:0] delta_root;
@@ -272,40 +288,6 @@ module labeler_record (
     y_close_label <= close_pick;
   end
 
-  // FORWARD SELECTS
-  // Matches against the history as it will stand in stage F, where the entry
-  // written by F in this cycle is entry 0 and the others have moved down.
-  function automatic logic [HISTORY-1:0] history_match(input logic [7:0] label, input logic shift,
-                                                 input logic [7:0] new_label,
-                                                 input logic [HISTORY-1:0] valid,
-                                                 input logic [HISTORY-1:0][7:0] labels);
-    logic [HISTORY-1:0] now;
-    logic [HISTORY-1:0] later;
-    logic [HISTORY-1:0] first;
-    for (int i = 0; i < HISTORY; i++) begin
-      now[i] = valid[i] && labels[i] == label;
-    end
-    later = shift ? {now[HISTORY-2:0], new_label == label} : now;
-    first = '0;
-    for (int i = HISTORY - 1; i >= 0; i--) begin
-      if (later[i]) begin
-        first = '0;
-        first[i] = 1'b1;
-      end
-    end
-    return first;
-  endfunction
-
-  logic [HISTORY-1:0] f_flush_select;
-  logic [HISTORY-1:0] f_absorb_select;
-  logic [HISTORY-1:0] f_close_select;
-
-  always_ff @(posedge clk) begin
-    f_flush_select <= history_match(y_flush_label, f_flush_write, f_flush_label, history_valid, history_label);
-    f_absorb_select <= history_match(y_absorb_label, f_flush_write, f_flush_label, history_valid, history_label);
-    f_close_select <= history_match(y_close_label, f_flush_write, f_flush_label, history_valid, history_label);
-  end
-
   // SRAM OUTPUT REGISTERS
   record_t read_a_word;
   record_t read_b_word;
@@ -361,14 +343,49 @@ module labeler_record (
     f_close_a <= y_close_a;
   end
 
-  function automatic record_t forward(input logic [HISTORY-1:0] select, input record_t word,
-                                     input record_t [HISTORY-1:0] records);
-    record_t result;
-    result = (select == '0) ? word : '0;
-    for (int i = 0; i < HISTORY; i++) begin
-      result = result | (select[i] ? records[i] : '0);
+  // FORWARDING
+  // Stage Y looks up each read's label in the history and registers the
+  // newest entry's record, so stage F only chooses among that record, the
+  // entry that F wrote in the cycle before (entry 0 by then) and the SRAM word.
+  typedef struct packed {
+    logic    newest;                     // F writes this label in the cycle before the read reaches F
+    logic    older;                      // the history already holds this label
+    record_t record;                     // newest such entry
+  } forward_t;
+
+  function automatic forward_t history_lookup(input logic [7:0] label, input logic writing,
+                                              input logic [7:0] writing_label,
+                                              input logic [HISTORY-1:0] valid,
+                                              input logic [HISTORY-1:0][7:0] labels,
+                                              input record_t [HISTORY-1:0] records);
+    forward_t result;
+    result.newest = writing && writing_label == label;
+    result.older = 1'b0;
+    result.record = records[0];
+    for (int i = HISTORY - 1; i >= 0; i--) begin
+      if (valid[i] && labels[i] == label) begin
+        result.older = 1'b1;
+        result.record = records[i];
+      end
     end
     return result;
+  endfunction
+
+  forward_t f_flush_forward;
+  forward_t f_absorb_forward;
+  forward_t f_close_forward;
+
+  always_ff @(posedge clk) begin
+    f_flush_forward <= history_lookup(y_flush_label, f_flush_write, f_flush_label, history_valid,
+                                      history_label, history_record);
+    f_absorb_forward <= history_lookup(y_absorb_label, f_flush_write, f_flush_label, history_valid,
+                                       history_label, history_record);
+    f_close_forward <= history_lookup(y_close_label, f_flush_write, f_flush_label, history_valid,
+                                      history_label, history_record);
+  end
+
+  function automatic record_t forward(input forward_t found, input record_t newest, input record_t word);
+    return found.newest ? newest : found.older ? found.record : word;
   endfunction
 
   record_t delta;
@@ -381,11 +398,11 @@ module labeler_record (
   record_t pixels;
   record_t delta_next;
 
-  assign flush_word = forward(f_flush_select, f_flush_a ? read_a_word : read_b_word, history_record);
-  assign absorb_word = forward(f_absorb_select, read_b_word, history_record);
-  assign close_word = forward(f_close_select, f_close_a ? read_a_word : read_b_word, history_record);
+  assign flush_word = forward(f_flush_forward, history_record[0], f_flush_a ? read_a_word : read_b_word);
+  assign absorb_word = forward(f_absorb_forward, history_record[0], read_b_word);
+  assign close_word = forward(f_close_forward, history_record[0], f_close_a ? read_a_word : read_b_word);
 
-  assign flushed = f_fresh ? delta : fold3(delta, flush_word, EMPTY);
+  assign flushed = f_fresh ? delta : fold2(delta, flush_word);
 
   always_comb begin
     if (f_absorb_flushed) begin

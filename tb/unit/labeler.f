@@ -6,4 +6,5 @@ rtl/labeler_labels.sv
 rtl/labeler_record.sv
 rtl/labeler_close.sv
 rtl/labeler.sv
+rtl/stripe_buffer.sv
 tb/unit/labeler_tb.sv

@@ -1,4 +1,4 @@
-// Unit bench of the labeler: random and worst-case frames against a flood-fill reference.
+// Unit bench of the labeler and stripe buffer: random and worst-case frames against a flood-fill reference.
 module labeler_tb;
   import clf_pkg::*;
 
@@ -40,9 +40,12 @@ module labeler_tb;
     logic short_frame;
     logic long_frame;
     logic check_free;                  // the bench leaves the labeler idle after this frame
+    logic exhausted;                   // runs out of labels: records are counted, not matched
     int   lost;                        // close_lost pulses counted for this frame
     int   received;
     int   expected_count;
+    int   misses;                      // label_miss pulses
+    int   missed_runs;                 // runs written to the stripe buffer as background
   } frame_info_t;
 
   logic [11:0]  image [256][256];      // [y][x]
@@ -53,7 +56,6 @@ module labeler_tb;
   int           frames_checked = 0;
   int           records_checked = 0;
   int           frame_count = 0;
-  int           misses = 0;
 
   // REFERENCE
   // Flood fill over the pixels sent; only clusters whose row y_max + 1 was
@@ -202,6 +204,18 @@ module labeler_tb;
     end
   endfunction
 
+  // Dots at x = 0 mod 4 on even rows and x = 2 mod 4 on odd rows. Every dot
+  // takes a new label and closes at the end of the next row, so 64 labels a
+  // row wait for the close reader.
+  function automatic void checkerboard();
+    for (int y = 0; y < 256; y++) begin
+      for (int x = 0; x < 256; x++) begin
+        image[y][x] = 12'd0;
+        if (x % 4 == 2 * (y % 2)) set_pixel(x, y);
+      end
+    end
+  endfunction
+
   // Shapes that need the stage B bypass, the write history and the late free of
   // absorbed labels. They start a fresh frame, so label 0 is the first one given.
   function automatic void hazards();
@@ -247,6 +261,14 @@ module labeler_tb;
     set_pixel(5, 60);
     set_pixel(1, 61);
     for (int x = 4; x <= 7; x++) set_pixel(x, 61);
+    // a U absorbed at pair 20 whose other leg is the only pixel above a run
+    // four pairs later, so u2 needs the merge of four cycles before
+    for (int x = 41; x <= 49; x++) set_pixel(x, 80);
+    set_pixel(41, 81);
+    set_pixel(49, 81);
+    set_pixel(38, 81);
+    for (int x = 38; x <= 41; x++) set_pixel(x, 82);
+    set_pixel(48, 82);
   endfunction
 
   // DRIVER
@@ -289,6 +311,7 @@ module labeler_tb;
                                    image[y][2 * p + 1], image[y][2 * p]});
         stripe_expected.push_back({23'd0, parity, 8'(y)});
         stripe_expected.push_back(32'(p));
+        stripe_expected.push_back(32'(frame_count % 4));
         sent++;
       end
     end
@@ -302,42 +325,80 @@ module labeler_tb;
 
   // Prepares the reference of the frame about to be sent.
   task automatic frame(input int rows, input int pairs, input logic [11:0] level,
-                       input logic long_frame, input logic check_free);
+                       input logic long_frame, input logic check_free, input logic exhausted = 1'b0);
     int slot;
     slot = frame_count % 4;
     reference(slot, rows, pairs, level);
     info[slot].short_frame = rows < 256;
     info[slot].long_frame = long_frame;
     info[slot].check_free = check_free;
+    info[slot].exhausted = exhausted;
     info[slot].lost = 0;
     info[slot].received = 0;
+    info[slot].misses = 0;
+    info[slot].missed_runs = 0;
   endtask
 
   // MONITORS
+  // In a frame that runs out of labels a run may be written as background:
+  // its flags are clear for its whole length, and each such run must match
+  // one label_miss pulse.
+  logic above_left;                    // pixel x-1 of the row, above threshold
+  logic joined_left;
+
   always @(posedge clk) begin
     if (rst_n && stripe_we) begin
-      if (stripe_expected.size() < 3) begin
+      if (stripe_expected.size() < 4) begin
         $display("ERROR: stripe word with none expected");
         errors++;
       end else begin
         logic [31:0] word;
         logic [31:0] row;
         logic [31:0] pair;
+        int          slot;
+        logic        mismatch;
         word = stripe_expected.pop_front();
         row = stripe_expected.pop_front();
         pair = stripe_expected.pop_front();
-        if (stripe_word !== word || stripe_row !== row[8:0] || stripe_pair !== pair[6:0]) begin
+        slot = int'(stripe_expected.pop_front());
+        if (info[slot].exhausted) begin
+          mismatch = stripe_word[23:0] !== word[23:0] || stripe_word[31:26] !== 6'd0
+                     || (stripe_word[25:24] & ~word[25:24]) != 2'b00;
+          if (stripe_pair == 7'd0) begin
+            above_left = 1'b0;
+            joined_left = 1'b0;
+          end
+          for (int k = 0; k < 2; k++) begin
+            if (word[24 + k] && above_left && stripe_word[24 + k] !== joined_left) begin
+              $display("ERROR: row %0d pixel %0d: a run is partly background", stripe_row[7:0],
+                       2 * stripe_pair + 7'(k));
+              errors++;
+            end
+            if (word[24 + k] && !stripe_word[24 + k] && !above_left) begin
+              info[slot].missed_runs++;
+            end
+            above_left = word[24 + k];
+            joined_left = stripe_word[24 + k];
+          end
+        end else begin
+          mismatch = stripe_word !== word;
+        end
+        if (mismatch || stripe_row !== row[8:0] || stripe_pair !== pair[6:0]) begin
           $display("ERROR: stripe row %0h pair %0d word %h, expected row %0h pair %0d word %h",
                    stripe_row, stripe_pair, stripe_word, row[8:0], pair[6:0], word);
           errors++;
+        end
+        if (label_miss) begin
+          info[slot].misses++;
         end
       end
     end
   end
 
   always @(posedge clk) begin
-    if (rst_n && label_miss) begin
-      misses++;
+    if (rst_n && label_miss && !stripe_we) begin
+      $display("ERROR: label_miss without a pair in stage X");
+      errors++;
     end
     if (rst_n && close_lost) begin
       int lost_frame;
@@ -363,13 +424,23 @@ module labeler_tb;
         int missing;
         missing = expected[slot].size();
         if (close_data.short_frame !== info[slot].short_frame || close_data.long_frame !== info[slot].long_frame
-            || close_data.label_miss !== 1'b0 || close_data.incomplete !== (info[slot].lost > 0)) begin
-          $display("ERROR: frame %0d end flags short %b long %b label %b incomplete %b, expected %b %b 0 %b",
+            || close_data.label_miss !== (info[slot].misses > 0) || close_data.incomplete !== (info[slot].lost > 0)) begin
+          $display("ERROR: frame %0d end flags short %b long %b label %b incomplete %b, expected %b %b %b %b",
                    close_data.frame, close_data.short_frame, close_data.long_frame, close_data.label_miss,
-                   close_data.incomplete, info[slot].short_frame, info[slot].long_frame, info[slot].lost > 0);
+                   close_data.incomplete, info[slot].short_frame, info[slot].long_frame, info[slot].misses > 0,
+                   info[slot].lost > 0);
           errors++;
         end
-        if (missing != info[slot].lost) begin
+        if (info[slot].misses != info[slot].missed_runs) begin
+          $display("ERROR: frame %0d: %0d label_miss pulses for %0d runs written as background",
+                   close_data.frame, info[slot].misses, info[slot].missed_runs);
+          errors++;
+        end
+        if (info[slot].exhausted && info[slot].misses == 0) begin
+          $display("ERROR: frame %0d was built to run out of labels, but no run missed one", close_data.frame);
+          errors++;
+        end
+        if (!info[slot].exhausted && missing != info[slot].lost) begin
           $display("ERROR: frame %0d: %0d clusters not reported, %0d records lost", close_data.frame,
                    missing, info[slot].lost);
           for (int i = 0; i < missing && i < 5; i++) begin
@@ -383,10 +454,12 @@ module labeler_tb;
           $display("ERROR: frame %0d: %0d labels free after the frame", close_data.frame, free_labels());
           errors++;
         end
-        $display("frame %0d: %0d of %0d clusters reported, %0d lost, short %b long %b",
+        $display("frame %0d: %0d of %0d clusters reported, %0d lost, %0d label misses, short %b long %b",
                  close_data.frame, info[slot].received, info[slot].expected_count, info[slot].lost,
-                 close_data.short_frame, close_data.long_frame);
+                 info[slot].misses, close_data.short_frame, close_data.long_frame);
         frames_checked++;
+      end else if (info[slot].exhausted) begin
+        info[slot].received++;
       end else begin
         int found;
         found = -1;
@@ -416,6 +489,97 @@ module labeler_tb;
           records_checked++;
         end
       end
+    end
+  end
+
+  // STRIPE BUFFER
+  // Every word the labeler writes is kept in a model of the four banks. Each
+  // cycle every bank is read at a random address with the chance of one in
+  // two, and the data is checked two cycles after rd_en. A read of the word
+  // that reaches the macro in the same cycle is not checked.
+  logic [8:0]       write_row;
+  logic [3:0]       rd_en;
+  logic [3:0][7:0]  rd_addr;
+  logic [3:0][31:0] rd_data;
+
+  stripe_buffer u_stripe (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mem_enable (mem_enable),
+    .wr_en      (stripe_we),
+    .wr_row     (stripe_row),
+    .wr_pair    (stripe_pair),
+    .wr_word    (stripe_word),
+    .write_row  (write_row),
+    .rd_en      (rd_en),
+    .rd_addr    (rd_addr),
+    .rd_data    (rd_data)
+  );
+
+  logic [31:0] bank_model [4][256];
+  logic        bank_known [4][256];
+  logic        pending_write;          // taken at the last edge, reaches the macro at this one
+  logic [8:0]  pending_row;
+  logic [7:0]  pending_address;
+  logic [31:0] pending_word;
+  logic        applied_write;          // reached the macro at the last edge
+  logic [8:0]  applied_row;
+  logic [3:0]  read_check [2];
+  logic [31:0] read_expected [2][4];
+  int          stripe_reads = 0;
+
+  initial begin
+    for (int b = 0; b < 4; b++) begin
+      for (int a = 0; a < 256; a++) begin
+        bank_known[b][a] = 1'b0;
+      end
+    end
+    rd_en = 4'd0;
+    rd_addr = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending_write = 1'b0;
+      applied_write = 1'b0;
+      read_check[0] = 4'd0;
+      read_check[1] = 4'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (read_check[1][b]) begin
+          stripe_reads++;
+          if (rd_data[b] !== read_expected[1][b]) begin
+            $display("ERROR: stripe bank %0d read %h, expected %h", b, rd_data[b], read_expected[1][b]);
+            errors++;
+          end
+        end
+      end
+      read_check[1] = read_check[0];
+      read_expected[1] = read_expected[0];
+      for (int b = 0; b < 4; b++) begin
+        read_check[0][b] = rd_en[b] && bank_known[b][rd_addr[b]]
+                           && !(pending_write && int'(pending_row[1:0]) == b && pending_address == rd_addr[b]);
+        read_expected[0][b] = bank_model[b][rd_addr[b]];
+      end
+
+      if (applied_write && write_row !== applied_row) begin
+        $display("ERROR: stripe write_row %h, expected %h", write_row, applied_row);
+        errors++;
+      end
+      applied_write = pending_write;
+      applied_row = pending_row;
+      if (pending_write) begin
+        bank_model[pending_row[1:0]][pending_address] = pending_word;
+        bank_known[pending_row[1:0]][pending_address] = 1'b1;
+      end
+      pending_write = stripe_we;
+      pending_row = stripe_row;
+      pending_address = {stripe_row[2], stripe_pair};
+      pending_word = stripe_word;
+    end
+    for (int b = 0; b < 4; b++) begin
+      rd_en[b] <= $urandom_range(0, 1) == 1;
+      rd_addr[b] <= 8'($urandom_range(0, 255));
     end
   end
 
@@ -515,22 +679,66 @@ module labeler_tb;
     frame_count++;
     idle(400);
 
-    if (misses != 0) begin
-      $display("ERROR: %0d runs found no free label", misses);
-      errors++;
-    end
+    // Frames 7 to 10: label exhaustion. The classifier stops in row 200 of
+    // frame 7, so the FIFO fills and the end record of frame 8 (cut in row 10)
+    // waits for space. Closes are then served for frame 8 only, and the dots
+    // of frame 9 use up the labels by row 4. The classifier resumes in row 40.
+    clear_image();
+    noise(5, 0, 255);
+    frame(256, 0, 12'd64, 1'b0, 1'b0);
+    fork
+      send(256, 0, 0, 0, 12'd64, -1);
+      begin
+        repeat (200 * 128) @(posedge clk);
+        stall = 1'b1;
+      end
+    join
+    frame_count++;
+
+    clear_image();
+    noise(5, 0, 15);
+    frame(10, 0, 12'd64, 1'b0, 1'b0);
+    send(10, 0, 0, 0, 12'd64, -1);
+    frame_count++;
+
+    checkerboard();
+    frame(256, 0, 12'd64, 1'b0, 1'b1, 1'b1);
+    fork
+      send(256, 0, 0, 0, 12'd64, -1);
+      begin
+        repeat (40 * 128) @(posedge clk);
+        stall = 1'b0;
+      end
+    join
+    frame_count++;
+    idle(400);
+
+    // frame 10: labelled exactly after the exhaustion
+    clear_image();
+    noise(5, 0, 255);
+    shapes(60);
+    frame(256, 0, 12'd64, 1'b0, 1'b1);
+    send(256, 0, 0, 0, 12'd64, -1);
+    frame_count++;
+    idle(400);
+
     if (frames_checked != frame_count) begin
       $display("ERROR: %0d frame-end records for %0d frames", frames_checked, frame_count);
       errors++;
     end
+    if (stripe_reads < 100000) begin
+      $display("ERROR: only %0d stripe buffer reads checked", stripe_reads);
+      errors++;
+    end
     if (stripe_expected.size() != 0) begin
-      $display("ERROR: %0d stripe words not written", stripe_expected.size() / 3);
+      $display("ERROR: %0d stripe words not written", stripe_expected.size() / 4);
       errors++;
     end
     if (errors != 0) begin
       $fatal(1, "labeler_tb: FAIL, %0d errors", errors);
     end
-    $display("labeler_tb: PASS, %0d frames, %0d records checked", frames_checked, records_checked);
+    $display("labeler_tb: PASS, %0d frames, %0d records and %0d stripe buffer reads checked", frames_checked,
+             records_checked, stripe_reads);
     $finish;
   end
 
