@@ -1,0 +1,14 @@
+# SYNTHESIS, PLACE AND ROUTE, SIMULATION, EQUIVALENCE
+SYNTH_TOOL := gatesyn
+PNR_TOOL := $(shell command -v laypnr)
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# synth_run TOP NETLIST SDC BLACKBOXES SOURCES
+synth_run = THREADS=$(THREADS) $(SYNTH_TOOL) --run-record $(dir $(2))synth_record.json $(PROJECT)/tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5)
+
+# pnr_run SCRIPT, with its words in the environment
+pnr_run = $(PNR_TOOL) -exit -no_init -threads $(THREADS) $(1)
+
+# The stock flow takes the router as its OpenROAD.
+FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL)
