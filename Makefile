@@ -1,0 +1,198 @@
+PROJECT := $(abspath .)
+BUILD ?= build
+BUILD_DIR := $(abspath $(BUILD))
+THREADS ?= 8
+PYTHON ?= python3
+include tools/tools.mk
+
+.PHONY: all synth floorplan place views check-floorplan test-check-floorplan early pictures FORCE
+all: kit place
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_512 := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_256 := RM_IHPSG13_2P_256x32_c2_bm_bist
+CELLS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# RTL
+SHARED_RTL := rtl/clf_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/sram_2p_256x32.sv rtl/sram_2p_512x32.sv
+FITTER_UNITS := clf_fitter link_rx cluster_buffer fit_fetch mac_array mac_column solver fit_ctrl result_tx
+FITTER_OWN_RTL := $(sort $(foreach unit,$(FITTER_UNITS),$(wildcard rtl/$(unit)*.sv)))
+FITTER_RTL ?= $(SHARED_RTL) $(FITTER_OWN_RTL)
+TOP_RTL ?= $(SHARED_RTL) $(filter-out $(SHARED_RTL) $(FITTER_OWN_RTL),$(wildcard rtl/*.sv)) rtl/clf_fitter.sv
+
+# CONTENT STAMPS
+# stamp FILE,INPUTS,WORDS rewrites FILE only when the inputs' content or the words
+# change, so a stage runs again on a changed input and never on a touched one.
+stamp = @mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && echo '$(3)' >> $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# STOCK FLOW
+flow_run = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk FLOW_DIR=$(PROJECT)/flow PROJECT=$(PROJECT) \
+	BUILD=$(BUILD_DIR) LEVEL_DIR=$(BUILD_DIR)/$(1) WORK_HOME=$(BUILD_DIR)/$(1)/flow \
+	NUM_CORES=$(THREADS) $(FLOW_TOOLS) $(2) > $(BUILD_DIR)/$(1)/$(3).log 2>&1 || \
+	{ tail -30 $(BUILD_DIR)/$(1)/$(3).log; exit 1; }
+results = $(BUILD_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base
+
+# report_run LEVEL,STAGE,DATABASE,SDC,SLOW LIBRARIES
+report_run = LEVEL_DIR=$(BUILD_DIR)/$(1) STAGE=$(2) DATABASE=$(3) STAGE_SDC=$(4) SLOW_LIB_FILES="$(5)" \
+	$(call pnr_run,$(PROJECT)/flow/report.tcl) > $(BUILD_DIR)/$(1)/$(2)_report.log 2>&1 || \
+	{ tail -30 $(BUILD_DIR)/$(1)/$(2)_report.log; exit 1; }
+
+FLOORPLAN_HOOKS := flow/settings.mk flow/pins.tcl flow/keepouts.tcl flow/macros.tcl flow/rows.tcl \
+	flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/report.tcl
+PLACE_HOOKS := flow/settings.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/report.tcl
+
+# PARTITION
+FITTER := $(BUILD_DIR)/clf_fitter
+FITTER_RESULTS := $(call results,clf_fitter)
+FITTER_SLOW := $(CELLS_SLOW) $(SRAM_VIEWS)/lib/$(SRAM_512)_slow_1p08V_125C.lib
+
+$(FITTER)/synth.inputs: FORCE
+	$(call stamp,$@,$(FITTER_RTL) constraints/clf_fitter.sdc tools/synth.tcl,$(FITTER_RTL))
+
+$(FITTER)/synth.v: $(FITTER)/synth.inputs
+	$(call synth_run,clf_fitter,$@,$(PROJECT)/constraints/clf_fitter.sdc,,$(abspath $(FITTER_RTL))) \
+		> $(FITTER)/synth.log 2>&1 || { tail -30 $(FITTER)/synth.log; exit 1; }
+
+$(FITTER)/plan.inputs: $(FITTER)/synth.v FORCE
+	$(call stamp,$@,$(FITTER)/synth_cells.txt $(FITTER)/synth.v flow/plan.py)
+
+$(FITTER)/plan.json: $(FITTER)/plan.inputs
+	$(PYTHON) flow/plan.py clf_fitter --cells $(FITTER)/synth_cells.txt --netlist $(FITTER)/synth.v --liberty $(CELLS_SLOW) \
+		--sram512-lef $(SRAM_VIEWS)/lef/$(SRAM_512).lef --out $(FITTER)/plan > $(FITTER)/plan.log
+
+$(FITTER)/floorplan.inputs: $(FITTER)/plan.json FORCE
+	$(call stamp,$@,$(FITTER)/synth.v $(FITTER)/plan.tcl $(FLOORPLAN_HOOKS) flow/clf_fitter/config.mk flow/pdn_partition.tcl constraints/clf_fitter.sdc)
+
+$(FITTER)/floorplan.def: $(FITTER)/floorplan.inputs
+	@mkdir -p $(FITTER_RESULTS)
+	cp $(FITTER)/synth.v $(FITTER_RESULTS)/1_2_yosys.v
+	cp constraints/clf_fitter.sdc $(FITTER_RESULTS)/1_2_yosys.sdc
+	$(call flow_run,clf_fitter,do-1_synth do-floorplan,floorplan)
+	$(call report_run,clf_fitter,floorplan,$(FITTER_RESULTS)/2_floorplan.odb,$(FITTER_RESULTS)/2_floorplan.sdc,$(FITTER_SLOW))
+
+$(FITTER)/place.inputs: $(FITTER)/floorplan.def FORCE
+	$(call stamp,$@,$(FITTER)/floorplan.def $(PLACE_HOOKS) flow/clf_fitter/config.mk)
+
+$(FITTER)/placed.def: $(FITTER)/place.inputs
+	$(call flow_run,clf_fitter,do-place,place)
+	$(call report_run,clf_fitter,placed,$(FITTER_RESULTS)/3_place.odb,$(FITTER_RESULTS)/3_place.sdc,$(FITTER_SLOW))
+
+$(FITTER)/views.inputs: $(FITTER)/placed.def FORCE
+	$(call stamp,$@,$(FITTER)/placed.def flow/views.tcl constraints/clf_fitter.sdc)
+
+$(FITTER)/views/clf_fitter.lef: $(FITTER)/views.inputs
+	@mkdir -p $(FITTER)/views
+	for corner in slow typ fast; do \
+		case $$corner in \
+			slow) libraries="$(FITTER_SLOW)" ;; \
+			typ) libraries="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_512)_typ_1p20V_25C.lib" ;; \
+			fast) libraries="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_512)_fast_1p32V_m55C.lib" ;; \
+		esac; \
+		CORNER=$$corner DATABASE=$(FITTER_RESULTS)/3_place.odb STAGE_SDC=$(PROJECT)/constraints/clf_fitter.sdc VIEWS_DIR=$(FITTER)/views \
+			SLOW_LIB_FILES="$$libraries" FAST_LIB_FILES="$$libraries" TYP_LIB_FILES="$$libraries" \
+			$(call pnr_run,$(PROJECT)/flow/views.tcl) > $(FITTER)/views_$$corner.log 2>&1 || \
+			{ tail -30 $(FITTER)/views_$$corner.log; exit 1; }; \
+	done
+
+# TOP
+TOP := $(BUILD_DIR)/clf_top
+TOP_RESULTS := $(call results,clf_top)
+TOP_SLOW := $(CELLS_SLOW) $(SRAM_VIEWS)/lib/$(SRAM_256)_slow_1p08V_125C.lib $(FITTER)/views/clf_fitter_slow.lib
+
+$(TOP)/synth.inputs: FORCE
+	$(call stamp,$@,$(TOP_RTL) constraints/clf_top.sdc tools/synth.tcl,$(TOP_RTL))
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	$(call synth_run,clf_top,$@,$(PROJECT)/constraints/clf_top.sdc,clf_fitter,$(abspath $(TOP_RTL))) \
+		> $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
+
+$(TOP)/plan.inputs: $(TOP)/synth.v $(FITTER)/views/clf_fitter.lef FORCE
+	$(call stamp,$@,$(TOP)/synth_cells.txt $(TOP)/synth.v $(FITTER)/views/clf_fitter.lef flow/plan.py)
+
+$(TOP)/plan.json: $(TOP)/plan.inputs
+	$(PYTHON) flow/plan.py clf_top --cells $(TOP)/synth_cells.txt --netlist $(TOP)/synth.v --liberty $(CELLS_SLOW) --fitter-lef $(FITTER)/views/clf_fitter.lef \
+		--sram256-lef $(SRAM_VIEWS)/lef/$(SRAM_256).lef --out $(TOP)/plan > $(TOP)/plan.log
+
+$(TOP)/floorplan.inputs: $(TOP)/plan.json FORCE
+	$(call stamp,$@,$(TOP)/synth.v $(TOP)/plan.tcl $(FITTER)/views/clf_fitter.lef $(FITTER)/views/clf_fitter_slow.lib \
+		$(FLOORPLAN_HOOKS) flow/clf_top/config.mk flow/pdn_top.tcl constraints/clf_top.sdc)
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.inputs
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/clf_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow_run,clf_top,do-1_synth do-floorplan,floorplan)
+	$(call report_run,clf_top,floorplan,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.sdc,$(TOP_SLOW))
+
+$(TOP)/place.inputs: $(TOP)/floorplan.def FORCE
+	$(call stamp,$@,$(TOP)/floorplan.def $(PLACE_HOOKS) flow/clf_top/config.mk)
+
+$(TOP)/placed.def: $(TOP)/place.inputs
+	$(call flow_run,clf_top,do-place,place)
+	$(call report_run,clf_top,placed,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.sdc,$(TOP_SLOW))
+
+# STAGES
+clf_fitter-synth: $(FITTER)/synth.v
+clf_fitter-floorplan: $(FITTER)/floorplan.def
+clf_fitter-place: $(FITTER)/placed.def
+clf_fitter-views: $(FITTER)/views/clf_fitter.lef
+clf_top-synth: $(TOP)/synth.v
+clf_top-floorplan: $(TOP)/floorplan.def
+clf_top-place: $(TOP)/placed.def
+.PHONY: clf_fitter-synth clf_fitter-floorplan clf_fitter-place clf_fitter-views clf_top-synth clf_top-floorplan clf_top-place
+
+synth: clf_fitter-synth clf_top-synth
+floorplan: clf_fitter-floorplan clf_top-floorplan
+views: clf_fitter-views
+place: clf_fitter-place clf_fitter-views clf_top-place
+
+# FLOORPLAN AND SCAN CHECK
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+FITTER_CHECK := clf_fitter --floorplan $(FITTER)/floorplan.def --placed $(FITTER)/placed.def --plan $(FITTER)/plan.json \
+	--settings flow/settings.mk --lef $(STDCELL_LEF) $(SRAM_VIEWS)/lef/$(SRAM_512).lef
+TOP_CHECK := clf_top --floorplan $(TOP)/floorplan.def --placed $(TOP)/placed.def --plan $(TOP)/plan.json \
+	--settings flow/settings.mk --lef $(STDCELL_LEF) $(SRAM_VIEWS)/lef/$(SRAM_256).lef $(FITTER)/views/clf_fitter.lef
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(FITTER_CHECK)
+	$(PYTHON) scripts/check_floorplan.py $(TOP_CHECK)
+
+# The check must fail on each deliberately bad layout or setting.
+test-check-floorplan:
+	$(PYTHON) scripts/test_check_floorplan.py $(FITTER)/check_test -- $(FITTER_CHECK)
+	$(PYTHON) scripts/test_check_floorplan.py $(TOP)/check_test -- $(TOP_CHECK)
+
+# SIGN-OFF CHECKS BEFORE ROUTING
+early:
+	signoff run signoff/clf_fitter.toml --early $(FITTER)/placed.def
+	signoff run signoff/clf_top.toml --early $(TOP)/placed.def
+
+# PICTURES
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen LAYOUT=$(1) PICTURE=$(2) MACRO_LEFS="$(3)" openroad -exit -no_init flow/picture.tcl
+
+pictures:
+	$(call PICTURE_RUN,$(FITTER)/placed.def,runs/clf_fitter_placed.png,$(SRAM_VIEWS)/lef/$(SRAM_512).lef)
+	$(call PICTURE_RUN,$(TOP)/placed.def,runs/clf_top_placed.png,$(SRAM_VIEWS)/lef/$(SRAM_256).lef $(FITTER)/views/clf_fitter.lef)
+
+# MODELS
+-include model/murphi.mk
+-include model/model.mk
+
+# LONG-LIFE SETTINGS
+# Read from the installed kit at build time; the flow and the own checks take them from here.
+KIT_DIR := $(BUILD_DIR)/kit
+KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_CELLS_SLOW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(KIT_DIR)/long_life.inputs: FORCE
+	$(call stamp,$@,$(KIT_TECH_LEF) $(KIT_CELLS_SLOW) scripts/kit_limits.py)
+
+$(KIT_DIR)/long_life.json: $(KIT_DIR)/long_life.inputs
+	$(PYTHON) scripts/kit_limits.py --tech-lef $(KIT_TECH_LEF) --liberty $(KIT_CELLS_SLOW) --out $(KIT_DIR)/long_life > $(KIT_DIR)/long_life.log
+
+kit: $(KIT_DIR)/long_life.json
+.PHONY: kit

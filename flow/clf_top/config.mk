@@ -1,0 +1,25 @@
+export DESIGN_NAME = clf_top
+export DESIGN_NICKNAME = clf_top
+include $(FLOW_DIR)/settings.mk
+
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth.v
+export SDC_FILE = $(PROJECT)/constraints/clf_top.sdc
+export PLAN = $(LEVEL_DIR)/plan.json
+include $(LEVEL_DIR)/plan.mk
+
+# MACROS
+FITTER_VIEWS = $(BUILD)/clf_fitter/views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(FITTER_VIEWS)/clf_fitter.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(FITTER_VIEWS)/clf_fitter_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(FITTER_VIEWS)/clf_fitter_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(FITTER_VIEWS)/clf_fitter_typ.lib
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+export STRIPE_SRAM = *stripe*
+export LABEL_SRAM = *label*
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+
+# SCAN
+# Chains 0 to 14 on clk, chain 15 on pclk.
+export SCAN_CHAINS = {clk 15 0} {pclk 1 15}

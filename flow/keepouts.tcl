@@ -1,0 +1,29 @@
+source $::env(LEVEL_DIR)/plan.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc to_dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# NOTCH
+# The bias and reference block owns the notch: no cell, no wire of ours on any layer.
+if {[dict exists $::plan notch]} {
+  lassign [lmap value [dict get $::plan notch] {to_dbu $value}] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    }
+  }
+}
+
+# CHANNELS
+# Soft blockages leave the channels to wires and the repeaters of repair.
+if {[dict exists $::plan channels]} {
+  foreach channel [dict get $::plan channels] {
+    lassign [lmap value $channel {to_dbu $value}] x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setSoft
+  }
+}
