@@ -1,0 +1,479 @@
+// Unit testbench of the merger and the event skid buffer.
+`timescale 1ns / 1ps
+
+module top_merger_tb;
+  import clf_pkg::*;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4 clk = ~clk;
+
+  // DUT
+  logic             frame_begin = 1'b0;
+  logic [15:0]      frame_begin_number = '0;
+  logic             frame_begin_admit = 1'b0;
+  logic             local_valid = 1'b0;
+  logic [63:0]      local_data = '0;
+  logic             dispatch = 1'b0;
+  logic             frame_end = 1'b0;
+  logic [4:0]       frame_end_flags = '0;
+  logic [15:0]      frame_end_clusters = '0;
+  logic [15:0]      out_frame;
+  logic [3:0]       result_done;
+  logic [3:0]       res_valid = '0;
+  logic [3:0][63:0] res_data = '0;
+  logic [3:0]       res_credit;
+  logic             merged_valid;
+  logic             merged_ready;
+  logic [63:0]      merged_data;
+  logic             evt_valid;
+  logic             evt_ready = 1'b0;
+  logic [63:0]      evt_data;
+  logic             answer_valid;
+  logic [1:0]       answer_fitter;
+  logic [7:0]       answer_tag;
+  logic [31:0]      answer_data;
+  logic             count_drop_event;
+
+  merger u_merger (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .frame_begin        (frame_begin),
+    .frame_begin_number (frame_begin_number),
+    .frame_begin_admit  (frame_begin_admit),
+    .local_valid        (local_valid),
+    .local_data         (local_data),
+    .dispatch           (dispatch),
+    .frame_end          (frame_end),
+    .frame_end_flags    (frame_end_flags),
+    .frame_end_clusters (frame_end_clusters),
+    .out_frame          (out_frame),
+    .result_done        (result_done),
+    .res_valid          (res_valid),
+    .res_data           (res_data),
+    .res_credit         (res_credit),
+    .evt_valid          (merged_valid),
+    .evt_ready          (merged_ready),
+    .evt_data           (merged_data),
+    .answer_valid       (answer_valid),
+    .answer_fitter      (answer_fitter),
+    .answer_tag         (answer_tag),
+    .answer_data        (answer_data),
+    .count_drop_event   (count_drop_event)
+  );
+
+  merger_skid u_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (merged_valid),
+    .in_ready  (merged_ready),
+    .in_data   (merged_data),
+    .evt_valid (evt_valid),
+    .evt_ready (evt_ready),
+    .evt_data  (evt_data)
+  );
+
+  // SCOREBOARD
+  // Every event carries a unique number in its charge field.
+  int errors = 0;
+  int id_frame [int];                 // live event number -> frame
+  int frame_live [int];               // events of a frame still owed
+  int frame_sent [int];               // events of a frame seen at the pins
+  int frame_drops [int];
+  bit frame_admitted [int];
+  bit frame_closed [int];
+  logic [4:0] frame_flags [int];
+  int frame_clusters [int];
+  int next_marker = 0;
+  int markers_dropped = 0;
+  int drops_total = 0;
+  int next_id = 1;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR %0t: %s", $time, text);
+  endfunction
+
+  function automatic logic [63:0] make_event(logic [1:0] kind, int frame, logic [1:0] source,
+                                             logic second, int id);
+    logic [63:0] word;
+    word = '0;
+    word[63:62] = kind;
+    word[61:56] = 6'(frame);
+    if (kind == KIND_ELECTRON) begin
+      word[55:54] = source;
+      word[53] = second;
+      word[52:40] = 13'(id * 7);
+      word[39:27] = 13'(id * 3);
+    end else begin
+      word[55:24] = 32'(id * 5);
+    end
+    word[23:6] = 18'(id);
+    word[5:0] = 6'(id % 61 + 3);
+    return word;
+  endfunction
+
+  function automatic void expect_event(int frame, int id);
+    id_frame[id] = frame;
+    frame_live[frame] = frame_live[frame] + 1;
+  endfunction
+
+  // FITTER MODELS
+  typedef struct {
+    int frame;
+    int id;
+    int events;
+    longint ready_at;
+  } cluster_t;
+
+  cluster_t fitter_queue [4][$];
+  int       credits [4] = '{0, 0, 0, 0};
+  int       dispatched [4] = '{0, 0, 0, 0};
+  int       returned [4] = '{0, 0, 0, 0};
+  int       fit_part [4] = '{0, 0, 0, 0};
+  bit       answer_request [4] = '{0, 0, 0, 0};
+  logic [7:0] answer_request_tag [4];
+  longint   cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_fitter
+    always @(posedge clk) begin
+      automatic int credit_now = credits[f] + (res_credit[f] ? 1 : 0);
+      res_valid[f] <= 1'b0;
+      if (answer_request[f] && credit_now >= 1) begin
+        res_valid[f] <= 1'b1;
+        res_data[f] <= {FLIT_ANSWER, 14'd0, answer_request_tag[f], 8'd0, 32'hA5A5_0000 | 32'(f)};
+        answer_request[f] = 1'b0;
+        credit_now--;
+      end else if (fitter_queue[f].size() != 0 && credit_now >= 2
+                   && cycle >= fitter_queue[f][0].ready_at) begin
+        automatic cluster_t head = fitter_queue[f][0];
+        automatic logic [1:0] source = (head.events == 1) ? SOURCE_FIT1 : SOURCE_FIT2;
+        res_valid[f] <= 1'b1;
+        res_data[f] <= make_event(KIND_ELECTRON, head.frame, source, fit_part[f] == 1,
+                                  head.id + fit_part[f]);
+        credit_now--;
+        if (fit_part[f] + 1 == head.events) begin
+          void'(fitter_queue[f].pop_front());
+          fit_part[f] = 0;
+          if (fitter_queue[f].size() != 0 && fitter_queue[f][0].ready_at < cycle + 20) begin
+            fitter_queue[f][0].ready_at = cycle + 20;
+          end
+        end else begin
+          fit_part[f] = fit_part[f] + 1;
+        end
+      end
+      credits[f] = credit_now;
+      if (result_done[f]) begin
+        returned[f]++;
+      end
+    end
+  end
+
+  // SINK
+  int  stall_mode = 1;                 // 1 held low, 0 random
+  int  ready_percent = 70;
+  logic        last_stalled = 1'b0;
+  logic [63:0] last_data;
+
+  always @(posedge clk) begin
+    if (stall_mode == 1) begin
+      evt_ready <= 1'b0;
+    end else begin
+      evt_ready <= ($urandom_range(99) < ready_percent);
+    end
+  end
+
+  // MONITOR
+  logic        drop_watch = 1'b0;
+  int          drop_watch_id;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // stream rules
+      if (last_stalled && !(evt_valid && evt_data == last_data)) begin
+        fail("event changed or vanished while evt_ready was low");
+      end
+      last_stalled <= evt_valid & ~evt_ready;
+      last_data <= evt_data;
+
+      // local drops
+      if (count_drop_event) begin
+        if (!drop_watch) begin
+          fail("drop pulse without a local event");
+        end else begin
+          automatic int frame = id_frame[drop_watch_id];
+          id_frame.delete(drop_watch_id);
+          frame_live[frame] = frame_live[frame] - 1;
+          frame_drops[frame] = frame_drops[frame] + 1;
+          drops_total++;
+        end
+      end
+      drop_watch <= local_valid;
+      drop_watch_id <= int'(local_data[23:6]);
+
+      // output
+      if (evt_valid && evt_ready) begin
+        case (evt_data[63:62])
+          KIND_ELECTRON, KIND_OVERSIZE: begin
+            automatic int id = int'(evt_data[23:6]);
+            if (!id_frame.exists(id)) begin
+              fail($sformatf("unexpected event %0d", id));
+            end else if (id_frame[id] != next_marker) begin
+              fail($sformatf("event %0d of frame %0d left before marker %0d",
+                             id, id_frame[id], next_marker));
+            end else begin
+              if (evt_data[61:56] != 6'(next_marker)) begin
+                fail($sformatf("event %0d has frame field %0d", id, evt_data[61:56]));
+              end
+              id_frame.delete(id);
+              frame_live[next_marker] = frame_live[next_marker] - 1;
+              frame_sent[next_marker] = frame_sent[next_marker] + 1;
+            end
+          end
+          KIND_MARKER: begin
+            automatic int frame = int'(evt_data[55:40]);
+            automatic logic [4:0] flags = evt_data[36:32];
+            if (frame != next_marker || evt_data[61:56] != 6'(frame)) begin
+              fail($sformatf("marker of frame %0d, expected %0d", frame, next_marker));
+            end else if (!frame_closed.exists(frame)) begin
+              fail($sformatf("marker of frame %0d before the frame ended", frame));
+            end else if (!frame_admitted[frame]) begin
+              markers_dropped++;
+              if (flags != 5'b11000 || evt_data[31:0] != 32'd0) begin
+                fail($sformatf("dropped frame %0d marker %h", frame, evt_data));
+              end
+            end else begin
+              automatic logic [4:0] want = frame_flags[frame];
+              if (frame_drops[frame] != 0) begin
+                want[3] = 1'b1;
+              end
+              if (frame_live[frame] != 0) begin
+                fail($sformatf("marker of frame %0d with %0d events owed", frame,
+                               frame_live[frame]));
+              end
+              if (flags != want) begin
+                fail($sformatf("frame %0d flags %b, expected %b", frame, flags, want));
+              end
+              if (int'(evt_data[31:16]) != frame_sent[frame]) begin
+                fail($sformatf("frame %0d marker counts %0d events, %0d seen", frame,
+                               evt_data[31:16], frame_sent[frame]));
+              end
+              if (int'(evt_data[15:0]) != frame_clusters[frame]) begin
+                fail($sformatf("frame %0d marker counts %0d clusters", frame, evt_data[15:0]));
+              end
+            end
+            next_marker++;
+          end
+          default: begin
+            fail("event of kind 11");
+          end
+        endcase
+      end
+    end
+  end
+
+  // ANSWERS
+  int answers_seen = 0;
+  always @(posedge clk) begin
+    if (rst_n && answer_valid) begin
+      answers_seen++;
+      if (answer_data != (32'hA5A5_0000 | 32'(answer_fitter))) begin
+        fail("answer data");
+      end
+    end
+  end
+
+  // CLASSIFIER MODEL
+  int class_frame = 0;
+
+  task automatic step();
+    @(posedge clk);
+    frame_begin <= 1'b0;
+    local_valid <= 1'b0;
+    dispatch <= 1'b0;
+    frame_end <= 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) step();
+  endtask
+
+  // One frame of locals local events and fits fitted clusters, one every gap cycles.
+  task automatic run_frame(int locals, int fits, int gap, logic [2:0] extra_flags,
+                           int fit_time);
+    int frame = class_frame;
+    bit admit;
+    int total = locals + fits;
+    int fit_dropped = 0;
+    int locals_left = locals;
+    int fits_left = fits;
+    logic [4:0] flags;
+
+    admit = ((16'(frame) - out_frame) <= 16'd1);
+    frame_admitted[frame] = admit;
+    frame_live[frame] = 0;
+    frame_sent[frame] = 0;
+    frame_drops[frame] = 0;
+
+    frame_begin <= 1'b1;
+    frame_begin_number <= 16'(frame);
+    frame_begin_admit <= admit;
+
+    for (int c = 0; c < total; c++) begin
+      bit is_local = (locals_left > 0)
+                     && (fits_left == 0 || $urandom_range(locals_left + fits_left - 1) < locals_left);
+      if (is_local) begin
+        locals_left--;
+      end else begin
+        fits_left--;
+      end
+      if (admit) begin
+        if (is_local) begin
+          automatic int id = next_id++;
+          automatic logic [1:0] kind = ($urandom_range(4) == 0) ? KIND_OVERSIZE : KIND_ELECTRON;
+          automatic logic [1:0] source = $urandom_range(1) ? SOURCE_PAIR : SOURCE_SINGLE;
+          local_valid <= 1'b1;
+          local_data <= make_event(kind, frame, source, 1'b0, id);
+          expect_event(frame, id);
+        end else begin
+          int best = -1;
+          for (int f = 0; f < 4; f++) begin
+            if (dispatched[f] - returned[f] < FITTER_QUEUE
+                && (best < 0 || dispatched[f] - returned[f] < dispatched[best] - returned[best])) begin
+              best = f;
+            end
+          end
+          if (best < 0) begin
+            fit_dropped++;
+          end else begin
+            automatic cluster_t cluster;
+            cluster.frame = frame;
+            cluster.id = next_id;
+            cluster.events = $urandom_range(1, 2);
+            cluster.ready_at = cycle + fit_time + $urandom_range(fit_time / 2);
+            for (int e = 0; e < cluster.events; e++) begin
+              expect_event(frame, next_id + e);
+            end
+            next_id += cluster.events;
+            fitter_queue[best].push_back(cluster);
+            dispatched[best]++;
+            dispatch <= 1'b1;
+          end
+        end
+      end
+      step();
+      if (gap > 1) begin
+        idle($urandom_range(gap - 1));
+      end
+    end
+
+    flags = {~admit, ~admit | (fit_dropped != 0), extra_flags};
+    frame_flags[frame] = flags;
+    frame_clusters[frame] = total;
+    frame_closed[frame] = 1'b1;
+    if (total == 0) begin
+      frame_begin <= 1'b1;
+      frame_begin_number <= 16'(frame);
+      frame_begin_admit <= admit;
+    end
+    frame_end <= 1'b1;
+    frame_end_flags <= flags;
+    frame_end_clusters <= 16'(total);
+    step();
+    class_frame++;
+  endtask
+
+  // SEQUENCE
+  initial begin
+    idle(5);
+    rst_n <= 1'b1;
+    idle(30);
+    for (int f = 0; f < 4; f++) begin
+      if (credits[f] != RES_CREDITS) begin
+        fail($sformatf("fitter %0d holds %0d credits after reset", f, credits[f]));
+      end
+    end
+
+    // Two open frames and a long stall: frame 1 overflows its queue, frames 2 to 4
+    // cannot be admitted. Frame 1 fills the fitters exactly, so its incomplete flag
+    // comes from the merger alone.
+    stall_mode = 1;
+    run_frame(10, 6, 3, 3'b000, 200);
+    run_frame(40, 6, 2, 3'b100, 300);
+    idle(600);
+    answer_request_tag[2] = 8'h5C;
+    answer_request[2] = 1'b1;
+    idle(20);
+    if (answers_seen != 1) begin
+      fail("configuration answer did not pass a stalled event stream");
+    end
+    run_frame(5, 3, 4, 3'b001, 100);
+    run_frame(0, 0, 1, 3'b010, 100);
+    run_frame(7, 0, 2, 3'b000, 100);
+    idle(4000);
+    if (next_marker != 0) begin
+      fail("a marker left during the stall");
+    end
+    if (out_frame != 16'd0) begin
+      fail("out_frame moved during the stall");
+    end
+    stall_mode = 0;
+    ready_percent = 60;
+    idle(3000);
+    if (next_marker != 5) begin
+      fail($sformatf("after the stall %0d markers, expected 5", next_marker));
+    end
+    if (markers_dropped != 3) begin
+      fail($sformatf("%0d dropped markers, expected 3", markers_dropped));
+    end
+    if (frame_drops[1] != 8) begin
+      fail($sformatf("frame 1 dropped %0d local events, expected 8", frame_drops[1]));
+    end
+    if (frame_flags[1][3] !== 1'b0) begin
+      fail("frame 1 had a fit dropped in the classifier model");
+    end
+
+    // Random frames with short and long stalls.
+    for (int n = 0; n < 40; n++) begin
+      stall_mode = ($urandom_range(7) == 0) ? 1 : 0;
+      ready_percent = $urandom_range(20, 100);
+      run_frame($urandom_range(30), $urandom_range(12), $urandom_range(20, 80),
+                3'($urandom_range(7)), $urandom_range(50, 600));
+    end
+    stall_mode = 0;
+    ready_percent = 100;
+    idle(8000);
+
+    // final state
+    if (class_frame - markers_dropped < 25) begin
+      fail($sformatf("only %0d frames admitted", class_frame - markers_dropped));
+    end
+    if (next_marker != class_frame) begin
+      fail($sformatf("%0d markers for %0d frames", next_marker, class_frame));
+    end
+    if (id_frame.size() != 0) begin
+      fail($sformatf("%0d events never left", id_frame.size()));
+    end
+    for (int f = 0; f < 4; f++) begin
+      if (credits[f] != RES_CREDITS || fitter_queue[f].size() != 0) begin
+        fail($sformatf("fitter %0d ends with %0d credits", f, credits[f]));
+      end
+    end
+    $display("merger bench: %0d frames, %0d dropped markers, %0d local drops, %0d events",
+             class_frame, markers_dropped, drops_total, next_id - 1);
+    if (errors == 0) begin
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("0 passed, 1 failed");
+      $error("merger bench: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
