@@ -8,7 +8,8 @@ or resource. The testbench and the reference model are written from it.
 
 All ports are active high unless the name ends in ``_n``. Every output is
 driven from a register. Every input of a functional interface is registered at
-the pin before it is used.
+the pin before it is used, except ``evt_ready``, which only selects what the
+output register of the event stream loads next.
 
 Top-level ports
 ---------------
@@ -466,7 +467,11 @@ Link flits
 ----------
 
 One credit is one flit. A fitter grants its eight ``lnk`` credits by pulses on
-``lnk_credit`` after its reset, and one more after each flit it has consumed. The
+``lnk_credit`` after its reset, and one more after each flit it has consumed.
+A receiver waits at least three cycles after its own reset ends before the
+first grant, because the partition and the top synchronize ``rst_n`` apart and
+may leave reset a cycle apart, and a credit sent into logic still in reset
+would be lost. The
 top grants four ``res`` credits to each fitter in the same way. A sender starts
 from zero credits after its own reset and never sends without a credit.
 
