@@ -375,7 +375,7 @@ Register map (byte addresses, 32-bit registers):
    * - 0x0014
      - ``CLUSTERS``
      - RO/W1C
-     - clusters closed
+     - clusters closed, those later lost or dropped included
    * - 0x0018
      - ``FITS``
      - RO/W1C

@@ -118,7 +118,7 @@ module csr
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0][1:0]  counter_step;
 
-  assign counter_step[0] = 2'(count_cluster);
+  assign counter_step[0] = 2'(count_cluster) + 2'(close_lost);
   assign counter_step[1] = 2'(count_fit);
   assign counter_step[2] = 2'(count_drop_event);
   assign counter_step[3] = 2'(count_drop_fit);

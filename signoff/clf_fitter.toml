@@ -1,0 +1,43 @@
+include = "signoff/clf_fitter.limits.toml"
+design = "designs/clf_fitter.json"
+
+[files]
+synth = "build/clf_fitter/synth.v"
+def = "build/clf_fitter/final.def"
+gds = "build/clf_fitter/final.gds"
+
+# MODES
+# The constraints pick the mode from SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["constraints/clf_fitter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clf_fitter.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The bench builds the whole top around the partition, so it needs the top's SRAM too.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the partition catches the asynchronous core reset in its own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held at 0 in func and at 1 in shift, never changed within a mode"

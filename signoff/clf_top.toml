@@ -1,0 +1,70 @@
+include = "signoff/clf_top.limits.toml"
+design = "designs/clf_top.json"
+
+[files]
+synth = "build/clf_top/synth.v"
+def = "build/clf_top/final.def"
+gds = "build/clf_top/final.gds"
+
+# MODES
+# The constraints pick the mode from SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["constraints/clf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clf_top.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "clf_fitter"
+lef = "build/clf_fitter/views/clf_fitter.lef"
+gds = "build/clf_fitter/final.gds"
+lib = { slow = "build/clf_fitter/views/clf_fitter_slow.lib", typical = "build/clf_fitter/views/clf_fitter_typ.lib", fast = "build/clf_fitter/views/clf_fitter_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asynchronous pins, caught in each domain by its own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held at 0 in func and at 1 in shift, never changed within a mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_pclk.req_toggle"]
+to = ["u_apb_bridge.u_req_sync.stage"]
+reason = "APB request toggle from pclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_core.ack_toggle"]
+to = ["u_apb_bridge.u_ack_sync.stage"]
+reason = "APB answer toggle from clk into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.u_pclk.held_write", "u_apb_bridge.u_pclk.held_addr", "u_apb_bridge.u_pclk.held_wdata"]
+reason = "request held stable in pclk while the request toggle differs from the answer toggle; the core samples it only after the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.u_core.answer_error", "u_apb_bridge.u_core.answer_rdata"]
+reason = "answer held stable in clk while the toggles differ; the pclk half samples it only after the answer toggle has passed its synchronizer"

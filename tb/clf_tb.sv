@@ -1,0 +1,1218 @@
+`timescale 1ns/1ps
+
+module clf_tb;
+
+  // FORMATS
+  localparam int PAIRS_PER_ROW = 128;
+  localparam int PAIRS_PER_FRAME = 32768;
+  localparam logic [1:0] KIND_ELECTRON = 2'b00;
+  localparam logic [1:0] KIND_MARKER = 2'b01;
+  localparam logic [1:0] KIND_OVERSIZE = 2'b10;
+  localparam logic [1:0] SOURCE_FIT1 = 2'b10;
+  localparam logic [1:0] SOURCE_FIT2 = 2'b11;
+
+  // REGISTERS
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_THRESHOLD = 16'h0008;
+  localparam logic [15:0] REG_STATUS = 16'h000C;
+  localparam logic [15:0] REG_FRAMES = 16'h0010;
+  localparam logic [15:0] REG_CLUSTERS = 16'h0014;
+  localparam logic [15:0] REG_FITS = 16'h0018;
+  localparam logic [15:0] REG_DROP_EVENTS = 16'h001C;
+  localparam logic [15:0] REG_DROP_FIT = 16'h0020;
+  localparam logic [15:0] REG_DROP_FRAME_CLUSTERS = 16'h0024;
+  localparam logic [15:0] REG_LOST = 16'h0028;
+  localparam logic [15:0] REG_LABEL_MISS = 16'h002C;
+  localparam logic [15:0] REG_FRAME_FLAGS = 16'h0030;
+  localparam logic [31:0] ID_VALUE = 32'h434C_4601;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0040;
+  localparam logic [31:0] STATUS_IDLE_RESET = 32'h0000_00F1;
+
+  // CASE FILE LIMITS
+  localparam int CONFIG_WORDS = 1 << 13;
+  localparam int MAX_FRAMES = (CONFIG_WORDS - 4) / 2;
+  localparam int PIXEL_WORDS = 1 << 20;
+  localparam int EXPECTED_WORDS = 1 << 18;
+  localparam logic [43:0] PIXEL_END = {44{1'b1}};
+  localparam logic [63:0] EXPECTED_END = {64{1'b1}};
+
+  // TIMEOUTS
+  localparam int APB_TIMEOUT_PCLK = 2000;
+  localparam int DRAIN_TIMEOUT_CYCLES = 200000;
+
+  // CLOCKS AND RESETS
+  real period_ns = 8.0;
+  real pclk_ns = 20.0;
+  real pclk_phase_ns = 3.7;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(pclk_phase_ns);
+    forever begin
+      #(pclk_ns / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // DUT
+  logic        pix_valid = 1'b0;
+  logic        pix_sof = 1'b0;
+  logic [23:0] pix_data = '0;
+  logic        evt_valid;
+  logic        evt_ready = 1'b1;
+  logic [63:0] evt_data;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [47:0] scan_out;
+
+  clf_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .pix_valid   (pix_valid),
+    .pix_sof     (pix_sof),
+    .pix_data    (pix_data),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .evt_data    (evt_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (48'd0),
+    .scan_out    (scan_out)
+  );
+
+  // FAILURES
+  int failures = 0;
+  string test_name = "basic";
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL %s: %s (at %0t)", test_name, message, $time);
+    if (failures >= 20) begin
+      $display("BENCH FAIL %s: too many failures, stopping", test_name);
+      $fatal(1, "bench stopped");
+    end
+  endtask
+
+  task automatic stop_now(input string message);
+    failures++;
+    $display("BENCH FAIL %s: %s (at %0t)", test_name, message, $time);
+    $fatal(1, "bench stopped");
+  endtask
+
+  // WATCHDOG
+  // Every phase moves the deadline, so a hang ends the run within one phase's budget.
+  longint cycle = 0;
+  longint deadline = 400000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > deadline) stop_now($sformatf("watchdog: cycle %0d passed the deadline", cycle));
+  end
+
+  task automatic allow_cycles(input longint cycles);
+    deadline = cycle + cycles;
+  endtask
+
+  // CASE DATA
+  logic [31:0] config_words [CONFIG_WORDS];
+  logic [43:0] pixel_words [PIXEL_WORDS];
+  logic [63:0] expected_words [EXPECTED_WORDS];
+  logic [31:0] profile_words [512];
+  logic [31:0] slope_words [512];
+
+  int case_frames;
+  logic [11:0] case_threshold;
+  logic [11:0] case_background;
+  bit case_exact;
+  int frame_pairs [MAX_FRAMES];
+  int frame_idle [MAX_FRAMES];
+  int expected_first [MAX_FRAMES];
+  int expected_count [MAX_FRAMES];
+  logic [63:0] expected_marker [MAX_FRAMES];
+  int pixel_count;
+
+  // Lines that hold a word; -1 when the file cannot be opened.
+  function automatic int count_lines(input string path);
+    int fd;
+    int count = 0;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) return -1;
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 0 && (line[0] inside {["0":"9"], ["a":"f"], ["A":"F"]})) count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  function automatic bit is_cluster_end(input logic [63:0] word);
+    if (word[63:62] == KIND_OVERSIZE) return 1'b1;
+    if (word[63:62] != KIND_ELECTRON) return 1'b0;
+    return word[55:54] != SOURCE_FIT2 || word[53];
+  endfunction
+
+  function automatic bit is_fit_end(input logic [63:0] word);
+    if (word[63:62] != KIND_ELECTRON) return 1'b0;
+    return word[55:54] == SOURCE_FIT1 || (word[55:54] == SOURCE_FIT2 && word[53]);
+  endfunction
+
+  task automatic load_tables();
+    string profile_path = "tests/cases/tables/profile.hex";
+    string slope_path = "tests/cases/tables/slope.hex";
+    if (count_lines(profile_path) != 512 || count_lines(slope_path) != 512)
+      stop_now("tests/cases/tables/profile.hex and slope.hex must hold 512 words each");
+    $readmemh(profile_path, profile_words);
+    $readmemh(slope_path, slope_words);
+  endtask
+
+  task automatic load_case(input string name);
+    string folder = {"tests/cases/", name, "/"};
+    int index;
+    int frame;
+    int first;
+    int config_lines;
+    int pixel_lines;
+    int expected_lines;
+    logic [63:0] word;
+    logic [43:0] previous;
+
+    config_lines = count_lines({folder, "config.hex"});
+    pixel_lines = count_lines({folder, "pixels.hex"});
+    expected_lines = count_lines({folder, "expected.hex"});
+    if (config_lines < 0 || pixel_lines < 0 || expected_lines < 0)
+      stop_now($sformatf("case %s is missing config.hex, pixels.hex or expected.hex", name));
+    if (config_lines < 4 || config_lines > CONFIG_WORDS || pixel_lines < 1
+        || pixel_lines > PIXEL_WORDS || expected_lines < 1 || expected_lines > EXPECTED_WORDS)
+      stop_now($sformatf("case %s: file lengths %0d, %0d, %0d are outside the bench's arrays", name,
+                         config_lines, pixel_lines, expected_lines));
+    $readmemh({folder, "config.hex"}, config_words);
+    $readmemh({folder, "pixels.hex"}, pixel_words);
+    $readmemh({folder, "expected.hex"}, expected_words);
+
+    // CONFIG
+    case_threshold = config_words[0][11:0];
+    case_frames = int'(config_words[1]);
+    case_background = config_words[2][11:0];
+    case_exact = config_words[3][0];
+    if (case_frames < 1 || case_frames > MAX_FRAMES)
+      stop_now($sformatf("case %s: %0d frames is outside 1 to %0d", name, case_frames, MAX_FRAMES));
+    if (config_lines < 4 + 2 * case_frames)
+      stop_now($sformatf("case %s: config.hex ends before frame %0d", name, (config_lines - 4) / 2));
+    for (int f = 0; f < case_frames; f++) begin
+      frame_pairs[f] = int'(config_words[4 + 2 * f]);
+      frame_idle[f] = int'(config_words[5 + 2 * f]);
+    end
+
+    // PIXELS
+    pixel_count = -1;
+    previous = '0;
+    for (int i = 0; i < pixel_lines; i++) begin
+      if (pixel_words[i] == PIXEL_END) begin
+        pixel_count = i;
+        break;
+      end
+      if (i > 0 && pixel_words[i][43:12] <= previous[43:12])
+        stop_now($sformatf("case %s: pixels.hex line %0d is out of order", name, i + 1));
+      if (int'(pixel_words[i][43:28]) >= case_frames)
+        stop_now($sformatf("case %s: pixels.hex line %0d names frame %0d", name, i + 1,
+                           pixel_words[i][43:28]));
+      previous = pixel_words[i];
+    end
+    if (pixel_count < 0) stop_now($sformatf("case %s: pixels.hex has no end line", name));
+
+    // EXPECTED
+    index = 0;
+    frame = 0;
+    first = 0;
+    forever begin
+      if (index >= expected_lines)
+        stop_now($sformatf("case %s: expected.hex has no end line", name));
+      word = expected_words[index];
+      if (word == EXPECTED_END) break;
+      if (frame >= case_frames)
+        stop_now($sformatf("case %s: expected.hex runs past frame %0d", name, case_frames - 1));
+      if (word[63:62] == KIND_MARKER) begin
+        if (int'(word[55:40]) != frame)
+          stop_now($sformatf("case %s: expected marker of frame %0d where %0d is due", name,
+                             word[55:40], frame));
+        expected_first[frame] = first;
+        expected_count[frame] = index - first;
+        expected_marker[frame] = word;
+        frame++;
+        first = index + 1;
+      end else if (word[61:56] != frame[5:0]) begin
+        stop_now($sformatf("case %s: expected.hex line %0d is not of frame %0d", name, index + 1,
+                           frame));
+      end
+      index++;
+    end
+    if (frame != case_frames)
+      stop_now($sformatf("case %s: expected.hex has %0d markers for %0d frames", name, frame,
+                         case_frames));
+    $display("case %s: %0d frames, %0d pixels, %0d expected words, threshold %0d, exact %0d",
+             name, case_frames, pixel_count, index, case_threshold, case_exact);
+  endtask
+
+  // APB MASTER
+  bit apb_aborted;
+  realtime apb_end_time = -1.0;
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    int waited = 0;
+    apb_aborted = 1'b0;
+    rdata = 'x;
+    slverr = 1'bx;
+    // Inputs change on the falling edge, because Verilator runs a non-blocking
+    // assignment in an initial block as a blocking one.
+    // An access that follows another at once starts in the same half cycle.
+    if ($realtime != apb_end_time) @(negedge pclk);
+    while (!presetn) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    if (!presetn) begin
+      apb_aborted = 1'b1;
+    end else begin
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (!presetn) begin
+          apb_aborted = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) break;
+        if ($isunknown(apb_pready)) fail($sformatf("apb_pready unknown, address %h", address));
+        waited++;
+        if (waited > APB_TIMEOUT_PCLK)
+          stop_now($sformatf("APB %s of %h got no apb_pready in %0d pclk cycles",
+                             write ? "write" : "read", address, APB_TIMEOUT_PCLK));
+      end
+    end
+    if (!apb_aborted) begin
+      rdata = apb_prdata;
+      slverr = apb_pslverr;
+      if ($isunknown(slverr)) fail($sformatf("apb_pslverr unknown, address %h", address));
+      if (!write && !slverr && $isunknown(rdata))
+        fail($sformatf("apb_prdata unknown, address %h", address));
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_end_time = $realtime;
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data);
+    logic slverr;
+    apb_access(1'b0, address, '0, data, slverr);
+    if (slverr !== 1'b0) fail($sformatf("read of %h failed with apb_pslverr", address));
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic slverr;
+    apb_access(1'b1, address, data, unused, slverr);
+    if (slverr !== 1'b0) fail($sformatf("write of %h to %h failed with apb_pslverr", data, address));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== value) fail($sformatf("%s: read %h from %h, expected %h", what, data, address, value));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input string what);
+    logic [31:0] data;
+    logic slverr;
+    apb_access(write, address, 32'h5A5A_0F0F, data, slverr);
+    if (slverr !== 1'b1)
+      fail($sformatf("%s: %s of %h completed without apb_pslverr", what, write ? "write" : "read",
+                     address));
+  endtask
+
+  function automatic logic [15:0] table_address(input int fitter, input int table_select,
+                                                 input int index);
+    return 16'h8000 | 16'(fitter << 12) | 16'(table_select << 11) | 16'(index << 2);
+  endfunction
+
+  function automatic logic [31:0] table_word(input int table_select, input int index);
+    return table_select == 0 ? profile_words[index] : slope_words[index];
+  endfunction
+
+  // APB RESET WINDOW
+  // After presetn the slave must keep apb_pready low until the next access starts.
+  bit apb_quiet_check = 1'b0;
+
+  always @(posedge pclk) begin
+    if (apb_quiet_check) begin
+      if (apb_psel === 1'b1 && presetn === 1'b1) apb_quiet_check = 1'b0;
+      else if (apb_pready !== 1'b0) fail("apb_pready not 0 between presetn and the next access");
+    end
+  end
+
+  // PIXEL DRIVER
+  int drive_frame = -1;
+  int drive_row = -1;
+  bit pause_pixels = 1'b0;
+  bit abort_pixels = 1'b0;
+  bit driving = 1'b0;
+
+  task automatic send_pair(input logic sof, input logic [11:0] value0, input logic [11:0] value1);
+    while (pause_pixels) send_idle(1);
+    @(negedge clk);
+    pix_valid = 1'b1;
+    pix_sof = sof;
+    pix_data = {value1, value0};
+  endtask
+
+  task automatic send_idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      pix_valid = 1'b0;
+      pix_sof = 1'b0;
+    end
+  endtask
+
+  task automatic send_frames(input int frames);
+    int pointer = 0;
+    for (int f = 0; f < frames && !abort_pixels; f++) begin
+      drive_frame = f;
+      drive_row = -1;
+      send_idle(frame_idle[f]);
+      while (pointer < pixel_count && int'(pixel_words[pointer][43:28]) < f) pointer++;
+      for (int p = 0; p < frame_pairs[f] && !abort_pixels; p++) begin
+        logic [11:0] value0;
+        logic [11:0] value1;
+        value0 = case_background;
+        value1 = case_background;
+        if (p < PAIRS_PER_FRAME) begin
+          if (p % PAIRS_PER_ROW == 0) drive_row = p / PAIRS_PER_ROW;
+          if (pointer < pixel_count && int'(pixel_words[pointer][43:28]) == f
+              && int'(pixel_words[pointer][27:20]) == p / PAIRS_PER_ROW
+              && int'(pixel_words[pointer][19:12]) == 2 * (p % PAIRS_PER_ROW)) begin
+            value0 = pixel_words[pointer][11:0];
+            pointer++;
+          end
+          if (pointer < pixel_count && int'(pixel_words[pointer][43:28]) == f
+              && int'(pixel_words[pointer][27:20]) == p / PAIRS_PER_ROW
+              && int'(pixel_words[pointer][19:12]) == 2 * (p % PAIRS_PER_ROW) + 1) begin
+            value1 = pixel_words[pointer][11:0];
+            pointer++;
+          end
+        end else if (p % PAIRS_PER_ROW == 0) begin
+          drive_row = p / PAIRS_PER_ROW;
+        end
+        send_pair(p == 0, value0, value1);
+      end
+    end
+    send_idle(1);
+    driving = 1'b0;
+  endtask
+
+  task automatic wait_row(input int frame, input int row);
+    wait (drive_frame > frame || (drive_frame == frame && drive_row >= row) || !driving);
+  endtask
+
+  // EVENT MONITOR
+  bit segment_active = 1'b0;
+  bit segment_exact;
+  int segment_frames;
+  int next_frame;
+  int frame_events;
+  logic [63:0] pool [$];
+  int missing_clusters;
+  int dropped_frames;
+  int received_fit_ends;
+  logic [4:0] received_flags;
+  longint fit_end_cycles [$];
+  bit random_ready = 1'b0;
+  logic [15:0] ready_lfsr = 16'hACE1;
+
+  bit stalled_before = 1'b0;
+  logic [63:0] stalled_data;
+  longint reset_fall_cycle = 0;
+  bit reset_seen = 1'b0;
+
+  task automatic open_frame(input int frame);
+    pool.delete();
+    frame_events = 0;
+    if (frame < segment_frames)
+      for (int i = 0; i < expected_count[frame]; i++)
+        pool.push_back(expected_words[expected_first[frame] + i]);
+  endtask
+
+  task automatic start_segment(input int frames, input bit exact);
+    segment_frames = frames;
+    segment_exact = exact;
+    next_frame = 0;
+    missing_clusters = 0;
+    dropped_frames = 0;
+    received_fit_ends = 0;
+    received_flags = '0;
+    fit_end_cycles.delete();
+    open_frame(0);
+    reset_seen = 1'b0;
+    segment_active = 1'b1;
+  endtask
+
+  task automatic take_marker(input logic [63:0] word);
+    logic [63:0] expected;
+    logic [4:0] flags;
+    int missing_ends = 0;
+    expected = expected_marker[next_frame];
+    flags = word[36:32];
+    foreach (pool[i]) if (is_cluster_end(pool[i])) missing_ends++;
+
+    if (word[55:40] !== 16'(next_frame) || word[61:56] !== 6'(next_frame))
+      fail($sformatf("marker %h where the marker of frame %0d is due", word, next_frame));
+    if (word[39:37] !== 3'b000) fail($sformatf("marker %h has reserved bits set", word));
+    if (int'(word[31:16]) != (frame_events > 65535 ? 65535 : frame_events))
+      fail($sformatf("marker of frame %0d counts %0d events, %0d were received", next_frame,
+                     word[31:16], frame_events));
+
+    if (flags[4]) begin
+      if (flags !== 5'b11000 || word[31:0] !== 32'd0)
+        fail($sformatf("marker %h of a dropped frame has other flags or counts", word));
+      dropped_frames++;
+    end else begin
+      if (flags[2:0] !== expected[34:32])
+        fail($sformatf("marker of frame %0d: short, long, label flags %b, expected %b", next_frame,
+                       flags[2:0], expected[34:32]));
+      if (word[15:0] !== expected[15:0])
+        fail($sformatf("marker of frame %0d counts %0d clusters, expected %0d", next_frame,
+                       word[15:0], expected[15:0]));
+      if (!flags[3] && pool.size() != 0)
+        fail($sformatf("frame %0d lacks %0d events but its marker is not incomplete", next_frame,
+                       pool.size()));
+    end
+
+    if (segment_exact) begin
+      if (word !== expected)
+        fail($sformatf("marker of frame %0d is %h, expected %h", next_frame, word, expected));
+      if (pool.size() != 0) begin
+        fail($sformatf("frame %0d: %0d expected events never came, first %h", next_frame,
+                       pool.size(), pool[0]));
+      end
+    end
+
+    missing_clusters += missing_ends;
+    received_flags |= flags;
+    next_frame++;
+    open_frame(next_frame);
+  endtask
+
+  task automatic take_event(input logic [63:0] word);
+    int found = -1;
+    if ($isunknown(word)) begin
+      fail($sformatf("event with unknown bits %h", word));
+      return;
+    end
+    if (word[63:62] == 2'b11) begin
+      fail($sformatf("event of kind 11: %h", word));
+      return;
+    end
+    if (next_frame >= segment_frames) begin
+      fail($sformatf("event %h after the marker of the last frame %0d", word, segment_frames - 1));
+      return;
+    end
+    if (word[63:62] == KIND_MARKER) begin
+      take_marker(word);
+      return;
+    end
+    if (word[61:56] !== 6'(next_frame)) begin
+      fail($sformatf("event %h of frame bits %0d before the marker of frame %0d", word,
+                     word[61:56], next_frame));
+      return;
+    end
+    frame_events++;
+    if (is_fit_end(word)) begin
+      received_fit_ends++;
+      fit_end_cycles.push_back(cycle);
+    end
+    foreach (pool[i]) begin
+      if (pool[i] === word) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) fail($sformatf("frame %0d: event %h is not among the expected", next_frame, word));
+    else pool.delete(found);
+  endtask
+
+  always @(posedge clk) begin
+    // STALL RULES
+    if (stalled_before && rst_n && !reset_seen) begin
+      if (evt_valid !== 1'b1) fail("evt_valid fell while evt_ready was low");
+      else if (evt_data !== stalled_data) fail("evt_data changed while evt_ready was low");
+    end
+    stalled_before = evt_valid === 1'b1 && evt_ready === 1'b0;
+    stalled_data = evt_data;
+
+    // RESET RULES
+    if (reset_seen && cycle - reset_fall_cycle >= 5 && evt_valid !== 1'b0)
+      fail("evt_valid not 0 from five cycles after rst_n fell until a new frame");
+
+    // TRANSFERS
+    if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
+      if (segment_active) take_event(evt_data);
+      else if (!reset_seen || cycle - reset_fall_cycle >= 5)
+        fail($sformatf("event %h while no frame is open", evt_data));
+    end
+
+    // READY
+    if (random_ready) begin
+      ready_lfsr <= {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
+      evt_ready <= ready_lfsr[1:0] != 2'b00;
+    end
+  end
+
+  // RESET CONTROL
+  task automatic core_reset_fall();
+    abort_pixels = 1'b1;
+    segment_active = 1'b0;
+    reset_seen = 1'b1;
+    reset_fall_cycle = cycle;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic pulse_core_reset(input real width_ns);
+    core_reset_fall();
+    #(width_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_all();
+    segment_active = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (20) @(posedge clk);
+    repeat (3) @(posedge pclk);
+    #1.3;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    reset_seen = 1'b0;
+  endtask
+
+  // REGISTER STEPS
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      apb_read(REG_STATUS, status);
+      if (status[0]) return;
+    end
+    fail($sformatf("%s: STATUS.idle never rose", what));
+  endtask
+
+  task automatic write_tables();
+    apb_write(REG_CTRL, 32'h1);
+    wait_idle("table load");
+    allow_cycles(200000);
+    for (int i = 0; i < 512; i++) begin
+      apb_write(table_address(4, 0, i), profile_words[i]);
+      apb_write(table_address(4, 1, i), slope_words[i]);
+    end
+  endtask
+
+  task automatic check_tables(input int step);
+    for (int fitter = 0; fitter < 4; fitter++)
+      for (int t = 0; t < 2; t++)
+        for (int i = fitter + t; i < 512; i += step)
+          expect_register(table_address(fitter, t, i), table_word(t, i),
+                          $sformatf("table %0d word %0d of fitter %0d", t, i, fitter));
+  endtask
+
+  task automatic prepare_traffic(input logic [11:0] threshold);
+    write_tables();
+    check_tables(61);
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_THRESHOLD, 32'(threshold));
+    expect_register(REG_THRESHOLD, 32'(threshold), "THRESHOLD");
+  endtask
+
+  // END OF A SEGMENT
+  int side_threads = 0;
+
+  task automatic finish_segment(input int frames, input bit hold_used, input bit check_clusters);
+    logic [31:0] drop_events, drop_fit, drop_frame, lost, clusters, fits, frame_count;
+    logic [31:0] label_miss, frame_flags, status;
+    int expected_clusters = 0;
+    int expected_fits = 0;
+    logic [4:0] expected_flags = '0;
+    bit label_expected = 1'b0;
+
+    wait (!driving);
+    allow_cycles(DRAIN_TIMEOUT_CYCLES);
+    wait (next_frame >= frames || cycle > deadline - 10);
+    if (next_frame < frames)
+      stop_now($sformatf("only %0d of %0d end markers arrived", next_frame, frames));
+    wait (side_threads == 0);
+    repeat (300) @(posedge clk);
+
+    apb_read(REG_DROP_EVENTS, drop_events);
+    apb_read(REG_DROP_FIT, drop_fit);
+    apb_read(REG_DROP_FRAME_CLUSTERS, drop_frame);
+    apb_read(REG_LOST, lost);
+    apb_read(REG_CLUSTERS, clusters);
+    apb_read(REG_FITS, fits);
+    apb_read(REG_FRAMES, frame_count);
+    apb_read(REG_LABEL_MISS, label_miss);
+    apb_read(REG_FRAME_FLAGS, frame_flags);
+    apb_read(REG_STATUS, status);
+    $display("segment of %0d frames: DROP_EVENTS %0d DROP_FIT %0d DROP_FRAME_CLUSTERS %0d LOST %0d",
+             frames, drop_events, drop_fit, drop_frame, lost);
+    $display("  CLUSTERS %0d FITS %0d FRAMES %0d LABEL_MISS %0d FRAME_FLAGS %b, %0d frames dropped",
+             clusters, fits, frame_count, label_miss, frame_flags[4:0], dropped_frames);
+
+    for (int f = 0; f < frames; f++) begin
+      expected_clusters += int'(expected_marker[f][15:0]);
+      expected_flags |= expected_marker[f][36:32];
+      for (int i = 0; i < expected_count[f]; i++)
+        if (is_fit_end(expected_words[expected_first[f] + i])) expected_fits++;
+    end
+
+    // ACCOUNTING
+    if (drop_events + drop_fit + drop_frame + lost != 32'(missing_clusters))
+      fail($sformatf("%0d clusters gave no event, drop counters and LOST add up to %0d",
+                     missing_clusters, drop_events + drop_fit + drop_frame + lost));
+    if (fits != 32'(received_fit_ends))
+      fail($sformatf("FITS is %0d, %0d fitted clusters were reported", fits, received_fit_ends));
+    if (frame_count != 32'(frames))
+      fail($sformatf("FRAMES is %0d, %0d frames were started", frame_count, frames));
+    if (check_clusters && clusters != 32'(expected_clusters))
+      fail($sformatf("CLUSTERS is %0d, expected %0d", clusters, expected_clusters));
+    if ((received_flags & ~frame_flags[4:0]) != 0 || frame_flags[31:5] != 0
+        || (frame_flags[4:0] & ~(received_flags | expected_flags)) != 0)
+      fail($sformatf("FRAME_FLAGS is %h, markers gave %b, the case %b", frame_flags,
+                     received_flags, expected_flags));
+    if ((label_miss != 0) != (frame_flags[2] == 1'b1))
+      fail($sformatf("LABEL_MISS is %0d with FRAME_FLAGS.label %0d", label_miss, frame_flags[2]));
+    if (segment_exact) begin
+      if (missing_clusters != 0) fail($sformatf("%0d clusters missing in an exact case", missing_clusters));
+      if (!hold_used && fits != 32'(expected_fits))
+        fail($sformatf("FITS is %0d, the case has %0d fitted clusters", fits, expected_fits));
+      if (frame_flags[4:0] !== expected_flags)
+        fail($sformatf("FRAME_FLAGS is %b, expected %b", frame_flags[4:0], expected_flags));
+    end
+    if (status !== STATUS_IDLE_RESET)
+      fail($sformatf("STATUS is %h after the drain, expected %h", status, STATUS_IDLE_RESET));
+
+    // CLEARING
+    clear_counter(REG_CLUSTERS, clusters, "CLUSTERS");
+    clear_counter(REG_FITS, fits, "FITS");
+    clear_counter(REG_DROP_EVENTS, drop_events, "DROP_EVENTS");
+    clear_counter(REG_DROP_FIT, drop_fit, "DROP_FIT");
+    clear_counter(REG_DROP_FRAME_CLUSTERS, drop_frame, "DROP_FRAME_CLUSTERS");
+    clear_counter(REG_LOST, lost, "LOST");
+    clear_counter(REG_LABEL_MISS, label_miss, "LABEL_MISS");
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      if (frame_flags[bit_index]) begin
+        frame_flags[bit_index] = 1'b0;
+        apb_write(REG_FRAME_FLAGS, 32'(1) << bit_index);
+        expect_register(REG_FRAME_FLAGS, frame_flags, $sformatf("FRAME_FLAGS after clearing bit %0d",
+                                                                bit_index));
+      end
+    end
+    apb_write(REG_FRAMES, 32'h0);
+    expect_register(REG_FRAMES, frame_count, "FRAMES after a write (read only)");
+    segment_active = 1'b0;
+  endtask
+
+  task automatic clear_counter(input logic [15:0] address, input logic [31:0] value,
+                               input string name);
+    if (value == 0) return;
+    apb_write(address, 32'hFFFF_FFFF);
+    expect_register(address, 32'h0, {name, " after a clearing write"});
+  endtask
+
+  // RUN ONE CASE
+  task automatic launch_case(input int frames, input bit exact);
+    longint budget = 0;
+    for (int f = 0; f < frames; f++) budget += frame_pairs[f] + frame_idle[f];
+    allow_cycles(budget + DRAIN_TIMEOUT_CYCLES);
+    start_segment(frames, exact);
+    drive_frame = -1;
+    drive_row = -1;
+    abort_pixels = 1'b0;
+    driving = 1'b1;
+    fork
+      send_frames(frames);
+    join_none
+  endtask
+
+  task automatic run_case(input int frames, input bit exact);
+    launch_case(frames, exact);
+    wait (!driving);
+  endtask
+
+  // REGISTER MAP
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic slverr;
+
+    // RESET VALUES
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CTRL, 32'h0, "CTRL reset value");
+    expect_register(REG_THRESHOLD, THRESHOLD_RESET, "THRESHOLD reset value");
+    expect_register(REG_STATUS, STATUS_IDLE_RESET, "STATUS after reset");
+    for (logic [15:0] address = REG_FRAMES; address <= REG_FRAME_FLAGS; address += 4)
+      expect_register(address, 32'h0, "counter reset value");
+
+    // ADDRESS BITS 1:0
+    expect_register(16'h0003, ID_VALUE, "ID at byte address 3");
+    expect_register(16'h000A, THRESHOLD_RESET, "THRESHOLD at byte address 0x0A");
+
+    // READ-WRITE FIELDS
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_CTRL, 32'h1, "CTRL after writing all ones");
+    expect_register(REG_STATUS, 32'h0000_00F3, "STATUS with hold");
+    apb_write(REG_CTRL, 32'h0);
+    expect_register(REG_CTRL, 32'h0, "CTRL after writing 0");
+    apb_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    expect_register(REG_THRESHOLD, 32'h0000_0FFF, "THRESHOLD after writing all ones");
+    apb_write(REG_THRESHOLD, 32'h0000_0123);
+    expect_register(REG_THRESHOLD, 32'h0000_0123, "THRESHOLD after writing 0x123");
+
+    // READ-ONLY WRITES
+    apb_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    apb_write(REG_STATUS, 32'h0);
+    expect_register(REG_STATUS, STATUS_IDLE_RESET, "STATUS after a write");
+
+    // FAILING ADDRESSES
+    expect_error(1'b0, 16'h0034, "first address past the map");
+    expect_error(1'b1, 16'h0034, "first address past the map");
+    expect_error(1'b0, 16'h0100, "unmapped address");
+    expect_error(1'b1, 16'h4000, "unmapped address");
+    expect_error(1'b0, 16'h7FFC, "last address below the tables");
+    expect_error(1'b1, 16'h7FFC, "last address below the tables");
+    expect_register(REG_THRESHOLD, 32'h0000_0123, "THRESHOLD after failing writes");
+    expect_register(REG_CTRL, 32'h0, "CTRL after failing writes");
+
+    // TABLE ADDRESSES
+    expect_error(1'b0, table_address(4, 0, 0), "table read of fitter 4");
+    for (int fitter = 5; fitter < 8; fitter++) begin
+      expect_error(1'b0, table_address(fitter, 1, 3), "table read of fitter 5 to 7");
+      expect_error(1'b1, table_address(fitter, 0, 3), "table write of fitter 5 to 7");
+    end
+    expect_error(1'b1, table_address(0, 0, 7), "table write without hold");
+    expect_error(1'b1, table_address(4, 1, 7), "broadcast write without hold");
+  endtask
+
+  // NEW VALUE FOR A TABLE WORD
+  function automatic logic [31:0] other_word(input logic [31:0] word);
+    return ~word ^ 32'h0100_0001;
+  endfunction
+
+  // TESTS
+  task automatic test_basic();
+    reset_all();
+    check_register_map();
+    load_case("basic");
+    prepare_traffic(case_threshold);
+    run_case(case_frames, case_exact);
+    finish_segment(case_frames, 1'b0, 1'b1);
+  endtask
+
+  // The core may still be in its synchronized reset, so apb_pslverr is allowed
+  // once; the access after it must succeed.
+  task automatic first_core_access(input logic [15:0] address, input logic [31:0] value,
+                                   input string name);
+    logic [31:0] data;
+    logic slverr;
+    apb_access(1'b0, address, '0, data, slverr);
+    if (slverr === 1'b0 && data !== value)
+      fail($sformatf("first read after rst_n gave %s %h, expected %h", name, data, value));
+    expect_register(address, value, {name, " after rst_n"});
+  endtask
+
+  task automatic test_limits();
+    test_generic("limits");
+    pulse_core_reset(20.0);
+    @(negedge pclk);
+    #2.0;
+    first_core_access(REG_FRAMES, 32'h0, "FRAMES");
+    load_case("malformed");
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+    run_case(case_frames, case_exact);
+    finish_segment(case_frames, 1'b0, 1'b1);
+  endtask
+
+  task automatic test_generic(input string name);
+    reset_all();
+    expect_register(REG_ID, ID_VALUE, "ID");
+    load_case(name);
+    prepare_traffic(case_threshold);
+    run_case(case_frames, case_exact);
+    finish_segment(case_frames, 1'b0, 1'b1);
+  endtask
+
+  // WORKLOAD
+  // The saturated window is the longest run of STATUS polls in which no fitter queue is empty.
+  bit poll_status = 1'b0;
+  bit polling = 1'b0;
+  longint busy_start [$];
+  longint busy_end [$];
+
+  task automatic poll_busy();
+    logic [31:0] status;
+    longint run_start = -1;
+    polling = 1'b1;
+    while (poll_status) begin
+      apb_read(REG_STATUS, status);
+      if (status[7:4] == 4'b0000) begin
+        if (run_start < 0) run_start = cycle;
+      end else if (run_start >= 0) begin
+        busy_start.push_back(run_start);
+        busy_end.push_back(cycle);
+        run_start = -1;
+      end
+    end
+    if (run_start >= 0) begin
+      busy_start.push_back(run_start);
+      busy_end.push_back(cycle);
+    end
+    polling = 1'b0;
+  endtask
+
+  task automatic report_fit_interval();
+    longint best_start = 0;
+    longint best_end = 0;
+    longint first = -1;
+    longint last = -1;
+    int count = 0;
+    foreach (busy_start[i])
+      if (busy_end[i] - busy_start[i] > best_end - best_start) begin
+        best_start = busy_start[i];
+        best_end = busy_end[i];
+      end
+    foreach (fit_end_cycles[i])
+      if (fit_end_cycles[i] >= best_start && fit_end_cycles[i] <= best_end) begin
+        if (first < 0) first = fit_end_cycles[i];
+        last = fit_end_cycles[i];
+        count++;
+      end
+    $display("saturated window: cycles %0d to %0d, %0d fitted clusters in it, %0d in the run",
+             best_start, best_end, count, fit_end_cycles.size());
+    if (count < 16) begin
+      fail($sformatf("only %0d fitted clusters while all four fitters were busy, too few to measure",
+                     count));
+      return;
+    end
+    $display("FIGURE fit_interval_cycles %0d", (last - first + (count - 1) / 2) / (count - 1));
+  endtask
+
+  task automatic test_workload();
+    reset_all();
+    load_case("workload");
+    prepare_traffic(case_threshold);
+    launch_case(3, case_exact);
+    poll_status = 1'b1;
+    fork
+      poll_busy();
+    join_none
+    wait (!driving);
+    wait (next_frame >= 3 || cycle > deadline - 10);
+    poll_status = 1'b0;
+    wait (!polling);
+    finish_segment(3, 1'b0, 1'b1);
+    report_fit_interval();
+  endtask
+
+  // TABLES AND THRESHOLD
+  // Both writes land in frame 0 with the pixels paused. Frame 0 must keep the
+  // case threshold, and frame 1 must see 0xFFF and give no cluster.
+  task automatic threshold_writes();
+    wait_row(0, 100);
+    pause_pixels = 1'b1;
+    apb_write(REG_THRESHOLD, 32'h0);
+    pause_pixels = 1'b0;
+    wait_row(0, 200);
+    pause_pixels = 1'b1;
+    apb_write(REG_THRESHOLD, 32'hFFF);
+    pause_pixels = 1'b0;
+    side_threads--;
+  endtask
+
+  task automatic busy_writes();
+    logic [31:0] status;
+    wait_row(0, 12);
+    expect_error(1'b1, table_address(2, 0, 9), "table write in traffic without hold");
+    apb_write(REG_CTRL, 32'h1);
+    apb_read(REG_STATUS, status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b1)
+      fail($sformatf("STATUS %h with hold set in traffic: expected hold 1 and idle 0", status));
+    expect_error(1'b1, table_address(2, 0, 9), "table write with hold while a fitter is busy");
+    expect_error(1'b1, table_address(4, 1, 9), "broadcast write with hold while a fitter is busy");
+    expect_register(table_address(2, 0, 9), profile_words[9], "table word after refused writes");
+    expect_register(table_address(1, 1, 9), slope_words[9], "table word after refused writes");
+    repeat (1000) @(posedge clk);
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  task automatic test_tables();
+    reset_all();
+    load_case("basic");
+    if (case_frames < 2) stop_now("case basic has fewer than two frames for the threshold check");
+    write_tables();
+    apb_write(REG_CTRL, 32'h0);
+    expect_error(1'b1, table_address(1, 0, 5), "table write without hold");
+    expect_error(1'b1, table_address(4, 1, 6), "broadcast write without hold");
+    check_tables(29);
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+    expected_count[1] = 0;
+    expected_marker[1][35:34] = 2'b00;
+    expected_marker[1][31:0] = 32'h0;
+    launch_case(2, case_exact);
+    side_threads++;
+    fork
+      threshold_writes();
+    join_none
+    finish_segment(2, 1'b0, 1'b1);
+  endtask
+
+  // STALL
+  task automatic stall_accesses(input longint stall_cycles);
+    logic [31:0] data;
+    longint start;
+    busy_writes();
+    wait_row(0, 60);
+    @(negedge clk);
+    evt_ready = 1'b0;
+    start = cycle;
+    repeat (2000) @(posedge clk);
+    apb_read(REG_STATUS, data);
+    apb_read(REG_DROP_FIT, data);
+    apb_read(REG_DROP_FRAME_CLUSTERS, data);
+    for (int fitter = 0; fitter < 4; fitter++)
+      expect_register(table_address(fitter, fitter % 2, 100 + fitter),
+                      table_word(fitter % 2, 100 + fitter), "table read with evt_ready low");
+    if (evt_valid !== 1'b1) fail("no event waits in the stall, so the stall checks prove nothing");
+    while (cycle - start < stall_cycles) begin
+      apb_read(REG_DROP_FRAME_CLUSTERS, data);
+      repeat (2000) @(posedge clk);
+    end
+    expect_register(table_address(3, 0, 200), profile_words[200], "table read at the end of the stall");
+    random_ready = 1'b1;
+    side_threads--;
+  endtask
+
+  task automatic test_stall();
+    longint stall = 2 * PAIRS_PER_FRAME + PAIRS_PER_FRAME / 4;
+    reset_all();
+    load_case("workload");
+    prepare_traffic(case_threshold);
+    if (case_frames < 3) fail("case workload has fewer than three frames for the long stall");
+    launch_case(3, 1'b0);
+    allow_cycles(deadline - cycle + stall);
+    side_threads++;
+    fork
+      stall_accesses(stall);
+    join_none
+    finish_segment(3, 1'b1, 1'b1);
+    if (dropped_frames == 0) $display("note: no frame was dropped in the stall");
+    random_ready = 1'b0;
+    @(negedge clk);
+    evt_ready = 1'b1;
+  endtask
+
+  // CORE RESET
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic slverr;
+    int frames;
+
+    reset_all();
+    load_case("basic");
+    frames = case_frames > 2 ? 2 : case_frames;
+    prepare_traffic(case_threshold);
+
+    // TABLE READ CUT BY RST_N IN TRAFFIC
+    // An event is held at the port first, so the reset must clear a high evt_valid.
+    launch_case(frames, case_exact);
+    wait_row(0, 160);
+    @(negedge clk);
+    evt_ready = 1'b0;
+    wait (evt_valid === 1'b1 || !driving);
+    if (evt_valid !== 1'b1) fail("no event was held at the port when rst_n fell");
+    fork
+      apb_access(1'b0, table_address(0, 0, 33), '0, data, slverr);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #1.0;
+        core_reset_fall();
+      end
+    join
+    if (slverr !== 1'b1) fail("table read cut by rst_n completed without apb_pslverr");
+    wait (!driving);
+    evt_ready = 1'b1;
+
+    // ACCESSES DURING RST_N
+    expect_error(1'b0, REG_CTRL, "register read during rst_n");
+    expect_error(1'b1, REG_THRESHOLD, "register write during rst_n");
+    expect_error(1'b0, table_address(1, 1, 3), "table read during rst_n");
+    repeat (30) @(posedge clk);
+
+    // FIRST ACCESS AFTER RELEASE
+    @(posedge pclk);
+    #2.0;
+    rst_n = 1'b1;
+    first_core_access(REG_THRESHOLD, THRESHOLD_RESET, "THRESHOLD");
+    expect_register(REG_CTRL, 32'h0, "CTRL after rst_n");
+    expect_register(REG_FRAMES, 32'h0, "FRAMES after rst_n");
+    expect_register(REG_STATUS, STATUS_IDLE_RESET, "STATUS after rst_n");
+
+    // Two bright rows without pix_sof would close as a cluster unless they are ignored.
+    allow_cycles(20000);
+    for (int p = 0; p < 2 * PAIRS_PER_ROW; p++) send_pair(1'b0, 12'hFFF, 12'hFFF);
+    for (int p = 0; p < 4 * PAIRS_PER_ROW; p++) send_pair(1'b0, 12'h000, 12'h000);
+    send_idle(10);
+    check_tables(97);
+
+    // SHORT PULSE IN TRAFFIC
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+    launch_case(1, 1'b0);
+    wait_row(0, 60);
+    pulse_core_reset(1.5);
+    wait (!driving);
+    repeat (20) @(posedge clk);
+    expect_register(REG_THRESHOLD, THRESHOLD_RESET, "THRESHOLD after a 1.5 ns rst_n pulse");
+
+    // REPLAY
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+    run_case(1, case_exact);
+    finish_segment(1, 1'b0, 1'b1);
+  endtask
+
+  // APB RESET
+  task automatic apb_reset_pulse(input int pclk_cycles);
+    presetn = 1'b0;
+    repeat (pclk_cycles) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    apb_quiet_check = 1'b1;
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic slverr;
+    logic [31:0] word;
+    int frames;
+
+    reset_all();
+    load_case("basic");
+    frames = 1;
+    write_tables();
+
+    // BROADCAST WRITE CUT BY PRESETN
+    fork
+      apb_access(1'b1, table_address(4, 0, 300), other_word(profile_words[300]), data, slverr);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        @(posedge pclk);
+        #0.5;
+        apb_reset_pulse(3);
+      end
+    join
+    apb_read(REG_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("first read after presetn gave %h, not ID", data));
+    for (int fitter = 0; fitter < 4; fitter++) begin
+      apb_read(table_address(fitter, 0, 300), word);
+      if (word !== profile_words[300] && word !== other_word(profile_words[300]))
+        fail($sformatf("fitter %0d word 300 is %h after a cut broadcast write", fitter, word));
+    end
+    apb_write(table_address(4, 0, 300), profile_words[300]);
+    check_tables(61);
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+
+    // TABLE READ CUT BY PRESETN IN TRAFFIC
+    launch_case(frames, case_exact);
+    wait_row(0, 80);
+    fork
+      apb_access(1'b0, table_address(1, 1, 17), '0, data, slverr);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #0.5;
+        apb_reset_pulse(2);
+      end
+    join
+    // An answer to the cut read must not complete either of these.
+    apb_read(REG_THRESHOLD, data);
+    if (data !== 32'(case_threshold))
+      fail($sformatf("first read after presetn gave %h, not THRESHOLD", data));
+    expect_register(table_address(1, 1, 18), slope_words[18], "table read after presetn");
+    expect_register(REG_CTRL, 32'h0, "CTRL after presetn");
+
+    // IDLE PULSE, THEN AN ACCESS IN THE FIRST CYCLE AFTER
+    wait_row(0, 200);
+    @(posedge pclk);
+    apb_reset_pulse(1);
+    apb_read(table_address(2, 0, 19), data);
+    if (data !== profile_words[19]) fail($sformatf("first table read after presetn gave %h", data));
+    expect_register(REG_FRAMES, 32'h1, "FRAMES after presetn");
+
+    finish_segment(frames, 1'b0, 1'b1);
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, period_ns, pclk_ns);
+    load_tables();
+    case (test_name)
+      "basic": test_basic();
+      "workload": test_workload();
+      "tables": test_tables();
+      "stall": test_stall();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "limits": test_limits();
+      default: test_generic(test_name);
+    endcase
+    repeat (50) @(posedge clk);
+    if (failures != 0) begin
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
