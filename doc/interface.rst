@@ -94,11 +94,11 @@ Top-level ports
      - in
      - 
      - clock gates transparent, resets direct from the pins, 0 in ``func``
-   * - ``scan_in[47:0]``
+   * - ``scan_in[55:0]``
      - in
      - clk, pclk
-     - scan chain inputs (chains 0 to 14 on ``clk``, 15 on ``pclk``, 16 to 47 the fitters' chains, eight each)
-   * - ``scan_out[47:0]``
+     - scan chain inputs (chains 0 to 22 on ``clk``, 23 on ``pclk``, 24 to 55 the fitters' chains, eight each, fitter f on 24 + 8f to 31 + 8f)
+   * - ``scan_out[55:0]``
      - out
      - clk, pclk
      - scan chain outputs, same numbering

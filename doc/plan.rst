@@ -177,8 +177,9 @@ Chosen numbers
      - 512 words
      - three clusters of at most 26 words; the rest of the SRAM is unused
    * - scan chains
-     - 8 per fitter, 16 in the top (15 on ``clk``, 1 on ``pclk``)
-     - at most about 1,000 flops a chain at the planned sizes, one clock domain each
+     - 8 per fitter, 24 in the top (23 on ``clk``, 1 on ``pclk``)
+     - at most about 1,000 flops a chain, one clock domain each; the top's first
+       synthesis held about 16,200 flops on ``clk`` and the partition's 6,100
    * - ``THRESHOLD`` reset value
      - 64
      - above the noise of a corrected 12-bit pixel; software sets it

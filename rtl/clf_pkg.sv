@@ -20,7 +20,7 @@ package clf_pkg;
   localparam int FITTER_QUEUE = 3;     // clusters queued at one fitter at most
   localparam int FITTERS = 4;
   localparam int FITTER_CHAINS = 8;
-  localparam int TOP_CHAINS = 16;      // 15 on clk, the last on pclk
+  localparam int TOP_CHAINS = 24;      // 23 on clk, the last on pclk
 
   localparam logic [1:0] FLIT_HEADER = 2'b00;
   localparam logic [1:0] FLIT_PIXELS = 2'b01;

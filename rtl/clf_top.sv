@@ -26,8 +26,8 @@ module clf_top
   // SCAN
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [47:0] scan_in,
-  output logic [47:0] scan_out
+  input  logic [55:0] scan_in,
+  output logic [55:0] scan_out
 );
 
   // Link register stages between the top and each fitter, in each direction.
@@ -50,7 +50,7 @@ module clf_top
   logic        pix_sof_q;
   logic [23:0] pix_data_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff (posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pix_valid_q <= 1'b0;
       pix_sof_q <= 1'b0;
@@ -60,7 +60,7 @@ module clf_top
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff (posedge clk) begin
     pix_data_q <= pix_data;
   end
 
@@ -340,8 +340,8 @@ module clf_top
 
   // FITTERS
   // Each partition synchronizes rst_n itself, so it gets the pin.
-  // Chains 0 to 15 of the top are stitched in layout, so their outputs are tied here.
-  assign scan_out[15:0] = '0;
+  // Chains 0 to 23 of the top are stitched in layout, so their outputs are tied here.
+  assign scan_out[23:0] = '0;
 
   clf_fitter u_fitter0 (
     .clk        (clk),
@@ -354,8 +354,8 @@ module clf_top
     .res_credit (fit_res_credit[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16])
+    .scan_in    (scan_in[31:24]),
+    .scan_out   (scan_out[31:24])
   );
 
   clf_fitter u_fitter1 (
@@ -369,8 +369,8 @@ module clf_top
     .res_credit (fit_res_credit[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24])
+    .scan_in    (scan_in[39:32]),
+    .scan_out   (scan_out[39:32])
   );
 
   clf_fitter u_fitter2 (
@@ -384,8 +384,8 @@ module clf_top
     .res_credit (fit_res_credit[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[39:32]),
-    .scan_out   (scan_out[39:32])
+    .scan_in    (scan_in[47:40]),
+    .scan_out   (scan_out[47:40])
   );
 
   clf_fitter u_fitter3 (
@@ -399,8 +399,8 @@ module clf_top
     .res_credit (fit_res_credit[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[47:40]),
-    .scan_out   (scan_out[47:40])
+    .scan_in    (scan_in[55:48]),
+    .scan_out   (scan_out[55:48])
   );
 
 endmodule

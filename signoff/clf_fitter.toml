@@ -16,6 +16,16 @@ sdc = ["constraints/clf_fitter.sdc"]
 name = "shift"
 sdc = ["constraints/clf_fitter.sdc"]
 
+# PORT BUDGETS
+# Every port is registered on both sides of the boundary, and the top owns 60%
+# of the period between those registers, in both modes.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

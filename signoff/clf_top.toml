@@ -16,6 +16,61 @@ sdc = ["constraints/clf_top.sdc"]
 name = "shift"
 sdc = ["constraints/clf_top.sdc"]
 
+# PORT BUDGETS
+# The specification's budgets on pix_, evt_ and apb_ are written for func; the
+# constraints keep the same delays in shift. The tester gets 40% of the shift
+# period on each side of a scan pin, and in func the scan pins drive nothing.
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

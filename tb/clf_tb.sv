@@ -82,7 +82,7 @@ module clf_tb;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
-  logic [47:0] scan_out;
+  logic [55:0] scan_out;
 
   clf_top dut (
     .clk         (clk),
@@ -105,7 +105,7 @@ module clf_tb;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (48'd0),
+    .scan_in     (56'd0),
     .scan_out    (scan_out)
   );
 
