@@ -50,7 +50,7 @@ module clf_top
   logic        pix_sof_q;
   logic [23:0] pix_data_q;
 
-  always_ff (posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pix_valid_q <= 1'b0;
       pix_sof_q <= 1'b0;
@@ -60,7 +60,7 @@ module clf_top
     end
   end
 
-  always_ff (posedge clk) begin
+  always_ff @(posedge clk) begin
     pix_data_q <= pix_data;
   end
 
