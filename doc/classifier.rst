@@ -7,8 +7,8 @@ oversize), a dispatch of the pixel list to a fitter, or a drop that is counted.
 It also opens and closes frames towards the merger and keeps the credits and
 queue counts of the four links. It is built from three modules:
 
-* ``classifier`` holds the record stage, the frame state, the fitter choice and
-  the link senders.
+* ``classifier`` holds the skid register, the record stage, the window slot,
+  the frame state, the fitter choice and the link senders.
 * ``classifier_window`` reads the cluster's window from the stripe buffer, grows
   the cluster from its first pixel and packs the members into pixel flits.
 * ``classifier_pair`` computes the centroid of a two-pixel cluster.
@@ -16,22 +16,49 @@ queue counts of the four links. It is built from three modules:
 Pipeline
 --------
 
-A record is taken into the record stage when the stage is empty. The ready
-signal comes straight from a flop, so the labeler sees none of the decision
-logic, and a record therefore takes at least two cycles. In its first cycle
-with the frame open, the stage decides the outcome from the record and the
-current status:
+A record passes through up to three registers before its outcome is known: the
+skid register, the record stage and the window slot.
 
-* Single and oversize records leave as a local event in that cycle.
-* Pair and fit records wait until the window unit is idle (a pair also waits for
-  the pair unit). The lost check and, for a fit, the fitter choice are made in
-  the cycle of hand-off, and the window unit starts reading in the next cycle.
-* A frame-end record waits until no pair event is still being computed.
+* ``close_ready`` is the inverse of the skid register's valid bit, so the
+  labeler sees a flop and none of the decision logic. A record is loaded into
+  the record stage whenever the stage is empty or finishes in the same cycle.
+  A record that arrives in a cycle in which the stage is held goes into the skid
+  register, and ``close_ready`` stays low until the stage moves on.
+* The record stage decides in one cycle, from the record and the current
+  status, everything that needs no window. A pair or fit record is passed on to
+  the window slot, which holds one record.
+* The window slot hands its record to the window unit when the window is idle
+  (a pair also waits for the pair unit). The lost check is made again in that
+  cycle and, for a fit, the fitter choice and ``hold``. The window starts
+  reading in the next cycle.
+
+In its first cycle with the frame open, the record stage does the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - record
+     - action
+   * - single or oversize
+     - local event; it waits a cycle if a pair event takes the output
+   * - any cluster of a frame that was not admitted
+     - dropped
+   * - pair or fit whose rows are overwritten
+     - lost
+   * - fit while ``hold`` is 1
+     - dropped
+   * - any other pair or fit
+     - moved to the window slot if the slot is empty, otherwise held
+   * - frame end
+     - closes the frame once the slot is empty and no pair event is still
+       being computed, otherwise held
 
 The window unit holds one cluster at a time, from the first read until its last
-pixel flit has been sent. Singles and oversize records of the same frame keep
-flowing past a busy window, so their events can leave ahead of an earlier pair
-or fit. This is allowed because the event order within a frame is free.
+pixel flit has been sent. Records of the same frame that need no window keep
+flowing past a busy window and a full slot, so their events can leave ahead of
+an earlier pair or fit. This is allowed because the event order within a frame
+is free. Records never pass a frame-end record, so the frame order holds.
 
 .. list-table:: Cycles per cluster, from hand-off
    :header-rows: 1
@@ -54,6 +81,68 @@ or fit. This is allowed because the event order within a frame is free.
 
 A typical 5-pixel cluster in a 3 x 3 box therefore holds the window for about
 15 cycles.
+
+Throughput
+----------
+
+The record stage takes one record a cycle in steady state. The table gives the
+rate for each kind of record and the cycles for which it holds the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - record
+     - rate
+     - stage held
+   * - single, oversize
+     - one a cycle
+     - one cycle when a pair event leaves in the same cycle
+   * - dropped (frame not admitted, ``hold``) or lost
+     - one a cycle
+     - never
+   * - pair, fit
+     - one a cycle into an empty slot, one per window time overall
+     - until the slot's earlier record is handed off
+   * - frame end
+     - one a cycle
+     - until the slot is empty and no pair event is outstanding
+   * - first record of a frame
+     - as its kind
+     - one more cycle, in which the frame opens
+
+Every cycle in which the stage is held costs the labeler one FIFO place, after
+the first record, which the skid register takes. At one record a cycle in a
+burst the FIFO holds one record, so the burst loses nothing while the stage is
+held for at most 14 cycles in all. A pair or fit held behind the slot waits for
+the rest of the window time of the cluster in the window, up to about 80 cycles
+for a 25-pixel cluster (more while it waits for credits). A burst of clusters
+that need a window, closer than one window time apart, can therefore still
+fill the FIFO. This is the rate of the window unit itself.
+
+Close bursts
+------------
+
+The labeler pushes at most one record a cycle. Its close reader takes one
+closing label a cycle on a free SRAM port, starting four cycles after a row
+end, and pushes the record two cycles later. A frame-end record is pushed only
+in a cycle without a close record.
+
+The dot grid of review finding R11 (a one-pixel cluster at every even x of
+every even row) is the densest case. Every dot takes a new label, so each pair
+of a dotted row writes its fresh record without a read, which leaves one port
+free for a close in every cycle. The 128 dots of row 2k close at the end of row
+2k + 1 and are read during row 2k + 2, one a cycle for 128 cycles, followed by
+an empty row time. Every record is a single, so the stage is held only by the
+first record of the frame, for one cycle. At most two records then wait in the
+FIFO, and nothing is lost. The closes of row 254 are read in the first row time of the
+next frame, and the frame-end record follows them, about a row time before the
+next frame's first closes. No record of the dot grid needs a window, so the
+slot plays no part.
+
+The label tile of the top-level testbench (191 labels in use at
+once, 66 clusters) and its frames of merging U and V clusters pass with no
+cluster lost (runs below).
 
 Classes
 -------
@@ -145,8 +234,10 @@ Rows overwritten
 ----------------
 
 The stripe buffer holds eight rows, so row y_min is overwritten when row
-y_min + 8 starts. The check is made in the hand-off cycle from
-``stripe_write_row``, the row of the last word written. We count it as a linear
+y_min + 8 starts. The check is made from ``stripe_write_row``, the row of the
+last word written, when the record is classified and again in the hand-off
+cycle. A record found lost at the first check goes no further, and the second
+check is the one that protects the read. We count it as a linear
 row W: the row itself if its bit 8 equals bit 0 of the cluster's frame,
 otherwise the row plus 256. A counter A gives the cycles for which
 ``stripe_write_row`` has held its value. The cluster is lost when
@@ -183,9 +274,9 @@ Fitter choice
 A fit cluster goes to the fitter with the fewest queued clusters among those
 that have fewer than three queued (``FITTER_QUEUE``) and at least two link
 credits, counting a configuration flit that the same cycle sends to that fitter.
-A tie goes to the lowest index. If no fitter qualifies, or ``hold`` is 1 in the
-hand-off cycle, the cluster is dropped and counted in ``count_drop_fit``, and no
-window is read.
+A tie goes to the lowest index. If no fitter qualifies in the hand-off cycle, or ``hold``
+is 1 when the record is classified or in the hand-off cycle, the cluster is
+dropped and counted in ``count_drop_fit``, and no window is read.
 
 The queue count of a fitter is incremented at dispatch and decremented by
 ``result_done``. ``fitter_idle`` is 1 where the count is 0.
@@ -213,8 +304,8 @@ configuration flit register.
 Drops and counters
 ------------------
 
-Every cluster record gives one ``count_cluster`` pulse and exactly one of the
-outcomes below.
+Every cluster record gives one ``count_cluster`` pulse, when it leaves the
+record stage, and exactly one of the outcomes below.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +330,13 @@ outcomes below.
      - ``count_drop_frame``
      - yes
 
+The record stage and the hand-off can both lose a cluster, or both drop one for
+want of a fitter, in the same cycle. The second ``count_lost`` or
+``count_drop_fit`` pulse then follows a cycle later. One pending bit for each
+counter is enough, because the hand-off only serves records that the stage
+passed on without a pulse, so no interval holds more than one pulse beyond its
+length in cycles. An assertion checks this bound.
+
 Frames
 ------
 
@@ -248,8 +346,9 @@ frame number and with ``frame_begin_admit`` = 1 if (frame - ``out_frame``) mod
 65,536 is at most 1. In a frame that is not admitted no window is read and no
 event or dispatch is sent.
 
-The frame-end record closes the frame once no pair event is outstanding, so
-every local event and dispatch of the frame comes before ``frame_end``. The
+The frame-end record closes the frame once the window slot is empty and no pair
+event is outstanding, so every local event and dispatch of the frame comes
+before ``frame_end``. The
 pixel flits of the last dispatched cluster may still be leaving at that time.
 ``frame_end_clusters`` counts the frame's cluster records, saturating at
 65,535. ``frame_end_flags`` is {dropped, incomplete, label, long, short}:
@@ -264,7 +363,9 @@ registers see them. The merger clears them in that frame's end marker. Drops
 of local events are the merger's and are not part of these flags.
 
 The header's cluster number is the index of the cluster among the frame's
-cluster records, counted from 0 and taken modulo 256.
+cluster records, counted from 0 and taken modulo 256. It is taken when the
+record leaves the record stage and travels with it in the slot, because later
+records may be counted before the cluster is handed off.
 
 Interface decisions
 -------------------
@@ -278,21 +379,26 @@ it. The behaviour chosen is:
 * ``frame_end_flags`` and ``frame_end_clusters`` carry the real values for a
   dropped frame.
 * The record count decides the class and the header count.
-* ``close_ready`` is a flop, so the closed-cluster FIFO is read at most every
-  other cycle.
+* ``close_ready`` is the inverse of the skid register's valid bit, so it comes
+  from a flop and the closed-cluster FIFO can still be read every cycle.
+* ``hold`` drops a fit that is classified while it is 1, as well as one that
+  reaches the hand-off while it is 1.
 
 Verification
 ------------
 
 The unit testbench (``tb/unit/classifier_tb.sv``) drives records into the
-classifier. It models the stripe buffer as four banks with two cycles of read
+classifier through a model of the labeler's closed-cluster FIFO, which drops a
+cluster record when fewer than two of its 16 places are free, and fails the run
+when it does. It models the stripe buffer as four banks with two cycles of read
 latency, and models each fitter as a link that grants eight credits after reset
 and returns one for every flit unless stalled. Expected events, headers and
 pixel lists are computed from the interface rules, not from the RTL. The bench
-checks the credit rule flit by flit and checks the frame order of
-``frame_begin``, local events, ``dispatch`` and ``frame_end``. It passes in the
+checks the credit rule flit by flit, checks the frame order of
+``frame_begin``, local events, ``dispatch`` and ``frame_end``, and checks that
+every local event carries the number of the open frame. It passes in the
 simulator and in Verilator (built with default warnings and ``--assert``),
-prints ``PASS classifier_tb`` and finishes after about 1,500 clock cycles.
+prints ``PASS classifier_tb`` and finishes after about 3,900 clock cycles.
 
 .. list-table::
    :header-rows: 1
@@ -322,21 +428,68 @@ prints ``PASS classifier_tb`` and finishes after about 1,500 clock cycles.
        credits, with one credit left unused
    * - 9, 10
      - a frame that is not admitted, an empty frame
+   * - 11
+     - a close every cycle for 128 cycles: five fits and two pairs among
+       singles, oversize clusters and lost pairs and fits, a fit that waits in
+       the slot while 60 records pass it, and a frame-end record that waits
+       for the last fit
+   * - 12, 13
+     - dot grid: 128 one-pixel closes in 128 cycles after each dotted row, six
+       rows and then two, with frame 13 following frame 12's end record at
+       once; at most two records may wait in the FIFO
+   * - 15, 16
+     - a fit in the slot is lost (15) or dropped for ``hold`` (16) at hand-off
+       in a cycle in which the record stage loses or drops another, during a
+       run of 60 such records at one a cycle
 
 Concurrent assertions in the RTL check the credit bound (at most
 ``LNK_CREDITS``), the queue bound, ``result_done`` only for a fitter with a
-queued cluster, local events only in an open frame, a hand-off only to an idle
-window, and the divisor and remainder bounds of the pair unit.
+queued cluster, local events and a full window slot only in an open frame, at
+most one pending counter pulse, a hand-off only to an idle window, and the
+divisor and remainder bounds of the pair unit.
 
-Each of 19 modified copies of the design or bench was run against the bench
-once, in the build area, and each one failed. The modifications were: lost limit one row
-later, age limit ignored, configuration flit inside a cluster, cluster flit on
-one credit, lowest index instead of fewest queued, ``hold`` ignored, queue
-never decremented, no rounding term in the centroid, wrong second pixel of a
-pair, 4-connected fill, fill not limited to the box, wrong bank rotation, wrong
-half bit, no pad entries, cluster number 0, frame end before the pair event,
-drop not marked incomplete, admission distance 2, and a fitter that grants nine
-credits. The last one trips the credit-bound assertion as well as the bench.
+Each of 29 modified copies of the design or bench was run against the bench of
+this revision once, in the build area, and each one failed. The modifications
+were: lost limit one row later, age limit ignored, configuration flit inside a
+cluster, cluster flit on one credit, lowest index instead of fewest queued,
+``hold`` ignored at hand-off, ``hold`` ignored at the record stage, queue never
+decremented, no rounding term in the centroid, wrong second pixel of a pair,
+4-connected fill, fill not limited to the box, wrong bank rotation, wrong half
+bit, no pad entries, cluster number 0, cluster number taken at hand-off, frame
+end before the pair event, frame end before the slot is empty, drop not marked
+incomplete, admission distance 2, a fitter that grants nine credits,
+``close_ready`` low while the record stage is full (one record every two
+cycles), the skid register ignored, singles held behind a full slot, no lost
+check at the record stage, and no pending bit for ``count_lost`` or for
+``count_drop_fit``. The fitter with nine credits trips the credit-bound
+assertion as well as the bench.
+
+The top-level testbench was built in Verilator from the RTL of the previous
+revision and of this one, with the kit's SRAM models and a behavioral stand-in
+for the gating cell, and each case was run once with seed 1. These runs were
+made outside the sign-off flow, which runs the same bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - case
+     - before
+     - after
+   * - ``labels``
+     - fails: the dot grid loses 6,143 of its 16,384 clusters and the label
+       tile 18 of its 66, ``LOST`` 6,161
+     - passes, ``LOST`` 0, 17,830 clusters
+   * - ``workload``
+     - passes, ``DROP_FIT`` 1,568, fit interval 132 cycles
+     - passes, same counters and interval
+   * - ``stall``
+     - passes, ``DROP_FIT`` 1,457, 772 clusters of a dropped frame
+     - passes, same counters
+   * - ``basic``, ``tables``, ``reset_core``, ``reset_apb``, ``limits``,
+       ``onepix``, ``malformed``
+     - pass
+     - pass
 
 Lint is Verilator's ``--lint-only -Wall`` over the package and the three
 modules, clean apart from two waived classes. ``UNUSEDPARAM`` comes from
@@ -349,44 +502,74 @@ Trial synthesis
 The classifier was synthesized alone with the slow library (slow_1p08V_125C),
 the technology LEF, an 8.0 ns clock, 0.24 ns setup uncertainty, late derates of
 1.134 on data cells, 1.092 on clock cells and 1.05 on nets, 1.0 ns input and
-2.0 ns output delay. These are trial figures from the RTL as committed, not
-sign-off results. One build kept every register enable as a multiplexer. The
-other let synthesis turn enables into clock gates of the kit's gating cell.
+2.0 ns output delay. These are trial figures, not sign-off results. One build
+kept every register enable as a multiplexer. The other let synthesis turn
+enables into clock gates of the kit's gating cell. Both were run on the
+previous revision (one record every two cycles) and on this one, with the same
+script, in the classifier's build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 16 16 16 16
 
    * - figure
-     - enables as multiplexers
-     - inferred clock gates
+     - multiplexers, before
+     - multiplexers, after
+     - clock gates, before
+     - clock gates, after
    * - cells
      - 16,034
+     - 16,010
      - 9,774
+     - 9,911
    * - of which registers
      - 3,100
-     - 3,100 (and 522 gates)
+     - 3,096
+     - 3,100
+     - 3,096
+   * - clock gates
+     - 0
+     - 0
+     - 522
+     - 521
    * - area, um2
      - 265,051
+     - 264,378
      - 224,493
+     - 225,457
    * - slack, synthesis layout estimate
      - +0.03 ns
+     - +0.07 ns
      - +0.01 ns
+     - +0.09 ns
    * - worst slack, ideal clock, no buffering
      - -0.25 ns
+     - -0.32 ns
      - -0.74 ns
+     - -0.03 ns
 
-The window's 1,872 value bits and 156 flags make up most of the registers, and
-without gating each value bit also costs a hold multiplexer. The two worst paths
-before buffering are:
+The skid register (85 bits), the window slot (79 bits) and the two pending bits
+add 166 registers. The window had one pair column more than a 25-column cluster
+can reach from an odd x_min, and dropping it saves 144 value bits, 12 flags, 12
+region bits and 4 mask bits, which pays for the new registers. The window's
+1,872 value bits and 156 flags are still most of the registers, and without
+gating each value bit also costs a hold multiplexer. The gated build grew by
+137 cells and 0.4 % in area.
 
-* In the multiplexer build, from the record through the hand-off decision
-  (fitter choice and lost check) to the enable of the frame's cluster counter,
-  about 31 cells.
-* In the gated build, from the bank rotation into the window's value registers.
-  Most of that path is one unbuffered net with 28 loads (1.7 ns), which
-  placement buffering removes.
+Worst paths before buffering, after the change:
 
-Synthesis trades spare time for area, so both builds finish close to zero by
-their own estimate. It reports about 2.1 ns of slack for a build aimed at
-speed.
+* In the multiplexer build, the window's pack loop, from the row mask through
+  the lowest-member pick and the test for the row's last member back to the
+  row mask, 29 cells. Synthesis built the pick as a ripple over the 26 columns.
+  The same loop was at -0.09 ns before the change, so the figure moves by
+  about 0.2 ns between runs of nearly the same logic.
+* In the gated build, the same loop into the pack row counter, 25 cells.
+* The record stage, which was the worst path of the multiplexer build before
+  (record through the hand-off decision to the frame's cluster counter, 27
+  cells at -0.25 ns), now has +0.18 ns into the slot and +0.28 ns into the
+  cluster counter, because the fitter choice moved to the hand-off from the
+  slot.
+
+Storing only the flags and reading the values again from the stripe buffer
+while packing would save most of the value bits, but it would keep the rows in
+use until the last pixel flit and so change the lost rule. It was not tried.

@@ -48,30 +48,41 @@ module classifier
   // cycles than this ends before row y_min + 8 can start (see the classifier notes).
   localparam int ROW_SAFE_CYCLES = 100;
 
-  // RECORD STAGE
+  // INPUT SKID
+  // Ready comes from a flop, so the labeler sees none of the decision logic. A record
+  // that arrives while the record stage is held waits in the skid register.
+  logic          skid_valid;
+  close_record_t skid;
+  logic          take;
   logic          record_valid;
   close_record_t record;
-  logic          record_take;
+  logic          record_load;
   logic          record_done;
 
-  // Ready comes from a flop, so the labeler sees none of the decision logic. A record
-  // therefore takes at least two cycles.
-  assign close_ready = !record_valid;
-  assign record_take = close_valid && close_ready;
+  assign close_ready = !skid_valid;
+  assign take = close_valid && close_ready;
+  assign record_load = !record_valid || record_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      skid_valid <= 1'b0;
       record_valid <= 1'b0;
-    end else if (record_take) begin
-      record_valid <= 1'b1;
-    end else if (record_done) begin
-      record_valid <= 1'b0;
+    end else begin
+      if (record_load) begin
+        record_valid <= skid_valid || take;
+        skid_valid <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_take) begin
-      record <= close_data;
+    if (take) begin
+      skid <= close_data;
+    end
+    if (record_load) begin
+      record <= skid_valid ? skid : close_data;
     end
   end
 
@@ -89,14 +100,44 @@ module classifier
   assign class_fit = (record.count >= 6'(FIT_MIN_PIXELS)) && (record.count <= 6'(FIT_MAX_PIXELS))
                   && (height_m1 <= 8'(FIT_MAX_ROWS - 1)) && (width_m1 <= 8'(FIT_MAX_COLUMNS - 1));
 
+  // WINDOW SLOT
+  // One pair or fit record waits here for the window unit, so the records behind it
+  // that need no window keep flowing.
+  typedef struct packed {
+    logic        pair;
+    logic [5:0]  frame;
+    logic [7:0]  number;                  // index among the frame's cluster records
+    logic [7:0]  x_min;
+    logic [7:0]  x_max;
+    logic [7:0]  y_min;
+    logic [7:0]  y_max;
+    logic [7:0]  x_first;
+    logic [17:0] charge;
+    logic [5:0]  count;
+  } slot_t;
+
+  logic  slot_valid;
+  slot_t slot;
+  logic  slot_take;
+  logic  slot_done;
+
   // ROWS OVERWRITTEN
   // Rows of the next frame count from 256. Row y_min is safe while the writer is
-  // at most at row y_min + 6, or early enough in row y_min + 7.
+  // at most at row y_min + 6, or early enough in row y_min + 7. The rule is applied
+  // when a record is classified and again when it is handed to the window.
   logic [8:0] write_row;
   logic [6:0] write_row_age;
-  logic [8:0] write_linear;
-  logic [8:0] last_safe_row;
-  logic       rows_lost;
+  logic       record_rows_lost;
+  logic       slot_rows_lost;
+
+  function automatic logic rows_lost(input logic parity, input logic [7:0] y_min,
+                                     input logic [8:0] row, input logic [6:0] age);
+    logic [8:0] linear;
+    logic [8:0] last_safe;
+    linear = {row[8] ^ parity, row[7:0]};
+    last_safe = {1'b0, y_min} + 9'd7;
+    return (linear > last_safe) || ((linear == last_safe) && (age >= 7'(ROW_SAFE_CYCLES)));
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,10 +153,8 @@ module classifier
     end
   end
 
-  assign write_linear = {write_row[8] ^ record.frame[0], write_row[7:0]};
-  assign last_safe_row = {1'b0, record.y_min} + 9'd7;
-  assign rows_lost = (write_linear > last_safe_row)
-                  || ((write_linear == last_safe_row) && (write_row_age >= 7'(ROW_SAFE_CYCLES)));
+  assign record_rows_lost = rows_lost(record.frame[0], record.y_min, write_row, write_row_age);
+  assign slot_rows_lost = rows_lost(slot.frame[0], slot.y_min, write_row, write_row_age);
 
   // FRAME
   logic        frame_open;
@@ -162,29 +201,65 @@ module classifier
   logic pair_event_valid;
   logic begin_now;
   logic act_now;
+  logic cluster_now;
   logic end_now;
   logic drop_frame_now;
   logic local_now;
+  logic record_lost_now;
+  logic record_hold_now;
+
+  assign begin_now = record_valid && !frame_open;
+  assign act_now = record_valid && frame_open;
+  assign cluster_now = act_now && !record.frame_end;
+  assign end_now = act_now && record.frame_end && !slot_valid && !pair_busy;
+  assign drop_frame_now = cluster_now && !frame_admit;
+
+  assign local_now = cluster_now && frame_admit && !class_pair && !class_fit && !pair_event_valid;
+  assign record_lost_now = cluster_now && frame_admit && (class_pair || class_fit) && record_rows_lost;
+  assign record_hold_now = cluster_now && frame_admit && class_fit && !record_rows_lost && hold;
+  assign slot_take = cluster_now && frame_admit && (class_pair || (class_fit && !hold)) && !record_rows_lost
+                  && !slot_valid;
+
+  assign record_done = end_now || drop_frame_now || local_now || record_lost_now || record_hold_now || slot_take;
+
+  // HAND-OFF
   logic fetch_ready;
   logic lost_now;
   logic pair_now;
   logic drop_fit_now;
   logic fit_now;
 
-  assign begin_now = record_valid && !frame_open;
-  assign act_now = record_valid && frame_open;
-  assign end_now = act_now && record.frame_end && !pair_busy;
-  assign drop_frame_now = act_now && !record.frame_end && !frame_admit;
+  assign fetch_ready = slot_valid && !window_busy && !(slot.pair && pair_busy);
+  assign lost_now = fetch_ready && slot_rows_lost;
+  assign pair_now = fetch_ready && slot.pair && !slot_rows_lost;
+  assign drop_fit_now = fetch_ready && !slot.pair && !slot_rows_lost && (hold || !fitter_found);
+  assign fit_now = fetch_ready && !slot.pair && !slot_rows_lost && !hold && fitter_found;
+  assign slot_done = fetch_ready;
 
-  assign local_now = act_now && !record.frame_end && frame_admit && !class_pair && !class_fit && !pair_event_valid;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else if (slot_take) begin
+      slot_valid <= 1'b1;
+    end else if (slot_done) begin
+      slot_valid <= 1'b0;
+    end
+  end
 
-  assign fetch_ready = act_now && !record.frame_end && frame_admit && !window_busy && !(class_pair && pair_busy);
-  assign lost_now = fetch_ready && (class_pair || class_fit) && rows_lost;
-  assign pair_now = fetch_ready && class_pair && !rows_lost;
-  assign drop_fit_now = fetch_ready && class_fit && !rows_lost && (hold || !fitter_found);
-  assign fit_now = fetch_ready && class_fit && !rows_lost && !hold && fitter_found;
-
-  assign record_done = end_now || drop_frame_now || local_now || lost_now || pair_now || drop_fit_now || fit_now;
+  always_ff @(posedge clk) begin
+    if (slot_take) begin
+      slot.pair <= class_pair;
+      slot.frame <= record.frame[5:0];
+      slot.number <= frame_clusters[7:0];
+      slot.x_min <= record.x_min;
+      slot.x_max <= record.x_max;
+      slot.y_min <= record.y_min;
+      slot.y_max <= record.y_max;
+      slot.x_first <= record.x_first;
+      slot.charge <= record.charge;
+      slot.count <= record.count;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,16 +277,27 @@ module classifier
       if (end_now) begin
         frame_open <= 1'b0;
       end
-      if (record_done && !record.frame_end && (frame_clusters != '1)) begin
+      if (cluster_now && record_done && (frame_clusters != '1)) begin
         frame_clusters <= frame_clusters + 16'd1;
       end
-      if (lost_now || drop_fit_now) begin
+      if (record_lost_now || record_hold_now || lost_now || drop_fit_now) begin
         frame_incomplete <= 1'b1;
       end
     end
   end
 
   // MERGER AND COUNTER PULSES
+  // The record stage and the hand-off can both lose or drop a cluster in one cycle.
+  // The second pulse then goes a cycle later, which a single pending bit covers
+  // because the hand-off only serves records that the stage passed on without a pulse.
+  logic [1:0] lost_pulses;
+  logic [1:0] drop_fit_pulses;
+  logic       lost_pending;
+  logic       drop_fit_pending;
+
+  assign lost_pulses = 2'(record_lost_now) + 2'(lost_now) + 2'(lost_pending);
+  assign drop_fit_pulses = 2'(record_hold_now) + 2'(drop_fit_now) + 2'(drop_fit_pending);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_begin <= 1'b0;
@@ -226,6 +312,8 @@ module classifier
       count_drop_fit <= 1'b0;
       count_drop_frame <= 1'b0;
       count_lost <= 1'b0;
+      lost_pending <= 1'b0;
+      drop_fit_pending <= 1'b0;
     end else begin
       frame_begin <= begin_now;
       if (begin_now) begin
@@ -242,11 +330,13 @@ module classifier
         frame_end_clusters <= frame_clusters;
       end
       dispatch <= fit_now;
-      count_cluster <= record_done && !record.frame_end;
+      count_cluster <= cluster_now && record_done;
       count_fit <= fit_now;
-      count_drop_fit <= drop_fit_now;
       count_drop_frame <= drop_frame_now;
-      count_lost <= lost_now;
+      count_lost <= (lost_pulses != 2'd0);
+      lost_pending <= (lost_pulses >= 2'd2);
+      count_drop_fit <= (drop_fit_pulses != 2'd0);
+      drop_fit_pending <= (drop_fit_pulses >= 2'd2);
     end
   end
 
@@ -293,13 +383,13 @@ module classifier
     .clk               (clk),
     .rst_n             (rst_n),
     .start             (pair_now || fit_now),
-    .start_pair        (class_pair),
-    .x_min             (record.x_min),
-    .x_max             (record.x_max),
-    .y_min             (record.y_min),
-    .y_max             (record.y_max),
-    .x_first           (record.x_first),
-    .count             (record.count[4:0]),
+    .start_pair        (slot.pair),
+    .x_min             (slot.x_min),
+    .x_max             (slot.x_max),
+    .y_min             (slot.y_min),
+    .y_max             (slot.y_max),
+    .x_first           (slot.x_first),
+    .count             (slot.count[4:0]),
     .busy              (window_busy),
     .busy_fit          (window_busy_fit),
     .stripe_rd_en      (stripe_rd_en),
@@ -317,14 +407,14 @@ module classifier
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (pair_now),
-    .frame        (record.frame[5:0]),
-    .x_min        (record.x_min),
-    .x_max        (record.x_max),
-    .y_min        (record.y_min),
-    .y_max        (record.y_max),
-    .x_first      (record.x_first),
-    .charge       (record.charge),
-    .count        (record.count),
+    .frame        (slot.frame),
+    .x_min        (slot.x_min),
+    .x_max        (slot.x_max),
+    .y_min        (slot.y_min),
+    .y_max        (slot.y_max),
+    .x_first      (slot.x_first),
+    .charge       (slot.charge),
+    .count        (slot.count),
     .busy         (pair_busy),
     .value_valid  (pair_values_valid),
     .first_value  (pair_first_value),
@@ -356,8 +446,8 @@ module classifier
 
   always_ff @(posedge clk) begin
     if (!window_busy) begin
-      header_flit <= {FLIT_HEADER, record.frame[5:0], frame_clusters[7:0], record.count[4:0],
-                      record.x_min, record.y_min, height_m1[2:0], width_m1[4:0], 19'b0};
+      header_flit <= {FLIT_HEADER, slot.frame, slot.number, slot.count[4:0], slot.x_min, slot.y_min,
+                      3'(slot.y_max - slot.y_min), 5'(slot.x_max - slot.x_min), 19'b0};
     end
   end
 
@@ -436,6 +526,9 @@ module classifier
   end
 
   local_in_frame: assert property (@(posedge clk) disable iff (!rst_n) local_valid |-> frame_open);
+  slot_in_frame: assert property (@(posedge clk) disable iff (!rst_n) slot_valid |-> frame_open);
+  lost_pulse_bound: assert property (@(posedge clk) disable iff (!rst_n) lost_pulses <= 2'd2);
+  drop_fit_pulse_bound: assert property (@(posedge clk) disable iff (!rst_n) drop_fit_pulses <= 2'd2);
   cfg_ready_valid: assert property (@(posedge clk) disable iff (!rst_n) cfg_ready |-> cfg_valid);
 
 endmodule

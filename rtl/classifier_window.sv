@@ -30,7 +30,7 @@ module classifier_window
 );
 
   localparam int ROWS = FIT_MAX_ROWS;
-  localparam int PAIRS = (FIT_MAX_COLUMNS + 1) / 2 + 1;
+  localparam int PAIRS = (FIT_MAX_COLUMNS + 1) / 2;   // 13 pairs cover 25 columns from an odd x_min
   localparam int COLUMNS = 2 * PAIRS;
 
   typedef enum logic [2:0] {

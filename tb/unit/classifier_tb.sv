@@ -184,15 +184,51 @@ module classifier_tb;
   endfunction
 
   // RECORD DRIVER
+  // record_queue stands for the labeler's closed-cluster FIFO. Records of a close
+  // schedule enter it as the labeler pushes them: a cluster record only while two
+  // entries are free, otherwise it is dropped; a frame-end record once one is free.
+  localparam int CLOSE_FIFO_DEPTH = 16;
+
+  typedef struct {
+    close_record_t record;
+    int            gap;                     // idle cycles before the push
+  } arrival_t;
+
   close_record_t record_queue[$];
+  arrival_t      arrivals[$];
+  int            close_drops = 0;
+  int            close_peak = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
     end else begin
+      int occupancy;
+      occupancy = record_queue.size();
       if (close_valid && close_ready) begin
         void'(record_queue.pop_front());
       end
+      if (arrivals.size() > 0) begin
+        arrival_t next;
+        next = arrivals[0];
+        if (next.gap > 0) begin
+          arrivals[0].gap = next.gap - 1;
+        end else if (next.record.frame_end) begin
+          if (occupancy < CLOSE_FIFO_DEPTH) begin
+            record_queue.push_back(next.record);
+            void'(arrivals.pop_front());
+          end
+        end else begin
+          if (occupancy < CLOSE_FIFO_DEPTH - 1) begin
+            record_queue.push_back(next.record);
+          end else begin
+            close_drops++;
+            fail($sformatf("close FIFO full: record at (%0d, %0d) dropped", next.record.x_first, next.record.y_min));
+          end
+          void'(arrivals.pop_front());
+        end
+      end
+      if (record_queue.size() > close_peak) close_peak = record_queue.size();
       if (record_queue.size() > 0) begin
         close_valid <= 1'b1;
         close_data <= record_queue[0];
@@ -300,6 +336,7 @@ module classifier_tb;
 
   // MERGER-SIDE MONITOR
   bit          frame_is_open = 1'b0;
+  logic [15:0] open_frame;
   int          begins_seen = 0;
   logic [15:0] begin_numbers[$];
   logic        begin_admits[$];
@@ -317,6 +354,7 @@ module classifier_tb;
       if (frame_begin) begin
         if (frame_is_open) fail("frame_begin while a frame is open");
         frame_is_open = 1'b1;
+        open_frame = frame_begin_number;
         begin_numbers.push_back(frame_begin_number);
         begin_admits.push_back(frame_begin_admit);
       end
@@ -324,6 +362,7 @@ module classifier_tb;
         int found;
         found = -1;
         if (!frame_is_open) fail("local event outside a frame");
+        if (local_data[61:56] != open_frame[5:0]) fail($sformatf("event %h in frame %0d", local_data, open_frame));
         foreach (expected_events[i]) begin
           if ((found < 0) && (expected_events[i] == local_data)) found = i;
         end
@@ -383,7 +422,7 @@ module classifier_tb;
     quiet = 0;
     while (quiet < 60) begin
       @(posedge clk);
-      if ((record_queue.size() == 0) && !close_valid && (lnk_valid == '0) && !local_valid) quiet++;
+      if ((arrivals.size() == 0) && (record_queue.size() == 0) && !close_valid && (lnk_valid == '0) && !local_valid) quiet++;
       else quiet = 0;
     end
   endtask
@@ -478,11 +517,10 @@ module classifier_tb;
   // A cluster that is classified locally or fitted, with its expected outcome
   int cluster_index = 0;
 
-  task automatic add_cluster(input pixel_list_t pixels, input int count_override, input pixel_list_t members);
+  function automatic close_record_t expect_cluster(input pixel_list_t pixels, input int count_override, input pixel_list_t members);
     close_record_t r;
     r = make_record(pixels, count_override);
     place(pixels);
-    record_queue.push_back(r);
     if (r.count == 6'd1) begin
       expected_events.push_back(single_event(r));
     end else if ((r.count == 6'd2) && (r.y_max - r.y_min <= 1) && (r.x_max - r.x_min <= 1)) begin
@@ -495,6 +533,29 @@ module classifier_tb;
       expected_events.push_back(oversize_event(r));
     end
     cluster_index++;
+    return r;
+  endfunction
+
+  task automatic add_cluster(input pixel_list_t pixels, input int count_override, input pixel_list_t members);
+    record_queue.push_back(expect_cluster(pixels, count_override, members));
+  endtask
+
+  // A record that the labeler pushes after gap idle cycles
+  task automatic schedule(input close_record_t r, input int gap);
+    arrival_t a;
+    a.record = r;
+    a.gap = gap;
+    arrivals.push_back(a);
+  endtask
+
+  // A cluster whose rows are gone, or that is dropped, gives no event
+  task automatic schedule_silent(input pixel_list_t pixels, input int gap);
+    schedule(make_record(pixels, 0), gap);
+    cluster_index++;
+  endtask
+
+  task automatic wait_schedule();
+    while (arrivals.size() > 0) @(posedge clk);
   endtask
 
   // The write row defaults to row 0 of the frame, which keeps every window readable.
@@ -741,6 +802,117 @@ module classifier_tb;
     check_frame(1'b1, 5'b01000, 0);
     check_counts(0, 0, 0, 0, 0);
     $display("frames 9 and 10: admission done");
+
+    // a close every cycle for 128 cycles: fits and pairs wait for the window while
+    // singles, oversize and lost records pass them, and the frame-end record waits
+    // for the last fit
+    start_frame(11);
+    out_frame_setting = 16'd11;
+    write_row_setting = {1'b1, 8'd44};
+    close_peak = 0;
+    for (int i = 0; i < 128; i++) begin
+      case (i)
+        0: c = '{px(10, 40, 11), px(11, 40, 12), px(12, 41, 13)};
+        30: c = '{px(30, 40, 400), px(31, 41, 90)};
+        60: c = '{px(40, 40, 21), px(41, 41, 22), px(42, 41, 23), px(43, 42, 24)};
+        61: c = '{px(50, 40, 31), px(50, 41, 32), px(51, 42, 33)};
+        100: c = '{px(60, 40, 7), px(60, 41, 3000)};
+        126: c = '{px(70, 40, 41), px(71, 40, 42), px(72, 40, 43)};
+        127: c = '{px(80, 40, 51), px(81, 41, 52), px(81, 42, 53)};
+        default: c.delete();
+      endcase
+      if (c.size() > 0) begin
+        schedule(expect_cluster(c, 0, empty_list), 0);
+      end else if (i % 4 == 0) begin
+        c = '{px(64 + 2 * (i / 4), 44, 100 + i)};
+        schedule(expect_cluster(c, 0, empty_list), 0);
+      end else if (i % 4 == 1) begin
+        c = '{px(130 + 2 * (i / 4), 46, 50), px(131 + 2 * (i / 4), 46, 60)};
+        schedule(expect_cluster(c, 40, empty_list), 0);
+      end else if (i % 4 == 2) begin
+        c = '{px(100 + 2 * (i / 4), 20, 1), px(101 + 2 * (i / 4), 21, 2)};
+        schedule_silent(c, 0);
+      end else begin
+        c = '{px(100 + 2 * (i / 4), 20, 1), px(101 + 2 * (i / 4), 20, 2), px(102 + 2 * (i / 4), 21, 3)};
+        schedule_silent(c, 0);
+      end
+    end
+    schedule(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0), 0);
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b01000, 128);
+    check_counts(128, 5, 0, 0, 61);
+    $display("frame 11: a close every cycle done, at most %0d records in the close FIFO", close_peak);
+
+    // dot grid: 128 one-pixel closes in 128 cycles after every dotted row, and a
+    // next frame that starts right after the frame-end record
+    close_peak = 0;
+    for (int frame = 12; frame <= 13; frame++) begin
+      start_frame(frame);
+      for (int row = 0; row < ((frame == 12) ? 6 : 2); row++) begin
+        for (int x = 0; x < 256; x += 2) begin
+          c = '{px(x, 2 * row, 200 + (x + 2 * row) % 7)};
+          schedule(expect_cluster(c, 0, empty_list), ((x == 0) && (row > 0)) ? 124 : 0);
+        end
+      end
+      schedule(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0), (frame == 12) ? 4 : 0);
+    end
+    out_frame_setting = 16'd12;
+    wait_idle();
+    check_clusters();
+    for (int frame = 12; frame <= 13; frame++) begin
+      if ((begin_numbers.size() == 0) || (end_clusters.size() == 0)) begin
+        fail($sformatf("frame %0d missing", frame));
+      end else begin
+        if (begin_numbers.pop_front() != 16'(frame)) fail($sformatf("frame %0d began out of order", frame));
+        if (!begin_admits.pop_front()) fail($sformatf("frame %0d not admitted", frame));
+        if (end_flags.pop_front() != 5'b00000) fail($sformatf("frame %0d flags", frame));
+        if (end_clusters.pop_front() != 16'((frame == 12) ? 768 : 256)) fail($sformatf("frame %0d cluster count", frame));
+      end
+    end
+    check_counts(1024, 0, 0, 0, 0);
+    // Only the first record of each frame holds the stage for a cycle.
+    if (close_peak > 2) fail($sformatf("dot grid: %0d records waited in the close FIFO, expected at most 2", close_peak));
+    $display("dot grid frames 12 and 13 done, at most %0d records in the close FIFO", close_peak);
+
+    // lost at the record stage and at hand-off in the same cycle, then dropped for
+    // hold at both places in the same cycle; the counter pulses must add up
+    for (int frame = 15; frame <= 16; frame++) begin
+      start_frame(frame);
+      out_frame_setting = 16'(frame);
+      credit_stall[0] = 1'b1;
+      c.delete();
+      for (int x = 3; x <= 27; x++) c.push_back(px(x, 14, 300 + x));
+      schedule(expect_cluster(c, 0, empty_list), 0);
+      c = '{px(100, 10, 1), px(101, 10, 2), px(102, 11, 3)};
+      place(c);
+      schedule_silent(c, 0);
+      wait_schedule();
+      repeat (30) @(posedge clk);
+      if (frame == 15) begin
+        write_row_setting = {1'b1, 8'd30};
+      end else begin
+        hold_setting = 1'b1;
+      end
+      repeat (3) @(posedge clk);
+      for (int i = 0; i < 60; i++) begin
+        c = '{px(2 * i, 10, 1), px(2 * i + 1, 10, 2), px(2 * i + 2, 11, 3)};
+        schedule_silent(c, 0);
+      end
+      repeat (20) @(posedge clk);
+      credit_stall[0] = 1'b0;
+      schedule(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0), 0);
+      wait_idle();
+      hold_setting = 1'b0;
+      check_clusters();
+      check_frame(1'b1, 5'b01000, 62);
+      if (frame == 15) begin
+        check_counts(62, 1, 0, 0, 61);
+      end else begin
+        check_counts(62, 1, 61, 0, 0);
+      end
+    end
+    $display("frames 15 and 16: lost and dropped at both stages done");
 
     if (errors == 0) begin
       $display("PASS classifier_tb");
