@@ -28,7 +28,16 @@ set_register_policy keep
 set_keep_registers
 
 # CLOCK GATES
-set_clock_gating -auto -cells sg13g2_slgcp_1 -min_bits 8
+# CLOCK_GATING=forced gives every enable of 8 bits or more its gate; auto keeps
+# only the gates that the tool's own estimate finds worth their tree.
+set gating [expr {[info exists ::env(CLOCK_GATING)] ? $::env(CLOCK_GATING) : "auto"}]
+if {$gating eq "auto"} {
+  set_clock_gating -auto -cells sg13g2_slgcp_1 -min_bits 8
+} elseif {$gating eq "forced"} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+} else {
+  error "CLOCK_GATING must be auto or forced, not $gating"
+}
 
 # DESIGN
 foreach module $blackboxes {

@@ -4,11 +4,15 @@ PNR_TOOL := $(shell command -v laypnr)
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+CLOCK_GATING ?= auto
+
 # synth_run TOP NETLIST SDC BLACKBOXES SOURCES
-synth_run = THREADS=$(THREADS) $(SYNTH_TOOL) --run-record $(dir $(2))synth_record.json $(PROJECT)/tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5)
+synth_run = THREADS=$(THREADS) CLOCK_GATING=$(CLOCK_GATING) $(SYNTH_TOOL) --run-record $(dir $(2))synth_record.json $(PROJECT)/tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5)
 
 # pnr_run SCRIPT, with its words in the environment
 pnr_run = $(PNR_TOOL) -exit -no_init -threads $(THREADS) $(1)
 
-# The stock flow takes the router as its OpenROAD.
-FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL)
+# The stock flow takes the router as its OpenROAD, and the router's own repair
+# on extracted wires after detailed routing.
+TOOL_ROUTE_HOOKS := tools/routed_repair.tcl
+FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL) POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl

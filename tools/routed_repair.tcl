@@ -1,0 +1,6 @@
+# REPAIR ON EXTRACTED WIRES
+# The repair after the tree works on placement estimates, and the routed
+# partition came back at 0.05 ns of hold against the 0.1 ns margin, so hold is
+# repaired again on extracted wires at both corners with the same margin.
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
