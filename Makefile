@@ -14,6 +14,12 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_512 := RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_256 := RM_IHPSG13_2P_256x32_c2_bm_bist
 CELLS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELLS_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELLS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CORNERS := slow typ fast
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
 
 # RTL
 SHARED_RTL := rtl/clf_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/sram_2p_256x32.sv rtl/sram_2p_512x32.sv
@@ -36,22 +42,67 @@ flow_run = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	{ tail -30 $(BUILD_DIR)/$(1)/$(3).log; exit 1; }
 results = $(BUILD_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/base
 
-# report_run LEVEL,STAGE,DATABASE,SDC,SLOW LIBRARIES
-report_run = LEVEL_DIR=$(BUILD_DIR)/$(1) STAGE=$(2) DATABASE=$(3) STAGE_SDC=$(4) SLOW_LIB_FILES="$(5)" \
-	$(call pnr_run,$(PROJECT)/flow/report.tcl) > $(BUILD_DIR)/$(1)/$(2)_report.log 2>&1 || \
-	{ tail -30 $(BUILD_DIR)/$(1)/$(2)_report.log; exit 1; }
+# report_run LEVEL,STAGE,DATABASE,CORNER,LIBRARIES
+report_run = LEVEL_DIR=$(BUILD_DIR)/$(1) DESIGN_NAME=$(1) PROJECT=$(PROJECT) BUILD=$(BUILD_DIR) CLF_MODE=any STAGE=$(2) DATABASE=$(3) CORNER=$(4) \
+	CORNER_LIB_FILES="$(5)" $(call pnr_run,$(PROJECT)/flow/report.tcl) > $(BUILD_DIR)/$(1)/$(2)_$(4)_report.log 2>&1 || \
+	{ tail -30 $(BUILD_DIR)/$(1)/$(2)_$(4)_report.log; exit 1; }
 
 FLOORPLAN_HOOKS := flow/settings.mk flow/pins.tcl flow/keepouts.tcl flow/macros.tcl flow/rows.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/report.tcl
 PLACE_HOOKS := flow/settings.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/report.tcl
+CTS_HOOKS := flow/settings.mk flow/clock_tree.tcl flow/report.tcl flow/parasitics.tcl
+ROUTE_HOOKS := flow/settings.mk flow/global_route.tcl flow/antennas.tcl flow/report.tcl $(TOOL_ROUTE_HOOKS)
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+define newline
+
+
+endef
+
+# ROUTED STAGES
+# routed_stages LEVEL,PREFIX,LIBRARIES: clock tree with repair, routing, and the
+# finished layout with its GDS. Each stage reports at the slow and fast corners
+# and leaves its database in the results and a DEF in the level's folder.
+define routed_stages
+$$($(2))/cts.inputs: $$($(2))/placed.def FORCE
+	$$(call stamp,$$@,$$($(2))/placed.def $$(CTS_HOOKS) flow/$(1)/config.mk constraints/$(1).sdc)
+
+$$($(2))/cts.def: $$($(2))/cts.inputs
+	$$(call flow_run,$(1),do-cts,cts)
+	$$(call report_run,$(1),cts,$$($(2)_RESULTS)/4_cts.odb,slow,$$(call $(3),slow))
+	$$(call report_run,$(1),cts,$$($(2)_RESULTS)/4_cts.odb,fast,$$(call $(3),fast))
+
+$$($(2))/route.inputs: $$($(2))/cts.def $$(BUILD_DIR)/kit/long_life.json FORCE
+	$$(call stamp,$$@,$$($(2))/cts.def $$(BUILD_DIR)/kit/long_life.tcl $$(ROUTE_HOOKS) flow/$(1)/config.mk)
+
+$$($(2))/routed.def: $$($(2))/route.inputs
+	$$(call flow_run,$(1),do-route,route)
+	$$(call report_run,$(1),routed,$$($(2)_RESULTS)/5_route.odb,slow,$$(call $(3),slow))
+	$$(call report_run,$(1),routed,$$($(2)_RESULTS)/5_route.odb,fast,$$(call $(3),fast))
+
+$$($(2))/final.inputs: $$($(2))/routed.def FORCE
+	$$(call stamp,$$@,$$($(2))/routed.def flow/$(1)/config.mk)
+
+$$($(2))/final.def: $$($(2))/final.inputs
+	$$(call flow_run,$(1),do-finish do-gds,final)
+	cp $$($(2)_RESULTS)/6_final.gds $$($(2))/final.gds
+	$$(call report_run,$(1),final,$$($(2)_RESULTS)/6_final.odb,slow,$$(call $(3),slow))
+	$$(call report_run,$(1),final,$$($(2)_RESULTS)/6_final.odb,fast,$$(call $(3),fast))
+endef
+
+# handoff LEVEL,RESULTS,VIEWS: layout, netlist, parasitics and constraints as handed over
+handoff = mkdir -p $(3) && cp $(2)/6_final.gds $(3)/$(1).gds && cp $(2)/6_final.v $(3)/$(1).v && \
+	cp $(BUILD_DIR)/$(1)/final_slow.spef $(3)/$(1)_slow.spef && cp $(BUILD_DIR)/$(1)/final_fast.spef $(3)/$(1)_fast.spef && \
+	cp constraints/$(1).sdc $(3)/$(1).sdc
 
 # PARTITION
 FITTER := $(BUILD_DIR)/clf_fitter
 FITTER_RESULTS := $(call results,clf_fitter)
 FITTER_SLOW := $(CELLS_SLOW) $(SRAM_VIEWS)/lib/$(SRAM_512)_slow_1p08V_125C.lib
+fitter_libraries = $(CELLS_$(call upper,$(1))) $(SRAM_VIEWS)/lib/$(SRAM_512)_$(SRAM_CORNER_$(1)).lib
 
 $(FITTER)/synth.inputs: FORCE
-	$(call stamp,$@,$(FITTER_RTL) constraints/clf_fitter.sdc tools/synth.tcl,$(FITTER_RTL))
+	$(call stamp,$@,$(FITTER_RTL) constraints/clf_fitter.sdc tools/synth.tcl,$(FITTER_RTL) $(CLOCK_GATING))
 
 $(FITTER)/synth.v: $(FITTER)/synth.inputs
 	$(call synth_run,clf_fitter,$@,$(PROJECT)/constraints/clf_fitter.sdc,,$(abspath $(FITTER_RTL))) \
@@ -72,39 +123,38 @@ $(FITTER)/floorplan.def: $(FITTER)/floorplan.inputs
 	cp $(FITTER)/synth.v $(FITTER_RESULTS)/1_2_yosys.v
 	cp constraints/clf_fitter.sdc $(FITTER_RESULTS)/1_2_yosys.sdc
 	$(call flow_run,clf_fitter,do-1_synth do-floorplan,floorplan)
-	$(call report_run,clf_fitter,floorplan,$(FITTER_RESULTS)/2_floorplan.odb,$(FITTER_RESULTS)/2_floorplan.sdc,$(FITTER_SLOW))
+	$(call report_run,clf_fitter,floorplan,$(FITTER_RESULTS)/2_floorplan.odb,slow,$(FITTER_SLOW))
 
 $(FITTER)/place.inputs: $(FITTER)/floorplan.def FORCE
 	$(call stamp,$@,$(FITTER)/floorplan.def $(PLACE_HOOKS) flow/clf_fitter/config.mk)
 
 $(FITTER)/placed.def: $(FITTER)/place.inputs
 	$(call flow_run,clf_fitter,do-place,place)
-	$(call report_run,clf_fitter,placed,$(FITTER_RESULTS)/3_place.odb,$(FITTER_RESULTS)/3_place.sdc,$(FITTER_SLOW))
+	$(call report_run,clf_fitter,placed,$(FITTER_RESULTS)/3_place.odb,slow,$(FITTER_SLOW))
 
-$(FITTER)/views.inputs: $(FITTER)/placed.def FORCE
-	$(call stamp,$@,$(FITTER)/placed.def flow/views.tcl constraints/clf_fitter.sdc)
+$(eval $(call routed_stages,clf_fitter,FITTER,fitter_libraries))
+
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded the fast view takes the slow corner's delays.
+$(FITTER)/views.inputs: $(FITTER)/final.def FORCE
+	$(call stamp,$@,$(FITTER)/final.def $(FITTER_RESULTS)/6_final.gds flow/views.tcl flow/parasitics.tcl constraints/clf_fitter.sdc)
 
 $(FITTER)/views/clf_fitter.lef: $(FITTER)/views.inputs
 	@mkdir -p $(FITTER)/views
-	for corner in slow typ fast; do \
-		case $$corner in \
-			slow) libraries="$(FITTER_SLOW)" ;; \
-			typ) libraries="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_512)_typ_1p20V_25C.lib" ;; \
-			fast) libraries="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(SRAM_512)_fast_1p32V_m55C.lib" ;; \
-		esac; \
-		CORNER=$$corner DATABASE=$(FITTER_RESULTS)/3_place.odb STAGE_SDC=$(PROJECT)/constraints/clf_fitter.sdc VIEWS_DIR=$(FITTER)/views \
-			SLOW_LIB_FILES="$$libraries" FAST_LIB_FILES="$$libraries" TYP_LIB_FILES="$$libraries" \
-			$(call pnr_run,$(PROJECT)/flow/views.tcl) > $(FITTER)/views_$$corner.log 2>&1 || \
-			{ tail -30 $(FITTER)/views_$$corner.log; exit 1; }; \
-	done
+	$(foreach corner,$(CORNERS),CORNER=$(corner) DATABASE=$(FITTER_RESULTS)/6_final.odb BUILD=$(BUILD_DIR) \
+		DESIGN_NAME=clf_fitter PROJECT=$(PROJECT) VIEWS_DIR=$(FITTER)/views CORNER_LIB_FILES="$(call fitter_libraries,$(corner))" \
+		$(call pnr_run,$(PROJECT)/flow/views.tcl) > $(FITTER)/views_$(corner).log 2>&1 || \
+		{ tail -30 $(FITTER)/views_$(corner).log; exit 1; }$(newline))
+	$(call handoff,clf_fitter,$(FITTER_RESULTS),$(FITTER)/views)
 
 # TOP
 TOP := $(BUILD_DIR)/clf_top
 TOP_RESULTS := $(call results,clf_top)
 TOP_SLOW := $(CELLS_SLOW) $(SRAM_VIEWS)/lib/$(SRAM_256)_slow_1p08V_125C.lib $(FITTER)/views/clf_fitter_slow.lib
+top_libraries = $(CELLS_$(call upper,$(1))) $(SRAM_VIEWS)/lib/$(SRAM_256)_$(SRAM_CORNER_$(1)).lib $(FITTER)/views/clf_fitter_$(1).lib
 
 $(TOP)/synth.inputs: FORCE
-	$(call stamp,$@,$(TOP_RTL) constraints/clf_top.sdc tools/synth.tcl,$(TOP_RTL))
+	$(call stamp,$@,$(TOP_RTL) constraints/clf_top.sdc tools/synth.tcl,$(TOP_RTL) $(CLOCK_GATING))
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synth_run,clf_top,$@,$(PROJECT)/constraints/clf_top.sdc,clf_fitter,$(abspath $(TOP_RTL))) \
@@ -126,29 +176,45 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.inputs
 	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/clf_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call flow_run,clf_top,do-1_synth do-floorplan,floorplan)
-	$(call report_run,clf_top,floorplan,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.sdc,$(TOP_SLOW))
+	$(call report_run,clf_top,floorplan,$(TOP_RESULTS)/2_floorplan.odb,slow,$(TOP_SLOW))
 
 $(TOP)/place.inputs: $(TOP)/floorplan.def FORCE
 	$(call stamp,$@,$(TOP)/floorplan.def $(PLACE_HOOKS) flow/clf_top/config.mk)
 
 $(TOP)/placed.def: $(TOP)/place.inputs
 	$(call flow_run,clf_top,do-place,place)
-	$(call report_run,clf_top,placed,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.sdc,$(TOP_SLOW))
+	$(call report_run,clf_top,placed,$(TOP_RESULTS)/3_place.odb,slow,$(TOP_SLOW))
+
+$(eval $(call routed_stages,clf_top,TOP,top_libraries))
+
+$(TOP)/views/clf_top.gds: $(TOP)/final.def
+	$(call handoff,clf_top,$(TOP_RESULTS),$(TOP)/views)
 
 # STAGES
 clf_fitter-synth: $(FITTER)/synth.v
 clf_fitter-floorplan: $(FITTER)/floorplan.def
 clf_fitter-place: $(FITTER)/placed.def
+clf_fitter-cts: $(FITTER)/cts.def
+clf_fitter-route: $(FITTER)/routed.def
+clf_fitter-gds: $(FITTER)/final.def
 clf_fitter-views: $(FITTER)/views/clf_fitter.lef
 clf_top-synth: $(TOP)/synth.v
 clf_top-floorplan: $(TOP)/floorplan.def
 clf_top-place: $(TOP)/placed.def
-.PHONY: clf_fitter-synth clf_fitter-floorplan clf_fitter-place clf_fitter-views clf_top-synth clf_top-floorplan clf_top-place
+clf_top-cts: $(TOP)/cts.def
+clf_top-route: $(TOP)/routed.def
+clf_top-gds: $(TOP)/final.def
+clf_top-views: $(TOP)/views/clf_top.gds
+.PHONY: clf_fitter-synth clf_fitter-floorplan clf_fitter-place clf_fitter-cts clf_fitter-route clf_fitter-gds \
+	clf_fitter-views clf_top-synth clf_top-floorplan clf_top-place clf_top-cts clf_top-route clf_top-gds clf_top-views
 
 synth: clf_fitter-synth clf_top-synth
 floorplan: clf_fitter-floorplan clf_top-floorplan
-views: clf_fitter-views
 place: clf_fitter-place clf_fitter-views clf_top-place
+route: clf_fitter-route clf_top-route
+gds: clf_fitter-gds clf_top-gds
+views: clf_fitter-views clf_top-views
+.PHONY: route gds
 
 # FLOORPLAN AND SCAN CHECK
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -172,11 +238,13 @@ early:
 	signoff run signoff/clf_top.toml --early $(TOP)/placed.def
 
 # PICTURES
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen LAYOUT=$(1) PICTURE=$(2) MACRO_LEFS="$(3)" openroad -exit -no_init flow/picture.tcl
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen LAYOUT=$(1) PICTURE=$(2) MACRO_LEFS="$(3)" PICTURE_WIDTH=$(or $(4),360) openroad -exit -no_init flow/picture.tcl
 
 pictures:
 	$(call PICTURE_RUN,$(FITTER)/placed.def,runs/clf_fitter_placed.png,$(SRAM_VIEWS)/lef/$(SRAM_512).lef)
 	$(call PICTURE_RUN,$(TOP)/placed.def,runs/clf_top_placed.png,$(SRAM_VIEWS)/lef/$(SRAM_256).lef $(FITTER)/views/clf_fitter.lef)
+	$(call PICTURE_RUN,$(FITTER)/final.def,runs/clf_fitter_routed.png,$(SRAM_VIEWS)/lef/$(SRAM_512).lef,300)
+	$(call PICTURE_RUN,$(TOP)/final.def,runs/clf_top_routed.png,$(SRAM_VIEWS)/lef/$(SRAM_256).lef $(FITTER)/views/clf_fitter.lef)
 
 # MODELS
 -include model/murphi.mk
@@ -196,3 +264,6 @@ $(KIT_DIR)/long_life.json: $(KIT_DIR)/long_life.inputs
 
 kit: $(KIT_DIR)/long_life.json
 .PHONY: kit
+
+# CONTINUOUS INTEGRATION
+include ci.mk

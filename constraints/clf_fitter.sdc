@@ -1,6 +1,7 @@
 # MODE AND CORNER
-# Sign-off sets SIGNOFF_MODE and SIGNOFF_ROLE; the flow sets CLF_MODE or nothing,
-# which gives the functional mode with the slow corner's derates.
+# Sign-off sets SIGNOFF_MODE and SIGNOFF_ROLE; the flow sets CLF_MODE and
+# CLF_ROLE. Without any of them the SDC gives the functional mode with the slow
+# corner's derates.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -10,6 +11,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(CLF_ROLE)]} {
+  set role $::env(CLF_ROLE)
 }
 
 # CLK
@@ -19,9 +22,13 @@ set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST CONTROLS
-# Both are static within a mode: 0 in func, 1 in shift.
-set test_level [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_level [get_ports {scan_en test_mode}]
+# Both are static within a mode: 0 in func, 1 in shift. The flow leaves them
+# free (CLF_MODE any, timed like func otherwise), so that repair also sees the
+# paths that only test_mode opens, such as rst_n to every flop.
+if {$mode ne "any"} {
+  set test_level [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_level [get_ports {scan_en test_mode}]
+}
 
 # DERATES
 # End-of-life late derates at the slow corner (5% OCV times 8% on data cells and

@@ -1,6 +1,7 @@
 # MODE AND CORNER
-# Sign-off sets SIGNOFF_MODE and SIGNOFF_ROLE; the flow sets CLF_MODE or nothing,
-# which gives the functional mode with the slow corner's derates.
+# Sign-off sets SIGNOFF_MODE and SIGNOFF_ROLE; the flow sets CLF_MODE and
+# CLF_ROLE. Without any of them the SDC gives the functional mode with the slow
+# corner's derates.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -10,6 +11,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(CLF_ROLE)]} {
+  set role $::env(CLF_ROLE)
 }
 
 # CLOCKS
@@ -21,9 +24,13 @@ set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST CONTROLS
-# Both are static within a mode: 0 in func, 1 in shift.
-set test_level [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_level [get_ports {scan_en test_mode}]
+# Both are static within a mode: 0 in func, 1 in shift. The flow leaves them
+# free (CLF_MODE any, timed like func otherwise), so that repair also sees the
+# paths that only test_mode opens, such as rst_n to every flop.
+if {$mode ne "any"} {
+  set test_level [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_level [get_ports {scan_en test_mode}]
+}
 
 # DERATES
 # End-of-life late derates at the slow corner (5% OCV times 8% on data cells and
@@ -71,20 +78,21 @@ set_output_delay {*}$on_pclk -max 9.0 $apb_outputs
 set_output_delay {*}$on_pclk -min 0.0 $apb_outputs
 
 # SCAN PORTS
-# Chain 15 is the pclk chain; every other chain, the partitions' included, is on clk.
+# Chain 23 is the pclk chain; every other chain, the partitions' included, is on clk.
 # The tester gets 40% of the shift period on each side. In func no tester is
 # attached, so the scan pins get the whole period.
+set scan_pclk_chain 23
 set scan_clk_inputs {}
 set scan_clk_outputs {}
-for {set chain 0} {$chain < 48} {incr chain} {
-  if {$chain == 15} continue
+for {set chain 0} {$chain < 56} {incr chain} {
+  if {$chain == $scan_pclk_chain} continue
   lappend scan_clk_inputs "scan_in\[$chain\]"
   lappend scan_clk_outputs "scan_out\[$chain\]"
 }
 set scan_clk_inputs [get_ports $scan_clk_inputs]
 set scan_clk_outputs [get_ports $scan_clk_outputs]
-set scan_pclk_input [get_ports {scan_in[15]}]
-set scan_pclk_output [get_ports {scan_out[15]}]
+set scan_pclk_input [get_ports "scan_in\[$scan_pclk_chain\]"]
+set scan_pclk_output [get_ports "scan_out\[$scan_pclk_chain\]"]
 set scan_share [expr {$mode eq "shift" ? 0.4 : 0.0}]
 set_input_delay {*}$on_clk -max [expr {$scan_share * $clk_period}] $scan_clk_inputs
 set_input_delay {*}$on_clk -min 0.0 $scan_clk_inputs

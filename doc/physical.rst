@@ -4,10 +4,10 @@ Physical design
 Meiktila-CLF is laid out as two levels. ``clf_fitter`` is hardened once and
 placed four times in ``clf_top``, which adds the stripe buffer, labeler,
 classifier, merger, APB bridge, registers and link stages. Both levels run the
-same stock flow with our own hooks in ``flow/``, through placement so far. The
-sizes below are derived by ``flow/plan.py`` from each level's synthesis at build
-time, so they follow the RTL; the figures quoted are those of the run record
-*Tie cells in the plan and setup repair at placement*.
+same stock flow from floorplan to GDS with our own hooks in ``flow/``. The sizes
+below are derived by ``flow/plan.py`` from each level's synthesis at build time,
+so they follow the RTL. Figures are those of the run record *Clock tree,
+routing and GDS at both levels* unless another record is named.
 
 Partition floorplan
 -------------------
@@ -28,8 +28,8 @@ The width is set by the table row: 685.49 + 40 + 685.49 um, rounded up to the
 standard cells fill 62% of the core outside the SRAMs at the start. The cell
 area counted is the synthesized area, plus the growth from swapping every flop
 for its scan flop, plus one tie cell for every tied pin, because the flow gives
-each of those its own tie cell (5,921 of them in the current netlist, mostly
-the reset pins of flops that have no reset).
+each of those its own tie cell (5,921 of them, mostly the reset pins of flops
+that have no reset).
 
 .. list-table:: Partition sizes
    :header-rows: 1
@@ -46,8 +46,8 @@ the reset pins of flops that have no reset).
      - 1,431.84 x 1,375.92 um, 1.97 mm2
    * - starting utilization, planned and in the floorplan
      - 61.9% and 61.8%
-   * - utilization after placement and repair
-     - 63.8%
+   * - utilization after placement
+     - 63.7%
 
 The partition is about a sixth larger than the first estimate of the plan
 (1.7 mm2), since its netlist has 56,939 cells against the 27,000 planned.
@@ -62,19 +62,33 @@ corner for the bias and reference block.
   pins face up into the band, 40 um apart. The channels between them are soft
   placement blockages, so only repeaters go there.
 - The band runs the full width above them. It holds the APB bridge, registers,
-  link stages and the labeler, with the labeler's two SRAMs side by side at its
-  top edge under region T, pins down.
-- The top row holds ``u_fitter3`` (R0, pins down into the band), then region T
-  with the four stripe-buffer SRAMs in two facing pairs (the lower one of each
-  pair flipped) with an 80 um logic strip between them, the classifier and the
-  merger, and then the notch.
+  link stages and the labeler. The labeler's two SRAMs sit side by side at the
+  band's top edge, pins down, right of region T and under the notch.
+- The top row holds ``u_fitter3`` (R0, pins down into the band), then region T,
+  and then the notch. T holds the four stripe-buffer SRAMs at its head, in two
+  facing pairs (the lower one of each pair flipped) with an 80 um logic strip
+  between them. The rest of T, at its foot and open to the band, is left to the
+  classifier and merger.
+
+Region T is closed on the left by ``u_fitter3`` and on the right by the notch,
+and the stripe-buffer SRAMs block Metal1 to Metal4 over their whole width. Its
+foot is therefore its only open edge below Metal5, and every wire between the
+SRAM strips and the rest of the design runs through a channel beside the SRAM
+stack. Each side channel is 80 um wide. We sized it from the first routed trial,
+in which about 600 nets left the two logic strips. Metal2 and Metal4 give 4.2
+vertical tracks a micron together at global route, so 600 nets need about
+145 um of channel, and each side gets 80 um.
+The labeler's SRAMs were first placed under T and closed its foot, and global
+routing failed on both layouts (run record *Clock tree, routing and GDS at both
+levels*).
 
 The notch is kept at a fifth of the bounding rectangle. Its height is that of
 the top row, so its width is 0.2 x W x H / H_row. The band is grown from its
 least height (two SRAM heights and three pin strips) until the top's cells fit
-at 50% over T and the band. Each step of band also widens the notch, by 0.64 um
-for each um of band here, and narrows T, so the band stops where T would no
-longer hold a stripe-buffer SRAM with 10 um on each side (722.8 um).
+at 50% over T and the band. Each step of band also widens the notch and narrows
+T, so the band stops where T would no longer hold a stripe-buffer SRAM and its
+two side channels (862.83 um). That limit binds, so the top starts at 63%
+rather than 50%, which stays under the plan's 70% ceiling.
 
 .. list-table:: Top sizes
    :header-rows: 1
@@ -82,23 +96,27 @@ longer hold a stripe-buffer SRAM with 10 um on each side (722.8 um).
    * - figure
      - value
    * - bounding rectangle (die)
-     - 4,416.00 x 3,466.26 um, 15.31 mm2
+     - 4,416.00 x 3,243.24 um, 14.32 mm2
    * - notch
-     - 2,200.80 x 1,394.82 um, 20.1% of the rectangle
+     - 2,059.20 x 1,394.82 um, 20.1% of the rectangle
    * - band
-     - 4,375.68 x 676.62 um
+     - 4,375.68 x 453.60 um
    * - region T
-     - 723.20 x 1,375.92 um
+     - 864.80 x 1,375.92 um
+   * - side channels beside the stripe-buffer SRAMs
+     - 80 um each
    * - channels between partitions
      - 40 um
    * - top's standard-cell area at the start
-     - 1,750,041 um2
+     - 1,746,435 um2
    * - utilization over T and the band, at the start and after placement
-     - 49.4% and 51.8%
+     - 63.3% and 66.4%
 
 The notch is closed to our cells and wires: it has a placement blockage, a
 routing obstruction on every routing layer from Metal1 to TopMetal2, no rows,
-and no power straps.
+and no power straps. The row whose top edge meets the notch is also cut back to
+the notch's left edge, because its rail would lie half inside the obstruction
+where no strap can reach it.
 
 Pins
 ----
@@ -162,19 +180,52 @@ TopMetal2 straps to the partition's TopMetal1 pins. The 2% static drop of the
 specification is split 1.0% to the top and 1.0% to the partition, because the
 two drops add. The drop and the current density (half of the technology LEF's
 DCCURRENTDENSITY, taken from the installed kit by ``scripts/kit_limits.py``)
-are not analyzed yet.
+are not analyzed yet. The stock flow's own drop analysis at the end of each
+level checks only that every supply shape is connected.
 
 Clock
 -----
 
-The clock tree is not built yet; this is the plan it will follow. The root is at
-the centre of the band, within about 1.5 mm of every partition's clock pin. The
-trunk, from the root to the last buffer level before the leaves, runs on Metal4
-and Metal5 at twice the minimum width and spacing, which the kit script reads
-from the technology LEF at build time (0.40 um wide, 0.42 um apart today). The
-trunk crosses SRAM strips on Metal5 only. The partition gets 2.0 ns of insertion
-and 0.3 ns of skew, the top 3.0 ns and 0.4 ns, against the specification's 5.1
-ns and 0.8 ns, and the top balances to the latency of the partition views.
+The tree is built after placement with sink clusters of at most eight, because
+IHP's fanout limit of 8 also binds clock nets. It is balanced with no skew on
+purpose (a skew limit of 0 for the tree builder), which also keeps the later
+timing repair from moving sinks. With a limit of 0.3 ns the repair had clocked
+the SRAMs 0.7 ns ahead of the flops.
+
+The trunk is every net of the clock network that reaches no register or macro
+clock pin. Before global routing it gets a rule of twice the minimum width and
+spacing of Metal4 and Metal5, which ``scripts/kit_limits.py`` reads from the
+technology LEF at build time (0.40 um wide, 0.42 um apart), and the router keeps
+clock nets without sinks on Metal4 and Metal5. The SRAMs' obstructions cover
+Metal1 to Metal4, so the trunk crosses them on Metal5 only. The leaves keep the
+default rule. In the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - trunk nets
+     - trunk wire on Metal4 and Metal5
+     - trunk wire on Metal2 and Metal3 (pin access)
+     - Metal4 trunk over an SRAM
+   * - ``clf_fitter``
+     - 187
+     - 45,981 um
+     - 913 um
+     - none
+   * - ``clf_top``
+     - 392
+     - 113,507 um
+     - 1,764 um
+     - none
+
+The partition gets 2.0 ns of insertion and 0.3 ns of skew, the top 3.0 ns and
+0.4 ns, against the specification's 5.1 ns and 0.8 ns flat. The top's tree
+builder takes each partition's clock pin at the latency that its timing view
+gives. Insertion and skew are read at register and SRAM clock pins, and at the
+top at each partition's clock pin plus its view's internal latency, with the
+derates off, because the latency report puts the early derate on the first sink
+and the late one on the last. The figures per corner are in the run record.
 
 Scan
 ----
@@ -183,7 +234,9 @@ Flops are swapped for scan flops of the same drive after the floorplan and
 before the power grid, keeping their names. After global placement each clock
 domain's flops are ordered in 40 um bands of rows, left to right and back, and
 cut into chains of equal length; a chain never ends on a synchronizer stage.
-Every clock gate is made transparent while ``scan_en`` or ``test_mode`` is high.
+Each chain's last flop drives its ``scan_out`` port through a buffer of its own,
+because the port buffers go in before the chains are stitched. Every clock gate
+is made transparent while ``scan_en`` or ``test_mode`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -197,20 +250,20 @@ Every clock gate is made transparent while ``scan_en`` or ``test_mode`` is high.
      - ``clk``
      - 759 to 763
    * - ``clf_top``
-     - 0 to 14
+     - 0 to 22
      - ``clk``
-     - 1,066 to 1,079, over the limit of about 1,000
+     - 702 to 703
    * - ``clf_top``
-     - 15
+     - 23
      - ``pclk``
      - 92
    * - ``clf_top``
-     - 16 to 47
+     - 24 to 55
      - ``clk``
-     - the partitions' chains, passed through
+     - the partitions' chains, passed through (fitter f on 24 + 8f to 31 + 8f)
 
-The top's chains are too long because the top has 16,172 ``clk`` flops against
-the 15,000 that 15 chains of 1,000 can hold; see the open items below.
+The top has about 16,200 ``clk`` flops of its own, so it needs 23 chains to stay
+under the limit of about 1,000 flops a chain.
 
 Port budgets
 ------------
@@ -236,7 +289,7 @@ Budgets count from the mean clock arrival at the registers.
      - ``clk``
      - 4.8 ns each way
    * - top ``scan_*``
-     - ``clk``, or ``pclk`` for chain 15
+     - ``clk``, or ``pclk`` for chain 23
      - 40% of the shift period in shift, none in func
 
 Every partition port is registered on both sides. The top owns 60% of the
@@ -247,15 +300,80 @@ first register, and likewise from its last register to its output pin. Minimum
 delays are 0 on both sides, which is the pessimistic side for hold. The same
 60% holds in shift (24 ns of 40).
 
+Timing in the flow
+------------------
+
+The flow repairs both modes at once. It reads the constraints with ``scan_en``
+and ``test_mode`` left free (``CLF_MODE`` set to ``any``) and the functional
+periods, so the paths that only ``test_mode`` opens, such as ``rst_n`` to every
+flop's reset, are repaired under their 8 ns bound as well. After the tree the
+constraints are read again so that the port budgets count from the built tree,
+and setup and hold are repaired at the slow and fast corners together, with a
+hold margin of 0.1 ns (the SRAMs' inputs need it). After detailed routing the
+router repairs hold once more on extracted wires, to the same margin.
+
+Each stage is reported in sessions of one corner each. Routed wires are
+extracted with the platform's rules after the technology LEF's via resistances
+are put back, since the stock flow writes its own, a tenth of those, into the
+database. The slow corner takes 12% more capacitance and the fast corner 12%
+less. The slow corner carries the end-of-life derates.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access, at both levels.
+Placement runs with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
+above, so that cells leave room for wires. Global routing then counts every
+track (no adjustment), and ends with no overflow at either level. Antennas are
+repaired on the global routes with a 30% margin and by the detailed router.
+Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in after detailed
+routing; decap cells are left out because they break rule M1.b.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels into ``build/clf_fitter/views/``
+and ``build/clf_top/views/``. The partition's timing views are each written in
+a session of their own, from constraints without the input drivers
+(``CLF_VIEWS``), because with several corners loaded the fast view takes the
+slow corner's delays, and a driver would be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``clf_fitter``
+     - ``clf_top``
+   * - layout
+     - ``clf_fitter.gds``
+     - ``clf_top.gds``
+   * - abstract
+     - ``clf_fitter.lef``
+     - none
+   * - timing
+     - ``clf_fitter_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - none
+   * - netlist
+     - ``clf_fitter.v``
+     - ``clf_top.v``
+   * - parasitics
+     - ``clf_fitter_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - ``clf_top_slow.spef``, ``clf_top_fast.spef``
+   * - constraints
+     - ``clf_fitter.sdc``
+     - ``clf_top.sdc``
+
 Open items
 ----------
 
-- ``clf_top`` has 15 ``clk`` chains of up to 1,079 flops, over the limit of
-  about 1,000; the floorplan check fails on it.
-- The clock tree, routing, the drop and current-density checks and the partition
-  views from a routed database are later stages and have not been run.
-- Hold is not repaired before the clock tree and reads -0.37 ns (partition) and
-  -0.43 ns (top) at placement.
-- The sign-off configurations give no port budgets for the partition's ports,
-  the top's scan ports, or any port in shift, so the early check's ``sdc``
-  group fails on them.
+- Both levels are over the specification's cell limits (56,939 synthesized
+  cells in the partition against 54,000, 83,535 at the top against 40,000).
+  Clock gating does not help: synthesis infers no gate, forced or not (run
+  record *Forced against automatic clock gating*).
+- Insertion and skew meet both levels' budgets at the slow and fast corners.
+  The flat targets (5.1 ns, 0.8 ns) are met by the sum of the two levels'
+  figures, not by a flat timing run, which has not been made.
+- The static drop, the current density of the grid, DRC and LVS of the GDS and
+  the equivalence of the routed netlists have not been run by the flow.
+- The antenna diodes beside the partition's inputs and the top's gates that
+  the partitions drive, which the partition's abstract cannot show, are not in.

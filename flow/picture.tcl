@@ -13,4 +13,6 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -width 360 $picture
+# Routed layouts compress poorly, so they can be drawn smaller.
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 360}]
+save_image -width $width $picture

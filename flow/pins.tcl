@@ -8,6 +8,16 @@ proc bus {name width} {
   return $bits
 }
 
+proc bus_width {name} {
+  set width 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[string match "$name\\\[*" [$port getName]]} {
+      incr width
+    }
+  }
+  return $width
+}
+
 proc edge_span {side from to} {
   return "$side:[format %.2f $from]-[format %.2f $to]"
 }
@@ -35,7 +45,7 @@ if {[dict get $::plan level] eq "clf_top"} {
     -region [edge_span top [dict get $event from] [dict get $event to]]
   set_io_pin_constraint -group -order \
     -pin_names [list pclk presetn apb_psel apb_penable apb_pwrite {*}[bus apb_paddr 16] {*}[bus apb_pwdata 32] \
-      {*}[bus apb_prdata 32] apb_pready apb_pslverr scan_en test_mode {*}[bus scan_in 48] {*}[bus scan_out 48]] \
+      {*}[bus apb_prdata 32] apb_pready apb_pslverr scan_en test_mode {*}[bus scan_in [bus_width scan_in]] {*}[bus scan_out [bus_width scan_out]]] \
     -region [edge_span left [dict get $host from] [dict get $host to]]
 }
 

@@ -19,6 +19,7 @@ NOTCH_SHARE = 0.20             # of the bounding rectangle
 MACRO_GAP = 40.0               # between neighbouring SRAMs
 PIN_HALO = 20.0                # free rows in front of an SRAM's pin edge
 SIDE_HALO = 10.0               # beside an SRAM's other edges
+T_SIDE_CHANNEL = 80.0          # each side of T's SRAM stack, the only way across it below Metal5
 PARTITION_MARGIN_X = 21 * SITE_WIDTH
 PARTITION_MARGIN_Y = 3 * ROW_HEIGHT
 TOP_MARGIN_X = 42 * SITE_WIDTH
@@ -125,7 +126,7 @@ def top(args):
     sram_area = 6 * sram_w * sram_h
     x0, y0 = TOP_MARGIN_X, TOP_MARGIN_Y
     row_w = 3 * part_w + 2 * CHANNEL
-    t_min = sram_w + 2 * SIDE_HALO
+    t_min = sram_w + 2 * T_SIDE_CHANNEL
     band_min = 2 * sram_h + 3 * PIN_HALO
     needed = std_area / TOP_UTILIZATION + sram_area
 
@@ -142,7 +143,7 @@ def top(args):
         band += ROW_HEIGHT
     notch_w, t_w, free = shape(band)
     if t_w < t_min:
-        sys.exit(f"plan: region T is {t_w:.1f} um wide, under the {t_min:.1f} um that a stripe-buffer SRAM needs")
+        sys.exit(f"plan: region T is {t_w:.1f} um wide, under the {t_min:.1f} um that a stripe-buffer SRAM and its side channels need")
     if std_area / (free - sram_area) > TOP_MAX_UTILIZATION:
         sys.exit(f"plan: the top's cells fill {100 * std_area / (free - sram_area):.0f}% of T and the band")
     core_w = up(row_w, SITE_WIDTH)
@@ -159,18 +160,25 @@ def top(args):
     for index in range(3):
         macros[f"u_fitter{index}"] = {"x": x0 + index * (part_w + CHANNEL), "y": y0, "orient": "MX"}
     macros["u_fitter3"] = {"x": x0, "y": top_y, "orient": "R0"}
-    # stripe buffer: two facing pairs at the foot of T, the lower SRAM of each pair flipped
+    # stripe buffer: two facing pairs at the head of T, the lower SRAM of each pair
+    # flipped. The classifier and merger then sit at T's foot, open to the band.
     strip = up(4 * PIN_HALO, ROW_HEIGHT)
     pair_h = 2 * sram_h + strip
     sram_x = t_x + down((t_right - t_x - sram_w) / 2, SITE_WIDTH)
+    head = down(y0 + core_h - SIDE_HALO - 2 * pair_h - MACRO_GAP, ROW_HEIGHT)
     for pair in range(2):
-        base = up(top_y + PIN_HALO + pair * (pair_h + MACRO_GAP), ROW_HEIGHT) + 0.0
+        base = head + pair * up(pair_h + MACRO_GAP, ROW_HEIGHT)
         macros[f"stripe{2 * pair}"] = {"x": sram_x, "y": base, "orient": "MX"}
         macros[f"stripe{2 * pair + 1}"] = {"x": sram_x, "y": base + sram_h + strip, "orient": "R0"}
-    # labeler: both SRAMs side by side along the top of the band under T, pins down
+    # labeler: both SRAMs side by side along the top of the band, pins down, right
+    # of T and under the notch. Under T they would close T's foot, its only open
+    # edge below Metal5.
     label_y = down(top_y - sram_h, ROW_HEIGHT)
-    macros["label0"] = {"x": t_x, "y": label_y, "orient": "R0"}
-    macros["label1"] = {"x": t_x + up(sram_w + MACRO_GAP, SITE_WIDTH), "y": label_y, "orient": "R0"}
+    label_x = up(t_right + MACRO_GAP, SITE_WIDTH)
+    macros["label0"] = {"x": label_x, "y": label_y, "orient": "R0"}
+    macros["label1"] = {"x": label_x + up(sram_w + MACRO_GAP, SITE_WIDTH), "y": label_y, "orient": "R0"}
+    if label_x + 2 * sram_w + MACRO_GAP > x0 + core_w:
+        sys.exit("plan: the labeler's SRAMs do not fit between T and the core's right edge")
     channels = [[x0 + part_w + index * (part_w + CHANNEL), y0, x0 + part_w + index * (part_w + CHANNEL) + CHANNEL, band_y]
                 for index in range(2)]
     plan = {

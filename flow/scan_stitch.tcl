@@ -125,6 +125,11 @@ foreach spec $::env(SCAN_CHAINS) {
     }
     set port_index [expr {$first_chain + $chain}]
     set source [port_net "scan_in\[$port_index\]"]
+    # A port that the RTL already uses belongs to a partition's chain; stitching
+    # it would cut that chain off.
+    if {[llength [$source getITerms]]} {
+      utl::error FLW 924 "scan: scan_in\[$port_index\] already drives [llength [$source getITerms]] pins"
+    }
     foreach instance $members {
       set pin [$instance findITerm SCD]
       if {[$pin getNet] ne "NULL"} { $pin disconnect }
@@ -134,8 +139,17 @@ foreach spec $::env(SCAN_CHAINS) {
     set output [$block findBTerm "scan_out\[$port_index\]"]
     set old [$output getNet]
     $output disconnect
-    $output connect $source
     remove_dead_driver $old
+
+    # The port buffers went in before the chains, so the last flop gets one of its own.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$port_index"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$port_index"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $port_net
+    $output connect $port_net
+    lassign [[lindex $members end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     puts $report "$port_index\t$clock\t[llength $members]\t[[lindex $members 0] getName]\t[[lindex $members end] getName]"
   }
 }

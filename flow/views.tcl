@@ -1,21 +1,22 @@
-set database $::env(DATABASE)
-set output $::env(VIEWS_DIR)
 set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set corner_libraries [dict create slow SLOW_LIB_FILES fast FAST_LIB_FILES typ TYP_LIB_FILES]
+set output $::env(VIEWS_DIR)
 
-foreach library $::env([dict get $corner_libraries $corner]) {
+foreach library $::env(CORNER_LIB_FILES) {
   read_liberty $library
 }
-read_db $database
-set ::env(CLF_VIEWS) 1
-read_sdc $::env(STAGE_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_db $::env(DATABASE)
 
-# The model would count the clock's source latency into every arc.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name clf_fitter_$corner $output/clf_fitter_$corner.lib
+# The model would count the input drivers into every arc, so the views are
+# written from constraints without them (CLF_VIEWS).
+set ::env(CLF_VIEWS) 1
+set ::env(CLF_ROLE) $corner
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT)/constraints/$::env(DESIGN_NAME).sdc
+set_propagated_clock [all_clocks]
+set ::env(SPEF) $output/$::env(DESIGN_NAME)_$corner.spef
+source $::env(PROJECT)/flow/parasitics.tcl
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $output/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output/clf_fitter.lef
+  write_abstract_lef -bloat_occupied_layers $output/$::env(DESIGN_NAME).lef
 }

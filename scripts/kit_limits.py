@@ -21,11 +21,13 @@ def layers(lef_text):
         spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
         table = re.search(r"SPACINGTABLE.*?WIDTH\s+0(?:\.0+)?\s+([\d.]+)", body, re.S)
         current = re.search(r"DCCURRENTDENSITY\s+AVERAGE\s+([\d.]+)", body)
+        resistance = re.search(r"^\s*RESISTANCE\s+([\d.]+)\s*;", body, re.M)
         found[name] = {
             "type": kind.group(1) if kind else None,
             "width": float(width.group(1)) if width else None,
             "spacing": float(spacing.group(1)) if spacing else (float(table.group(1)) if table else None),
             "dc_current_density": float(current.group(1)) if current else None,
+            "cut_resistance": float(resistance.group(1)) if resistance and kind and kind.group(1) == "CUT" else None,
         }
     return found
 
@@ -50,7 +52,11 @@ def main():
         "max_transition_clock_ns": min(MAX_TRANSITION_CLOCK, kit_transition),
         "trunk": {},
         "current_density": {},
+        "cut_resistance_ohm": {name: layer["cut_resistance"] for name, layer in kit.items()
+                               if layer["cut_resistance"] is not None},
     }
+    if not limits["cut_resistance_ohm"]:
+        sys.exit(f"kit_limits: no cut resistance in {args.tech_lef}")
     for name in TRUNK_LAYERS:
         layer = kit.get(name)
         if not layer or layer["width"] is None or layer["spacing"] is None:
@@ -69,6 +75,8 @@ def main():
         spacings = " ".join(f"{name} {values['spacing_um']}" for name, values in limits["trunk"].items())
         handle.write(f"set ::trunk_widths {{{widths}}}\n")
         handle.write(f"set ::trunk_spacings {{{spacings}}}\n")
+        cuts = " ".join(f"{name} {ohms}" for name, ohms in limits["cut_resistance_ohm"].items())
+        handle.write(f"set ::cut_resistances {{{cuts}}}\n")
     print(json.dumps(limits, indent=1))
 
 

@@ -13,7 +13,7 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(FITTER_VIEWS)/clf_fitter_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(FITTER_VIEWS)/clf_fitter_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(FITTER_VIEWS)/clf_fitter_typ.lib
-export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(FITTER_VIEWS)/clf_fitter.gds
 export STRIPE_SRAM = *stripe*
 export LABEL_SRAM = *label*
 
@@ -21,5 +21,5 @@ export LABEL_SRAM = *label*
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 
 # SCAN
-# Chains 0 to 14 on clk, chain 15 on pclk.
-export SCAN_CHAINS = {clk 15 0} {pclk 1 15}
+# Chains 0 to 22 on clk, chain 23 on pclk; the partitions' chains follow from 24.
+export SCAN_CHAINS = {clk 23 0} {pclk 1 23}
