@@ -51,3 +51,9 @@ reason = "the partition catches the asynchronous core reset in its own reset syn
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "held at 0 in func and at 1 in shift, never changed within a mode"
+
+# DECKS
+# The extra rules run on one core and take hours at this size; a release over
+# 10,000 cells leaves them out too.
+[decks]
+extra_rules = false

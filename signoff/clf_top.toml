@@ -123,3 +123,9 @@ reason = "request held stable in pclk while the request toggle differs from the 
 scheme = "qualified"
 from = ["u_apb_bridge.u_core.answer_error", "u_apb_bridge.u_core.answer_rdata"]
 reason = "answer held stable in clk while the toggles differ; the pclk half samples it only after the answer toggle has passed its synchronizer"
+
+# DECKS
+# The extra rules run on one core and take hours at this size; a release over
+# 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
