@@ -314,7 +314,8 @@ it, and keeps the frame order:
 * At most two frames are open in the merger: the frame whose events are
   leaving, and the next one. A frame is admitted when its first cluster is
   classified (or at its end, if it has none) and at most one frame is open at
-  that moment. A frame that is not admitted is dropped whole: every cluster of
+  that moment. The decision holds to the frame's end, even when the end marker
+  of a dropped frame leaves before the frame itself has ended. A frame that is not admitted is dropped whole: every cluster of
   it is counted in ``DROP_FRAME_CLUSTERS``, and its end marker carries
   ``dropped``.
 * A single, pair or oversize event that finds its frame's queue full is
@@ -469,9 +470,9 @@ Link flits
 One credit is one flit. A fitter grants its eight ``lnk`` credits by pulses on
 ``lnk_credit`` after its reset, and one more after each flit it has consumed.
 A receiver waits at least three cycles after its own reset ends before the
-first grant, because the partition and the top synchronize ``rst_n`` apart and
-may leave reset a cycle apart, and a credit sent into logic still in reset
-would be lost. The
+first grant. The partition and the top synchronize ``rst_n`` apart, with
+synchronizers of the same depth, so they leave reset at most one cycle apart,
+and a credit pulse that reaches a sender still in reset is lost. The
 top grants four ``res`` credits to each fitter in the same way. A sender starts
 from zero credits after its own reset and never sends without a credit.
 
