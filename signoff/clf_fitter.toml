@@ -1,10 +1,14 @@
 include = "signoff/clf_fitter.limits.toml"
 design = "designs/clf_fitter.json"
 
+# Where the level was built.
+[vars]
+build = "build"
+
 [files]
-synth = "build/clf_fitter/synth.v"
-def = "build/clf_fitter/final.def"
-gds = "build/clf_fitter/final.gds"
+synth = "$build/clf_fitter/synth.v"
+def = "$build/clf_fitter/final.def"
+gds = "$build/clf_fitter/final.gds"
 
 # MODES
 # The constraints pick the mode from SIGNOFF_MODE.

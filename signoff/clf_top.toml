@@ -1,10 +1,15 @@
 include = "signoff/clf_top.limits.toml"
 design = "designs/clf_top.json"
 
+# Where the levels were built, and the partition's own sign-off report.
+[vars]
+build = "build"
+fitter_report = "build/signoff/clf_fitter/report.json"
+
 [files]
-synth = "build/clf_top/synth.v"
-def = "build/clf_top/final.def"
-gds = "build/clf_top/final.gds"
+synth = "$build/clf_top/synth.v"
+def = "$build/clf_top/final.def"
+gds = "$build/clf_top/final.gds"
 
 # MODES
 # The constraints pick the mode from SIGNOFF_MODE.
@@ -80,9 +85,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "clf_fitter"
-lef = "build/clf_fitter/views/clf_fitter.lef"
-gds = "build/clf_fitter/final.gds"
-lib = { slow = "build/clf_fitter/views/clf_fitter_slow.lib", typical = "build/clf_fitter/views/clf_fitter_typ.lib", fast = "build/clf_fitter/views/clf_fitter_fast.lib" }
+lef = "$build/clf_fitter/views/clf_fitter.lef"
+gds = "$build/clf_fitter/final.gds"
+report = "$fitter_report"
+lib = { slow = "$build/clf_fitter/views/clf_fitter_slow.lib", typical = "$build/clf_fitter/views/clf_fitter_typ.lib", fast = "$build/clf_fitter/views/clf_fitter_fast.lib" }
 
 # SCAN
 [[inserted]]
