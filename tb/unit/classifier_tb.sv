@@ -40,6 +40,7 @@ module classifier_tb;
   logic             count_drop_fit;
   logic             count_drop_frame;
   logic             count_lost;
+  logic             test_enable = 1'b0;
 
   classifier dut (.*);
 
