@@ -79,8 +79,8 @@ set_output_delay {*}$on_pclk -min 0.0 $apb_outputs
 
 # SCAN PORTS
 # Chain 23 is the pclk chain; every other chain, the partitions' included, is on clk.
-# The tester gets 40% of the shift period on each side. In func no tester is
-# attached, so the scan pins get the whole period.
+# The tester gets 40% of the period on each side. In func the scan inputs reach
+# no register through the held scan enable, and the same share is kept.
 set scan_pclk_chain 23
 set scan_clk_inputs {}
 set scan_clk_outputs {}
@@ -93,7 +93,7 @@ set scan_clk_inputs [get_ports $scan_clk_inputs]
 set scan_clk_outputs [get_ports $scan_clk_outputs]
 set scan_pclk_input [get_ports "scan_in\[$scan_pclk_chain\]"]
 set scan_pclk_output [get_ports "scan_out\[$scan_pclk_chain\]"]
-set scan_share [expr {$mode eq "shift" ? 0.4 : 0.0}]
+set scan_share 0.4
 set_input_delay {*}$on_clk -max [expr {$scan_share * $clk_period}] $scan_clk_inputs
 set_input_delay {*}$on_clk -min 0.0 $scan_clk_inputs
 set_output_delay {*}$on_clk -max [expr {$scan_share * $clk_period}] $scan_clk_outputs
