@@ -37,7 +37,8 @@ module apb_bridge (
     .rst_n_async (presetn),
     .test_mode   (test_mode),
     .mem_enable  (),
-    .rst_n       (pclk_rst_n)
+    .rst_n       (pclk_rst_n),
+    .settled     ()
   );
 
   reset_sync u_clk_reset (
@@ -45,7 +46,8 @@ module apb_bridge (
     .rst_n_async (presetn),
     .test_mode   (test_mode),
     .mem_enable  (),
-    .rst_n       (clk_rst_n)
+    .rst_n       (clk_rst_n),
+    .settled     ()
   );
 
   // CROSSING

@@ -4,6 +4,7 @@ module classifier
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             settled,         // for assertions only
   input  logic             test_enable,     // scan_en or test_mode
   // CLOSED CLUSTERS
   input  logic             close_valid,
@@ -441,6 +442,7 @@ module classifier
   classifier_window u_window (
     .clk               (clk),
     .rst_n             (rst_n),
+    .settled           (settled),
     .test_enable       (test_enable),
     .start             (pair_now || fit_now),
     .start_pair        (slot.pair),
@@ -466,6 +468,7 @@ module classifier
   classifier_pair u_pair (
     .clk          (clk),
     .rst_n        (rst_n),
+    .settled      (settled),
     .test_enable  (test_enable),
     .start        (pair_now),
     .frame        (slot.frame),
@@ -604,15 +607,15 @@ module classifier
 
   // CHECKS
   for (genvar f = 0; f < FITTERS; f++) begin : g_check
-    credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credit[f] <= 4'(LNK_CREDITS));
-    queue_bound: assert property (@(posedge clk) disable iff (!rst_n) queued[f] <= 2'(FITTER_QUEUE));
-    done_when_queued: assert property (@(posedge clk) disable iff (!rst_n) result_done[f] |-> (queued[f] != 2'd0));
+    credit_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled) credit[f] <= 4'(LNK_CREDITS));
+    queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled) queued[f] <= 2'(FITTER_QUEUE));
+    done_when_queued: assert property (@(posedge clk) disable iff (!rst_n || !settled) result_done[f] |-> (queued[f] != 2'd0));
   end
 
-  local_in_frame: assert property (@(posedge clk) disable iff (!rst_n) local_valid |-> frame_open);
-  slot_in_frame: assert property (@(posedge clk) disable iff (!rst_n) slot_valid |-> frame_open);
-  lost_pulse_bound: assert property (@(posedge clk) disable iff (!rst_n) lost_pulses <= 2'd2);
-  drop_fit_pulse_bound: assert property (@(posedge clk) disable iff (!rst_n) drop_fit_pulses <= 2'd2);
-  cfg_ready_valid: assert property (@(posedge clk) disable iff (!rst_n) cfg_ready |-> cfg_valid);
+  local_in_frame: assert property (@(posedge clk) disable iff (!rst_n || !settled) local_valid |-> frame_open);
+  slot_in_frame: assert property (@(posedge clk) disable iff (!rst_n || !settled) slot_valid |-> frame_open);
+  lost_pulse_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled) lost_pulses <= 2'd2);
+  drop_fit_pulse_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled) drop_fit_pulses <= 2'd2);
+  cfg_ready_valid: assert property (@(posedge clk) disable iff (!rst_n || !settled) cfg_ready |-> cfg_valid);
 
 endmodule

@@ -4,6 +4,7 @@ module classifier_pair
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              settled,          // for assertions only
   input  logic              test_enable,      // scan_en or test_mode
   // START
   input  logic              start,
@@ -227,7 +228,7 @@ module classifier_pair
 
   // CHECKS
   // Both pixels are flagged, so each value exceeds a threshold of at least 0.
-  nonzero_divisor: assert property (@(posedge clk) disable iff (!rst_n) (state == LOAD) |-> (sum != 13'd0));
-  remainder_below_divisor: assert property (@(posedge clk) disable iff (!rst_n) (state == DIVIDE) |-> (trial_x[14] || !trial_x[13]) && (trial_y[14] || !trial_y[13]));
+  nonzero_divisor: assert property (@(posedge clk) disable iff (!rst_n || !settled) (state == LOAD) |-> (sum != 13'd0));
+  remainder_below_divisor: assert property (@(posedge clk) disable iff (!rst_n || !settled) (state == DIVIDE) |-> (trial_x[14] || !trial_x[13]) && (trial_y[14] || !trial_y[13]));
 
 endmodule

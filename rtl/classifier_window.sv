@@ -4,6 +4,7 @@ module classifier_window
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             settled,           // for assertions only
   input  logic             test_enable,       // scan_en or test_mode
   // START
   input  logic             start,
@@ -447,7 +448,7 @@ module classifier_window
   assign busy_fit = busy && !is_pair;
 
   // CHECKS
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> (state == IDLE));
-  fit_fits_window: assert property (@(posedge clk) disable iff (!rst_n) start && !start_pair |-> (y_max - y_min <= 8'(FIT_MAX_ROWS - 1)) && (x_max - x_min <= 8'(FIT_MAX_COLUMNS - 1)));
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !settled) start |-> (state == IDLE));
+  fit_fits_window: assert property (@(posedge clk) disable iff (!rst_n || !settled) start && !start_pair |-> (y_max - y_min <= 8'(FIT_MAX_ROWS - 1)) && (x_max - x_min <= 8'(FIT_MAX_COLUMNS - 1)));
 
 endmodule

@@ -33,13 +33,15 @@ module clf_fitter #(
   // RESET
   logic reset_n;
   logic mem_enable;
+  logic settled;               // assertions only
 
   reset_sync u_reset (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .mem_enable  (mem_enable),
-    .rst_n       (reset_n)
+    .rst_n       (reset_n),
+    .settled     (settled)
   );
 
   // SCAN
@@ -76,6 +78,7 @@ module clf_fitter #(
   link_rx u_link_rx (
     .clk              (clk),
     .rst_n            (reset_n),
+    .settled          (settled),
     .lnk_valid        (lnk_valid),
     .lnk_data         (lnk_data),
     .lnk_credit       (lnk_credit),
@@ -112,6 +115,7 @@ module clf_fitter #(
   cluster_buffer u_cluster_buffer (
     .clk         (clk),
     .rst_n       (reset_n),
+    .settled     (settled),
     .mem_enable  (mem_enable),
     .write_valid (write_valid),
     .write_addr  (write_addr),
@@ -148,6 +152,7 @@ module clf_fitter #(
   fit_ctrl u_fit_ctrl (
     .clk              (clk),
     .rst_n            (reset_n),
+    .settled          (settled),
     .cluster_valid    (cluster_valid),
     .cluster_pop      (cluster_pop),
     .cluster_start    (cluster_start),
@@ -195,6 +200,7 @@ module clf_fitter #(
   fit_fetch u_fit_fetch (
     .clk          (clk),
     .rst_n        (reset_n),
+    .settled      (settled),
     .mem_enable   (mem_enable),
     .pass_start   (pass_start),
     .pass_base    (pass_base),
@@ -232,6 +238,7 @@ module clf_fitter #(
   ) u_mac_array (
     .clk        (clk),
     .rst_n      (reset_n),
+    .settled    (settled),
     .term_valid (term_valid),
     .term_data  (term_data),
     .term_pop   (term_pop),
@@ -251,6 +258,7 @@ module clf_fitter #(
   ) u_solver (
     .clk           (clk),
     .rst_n         (reset_n),
+    .settled       (settled),
     .sum_valid     (sum_valid),
     .sum_slot      (sum_slot),
     .sums          (sums),
@@ -270,6 +278,7 @@ module clf_fitter #(
   result_tx u_result_tx (
     .clk          (clk),
     .rst_n        (reset_n),
+    .settled      (settled),
     .res_valid    (res_valid),
     .res_data     (res_data),
     .res_credit   (res_credit),

@@ -36,13 +36,15 @@ module clf_top
   // CORE RESET
   logic core_mem_enable;
   logic core_rst_n;
+  logic settled;               // assertions only
 
   reset_sync u_core_reset (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
     .mem_enable  (core_mem_enable),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .settled     (settled)
   );
 
   // CLOCK GATES
@@ -89,6 +91,7 @@ module clf_top
   labeler u_labeler (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .settled       (settled),
     .mem_enable    (core_mem_enable),
     .threshold     (threshold),
     .pix_valid     (pix_valid_q),
@@ -150,6 +153,7 @@ module clf_top
   classifier u_classifier (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .settled            (settled),
     .test_enable        (test_enable),
     .close_valid        (close_valid),
     .close_ready        (close_ready),
@@ -239,6 +243,7 @@ module clf_top
   merger u_merger (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .settled            (settled),
     .test_enable        (test_enable),
     .frame_begin        (frame_begin),
     .frame_begin_number (frame_begin_number),

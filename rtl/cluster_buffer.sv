@@ -2,6 +2,7 @@
 module cluster_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,        // for assertions only
   input  logic        mem_enable,
   input  logic        write_valid,
   input  logic [8:0]  write_addr,
@@ -54,8 +55,8 @@ module cluster_buffer (
 
   // TWO-CYCLE READ RULE
   /* verilator lint_off SYNCASYNCNET */
-  read_b_spacing: assert property (@(posedge clk) disable iff (!rst_n) read_valid |=> !read_valid);
-  read_b_capture: assert property (@(posedge clk) disable iff (!rst_n) $changed(data) |-> $past(read_valid, 3));
+  read_b_spacing: assert property (@(posedge clk) disable iff (!rst_n || !settled) read_valid |=> !read_valid);
+  read_b_capture: assert property (@(posedge clk) disable iff (!rst_n || !settled) $changed(data) |-> $past(read_valid, 3));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

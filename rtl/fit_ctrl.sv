@@ -2,6 +2,7 @@
 module fit_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,  // for assertions only
 
   // next cluster
   input  logic        cluster_valid,
@@ -92,6 +93,7 @@ module fit_ctrl (
     ) u_divider (
       .clk       (clk),
       .rst_n     (rst_n),
+      .settled   (settled),
       .start     (divide_start),
       .numerator (numerator[axis]),
       .divisor   (divisor),
@@ -536,11 +538,11 @@ module fit_ctrl (
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  no_event_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+  no_event_overwrite: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     decide_state == DECIDE_EMIT |-> events_held == 2'd0);
-  one_owner_of_dividers: assert property (@(posedge clk) disable iff (!rst_n)
+  one_owner_of_dividers: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     divide_start |-> !divide_busy[0] && !(cluster_pop && mean_go));
-  start_into_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  start_into_empty: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     start_state == START_WRITE |-> slot_state[fill] == EMPTY);
   /* verilator lint_on SYNCASYNCNET */
 

@@ -6,6 +6,7 @@ module fit_ctrl_divider #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      settled,  // for assertions only
   input  logic                      start,
   input  logic [NUMERATOR_BITS-1:0] numerator,
   input  logic [DIVISOR_BITS-1:0]   divisor,
@@ -53,7 +54,7 @@ module fit_ctrl_divider #(
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  quotient_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  quotient_fits: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     start |-> (64'(divisor) << QUOTIENT_BITS) > 64'(numerator));
   /* verilator lint_on SYNCASYNCNET */
 

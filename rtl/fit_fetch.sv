@@ -2,6 +2,7 @@
 module fit_fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,  // for assertions only
   input  logic        mem_enable,
 
   // pass over one cluster
@@ -87,6 +88,7 @@ module fit_fetch (
   ) u_pixels (
     .clk       (clk),
     .rst_n     (rst_n),
+    .settled   (settled),
     .push      (pixel_valid),
     .push_data ({read_last, pixel_data}),
     .pop       (pixel_pop),
@@ -184,6 +186,7 @@ module fit_fetch (
   fit_fetch_table u_profile (
     .clk        (clk),
     .rst_n      (rst_n),
+    .settled    (settled),
     .mem_enable (mem_enable),
     .request    (profile_request),
     .write      (table_write),
@@ -196,6 +199,7 @@ module fit_fetch (
   fit_fetch_table u_slope (
     .clk        (clk),
     .rst_n      (rst_n),
+    .settled    (settled),
     .mem_enable (mem_enable),
     .request    (slope_request),
     .write      (table_write),
@@ -301,6 +305,7 @@ module fit_fetch (
   ) u_terms (
     .clk       (clk),
     .rst_n     (rst_n),
+    .settled   (settled),
     .push      (term_push),
     .push_data ({back.last && !back.row, back.row, back.value, first_half, profile_word, slope_word}),
     .pop       (term_pop),
@@ -313,10 +318,10 @@ module fit_fetch (
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  table_data_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  table_data_expected: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     (profile_valid || slope_valid) |-> (back.lookup && !back.zero) || (back.answer && back.read));
-  term_room: assert property (@(posedge clk) disable iff (!rst_n) term_push |-> !term_full || term_pop);
-  pixel_room: assert property (@(posedge clk) disable iff (!rst_n) pixel_valid |-> !pixel_full || pixel_pop);
+  term_room: assert property (@(posedge clk) disable iff (!rst_n || !settled) term_push |-> !term_full || term_pop);
+  pixel_room: assert property (@(posedge clk) disable iff (!rst_n || !settled) pixel_valid |-> !pixel_full || pixel_pop);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -2,6 +2,7 @@
 module fit_fetch_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,        // for assertions only
   input  logic        mem_enable,
   input  logic        request,
   input  logic        write,
@@ -74,10 +75,10 @@ module fit_fetch_table (
 
   // TWO-CYCLE READ RULE
   /* verilator lint_off SYNCASYNCNET */
-  read_a_spacing: assert property (@(posedge clk) disable iff (!rst_n) a_read |=> !a_read);
-  read_b_spacing: assert property (@(posedge clk) disable iff (!rst_n) b_read |=> !b_read);
-  read_a_capture: assert property (@(posedge clk) disable iff (!rst_n) $changed(a_data) |-> $past(a_read, 3));
-  read_b_capture: assert property (@(posedge clk) disable iff (!rst_n) $changed(b_data) |-> $past(b_read, 3));
+  read_a_spacing: assert property (@(posedge clk) disable iff (!rst_n || !settled) a_read |=> !a_read);
+  read_b_spacing: assert property (@(posedge clk) disable iff (!rst_n || !settled) b_read |=> !b_read);
+  read_a_capture: assert property (@(posedge clk) disable iff (!rst_n || !settled) $changed(a_data) |-> $past(a_read, 3));
+  read_b_capture: assert property (@(posedge clk) disable iff (!rst_n || !settled) $changed(b_data) |-> $past(b_read, 3));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

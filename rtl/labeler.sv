@@ -4,6 +4,7 @@ module labeler
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          settled,            // for assertions only
   input  logic          mem_enable,
   input  logic [11:0]   threshold,          // sampled at pix_sof
   // PIXELS, registered at the pins by the top
@@ -207,6 +208,7 @@ module labeler
   labeler_labels u_labels (
     .clk            (clk),
     .rst_n          (rst_n),
+    .settled        (settled),
     .x_valid        (x_valid),
     .x_join         (x_join0 | x_join1),
     .x_root         (x_root),
@@ -242,6 +244,7 @@ module labeler
   labeler_record u_record (
     .clk            (clk),
     .rst_n          (rst_n),
+    .settled        (settled),
     .mem_enable     (mem_enable),
     .x_valid        (x_valid),
     .x_join0        (x_join0),
@@ -274,6 +277,7 @@ module labeler
   labeler_close u_close (
     .clk            (clk),
     .rst_n          (rst_n),
+    .settled        (settled),
     .x_valid        (x_valid),
     .x_first        (x_first),
     .x_cut          (x_cut),

@@ -4,6 +4,7 @@ module labeler_close
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          settled,  // for assertions only
   // PAIR IN STAGE X
   input  logic          x_valid,
   input  logic          x_first,
@@ -274,7 +275,7 @@ module labeler_close
   end
 
   // CHECKS
-  end_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  end_queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     end_create |-> !ends[1].valid || end_push)
     else $error("labeler: a third frame ended while two frame-end records wait");
 

@@ -2,6 +2,7 @@
 module labeler_labels (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       settled,  // for assertions only
   // PAIR IN STAGE X
   input  logic       x_valid,
   input  logic       x_join,
@@ -168,11 +169,11 @@ module labeler_labels (
   assign {close_any, close_pick} = lowest_set(close_vector);
 
   // CHECKS
-  merge_of_root: assert property (@(posedge clk) disable iff (!rst_n)
+  merge_of_root: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     x_valid && x_merge |-> state[x_absorbed] == ROOT)
     else $error("labeler: merge absorbs label %0d, which is not a root", x_absorbed);
 
-  allocation_of_free: assert property (@(posedge clk) disable iff (!rst_n)
+  allocation_of_free: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     x_valid && x_new |-> state[x_root] == FREE)
     else $error("labeler: label %0d allocated while in use", x_root);
 

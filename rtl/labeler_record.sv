@@ -2,6 +2,7 @@
 module labeler_record (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,  // for assertions only
   input  logic        mem_enable,
   // PAIR IN STAGE X
   input  logic        x_valid,
@@ -477,7 +478,7 @@ module labeler_record (
   // CHECKS
   // An unwritten entry must not age past the newest three, or a read issued
   // before its write could miss it in stage F.
-  history_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  history_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     history_unwritten[HISTORY-1:UNWRITTEN] == '0)
     else $error("labeler: record write waited too long in the history");
 

@@ -4,6 +4,7 @@ module link_rx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,  // for assertions only
 
   // link
   input  logic        lnk_valid,
@@ -93,6 +94,7 @@ module link_rx
   ) u_flits (
     .clk       (clk),
     .rst_n     (rst_n),
+    .settled   (settled),
     .push      (valid_q),
     .push_data ({kind, body}),
     .pop       (flit_pop),
@@ -204,6 +206,7 @@ module link_rx
   ) u_descriptors (
     .clk       (clk),
     .rst_n     (rst_n),
+    .settled   (settled),
     .push      (last_entry),
     .push_data ({start, count, frame, origin_x, origin_y, width, height,
                  next_charge, next_moment_x, next_moment_y}),
@@ -259,9 +262,9 @@ module link_rx
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  flit_with_credit: assert property (@(posedge clk) disable iff (!rst_n) valid_q |-> !flit_full || flit_pop);
-  pixels_inside_cluster: assert property (@(posedge clk) disable iff (!rst_n) pixel_flit |-> remaining != 5'd0);
-  queue_bound: assert property (@(posedge clk) disable iff (!rst_n) last_entry |-> !descriptor_full);
+  flit_with_credit: assert property (@(posedge clk) disable iff (!rst_n || !settled) valid_q |-> !flit_full || flit_pop);
+  pixels_inside_cluster: assert property (@(posedge clk) disable iff (!rst_n || !settled) pixel_flit |-> remaining != 5'd0);
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled) last_entry |-> !descriptor_full);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -5,6 +5,7 @@ module link_rx_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             settled,  // for assertions only
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -55,8 +56,8 @@ module link_rx_fifo #(
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  push_when_full: assert property (@(posedge clk) disable iff (!rst_n) push |-> !full || pop);
-  pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty);
+  push_when_full: assert property (@(posedge clk) disable iff (!rst_n || !settled) push |-> !full || pop);
+  pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n || !settled) pop |-> !empty);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

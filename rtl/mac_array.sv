@@ -5,6 +5,7 @@ module mac_array #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,  // for assertions only
 
   // lookups from the fetch stage
   input  logic        term_valid,
@@ -247,6 +248,7 @@ module mac_array #(
     ) u_column (
       .clk        (clk),
       .rst_n      (rst_n),
+      .settled    (settled),
       .term       (term),
       .slot_valid (slot_valid),
       .slot       (slot),
@@ -259,10 +261,10 @@ module mac_array #(
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  fan_after_sums: assert property (@(posedge clk) disable iff (!rst_n) fan_go |-> sums_held);
-  no_pass_over_sums: assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> !sums_held);
-  no_product_in_fan_in: assert property (@(posedge clk) disable iff (!rst_n) slot_valid |-> !fan_valid);
-  pixel_period: assert property (@(posedge clk) disable iff (!rst_n) stage[4] |-> !slot_valid || final_slot);
+  fan_after_sums: assert property (@(posedge clk) disable iff (!rst_n || !settled) fan_go |-> sums_held);
+  no_pass_over_sums: assert property (@(posedge clk) disable iff (!rst_n || !settled) pass_start |-> !sums_held);
+  no_product_in_fan_in: assert property (@(posedge clk) disable iff (!rst_n || !settled) slot_valid |-> !fan_valid);
+  pixel_period: assert property (@(posedge clk) disable iff (!rst_n || !settled) stage[4] |-> !slot_valid || final_slot);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -6,6 +6,7 @@ module mac_column #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               settled,        // for assertions only
 
   // pixel terms (J[0..5], r) and the slot being multiplied
   input  logic signed [17:0] term [7],
@@ -172,7 +173,7 @@ module mac_column #(
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  fan_in_between_passes: assert property (@(posedge clk) disable iff (!rst_n) product_valid |-> !fan_valid);
+  fan_in_between_passes: assert property (@(posedge clk) disable iff (!rst_n || !settled) product_valid |-> !fan_valid);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

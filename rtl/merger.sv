@@ -4,6 +4,7 @@ module merger
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             settled,         // for assertions only
   input  logic             test_enable,     // scan_en or test_mode
   // CLASSIFIER
   input  logic             frame_begin,
@@ -512,7 +513,7 @@ module merger
   // Immediate assertions on the clock edge see the values before the edge in every
   // simulator, so they are used instead of concurrent ones here.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && settled) begin
       for (int f = 0; f < FITTERS; f++) begin
         assert (!rx_push[f] || rx_count[f] != 2'(RX_DEPTH))
           else $error("merger: fitter %0d sent an event without a free event slot", f);

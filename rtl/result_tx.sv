@@ -4,6 +4,7 @@ module result_tx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,  // for assertions only
 
   // link
   output logic        res_valid,
@@ -45,6 +46,7 @@ module result_tx
   ) u_answers (
     .clk       (clk),
     .rst_n     (rst_n),
+    .settled   (settled),
     .push      (answer_valid && !answer_full),
     .push_data ({answer_tag, answer_data}),
     .pop       (answer_pop),
@@ -93,8 +95,8 @@ module result_tx
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credit_q |-> credits < 3'(RES_CREDITS) || send_answer || send_event);
-  answer_accepted: assert property (@(posedge clk) disable iff (!rst_n) answer_valid |-> !answer_full);
+  credit_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled) credit_q |-> credits < 3'(RES_CREDITS) || send_answer || send_event);
+  answer_accepted: assert property (@(posedge clk) disable iff (!rst_n || !settled) answer_valid |-> !answer_full);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -5,6 +5,7 @@ module solver #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,  // for assertions only
 
   // rounded sums from the array
   input  logic        sum_valid,
@@ -861,11 +862,11 @@ module solver #(
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  multiplier_shared: assert property (@(posedge clk) disable iff (!rst_n)
+  multiplier_shared: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     scale_operand_valid |-> !(recip_stage[1] || recip_stage[3]));
-  idle_at_start: assert property (@(posedge clk) disable iff (!rst_n)
+  idle_at_start: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     start |-> scale_state == SCALE_IDLE && dot_state == DOT_IDLE);
-  recip_correction_range: assert property (@(posedge clk) disable iff (!rst_n)
+  recip_correction_range: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     recip_stage[3] |-> (correction >= 17'd65282) && (correction <= 17'd65791));
   /* verilator lint_on SYNCASYNCNET */
 

@@ -41,6 +41,7 @@ module classifier_tb;
   logic             count_drop_frame;
   logic             count_lost;
   logic             test_enable = 1'b0;
+  logic             settled = 1'b1;      // rst_n reaches the DUT directly
 
   classifier dut (.*);
 

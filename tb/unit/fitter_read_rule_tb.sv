@@ -24,6 +24,7 @@ module fitter_read_rule_tb;
   cluster_buffer u_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .settled     (1'b1),
     .mem_enable  (rst_n),
     .write_valid (write_valid),
     .write_addr  (write_addr),
@@ -45,6 +46,7 @@ module fitter_read_rule_tb;
   fit_fetch_table u_table (
     .clk        (clk),
     .rst_n      (rst_n),
+    .settled    (1'b1),
     .mem_enable (rst_n),
     .request    (request),
     .write      (write),

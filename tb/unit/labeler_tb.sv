@@ -20,6 +20,7 @@ module labeler_tb;
   logic          frame_started;
   logic          label_miss;
   logic          close_lost;
+  logic          settled = 1'b1;   // rst_n reaches the DUT directly
 
   always #4 clk = ~clk;
 

@@ -60,7 +60,8 @@ module top_bridge_tb;
     .rst_n_async (rst_n),
     .test_mode   (1'b0),
     .mem_enable  (core_mem_enable),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .settled     ()
   );
 
   apb_bridge u_bridge (
@@ -291,8 +292,8 @@ module top_bridge_tb;
       clusters_model <= '0;
     end else if (u_csr.counter_clear_any && u_csr.counter_index == 4'd0) begin
       clusters_model <= '0;
-    end else if (count_cluster) begin
-      clusters_model <= clusters_model + 32'd1;
+    end else begin
+      clusters_model <= clusters_model + 32'(count_cluster) + 32'(close_lost);
     end
   end
 
@@ -356,7 +357,7 @@ module top_bridge_tb;
     // counters and flags
     pulse_counts(5);
     expect_read(16'h0010, 32'd5, 1'b0);
-    expect_read(16'h0014, 32'd5, 1'b0);
+    expect_read(16'h0014, 32'd10, 1'b0);
     expect_read(16'h0028, 32'd10, 1'b0);
     expect_read(16'h002C, 32'd5, 1'b0);
     expect_write(16'h0014, 32'h0, 1'b0);

@@ -66,6 +66,7 @@ module top_merger_tb;
   merger u_merger (
     .clk                (clk),
     .rst_n              (rst_n_late),
+    .settled            (1'b1),
     .test_enable        (1'b0),
     .frame_begin        (begin_late),
     .frame_begin_number (begin_number_late),
