@@ -1,0 +1,131 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. The table gives
+the stage each run reached and its main figures: setup WNS and TNS at the slow
+corner with end-of-life derates, hold WNS at the fast corner (negative before
+the clock tree, where hold is not yet repaired), global-route overflow, DRC
+markers (router, and the kit's deck where it ran) and cell area. A dash means
+the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 12 12 10 8 8 8
+
+   * - record
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``flow_scratch``
+     - both
+     - placement of a scratch netlist, scripts only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``first_placement``
+     - clf_fitter
+     - placement
+     - -0.322
+     - -30.434
+     - -0.324
+     - 
+     - 
+     - 
+   * - ``first_placement``
+     - clf_top
+     - placement
+     - -4.088
+     - -30.085
+     - -0.506
+     - 
+     - 
+     - 
+   * - ``tie_cells_and_repair``
+     - clf_fitter
+     - placement
+     - +0.770
+     - 0
+     - -0.366
+     - 
+     - 
+     - 1,024,808
+   * - ``tie_cells_and_repair``
+     - clf_top
+     - placement
+     - +0.751
+     - 0
+     - -0.428
+     - 
+     - 
+     - 1,835,621
+   * - ``columns``
+     - clf_fitter
+     - synthesis, COLUMNS 6 to 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``clock_gating``
+     - both
+     - placement, forced against automatic gating
+     - +0.877 (fitter)
+     - 0
+     - -0.306
+     - 
+     - 
+     - 
+   * - ``clock_tree_and_routing``
+     - clf_fitter
+     - routing and views
+     - +0.297
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 938,422
+   * - ``clock_tree_and_routing``
+     - clf_top
+     - routing and views
+     - +0.089
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 1,881,640
+   * - ``signoff_fitter_first``
+     - clf_fitter
+     - full sign-off
+     - +0.368
+     - 0
+     - +0.131
+     - 0
+     - 0, 0
+     - 938,449
+   * - ``top_clock_gates``
+     - clf_top
+     - placement
+     - +1.078
+     - 0
+     - -0.426
+     - 
+     - 
+     - 
+   * - ``testbench``
+     - clf_top
+     - RTL bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
