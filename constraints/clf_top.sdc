@@ -79,8 +79,10 @@ set_output_delay {*}$on_pclk -min 0.0 $apb_outputs
 
 # SCAN PORTS
 # Chain 23 is the pclk chain; every other chain, the partitions' included, is on clk.
-# The tester gets 40% of the period on each side. In func the scan inputs reach
-# no register through the held scan enable, and the same share is kept.
+# The tester gets 40% of the shift period on each side. In func no tester is
+# attached and the held scan enable keeps the scan inputs from every capture,
+# but the scan flops' scan-data pins keep their setup check, so the pins get a
+# nominal 0.1 ns rather than a share that long scan wires could never meet.
 set scan_pclk_chain 23
 set scan_clk_inputs {}
 set scan_clk_outputs {}
@@ -93,14 +95,20 @@ set scan_clk_inputs [get_ports $scan_clk_inputs]
 set scan_clk_outputs [get_ports $scan_clk_outputs]
 set scan_pclk_input [get_ports "scan_in\[$scan_pclk_chain\]"]
 set scan_pclk_output [get_ports "scan_out\[$scan_pclk_chain\]"]
-set scan_share 0.4
-set_input_delay {*}$on_clk -max [expr {$scan_share * $clk_period}] $scan_clk_inputs
+if {$mode eq "shift"} {
+  set scan_clk_delay [expr {0.4 * $clk_period}]
+  set scan_pclk_delay [expr {0.4 * $pclk_period}]
+} else {
+  set scan_clk_delay 0.1
+  set scan_pclk_delay 0.1
+}
+set_input_delay {*}$on_clk -max $scan_clk_delay $scan_clk_inputs
 set_input_delay {*}$on_clk -min 0.0 $scan_clk_inputs
-set_output_delay {*}$on_clk -max [expr {$scan_share * $clk_period}] $scan_clk_outputs
+set_output_delay {*}$on_clk -max $scan_clk_delay $scan_clk_outputs
 set_output_delay {*}$on_clk -min 0.0 $scan_clk_outputs
-set_input_delay {*}$on_pclk -max [expr {$scan_share * $pclk_period}] $scan_pclk_input
+set_input_delay {*}$on_pclk -max $scan_pclk_delay $scan_pclk_input
 set_input_delay {*}$on_pclk -min 0.0 $scan_pclk_input
-set_output_delay {*}$on_pclk -max [expr {$scan_share * $pclk_period}] $scan_pclk_output
+set_output_delay {*}$on_pclk -max $scan_pclk_delay $scan_pclk_output
 set_output_delay {*}$on_pclk -min 0.0 $scan_pclk_output
 
 # RESETS

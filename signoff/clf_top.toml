@@ -23,8 +23,8 @@ sdc = ["constraints/clf_top.sdc"]
 
 # PORT BUDGETS
 # The specification's budgets on pix_, evt_ and apb_ are written for func; the
-# constraints keep the same delays in shift. The tester gets 40% of the period
-# on each side of a scan pin in both modes.
+# constraints keep the same delays in shift. The tester gets 40% of the shift
+# period on each side of a scan pin; in func the scan pins get a nominal 0.1 ns.
 [[timing.port]]
 name = "pix_*"
 modes = ["shift"]
@@ -49,12 +49,26 @@ load_ff = 20
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_pct = [0.0, 40.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
 load_ff = 20
 
 [[timing.port]]
