@@ -265,5 +265,9 @@ $(KIT_DIR)/long_life.json: $(KIT_DIR)/long_life.inputs
 kit: $(KIT_DIR)/long_life.json
 .PHONY: kit
 
+# OWN CHECKS AND SIMULATION CHECKS
+include checks.mk
+-include sim.mk
+
 # CONTINUOUS INTEGRATION
 include ci.mk

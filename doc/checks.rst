@@ -1,0 +1,443 @@
+Own sign-off checks
+===================
+
+The sign-off command judges each level on its own. At the top it times the
+four partitions through their timing views, it counts clock skew and insertion
+at the top's own registers only, and it does not judge the trunk's layers and
+rules, the current density of the grid or the outline. We cover these with
+short scripts in ``scripts/``, run by the targets of ``checks.mk``. They read
+the finished layouts, views and sign-off outputs and build nothing, so ``make
+views`` (or ``make signoff``) must come first. None of them repeats a check
+that the sign-off command makes.
+
+The limits are those of the specification (*Meiktila-CLF specification*,
+sections Timing budget and Power) and of the physical design note
+(*Physical design*, sections Top floorplan and Clock). Figures below are from
+the run record *Own checks on the routed levels*. They are of the routed
+levels before the merger and classifier took explicit clock gates, since the
+top with those gates does not route clean yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - limit
+   * - ``flat-timing``
+     - ``flat_timing.tcl``, ``clock_tree.tcl``
+     - both levels' final netlists and SPEF, the constraints
+     - slack of 0 ns; insertion 5.1 ns, skew 0.8 ns
+   * - ``trunk-check``
+     - ``trunk_check.py``
+     - both final DEFs, the technology LEF
+     - Metal4 and Metal5 at twice the least width and spacing; no Metal4 over
+       an SRAM
+   * - ``current-check``
+     - ``current_density.py``
+     - sign-off's per-segment currents, both final DEFs
+     - half the technology LEF's ``DCCURRENTDENSITY``
+   * - ``outline-check``
+     - ``outline_check.py``
+     - both final DEFs, the floorplan's plan
+     - channels of at most 40 um, notch a fifth of the bounding box
+   * - ``test-checks``
+     - all of the above
+     - bad copies of the inputs
+     - each bad input must fail
+
+``make own-checks`` runs the first four. The input paths are make variables
+(``CHECK_FITTER_VIEWS``, ``CHECK_TOP_DEF`` and so on), so that a run can read a
+frozen copy of the levels while the build folder is rebuilt.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` links ``clf_top`` with the partition's final netlist from
+Liberty alone, so every partition instance is timed through its own gates and
+not through ``clf_fitter_*.lib``. The top's SPEF is read for the top and the
+partition's SPEF once for each instance (``read_spef -path u_fitterN``). One
+session covers one corner with its own cell and SRAM libraries. In each session
+both modes are timed in turn (``shift``, then ``func``), with the top's
+constraints read under ``CLF_MODE`` and ``CLF_ROLE``, so the slow corner gets
+the end-of-life derates and the typical and fast corners plain OCV. Clocks are
+propagated.
+
+The partition's constraints cannot be read in the flat design, since they
+constrain its ports. Its exceptions are therefore stated again for each
+instance. Only the two-cycle reads of the 512 x 32 SRAMs need it: the bound on
+``rst_n`` and the case analysis on ``scan_en`` and ``test_mode`` come from the
+top's ports. The script compares every exception line of the partition's
+constraints with the list that it knows, and stops on any other line, so a new
+exception cannot be lost silently.
+
+The top's views carry no typical SPEF, so ``flat_extract.tcl`` extracts one from
+the top's final database with the flow's own rules and scaling
+(``flow/parasitics.tcl``). Apart from the capacitance unit it is the same file
+as the slow one.
+
+The limit is a slack of at least 0 ns for setup (with recovery and the
+``set_max_delay`` bounds) and hold (with removal), at every corner and in both
+modes. A name in the constraints that matches nothing, a SPEF net or pin that
+is missing from the netlists, or a session that stops, fails the check.
+
+.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes
+   :header-rows: 1
+
+   * - corner
+     - func setup
+     - func hold
+     - shift setup
+     - shift hold
+   * - slow
+     - -1.269 (TNS -8.495)
+     - +0.367
+     - +0.230
+     - +0.367
+   * - typical
+     - +1.419
+     - +0.224
+     - +3.520
+     - +0.224
+   * - fast
+     - +2.365
+     - +0.114
+     - +5.052
+     - +0.114
+
+The check fails at the slow corner in func. The layouts were built while the
+scan ports had no share in func, and the scan flops' ``SCD`` pins keep their
+setup check while ``scan_en`` is held at 0. So the paths from ``scan_in`` to
+the first flop of each chain, and from the last flop to ``scan_out``, now carry
+3.2 ns outside the top. The worst runs from ``scan_in[45]`` on the left edge to
+the first flop of a chain in ``u_fitter2``, with 4.9 ns of repeaters across the
+top. With the earlier constraints every corner and mode passed, and the slow
+functional setup was +0.089 ns on the labeler's loop, the same as the top's own
+routed report. The worst shift path at the slow corner is one that only the
+flat run sees: ``rst_n`` through the partition's pin to its flops under
+``test_mode`` (+0.230 ns against the 8 ns bound).
+
+Not covered:
+
+- The antenna diodes are left out of the hand-off netlists, while the SPEF
+  still names their pins, so their pin capacitance (about 1.1 fF each) is
+  missing from the flat run: 180 diodes at the top and 5 in each partition.
+  Every other SPEF mismatch fails the check.
+- Crosstalk is not analysed, as in the rest of the flow.
+- The partition views are not compared arc by arc with the flat timing.
+
+Clock skew and insertion
+------------------------
+
+``clock_tree.tcl`` runs in the same session, on the functional mode, with the
+derates removed, as the targets are stated. The sinks are every register clock
+pin and every SRAM clock pin of both levels (``A_CLK`` and ``B_CLK``). For each
+sink it reads the latest and earliest arrival from the clock port. Insertion is
+the latest arrival over all sinks of a clock, and skew is the latest minus the
+earliest, over all sinks of that clock whether or not a path joins them, which
+is the stricter reading. Every sink must be reached by exactly one clock, and
+each kind of sink (top and partition registers, top and partition SRAMs) must be
+found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
+
+.. list-table:: Flat clock tree, ns
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - insertion (limit 5.1)
+     - skew (limit 0.8)
+   * - ``clk``
+     - slow
+     - 40,604
+     - 2.564
+     - 0.311
+   * - ``clk``
+     - typical
+     - 40,604
+     - 1.687
+     - 0.245
+   * - ``clk``
+     - fast
+     - 40,604
+     - 1.181
+     - 0.203
+   * - ``pclk``
+     - slow
+     - 92
+     - 0.831
+     - 0.007
+   * - ``pclk``
+     - typical
+     - 92
+     - 0.543
+     - 0.007
+   * - ``pclk``
+     - fast
+     - 92
+     - 0.378
+     - 0.007
+
+The ``clk`` sinks are 16,168 top registers, 12 top SRAM pins, 24,400
+partition registers and 24 partition SRAM pins. At the slow corner the earliest
+sink is a partition register (2.253 ns) and the latest a top register
+(2.564 ns). The flat skew (0.311 ns) is below the sum of the two levels'
+budgets (0.7 ns).
+
+Clock trunk
+-----------
+
+A trunk net is a clock net (``USE CLOCK`` in the DEF) that reaches no register
+and no macro. Registers are the cells with a flip-flop or latch in the slow
+Liberty, and macros are the SRAMs and, at the top, the partitions. So the
+top's trunk ends at the buffers that drive the partitions' clock pins, and the
+partition's starts at its own ``clk`` port. ``pclk``'s tree is included.
+
+For every trunk net the check reads from the final DEF:
+
+- its non-default rule, which must give Metal4 and Metal5 at least twice the
+  least width and spacing of the technology LEF, read at run time (0.40 um and
+  0.42 um);
+- its wires by layer. Wire below Metal4 is pin access only within 2.0 um of one
+  of the net's own pins (the cell's outline or the port). Any longer run is a
+  trunk on the wrong layer. The 2.0 um is our choice: it covers the via stack
+  and a jog of a few tracks from a pin to Metal4;
+- its Metal4 wires, none of which may cross an SRAM's outline;
+- the least distance from its Metal4 and Metal5 wires to the metal of any other
+  net on the same layer (wires, via pads and patches, supply stripes and via
+  arrays included), which must be at least the doubled spacing. The router's
+  own checker, and the sign-off command's, hold these nets to the LEF's spacing
+  only.
+
+``trunk_nets.tsv`` lists every trunk net with its rule, its wire by layer and
+its least spacing. This is the trunk report of the hand-off.
+
+.. list-table:: Trunk figures
+   :header-rows: 1
+
+   * - figure
+     - ``clf_fitter``
+     - ``clf_top``
+   * - trunk nets
+     - 187
+     - 392
+   * - Metal4 / Metal5 wire (um)
+     - 22,417 / 23,565
+     - 48,915 / 64,593
+   * - Metal2 / Metal3 wire (um)
+     - 226 / 686
+     - 463 / 1,301
+   * - runs below Metal4 away from the pins
+     - 13, 60.7 um
+     - 53, 331.9 um
+   * - longest such run
+     - 18.2 um on Metal3 (``clk``, port to root buffer)
+     - 32.2 um on Metal3 (``clknet_8_177__f_clk``)
+   * - Metal4 over an SRAM
+     - none
+     - none
+   * - least spacing on Metal4 and Metal5 (limit 0.42 um)
+     - 0.420 um
+     - 0.420 um
+
+The check fails on the runs below Metal4. Most are a few microns long where the
+router left Metal4 to step round a blockage, but the root net of each level
+runs from its port pin on Metal3 to the root buffer on Metal2 and Metal3 (29 um
+in the partition, 19 um at the top), and some top nets near the stripe-buffer
+SRAMs run 10 to 32 um on Metal3. The miss stands in the pending list under the
+key ``trunk_check`` with these figures.
+
+Grid current density
+--------------------
+
+A full sign-off run writes the current of every segment and via of each supply
+net into ``ir/NET.current.csv``, in amperes, at its workload's power.
+``current_density.py`` matches each row to the grid shape that holds it in the
+final DEF (special wires, and the supply pins of SRAMs and partitions from their
+LEF) and divides by the shape's width, or, for a via, by the cuts of the via
+array at that place. Each figure is compared with half of the layer's
+``DCCURRENTDENSITY AVERAGE`` in the technology LEF, read at run time (for
+example 0.5 mA/um on Metal1, 0.2 mA a cut on Via1 to Via4). It reports the
+worst ratio for each layer, net and level.
+
+A row that lies on no grid shape fails the check, except on Metal1 inside
+standard cells, where the supply pins are the cells' own and not part of the
+grid. Their count and largest current are printed and not judged. A missing
+current file, a missing net in the DEF or a line that does not parse also fails.
+
+The check needs a full sign-off run of each level and fails until both exist.
+From the partition's run (39.5 mW at its workload):
+
+.. list-table:: Worst current density, ``clf_fitter``
+   :header-rows: 1
+
+   * - net
+     - layer
+     - density
+     - ratio to the limit
+   * - ``VDD``
+     - Metal1
+     - 0.109 mA/um
+     - 0.218
+   * - ``VSS``
+     - Metal1
+     - 0.074 mA/um
+     - 0.149
+   * - ``VDD``
+     - TopVia1
+     - 0.0129 mA a cut
+     - 0.018
+   * - ``VSS``
+     - Via1 to Via4
+     - 0.0052 mA a cut
+     - 0.026
+
+Not covered:
+
+- Sign-off feeds a level over all its top-layer pin shapes, so the partition's
+  TopMetal1 straps carry no current in its own run. They are judged only in
+  the top's run, which has not been made yet.
+- The figures hold at the workload's activity. A probe with the timer's default
+  activity (114 mW for the partition) put a Metal1 rail at 0.99 of the limit,
+  so the rails are the first to go if the activity is much higher.
+
+Outline
+-------
+
+``outline_check.py`` takes the figures from the final DEFs and reuses the
+floorplan check's reader, utilization count and limits
+(``scripts/check_floorplan.py``): the partition's size and its utilization at
+the floorplan and after routing, the top's bounding box, the notch (the
+placement blockage in the top-right corner) and its share, the top's
+utilization, the place and orientation of each partition, and the channel
+between partitions that sit side by side.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - partition
+     - 1,431.84 x 1,375.92 um, 1.970 mm2
+     -
+   * - partition utilization, floorplan and final
+     - 61.8% and 64.3%
+     - 62% at the start
+   * - bounding box
+     - 4,416.00 x 3,243.24 um, 14.322 mm2
+     -
+   * - notch
+     - 2,059.20 x 1,394.82 um, 20.1% of the bounding box
+     - a fifth (18 to 22%)
+   * - L outline
+     - 11.450 mm2
+     -
+   * - channels ``u_fitter0``/``u_fitter1`` and ``u_fitter1``/``u_fitter2``
+     - 40.00 um each
+     - at most 40 um
+   * - top utilization, final
+     - 68.2%
+     -
+
+Bad inputs
+----------
+
+``make test-checks`` feeds each check a bad copy of its input. A case passes
+only when the check exits non-zero and prints the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - line seen
+   * - flat timing
+     - top constraints with a 6 ns clock, typical corner
+     - ``FAIL setup/func/typ``
+   * - clock tree
+     - limits of 0.05 ns skew and 0.5 ns insertion
+     - ``FAIL insertion/clk/fast: 1.181 ns ...``
+   * - flat timing
+     - a false path to a register that does not exist
+     - ``a constraint matches nothing``
+   * - flat timing
+     - a new exception in the partition's constraints
+     - ``the partition's constraints hold an exception that the flat run does
+       not apply``
+   * - trunk
+     - ``clknet_0_clk`` moved to Metal3 in a copy of the DEF
+     - ``trunk net clknet_0_clk runs 264.6 um on Metal3``
+   * - trunk
+     - the rule's Metal4 at the least width and spacing
+     - ``rule clock_trunk of clk gives Metal4 width 0.2``
+   * - trunk
+     - a Metal4 trunk wire across the cluster buffer's SRAM
+     - ``runs on Metal4 over u_cluster_buffer.u_sram.u_macro``
+   * - trunk
+     - another net's Metal4 wire 0.3 um from a trunk wire
+     - ``is 0.300 um from clknet_leaf_0_clk``
+   * - current density
+     - 50 mA on one Metal5 segment
+     - ``VSS on Metal5 carries 25 mA/um, over 1``
+   * - current density
+     - the SRAMs' supply pins left out
+     - ``1680 segments of VDD lie on no grid shape or via``
+   * - outline
+     - a channel limit of 30 um
+     - ``the channel between u_fitter0 and u_fitter1 is 40.00 um``
+   * - route checks
+     - partition constraints without the ``scan_out`` output delays
+     - ``FAIL constraints/func``
+   * - route checks
+     - a routed summary with -0.120 ns of setup slack
+     - ``FAIL setup/slow WNS -0.120 ns``
+   * - route checks
+     - a router DRC report with one short
+     - ``FAIL router_drc 1 violations``
+   * - route checks
+     - a false path to a register that does not exist
+     - ``a constraint matches nothing``
+
+CI through routing
+------------------
+
+``make ci-route`` builds both levels at full size through detailed routing (the
+partition goes on to its views, which the top's floorplan needs) and then runs
+``flow/route_checks.tcl`` on each level's routed database, once in each mode.
+It fails on:
+
+- an unconstrained endpoint, a clock pin without a clock, a combinational loop
+  or a generated clock without its master (``check_setup -verbose``);
+- a name in the constraints that matches nothing (the timer's warnings while
+  the constraints are read);
+- a cell or macro that ``check_placement`` rejects, or a macro that is not
+  placed, is turned, or lies outside the die;
+- a supply net with a shape that ``check_power_grid`` finds unconnected;
+- a signal net with two or more pins and no wire;
+- a marker in the router's final DRC report, unless the pending list has a row
+  ``LEVEL:routing`` or ``LEVEL:routing:*``;
+- negative setup or hold slack in the flow's routed reports at the slow or the
+  fast corner, unless the pending list has a row whose key matches
+  ``LEVEL:slack:setup/MODE/CORNER`` (or ``hold``), with the corner's library
+  name.
+
+The flow times both modes together in its reports, so a slack row for either
+mode excuses the corner. When the build stops, the checks still run on each
+level that has a routed database, so the log shows the router's DRC count, and
+a level with none fails. The run record gives the figures: the top fails on six
+unconstrained endpoints, and, with the clock gates in the merger and
+classifier, on 7,265 router DRC markers as well.
+
+Full sign-off
+-------------
+
+``make signoff`` builds the kit's long-life settings and both levels to GDS and
+views, runs the sign-off command on the partition and then on the top (each
+with ``--out build/signoff_full/LEVEL``, the top reading the partition's
+report from there), and then ``flat-timing``, ``trunk-check``,
+``current-check``, ``outline-check``, ``scan-sim`` and ``xprop-sim``. Every step
+runs even when another has failed, except after a failed build. Each step's log
+is in ``build/signoff_full/``, and the summary ends with the count of passed and
+failed steps. On a clean checkout everything is built. In a used work tree only
+what the content stamps show as changed is built again.
