@@ -5,6 +5,9 @@ THREADS ?= 8
 PYTHON ?= python3
 include tools/tools.mk
 
+# A recipe that fails leaves no target behind, so the next make redoes it.
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan place views check-floorplan test-check-floorplan early pictures FORCE
 all: kit place
 
