@@ -59,15 +59,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 37,
+    "seconds": 34,
     "instance": "dut.u_fitter0",
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=tables",
-      "+test=stall",
-      "+test=reset_core",
-      "+test=onepix"
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,17 +71,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 37,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=tables",
-      "+test=stall",
-      "+test=reset_core",
-      "+test=reset_apb",
       "+test=limits",
-      "+test=labels",
-      "+test=onepix"
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",

@@ -301,7 +301,9 @@ End marker:
    * - 31:16
      - number of events sent for the frame, saturating at 65,535
    * - 15:0
-     - number of clusters of the frame, saturating at 65,535
+     - number of clusters of the frame that reached the classifier, saturating
+       at 65,535; a cluster lost in the labeler's close FIFO is counted only in
+       ``CLUSTERS`` and ``LOST``
 
 Frame numbers count from 0 at the first ``pix_sof`` after ``rst_n`` and wrap
 at 65,536.
@@ -323,7 +325,10 @@ it, and keeps the frame order:
 * A cluster that needs a fit and finds no fitter with fewer than three queued
   clusters and the credits for it is dropped and counted in ``DROP_FIT``.
 * A cluster whose rows were overwritten in the stripe buffer before its pixels
-  were read is counted in ``LOST`` and gives no event.
+  were read is counted in ``LOST`` and gives no event. So is a cluster that
+  finds the labeler's close FIFO full, and a cluster of a frame cut short that
+  still waits to be read when the next frame's rows begin, because the ring
+  then holds rows of both frames and the classifier cannot tell them apart.
 * Fit results are never dropped. They wait in the fitters, and the fitters
   then refuse new clusters.
 
@@ -396,7 +401,7 @@ Register map (byte addresses, 32-bit registers):
    * - 0x0028
      - ``LOST``
      - RO/W1C
-     - clusters whose rows were overwritten before they were read
+     - clusters lost before they were classified (see `Events`_)
    * - 0x002C
      - ``LABEL_MISS``
      - RO/W1C

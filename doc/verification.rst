@@ -2,18 +2,21 @@ Verification
 ============
 
 The top-level testbench (``tb/clf_tb.sv``) drives ``clf_top`` at its ports
-only, as instance ``dut``, and checks what leaves the ports against the
-interface note and the plan. It was written from those two documents, not from
-the RTL. Sign-off builds it in Verilator and runs it once for each entry of the
-bench's plusargs in ``designs/clf_top.json``. The partition configuration
-``designs/clf_fitter.json`` runs the same bench with ``u_fitter0`` as the
-instance under test.
+only, as instance ``dut``, and checks what leaves the ports against "Meiktila-CLF
+interface" and "Meiktila-CLF specification". It was written from those two
+documents, not from the RTL. The reference model and the case generator in
+``model/`` were written from the same documents. Sign-off builds the bench in
+Verilator and runs it once for each entry of the bench's plusargs in
+``designs/clf_top.json``. The partition configuration ``designs/clf_fitter.json``
+runs the same bench with ``u_fitter0`` as the instance under test.
 
 Stimulus
 --------
 
-Each run reads one or more cases from ``tests/cases/`` with ``$readmemh``,
-paths counted from the project's root:
+Each test reads one or more cases from ``tests/cases/`` with ``$readmemh``,
+paths counted from the project's root. A case is a sequence of frames, and one
+case run back to back is a segment. The case files and their formats are
+described in "Meiktila-CLF test cases", the note beside them.
 
 * ``tables/profile.hex`` and ``tables/slope.hex``, 512 words each, are written
   to all four fitters by broadcast table writes with ``CTRL.hold`` set, then
@@ -21,13 +24,17 @@ paths counted from the project's root:
 * ``NAME/config.hex`` gives the threshold, the number of frames, the background
   value, the exact flag, and for every frame the number of pairs and the idle
   cycles before it.
-* ``NAME/pixels.hex`` lists the pixels that differ from the background, sorted
-  by frame, row and column.
+* ``NAME/pixels.hex`` lists the pixels that differ from the background.
 * ``NAME/expected.hex`` lists the reference model's events and end marker of
   every frame.
 
 The bench checks each file's length, order and end line before it drives a
 pair, and stops with ``BENCH FAIL`` when one is missing or malformed.
+
+A table load takes about 570 us of simulated time, two frames' worth, because
+every broadcast write waits for four answers. The tables survive ``rst_n``, so
+each run loads them once. Later tests in the same run start with an ``rst_n``
+pulse, which also restarts the frame numbers, and only read the tables back.
 
 ``clk`` runs at the ``+period_ns`` plusarg (8 ns) and ``pclk`` at 20 ns, started
 3.7 ns late so the two clocks' edges never meet. Bench inputs change on the
@@ -59,10 +66,12 @@ rising edge of ``clk``.
        the model's; an incomplete flag whenever an event is missing
    * - dropped frame
      - marker flags exactly ``dropped`` and ``incomplete``, both counts 0, and no
-       event of that frame
+       event of that frame; ``DROP_FRAME_CLUSTERS`` equals the clusters of the
+       dropped frames
    * - exact cases
      - with ``evt_ready`` held at 1, every frame's events equal the model's as a
-       multiset and every marker equals the model's word
+       multiset and every marker equals the model's word; a test may name frames
+       that must be dropped instead
    * - accounting
      - clusters whose events never came add up to ``DROP_EVENTS`` +
        ``DROP_FIT`` + ``DROP_FRAME_CLUSTERS`` + ``LOST``; ``FITS`` equals the
@@ -89,21 +98,27 @@ rising edge of ``clk``.
      - every phase sets a deadline in ``clk`` cycles (frames sent plus 200,000);
        passing it ends the run with ``BENCH FAIL``
 
-The assertions in the RTL run in every bench run, among them the two-cycle read
-rule on every 512x32 read port (``read_a_spacing``, ``read_b_spacing`` and the
-capture assertions in the table and cluster-buffer memories). A failed
-assertion fails the run.
+Tests add their own checks, listed with the runs below. The assertions in the
+RTL run in every bench run, among them the two-cycle read rule on every
+512x32 read port. A failed assertion fails the run.
 
 Runs
 ----
 
 A run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with
-the reason and stops with ``$fatal``. Times are wall-clock seconds of the
-Verilator binary that sign-off built, one core each, 36.6 s for the nine runs.
+the reason and stops with ``$fatal``. Times are the CPU seconds of the
+Verilator binary that sign-off built (``signoff run signoff/clf_top.toml --only
+lock,design,bench``, last run of this revision), one core each, with other jobs
+on the machine at a load of about 5 on 15 cores. The three runs that pass took
+36.9 s (33.7 s in the run before, at a load of about 3). ``test=overrun``
+prints no time because it stops with ``$fatal``; it simulates 0.37 ms, about
+1.5 s at the same speed. The four runs simulate 8.6 ms in all, against 12.9 ms
+for the nine runs of the previous revision, which took 61 s under a load of
+about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 48 16 12 10
+   :widths: 12 52 20 8 8
 
    * - run
      - what it does
@@ -116,76 +131,166 @@ Verilator binary that sign-off built, one core each, 36.6 s for the nine runs.
        prints ``FIGURE fit_interval_cycles``
      - R2, R8, fit throughput, power activity
      - pass
-     - 4.1 s
+     - 6.2 s
    * - ``test=basic``
-     - every register: ID, reset values, address bits 1:0, read-write fields,
+     - register map: ID, reset values, address bits 1:0, read-write fields,
        writes to read-only registers, failing addresses, table addresses of
-       fitters 4 to 7, table writes without hold; then case ``basic`` exactly
-     - register map
+       fitters 4 to 7, table writes without hold. Tables loaded, writes refused
+       without hold, words read back. Case ``basic`` exactly, with
+       ``THRESHOLD`` written to 0 at row 100 and to 0xFFF at row 200 of frame 2
+       (frame 2 must still match, the short frame 3 must give no cluster) and
+       written back in frame 3. Then the stall test and the order test below.
+     - register map, R3, R5, R7
      - pass
-     - 3.7 s
-   * - ``test=tables``
-     - table writes refused without hold, words read back unchanged; the first
-       two frames of case ``basic`` with ``THRESHOLD`` written to 0 at row 100
-       and to 0xFFF at row 200 of frame 0, so frame 0 must match the model and
-       frame 1 must give no cluster
-     - R3, R5
-     - pass
-     - 3.3 s
-   * - ``test=stall``
-     - the first three frames of case ``workload``; at row 12 a table write
-       without hold, then hold set while the fitters are busy, writes refused
-       and words unchanged; from row 60 ``evt_ready`` low for 2.25 frames with
-       status, counter and table reads; then a random ``evt_ready``
-     - R4, R5, S2
-     - pass
-     - 3.9 s
-   * - ``test=reset_core``
-     - case ``basic``; in frame 0 an event is held at the port with
+     - 14.1 s
+   * - 
+     - stall: the first three frames of case ``workload``; at row 12 a table
+       write without hold, then hold set while the fitters are busy, writes
+       refused and words unchanged; from row 60 ``evt_ready`` low for 2.25
+       frames, with ``STATUS`` required to show every fitter queue occupied
+       before the table reads of all four fitters; at least one frame must be
+       dropped; then a random ``evt_ready``
+     - R4, R5, S2, CE3, CE7
+     - 
+     - 
+   * - 
+     - order: case ``order`` exactly, with frames 2 and 5 required to be
+       dropped: ``evt_ready`` low for three whole frames, high from row 0 of
+       frame 3 (the three markers must leave within two rows), low again from
+       row 2 of frame 3 to row 10 of frame 5
+     - S2, CE2, CE4
+     - 
+     - 
+   * - ``test=limits``
+     - reset test: case ``basic``; in frame 0 an event is held at the port with
        ``evt_ready`` low, then a table read is cut by ``rst_n``; register and
        table accesses during reset; a read in the first ``pclk`` cycle after
        release; two bright rows without ``pix_sof``; tables read back; a 1.5 ns
-       ``rst_n`` pulse in traffic; frame 0 replayed exactly
-     - R6, S1, S4
-     - pass
-     - 3.0 s
-   * - ``test=reset_apb``
-     - a broadcast table write cut by ``presetn``; a table read cut by
+       ``rst_n`` pulse in traffic; tables read back; frame 0 replayed exactly.
+       APB reset test: a ``CTRL`` write cut by ``presetn`` in the second cycle
+       of its access phase and a ``THRESHOLD`` read in the first cycle after;
+       a broadcast table write cut by ``presetn``; a table read cut by
        ``presetn`` in traffic; a one-cycle ``presetn`` pulse; an access in the
        first ``pclk`` cycle after each; frame 0 of case ``basic`` exactly
-       throughout
-     - R6, S3
+       throughout. Then cases ``limits``, ``malformed`` and ``labels`` exactly,
+       each after an ``rst_n`` pulse.
+     - R1, R6, R11, R12, S1, S3, S4, CE1, CE5, CE6, CE8 to CE12,
+       resynchronization on ``pix_sof``
      - pass
-     - 2.4 s
-   * - ``test=limits``
-     - case ``limits`` exactly; a 20 ns ``rst_n`` pulse and a read in the
-       first ``pclk`` cycle after it; case ``malformed`` (short and long
-       frames) exactly
-     - R11, R12, resynchronization on ``pix_sof``
-     - pass
-     - 6.3 s
-   * - ``test=labels``
-     - case ``labels`` exactly: dot grid, merging U and V shapes over five frames
-     - R1, R11
+     - 16.6 s
+   * - ``test=overrun``
+     - case ``overrun`` (not exact, no tables): a row of 85 pairs that close
+       together, and a pair behind 48 singles that close two pairs before a
+       cut; ``LOST`` must be non-zero
+     - close FIFO overflow, short frame end
      - fails, listed in ``tb/pending``
-     - 6.0 s
-   * - ``test=onepix``
-     - case ``onepix`` exactly
-     - R7
-     - pass
-     - 4.0 s
+     - about 1.5 s
 
-The partition configuration runs ``workload``, ``basic``, ``tables``,
-``stall``, ``reset_core`` and ``onepix``, the runs that exercise the fitters.
+The partition configuration runs ``workload``, ``basic`` and ``limits``, the
+runs that exercise the fitters.
+
+Review cases
+~~~~~~~~~~~~
+
+The second design review's cases are each run as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - case
+     - run
+     - what the run does
+   * - S1
+     - ``test=limits``
+     - ``rst_n`` falls in traffic while a table read is outstanding; every
+       fitter's tables are read back at a stride of 97 after release and at a
+       stride of 211 after a second, 1.5 ns pulse in traffic; frame 0 of case
+       ``basic``, fits included, then matches the model exactly
+   * - S2
+     - ``test=basic``
+     - ``evt_ready`` low for 2.25 frames of the workload: markers must leave in
+       order, at least one frame must be dropped and its marker marked; the
+       order test drops frames 2 and 5 of case ``order`` and checks every
+       other frame exactly
+   * - S3
+     - ``test=limits``
+     - a table read of fitter 1 cut by ``presetn``; the next read
+       (``THRESHOLD``) and a table read of the next word must each return
+       their own data
+   * - S4
+     - ``test=limits``
+     - ``rst_n`` falls while a table read is outstanding; the read must end
+       with ``apb_pslverr``, and the accesses during reset must end too
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+Each run that the model-checking note asks for (section Testbench runs from
+the counterexamples) is part of a run here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - run
+     - part of
+     - how it is done, and where it differs
+   * - CE1
+     - ``test=limits``
+     - ``rst_n`` low in mid traffic, then table reads of every fitter and frame
+       0 of case ``basic`` with 36 fits exactly (``DROP_FIT`` 0, no
+       ``incomplete``). The bench cannot make one partition leave reset a cycle
+       before the top: the synchronizers sit inside ``dut``, all see the same
+       edges in RTL simulation, and the bench does not reach inside ``dut``.
+       That order is not run.
+   * - CE2
+     - ``test=basic`` (order)
+     - frames 3 to 5 of case ``order``. Frames 3 and 4 have three singles and a
+       2x2 fit each, not the single 4-pixel cluster of the note (see the
+       choices below). Frame 5 must be dropped, give no event and count its two
+       clusters in ``DROP_FRAME_CLUSTERS``. The design sends its marker at the
+       frame's end, which the interface allows, so the check that it leaves
+       before row 100 was not kept; the run prints where it left.
+   * - CE3
+     - ``test=basic`` (stall)
+     - the workload with ``evt_ready`` low; ``STATUS`` must show every queue
+       occupied, then table reads of all four fitters complete while
+       ``evt_ready`` stays low
+   * - CE4
+     - ``test=basic`` (order)
+     - frames 0 to 2 of case ``order``, with thirty singles in frames 0 and 1
+       and one in frame 2; frame 2 must be dropped
+   * - CE5
+     - ``test=limits``
+     - frame 2 of case ``limits``: a 5x5 fit in rows 251 to 255, exactly
+   * - CE6
+     - ``test=limits``
+     - as the note describes; the read must return 0x040 without
+       ``apb_pslverr``
+   * - CE7
+     - ``test=basic`` (stall)
+     - hold set while workload clusters are being fitted, then table writes to
+       fitter 2 and by broadcast: both fail and the words read back unchanged
+   * - CE8 to CE11
+     - ``test=limits``
+     - frames 1 to 4 of case ``malformed``, each pattern at columns 0 to 7 and
+       again at 248 to 255 of rows 0 to 2, in frames cut in row 5
+   * - CE12
+     - ``test=limits``
+     - frame 0 of case ``malformed``, the first frame after an ``rst_n`` pulse,
+       cut in row 12
 
 Checks seen to fail
 -------------------
 
 The checks below were each made to fail once on a bad input. The case-file
-checks were run on altered copies of the cases. The port and register checks
-were run against a throw-away stand-in for ``clf_top`` that replays the
+checks were run on altered copies of the cases. The older port and register
+checks were run against a throw-away stand-in for ``clf_top`` that replays the
 model's events and emulates the registers, with one fault switched on at a
-time. Neither the copies nor the stand-in are part of the project.
+time. The checks added in this revision were run against copies of the RTL
+with one change each, or with altered copies of a case. None of the copies or
+the stand-in are part of the project.
 
 .. list-table::
    :header-rows: 1
@@ -227,79 +332,124 @@ time. Neither the copies nor the stand-in are part of the project.
    * - APB never answers, or a frame's events never sent
      - ``got no apb_pready in 2000 pclk cycles``, ``only 2 of 3 end markers
        arrived``
-
-On the RTL, ``test=labels`` shows the exact-case, marker, accounting and
-``CLUSTERS`` checks failing on a real loss (see below).
+   * - case ``order`` with one event in frames 0, 1, 3 and 4
+     - ``marker ... of frame 2, which must be dropped``
+   * - copy of the RTL that never counts ``DROP_FRAME_CLUSTERS``
+     - ``DROP_FRAME_CLUSTERS is 0, the dropped frames had 772 clusters``
+   * - copy of the RTL with ``STATUS`` bits 7:4 stuck at 1
+     - ``STATUS 000000f0 in the stall: a fitter queue is empty ...``
+   * - copy of the RTL with ``THRESHOLD`` reset to 0x041
+     - ``THRESHOLD reset value ...``, and in the APB reset test ``first read
+       after presetn gave 00000041 with apb_pslverr 0, expected THRESHOLD
+       00000040``
+   * - case ``overrun`` with one pair in its first frame
+     - ``the overrun case lost no cluster``
+   * - case ``order`` with 416 singles in frame 0
+     - ``382 clusters missing in exact frames``
 
 These checks have not yet been seen to fail, because each fault above was
 caught by an earlier check first: the dropped-frame marker format, the frame
 bits of an event, kind ``11``, the marker's reserved bits, ``LABEL_MISS``
 against the label flag, ``STATUS`` after the drain, an unknown
 ``apb_pslverr``, the five-cycle ``evt_valid`` rule after ``rst_n`` and the
-watchdog deadline.
+watchdog deadline. Three checks added in this revision have not been seen to
+fail either: an event of a dropped frame, a stall with no dropped frame, and
+the three markers that must leave within two rows after the order test's
+first stall (the altered case above failed on its queue first).
 
 Mutants
 -------
 
 Sign-off's mutant check needs every run to pass with no mutant on, and
-``test=labels`` does not. We therefore ran the mutants once from a scratch
-copy of the configuration without ``test=labels`` (``signoff run ... -j 3
---only mutants``, 1,406 s). It caught 24 of the 30 mutants drawn over all
-modules, against the 26 needed, and at least 14 of the 20 control mutants.
-The survivors over all modules were:
+``test=overrun`` does not. We therefore ran it from a scratch copy of the
+configuration without that run (``signoff run ... --only mutants -j 3``, 1,415
+s). That run was made before frames 0 and 1 of case ``order`` were given thirty
+singles each; everything else was as committed. It caught 27 of the 30 mutants
+drawn over all modules (26 needed; two more were proved equivalent and
+replaced) and 16 of the 20 control mutants (14 needed).
+
+The survivors of the last run of the previous revision were answered as
+follows. Each was also applied by hand to a copy of the RTL, to every instance
+of its module, and the run named failed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - mutant
-     - what answers it
+     - answer
+   * - ``classifier_window``: one bit of the allowed-pixel mask (row 3,
+       column 16 of the window) stuck at 0
+     - frames 0 to 2 of case ``basic`` each hold a fit that grows down column
+       0 and along row 3 to window column 19; caught by ``test=basic``
+   * - ``labeler_labels``: ``state[i] != CLOSING`` stuck at 1 in the cut
+     - frame 5 of case ``malformed`` is cut two pairs after 48 singles closed,
+       so their labels are still closing; caught by ``test=limits`` when every
+       label is mutated, but it survives sign-off's draw, which mutates one
+       label index that these 50 labels do not reach
    * - ``fit_ctrl``: ``start_state`` bit 0 stuck at 0 where a cluster is popped
-     - a case that sends two small clusters to one idle fitter within a few
-       cycles, so the second arrives while the first's start division runs
-   * - ``classifier_window``: one bit of the allowed-pixel mask stuck at 0
-     - a case with a cluster of at most 25 pixels reaching row 3, column 19 of
-       its window, so the region growth must pass that position
-   * - ``merger_skid``: ``evt_valid`` without reset
-     - ``test=reset_core`` now cuts ``rst_n`` while an event is held at the
-       port with ``evt_ready`` low
-   * - ``labeler_loop``: an equivalence compare inverted; ``labeler_close``:
-       ``record_drop`` stuck at 0
-     - ``test=labels``, once it passes
-   * - ``classifier``: the frame-end record counted in ``frame_clusters``
-     - none found: the count is copied to the marker before the frame-end
-       record could add to it, so we take this one as equivalent, though no
-       proof was run
+     - frame 1 of case ``limits`` sends two small fits to fitter 0 eleven
+       cycles apart while fitters 1 to 3 are busy, so the second arrives during
+       the first's start division; caught by ``test=limits`` when every fitter
+       is mutated, but sign-off's draw mutates fitter 2, which this pattern
+       does not reach
+   * - ``labeler_close``: ``record_drop`` stuck at 0
+     - only ``test=overrun`` overflows the close FIFO, and that run fails with
+       no mutant on
+   * - ``labeler_labels``: ``x_valid`` inverted in ``x_valid && x_cut`` (the
+       ``touched`` bits at a cut)
+     - none found. The ``touched`` bits are cleared at every row end, and every
+       label allocated in the new frame's first row is touched, so we take
+       this one as equivalent at the ports, though no proof was run
+   * - ``labeler_labels``: ``free_vector[48]`` stuck at 0, and the refill of
+       ``next_label`` in every cycle
+     - only visible when the labeler runs out of labels, which no case does
 
-The four control survivors were all in ``labeler_labels`` (label allocation
-and free), which ``test=labels`` exercises. The first two rows need new cases
-from the case generator.
+The new draw also has a survivor in a clock gate of entry 25 of the merger's
+second frame queue, which needs 26 events queued for a frame behind a stalled
+one. Frames 0 and 1 of case ``order`` now give thirty, but the mutant run was
+not repeated.
+
+Coverage
+--------
+
+``signoff run ... --only coverage`` needs every run to pass too, so it was run
+from the same scratch configuration and revision: 98.7 % of lines (2,299 of 2,330) and
+96.9 % of branches (990 of 1,022) against 90 % each, with no exclusion. What
+stays uncovered is mostly saturation arms that no pixel value reaches,
+``default`` arms of full case statements, the ``test_mode`` arms of the reset
+synchronizers, the label miss (no case runs out of labels), a core reset met
+by an access in a state that the bench does not hit, and the close FIFO
+overflow, which only ``test=overrun`` reaches.
 
 Open items
 ----------
 
-* ``test=labels`` fails (listed in ``tb/pending``). In frame 0, a dot at every
-  other column of every other row, 6,143 of the 16,384 one-pixel clusters never
-  give an event and are counted in ``LOST``, and in frame 1 18 of 66 clusters are lost. The accounting check
-  holds, so the loss is reported correctly, but the case is exact and the model
-  loses nothing. The cause lies between the labeler's closes and the
-  classifier.
-* The mutant check is unmet (listed in ``tb/pending``) for the reasons above.
+* ``test=overrun`` fails (listed in ``tb/pending``), on two counts. When a row
+  of 85 pairs closes at once, 62 of the frame's 134 clusters are counted in
+  ``LOST`` and ``CLUSTERS`` counts all 134, but the frame's marker counts only
+  73 clusters; the interface gives the marker the number of clusters of the
+  frame. And a pair that closes two pairs before a cut, behind 48 singles, is
+  counted in ``LOST`` although no row of it was overwritten, which is the only
+  cause of ``LOST`` that the interface names. The same pair closing earlier
+  passes in case ``malformed``.
+* Sign-off's coverage and mutant checks need every run to pass, and
+  ``test=overrun`` does not, so both were run from a scratch copy of the
+  configuration without it (see above).
+* No case runs the labeler out of labels (see "Meiktila-CLF test cases"), so
+  the label flag, ``LABEL_MISS`` and the label-choice mutants are not reached.
 * With every register started at random (``+verilator+rand+reset+2``), the
-  assertion ``start_into_empty`` in ``fit_ctrl`` fails at the first clock
-  edge, before the partition's reset has acted. Sign-off's gate-level runs
-  start the same way, so the assertion should be disabled until the reset has
-  been applied once.
+  assertion ``start_into_empty`` in ``fit_ctrl`` failed at the first clock
+  edge in the previous revision, before the partition's reset had acted. This
+  was not run again.
 
-The workload run's figure follows the RTL of the fitter, which was still
-changing while these runs were made. The last run of ``signoff run
-signoff/clf_top.toml --only lock,design,bench`` gave
+The workload run's figure follows the RTL of the fitter. The last run of
+``signoff run signoff/clf_top.toml --only lock,design,bench`` gave
 ``bench_fit_interval_cycles`` = 132 against the limit of 250, with 740 fits in
-three frames and 738 of them in the saturated window. Earlier runs on older
-fitter RTL gave 125 and 183.
+three frames.
 
-Choices where the interface note is silent
-------------------------------------------
+Choices where the interface is silent
+-------------------------------------
 
 * Reserved register bits read as 0 and ignore writes (``CTRL`` reads 1 after
   all ones are written, ``THRESHOLD`` 0xFFF, ``STATUS`` bits 3:2 and 31:8 read
@@ -316,6 +466,12 @@ Choices where the interface note is silent
   cluster is one count in the drop counters, whatever the number of its events.
 * ``CLUSTERS`` counts the clusters that the model counts in its end markers,
   lost ones included.
+* Words that have reached the event port's output registers count as having
+  left the merger. The design holds two such words while ``evt_ready`` is low,
+  so a frame of one event and its marker is no longer open. The order case
+  gives the frames that must stay open more words than that.
+* A dropped frame's marker may leave at any time after the markers before it,
+  up to the frame's end.
 * The saturated window for ``fit_interval_cycles`` is the longest run of
   ``STATUS`` reads in which bits 7:4 are all 0, that is every fitter has a
   queued cluster. The figure is the cycles between the first and the last
@@ -330,9 +486,9 @@ What the bench does not check
   the throughput limit binds.
 * A table write cut by ``rst_n`` may or may not reach the table, so the bench
   does not read that word back.
+* The order in which the partitions leave ``rst_n`` (CE1).
 * Scan shift, ``test_mode`` and the ``shift`` clocks are not run by this bench.
-* Gate-level runs and coverage are run by sign-off and were not run here.
-  Mutants were run once, as recorded above.
+* Gate-level runs are run by sign-off and were not run here.
 
 Sign-off configuration
 ----------------------
@@ -348,5 +504,4 @@ The clock-domain crossings are the APB bridge's request and answer toggles
 (synchronizers), the held request and answer words (qualified by those
 toggles), both resets (reset synchronizers in each domain), and ``scan_en`` and
 ``test_mode`` (static within a mode). The crossing check needs a final netlist
-and has not been run, so the register names in those entries are still to be
-matched against the first one.
+and was not run with this bench revision.

@@ -209,6 +209,45 @@ def fill_rows(plan, shapes, rng, spacing=3, y_start=0, y_end=256, attempts=400):
     return placed
 
 
+def window_reach(parity):
+    """A fit cluster that grows from its first pixel down column 0 and then along row 3
+    to window column 19, so the flood fill must pass every column of that row."""
+    shape = {(parity, y): 900 for y in range(3)}
+    shape.update({(x, 3): 600 + 40 * x for x in range(parity, parity + 20)})
+    return shape
+
+
+SMALL_SHAPES = [
+    {(0, 0), (1, 0), (2, 0)}, {(0, 0), (0, 1), (0, 2)}, {(0, 0), (1, 1), (2, 2)},
+    {(2, 0), (1, 1), (0, 2)}, {(0, 0), (1, 0), (1, 1)}, {(0, 1), (1, 0), (1, 1)},
+    {(0, 0), (1, 0), (0, 1), (1, 1)}, {(0, 0), (1, 0), (2, 0), (3, 0)},
+    {(0, 0), (1, 1), (2, 1), (3, 2)}, {(1, 0), (0, 1), (1, 1), (2, 1), (1, 2)},
+    {(0, 0), (1, 0), (2, 0), (3, 0), (4, 0)}, {(0, y) for y in range(5)},
+    {(0, 0), (1, 1), (2, 2), (3, 3), (4, 4)},
+]
+
+
+def small_shape_frames(rng, frames):
+    """Clusters of 3, 4 and 5 pixels in every small shape at the threshold, at 4,095 and
+    in between, and one-electron clusters, for the damping and pivot floor of the fit."""
+    shapes = []
+    for _ in range(3):
+        for cells in SMALL_SHAPES:
+            for value in (65, rng.randint(66, 4095), 4095):
+                shapes.append({c: value for c in cells})
+            shapes.append({c: rng.randint(65, 4095) for c in cells})
+        for _ in range(12):
+            shapes.append(electron_shape(rng, 1, charge=(200.0, 4000.0)))
+    rng.shuffle(shapes)
+    plans = []
+    share = (len(shapes) + frames - 1) // frames
+    for index in range(frames):
+        plan = FramePlan(idle=rng.randrange(0, 30))
+        fill_rows(plan, shapes[index * share:(index + 1) * share], rng, spacing=2)
+        plans.append(plan)
+    return plans
+
+
 def case_basic(rng):
     frames = []
     for index in range(3):
@@ -228,9 +267,17 @@ def case_basic(rng):
         shapes.append(block(6, 5, 300))
         shapes.append({(x, 0): 500 for x in range(27)})
         shapes.append({(0, y): 500 for y in range(7)})
+        shapes.append(window_reach(index % 2))
         rng.shuffle(shapes)
         fill_rows(plan, shapes, rng)
         frames.append(plan)
+    # The bench writes THRESHOLD to 0xFFF during frame 2, so this short frame must give
+    # no cluster whatever its pixels.
+    blank = FramePlan(pairs=20 * 128, idle=0)
+    fill_rows(blank, [{(0, 0): 4095, (1, 0): 3000}, block(3, 2, 2000), {(0, 0): 4095}], rng,
+              y_end=16)
+    frames.append(blank)
+    frames += small_shape_frames(rng, 2)
     return dict(threshold=64, background=12, exact=True, frames=frames)
 
 
@@ -250,6 +297,20 @@ def case_workload(rng):
                     x += 4
         frames.append(plan)
     return dict(threshold=64, background=0, exact=False, frames=frames)
+
+
+def back_to_back(plan, y, gaps):
+    """Per band: a 3-pixel fit, two rows later three 25-pixel fits, and then two 3-pixel
+    fits that close together. When fitter 0 has finished the first fit and fitters 1 to
+    3 still hold theirs, both of the last two go to fitter 0, the second a few cycles
+    after the first."""
+    for gap in gaps:
+        plan.put({(0, dy): 900 + 100 * dy for dy in range(3)}, 0, y)
+        for x in (4, 10, 16):
+            plan.put(block(5, 5, 1500), x, y)
+        plan.put({(0, 0): 900, (1, 0): 1700, (0, 1): 800}, 30, y + gap)
+        plan.put({(0, 0): 1900, (1, 0): 700, (0, 1): 1000}, 34, y + gap)
+        y += 15
 
 
 def case_limits(rng):
@@ -282,8 +343,10 @@ def case_limits(rng):
     second.put({(0, 0): 700, (1, 1): 700}, 0, 0)
     second.put({(0, 0): 4095}, 255, 255)
     second.put(electron_shape(rng, 1), 100, 100)
+    back_to_back(second, 4, (7, 8, 10) * 4)
+    # a 25-pixel fit that closes at the frame end, so its events follow the last pair
     third = FramePlan(idle=0)
-    third.put(block(4, 4, 4095), 200, 252)
+    third.put(block(5, 5, 4000), 200, 251)
     return dict(threshold=threshold, background=threshold, exact=True,
                 frames=[first, second, third])
 
@@ -301,13 +364,14 @@ def case_labels(rng):
         for x in range(0, 256, 2):
             grid.pixels[(x, y)] = 200 + ((x + y) % 7)
     frames.append(grid)
-    tile = FramePlan(idle=0)
+    # Cut in row 32, after every tile cluster has closed.
+    tile = FramePlan(pairs=32 * 128, idle=0)
     for y in range(0, 30):
         for x in range(256):
             if (x % 4, y % 3) in LABEL_TILE:
                 tile.pixels[(x, y)] = 150
     frames.append(tile)
-    for _ in range(3):
+    for _ in range(2):
         plan = FramePlan(idle=rng.randrange(0, 20))
         small = 0
         for band in range(0, 244, 12):
@@ -337,52 +401,95 @@ def case_labels(rng):
     return dict(threshold=64, background=0, exact=True, frames=frames)
 
 
+def pattern(rows, value=4000):
+    """Pixels of a pattern given as strings, one a row, '#' above threshold."""
+    return {(x, y): value for y, row in enumerate(rows) for x, mark in enumerate(row) if mark == "#"}
+
+
+# Rows 0 to 2 from the labeler model's counterexample runs, each run at the left and
+# the right edge of a frame.
+LABELER_PATTERNS = (
+    ("..#..#..", "#.###.#.", ".#...#.."),
+    (".##.....", "....##..", ".####..."),
+    ("..#.#...", "...#.#.."),
+    ("#....##.", "...##..."),
+)
+
+# A U on its head and a merge that absorbs it. Row 4 takes two new labels, the
+# second being the absorbed one if it were freed at the end of its merge row.
+ABSORBED_U = (
+    [(x, 0) for x in range(10, 31)] + [(10, 1), (30, 1), (10, 2), (20, 2), (30, 2)]
+    + [(10, 3)] + [(x, 3) for x in range(19, 31)] + [(2, 4), (5, 4), (11, 4)]
+)
+
+
 def case_malformed(rng):
-    normal = FramePlan(idle=10)
-    fill_rows(normal, [electron_shape(rng, 2, 2.0) for _ in range(10)], rng)
+    first = FramePlan(pairs=12 * 128, idle=10)
+    first.put({cell: 4000 for cell in ABSORBED_U}, 0, 0)
+    frames = [first]
+    for rows in LABELER_PATTERNS:
+        plan = FramePlan(pairs=5 * 128, idle=4)
+        plan.put(pattern(rows), 0, 0)
+        plan.put(pattern(rows), 248, 0)
+        frames.append(plan)
     cut_row = 100
-    short = FramePlan(pairs=cut_row * 128 + 37, idle=0)
+    short = FramePlan(pairs=cut_row * 128 + 2, idle=0)
     short.put({(0, 0): 500}, 10, 20)
     short.put(electron_shape(rng, 2, 2.0), 40, 50)
-    short.put({(0, 0): 700, (0, 1): 700}, 20, cut_row - 3)  # row y_max + 1 = 99 complete: reported
+    short.put({(0, 0): 700, (0, 1): 700}, 20, cut_row - 4)  # row y_max + 1 = 98 complete: reported
     short.put({(0, 0): 700, (0, 1): 700}, 30, cut_row - 2)  # row y_max + 1 = 100 cut: discarded
     short.put({(0, 0): 700, (0, 1): 700}, 40, cut_row - 1)  # spans the cut: discarded
-    short.put({(0, 0): 700}, 10, cut_row)                   # in the cut row: discarded
+    short.put({(0, 0): 700}, 2, cut_row)                    # in the cut row: discarded
     short.put({(0, 0): 700}, 200, cut_row)                  # past the cut: never received
+    # These close at the end of row 99, two pairs before the cut, so their close reads
+    # are still waiting when the next frame starts.
+    for x in range(60, 252, 4):
+        short.put({(0, 0): 800 + x}, x, cut_row - 2)
     short.put({(0, 0): 900}, 60, 200)
     long = FramePlan(pairs=32768 + 300, idle=0)
     long.put({(0, 0): 600}, 5, 5)
     long.put(electron_shape(rng, 1), 100, 120)
     long.put({(0, 0): 600, (1, 0): 400}, 254, 255)
     after = FramePlan(idle=7)
-    fill_rows(after, [electron_shape(rng, 1) for _ in range(8)], rng)
-    return dict(threshold=64, background=30, exact=True, frames=[normal, short, long, after])
+    fill_rows(after, [electron_shape(rng, 1) for _ in range(8)]
+              + [electron_shape(rng, 2, 2.0) for _ in range(10)], rng)
+    frames += [short, long, after]
+    return dict(threshold=64, background=30, exact=True, frames=frames)
 
 
-def case_onepix(rng):
-    shapes = []
-    small = [
-        {(0, 0), (1, 0), (2, 0)}, {(0, 0), (0, 1), (0, 2)}, {(0, 0), (1, 1), (2, 2)},
-        {(2, 0), (1, 1), (0, 2)}, {(0, 0), (1, 0), (1, 1)}, {(0, 1), (1, 0), (1, 1)},
-        {(0, 0), (1, 0), (0, 1), (1, 1)}, {(0, 0), (1, 0), (2, 0), (3, 0)},
-        {(0, 0), (1, 1), (2, 1), (3, 2)}, {(1, 0), (0, 1), (1, 1), (2, 1), (1, 2)},
-        {(0, 0), (1, 0), (2, 0), (3, 0), (4, 0)}, {(0, y) for y in range(5)},
-        {(0, 0), (1, 1), (2, 2), (3, 3), (4, 4)},
-    ]
-    frames = []
-    for index in range(3):
-        plan = FramePlan(idle=rng.randrange(0, 30))
-        shapes = []
-        for cells in small:
-            for value in (65, rng.randint(66, 4095), 4095):
-                shapes.append({c: value for c in cells})
-            shapes.append({c: rng.randint(65, 4095) for c in cells})
-        for _ in range(12):
-            shapes.append(electron_shape(rng, 1, charge=(200.0, 4000.0)))
-        rng.shuffle(shapes)
-        fill_rows(plan, shapes, rng)
+def order_frame(xs, pairs=8 * 128, idle=0):
+    plan = FramePlan(pairs=pairs, idle=idle)
+    for x in xs:
+        plan.put({(0, 0): 900 + x}, x, 5)
+    return plan
+
+
+def case_order(rng):
+    # Frames 0, 1, 3 and 4 give more words than the two output registers hold, so
+    # they stay open in the merger while evt_ready is low.
+    # thirty events fill the two frame queues to entry 29
+    frames = [order_frame(range(10, 130, 4)), order_frame(range(12, 132, 4)), order_frame((90,))]
+    for _ in range(2):
+        plan = order_frame((20, 30, 40), idle=20)
+        plan.put(block(2, 2, 4000), 10, 0)
         frames.append(plan)
+    dropped = FramePlan(idle=0)
+    dropped.put({(0, 0): 900}, 50, 1)
+    dropped.put(block(2, 2, 4000), 60, 100)
+    frames.append(dropped)
     return dict(threshold=64, background=0, exact=True, frames=frames)
+
+
+def case_overrun(rng):
+    first = FramePlan(pairs=100 * 128 + 2, idle=0)
+    for x in range(0, 254, 3):
+        first.put({(0, 0): 700 + x, (1, 0): 500}, x, 1)
+    first.put({(0, 0): 700, (0, 1): 800}, 20, 97)
+    for x in range(60, 252, 4):
+        first.put({(0, 0): 800 + x}, x, 98)
+    second = FramePlan(idle=0)
+    fill_rows(second, [{(0, 0): 900}, {(0, 0): 500, (1, 1): 600}], rng)
+    return dict(threshold=64, background=0, exact=False, frames=[first, second])
 
 
 BENCH_CASES = {
@@ -391,7 +498,8 @@ BENCH_CASES = {
     "limits": case_limits,
     "labels": case_labels,
     "malformed": case_malformed,
-    "onepix": case_onepix,
+    "order": case_order,
+    "overrun": case_overrun,
 }
 
 

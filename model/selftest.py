@@ -2,6 +2,7 @@ import argparse
 import filecmp
 import os
 import random
+import shutil
 import sys
 
 import clf_model
@@ -133,6 +134,7 @@ def check_pipeline():
 # COMMITTED CASES
 def check_committed(cases, scratch):
     fresh = os.path.join(scratch, "cases")
+    shutil.rmtree(fresh, ignore_errors=True)
     gen_cases.generate(fresh, gen_cases.ALL_TARGETS)
     stale = []
     for root, _, files in os.walk(fresh):

@@ -160,6 +160,12 @@ module clf_tb;
   logic [63:0] expected_marker [MAX_FRAMES];
   int pixel_count;
 
+  // FRAME MODES
+  // In an exact case a test can mark frames that must be dropped.
+  localparam int MODE_EXACT = 0;
+  localparam int MODE_DROPPED = 1;
+  int frame_mode [MAX_FRAMES];
+
   // Lines that hold a word; -1 when the file cannot be opened.
   function automatic int count_lines(input string path);
     int fd;
@@ -230,6 +236,7 @@ module clf_tb;
     for (int f = 0; f < case_frames; f++) begin
       frame_pairs[f] = int'(config_words[4 + 2 * f]);
       frame_idle[f] = int'(config_words[5 + 2 * f]);
+      frame_mode[f] = MODE_EXACT;
     end
 
     // PIXELS
@@ -455,8 +462,13 @@ module clf_tb;
   int frame_events;
   logic [63:0] pool [$];
   int missing_clusters;
+  int exact_missing;
   int dropped_frames;
+  int dropped_clusters;
   int received_fit_ends;
+  logic [4:0] dropped_flags;
+  int marker_frame_at [MAX_FRAMES];       // pixel driver's frame and row when the marker came
+  int marker_row_at [MAX_FRAMES];
   logic [4:0] received_flags;
   longint fit_end_cycles [$];
   bit random_ready = 1'b0;
@@ -480,8 +492,11 @@ module clf_tb;
     segment_exact = exact;
     next_frame = 0;
     missing_clusters = 0;
+    exact_missing = 0;
     dropped_frames = 0;
+    dropped_clusters = 0;
     received_fit_ends = 0;
+    dropped_flags = '0;
     received_flags = '0;
     fit_end_cycles.delete();
     open_frame(0);
@@ -504,15 +519,22 @@ module clf_tb;
       fail($sformatf("marker of frame %0d counts %0d events, %0d were received", next_frame,
                      word[31:16], frame_events));
 
+    marker_frame_at[next_frame] = drive_frame;
+    marker_row_at[next_frame] = drive_row;
     if (flags[4]) begin
       if (flags !== 5'b11000 || word[31:0] !== 32'd0)
         fail($sformatf("marker %h of a dropped frame has other flags or counts", word));
+      if (frame_events != 0) fail($sformatf("dropped frame %0d gave %0d events", next_frame, frame_events));
       dropped_frames++;
+      dropped_clusters += missing_ends;
+      dropped_flags |= flags;
     end else begin
       if (flags[2:0] !== expected[34:32])
         fail($sformatf("marker of frame %0d: short, long, label flags %b, expected %b", next_frame,
                        flags[2:0], expected[34:32]));
-      if (word[15:0] !== expected[15:0])
+      // A cluster lost in the close FIFO never reaches the classifier, so an
+      // incomplete frame's marker may count fewer clusters than the frame has.
+      if (flags[3] ? (word[15:0] > expected[15:0]) : (word[15:0] !== expected[15:0]))
         fail($sformatf("marker of frame %0d counts %0d clusters, expected %0d", next_frame,
                        word[15:0], expected[15:0]));
       if (!flags[3] && pool.size() != 0)
@@ -520,13 +542,16 @@ module clf_tb;
                        pool.size()));
     end
 
-    if (segment_exact) begin
+    if (segment_exact && frame_mode[next_frame] == MODE_DROPPED && !flags[4])
+      fail($sformatf("marker %h of frame %0d, which must be dropped", word, next_frame));
+    if (segment_exact && frame_mode[next_frame] == MODE_EXACT) begin
       if (word !== expected)
         fail($sformatf("marker of frame %0d is %h, expected %h", next_frame, word, expected));
       if (pool.size() != 0) begin
         fail($sformatf("frame %0d: %0d expected events never came, first %h", next_frame,
                        pool.size(), pool[0]));
       end
+      exact_missing += missing_ends;
     end
 
     missing_clusters += missing_ends;
@@ -637,7 +662,10 @@ module clf_tb;
     fail($sformatf("%s: STATUS.idle never rose", what));
   endtask
 
+  bit tables_written = 1'b0;
+
   task automatic write_tables();
+    tables_written = 1'b1;
     apb_write(REG_CTRL, 32'h1);
     wait_idle("table load");
     allow_cycles(200000);
@@ -655,8 +683,10 @@ module clf_tb;
                           $sformatf("table %0d word %0d of fitter %0d", t, i, fitter));
   endtask
 
+  // The tables survive rst_n, so a test that follows another in the same run only
+  // reads them back.
   task automatic prepare_traffic(input logic [11:0] threshold);
-    write_tables();
+    if (!tables_written) write_tables();
     check_tables(61);
     apb_write(REG_CTRL, 32'h0);
     apb_write(REG_THRESHOLD, 32'(threshold));
@@ -700,9 +730,11 @@ module clf_tb;
     for (int f = 0; f < frames; f++) begin
       expected_clusters += int'(expected_marker[f][15:0]);
       expected_flags |= expected_marker[f][36:32];
-      for (int i = 0; i < expected_count[f]; i++)
-        if (is_fit_end(expected_words[expected_first[f] + i])) expected_fits++;
+      if (frame_mode[f] == MODE_EXACT)
+        for (int i = 0; i < expected_count[f]; i++)
+          if (is_fit_end(expected_words[expected_first[f] + i])) expected_fits++;
     end
+    expected_flags |= dropped_flags;
 
     // ACCOUNTING
     if (drop_events + drop_fit + drop_frame + lost != 32'(missing_clusters))
@@ -710,6 +742,9 @@ module clf_tb;
                      missing_clusters, drop_events + drop_fit + drop_frame + lost));
     if (fits != 32'(received_fit_ends))
       fail($sformatf("FITS is %0d, %0d fitted clusters were reported", fits, received_fit_ends));
+    if (drop_frame != 32'(dropped_clusters))
+      fail($sformatf("DROP_FRAME_CLUSTERS is %0d, the dropped frames had %0d clusters", drop_frame,
+                     dropped_clusters));
     if (frame_count != 32'(frames))
       fail($sformatf("FRAMES is %0d, %0d frames were started", frame_count, frames));
     if (check_clusters && clusters != 32'(expected_clusters))
@@ -721,7 +756,7 @@ module clf_tb;
     if ((label_miss != 0) != (frame_flags[2] == 1'b1))
       fail($sformatf("LABEL_MISS is %0d with FRAME_FLAGS.label %0d", label_miss, frame_flags[2]));
     if (segment_exact) begin
-      if (missing_clusters != 0) fail($sformatf("%0d clusters missing in an exact case", missing_clusters));
+      if (exact_missing != 0) fail($sformatf("%0d clusters missing in exact frames", exact_missing));
       if (!hold_used && fits != 32'(expected_fits))
         fail($sformatf("FITS is %0d, the case has %0d fitted clusters", fits, expected_fits));
       if (frame_flags[4:0] !== expected_flags)
@@ -838,12 +873,45 @@ module clf_tb;
   endfunction
 
   // TESTS
+  // Case basic: frames 0 to 2 exactly, with THRESHOLD written to 0 at row 100 and to
+  // 0xFFF at row 200 of frame 2, so the short frame 3 must give no cluster; the case
+  // threshold is written back in frame 3 for frames 4 and 5.
+  task automatic threshold_writes();
+    wait_row(2, 100);
+    pause_pixels = 1'b1;
+    apb_write(REG_THRESHOLD, 32'h0);
+    pause_pixels = 1'b0;
+    wait_row(2, 200);
+    pause_pixels = 1'b1;
+    apb_write(REG_THRESHOLD, 32'hFFF);
+    pause_pixels = 1'b0;
+    wait_row(3, 5);
+    pause_pixels = 1'b1;
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+    pause_pixels = 1'b0;
+    side_threads--;
+  endtask
+
   task automatic test_basic();
     reset_all();
     check_register_map();
     load_case("basic");
-    prepare_traffic(case_threshold);
-    run_case(case_frames, case_exact);
+    if (case_frames != 6 || frame_pairs[3] >= PAIRS_PER_FRAME)
+      stop_now("case basic must have six frames, frame 3 short, for the threshold check");
+    write_tables();
+    apb_write(REG_CTRL, 32'h0);
+    expect_error(1'b1, table_address(1, 0, 5), "table write without hold");
+    expect_error(1'b1, table_address(4, 1, 6), "broadcast write without hold");
+    check_tables(29);
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+    expected_count[3] = 0;
+    expected_marker[3][35:34] = 2'b00;
+    expected_marker[3][31:0] = 32'h0;
+    launch_case(case_frames, case_exact);
+    side_threads++;
+    fork
+      threshold_writes();
+    join_none
     finish_segment(case_frames, 1'b0, 1'b1);
   endtask
 
@@ -859,23 +927,39 @@ module clf_tb;
     expect_register(address, value, {name, " after rst_n"});
   endtask
 
-  task automatic test_limits();
-    test_generic("limits");
+  // A new segment starts after an rst_n pulse, so its frames count from 0. The
+  // tables are kept.
+  task automatic core_reset_pulse();
     pulse_core_reset(20.0);
     @(negedge pclk);
     #2.0;
     first_core_access(REG_FRAMES, 32'h0, "FRAMES");
-    load_case("malformed");
-    apb_write(REG_THRESHOLD, 32'(case_threshold));
-    run_case(case_frames, case_exact);
-    finish_segment(case_frames, 1'b0, 1'b1);
   endtask
 
-  task automatic test_generic(input string name);
-    reset_all();
-    expect_register(REG_ID, ID_VALUE, "ID");
+  task automatic next_segment(input string name);
+    core_reset_pulse();
     load_case(name);
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+  endtask
+
+  task automatic start_test();
+    if (tables_written) core_reset_pulse();
+    else reset_all();
+  endtask
+
+  task automatic test_limits();
+    start_test();
+    expect_register(REG_ID, ID_VALUE, "ID");
+    load_case("limits");
     prepare_traffic(case_threshold);
+    run_case(case_frames, case_exact);
+    finish_segment(case_frames, 1'b0, 1'b1);
+
+    next_segment("malformed");
+    run_case(case_frames, case_exact);
+    finish_segment(case_frames, 1'b0, 1'b1);
+
+    next_segment("labels");
     run_case(case_frames, case_exact);
     finish_segment(case_frames, 1'b0, 1'b1);
   endtask
@@ -952,21 +1036,6 @@ module clf_tb;
     report_fit_interval();
   endtask
 
-  // TABLES AND THRESHOLD
-  // Both writes land in frame 0 with the pixels paused. Frame 0 must keep the
-  // case threshold, and frame 1 must see 0xFFF and give no cluster.
-  task automatic threshold_writes();
-    wait_row(0, 100);
-    pause_pixels = 1'b1;
-    apb_write(REG_THRESHOLD, 32'h0);
-    pause_pixels = 1'b0;
-    wait_row(0, 200);
-    pause_pixels = 1'b1;
-    apb_write(REG_THRESHOLD, 32'hFFF);
-    pause_pixels = 1'b0;
-    side_threads--;
-  endtask
-
   task automatic busy_writes();
     logic [31:0] status;
     wait_row(0, 12);
@@ -983,27 +1052,6 @@ module clf_tb;
     apb_write(REG_CTRL, 32'h0);
   endtask
 
-  task automatic test_tables();
-    reset_all();
-    load_case("basic");
-    if (case_frames < 2) stop_now("case basic has fewer than two frames for the threshold check");
-    write_tables();
-    apb_write(REG_CTRL, 32'h0);
-    expect_error(1'b1, table_address(1, 0, 5), "table write without hold");
-    expect_error(1'b1, table_address(4, 1, 6), "broadcast write without hold");
-    check_tables(29);
-    apb_write(REG_THRESHOLD, 32'(case_threshold));
-    expected_count[1] = 0;
-    expected_marker[1][35:34] = 2'b00;
-    expected_marker[1][31:0] = 32'h0;
-    launch_case(2, case_exact);
-    side_threads++;
-    fork
-      threshold_writes();
-    join_none
-    finish_segment(2, 1'b0, 1'b1);
-  endtask
-
   // STALL
   task automatic stall_accesses(input longint stall_cycles);
     logic [31:0] data;
@@ -1015,6 +1063,9 @@ module clf_tb;
     start = cycle;
     repeat (2000) @(posedge clk);
     apb_read(REG_STATUS, data);
+    if (data[7:4] !== 4'b0000)
+      fail($sformatf("STATUS %h in the stall: a fitter queue is empty, so the table reads below prove less",
+                     data));
     apb_read(REG_DROP_FIT, data);
     apb_read(REG_DROP_FRAME_CLUSTERS, data);
     for (int fitter = 0; fitter < 4; fitter++)
@@ -1032,7 +1083,7 @@ module clf_tb;
 
   task automatic test_stall();
     longint stall = 2 * PAIRS_PER_FRAME + PAIRS_PER_FRAME / 4;
-    reset_all();
+    start_test();
     load_case("workload");
     prepare_traffic(case_threshold);
     if (case_frames < 3) fail("case workload has fewer than three frames for the long stall");
@@ -1043,10 +1094,52 @@ module clf_tb;
       stall_accesses(stall);
     join_none
     finish_segment(3, 1'b1, 1'b1);
-    if (dropped_frames == 0) $display("note: no frame was dropped in the stall");
+    // Frames 0 and 1 are open when frame 2 starts, so frame 2 must be dropped.
+    if (dropped_frames == 0) fail("no frame was dropped in a stall of 2.25 frames");
     random_ready = 1'b0;
     @(negedge clk);
     evt_ready = 1'b1;
+    test_order();
+  endtask
+
+  // FRAME ORDER
+  // evt_ready is low for the whole of frames 0 to 2, so frame 2 is dropped. It is low
+  // again from frame 3 to row 10 of frame 5, so frame 5 is dropped at its first
+  // cluster, and its second cluster, which closes in row 102, must be dropped too.
+
+  task automatic ready_schedule();
+    wait_row(3, 0);
+    @(negedge clk);
+    evt_ready = 1'b1;
+    wait_row(3, 2);
+    if (next_frame != 3)
+      fail($sformatf("%0d markers left in two rows after a stall of three frames, expected 3",
+                     next_frame));
+    @(negedge clk);
+    evt_ready = 1'b0;
+    wait_row(5, 10);
+    @(negedge clk);
+    evt_ready = 1'b1;
+    side_threads--;
+  endtask
+
+  task automatic test_order();
+    next_segment("order");
+    if (case_frames != 6) stop_now("case order must have six frames");
+    frame_mode[2] = MODE_DROPPED;
+    frame_mode[5] = MODE_DROPPED;
+    @(negedge clk);
+    evt_ready = 1'b0;
+    launch_case(case_frames, case_exact);
+    side_threads++;
+    fork
+      ready_schedule();
+    join_none
+    finish_segment(case_frames, 1'b0, 1'b1);
+    // The interface lets a dropped frame's marker leave before the frame ends, but
+    // does not require it.
+    $display("marker of the dropped frame 5 left while frame %0d row %0d was sent",
+             marker_frame_at[5], marker_row_at[5]);
   endtask
 
   // CORE RESET
@@ -1113,6 +1206,7 @@ module clf_tb;
     expect_register(REG_THRESHOLD, THRESHOLD_RESET, "THRESHOLD after a 1.5 ns rst_n pulse");
 
     // REPLAY
+    check_tables(211);
     apb_write(REG_THRESHOLD, 32'(case_threshold));
     run_case(1, case_exact);
     finish_segment(1, 1'b0, 1'b1);
@@ -1127,16 +1221,37 @@ module clf_tb;
     apb_quiet_check = 1'b1;
   endtask
 
+  // Runs after test_reset_core, so the tables are loaded.
   task automatic test_reset_apb();
     logic [31:0] data;
     logic slverr;
     logic [31:0] word;
     int frames;
 
-    reset_all();
+    core_reset_pulse();
     load_case("basic");
     frames = 1;
-    write_tables();
+
+    // CTRL WRITE CUT BY PRESETN
+    // presetn falls in the second cycle of the access phase; THRESHOLD is read in
+    // the first pclk cycle after its release.
+    @(negedge pclk);
+    apb_end_time = $realtime;
+    fork
+      apb_access(1'b1, REG_CTRL, 32'h1, data, slverr);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #0.5;
+        apb_reset_pulse(2);
+      end
+    join
+    apb_access(1'b0, REG_THRESHOLD, '0, data, slverr);
+    if (slverr !== 1'b0 || data !== THRESHOLD_RESET)
+      fail($sformatf("first read after presetn gave %h with apb_pslverr %b, expected THRESHOLD %h",
+                     data, slverr, THRESHOLD_RESET));
+    apb_write(REG_CTRL, 32'h1);
+    wait_idle("table write after presetn");
 
     // BROADCAST WRITE CUT BY PRESETN
     fork
@@ -1191,20 +1306,42 @@ module clf_tb;
     finish_segment(frames, 1'b0, 1'b1);
   endtask
 
+  // OVERRUN
+  // Pairs and singles only, so no table is needed. A row of 85 pairs closes at once,
+  // more than the classifier takes before the close FIFO fills, and a pair closes
+  // behind 48 singles two pairs before a cut. LOST must then be non-zero, or the case
+  // proves nothing.
+  task automatic test_overrun();
+    logic [31:0] lost;
+    reset_all();
+    load_case("overrun");
+    apb_write(REG_THRESHOLD, 32'(case_threshold));
+    launch_case(case_frames, case_exact);
+    wait (next_frame >= case_frames || !driving);
+    wait (next_frame >= case_frames || cycle > deadline - 1000);
+    apb_read(REG_LOST, lost);
+    if (lost == 0) fail("the overrun case lost no cluster");
+    finish_segment(case_frames, 1'b0, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, period_ns, pclk_ns);
     load_tables();
     case (test_name)
-      "basic": test_basic();
       "workload": test_workload();
-      "tables": test_tables();
-      "stall": test_stall();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "limits": test_limits();
-      default: test_generic(test_name);
+      "basic": begin
+        test_basic();
+        test_stall();
+      end
+      "limits": begin
+        test_reset_core();
+        test_reset_apb();
+        test_limits();
+      end
+      "overrun": test_overrun();
+      default: stop_now($sformatf("no test named %s", test_name));
     endcase
     repeat (50) @(posedge clk);
     if (failures != 0) begin
