@@ -26,8 +26,8 @@ First review
      - high
      - The absorbed label is marked, never closed or reported, and freed
        without a record at the end of the row after the merge row.
-     - labeler Murphi model; ``+test=labels`` (U and V clusters over several
-       frames, label count checked by repeated exhaustion margin)
+     - labeler Murphi model; ``+test=limits`` (the labels case: U and V clusters
+       over several frames, every label free after each frame)
    * - R2
      - The frame barrier stops the classifier at every frame boundary, and a
        six-row cluster at the top of the next frame loses its rows.
@@ -43,31 +43,33 @@ First review
      - medium
      - Cluster flags stored in the stripe word; the threshold takes effect at
        ``pix_sof``.
-     - ``+test=tables`` (threshold written mid-frame)
+     - ``+test=basic`` (threshold written mid-frame)
    * - R4
      - A table access hangs behind a stalled event stream.
      - medium
      - One ``lnk`` and one ``res`` credit kept for configuration; answers
        bypass events and the frame barrier.
-     - ``+test=stall`` (table and status reads with ``evt_ready`` low)
+     - ``+test=basic`` (table and status reads with ``evt_ready`` low)
    * - R5
      - A table reload during traffic mixes old and new entries.
      - medium
      - Table writes only with dispatch held and every fitter idle, otherwise
        ``apb_pslverr``.
-     - ``+test=tables`` (load with and without hold, write while busy)
+     - ``+test=basic`` (load with and without hold, write while busy)
    * - R6
      - The bridge cannot give the stated outcome when one reset acts alone.
      - high
      - Core half reset by ``presetn`` only; it answers ``apb_pslverr`` during a
        core reset; toggle handshake with a sequence bit.
-     - ``+test=reset_core``, ``+test=reset_apb``
+     - ``+test=limits`` (each reset alone in mid traffic, an
+       access in the first cycle after each)
    * - R7
      - The two-spot normal matrix is singular for 3 to 5 pixels and for
        one-electron clusters.
      - high
      - Fixed diagonal damping and a floor on every pivot (fit note).
-     - fit vectors in the fitter unit bench; ``+test=onepix``
+     - fit vectors in the fitter unit bench; ``+test=basic``
+       (3, 4 and 5 pixel and single-electron clusters)
    * - R8
      - 15 cycles per iteration is too little for solve, fan-in and refill.
      - high
@@ -93,7 +95,8 @@ First review
      - Row-buffer entries with a valid bit for each pixel (one label serves
        both pixels of a pair, because both always take the pair's root);
        closed labels freed at close.
-     - labeler Murphi model; ``+test=limits`` (dot grid)
+     - labeler Murphi model; ``+test=limits`` (the labels
+       case: dot-grid frame)
    * - R12
      - The 18-bit charge wraps on large clusters.
      - low
@@ -121,14 +124,15 @@ Second review
        SRAMs are disabled two cycles before the registers are reset; the
        direct path is kept for ``test_mode`` only.
      - recovery and removal checks in the sign-off timing runs;
-       ``+test=reset_core`` (tables read back after ``rst_n``)
+       ``+test=limits`` (tables read back after ``rst_n``)
    * - S2
      - An output stall longer than a frame overruns the frame-end tokens, and
        markers go missing or events appear under the wrong frame.
      - high
      - At most two open frames; later frames are dropped whole and counted;
        every owed marker is sent in order, marked ``dropped``.
-     - link Murphi model; ``+test=stall`` (stall over several frames)
+     - link Murphi model; ``+test=basic`` (stall over
+       several frames, with the order case)
    * - S3
      - After a ``presetn`` pulse an old table answer completes a new read with
        wrong data.
@@ -136,11 +140,13 @@ Second review
      - The outstanding flag, tag and copied request live in ``csr``, reset by
        ``rst_n`` only; ``csr`` finishes the old request and discards its
        answer before it takes a new one.
-     - link Murphi model; ``+test=reset_apb``
+     - link Murphi model; ``+test=limits`` (``presetn`` during
+       a table read, then a read of another word)
    * - S4
      - ``rst_n`` during an outstanding table access leaves ``apb_pready`` low
        until ``presetn``.
      - high
      - The core half ends an outstanding request with ``apb_pslverr`` when it
        sees the core reset, latched so a short pulse is not missed.
-     - link Murphi model; ``+test=reset_core``
+     - link Murphi model; ``+test=limits`` (``rst_n`` during a
+       table access); bridge unit bench
