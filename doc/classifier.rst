@@ -384,80 +384,6 @@ it. The behaviour chosen is:
 * ``hold`` drops a fit that is classified while it is 1, as well as one that
   reaches the hand-off while it is 1.
 
-Clock gates
------------
-
-Register groups of twelve bits or more that share one load enable are clocked
-through their own ``clock_gate`` instead of a load multiplexer on every bit.
-The gates take ``test_enable`` from the top (``scan_en`` or ``test_mode``), so
-they are transparent in test. The window is the largest group: its 1,872 value
-bits and 156 flags are loaded two pixels at a time, and each pair column of
-each row has a gate that opens when the read of that pair and row returns.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 10 10 44
-
-   * - registers
-     - bits
-     - gates
-     - enable
-   * - window pair column of a row (6 x 13)
-     - 26
-     - 78
-     - the read of that pair column returns for that row
-   * - skid register
-     - 85
-     - 1
-     - a record is taken
-   * - record stage
-     - 85
-     - 1
-     - the stage is empty or finishes
-   * - window slot
-     - 79
-     - 1
-     - a record moves into the slot
-   * - ``local_data``
-     - 64
-     - 1
-     - a pair event or a local event
-   * - header flit
-     - 64
-     - 1
-     - the window is idle
-   * - cluster and configuration flit registers
-     - 64
-     - 2
-     - a cluster flit, or a configuration flit, is sent
-   * - window geometry
-     - 62
-     - 1
-     - the window is idle
-   * - region
-     - 156
-     - 1
-     - the fill starts, and every fill cycle
-   * - lower pixel entry of a flit
-     - 32
-     - 1
-     - an entry is taken into the lower half
-   * - pair values, pair unit fields, weights, divider, quotient
-     - 24, 49, 39, 38, 12
-     - 5
-     - the step of the window or pair unit that loads them
-   * - ``frame_begin_number``; ``frame_end_flags`` and ``frame_end_clusters``
-     - 16; 21
-     - 2
-     - ``frame_begin``; ``frame_end``
-
-That is 95 gates in all. Gates of registers that have a reset also open while
-``rst_n`` is low, so that these registers see clock edges in reset as the
-ungated ones do. The reset itself is asynchronous, but a simulation that starts
-with ``rst_n`` already low has no falling edge to apply it. The control
-registers with a wide enable logic of their own (``row_mask``, the frame's
-cluster count) keep their multiplexers.
-
 Verification
 ------------
 
@@ -473,13 +399,6 @@ checks the credit rule flit by flit, checks the frame order of
 every local event carries the number of the open frame. It passes in the
 simulator and in Verilator (built with default warnings and ``--assert``),
 prints ``PASS classifier_tb`` and finishes after about 3,900 clock cycles.
-Its file list is ``tb/unit/classifier.f``, and the model of the gating cell is
-given on the command line: the kit's cell model and primitives in Verilator,
-and a behavioral model in the simulator, which does not accept the kit's. With
-the clock gates, the simulator's run with seed 1 prints the same lines as the
-RTL without them. Of the mutants below, only one of the gates was run on the
-present RTL (the window's pair-column gates opened for every pair column of a
-row, 179 errors). The others were run before the gates went in.
 
 .. list-table::
    :header-rows: 1
@@ -654,5 +573,3 @@ Worst paths before buffering, after the change:
 Storing only the flags and reading the values again from the stripe buffer
 while packing would save most of the value bits, but it would keep the rows in
 use until the last pixel flit and so change the lost rule. It was not tried.
-The RTL now gates these registers by hand (see Clock gates), and the top's
-figures with the gates are in the top-level notes.

@@ -115,76 +115,6 @@ reached through that one mux, and the 4.4 ns input budget leaves about 3 ns
 for it. ``evt_valid`` falls four cycles after ``rst_n`` falls at the pin, when
 the top's synchronized reset reaches the output register.
 
-Clock gates
-~~~~~~~~~~~
-
-Every register group of the merger that shares one load enable across twelve
-bits or more has its own ``clock_gate`` in place of a load multiplexer on each
-bit. The gates take ``test_enable`` (``scan_en`` or ``test_mode``, formed in
-``clf_top``), so they are transparent in test.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 10 46
-
-   * - registers
-     - bits
-     - gates
-     - enable
-   * - frame queue entry (2 x 32)
-     - 58
-     - 64
-     - a push into that queue at that write pointer
-   * - receive FIFO entry (4 x 3)
-     - 59
-     - 12
-     - an event flit from that fitter at that write pointer
-   * - ``answer_tag``, ``answer_data``
-     - 40
-     - 1
-     - an answer from any fitter
-   * - classifier frame and its admit bit
-     - 17
-     - 1
-     - ``frame_begin``
-   * - ended-frame number
-     - 16
-     - 1
-     - ``frame_end``
-   * - ``frame_end_flags`` and ``frame_end_clusters`` of a slot
-     - 21
-     - 2
-     - ``frame_end`` of an admitted frame in that slot
-   * - ``out_frame``
-     - 16
-     - 1
-     - a marker is sent
-   * - sent-event count
-     - 16
-     - 1
-     - a marker is sent, or an event below saturation
-   * - skid register of ``merger_skid``
-     - 64
-     - 1
-     - the skid buffer takes an event
-
-The queues and the receive FIFOs are most of the merger's registers. One gate
-per entry removes the 3,712 queue and 708 FIFO load multiplexers, and the write
-decode then drives 76 gate enables instead of 4,420 multiplexer selects.
-
-A few points are not what one might expect:
-
-* The skid register now loads on every event that ``merger_skid`` takes, not
-  only when the output register is full. It is read only when it was loaded with
-  the output register full, so nothing changes at the pins, and the gate's
-  enable does not depend on ``evt_ready``, which arrives late in the cycle.
-* The output register itself stays on a load multiplexer, because its enable is
-  ``evt_ready``.
-* Gates of registers that have a reset also open while ``rst_n`` is low. The
-  reset is asynchronous and works without a clock, but a simulation that starts
-  with ``rst_n`` already low sees no falling edge, and a gated register with no
-  clock edge in reset would keep its start value.
-
 What the merger expects from the classifier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -340,14 +270,9 @@ register, ``csr``, the bridge and its two ``presetn`` synchronizers, the link
 stages and ``u_fitter0`` to ``u_fitter3``. The fitters get the ``rst_n`` pin and
 synchronize it themselves.
 
-Scan chains 0 to 23 of the top (0 to 22 on ``clk``, 23 on ``pclk``) are
-stitched in layout, so ``scan_out[23:0]`` is tied to 0 in the RTL and
-``scan_in[23:0]`` is unused there. Fitter f takes ``scan_in`` and ``scan_out``
-bits 24 + 8f to 31 + 8f.
-
-The top forms ``test_enable`` = ``scan_en`` | ``test_mode`` for the clock gates
-of the merger, its output register and the classifier. It is the only port
-that the gates added to these units.
+Scan chains 0 to 15 of the top are stitched in layout, so ``scan_out[15:0]`` is
+tied to 0 in the RTL and ``scan_in[15:0]`` is unused there. Fitter f takes
+``scan_in`` and ``scan_out`` bits 16 + 8f to 23 + 8f.
 
 Review cases
 ------------
@@ -413,19 +338,7 @@ bench accepts both and checks that the outcome matches the register.
 
 Both benches pass in the simulator with seeds 1 to 5 (merger) and 1 to 3
 (bridge), and in Verilator 5.046 built with ``--timing --assert`` (merger seeds
-1 to 3, bridge). The merger's file list has the RTL only, and the gating cell's
-model is given on the command line. Verilator takes the kit's cell model with
-its primitives file (``-DFUNCTIONAL``). The simulator does not accept the kit's
-model, whose latch primitive instance has no name, so the merger runs there
-with a behavioral model of the cell (a latch open while the clock is low and an
-AND gate). With the clock gates, the merger bench prints the same frame, drop
-and event counts for seeds 1 to 3 as the RTL without them.
-
-The bench drives the reset and the classifier-side inputs through 1 ps
-delays. Verilator runs a task that resumes on the clock edge before the gated
-clocks rise in the same time step, so without the delay the gated registers
-took the new input values while their gates had latched the old enables. The
-delay changes nothing in the simulator, where the bench passed without it. Twenty-six hand-made mutants of the RTL (14 in the bridge and
+1 to 3, bridge). Twenty-six hand-made mutants of the RTL (14 in the bridge and
 ``csr``, 12 in the merger and its output register) were run against the
 benches in the simulator. Each made its bench fail except the two below, which
 no port can tell apart from the design:
@@ -434,13 +347,6 @@ no port can tell apart from the design:
   ended whenever a marker is owed, so the flag only guards against a
   classifier that breaks its frame order.
 * The table-access term of ``STATUS.idle`` removed (see Registers).
-
-These mutants were run before the clock gates went in and have not been run
-again since. Three mutants of the gates were run on the present RTL in the
-simulator, and each one failed its bench: every queue entry of a queue loaded on
-every push (318 errors), the skid register never loaded (781 errors), and the
-window's pair-column gates opened for every pair column of a row
-(classifier bench, 179 errors).
 
 Not checked by these benches: counter saturation at 2^32 - 1, the merger's
 answer path with two answers in one cycle (excluded by ``csr``), and the
@@ -482,57 +388,10 @@ The figures are cells after synthesis, before buffering in layout.
      - 66
      - no logic
 
-Eight link stages add about 540 cells. The merger alone was larger than the
+Eight link stages add about 540 cells. The merger alone is larger than the
 plan's 20,000-cell estimate for the whole top. Its two queues hold 3,712 bits,
-and each bit cost a flop and a load mux, with a 32-to-1 read mux behind it.
+and each bit costs a flop and a load mux, with a 32-to-1 read mux behind it.
 A trial with one ``clock_gate`` per queue entry in place of the load muxes gave
-11,795 cells, and the RTL now has these gates (see Clock gates).
-
-Top level with the gates
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-We ran the project's synthesis and placement (``clf_top-synth`` and
-``clf_top-place``) once on the RTL without the gates and once with them, in a
-build folder of their own and with the same fitter views. The other units did
-not change. The top level's own cells are 82,985 before and 66,527 after, of
-which 16,260 are registers in both. The limit is 40,000 cells, and synthesis
-may hold 60,000, so the top is still 6,527 cells over.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - figure
-     - without gates
-     - with gates
-   * - cells after synthesis (fitters and SRAMs included as 10)
-     - 82,985
-     - 66,527
-   * - registers
-     - 16,260
-     - 16,260
-   * - clock gates (merger, ``merger_skid``, classifier)
-     - 0
-     - 179 (83, 1, 95)
-   * - area after synthesis, um2
-     - 1,989,757
-     - 1,848,202
-   * - cells after placement
-     - 108,899
-     - 91,944
-   * - setup WNS after placement, slow corner, ideal clocks
-     - +0.781 ns
-     - +1.078 ns
-   * - hold WNS after placement, before hold repair
-     - -0.525 ns
-     - -0.426 ns
-
-The synthesis netlist names its registers and gates by unit but not its
-other cells, so only those two split by unit. The merger has 4,667 registers
-and the classifier 3,160, as before, and the labeler keeps 7,039 registers and
-no gates. Synthesis's own gating still declined every candidate that is left.
-The worst gate enable after placement is the queue write, from
-``queue_count`` to the gate of a queue entry, at +2.42 ns with ideal clocks.
-The gate's clock pin sits above the entry's part of the tree, so the clock tree
-takes that part of its latency out of this slack. The clock tree, routing and
-sign-off timing have not been run with the gates.
+11,795 cells. That needs a ``scan_en`` or ``test_mode`` input on ``merger`` for
+the gates' test enable, which its fixed port list does not have, so the RTL
+keeps the load muxes until the port list is changed.

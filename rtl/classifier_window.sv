@@ -4,8 +4,7 @@ module classifier_window
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             settled,           // for assertions only
-  input  logic             test_enable,       // scan_en or test_mode
+  input  logic             settled,       // for assertions only
   // START
   input  logic             start,
   input  logic             start_pair,        // fetch two pixels only, no fill
@@ -72,19 +71,7 @@ module classifier_window
   assign second_x = (x_first == x_min) ? x_max[1:0] : x_min[1:0];
   assign second_offset = second_x - window_left[1:0];
 
-  // Gates of registers with a reset also open while rst_n is low, so that these
-  // registers see clock edges in reset as the others do. A simulation that starts
-  // with rst_n already low has no falling edge to reset them otherwise.
-  logic geometry_clk;
-
-  clock_gate u_geometry_gate (
-    .clk         (clk),
-    .enable      ((state == IDLE) || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (geometry_clk)
-  );
-
-  always_ff @(posedge geometry_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       is_pair <= 1'b0;
       pair_base <= '0;
@@ -97,7 +84,7 @@ module classifier_window
       entries <= '0;
       second_column <= '0;
       second_row <= 1'b0;
-    end else begin
+    end else if (state == IDLE) begin
       is_pair <= start_pair;
       pair_base <= x_min[7:1];
       pair_last <= 4'(x_max[7:1] - x_min[7:1]);
@@ -183,46 +170,26 @@ module classifier_window
   // WINDOW
   // Column c of the window holds x = 2 * pair_base + c. Value registers need no reset
   // because only columns and rows inside the current window are ever used.
-  // Every pair column of every row has its own gate, so the window takes no load multiplexers.
   logic [ROWS-1:0][COLUMNS-1:0]       flags;
   logic [ROWS-1:0][COLUMNS-1:0][11:0] values;
 
-  for (genvar k = 0; k < ROWS; k++) begin : g_row
-
-    logic [1:0]  bank;
-    logic [31:0] word;
-    logic        row_load;
-
-    assign bank = y_low[1:0] + 2'(k);
-    assign word = stripe_rd_data[bank];
-    assign row_load = read_tag_valid[2] && (read_tag_phase[2] == 1'(k >= 4));
-
-    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-
-      logic        pair_clk;
-      logic [1:0]  pair_flags;
-      logic [11:0] first_value;
-      logic [11:0] second_value;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (row_load && (read_tag_pair[2] == 4'(p))),
-        .test_enable (test_enable),
-        .gated_clk   (pair_clk)
-      );
-
-      always_ff @(posedge pair_clk) begin
-        pair_flags <= {word[STRIPE_FLAG1], word[STRIPE_FLAG0]};
-        first_value <= word[11:0];
-        second_value <= word[23:12];
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ROWS; k++) begin
+      logic [1:0]  bank;
+      logic [31:0] word;
+      bank = y_low[1:0] + 2'(k);
+      word = stripe_rd_data[bank];
+      if (read_tag_valid[2] && (read_tag_phase[2] == (k >= 4))) begin
+        for (int p = 0; p < PAIRS; p++) begin
+          if (read_tag_pair[2] == 4'(p)) begin
+            flags[k][2*p] <= word[STRIPE_FLAG0];
+            flags[k][2*p+1] <= word[STRIPE_FLAG1];
+            values[k][2*p] <= word[11:0];
+            values[k][2*p+1] <= word[23:12];
+          end
+        end
       end
-
-      assign flags[k][2*p+1:2*p] = pair_flags;
-      assign values[k][2*p] = first_value;
-      assign values[k][2*p+1] = second_value;
-
     end
-
   end
 
   // FLOOD FILL
@@ -326,31 +293,23 @@ module classifier_window
     end
   end
 
-  logic entry_low_clk;
-
-  clock_gate u_entry_low_gate (
-    .clk         (clk),
-    .enable      (entry_take && !entry_high),
-    .test_enable (test_enable),
-    .gated_clk   (entry_low_clk)
-  );
-
-  always_ff @(posedge entry_low_clk) begin
-    entry_low <= entry;
+  always_ff @(posedge clk) begin
+    if (entry_take && !entry_high) begin
+      entry_low <= entry;
+    end
   end
 
   // STATE
-  logic drained;
-
-  assign drained = !read_tag_valid[0] && !read_tag_valid[1] && !read_tag_valid[2];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      region <= '0;
       pack_row <= '0;
       row_mask <= '0;
       entry_index <= '0;
       pair_valid <= 1'b0;
+      pair_first_value <= '0;
+      pair_second_value <= '0;
     end else begin
       pair_valid <= 1'b0;
       case (state)
@@ -365,16 +324,21 @@ module classifier_window
           end
         end
         DRAIN: begin
-          if (drained) begin
+          if (!read_tag_valid[0] && !read_tag_valid[1] && !read_tag_valid[2]) begin
             if (is_pair) begin
               state <= IDLE;
               pair_valid <= 1'b1;
+              pair_first_value <= values[0][seed_column[1:0]];
+              pair_second_value <= values[second_row][second_column];
             end else begin
               state <= FILL;
+              region <= '0;
+              region[0][seed_column] <= 1'b1;
             end
           end
         end
         FILL: begin
+          region <= region_grown;
           if (!region_changed) begin
             state <= PACK;
             pack_row <= '0;
@@ -403,44 +367,6 @@ module classifier_window
           state <= IDLE;
         end
       endcase
-    end
-  end
-
-  logic region_clk;
-  logic pair_values_clk;
-
-  clock_gate u_region_gate (
-    .clk         (clk),
-    .enable      ((state == FILL) || ((state == DRAIN) && drained && !is_pair) || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (region_clk)
-  );
-
-  clock_gate u_pair_values_gate (
-    .clk         (clk),
-    .enable      (((state == DRAIN) && drained && is_pair) || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (pair_values_clk)
-  );
-
-  always_ff @(posedge region_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      region <= '0;
-    end else if (state == FILL) begin
-      region <= region_grown;
-    end else begin
-      region <= '0;
-      region[0][seed_column] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge pair_values_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_first_value <= '0;
-      pair_second_value <= '0;
-    end else begin
-      pair_first_value <= values[0][seed_column[1:0]];
-      pair_second_value <= values[second_row][second_column];
     end
   end
 

@@ -40,7 +40,6 @@ module classifier_tb;
   logic             count_drop_fit;
   logic             count_drop_frame;
   logic             count_lost;
-  logic             test_enable = 1'b0;
   logic             settled = 1'b1;      // rst_n reaches the DUT directly
 
   classifier dut (.*);
