@@ -120,6 +120,24 @@ the run did not reach the stage that gives the figure.
      - 
      - 
      - 
+   * - ``top_route_congestion``
+     - clf_top
+     - global route, five trials
+     - +0.350 (after the tree)
+     - 
+     - +0.086
+     - 5 to 22 edges
+     - 7,265 (base)
+     - 
+   * - ``own_checks``
+     - both
+     - own checks on the routed levels
+     - -1.269 (flat, func)
+     - -8.495
+     - +0.114
+     - 
+     - 
+     - 
    * - ``testbench``
      - clf_top
      - RTL bench and mutants

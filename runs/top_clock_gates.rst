@@ -44,3 +44,7 @@ pass unchanged, and one mutant of each kind of gate was seen to fail its bench.
 The top is still over the specification's 40,000 cells, and over the 60,000
 that synthesis may hold. The labeler, at about 33,000 cells with 7,039
 registers, is now the largest part and has no explicit gate yet.
+
+The gated top did not route (see the record on the top's routing congestion),
+and the gates were taken out again. The figures above stand as the measured
+gain of gating these two units.

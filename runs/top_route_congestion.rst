@@ -143,3 +143,12 @@ Open
   RTL (gates grouped by where their registers must sit) or in the flow (a
   placement region for each gate's registers). Neither has been tried.
 - Trials C and E were not combined. A picture of region T was not made.
+
+Outcome
+-------
+
+The gates bought no sign-off item (66,527 cells is still over the 60,000 that
+synthesis may hold at the top), so they were taken out of the merger and the
+classifier again, and the top returned to the RTL that routed clean in the
+clock tree and routing record. Grouping the gates by strip is left for a later
+size reduction.
