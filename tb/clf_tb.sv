@@ -477,7 +477,7 @@ module clf_tb;
   bit stalled_before = 1'b0;
   logic [63:0] stalled_data;
   longint reset_fall_cycle = 0;
-  bit reset_seen = 1'b0;
+  bit reset_seen = 1'b1;                // the bench starts with rst_n low, as a reset at cycle 0
 
   task automatic open_frame(input int frame);
     pool.delete();
