@@ -9,7 +9,7 @@ ci-model:
 	$(MAKE) --no-print-directory -f model/model.mk model-check MODEL_BUILD=$(CI_OUT)/model
 
 ci-bench:
-	$(CI_SIGNOFF) signoff/clf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff_top
+	$(CI_SIGNOFF) signoff/clf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_top
 
 ci-fitter-config:
 	$(CI_SIGNOFF) signoff/clf_fitter.toml --only lock,design --out $(CI_OUT)/signoff_fitter
