@@ -138,6 +138,15 @@ the run did not reach the stage that gives the figure.
      - 
      - 
      - 
+   * - ``own_checks_final``
+     - both
+     - routed, flat checks
+     - -0.007 (flat, func)
+     - -0.007
+     - +0.131
+     - 0
+     - 0
+     - 1,873,090 (top)
    * - ``testbench``
      - clf_top
      - RTL bench and mutants

@@ -20,24 +20,24 @@ project's own flat checks on it.
 
 | target | specification | partition `clf_fitter` | top `clf_top` / flat | run |
 | --- | --- | --- | --- | --- |
-| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.368 ns | setup -0.007 ns (one path, the classifier's pixel packing) | signoff_fitter_first, own_checks |
+| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.368 ns | setup -0.007 ns (one path, the classifier's pixel packing) | signoff_fitter_first, own_checks_final |
 | hold at the fast corner | met | +0.131 ns | +0.131 ns | same |
 | shift mode, 40 ns | met | setup +3.884 ns | setup +1.016 ns flat | same |
-| APB clock | 20 ns | | met (pclk domain inside the flat run) | own_checks |
+| APB clock | 20 ns | | met (pclk domain inside the flat run) | own_checks_final |
 | max transition, data / clock | 1.0 / 0.5 ns | met (electrical 19 of 19) | see the top's sign-off | signoff_fitter_first |
-| clock insertion, flat, slow corner | 5.1 ns | 1.05 ns | 2.25 ns (40,604 sinks, SRAM pins included) | own_checks |
-| clock skew, flat, slow corner | 0.8 ns | 0.06 ns | 0.33 ns | own_checks |
-| trunk on Metal4/Metal5 at twice width and spacing | all trunk nets | 187 nets, 13 short runs on Metal2/Metal3 | 387 nets, short runs on Metal2/Metal3 | own_checks (open) |
+| clock insertion, flat, slow corner | 5.1 ns | 1.05 ns | 2.25 ns (40,604 sinks, SRAM pins included) | own_checks_final |
+| clock skew, flat, slow corner | 0.8 ns | 0.06 ns | 0.33 ns | own_checks_final |
+| trunk on Metal4/Metal5 at twice width and spacing | all trunk nets | 187 nets, 13 short runs on Metal2/Metal3 | 387 nets, short runs on Metal2/Metal3 | own_checks_final (open) |
 | port budgets (pix 3.2, evt 4.4, apb 9 ns) | met | 60% of the period to the top | sdc, constrained and exceptions pass (early) | testbench, CI |
-| starting utilization in partitions | 62% | 61.8% (64.3% final) | | own_checks |
-| channels between partitions | at most 40 um | | 40.0 um | own_checks |
-| notch share of the bounding box | a fifth | | 20.1% (4,416 x 3,243 um box) | own_checks |
+| starting utilization in partitions | 62% | 61.8% (64.3% final) | | own_checks_final |
+| channels between partitions | at most 40 um | | 40.0 um | own_checks_final |
+| notch share of the bounding box | a fifth | | 20.1% (4,416 x 3,243 um box) | own_checks_final |
 | static IR drop per rail | 1.0% per level | 0.04% | see the top's sign-off | signoff_fitter_first |
-| grid DC current density | half the LEF limit | 0.22 of the limit | not analysed yet | own_checks |
+| grid DC current density | half the LEF limit | 0.22 of the limit | not analysed yet | own_checks_final |
 | fit throughput | one fit per 250 cycles | | 132 cycles per fit | testbench |
 | cells (planned, specification's limit) | 27,000 / 54,000 partition; 20,000 / 40,000 top | 56,936 synthesized, 54,606 logic | 82,985 synthesized | columns, clock_tree_and_routing |
 | DRC, LVS | clean | 0 and 0 markers, LVS clean | 0 router markers | signoff_fitter_first |
-| scan chains | at most about 1,000 flops, one domain | 8 chains | 23 clk chains of 703, one pclk chain of 92; shift simulation passes through all 56 | own_checks |
+| scan chains | at most about 1,000 flops, one domain | 8 chains | 23 clk chains of 703, one pclk chain of 92; shift simulation passes through all 56 | own_checks_final |
 
 ## Status
 
