@@ -97,7 +97,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers and table words are 32 bits wide and word aligned, so the byte address bits are not decoded"
+
 # CROSSINGS
+# Each partition catches rst_n in its own reset synchronizer, which the
+# partition's own sign-off checks; at the top its pin is the end of the path.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_fitter0.rst_n", "u_fitter1.rst_n", "u_fitter2.rst_n", "u_fitter3.rst_n"]
+reason = "the partitions synchronize rst_n inside, checked as a reset crossing in their own sign-off"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
