@@ -111,6 +111,15 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0, 0
      - 938,449
+   * - ``signoff_fitter_pass``
+     - clf_fitter
+     - full sign-off, PASS
+     - +0.368
+     - 0
+     - +0.131
+     - 0
+     - 0, 0
+     - 938,449
    * - ``top_clock_gates``
      - clf_top
      - placement
