@@ -81,3 +81,28 @@ Outline, scan and reset
 
 The grid current check needs the top's full sign-off run, which was started
 after this record was written.
+
+Grid current density
+--------------------
+
+After the top's full sign-off run had written its per-segment currents,
+``make current-check`` read both levels' runs. Every segment and via that the
+script could match to the grid stays well under half of the technology LEF's
+limit (the limits printed below are already halved):
+
+.. code-block:: text
+
+   current_ratio clf_fitter VDD 0.218 Metal1
+   current_ratio clf_fitter VSS 0.149 Metal1
+   current_ratio clf_top VDD 0.189 Metal1
+   current_ratio clf_top VSS 0.258 Metal1
+     Metal1 worst 0.1288 mA/um against 0.5 ... TopVia2 worst 0.1628 mA/cut against 5
+   MISS clf_top: 187 segments of VDD lie on no grid shape or via
+   MISS clf_top: 245 segments of VSS lie on no grid shape or via
+   MISS via via6_7_2200_2880_1_1_1960_1960 of VSS has no definition (93 lines)
+   CURRENT DENSITY CHECK FAILED: 95 misses
+
+The check fails at the top because it cannot place every segment: the vias that
+join TopMetal1 to TopMetal2 over the partitions carry generated names that the
+final DEF does not define, and 432 segments at those joins match no grid shape.
+Those segments are not judged, so the top's result is incomplete.
