@@ -120,6 +120,15 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0, 0
      - 938,449
+   * - ``signoff_top_first``
+     - clf_top
+     - full sign-off, size open
+     - +0.061
+     - 0
+     - +0.122
+     - 0
+     - 0, 0
+     - 1,874,220
    * - ``top_clock_gates``
      - clf_top
      - placement

@@ -14,3 +14,17 @@ clf_fitter,setup_slack_ns,0.368427
 clf_fitter,synth_cells,56936
 clf_fitter,timed_endpoints,25740
 clf_fitter,wire_length_um,2.51235e+06
+clf_top,bench_fit_interval_cycles,132
+clf_top,cell_area_um2,1.87422e+06
+clf_top,core_area_um2,1.4026e+07
+clf_top,die_area_um2,1.43221e+07
+clf_top,excepted_endpoints,5948
+clf_top,exceptions,11
+clf_top,hold_slack_ns,0.121817
+clf_top,max_delays_ns,8
+clf_top,period_ns,8
+clf_top,power_mw,265.527
+clf_top,setup_slack_ns,0.060563
+clf_top,synth_cells,82975
+clf_top,timed_endpoints,71934
+clf_top,wire_length_um,6.59445e+06
