@@ -366,14 +366,21 @@ slow corner's delays, and a driver would be counted into every arc.
 Open items
 ----------
 
-- Both levels are over the specification's cell limits (56,939 synthesized
-  cells in the partition against 54,000, 83,535 at the top against 40,000).
-  Clock gating does not help: synthesis infers no gate, forced or not (run
-  record *Forced against automatic clock gating*).
-- Insertion and skew meet both levels' budgets at the slow and fast corners.
-  The flat targets (5.1 ns, 0.8 ns) are met by the sum of the two levels'
-  figures, not by a flat timing run, which has not been made.
-- The static drop, the current density of the grid, DRC and LVS of the GDS and
-  the equivalence of the routed netlists have not been run by the flow.
+- The top is over the specification's cell limit: 77,285 cells, buffers and
+  ties aside, against 40,000 (60,000 allowed). Synthesis infers no clock gate,
+  and explicit gates in the merger and the classifier (66,527 synthesized
+  cells) spread the gated registers of each window row over the SRAM stack of
+  region T and broke the top's routing, so they were taken out again (run
+  records *Explicit clock gates in the merger and the classifier* and the top's
+  routing congestion). The partition, at 54,606 cells, is within its limit.
+- Flat timing, insertion and skew across both levels are measured by the own
+  checks: 2.25 ns and 0.33 ns at the slow corner against 5.1 ns and 0.8 ns.
+  Flat timing reads -0.007 ns on one classifier path at the slow corner, where
+  the top's sign-off run reads +0.061 ns.
+- The clock trunk keeps its width and spacing rule but takes short runs on
+  Metal2 and Metal3 away from its pins; its lowest routing layer must also be
+  set to Metal4.
 - The antenna diodes beside the partition's inputs and the top's gates that
   the partitions drive, which the partition's abstract cannot show, are not in.
+  Sign-off's antenna check passes at both levels; the stricter deck of the
+  closing notes has not been run on the top's GDS.
