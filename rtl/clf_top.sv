@@ -47,6 +47,11 @@ module clf_top
     .settled     (settled)
   );
 
+  // CLOCK GATES
+  logic test_enable;
+
+  assign test_enable = scan_en | test_mode;
+
   // PIXEL PINS
   logic        pix_valid_q;
   logic        pix_sof_q;
@@ -238,6 +243,7 @@ module clf_top
     .clk                (clk),
     .rst_n              (core_rst_n),
     .settled            (settled),
+    .test_enable        (test_enable),
     .frame_begin        (frame_begin),
     .frame_begin_number (frame_begin_number),
     .frame_begin_admit  (frame_begin_admit),
@@ -263,14 +269,15 @@ module clf_top
   );
 
   merger_skid u_evt_skid (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (merged_valid),
-    .in_ready  (merged_ready),
-    .in_data   (merged_data),
-    .evt_valid (evt_valid),
-    .evt_ready (evt_ready),
-    .evt_data  (evt_data)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
+    .in_valid    (merged_valid),
+    .in_ready    (merged_ready),
+    .in_data     (merged_data),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .evt_data    (evt_data)
   );
 
   // REGISTERS AND APB

@@ -5,6 +5,7 @@ module merger
   input  logic             clk,
   input  logic             rst_n,
   input  logic             settled,       // for assertions only
+  input  logic             test_enable,     // scan_en or test_mode
   // CLASSIFIER
   input  logic             frame_begin,
   input  logic [15:0]      frame_begin_number,
@@ -51,19 +52,41 @@ module merger
   assign begin_admit = frame_begin ? frame_begin_admit : class_admit;
   assign begin_slot = begin_frame[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of registers with a reset also open while rst_n is low, so that these
+  // registers see clock edges in reset as the others do. A simulation that starts
+  // with rst_n already low has no falling edge to reset them otherwise.
+  logic begin_clk;
+  logic end_clk;
+
+  clock_gate u_begin_gate (
+    .clk         (clk),
+    .enable      (frame_begin | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (begin_clk)
+  );
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (frame_end | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge begin_clk or negedge rst_n) begin
     if (!rst_n) begin
       class_frame <= '0;
       class_admit <= 1'b0;
+    end else begin
+      class_frame <= frame_begin_number;
+      class_admit <= frame_begin_admit;
+    end
+  end
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
       end_frame <= '0;
     end else begin
-      if (frame_begin) begin
-        class_frame <= frame_begin_number;
-        class_admit <= frame_begin_admit;
-      end
-      if (frame_end) begin
-        end_frame <= begin_frame + 16'd1;
-      end
+      end_frame <= begin_frame + 16'd1;
     end
   end
 
@@ -103,10 +126,24 @@ module merger
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rx_push[f]) begin
-        rx_data[f][rx_write[f]] <= {res_data[f][63:62], res_data[f][56:0]};
+    for (genvar e = 0; e < RX_DEPTH; e++) begin : g_entry
+
+      logic        entry_clk;
+      logic [58:0] entry;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rx_push[f] & (rx_write[f] == 2'(e))),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= {res_data[f][63:62], res_data[f][56:0]};
       end
+
+      assign rx_data[f][e] = entry;
+
     end
 
   end
@@ -203,10 +240,25 @@ module merger
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (queue_push[s]) begin
-        queue_data[s][queue_write[s]] <= queue_word[s];
+    // One gate per entry, so an entry takes no load multiplexer.
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+
+      logic                  entry_clk;
+      logic [EVENT_BITS-1:0] entry;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (queue_push[s] & (queue_write[s] == 5'(e))),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= queue_word[s];
       end
+
+      assign queue_data[s][e] = entry;
+
     end
 
   end
@@ -229,18 +281,21 @@ module merger
 
     logic dispatch_here;
     logic return_here;
+    logic        end_here;
+    logic        end_here_clk;
+    logic [4:0]  end_flags;
+    logic [15:0] end_clusters;
 
     assign dispatch_here = dispatch & (begin_slot == 1'(s));
     assign return_here = result_take & rx_head_last[result_fitter] & (result_slot == 1'(s));
     assign slot_done[s] = marker_send & (out_slot == 1'(s));
+    assign end_here = frame_end & begin_admit & (begin_slot == 1'(s));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_open[s] <= 1'b0;
         slot_ended[s] <= 1'b0;
         slot_incomplete[s] <= 1'b0;
-        slot_flags[s] <= '0;
-        slot_clusters[s] <= '0;
         slot_outstanding[s] <= '0;
       end else begin
         if (slot_done[s]) begin
@@ -251,10 +306,8 @@ module merger
         if (frame_begin & frame_begin_admit & (begin_slot == 1'(s))) begin
           slot_open[s] <= 1'b1;
         end
-        if (frame_end & begin_admit & (begin_slot == 1'(s))) begin
+        if (end_here) begin
           slot_ended[s] <= 1'b1;
-          slot_flags[s] <= frame_end_flags;
-          slot_clusters[s] <= frame_end_clusters;
         end
         if (local_drop & (local_slot == 1'(s))) begin
           slot_incomplete[s] <= 1'b1;
@@ -262,6 +315,26 @@ module merger
         slot_outstanding[s] <= slot_outstanding[s] + 4'(dispatch_here) - 4'(return_here);
       end
     end
+
+    clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (end_here | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (end_here_clk)
+    );
+
+    always_ff @(posedge end_here_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        end_flags <= '0;
+        end_clusters <= '0;
+      end else begin
+        end_flags <= frame_end_flags;
+        end_clusters <= frame_end_clusters;
+      end
+    end
+
+    assign slot_flags[s] = end_flags;
+    assign slot_clusters[s] = end_clusters;
 
   end
 
@@ -327,43 +400,80 @@ module merger
     assign queue_pop[s] = evt_ready & queue_ready & (out_slot == 1'(s));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic out_frame_clk;
+  logic sent_load;
+  logic sent_clk;
+
+  assign sent_load = marker_send | (evt_ready & queue_ready & (sent_count != 16'hFFFF));
+
+  clock_gate u_out_frame_gate (
+    .clk         (clk),
+    .enable      (marker_send | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (out_frame_clk)
+  );
+
+  clock_gate u_sent_gate (
+    .clk         (clk),
+    .enable      (sent_load | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sent_clk)
+  );
+
+  always_ff @(posedge out_frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_frame <= '0;
+    end else begin
+      out_frame <= out_frame + 16'd1;
+    end
+  end
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_count <= '0;
+    end else if (marker_send) begin
       sent_count <= '0;
     end else begin
-      if (marker_send) begin
-        out_frame <= out_frame + 16'd1;
-        sent_count <= '0;
-      end else if (evt_ready & queue_ready & (sent_count != 16'hFFFF)) begin
-        sent_count <= sent_count + 16'd1;
-      end
+      sent_count <= sent_count + 16'd1;
     end
   end
 
   // ANSWERS
   // Only one table access is outstanding at a time, so at most one answer arrives per cycle.
+  logic [1:0] answer_source;
+  logic       answer_clk;
+
+  always_comb begin
+    answer_source = '0;
+    for (int f = FITTERS - 1; f >= 0; f--) begin
+      if (rx_answer[f]) begin
+        answer_source = 2'(f);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_valid <= 1'b0;
       answer_fitter <= '0;
     end else begin
       answer_valid <= |rx_answer;
-      for (int f = FITTERS - 1; f >= 0; f--) begin
-        if (rx_answer[f]) begin
-          answer_fitter <= 2'(f);
-        end
+      if (|rx_answer) begin
+        answer_fitter <= answer_source;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int f = FITTERS - 1; f >= 0; f--) begin
-      if (rx_answer[f]) begin
-        answer_tag <= res_data[f][47:40];
-        answer_data <= res_data[f][31:0];
-      end
-    end
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (|rx_answer),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_tag <= res_data[answer_source][47:40];
+    answer_data <= res_data[answer_source][31:0];
   end
 
   // RES CREDITS

@@ -2,6 +2,7 @@
 module merger_skid (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,   // scan_en or test_mode
   // FROM THE MERGER
   input  logic        in_valid,
   output logic        in_ready,
@@ -48,10 +49,19 @@ module merger_skid (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~out_free & in_take) begin
-      skid_data <= in_data;
-    end
+  // The skid register loads on every take and is read only when the output register
+  // was full at the take. Its gate then needs no evt_ready, which arrives late.
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (in_take),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -37,19 +37,46 @@ module top_merger_tb;
   logic [31:0]      answer_data;
   logic             count_drop_event;
 
+  // The reset and the classifier model are driven from tasks that resume on the
+  // clock edge. Their outputs reach the merger 1 ps later, because Verilator runs
+  // such a task before the gated clocks rise in the same time step, and the gated
+  // registers would take the new values while their gates took the old ones.
+  logic        rst_n_late;
+  logic        begin_late;
+  logic [15:0] begin_number_late;
+  logic        begin_admit_late;
+  logic        local_valid_late;
+  logic [63:0] local_data_late;
+  logic        dispatch_late;
+  logic        end_late;
+  logic [4:0]  end_flags_late;
+  logic [15:0] end_clusters_late;
+
+  assign #1ps rst_n_late = rst_n;
+  assign #1ps begin_late = frame_begin;
+  assign #1ps begin_number_late = frame_begin_number;
+  assign #1ps begin_admit_late = frame_begin_admit;
+  assign #1ps local_valid_late = local_valid;
+  assign #1ps local_data_late = local_data;
+  assign #1ps dispatch_late = dispatch;
+  assign #1ps end_late = frame_end;
+  assign #1ps end_flags_late = frame_end_flags;
+  assign #1ps end_clusters_late = frame_end_clusters;
+
   merger u_merger (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n_late),
     .settled            (1'b1),
-    .frame_begin        (frame_begin),
-    .frame_begin_number (frame_begin_number),
-    .frame_begin_admit  (frame_begin_admit),
-    .local_valid        (local_valid),
-    .local_data         (local_data),
-    .dispatch           (dispatch),
-    .frame_end          (frame_end),
-    .frame_end_flags    (frame_end_flags),
-    .frame_end_clusters (frame_end_clusters),
+    .test_enable        (1'b0),
+    .frame_begin        (begin_late),
+    .frame_begin_number (begin_number_late),
+    .frame_begin_admit  (begin_admit_late),
+    .local_valid        (local_valid_late),
+    .local_data         (local_data_late),
+    .dispatch           (dispatch_late),
+    .frame_end          (end_late),
+    .frame_end_flags    (end_flags_late),
+    .frame_end_clusters (end_clusters_late),
     .out_frame          (out_frame),
     .result_done        (result_done),
     .res_valid          (res_valid),
@@ -66,14 +93,15 @@ module top_merger_tb;
   );
 
   merger_skid u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (merged_valid),
-    .in_ready  (merged_ready),
-    .in_data   (merged_data),
-    .evt_valid (evt_valid),
-    .evt_ready (evt_ready),
-    .evt_data  (evt_data)
+    .clk         (clk),
+    .rst_n       (rst_n_late),
+    .test_enable (1'b0),
+    .in_valid    (merged_valid),
+    .in_ready    (merged_ready),
+    .in_data     (merged_data),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .evt_data    (evt_data)
   );
 
   // SCOREBOARD
@@ -215,8 +243,8 @@ module top_merger_tb;
           drops_total++;
         end
       end
-      drop_watch <= local_valid;
-      drop_watch_id <= int'(local_data[23:6]);
+      drop_watch <= local_valid_late;
+      drop_watch_id <= int'(local_data_late[23:6]);
 
       // output
       if (evt_valid && evt_ready) begin
