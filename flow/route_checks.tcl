@@ -53,6 +53,7 @@ if {[info exists ::env(CHECK_SDC)]} {
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 puts $report "level $level mode $mode"
 
 # UNCONSTRAINED ENDPOINTS
@@ -61,7 +62,52 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set stream [open $setup_file]
 set lines [lsearch -all -inline -not [split [read $stream] "\n"] {}]
 close $stream
-verdict constraints/$mode [expr {[llength $lines] == 0}] "[llength $lines] lines from check_setup, in [file tail $setup_file]"
+
+# An input port that drives nothing is listed as an endpoint. It passes only
+# when the level's sign-off configuration allows it as an unread input, and
+# then no other line may remain for the count.
+set allowed {}
+set stream [open $::env(PROJECT)/signoff/$level.toml]
+set toml [read $stream]
+close $stream
+foreach {- names} [regexp -all -inline {what = "unread_input"\s*\nnames = \[([^\n]*)\]\s*\n} $toml] {
+  foreach name [regexp -all -inline {"[^"]*"} $names] {
+    lappend allowed [string trim $name {"}]
+  }
+}
+set unread {}
+set bounded {}
+set kept {}
+foreach line $lines {
+  set name [string trim $line]
+  set port [$block findBTerm $name]
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+    continue
+  }
+  if {$name in $allowed && $port ne "NULL" && [$port getIoType] eq "INPUT" &&
+      ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+    lappend unread $name
+    continue
+  }
+  # A macro pin without a check in its timing view is listed too, even where a
+  # set_max_delay ends on it; it passes when that bound gives a finite slack.
+  set pins [get_pins -quiet $name]
+  if {$port eq "NULL" && [llength $pins] == 1} {
+    set ends [find_timing_paths -to $pins -path_delay max]
+    if {[llength $ends] > 0 && [string is double -strict [get_property [lindex $ends 0] slack]]} {
+      lappend bounded $name
+      continue
+    }
+  }
+  lappend kept $line
+}
+if {[llength $unread] > 0} {
+  puts $report "unread inputs, allowed by the sign-off configuration: $unread"
+}
+if {[llength $bounded] > 0} {
+  puts $report "macro pins bounded by set_max_delay: $bounded"
+}
+verdict constraints/$mode [expr {[llength $kept] == 0}] "[llength $kept] lines from check_setup besides [llength $unread] allowed unread inputs and [llength $bounded] bounded macro pins, in [file tail $setup_file]"
 
 # The layout checks below do not depend on the mode, so only the functional
 # session makes them.
@@ -77,7 +123,6 @@ if {$mode ne "func"} {
 # MACROS AND PLACEMENT
 set placement_ok [expr {![catch {check_placement -verbose} message]}]
 verdict placement $placement_ok [expr {$placement_ok ? "check_placement clean" : $message}]
-set block [ord::get_db_block]
 set outside {}
 set die [$block getDieArea]
 foreach instance [$block getInsts] {
