@@ -7,14 +7,16 @@ source $::env(BUILD)/kit/long_life.tcl
 set_global_routing_layer_adjustment Metal2-Metal5 0
 
 # CLOCK TRUNK
-# Nets of the clock network that reach no register or macro clock pin form the
-# trunk. They take Metal4 and Metal5 at twice the minimum width and spacing of
-# the technology LEF; the leaves keep the default rule.
+# Nets of the clock network that reach no register, macro clock pin or clock
+# gate form the trunk. They take Metal4 and Metal5 at twice the minimum width
+# and spacing of the technology LEF; the leaves keep the default rule. A clock
+# gate ends the trunk because its registers sit in one group, so its own small
+# tree is a leaf branch; on the trunk rule, every gate's tree doubled its tracks.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 create_ndr -name clock_trunk -width $::trunk_widths -spacing $::trunk_spacings
 
 proc clock_cell {master} {
-  return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [$master getName]]
+  return [regexp {^sg13g2_(buf|inv)_} [$master getName]]
 }
 
 proc trunk_nets {port_name} {

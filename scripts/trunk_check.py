@@ -65,7 +65,8 @@ def sequential_cells(path):
     for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M):
         end = text.find("\n  cell", match.end())
         body = text[match.end():end if end > 0 else len(text)]
-        if re.search(r"^\s*(ff|latch)\s*\(", body, re.M) and "clock_gating_integrated_cell" not in body:
+        # A clock gate ends the trunk like a register.
+        if re.search(r"^\s*(ff|latch)\s*\(", body, re.M) or "clock_gating_integrated_cell" in body:
             cells.add(match.group(1))
     return cells
 
