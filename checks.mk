@@ -157,6 +157,24 @@ test-checks:
 		$(firstword $(wildcard $(CHECK_TEST_CURRENTS)/ir/VSS.current.csv) missing_currents) $(CHECK_TEST)/ir/VSS.current.csv
 	@$(call expect_fail,$(call current_run,--level clf_fitter $(CHECK_TEST) $(CHECK_FITTER_DEF)),current_high,MISS clf_fitter: VSS on Metal5 carries)
 	@$(call expect_fail,$(PYTHON) scripts/current_density.py --tech-lef $(TECH_LEF) --level clf_fitter $(CHECK_TEST_CURRENTS) $(CHECK_FITTER_DEF),current_unmatched,MISS clf_fitter: [0-9]+ segments of V.. lie on no grid shape)
+	@mkdir -p $(CHECK_TEST)/via_far/ir $(CHECK_TEST)/via_off/ir
+	@$(PYTHON) -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+		index = next(i for i, row in enumerate(rows) if i and row[0] == "Metal5" and row[3] == "TopMetal1" and row[1:3] == row[4:6]); \
+		x, y = float(rows[index][1]), float(rows[index][2]); \
+		rows[index][1:3], rows[index][4:6] = ["%.4f" % (x + 12), "%.4f" % y], ["%.4f" % x, "%.4f" % (y + 12)]; \
+		csv.writer(open(sys.argv[2] + "/via_far/ir/VSS.current.csv", "w", newline="")).writerows(rows); \
+		rows[index][1:3], rows[index][4:6] = ["%.4f" % x, "%.4f" % (y + 5)], ["%.4f" % (x + 5), "%.4f" % y]; \
+		csv.writer(open(sys.argv[2] + "/via_off/ir/VSS.current.csv", "w", newline="")).writerows(rows)' \
+		$(firstword $(wildcard $(CHECK_TEST_CURRENTS)/ir/VSS.current.csv) missing_currents) $(CHECK_TEST)
+	@$(call expect_fail,$(call current_run,--level clf_fitter $(CHECK_TEST)/via_far $(CHECK_FITTER_DEF)),current_via_far,MISS clf_fitter: 1 segments of VSS lie on no grid shape or via)
+	@$(call expect_fail,$(call current_run,--level clf_fitter $(CHECK_TEST)/via_off $(CHECK_FITTER_DEF)),current_via_off,MISS clf_fitter: 1 segments of VSS lie on no grid shape or via)
+	@mkdir -p $(CHECK_TEST)/split/ir
+	@$(PYTHON) -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+		index = next(i for i, row in enumerate(rows) if i and row[0] == "Metal4" and row[3] == "Metal5" and rows[i + 1][:4] == row[:4]); \
+		rows[index][6] = rows[index + 1][6] = "0.0042"; \
+		csv.writer(open(sys.argv[2], "w", newline="")).writerows(rows)' \
+		$(firstword $(wildcard $(CHECK_TEST_CURRENTS)/ir/VSS.current.csv) missing_currents) $(CHECK_TEST)/split/ir/VSS.current.csv
+	@$(call expect_fail,$(call current_run,--level clf_fitter $(CHECK_TEST)/split $(CHECK_FITTER_DEF)),current_split,MISS clf_fitter: VSS on Via4 carries)
 	@$(call expect_fail,$(call outline_run,--max-channel 30),outline_channel,MISS clf_top: the channel between u_fitter0 and u_fitter1 is 40.00 um)
 	@cp $(CHECK_TEST_FITTER_LEVEL)/routed_summary.txt $(CHECK_TEST_FITTER_LEVEL)/routed_fast_summary.txt $(CHECK_TEST)/level/
 	@sed -i 's/^setup_wns_ns .*/setup_wns_ns -0.120/' $(CHECK_TEST)/level/routed_summary.txt

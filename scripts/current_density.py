@@ -2,12 +2,14 @@
 import argparse
 import csv
 import glob
+import math
 import os
 import re
 import sys
 
 CURRENT_SHARE = 0.5
 BUCKET_UM = 20.0
+NODE_SHIFT_UM = 10.0
 FLIPS = {"N": (False, False), "FS": (False, True), "FN": (True, False), "S": (True, True)}
 
 misses = []
@@ -85,8 +87,9 @@ def read_def(path, masters):
         rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", body)
         size = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", body)
         spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", body)
-        if layers and rowcol and size and spacing:
-            rows, columns = int(rowcol.group(1)), int(rowcol.group(2))
+        if layers and size and spacing:
+            # The DEF writer leaves out ROWCOL for a single cut.
+            rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
             width = (columns * int(size.group(1)) + (columns - 1) * int(spacing.group(1))) / units
             height = (rows * int(size.group(2)) + (rows - 1) * int(spacing.group(2))) / units
             vias[name] = (layers.group(1), rows * columns, max(width, height) / 2 + 0.5)
@@ -139,9 +142,12 @@ class Shapes:
             for by in range(int(rect[1] // BUCKET_UM), int(rect[3] // BUCKET_UM) + 1):
                 self.buckets.setdefault((bx, by), []).append((rect, kind))
 
+    def covering(self, x, y, slack=1e-3):
+        return [(rect, kind) for rect, kind in self.buckets.get((int(x // BUCKET_UM), int(y // BUCKET_UM)), [])
+                if rect[0] - slack <= x <= rect[2] + slack and rect[1] - slack <= y <= rect[3] + slack]
+
     def at(self, x, y, slack=1e-3):
-        found = [(rect, kind) for rect, kind in self.buckets.get((int(x // BUCKET_UM), int(y // BUCKET_UM)), [])
-                 if rect[0] - slack <= x <= rect[2] + slack and rect[1] - slack <= y <= rect[3] + slack]
+        found = self.covering(x, y, slack)
         return max(found, key=lambda item: item[0][4]) if found else None
 
 
@@ -166,6 +172,7 @@ def grid_of(net, shapes, macros, masters):
 
 def via_index(net, placed_vias, vias, cut_rects):
     index = {}
+    undefined = {}
     for via, x, y in placed_vias.get(net, []):
         if via in vias:
             cut, cuts, reach = vias[via]
@@ -173,10 +180,37 @@ def via_index(net, placed_vias, vias, cut_rects):
             cut, cuts = cut_rects[via]
             reach = 0.5
         else:
-            miss(f"via {via} of {net} has no definition")
+            undefined[via] = undefined.get(via, 0) + 1
             continue
         index.setdefault(cut, Shapes()).add((x - reach, y - reach, x + reach, y + reach, cuts), via)
+    for via, count in sorted(undefined.items()):
+        miss(f"via {via} of {net}, placed {count} times, has no definition the check can read")
     return index
+
+
+def find_via(cut, cut_index, grid, lower, x1, y1, upper, x2, y2):
+    """The via array that joins two nodes of the sign-off's grid."""
+    if cut not in cut_index:
+        return None
+    found = cut_index[cut].at(x1, y1) or cut_index[cut].at(x2, y2)
+    if found:
+        return found
+
+    # The sign-off may move each end of a via to a nearby node on that end's own
+    # shape, so the via is then found where the two shapes cross. It counts only
+    # when both shapes cover it and neither node is more than NODE_SHIFT_UM away.
+    for x, y in ((x1, y2), (x2, y1)):
+        found = cut_index[cut].at(x, y)
+        if not found:
+            continue
+        rect = found[0]
+        center = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+        if all(layer in grid and math.dist(node, center) <= NODE_SHIFT_UM and
+               any(shape[0] <= center[0] <= shape[2] and shape[1] <= center[1] <= shape[3]
+                   for shape, _ in grid[layer].covering(*node))
+               for layer, node in ((lower, (x1, y1)), (upper, (x2, y2)))):
+            return found
+    return None
 
 
 def check_level(level, run, def_path, limits, between, cut_rects, masters):
@@ -196,6 +230,16 @@ def check_level(level, run, def_path, limits, between, cut_rects, masters):
         unmatched = []
         cell_pins = [0, 0.0]
         rows = 0
+        judged = {"segments": 0, "vias": 0}
+        via_rows = 0
+        via_currents = {}
+
+        def judge(layer, density, unit, where, kind):
+            judged[kind] += 1
+            ratio = density / limits[layer]
+            if layer not in worst or ratio > worst[layer][0]:
+                worst[layer] = (ratio, density, unit, where)
+
         with open(path) as stream:
             reader = csv.reader(stream)
             header = next(reader, None)
@@ -225,21 +269,30 @@ def check_level(level, run, def_path, limits, between, cut_rects, masters):
                         else:
                             unmatched.append(f"{layer} ({x1:g}, {y1:g}) to ({x2:g}, {y2:g})")
                         continue
-                    density, unit, where = milliamperes / shape[0][4], "mA/um", shape[1]
                 else:
                     layer = between.get((lower, upper))
-                    shape = layer and layer in cut_index and (cut_index[layer].at(x1, y1) or cut_index[layer].at(x2, y2))
+                    shape = layer and find_via(layer, cut_index, grid, lower, x1, y1, upper, x2, y2)
                     if not shape:
-                        unmatched.append(f"{lower} to {upper} at ({x1:g}, {y1:g})")
+                        unmatched.append(f"{lower} to {upper} at ({x1:g}, {y1:g}) and ({x2:g}, {y2:g})")
                         continue
-                    density, unit, where = milliamperes / shape[0][4], "mA/cut", f"{shape[1]} of {shape[0][4]} cuts"
                 if layer not in limits:
                     unmatched.append(f"{layer} has no current limit")
                     continue
-                ratio = density / limits[layer]
-                if layer not in worst or ratio > worst[layer][0]:
-                    worst[layer] = (ratio, density, unit, f"({x1:g}, {y1:g}) {where}")
-        print(f"level {level} net {net} segments {rows}")
+                if lower == upper:
+                    judge(layer, milliamperes / shape[0][4], "mA/um", f"({x1:g}, {y1:g}) {shape[1]}", "segments")
+                    continue
+
+                # The sign-off can split one via array into parallel rows to different
+                # nodes, so the rows' currents are summed for each array.
+                via_rows += 1
+                key = (layer, shape[0])
+                via_currents[key] = (via_currents.get(key, (0.0, ""))[0] + milliamperes, shape[1])
+
+        for (layer, rect), (milliamperes, via) in via_currents.items():
+            where = f"({(rect[0] + rect[2]) / 2:g}, {(rect[1] + rect[3]) / 2:g}) {via} of {rect[4]} cuts"
+            judge(layer, milliamperes / rect[4], "mA/cut", where, "vias")
+        print(f"level {level} net {net} rows {rows}: judged {judged['segments']} segments and {judged['vias']} of"
+              f" {len(placed_vias.get(net, []))} placed vias ({via_rows} rows), unmatched {len(unmatched)}")
         if rows == 0:
             miss(f"{level}: {path} holds no segment")
         for layer, (ratio, density, unit, where) in sorted(worst.items(), key=lambda item: -item[1][0]):
