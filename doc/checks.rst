@@ -187,11 +187,14 @@ budgets (0.7 ns).
 Clock trunk
 -----------
 
-A trunk net is a clock net (``USE CLOCK`` in the DEF) that reaches no register
-and no macro. Registers are the cells with a flip-flop or latch in the slow
-Liberty, and macros are the SRAMs and, at the top, the partitions. So the
-top's trunk ends at the buffers that drive the partitions' clock pins, and the
-partition's starts at its own ``clk`` port. ``pclk``'s tree is included.
+A trunk net is a clock net (``USE CLOCK`` in the DEF) that reaches no register,
+no clock gate and no macro. Registers are the cells with a flip-flop or latch
+in the slow Liberty, clock gates are its integrated clock-gating cells, and
+macros are the SRAMs and, at the top, the partitions. So the top's trunk ends at
+the buffers that drive the partitions' clock pins and at the clock gates, and
+the partition's starts at its own ``clk`` port. ``pclk``'s tree is included. A
+gate's own tree below it is a leaf branch, since the gate's registers sit in
+one group.
 
 For every trunk net the check reads from the final DEF:
 
@@ -260,6 +263,15 @@ array at that place. Each figure is compared with half of the layer's
 example 0.5 mA/um on Metal1, 0.2 mA a cut on Via1 to Via4). It reports the
 worst ratio for each layer, net and level.
 
+Two habits of the sign-off's current files are allowed for. It can write one
+via array as two or three parallel rows to different nodes, so the rows of
+each array are summed before the array is judged. It can also move each end of
+a via to a nearby node on that end's own strap, so a via row whose ends lie on
+no via is matched to the via where the two straps cross, provided both straps
+cover it and neither end lies more than 10 um from it. In the top's run of
+commit 7a7566f that applied to 339 rows, moved by at most about 5 um. A DEF via
+without ``ROWCOL`` has one cut.
+
 A row that lies on no grid shape fails the check, except on Metal1 inside
 standard cells, where the supply pins are the cells' own and not part of the
 grid. Their count and largest current are printed and not judged. A missing
@@ -292,11 +304,38 @@ From the partition's run (39.5 mW at its workload):
      - 0.0052 mA a cut
      - 0.026
 
+From the top's run of the same commit, every via placed in the DEF is judged
+(46,804 for ``VDD`` and 45,487 for ``VSS``), and no row is left unmatched:
+
+.. list-table:: Worst current density, ``clf_top``
+   :header-rows: 1
+
+   * - net
+     - layer
+     - ratio to the limit
+   * - ``VDD``
+     - Metal1
+     - 0.189
+   * - ``VSS``
+     - Metal1
+     - 0.258
+   * - ``VDD``
+     - TopVia2 over ``u_fitter0``
+     - 0.035
+   * - ``VSS``
+     - Via1 to Via4
+     - 0.035
+
 Not covered:
 
 - Sign-off feeds a level over all its top-layer pin shapes, so the partition's
-  TopMetal1 straps carry no current in its own run. They are judged only in
-  the top's run, which has not been made yet.
+  TopMetal1 straps carry no current in its own run. They are judged in the
+  top's run.
+- Parallel rows within one strap (the sign-off writes some Metal5 straps at two
+  y positions) are judged one by one against the strap's full width, not summed.
+  Metal5 is at 0.003 of its limit.
+- A Metal1 row on no grid shape is counted as a standard cell's own pin, so a
+  Metal1 grid shape missing from the DEF would go unjudged in the same way.
 - The figures hold at the workload's activity. A probe with the timer's default
   activity (114 mW for the partition) put a Metal1 rail at 0.99 of the limit,
   so the rails are the first to go if the activity is much higher.
@@ -383,6 +422,15 @@ only when the check exits non-zero and prints the expected line.
    * - current density
      - the SRAMs' supply pins left out
      - ``1680 segments of VDD lie on no grid shape or via``
+   * - current density
+     - both ends of one TopVia1 row moved 12 um along their straps
+     - ``1 segments of VSS lie on no grid shape or via``
+   * - current density
+     - both ends of one TopVia1 row moved 5 um off their straps
+     - ``1 segments of VSS lie on no grid shape or via``
+   * - current density
+     - both rows of one split Via4 array at 4.2 mA, each alone under the limit
+     - ``VSS on Via4 carries``
    * - outline
      - a channel limit of 30 um
      - ``the channel between u_fitter0 and u_fitter1 is 40.00 um``
@@ -408,7 +456,12 @@ partition goes on to its views, which the top's floorplan needs) and then runs
 It fails on:
 
 - an unconstrained endpoint, a clock pin without a clock, a combinational loop
-  or a generated clock without its master (``check_setup -verbose``);
+  or a generated clock without its master (``check_setup -verbose``). Two
+  kinds of line in that list pass, and the log names them: an input port that
+  drives nothing, only when the level's sign-off configuration allows it as an
+  unread input (``apb_paddr[1:0]`` at the top), and a macro pin that has no
+  check in its timing view but ends a ``set_max_delay`` with a finite slack
+  (the partitions' ``rst_n`` pins at the top);
 - a name in the constraints that matches nothing (the timer's warnings while
   the constraints are read);
 - a cell or macro that ``check_placement`` rejects, or a macro that is not

@@ -192,8 +192,9 @@ purpose (a skew limit of 0 for the tree builder), which also keeps the later
 timing repair from moving sinks. With a limit of 0.3 ns the repair had clocked
 the SRAMs 0.7 ns ahead of the flops.
 
-The trunk is every net of the clock network that reaches no register or macro
-clock pin. Before global routing it gets a rule of twice the minimum width and
+The trunk is every net of the clock network that reaches no register, clock
+gate or macro clock pin. A clock gate ends the trunk because its registers sit
+in one group, so the small tree below it is a leaf branch. Before global routing it gets a rule of twice the minimum width and
 spacing of Metal4 and Metal5, which ``scripts/kit_limits.py`` reads from the
 technology LEF at build time (0.40 um wide, 0.42 um apart), and the router keeps
 clock nets without sinks on Metal4 and Metal5. The SRAMs' obstructions cover

@@ -62,13 +62,16 @@ def macro_sizes(paths):
 def sequential_cells(path):
     text = open(path).read()
     cells = set()
+    gates = set()
     for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M):
         end = text.find("\n  cell", match.end())
         body = text[match.end():end if end > 0 else len(text)]
         # A clock gate ends the trunk like a register.
+        if "clock_gating_integrated_cell" in body:
+            gates.add(match.group(1))
         if re.search(r"^\s*(ff|latch)\s*\(", body, re.M) or "clock_gating_integrated_cell" in body:
             cells.add(match.group(1))
-    return cells
+    return cells, gates
 
 
 # DEF
@@ -285,7 +288,7 @@ def distance(point, box):
     return max(box[0] - point[0], point[0] - box[2], box[1] - point[1], point[1] - box[3], 0.0)
 
 
-def check(level, path, limits, widths, pads, sizes, cells, sequential, sram_pattern, report):
+def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sram_pattern, report):
     design = read_def(path)
     components = design["components"]
     srams = {name: footprint(master, place, sizes) for name, (master, place) in components.items()
@@ -308,9 +311,27 @@ def check(level, path, limits, widths, pads, sizes, cells, sequential, sram_patt
                 places.append(footprint(master, place, cells if master in cells else sizes))
         return places
 
-    trunk = {name: net for name, net in design["nets"].items() if not any(is_sink(owner) for owner, _ in net["terms"])}
+    # GATED BRANCHES
+    # Every net below a clock gate's output, through buffers and inverters, is a
+    # leaf branch and not trunk.
+    net_of = {(owner, pin): name for name, net in design["nets"].items() for owner, pin in net["terms"]}
+    todo = [net_of[(owner, "GCLK")] for owner, (master, _) in components.items()
+            if master in gates and (owner, "GCLK") in net_of]
+    branches = set()
+    while todo:
+        name = todo.pop()
+        if name in branches:
+            continue
+        branches.add(name)
+        for owner, pin in design["nets"][name]["terms"]:
+            if owner != "PIN" and pin == "A" and re.match(r"sg13g2_(buf|inv)_", components[owner][0]):
+                todo += [net_of[(owner, output)] for output in ("X", "Y") if (owner, output) in net_of]
+
+    trunk = {name: net for name, net in design["nets"].items()
+             if name not in branches and not any(is_sink(owner) for owner, _ in net["terms"])}
     print(f"level {level}")
     print(f"clock_nets {len(design['nets'])}")
+    print(f"gated_branch_nets {len(branches)}")
     print(f"trunk_nets {len(trunk)}")
     if not trunk:
         miss(f"{level}: no trunk net found among {len(design['nets'])} clock nets")
@@ -401,7 +422,7 @@ def main():
             sys.exit(f"trunk_check: no width or spacing for {layer} in {args.tech_lef}")
         limits[layer] = (TRUNK_FACTOR * rules[layer][0], TRUNK_FACTOR * rules[layer][1])
         print(f"limit {layer} width_um {limits[layer][0]:.3f} spacing_um {limits[layer][1]:.3f}")
-    sequential = sequential_cells(args.liberty)
+    sequential, gates = sequential_cells(args.liberty)
     if not sequential:
         sys.exit(f"trunk_check: no register found in {args.liberty}")
     sizes = macro_sizes(args.macro_lef)
@@ -411,7 +432,7 @@ def main():
     report = open(args.report or os.devnull, "w")
     report.write("level\tnet\trule\twidth/spacing by layer (um)\twire by layer (um)\tleast spacing (um)\tnearest net\n")
     for level, path in args.level:
-        check(level, path, limits, widths, pads, sizes, cells, sequential, args.sram, report)
+        check(level, path, limits, widths, pads, sizes, cells, sequential, gates, args.sram, report)
     report.close()
     if misses:
         print(f"TRUNK CHECK FAILED: {len(misses)} misses")
