@@ -195,8 +195,14 @@ added. Flagged pixels of the box that are not connected to the first pixel
 belong to other clusters and are left out.
 
 The members are then packed in raster order, one entry a cycle, two entries to
-a flit. The header carries the record's count n, and exactly ceil(n/2) pixel
-flits follow it:
+a flit. The column of the member being sent is held in a register
+(``pick_column``), and the members of its row that follow it in a second one
+(``row_rest``). Each step takes the lowest member of ``row_rest``, or of the
+next row once the row is used up. The value and column of an entry are
+therefore selected from flops, and the search for the lowest member runs only
+between these registers. This adds no cycle, because the pick of row 0 is
+loaded in every fill cycle and is ready when the pack starts. The header carries the record's count n, and
+exactly ceil(n/2) pixel flits follow it:
 
 * If the fill finds more than n members, the first n in raster order are sent.
 * If it finds fewer, the list is completed with pad entries that are all zero
@@ -384,6 +390,100 @@ it. The behaviour chosen is:
 * ``hold`` drops a fit that is classified while it is 1, as well as one that
   reaches the hand-off while it is 1.
 
+Clock gates
+-----------
+
+Register groups of eight bits or more that share one load enable are clocked
+through their own ``clock_gate`` instead of a load multiplexer on every bit.
+The gates take ``test_enable`` from the top (``scan_en`` or ``test_mode``), so
+they are transparent in test. Every enable comes from flops through a few
+gates, because a gate's enable must arrive about 1 ns before a data pin's.
+
+The window has one gate for every pair column and fetch pass, 26 in all. A read
+cycle of the first pass returns one pair column of rows 0 to 3, one row from
+each bank, and a read of the second pass the same column of rows 4 and 5, so
+each gate clocks every register that one read loads. Each gated group thus
+takes its data from all four banks, which matters for the floorplan: the gated
+clock branches that have to reach the registers beside the stripe buffer are
+26, not one per row and pair column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 44
+
+   * - registers
+     - bits
+     - gates
+     - enable
+   * - window, pair column of rows 0 to 3
+     - 104
+     - 13
+     - the first-pass read of that pair column returns
+   * - window, pair column of rows 4 and 5
+     - 52
+     - 13
+     - the second-pass read of that pair column returns
+   * - skid register
+     - 85
+     - 1
+     - the skid register is empty
+   * - window slot
+     - 79
+     - 1
+     - the slot is empty
+   * - ``local_data``
+     - 64
+     - 1
+     - a pair event or a local event
+   * - header flit
+     - 64
+     - 1
+     - the window is idle
+   * - cluster and configuration flit registers
+     - 64, 64
+     - 2
+     - a cluster flit, or a configuration flit, is sent
+   * - window geometry
+     - 70
+     - 1
+     - the window is idle
+   * - region
+     - 156
+     - 1
+     - the fill starts, and every fill cycle
+   * - pick and rest of the row
+     - 32
+     - 1
+     - every fill cycle, and every pack step
+   * - lower pixel entry of a flit
+     - 32
+     - 1
+     - an entry is taken into the lower half
+   * - pair values; pair unit fields, weights, divider, quotient
+     - 24; 49, 39, 38, 12
+     - 5
+     - the step of the window or pair unit that loads them
+   * - ``frame_begin_number``; ``frame_end_flags`` and ``frame_end_clusters``
+     - 16; 21
+     - 2
+     - ``frame_begin``; ``frame_end``
+
+That is 43 gates. Notes on the enables:
+
+* The skid register and the window slot load in every cycle in which they are
+  empty, which includes every cycle that fills them. Their contents are read
+  only while they are full, so only the window's read address while no read is
+  enabled differs from a load on the take alone. A load on the take would put
+  ``close_valid`` and the record decision on the enables.
+* The record stage keeps its load multiplexers. Its enable is the record
+  decision itself, which arrives too late for a gate.
+* Gates of registers that have a reset also open while ``rst_n`` is low, so
+  that these registers see clock edges in reset as the ungated ones do. The
+  reset is asynchronous, but a simulation that starts with ``rst_n`` already
+  low has no falling edge to apply it.
+* The control registers with a wide enable logic of their own (the frame's
+  cluster count, the credits and queue counts) keep their multiplexers.
+
 Verification
 ------------
 
@@ -396,9 +496,28 @@ and returns one for every flit unless stalled. Expected events, headers and
 pixel lists are computed from the interface rules, not from the RTL. The bench
 checks the credit rule flit by flit, checks the frame order of
 ``frame_begin``, local events, ``dispatch`` and ``frame_end``, and checks that
-every local event carries the number of the open frame. It passes in the
-simulator and in Verilator (built with default warnings and ``--assert``),
-prints ``PASS classifier_tb`` and finishes after about 3,900 clock cycles.
+every local event carries the number of the open frame. It prints ``PASS
+classifier_tb`` and finishes after about 4,000 clock cycles. Its file list is
+``tb/unit/classifier.f``, and the kit's cell model and primitives are given on
+the command line for the gating cell. The bench drives every input 1 ps after
+the clock edge, so that no gated register can see an input of the next cycle.
+
+With the clock gates and the pick register, the bench passes in the simulator
+with seeds 1 to 4, and in Verilator 5.046 (``--timing --assert --timescale
+1ns/1ps -Wno-SPECIFYIGN``, the last for the kit's specify blocks) with seeds 1
+to 3 and random register values at start. A build without the 1 ps delays
+passed in Verilator as well. The RTL of the previous revision (no gates, no
+pick register) also passes this bench, including the case added in frame 2.
+
+The RTL was also run in lockstep against the previous revision, outside the
+project, in a bench that drives both with the same random records, stripe
+words, credits, configuration flits, ``hold`` and result pulses, and compares
+every output in every cycle. Three runs of 200,000 cycles (seeds 1 to 3, about
+1,300 to 1,800 dispatches and 9,500 to 13,100 pixel flits each) showed no
+difference. The read address differs in cycles without a read enable, as
+described under Clock gates, and is compared only with its enable. Two
+modified copies (the window's pass gates opened for both passes, and the slot
+gate always open) made that bench fail.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +534,8 @@ prints ``PASS classifier_tb`` and finishes after about 3,900 clock cycles.
        cluster across all banks, a 25-pixel row (14 flits against 8 credits),
        odd window origins
    * - 2
-     - fill finds more members than the record's count, then fewer
+     - fill finds more members than the record's count, then fewer, then a
+       box whose third row the fill does not reach, so a row is skipped
    * - 3, 4
      - lost rule: beyond y_min + 7, at y_min + 7 after 120 cycles, early in
        y_min + 7, a writer already in the next frame
@@ -449,7 +569,11 @@ most one pending counter pulse, a hand-off only to an idle window, and the
 divisor and remainder bounds of the pair unit.
 
 Each of 29 modified copies of the design or bench was run against the bench of
-this revision once, in the build area, and each one failed. The modifications
+the revision before the clock gates once, in the build area, and each one
+failed. They were not run again on the gated RTL. A modification of the gated
+RTL that marks every row it moves to as holding a member passed the bench, because no
+case skipped a row. The third cluster of frame 2 was added for it, and the
+modification now fails with a wrong pad entry. The modifications
 were: lost limit one row later, age limit ignored, configuration flit inside a
 cluster, cluster flit on one credit, lowest index instead of fewest queued,
 ``hold`` ignored at hand-off, ``hold`` ignored at the record stage, queue never
@@ -491,8 +615,9 @@ made outside the sign-off flow, which runs the same bench.
      - pass
      - pass
 
-Lint is Verilator's ``--lint-only -Wall`` over the package and the three
-modules, clean apart from two waived classes. ``UNUSEDPARAM`` comes from
+Lint is Verilator's ``--lint-only -Wall`` over the package, the gate wrapper
+and the three modules, with the kit's cell model, and is clean apart from two
+waived classes in the project's files. ``UNUSEDPARAM`` comes from
 package parameters that the classifier does not use. ``SYNCASYNCNET`` comes from
 ``rst_n`` in the assertions' ``disable iff``.
 
@@ -573,3 +698,48 @@ Worst paths before buffering, after the change:
 Storing only the flags and reading the values again from the stripe buffer
 while packing would save most of the value bits, but it would keep the rows in
 use until the last pixel flit and so change the lost rule. It was not tried.
+
+Top with the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing of the top at the slow corner had -0.007 ns on the path from
+the window's row mask to the cluster flit register, 27 cells and about 7.1 ns
+of data. The path ran through the lowest-member search, the value select and
+the flit multiplexer in one cycle. With the pick register (see Flood fill and
+pixel flits) the search ends at a register, and the value select starts from
+one. We synthesized the whole top twice with the project's synthesis script,
+the slow library and 4 threads, once with the classifier of the previous
+revision and once with this one. Both runs read the same RTL of the other units,
+taken at one moment. Cells are counted without buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - previous revision
+     - clock gates and pick register
+   * - cells of the top, without buffers
+     - 59,223
+     - 53,263
+   * - clock gates of the top (of them in the classifier)
+     - 389 (0)
+     - 432 (43)
+   * - worst path into the cluster flit register
+     - +0.56 ns, from the row mask
+     - +2.63 ns, from the pick
+   * - pack loop, worst path
+     - -0.31 ns, row mask to row mask
+     - -0.05 ns, pick control to ``row_rest``
+   * - worst clock gate enable
+     - none
+     - +2.91 ns, record stage to the ``local_data`` gate
+
+The slacks are those of the synthesis report, by ideal clocks and with wires
+by fan-out alone, before any repair. Between runs of nearly the same logic the
+pack loop moved by up to 1 ns in this report, because synthesis builds the
+lowest-member search as a ripple chain where its own layout estimate allows
+it. The loop is therefore still the classifier's closest path in synthesis, and
+it was not timed after placement. The packing path kept at least 1.6 ns in every
+trial run of the change.
+

@@ -78,7 +78,12 @@ returns pixel 0 of the row just finished. In pair 127, ``u3`` is masked for the
 label choice but still carried. In row 0 all four are masked.
 
 Stage L reads ``eq[label]`` for ``u3`` only. The equivalence table is
-256 x 8 flip-flops, and ``eq[n]`` always holds the root of label n. When a
+256 x 8 flip-flops, ``pointed[n]``, and ``eq[n]`` always holds the root of
+label n: it is n itself while label n is a ROOT or CLOSING (see Label
+states), and ``pointed[n]`` otherwise. A label becomes a ROOT in the cycle in
+which its entry would be set to itself and becomes ABSORBED in the cycle in
+which its entry is rewritten, so a rewrite is the only write and always loads
+the surviving root. The entry of a FREE label is never used. When a
 valid pair has just moved into L, entry 127 holds what entry 126 held in the
 cycle before, so the root of ``u2`` is the ``u3`` root looked up in that
 cycle. After a bubble entry 127 is unchanged and the ``u2`` root of that
@@ -348,6 +353,115 @@ the macro and valid two cycles after ``rd_en``.
 All SRAM enables are gated by ``mem_enable``. SRAM contents are never trusted
 after reset: a new label's first write is a fresh flush, and every read is of
 a label that was written before in the same frame.
+
+Clock gates
+-----------
+
+The wide registers that load under one enable are clocked through the
+``clock_gate`` wrapper (the kit's gating cell, ``rtl/clock_gate.sv``) instead
+of a load multiplexer, as in the merger. The labeler has 305 gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - registers
+     - gates
+     - enable
+   * - equivalence table, one gate an entry (8 bits)
+     - 256
+     - ``merge1`` valid and the entry equal to ``merge1``'s absorbed root
+       (for a ROOT or CLOSING label: the label equal to it); the entry loads
+       ``merge1``'s surviving root
+   * - row buffer entries 3 to 127 (10 bits each), groups of eight entries
+     - 16
+     - ``s_valid``: the shift
+   * - row buffer entries 1 and 2
+     - 2
+     - ``s_valid``, or the placeholder write of a valid pair in K into that
+       entry (``b_valid`` and the count of valid pairs in L and S)
+   * - row buffer entry 0: valid bits; label
+     - 2
+     - ``s_valid`` or the write into entry 0; the write into entry 0
+   * - stage K registers that load with a valid pair (``run_*``,
+       ``carry_*``, ``merge_last``, 45 bits)
+     - 1
+     - ``b_valid``
+   * - close FIFO, one gate an entry (65 bits)
+     - 16
+     - a record or frame-end push at the write pointer; every entry takes
+       the same word
+   * - write history, one gate an entry (72 bits)
+     - 6
+     - the flush write from F (``f_flush_write``): the history shifts
+   * - delta (64 bits)
+     - 1
+     - a pair joined in F (``f_join``)
+   * - delta root and ``fresh`` (9 bits)
+     - 1
+     - a new delta starts in X
+   * - frame number and its started flag in stage X (17 bits)
+     - 1
+     - the first pair of a frame in X
+   * - frame-end count of the FIFO output (16 bits)
+     - 1
+     - a frame-end record popped
+   * - threshold, frame parity and started flag (14 bits)
+     - 1
+     - ``pix_sof`` with ``pix_valid``
+   * - row and pair counters and the in-frame flag (16 bits)
+     - 1
+     - a pair taken in stage S
+
+Every enable is made of registers a few gates deep; none passes through the
+label choice of stage K, whose result reaches D pins only. The loop's own
+registers ``merge1``, ``x_*``, ``next_label`` and the label states stay on the
+free-running clock. The gate of a register with a reset is also open while
+``rst_n`` is low, so that the register sees clock edges in reset as the
+others do. The frame parity of a label follows ``x_parity`` while the label is
+not CLOSING and holds it from the cycle in which the label becomes CLOSING,
+which leaves it a simple enable.
+
+``test_enable`` is ``scan_en | test_mode`` from the top; it opens every gate,
+so that scan shift and test capture clock every register.
+
+The bench drives the labeler's inputs 1 ps after the clock edge, since
+Verilator runs the bench's tasks before the gated clocks rise in the same
+time step.
+
+Left with a load multiplexer: ``next_label`` (its enable is the allocation of
+stage K), the 1-bit and small counters of the close and frame logic, and
+``run_root``, whose hold is part of the label choice.
+
+Figures of the gating revision, with the flow's synthesis script at the slow
+corner. The top counts logic cells without buffers, as the size check does;
+the labeler alone was synthesized with the SDC derates and the script's
+automatic gates left out, since at the top the tool places none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - run
+     - before
+     - after
+   * - top, synthesized with the merger gated and every other unit as
+       committed
+     - 66,545 cells
+     - 55,857 cells
+   * - labeler alone
+     - 40,220 cells, 7,039 registers
+     - 29,861 cells, 7,039 registers, 305 gates
+   * - latest arrival at a gate enable (OpenSTA, no wires): close FIFO entry,
+       through ``close_any``
+     - none
+     - 4.24 ns
+   * - label loop, into ``merge1_valid``
+     - 4.57 ns
+     - 4.56 ns
+   * - lookup, row buffer to ``l_root3``
+     - 2.82 ns
+     - 3.28 ns
 
 Checks
 ------

@@ -5,6 +5,7 @@ module classifier
   input  logic             clk,
   input  logic             rst_n,
   input  logic             settled,       // for assertions only
+  input  logic             test_enable,   // scan_en or test_mode
   // CLOSED CLUSTERS
   input  logic             close_valid,
   output logic             close_ready,
@@ -78,10 +79,23 @@ module classifier
     end
   end
 
+  // The skid register loads in every cycle in which it is empty, which includes
+  // every take, so its gate needs neither close_valid nor the decision. The record
+  // stage keeps its load multiplexers, because record_done comes too late for a gate.
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= close_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      skid <= close_data;
-    end
     if (record_load) begin
       record <= skid_valid ? skid : close_data;
     end
@@ -247,19 +261,28 @@ module classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_take) begin
-      slot.pair <= class_pair;
-      slot.frame <= record.frame[5:0];
-      slot.number <= frame_clusters[7:0];
-      slot.x_min <= record.x_min;
-      slot.x_max <= record.x_max;
-      slot.y_min <= record.y_min;
-      slot.y_max <= record.y_max;
-      slot.x_first <= record.x_first;
-      slot.charge <= record.charge;
-      slot.count <= record.count;
-    end
+  // Like the skid register, the slot loads in every cycle in which it is empty.
+  // Only the window's read address, while no read is enabled, sees the difference.
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (!slot_valid),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot.pair <= class_pair;
+    slot.frame <= record.frame[5:0];
+    slot.number <= frame_clusters[7:0];
+    slot.x_min <= record.x_min;
+    slot.x_max <= record.x_max;
+    slot.y_min <= record.y_min;
+    slot.y_max <= record.y_max;
+    slot.x_first <= record.x_first;
+    slot.charge <= record.charge;
+    slot.count <= record.count;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -302,11 +325,8 @@ module classifier
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_begin <= 1'b0;
-      frame_begin_number <= '0;
       frame_begin_admit <= 1'b0;
       frame_end <= 1'b0;
-      frame_end_flags <= '0;
-      frame_end_clusters <= '0;
       dispatch <= 1'b0;
       count_cluster <= 1'b0;
       count_fit <= 1'b0;
@@ -318,18 +338,9 @@ module classifier
     end else begin
       frame_begin <= begin_now;
       if (begin_now) begin
-        frame_begin_number <= record.frame;
         frame_begin_admit <= (frame_distance <= 16'd1);
       end
       frame_end <= end_now;
-      if (end_now) begin
-        frame_end_flags[4] <= !frame_admit;
-        frame_end_flags[3] <= !frame_admit || frame_incomplete || record.incomplete;
-        frame_end_flags[2] <= record.label_miss;
-        frame_end_flags[1] <= record.long_frame;
-        frame_end_flags[0] <= record.short_frame;
-        frame_end_clusters <= frame_clusters;
-      end
       dispatch <= fit_now;
       count_cluster <= cluster_now && record_done;
       count_fit <= fit_now;
@@ -338,6 +349,48 @@ module classifier
       lost_pending <= (lost_pulses >= 2'd2);
       count_drop_fit <= (drop_fit_pulses != 2'd0);
       drop_fit_pending <= (drop_fit_pulses >= 2'd2);
+    end
+  end
+
+  // Gates of registers with a reset also open while rst_n is low, so that these
+  // registers see clock edges in reset as the ungated ones do. A simulation that
+  // starts with rst_n already low has no falling edge to reset them otherwise.
+  logic begin_clk;
+  logic end_clk;
+
+  clock_gate u_begin_gate (
+    .clk         (clk),
+    .enable      (begin_now || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (begin_clk)
+  );
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_now || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge begin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_begin_number <= '0;
+    end else begin
+      frame_begin_number <= record.frame;
+    end
+  end
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_end_flags <= '0;
+      frame_end_clusters <= '0;
+    end else begin
+      frame_end_flags[4] <= !frame_admit;
+      frame_end_flags[3] <= !frame_admit || frame_incomplete || record.incomplete;
+      frame_end_flags[2] <= record.label_miss;
+      frame_end_flags[1] <= record.long_frame;
+      frame_end_flags[0] <= record.short_frame;
+      frame_end_clusters <= frame_clusters;
     end
   end
 
@@ -364,12 +417,17 @@ module classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_event_valid) begin
-      local_data <= pair_event_data;
-    end else if (local_now) begin
-      local_data <= record_event;
-    end
+  logic local_clk;
+
+  clock_gate u_local_gate (
+    .clk         (clk),
+    .enable      (pair_event_valid || local_now),
+    .test_enable (test_enable),
+    .gated_clk   (local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
+    local_data <= pair_event_valid ? pair_event_data : record_event;
   end
 
   // WINDOW AND PAIR UNITS
@@ -384,6 +442,7 @@ module classifier
     .clk               (clk),
     .rst_n             (rst_n),
     .settled           (settled),
+    .test_enable       (test_enable),
     .start             (pair_now || fit_now),
     .start_pair        (slot.pair),
     .x_min             (slot.x_min),
@@ -409,6 +468,7 @@ module classifier
     .clk          (clk),
     .rst_n        (rst_n),
     .settled      (settled),
+    .test_enable  (test_enable),
     .start        (pair_now),
     .frame        (slot.frame),
     .x_min        (slot.x_min),
@@ -447,11 +507,18 @@ module classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!window_busy) begin
-      header_flit <= {FLIT_HEADER, slot.frame, slot.number, slot.count[4:0], slot.x_min, slot.y_min,
-                      3'(slot.y_max - slot.y_min), 5'(slot.x_max - slot.x_min), 19'b0};
-    end
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (!window_busy),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_flit <= {FLIT_HEADER, slot.frame, slot.number, slot.count[4:0], slot.x_min, slot.y_min,
+                    3'(slot.y_max - slot.y_min), 5'(slot.x_max - slot.x_min), 19'b0};
   end
 
   assign flit_ready = !header_pending && (credit[send_link] >= 4'd2);
@@ -488,13 +555,29 @@ module classifier
   logic [63:0] config_out;
   logic [3:0]  out_is_config;
 
-  always_ff @(posedge clk) begin
-    if (|cluster_send) begin
-      cluster_out <= header_pending ? header_flit : flit_data;
-    end
-    if (cfg_ready) begin
-      config_out <= cfg_flit;
-    end
+  logic cluster_out_clk;
+  logic config_out_clk;
+
+  clock_gate u_cluster_out_gate (
+    .clk         (clk),
+    .enable      (|cluster_send),
+    .test_enable (test_enable),
+    .gated_clk   (cluster_out_clk)
+  );
+
+  clock_gate u_config_out_gate (
+    .clk         (clk),
+    .enable      (cfg_ready),
+    .test_enable (test_enable),
+    .gated_clk   (config_out_clk)
+  );
+
+  always_ff @(posedge cluster_out_clk) begin
+    cluster_out <= header_pending ? header_flit : flit_data;
+  end
+
+  always_ff @(posedge config_out_clk) begin
+    config_out <= cfg_flit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

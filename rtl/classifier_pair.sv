@@ -5,6 +5,7 @@ module classifier_pair
   input  logic              clk,
   input  logic              rst_n,
   input  logic              settled,       // for assertions only
+  input  logic              test_enable,   // scan_en or test_mode
   // START
   input  logic              start,
   input  logic [5:0]        frame,
@@ -48,7 +49,19 @@ module classifier_pair
 
   assign second_x = (x_first == x_min) ? x_max : x_min;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of registers with a reset also open while rst_n is low, so that these
+  // registers see clock edges in reset as the ungated ones do. A simulation that
+  // starts with rst_n already low has no falling edge to reset them otherwise.
+  logic fields_clk;
+
+  clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      ((state == IDLE) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_frame <= '0;
       base_x <= '0;
@@ -58,7 +71,7 @@ module classifier_pair
       first_right <= 1'b0;
       second_right <= 1'b0;
       second_below <= 1'b0;
-    end else if (state == IDLE) begin
+    end else begin
       event_frame <= frame;
       base_x <= x_min;
       base_y <= y_min;
@@ -77,12 +90,19 @@ module classifier_pair
   logic [12:0] weight_x;
   logic [12:0] weight_y;
 
-  always_ff @(posedge clk) begin
-    if ((state == WAIT) && value_valid) begin
-      sum <= {1'b0, first_value} + {1'b0, second_value};
-      weight_x <= (first_right ? {1'b0, first_value} : 13'd0) + (second_right ? {1'b0, second_value} : 13'd0);
-      weight_y <= second_below ? {1'b0, second_value} : 13'd0;
-    end
+  logic weights_clk;
+
+  clock_gate u_weights_gate (
+    .clk         (clk),
+    .enable      ((state == WAIT) && value_valid),
+    .test_enable (test_enable),
+    .gated_clk   (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
+    sum <= {1'b0, first_value} + {1'b0, second_value};
+    weight_x <= (first_right ? {1'b0, first_value} : 13'd0) + (second_right ? {1'b0, second_value} : 13'd0);
+    weight_y <= second_below ? {1'b0, second_value} : 13'd0;
   end
 
   // DIVIDE
@@ -109,15 +129,55 @@ module classifier_pair
   assign trial_x = {1'b0, shifted_x} - {2'b0, sum};
   assign trial_y = {1'b0, shifted_y} - {2'b0, sum};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic divide_clk;
+  logic quotient_clk;
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      ((state == LOAD) || (state == DIVIDE) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (divide_clk)
+  );
+
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      ((state == DIVIDE) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       remainder_x <= '0;
       remainder_y <= '0;
       low_x <= '0;
       low_y <= '0;
+    end else if (state == LOAD) begin
+      remainder_x <= numerator_x[18:6];
+      remainder_y <= numerator_y[18:6];
+      low_x <= numerator_x[5:0];
+      low_y <= numerator_y[5:0];
+    end else begin
+      remainder_x <= trial_x[14] ? shifted_x[12:0] : trial_x[12:0];
+      remainder_y <= trial_y[14] ? shifted_y[12:0] : trial_y[12:0];
+      low_x <= {low_x[4:0], 1'b0};
+      low_y <= {low_y[4:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge quotient_clk or negedge rst_n) begin
+    if (!rst_n) begin
       quotient_x <= '0;
       quotient_y <= '0;
+    end else begin
+      quotient_x <= {quotient_x[4:0], !trial_x[14]};
+      quotient_y <= {quotient_y[4:0], !trial_y[14]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       step <= '0;
     end else begin
       case (state)
@@ -133,19 +193,9 @@ module classifier_pair
         end
         LOAD: begin
           state <= DIVIDE;
-          remainder_x <= numerator_x[18:6];
-          remainder_y <= numerator_y[18:6];
-          low_x <= numerator_x[5:0];
-          low_y <= numerator_y[5:0];
           step <= '0;
         end
         DIVIDE: begin
-          remainder_x <= trial_x[14] ? shifted_x[12:0] : trial_x[12:0];
-          remainder_y <= trial_y[14] ? shifted_y[12:0] : trial_y[12:0];
-          low_x <= {low_x[4:0], 1'b0};
-          low_y <= {low_y[4:0], 1'b0};
-          quotient_x <= {quotient_x[4:0], !trial_x[14]};
-          quotient_y <= {quotient_y[4:0], !trial_y[14]};
           step <= step + 3'd1;
           if (step == 3'd5) begin
             state <= IDLE;

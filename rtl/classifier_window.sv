@@ -5,6 +5,7 @@ module classifier_window
   input  logic             clk,
   input  logic             rst_n,
   input  logic             settled,       // for assertions only
+  input  logic             test_enable,   // scan_en or test_mode
   // START
   input  logic             start,
   input  logic             start_pair,        // fetch two pixels only, no fill
@@ -51,6 +52,7 @@ module classifier_window
   logic [3:0]         pair_last;        // pair columns in the window minus one
   logic [2:0]         height_m1;
   logic [2:0]         y_low;            // y_min mod 8 sets bank and half of every row
+  logic [3:0][1:0]    row_bank;         // bank of rows k and k + 4
   logic [COLUMNS-1:0] column_mask;
   logic [4:0]         column_low;
   logic [4:0]         seed_column;
@@ -71,25 +73,41 @@ module classifier_window
   assign second_x = (x_first == x_min) ? x_max[1:0] : x_min[1:0];
   assign second_offset = second_x - window_left[1:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of registers with a reset also open while rst_n is low, so that these
+  // registers see clock edges in reset as the ungated ones do. A simulation that
+  // starts with rst_n already low has no falling edge to reset them otherwise.
+  logic geometry_clk;
+
+  clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      ((state == IDLE) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk or negedge rst_n) begin
     if (!rst_n) begin
       is_pair <= 1'b0;
       pair_base <= '0;
       pair_last <= '0;
       height_m1 <= '0;
       y_low <= '0;
+      row_bank <= '0;
       column_mask <= '0;
       column_low <= '0;
       seed_column <= '0;
       entries <= '0;
       second_column <= '0;
       second_row <= 1'b0;
-    end else if (state == IDLE) begin
+    end else begin
       is_pair <= start_pair;
       pair_base <= x_min[7:1];
       pair_last <= 4'(x_max[7:1] - x_min[7:1]);
       height_m1 <= 3'(y_max - y_min);
       y_low <= y_min[2:0];
+      for (int k = 0; k < 4; k++) begin
+        row_bank[k] <= 2'(y_min[1:0] + 2'(k));
+      end
       for (int c = 0; c < COLUMNS; c++) begin
         column_mask[c] <= (c >= int'(x_min[0])) && (c <= int'(span_high));
       end
@@ -172,23 +190,48 @@ module classifier_window
   // because only columns and rows inside the current window are ever used.
   logic [ROWS-1:0][COLUMNS-1:0]       flags;
   logic [ROWS-1:0][COLUMNS-1:0][11:0] values;
+  logic [ROWS-1:0][31:0]              row_word;
 
-  always_ff @(posedge clk) begin
+  // Each bank select register serves rows k and k + 4 only, so no select
+  // fans out over the whole window.
+  always_comb begin
     for (int k = 0; k < ROWS; k++) begin
-      logic [1:0]  bank;
-      logic [31:0] word;
-      bank = y_low[1:0] + 2'(k);
-      word = stripe_rd_data[bank];
-      if (read_tag_valid[2] && (read_tag_phase[2] == (k >= 4))) begin
-        for (int p = 0; p < PAIRS; p++) begin
-          if (read_tag_pair[2] == 4'(p)) begin
-            flags[k][2*p] <= word[STRIPE_FLAG0];
-            flags[k][2*p+1] <= word[STRIPE_FLAG1];
-            values[k][2*p] <= word[11:0];
-            values[k][2*p+1] <= word[23:12];
-          end
+      row_word[k] = stripe_rd_data[row_bank[k % 4]];
+    end
+  end
+
+  // One gate for every pair column and pass. It clocks the rows that one read
+  // returns, rows 0 to 3 in the first pass and rows 4 and 5 in the second, so the
+  // window has 26 gated groups and no load multiplexers.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    for (genvar pass = 0; pass < 2; pass++) begin : g_pass
+
+      localparam int FIRST = 4 * pass;
+      localparam int COUNT = (pass == 0) ? 4 : ROWS - 4;
+
+      logic                        group_clk;
+      logic [COUNT-1:0][1:0]       group_flags;
+      logic [COUNT-1:0][1:0][11:0] group_values;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (read_tag_valid[2] && (read_tag_phase[2] == 1'(pass)) && (read_tag_pair[2] == 4'(p))),
+        .test_enable (test_enable),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        for (int i = 0; i < COUNT; i++) begin
+          group_flags[i] <= {row_word[FIRST+i][STRIPE_FLAG1], row_word[FIRST+i][STRIPE_FLAG0]};
+          group_values[i] <= {row_word[FIRST+i][23:12], row_word[FIRST+i][11:0]};
         end
       end
+
+      for (genvar i = 0; i < COUNT; i++) begin : g_row
+        assign flags[FIRST+i][2*p+1:2*p] = group_flags[i];
+        assign values[FIRST+i][2*p+1:2*p] = group_values[i];
+      end
+
     end
   end
 
@@ -221,13 +264,17 @@ module classifier_window
 
   // PACK
   // Members leave in raster order, one entry a cycle; two entries make a flit.
+  // The column of the member being sent is held in a register beside the rest of
+  // its row, so the value select starts from flops instead of the lowest-member search.
   logic [2:0]         pack_row;
-  logic [COLUMNS-1:0] row_mask;
-  logic [COLUMNS-1:0] row_pick;
-  logic [COLUMNS-1:0] row_rest;
+  logic               pick_valid;       // pick_column holds a member
   logic [4:0]         pick_column;
+  logic [COLUMNS-1:0] row_rest;         // members of the row after the picked one
+  logic [COLUMNS-1:0] row_source;
+  logic [COLUMNS-1:0] next_row_mask;
+  logic               row_more;
+  logic               row_next;
   logic [11:0]        pick_value;
-  logic               row_empty;
   logic               skip_row;
   logic [4:0]         entry_index;
   logic               entry_last;
@@ -236,42 +283,77 @@ module classifier_window
   logic [31:0]        entry_low;
   logic               entry_take;
 
-  assign row_pick = row_mask & (~row_mask + COLUMNS'(1));
-  assign row_rest = row_mask & ~row_pick;
-  assign row_empty = (row_mask == '0);
-  assign skip_row = row_empty && (pack_row < height_m1);
+  function automatic logic [4:0] lowest_column(input logic [COLUMNS-1:0] mask);
+    lowest_column = '0;
+    for (int c = COLUMNS - 1; c >= 0; c--) begin
+      if (mask[c]) begin
+        lowest_column = 5'(c);
+      end
+    end
+  endfunction
 
-  logic [COLUMNS-1:0][11:0] row_values;
-  logic [COLUMNS-1:0]       next_row_mask;
+  assign row_more = (row_rest != '0);
+  assign skip_row = !pick_valid && (pack_row < height_m1);
+  assign row_next = (state == FILL) || skip_row || (!row_more && (pack_row < height_m1));
 
   always_comb begin
-    row_values = '0;
     next_row_mask = '0;
     for (int k = 0; k < ROWS; k++) begin
-      if (pack_row == 3'(k)) begin
-        row_values = values[k];
-      end
       if (pack_row + 3'd1 == 3'(k)) begin
         next_row_mask = region[k];
       end
     end
   end
 
+  assign row_source = (state == FILL) ? region[0] : next_row_mask;
+
   always_comb begin
-    pick_column = '0;
+    logic [COLUMNS-1:0][11:0] row_values;
+    row_values = '0;
     pick_value = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (row_pick[c]) begin
-        pick_column = pick_column | 5'(c);
-        pick_value = pick_value | row_values[c];
+    for (int k = 0; k < ROWS; k++) begin
+      if (pack_row == 3'(k)) begin
+        row_values = values[k];
       end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (pick_column == 5'(c)) begin
+        pick_value = row_values[c];
+      end
+    end
+  end
+
+  // The pick loads in every fill cycle, so it holds row 0 of the final region
+  // when the pack starts.
+  logic pick_clk;
+
+  clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      ((state == FILL) || ((state == PACK) && (skip_row || entry_take)) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_column <= '0;
+      row_rest <= '0;
+    end else if (row_next) begin
+      pick_valid <= (row_source != '0);
+      pick_column <= lowest_column(row_source);
+      row_rest <= row_source & (row_source - COLUMNS'(1));
+    end else begin
+      pick_valid <= row_more;
+      pick_column <= lowest_column(row_rest);
+      row_rest <= row_rest & (row_rest - COLUMNS'(1));
     end
   end
 
   // An empty row leaves a pad entry: valid 0, value 0.
   always_comb begin
     entry = '0;
-    if (!row_empty) begin
+    if (pick_valid) begin
       entry[31] = 1'b1;
       entry[28:24] = pick_column - column_low;
       entry[22:20] = pack_row;
@@ -293,23 +375,30 @@ module classifier_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_take && !entry_high) begin
-      entry_low <= entry;
-    end
+  logic entry_low_clk;
+
+  clock_gate u_entry_low_gate (
+    .clk         (clk),
+    .enable      (entry_take && !entry_high),
+    .test_enable (test_enable),
+    .gated_clk   (entry_low_clk)
+  );
+
+  always_ff @(posedge entry_low_clk) begin
+    entry_low <= entry;
   end
 
   // STATE
+  logic drained;
+
+  assign drained = !read_tag_valid[0] && !read_tag_valid[1] && !read_tag_valid[2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      region <= '0;
       pack_row <= '0;
-      row_mask <= '0;
       entry_index <= '0;
       pair_valid <= 1'b0;
-      pair_first_value <= '0;
-      pair_second_value <= '0;
     end else begin
       pair_valid <= 1'b0;
       case (state)
@@ -324,39 +413,29 @@ module classifier_window
           end
         end
         DRAIN: begin
-          if (!read_tag_valid[0] && !read_tag_valid[1] && !read_tag_valid[2]) begin
+          if (drained) begin
             if (is_pair) begin
               state <= IDLE;
               pair_valid <= 1'b1;
-              pair_first_value <= values[0][seed_column[1:0]];
-              pair_second_value <= values[second_row][second_column];
             end else begin
               state <= FILL;
-              region <= '0;
-              region[0][seed_column] <= 1'b1;
             end
           end
         end
         FILL: begin
-          region <= region_grown;
           if (!region_changed) begin
             state <= PACK;
             pack_row <= '0;
-            row_mask <= region[0];
             entry_index <= '0;
           end
         end
         PACK: begin
           if (skip_row) begin
             pack_row <= pack_row + 3'd1;
-            row_mask <= next_row_mask;
           end else if (entry_take) begin
             entry_index <= entry_index + 5'd1;
-            if ((row_rest == '0) && (pack_row < height_m1)) begin
+            if (!row_more && (pack_row < height_m1)) begin
               pack_row <= pack_row + 3'd1;
-              row_mask <= next_row_mask;
-            end else begin
-              row_mask <= row_rest;
             end
             if (entry_last) begin
               state <= IDLE;
@@ -367,6 +446,44 @@ module classifier_window
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  logic region_clk;
+  logic pair_values_clk;
+
+  clock_gate u_region_gate (
+    .clk         (clk),
+    .enable      ((state == FILL) || ((state == DRAIN) && drained && !is_pair) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (region_clk)
+  );
+
+  clock_gate u_pair_values_gate (
+    .clk         (clk),
+    .enable      (((state == DRAIN) && drained && is_pair) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pair_values_clk)
+  );
+
+  always_ff @(posedge region_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region <= '0;
+    end else if (state == FILL) begin
+      region <= region_grown;
+    end else begin
+      region <= '0;
+      region[0][seed_column] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pair_values_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_first_value <= '0;
+      pair_second_value <= '0;
+    end else begin
+      pair_first_value <= values[0][seed_column[1:0]];
+      pair_second_value <= values[second_row][second_column];
     end
   end
 

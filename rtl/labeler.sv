@@ -5,6 +5,7 @@ module labeler
   input  logic          clk,
   input  logic          rst_n,
   input  logic          settled,            // for assertions only
+  input  logic          test_enable,        // scan_en or test_mode
   input  logic          mem_enable,
   input  logic [11:0]   threshold,          // sampled at pix_sof
   // PIXELS, registered at the pins by the top
@@ -51,27 +52,55 @@ module labeler
   assign threshold_now = pix_sof ? threshold : threshold_frame;
   assign pair_parity = pix_sof ? started & ~parity : parity;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of registers with a reset also open while rst_n is low, so that these
+  // registers see clock edges in reset as the others do. Both enables come
+  // from the pin registers of the top.
+  logic sof_clk;
+  logic take_clk;
+
+  clock_gate u_sof_gate (
+    .clk         (clk),
+    .enable      (sof | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sof_clk)
+  );
+
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge sof_clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      in_frame <= 1'b0;
       parity <= 1'b0;
+      threshold_frame <= THRESHOLD_RESET;
+    end else begin
+      started <= 1'b1;
+      parity <= pair_parity;
+      threshold_frame <= threshold;
+    end
+  end
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
       next_row <= 8'd0;
       next_pair <= 7'd0;
-      threshold_frame <= THRESHOLD_RESET;
+    end else begin
+      in_frame <= ~(row == 8'd255 && pair == 7'd127);
+      next_pair <= pair + 7'd1;
+      next_row <= (pair == 7'd127) ? row + 8'd1 : row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       long_seen <= 1'b0;
       frame_started <= 1'b0;
     end else begin
-      if (sof) begin
-        started <= 1'b1;
-        parity <= pair_parity;
-        threshold_frame <= threshold;
-      end
-      if (take) begin
-        in_frame <= ~(row == 8'd255 && pair == 7'd127);
-        next_pair <= pair + 7'd1;
-        next_row <= (pair == 7'd127) ? row + 8'd1 : row;
-      end
       if (sof) begin
         long_seen <= 1'b0;
       end else if (extra) begin
@@ -164,6 +193,7 @@ module labeler
   assign x_frame_last = x_row_last && x_row == 8'd255;
 
   // LABEL CHOICE
+  logic [255:0] label_root;
   logic       next_valid;
   logic [7:0] next_label;
   logic       next_taken;
@@ -179,6 +209,7 @@ module labeler
   labeler_loop u_loop (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .s_valid      (s_valid),
     .s_row_first  (s_row == 8'd0),
     .s_pair_first (s_pair == 7'd0),
@@ -188,6 +219,7 @@ module labeler
     .next_valid   (next_valid),
     .next_label   (next_label),
     .next_taken   (next_taken),
+    .label_root   (label_root),
     .x_valid      (x_valid),
     .x_join0      (x_join0),
     .x_join1      (x_join1),
@@ -222,6 +254,7 @@ module labeler
     .next_taken     (next_taken),
     .next_valid     (next_valid),
     .next_label     (next_label),
+    .label_root     (label_root),
     .close_restrict (close_restrict),
     .close_parity   (close_parity),
     .close_any      (close_any),
@@ -245,6 +278,7 @@ module labeler
     .clk            (clk),
     .rst_n          (rst_n),
     .settled        (settled),
+    .test_enable    (test_enable),
     .mem_enable     (mem_enable),
     .x_valid        (x_valid),
     .x_join0        (x_join0),
@@ -278,6 +312,7 @@ module labeler
     .clk            (clk),
     .rst_n          (rst_n),
     .settled        (settled),
+    .test_enable    (test_enable),
     .x_valid        (x_valid),
     .x_first        (x_first),
     .x_cut          (x_cut),

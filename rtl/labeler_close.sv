@@ -5,6 +5,7 @@ module labeler_close
   input  logic          clk,
   input  logic          rst_n,
   input  logic          settled,  // for assertions only
+  input  logic          test_enable,    // scan_en or test_mode
   // PAIR IN STAGE X
   input  logic          x_valid,
   input  logic          x_first,
@@ -120,11 +121,48 @@ module labeler_close
   end
 
   // FIFO STORAGE
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      fifo[write_pointer] <= record;
-    end else if (end_push) begin
-      fifo[write_pointer] <= end_record;
+  // One gate an entry, opened by a push at the write pointer. Every entry
+  // takes the same word, so an entry has no multiplexer of its own.
+  entry_t push_word;
+
+  assign push_word = record_push ? record : end_record;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+
+    logic   entry_clk;
+    entry_t entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((record_push | end_push) & (write_pointer == 4'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_word;
+    end
+
+    assign fifo[e] = entry;
+
+  end
+
+  // Gates of registers with a reset also open while rst_n is low, so that these
+  // registers see clock edges in reset as the others do.
+  logic out_frame_clk;
+
+  clock_gate u_out_frame_gate (
+    .clk         (clk),
+    .enable      ((pop & head.frame_end) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (out_frame_clk)
+  );
+
+  always_ff @(posedge out_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_frame <= 16'd0;
+    end else begin
+      out_frame <= out_frame + 16'd1;
     end
   end
 
@@ -134,11 +172,7 @@ module labeler_close
       read_pointer <= 4'd0;
       count <= 5'd0;
       close_lost <= 1'b0;
-      out_frame <= 16'd0;
     end else begin
-      if (pop && head.frame_end) begin
-        out_frame <= out_frame + 16'd1;
-      end
       if (record_push || end_push) begin
         write_pointer <= write_pointer + 4'd1;
       end
@@ -182,17 +216,30 @@ module labeler_close
   assign end_create_short = x_first & x_cut;
   assign end_release = (x_valid & x_first & ~x_cut) | hold_count == 7'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      ((x_valid & x_first) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_started <= 1'b0;
       frame <= 16'd0;
+    end else begin
+      frame_started <= 1'b1;
+      frame <= frame_started ? frame + 16'd1 : 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       label_flag <= 1'b0;
       incomplete_flag <= 1'b0;
     end else begin
-      if (x_valid && x_first) begin
-        frame_started <= 1'b1;
-        frame <= frame_started ? frame + 16'd1 : 16'd0;
-      end
       if (end_create || (x_valid && x_first)) begin
         label_flag <= x_valid & x_miss & ~x_frame_last;
         incomplete_flag <= 1'b0;

@@ -18,6 +18,8 @@ module labeler_labels (
   input  logic       next_taken,
   output logic       next_valid,
   output logic [7:0] next_label,
+  // EQUIVALENCE TABLE
+  output logic [255:0] label_root,   // ROOT or CLOSING
   // CLOSE
   input  logic       close_restrict,   // serve only closes of close_parity
   input  logic       close_parity,
@@ -119,11 +121,20 @@ module labeler_labels (
     end
   end
 
+  // The parity follows x_parity until the label is CLOSING and then holds the
+  // value of the cycle in which it became CLOSING; it is read only then.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 256; i++) begin
-      if (state[i] != CLOSING && state_next[i] == CLOSING) begin
+      if (state[i] != CLOSING) begin
         parity[i] <= x_parity;
       end
+    end
+  end
+
+  // ROOTS FOR THE EQUIVALENCE TABLE
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      label_root[i] = state[i] == ROOT || state[i] == CLOSING;
     end
   end
 

@@ -2,6 +2,7 @@
 module labeler_loop (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,      // scan_en or test_mode
   // PAIR IN STAGE L
   input  logic       s_valid,
   input  logic       s_row_first,      // row 0 of a frame
@@ -13,6 +14,8 @@ module labeler_loop (
   input  logic       next_valid,
   input  logic [7:0] next_label,
   output logic       next_taken,
+  // LABEL STATES
+  input  logic [255:0] label_root,     // ROOT or CLOSING: eq[n] is n itself
   // PAIR IN STAGE X
   output logic       x_valid,
   output logic       x_join0,          // pixel 2j joined a cluster
@@ -34,7 +37,12 @@ module labeler_loop (
   logic [ENTRIES-1:0][7:0] row_label;
 
   // EQUIVALENCE TABLE
-  logic [255:0][7:0] equivalence;
+  // eq[n] is n itself while label n is a ROOT or CLOSING, and pointed[n]
+  // otherwise. A label becomes a ROOT in the same cycle as its entry would be
+  // set to itself, and stops being one (ABSORBED) in the same cycle as its
+  // entry is rewritten, so a rewrite only ever loads merge1_to and an entry
+  // has no multiplexer. The entry of a FREE label is never used.
+  logic [255:0][7:0] pointed;
 
   // STAGE B REGISTERS
   logic       l_valid;
@@ -112,7 +120,7 @@ module labeler_loop (
     l_valid2 <= read_valid2;
     l_valid3 <= read_valid3;
     l_root2 <= bypass(l_valid ? l_root3 : l_root2, merge2_valid, merge2_from, merge2_to);
-    l_root3 <= equivalence[read_label3];
+    l_root3 <= label_root[read_label3] ? read_label3 : pointed[read_label3];
   end
 
   // STAGE B: BYPASS
@@ -238,34 +246,52 @@ module labeler_loop (
   // LOOP REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_active <= 1'b0;
-      run_miss <= 1'b0;
       merge1_valid <= 1'b0;
       merge2_valid <= 1'b0;
-      last_valid <= 1'b0;
       x_valid <= 1'b0;
     end else begin
-      if (b_valid) begin
-        run_active <= b_above1 & joined;
-        run_miss <= b_above1 & (miss | (b_above0 & left_miss));
-        last_valid <= merge;
-      end
       merge1_valid <= b_valid & merge;
       merge2_valid <= merge1_valid;
       x_valid <= b_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_valid) begin
-      run_root <= root;
-      carry_valid0 <= b_valid2;
-      carry_valid1 <= b_valid3;
-      carry_root0 <= root2;
-      carry_root1 <= root3;
-      last_from <= absorbed;
-      last_to <= root;
+  // The registers that load only with a valid pair share one gate, whose
+  // enable b_valid is a register: the label choice reaches their D pins only.
+  // Gates of registers with a reset also open while rst_n is low, so that these
+  // registers see clock edges in reset as the others do.
+  logic pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (b_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_active <= 1'b0;
+      run_miss <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      run_active <= b_above1 & joined;
+      run_miss <= b_above1 & (miss | (b_above0 & left_miss));
+      last_valid <= merge;
     end
+  end
+
+  always_ff @(posedge pair_clk) begin
+    run_root <= root;
+    carry_valid0 <= b_valid2;
+    carry_valid1 <= b_valid3;
+    carry_root0 <= root2;
+    carry_root1 <= root3;
+    last_from <= absorbed;
+    last_to <= root;
+  end
+
+  always_ff @(posedge clk) begin
     merge1_from <= absorbed;
     merge1_to <= root;
     merge2_from <= merge1_from;
@@ -281,48 +307,149 @@ module labeler_loop (
 
   // ROW BUFFER SHIFT AND WRITE
   // The pair in K finds its placeholder one entry further for every valid pair behind it in B and L.
-  logic [1:0] write_index;
+  // Entries 0 to 2 can take the write and have their own gates; the others
+  // only shift, with s_valid, and share one gate a group of eight entries.
+  // Every enable is made of registers, never of the label choice.
+  localparam int WRITTEN = 3;            // entries that a write can reach
+  localparam int GROUP = 8;              // shifting entries a gate
+
+  logic [1:0]         write_index;
+  logic [WRITTEN-1:0] write_here;
 
   assign write_index = {1'b0, l_valid} + {1'b0, s_valid};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar i = 0; i < WRITTEN; i++) begin : g_write
+    assign write_here[i] = b_valid & (write_index == 2'(i));
+  end
+
+  // Entry 0 takes the placeholder's valid bits with every shift and its label
+  // only with a write, so its label has a gate of its own.
+  logic       entry0_clk;
+  logic       label0_clk;
+  logic [1:0] entry0_valid;
+  logic [7:0] entry0_label;
+
+  clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (write_here[0] | s_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (entry0_clk)
+  );
+
+  clock_gate u_label0_gate (
+    .clk         (clk),
+    .enable      (write_here[0]),
+    .test_enable (test_enable),
+    .gated_clk   (label0_clk)
+  );
+
+  always_ff @(posedge entry0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_valid_high <= '0;
-      row_valid_low <= '0;
+      entry0_valid <= 2'b00;
     end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (b_valid && i == int'(write_index)) begin
-          row_valid_high[i] <= join1;
-          row_valid_low[i] <= join0;
-        end else if (s_valid) begin
-          row_valid_high[i] <= (i == 0) ? 1'b0 : row_valid_high[i-1];
-          row_valid_low[i] <= (i == 0) ? 1'b0 : row_valid_low[i-1];
-        end
-      end
+      entry0_valid <= {write_here[0] & join1, write_here[0] & join0};
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (b_valid && i == int'(write_index)) begin
-        row_label[i] <= root;
-      end else if (s_valid && i > 0) begin
-        row_label[i] <= row_label[i-1];
+  always_ff @(posedge label0_clk) begin
+    entry0_label <= root;
+  end
+
+  assign {row_valid_high[0], row_valid_low[0]} = entry0_valid;
+  assign row_label[0] = entry0_label;
+
+  for (genvar i = 1; i < WRITTEN; i++) begin : g_written
+
+    logic       entry_clk;
+    logic [1:0] valid;
+    logic [7:0] label;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_here[i] | s_valid | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= 2'b00;
+      end else begin
+        valid <= write_here[i] ? {join1, join0} : {row_valid_high[i-1], row_valid_low[i-1]};
       end
     end
+
+    always_ff @(posedge entry_clk) begin
+      label <= write_here[i] ? root : row_label[i-1];
+    end
+
+    assign {row_valid_high[i], row_valid_low[i]} = valid;
+    assign row_label[i] = label;
+
+  end
+
+  for (genvar g = WRITTEN; g < ENTRIES; g += GROUP) begin : g_shifted
+
+    localparam int LAST = (g + GROUP - 1 < ENTRIES - 1) ? g + GROUP - 1 : ENTRIES - 1;
+
+    logic                 group_clk;
+    logic [LAST:g]        valid_high;
+    logic [LAST:g]        valid_low;
+    logic [LAST:g][7:0]   label;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s_valid | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_high <= '0;
+        valid_low <= '0;
+      end else begin
+        valid_high <= row_valid_high[LAST-1:g-1];
+        valid_low <= row_valid_low[LAST-1:g-1];
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      label <= row_label[LAST-1:g-1];
+    end
+
+    assign row_valid_high[LAST:g] = valid_high;
+    assign row_valid_low[LAST:g] = valid_low;
+    assign row_label[LAST:g] = label;
+
   end
 
   // EQUIVALENCE TABLE UPDATE
   // A merge rewrites every entry that points at the absorbed root one cycle
-  // after the loop, to keep the table's comparators out of the loop.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 256; i++) begin
-      if (x_valid && x_new && x_root == 8'(i)) begin
-        equivalence[i] <= 8'(i);
-      end else if (merge1_valid && equivalence[i] == merge1_from) begin
-        equivalence[i] <= merge1_to;
-      end
+  // after the loop, to keep the table's comparators out of the loop. Every
+  // entry has a gate, opened by its rewrite; the condition is made of the
+  // merge1 registers, the label's state and the entry itself.
+  for (genvar i = 0; i < 256; i++) begin : g_equivalence
+
+    logic       write_merge;
+    logic       entry_clk;
+    logic [7:0] entry;
+
+    assign write_merge = merge1_valid & (label_root[i] ? merge1_from == 8'(i) : entry == merge1_from);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_merge),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= merge1_to;
     end
+
+    assign pointed[i] = entry;
+
   end
 
 endmodule

@@ -3,6 +3,7 @@ module labeler_record (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        settled,  // for assertions only
+  input  logic        test_enable,  // scan_en or test_mode
   input  logic        mem_enable,
   // PAIR IN STAGE X
   input  logic        x_valid,
@@ -136,18 +137,35 @@ module labeler_record (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_valid <= 1'b0;
-      delta_root <= 8'd0;
-      delta_fresh <= 1'b0;
       flush_due <= 1'b0;
     end else begin
       if (start_delta) begin
         delta_valid <= 1'b1;
-        delta_root <= x_root;
-        delta_fresh <= x_new;
       end else if (!joined && (flush || drop)) begin
         delta_valid <= 1'b0;
       end
       flush_due <= x_valid & x_row_last;
+    end
+  end
+
+  // Gates of registers with a reset also open while rst_n is low, so that these
+  // registers see clock edges in reset as the others do.
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_delta | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta_root <= 8'd0;
+      delta_fresh <= 1'b0;
+    end else begin
+      delta_root <= x_root;
+      delta_fresh <= x_new;
     end
   end
 
@@ -429,10 +447,17 @@ module labeler_record (
 
   assign delta_next = fold3(base, absorbed, pixels);
 
-  always_ff @(posedge clk) begin
-    if (f_join) begin
-      delta <= delta_next;
-    end
+  logic delta_clk;
+
+  clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (f_join),
+    .test_enable (test_enable),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    delta <= delta_next;
   end
 
   // HISTORY UPDATE
@@ -457,11 +482,35 @@ module labeler_record (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f_flush_write) begin
-      history_label <= {history_label[HISTORY-2:0], f_flush_label};
-      history_record <= {history_record[HISTORY-2:0], flushed};
+  // The history shifts as a whole, one gate an entry.
+  for (genvar e = 0; e < HISTORY; e++) begin : g_history
+
+    logic       entry_clk;
+    logic [7:0] label;
+    record_t    record;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (f_flush_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    if (e == 0) begin : g_newest
+      always_ff @(posedge entry_clk) begin
+        label <= f_flush_label;
+        record <= flushed;
+      end
+    end else begin : g_older
+      always_ff @(posedge entry_clk) begin
+        label <= history_label[e-1];
+        record <= history_record[e-1];
+      end
     end
+
+    assign history_label[e] = label;
+    assign history_record[e] = record;
+
   end
 
   // CLOSED RECORD

@@ -1,4 +1,6 @@
 // Unit testbench of the classifier with a stripe-buffer model and four fitter link models.
+`timescale 1ns / 1ps
+
 module classifier_tb;
   import clf_pkg::*;
 
@@ -41,8 +43,53 @@ module classifier_tb;
   logic             count_drop_frame;
   logic             count_lost;
   logic             settled = 1'b1;      // rst_n reaches the DUT directly
+  logic             test_enable = 1'b0;
 
-  classifier dut (.*);
+  // The sequence and the models drive the inputs on the clock edge, and they reach
+  // the DUT 1 ps later. A gated clock rises after clk in the same time step, and a
+  // simulator may update the inputs in between, so a gated register would take the
+  // new value.
+  logic             rst_n_late;
+  logic             close_valid_late;
+  close_record_t    close_data_late;
+  logic [8:0]       stripe_write_row_late;
+  logic [3:0][31:0] stripe_rd_data_late;
+  logic [3:0]       lnk_credit_late;
+  logic             cfg_valid_late;
+  logic [1:0]       cfg_fitter_late;
+  logic [63:0]      cfg_flit_late;
+  logic             hold_late;
+  logic [15:0]      out_frame_late;
+  logic [3:0]       result_done_late;
+
+  assign #1ps rst_n_late = rst_n;
+  assign #1ps close_valid_late = close_valid;
+  assign #1ps close_data_late = close_data;
+  assign #1ps stripe_write_row_late = stripe_write_row;
+  assign #1ps stripe_rd_data_late = stripe_rd_data;
+  assign #1ps lnk_credit_late = lnk_credit;
+  assign #1ps cfg_valid_late = cfg_valid;
+  assign #1ps cfg_fitter_late = cfg_fitter;
+  assign #1ps cfg_flit_late = cfg_flit;
+  assign #1ps hold_late = hold;
+  assign #1ps out_frame_late = out_frame;
+  assign #1ps result_done_late = result_done;
+
+  classifier dut (
+    .*,
+    .rst_n            (rst_n_late),
+    .close_valid      (close_valid_late),
+    .close_data       (close_data_late),
+    .stripe_write_row (stripe_write_row_late),
+    .stripe_rd_data   (stripe_rd_data_late),
+    .lnk_credit       (lnk_credit_late),
+    .cfg_valid        (cfg_valid_late),
+    .cfg_fitter       (cfg_fitter_late),
+    .cfg_flit         (cfg_flit_late),
+    .hold             (hold_late),
+    .out_frame        (out_frame_late),
+    .result_done      (result_done_late)
+  );
 
   int errors = 0;
 
@@ -636,7 +683,9 @@ module classifier_tb;
     check_counts(5, 4, 0, 0, 0);
     $display("frame 1: fitted clusters done");
 
-    // pixel count differs from the flood fill: more members than counted, then fewer
+    // pixel count differs from the flood fill: more members than counted, then fewer,
+    // then a box whose third row the fill does not reach and whose last row holds
+    // only a pixel that is not connected
     start_frame(2);
     out_frame_setting = 16'd1;
     c = '{px(40, 30, 1), px(41, 30, 2), px(42, 31, 3), px(43, 32, 4), px(44, 32, 5), px(45, 33, 6), px(46, 33, 7)};
@@ -644,11 +693,14 @@ module classifier_tb;
     c = '{px(60, 30, 8), px(61, 31, 9), px(62, 32, 10), px(63, 33, 11)};
     m = c;
     add_cluster(c, 6, m);
+    c = '{px(80, 30, 12), px(81, 30, 13), px(82, 31, 14), px(82, 33, 15)};
+    m = '{px(80, 30, 12), px(81, 30, 13), px(82, 31, 14)};
+    add_cluster(c, 0, m);
     record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b1, 1'b0));
     wait_idle();
     check_clusters();
-    check_frame(1'b1, 5'b00010, 2);
-    check_counts(2, 2, 0, 0, 0);
+    check_frame(1'b1, 5'b00010, 3);
+    check_counts(3, 3, 0, 0, 0);
     $display("frame 2: count mismatch done");
 
     // rows overwritten: beyond y_min + 7, at y_min + 7 for a long time, and early in y_min + 7

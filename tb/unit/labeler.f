@@ -1,5 +1,6 @@
 -Irtl
 rtl/clf_pkg.sv
+rtl/clock_gate.sv
 rtl/sram_2p_256x32.sv
 rtl/labeler_loop.sv
 rtl/labeler_labels.sv

@@ -1,4 +1,6 @@
 // Unit bench of the labeler and stripe buffer: random and worst-case frames against a flood-fill reference.
+`timescale 1ns / 1ps
+
 module labeler_tb;
   import clf_pkg::*;
 
@@ -24,7 +26,47 @@ module labeler_tb;
 
   always #4 clk = ~clk;
 
-  labeler dut (.*);
+  // The inputs are driven from tasks that resume on the clock edge. They reach
+  // the labeler 1 ps later, because Verilator runs such a task before the gated
+  // clocks rise in the same time step, and the gated registers would take the
+  // new values while their gates took the old ones.
+  logic          rst_n_late;
+  logic          mem_enable_late;
+  logic [11:0]   threshold_late;
+  logic          pix_valid_late;
+  logic          pix_sof_late;
+  logic [23:0]   pix_data_late;
+  logic          close_ready_late;
+
+  assign #1ps rst_n_late = rst_n;
+  assign #1ps mem_enable_late = mem_enable;
+  assign #1ps threshold_late = threshold;
+  assign #1ps pix_valid_late = pix_valid;
+  assign #1ps pix_sof_late = pix_sof;
+  assign #1ps pix_data_late = pix_data;
+  assign #1ps close_ready_late = close_ready;
+
+  labeler dut (
+    .clk           (clk),
+    .rst_n         (rst_n_late),
+    .settled       (settled),
+    .test_enable   (1'b0),
+    .mem_enable    (mem_enable_late),
+    .threshold     (threshold_late),
+    .pix_valid     (pix_valid_late),
+    .pix_sof       (pix_sof_late),
+    .pix_data      (pix_data_late),
+    .stripe_we     (stripe_we),
+    .stripe_row    (stripe_row),
+    .stripe_pair   (stripe_pair),
+    .stripe_word   (stripe_word),
+    .close_valid   (close_valid),
+    .close_ready   (close_ready_late),
+    .close_data    (close_data),
+    .frame_started (frame_started),
+    .label_miss    (label_miss),
+    .close_lost    (close_lost)
+  );
 
   // FRAME DATA
   typedef struct {
