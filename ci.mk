@@ -3,10 +3,13 @@
 # misses; the last line counts the steps.
 CI_OUT := $(BUILD_DIR)/ci
 CI_SIGNOFF := signoff run
-CI_STEPS := ci-model ci-bench ci-fitter-config ci-flow ci-floorplan ci-floorplan-test ci-early
+CI_STEPS := ci-model ci-units ci-bench ci-fitter-config ci-flow ci-floorplan ci-floorplan-test ci-early ci-route
 
 ci-model:
 	$(MAKE) --no-print-directory -f model/model.mk model-check MODEL_BUILD=$(CI_OUT)/model
+
+ci-units:
+	$(MAKE) --no-print-directory unit-benches
 
 ci-bench:
 	$(CI_SIGNOFF) signoff/clf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_top

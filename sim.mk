@@ -7,7 +7,7 @@ SIM_SRAM_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_i
 	$(SRAM_VIEWS)/verilog/$(SRAM_512).v $(SRAM_VIEWS)/verilog/$(SRAM_256).v
 SIM_RTL := $(abspath rtl/clf_pkg.sv $(filter-out rtl/clf_pkg.sv,$(sort $(TOP_RTL) $(FITTER_RTL))))
 
-.PHONY: sim-checks scan-sim scan-sim-test xprop-sim xprop-sim-netlist xprop-sim-test eq-check eq-check-top eq-check-test
+.PHONY: unit-benches sim-checks scan-sim scan-sim-test xprop-sim xprop-sim-netlist xprop-sim-test eq-check eq-check-top eq-check-test
 
 sim-checks: scan-sim scan-sim-test xprop-sim xprop-sim-netlist xprop-sim-test eq-check eq-check-test
 
@@ -117,6 +117,20 @@ xprop-sim-test:
 	! cmp -s rtl/merger_skid.sv $(XPROP_BAD)/merger_skid.sv
 	$(call sim_case,xprop_bad_reset,$(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(subst $(abspath rtl/merger_skid.sv),$(XPROP_BAD)/merger_skid.sv,$(SIM_RTL)) $(XPROP_TB),xprop_reset_tb,)
 	$(call sim_fail,xprop_bad_reset,XPROP)
+
+# UNIT BENCHES
+# Each unit bench has its file list in tb/unit and runs from the project's root
+# with the kit's cell and SRAM models.
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
+UNIT_DIR := $(SIM_DIR)/unit
+
+unit-benches:
+	@mkdir -p $(UNIT_DIR); failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+		if $(call sim_run,$(PROJECT),tb/unit/$$bench.f,$${bench}_tb,$(SIM_CELL_MODELS) $(SIM_SRAM_MODELS),,$(UNIT_DIR)/$$bench.log); then \
+			echo "PASS $$bench"; else echo "FAIL $$bench (log $(UNIT_DIR)/$$bench.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan_en held at 0 and the
