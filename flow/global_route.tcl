@@ -6,6 +6,35 @@ source $::env(BUILD)/kit/long_life.tcl
 # the adjusted capacity, although every such edge had free tracks.
 set_global_routing_layer_adjustment Metal2-Metal5 0
 
+# PARTITION INPUTS
+# A partition's view carries the antenna area of its own input wires, which the
+# router's antenna repair does not add to the top's wire, so each partition
+# input gets a diode beside its pin. Clock pins are left out, since their
+# trunk buffers sit next to them.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] ne "clf_fitter"} continue
+  foreach term [$instance getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || ![$term isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$term getAvgXY] found x y
+    if {!$found} continue
+    set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "partition inputs: $diodes diodes"
+if {$diodes > 0} {
+  global_connect
+  detailed_placement
+  check_placement
+}
+
 # CLOCK TRUNK
 # Nets of the clock network that reach no register, macro clock pin or clock
 # gate form the trunk. They take Metal4 and Metal5 at twice the minimum width
