@@ -10,6 +10,6 @@ sim_run = cd $(1) && $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(
 	$(4) -f $(2) --top $(3) --seed 1 $(5) > $(6) 2>&1
 
 # EQUIVALENCE
-# eq_run FOLDER,TOP,NETLIST,SDC,LIBERTY_FILES,CLOCKS,RESETS,REMOVED_PORTS,BLACKBOXES,SOURCES
-SIM_EQ_THREADS ?= 3
-eq_run = THREADS=$(SIM_EQ_THREADS) CLOCK_GATING=$(CLOCK_GATING) $(PROJECT)/tools/eq_check.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" "$(9)" $(10)
+# eq_run FOLDER,TOP,NETLIST,SDC,LIBERTY_FILES,CLOCKS,RESETS,REMOVED_PORTS,BLACKBOXES,STATIC_INPUTS,SOURCES
+SIM_EQ_THREADS ?= 4
+eq_run = THREADS=$(SIM_EQ_THREADS) CLOCK_GATING=$(CLOCK_GATING) $(PROJECT)/tools/eq_check.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" "$(9)" "$(10)" $(11)
