@@ -135,23 +135,40 @@ unit-benches:
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan_en held at 0 and the
 # scan outputs taken off both sides. The top compares its own logic, with the
-# partitions as black boxes.
+# partitions as black boxes. test_mode is static within a mode, and the
+# partition's check is told so for its rule against pulses on clears.
 EQ_DIR := $(SIM_DIR)/eq
 EQ_FITTER_LIBS := $(CELLS_SLOW) $(SRAM_VIEWS)/lib/$(SRAM_512)_slow_1p08V_125C.lib
 EQ_TOP_LIBS := $(CELLS_SLOW) $(SRAM_VIEWS)/lib/$(SRAM_256)_slow_1p08V_125C.lib
+EQ_FITTER_SDC ?= $(PROJECT)/constraints/clf_fitter.sdc
+EQ_TOP_SDC ?= $(PROJECT)/constraints/clf_top.sdc
+
+# eq_fitter FOLDER,NETLIST and eq_top FOLDER,NETLIST
+eq_fitter = $(call eq_run,$(1),clf_fitter,$(2),$(EQ_FITTER_SDC),$(EQ_FITTER_LIBS),clk,rst_n,scan_out,,test_mode,$(abspath $(FITTER_RTL)))
+eq_top = $(call eq_run,$(1),clf_top,$(2),$(EQ_TOP_SDC),$(EQ_TOP_LIBS),clk pclk,rst_n presetn,scan_out,clf_fitter,,$(abspath $(TOP_RTL)))
+
+# eq_bad NETLIST,COPY: the copy has the netlist's first two-input NAND turned into a NOR
+eq_bad = mkdir -p $(dir $(2)) && sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(1) > $(2) && ! cmp -s $(1) $(2)
+
+# eq_expect_difference TARGET, after a run that left its exit in status
+eq_expect_difference = if [ $$status = 1 ]; then echo "$(1): the changed gate is found, as it must be"; \
+	else echo "$(1): exit $$status on a changed netlist, not 1"; exit 1; fi
+
+.PHONY: eq-check-top-test
 
 eq-check: $(SIM_FITTER_NETLIST)
-	EQ_FLOW_SYNTH=$(FITTER)/synth.v $(call eq_run,$(EQ_DIR)/clf_fitter,clf_fitter,$(SIM_FITTER_NETLIST),$(PROJECT)/constraints/clf_fitter.sdc,$(EQ_FITTER_LIBS),clk,rst_n,scan_out,,$(abspath $(FITTER_RTL)))
+	EQ_FLOW_SYNTH=$(FITTER)/synth.v $(call eq_fitter,$(EQ_DIR)/clf_fitter,$(SIM_FITTER_NETLIST))
 
 eq-check-top: $(SIM_TOP_NETLIST)
-	EQ_FLOW_SYNTH=$(TOP)/synth.v $(call eq_run,$(EQ_DIR)/clf_top,clf_top,$(SIM_TOP_NETLIST),$(PROJECT)/constraints/clf_top.sdc,$(EQ_TOP_LIBS),clk pclk,rst_n presetn,scan_out,clf_fitter,$(abspath $(TOP_RTL)))
+	EQ_FLOW_SYNTH=$(TOP)/synth.v $(call eq_top,$(EQ_DIR)/clf_top,$(SIM_TOP_NETLIST))
 
-# The bad input is a copy of the partition's netlist with its first two-input
-# NAND turned into a NOR; the check must find the difference (exit 1).
+# Each level's check must find the changed gate (exit 1).
 eq-check-test: $(SIM_FITTER_NETLIST)
-	@mkdir -p $(EQ_DIR)/bad_source
-	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(SIM_FITTER_NETLIST) > $(EQ_DIR)/bad_source/clf_fitter.v
-	! cmp -s $(SIM_FITTER_NETLIST) $(EQ_DIR)/bad_source/clf_fitter.v
-	status=0; $(call eq_run,$(EQ_DIR)/clf_fitter_bad,clf_fitter,$(EQ_DIR)/bad_source/clf_fitter.v,$(PROJECT)/constraints/clf_fitter.sdc,$(EQ_FITTER_LIBS),clk,rst_n,scan_out,,$(abspath $(FITTER_RTL))) || status=$$?; \
-	if [ $$status = 1 ]; then echo "eq-check-test: the changed gate is found, as it must be"; \
-	else echo "eq-check-test: exit $$status on a changed netlist, not 1"; exit 1; fi
+	$(call eq_bad,$(SIM_FITTER_NETLIST),$(EQ_DIR)/bad_source/clf_fitter.v)
+	status=0; $(call eq_fitter,$(EQ_DIR)/clf_fitter_bad,$(EQ_DIR)/bad_source/clf_fitter.v) || status=$$?; \
+	$(call eq_expect_difference,eq-check-test)
+
+eq-check-top-test: $(SIM_TOP_NETLIST)
+	$(call eq_bad,$(SIM_TOP_NETLIST),$(EQ_DIR)/bad_source/clf_top.v)
+	status=0; $(call eq_top,$(EQ_DIR)/clf_top_bad,$(EQ_DIR)/bad_source/clf_top.v) || status=$$?; \
+	$(call eq_expect_difference,eq-check-top-test)

@@ -194,97 +194,83 @@ Equivalence
 -----------
 
 ``make eq-check`` proves the partition's last netlist (``clf_fitter.v`` of its
-hand-off views) equal to the RTL. The reference is the RTL as written, with
-nothing optimized, and the SRAMs are compared at their pins. The job is set up
-as follows:
+hand-off views) equal to the RTL, and ``make eq-check-top`` does the same for
+the top's own logic with the four partitions as black boxes. The reference is
+the RTL as written, with nothing optimized, and the SRAMs are compared at their
+pins. Each check is a chain of two proofs, and the chain holds whatever the
+netlist in its middle is:
 
-- ``scan_en`` is held at 0, so the scan flops load their functional data.
-- ``scan_out`` is taken off the reference and off a copy of the netlist,
-  because the RTL ties it to 0 and only the stitched netlist drives it.
-- Registers are paired by behaviour, not one to one, and both designs start
-  from ``rst_n`` held low for 8 cycles. The slow library has no flop with an
-  asynchronous set, so synthesis builds each such register as a reset flop
-  holding the complement, and a register-by-register pairing refuses it.
-- A register without reset may hold any value after the reset.
-- An unknown value of the RTL may take any value. They come from reads past the
-  end of an array in ``link_rx_fifo`` and ``solver``, where synthesis is free to
-  choose.
-- The search is guided by the inner stages of a second run of the project's
-  synthesis script on the same sources. That run gives the flow's synthesized
-  netlist byte for byte. Nothing in the stages is taken as proved.
-- The budget is 1,500 s of wall time on 3 threads.
+1. The RTL against a second run of the project's synthesis script on the same
+   sources. That run gives the flow's synthesized netlist byte for byte, and
+   its inner stages guide the search; nothing in them is taken as proved.
+   Registers are paired by behaviour, both designs start from the resets held
+   low for 8 cycles, a register without reset may hold any value after them,
+   and an unknown value of the RTL (reads past the end of an array in
+   ``link_rx_fifo`` and ``solver``) may take any value. The slow library has
+   no flop with an asynchronous set, so synthesis builds such a register as a
+   reset flop holding the complement, which this pairing accepts.
+2. That netlist against the final one, register by register, from every
+   state. Layout never moves a register, so if it ever did, this proof would
+   fail rather than pass.
 
-Only exit 0 passes. A difference, no answer within the budget, or a refused
-input all fail the target.
+In both, ``scan_en`` is held at 0 and ``scan_out`` is taken off both sides,
+because the RTL ties it to 0 and only the stitched netlist drives it. The
+budget is 1,500 s of wall time on 4 threads, shared by the proofs, and only
+exit 0 passes.
 
-The check does not pass yet. Every run below read the final partition netlist
-of the run record *Clock tree, routing and GDS at both levels* against the
-partition RTL that it was built from, and none gave a proof:
+The checker's rule against pulses on clears cannot pair the partition's three
+registers with an asynchronous set (``owed[3]`` and ``grant_delay[1:0]`` in
+``link_rx``), whose clear passes the ``test_mode`` multiplexer of
+``reset_sync``. The partition's first proof therefore runs with that rule off,
+and is repeated twice with the rule on, once with ``test_mode`` held at 0 and
+once at 1. ``test_mode`` is static in every mode, so what goes unchecked is a
+glitch while it changes. The top has two clocks, so the rule is off in both of
+its proofs, and glitches and crossings are not judged there.
 
-.. list-table:: Equivalence runs on ``clf_fitter``
+``make eq-check-test`` and ``make eq-check-top-test`` run each check on a copy
+of the final netlist in which the first two-input NAND is turned into a NOR,
+and pass only if the checker reports a difference (exit 1).
+
+.. list-table:: Equivalence runs (build of commit 7a7566f, partition RTL of
+   commit 67dc56d, which is unchanged from it)
    :header-rows: 1
 
-   * - registers and start
-     - hints
+   * - target
+     - compare points
      - outcome
-     - time
-   * - paired one to one
-     - none
-     - exit 2, registers do not pair (8 RTL register bits have no flop)
-     - 2 min 13 s
-   * - paired, complement allowed, ``test_mode`` held at 0
-     - stages
-     - exit 3, refused: that pairing wants each clear to come straight from a
-       synchronizer, and every clear passes the ``test_mode`` multiplexer of
-       ``reset_sync``
-     - 1 s
-   * - free, any power-up
-     - none
-     - exit 2, no relation found; 322 points differ, but no run from
-       power-up reaches a difference
-     - 14 min 18 s
-   * - free, any power-up
-     - stages
-     - exit 2, as above
-     - 14 min 39 s
-   * - free, from reset, unset registers fixed
-     - stages
-     - exit 2, budget used up at 1,244 s
-     - 20 min 47 s
-   * - free, from reset, unset registers chosen after it, unknown values free
-       (``make eq-check``)
-     - stages
-     - exit 2, budget used up at 1,204 s; no point found different, 3,515
-       points undecided
-     - 20 min 43 s
+     - time of the target
+   * - ``eq-check``
+     - 1,002 in the first proof, 19,302 in the second
+     - exit 0
+     - 91 s
+   * - ``eq-check-test``
+     - as above
+     - exit 1, as required
+     - 74 s
+   * - ``eq-check-top``
+     - 2,259 and 51,039
+     - exit 0
+     - 45 s
+   * - ``eq-check-top-test``
+     - as above
+     - exit 1, as required
+     - 52 s
 
-The first five were set up by hand, the last is ``make eq-check`` itself. The
-8 register bits without a flop are bits that synthesis removed because
-nothing reads them (``u_fit_ctrl.added_index[0]``, bit 29 of
-``u_fit_ctrl.product``, ``mean_x`` and ``mean_y``, and three more). The first
-points that the last run left open are bits 4 to 7 of the sum of dx times
-value in ``link_rx`` (``moment_x``), cones of 1,900 to 2,600 gates over
-260 to 310 inputs and registers. The target takes about 21 minutes, most of the
-30 minutes that continuous integration aims at.
+The earlier single proof of the RTL against the final netlist gave no answer
+within 1,500 s (3,515 points undecided, none different). Two causes were found:
+the checker refused the synthesis hints because of the pulse rule above, and
+the routed netlist (scan flops, buffers, resizing) lay too far from the
+synthesis stages for the arithmetic in ``link_rx`` and ``fit_ctrl``.
 
-``make eq-check-test`` runs the same job on a copy of the partition netlist in
-which the first two-input NAND is turned into a NOR, and passes only if the
-checker reports a difference (exit 1).
-
-On the same netlist and RTL it did: the checker gave exit 1 after 153 s
-(3 min 15 s for the target), with the difference seen at an address pin of
-the profile table SRAM.
-
-The top (``eq-check-top``) compares the top's own logic with the four
-partitions as black boxes, from both resets. It has two clocks, so the
-checker's rule against pulses on clocks and clears is off there, and glitches
-and crossings are not judged. It has not been run: the top's final netlist was
-built from RTL that has changed since.
+The bad-input targets change only the final netlist, so they exercise only the
+second proof. A one-gate change in the middle netlist, made by hand, gave exit 1
+on the partition after 2 min 20 s, and exit 2 (budget used up) on the top after
+12 minutes, which still fails the target but without a trace.
 
 Open items
 ----------
 
-- ``eq-check`` gives no answer within its budget on the partition.
-- ``eq-check-top`` has not been run.
+- Glitches while ``test_mode`` changes, and on the top glitches and crossings,
+  are not judged by the equivalence checks.
 - The reset check drives no traffic.
 - The scan check does not test capture or the test-mode reset path.
