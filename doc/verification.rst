@@ -172,8 +172,12 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
        a broadcast table write cut by ``presetn``; a table read cut by
        ``presetn`` in traffic; a one-cycle ``presetn`` pulse; an access in the
        first ``pclk`` cycle after each; frame 0 of case ``basic`` exactly
-       throughout. Then cases ``limits``, ``malformed`` and ``labels`` exactly,
-       each after an ``rst_n`` pulse.
+       throughout. Then cases ``limits``, ``malformed``, ``labels`` and
+       ``patched`` exactly, each after an ``rst_n`` pulse. In frame 1 of case
+       ``limits`` the last events of the two 3-pixel fits that close together
+       in each band must come at most 250 cycles apart. Case ``patched`` runs
+       with its table words written to all four fitters, and the default
+       words are written back and read back after it.
      - R1, R6, R11, R12, S1, S3, S4, CE1, CE5, CE6, CE8 to CE12,
        resynchronization on ``pix_sof``
      - pass
@@ -347,6 +351,14 @@ the stand-in are part of the project.
      - ``the overrun case lost no cluster``
    * - case ``order`` with 416 singles in frame 0
      - ``382 clusters missing in exact frames``
+   * - ``patch.hex`` of case ``patched`` without its end line
+     - ``case patched: patch.hex has no words or no end line``
+   * - copy of the RTL whose fitters start a pass only for the older slot
+     - ``frame 1: the two fits of row 11 ended 670 cycles apart, at most 250
+       allowed``
+   * - copy of the RTL without the residual's floor
+     - ``frame 0: event 00c06064807fffd9 is not among the expected`` (case
+       ``patched``)
 
 These checks have not yet been seen to fail, because each fault above was
 caught by an earlier check first: the dropped-frame marker format, the frame
@@ -362,7 +374,7 @@ Mutants
 -------
 
 Sign-off's mutant check needs every run to pass with no mutant on, and
-``test=overrun`` does not. We therefore ran it from a scratch copy of the
+``test=overrun`` does not. It was therefore run from a scratch copy of the
 configuration without that run (``signoff run ... --only mutants -j 3``, 1,415
 s). That run was made before frames 0 and 1 of case ``order`` were given thirty
 singles each; everything else was as committed. It caught 27 of the 30 mutants
@@ -400,8 +412,8 @@ of its module, and the run named failed.
    * - ``labeler_labels``: ``x_valid`` inverted in ``x_valid && x_cut`` (the
        ``touched`` bits at a cut)
      - none found. The ``touched`` bits are cleared at every row end, and every
-       label allocated in the new frame's first row is touched, so we take
-       this one as equivalent at the ports, though no proof was run
+       label allocated in the new frame's first row is touched, so this one is
+       taken as equivalent at the ports, though no proof was run
    * - ``labeler_labels``: ``free_vector[48]`` stuck at 0, and the refill of
        ``next_label`` in every cycle
      - only visible when the labeler runs out of labels, which no case does
@@ -410,6 +422,121 @@ The new draw also has a survivor in a clock gate of entry 25 of the merger's
 second frame queue, which needs 26 events queued for a frame behind a stalled
 one. Frames 0 and 1 of case ``order`` now give thirty, but the mutant run was
 not repeated.
+
+Fitter partition
+~~~~~~~~~~~~~~~~
+
+The partition's last full sign-off run (``signoff run
+signoff/clf_fitter.toml``, mutant check 1,430 s) caught 26 of the 30 mutants
+drawn over all modules and 15 of the 20 control mutants, with one and three
+more proved equivalent and replaced. Its bench builds the whole top, and a
+mutant of ``clf_fitter`` is then in all four fitters. The nine survivors
+and the answer to each are listed below.
+
+Each mutant that is now caught was applied by hand to a copy of the RTL outside
+the repository and run with the current bench and cases, and was also run from
+that sign-off run's mutated netlist (``+signoff_mutant``, current top RTL and
+bench). Both failed ``test=limits`` with the same first message, and both
+passed with no mutant. The full mutant set was not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - mutant
+     - answer
+     - status
+   * - 4, ``mac_array``: the residual's floor of -131,072 never applied
+     - With the default tables no cluster comes near the floor: in 60,000
+       random clusters of up to 25 pixels the lowest v - m was -19,278. The
+       new case ``patched`` patches 26 table words so that the first solve
+       takes one amplitude to 182,259, and 15 of the 25 pixels of the second
+       pass are at the floor. The mutant then reports two ``fit2`` events,
+       and ``test=limits`` fails with ``event 00c06064807fffd9 is not among
+       the expected``.
+     - caught
+   * - 7, ``fit_ctrl``: ``slot_state[!finish]`` bit 2 stuck at 1, so only
+       the older slot may start a pass
+     - The two slots no longer overlap, so a fitter finishes its second
+       cluster a whole fit after the first. Results are unchanged. The limits
+       run now requires the two 3-pixel fits of every band of frame 1 of case
+       ``limits`` to end at most 250 cycles apart. With no mutant they end 27
+       to 131 cycles apart. The mutant fails with ``the two fits of row 11
+       ended 670 cycles apart, at most 250 allowed`` (eight of the twelve
+       bands fail).
+     - caught
+   * - 2, ``fit_fetch_table``: bit 10 of the write data stuck at 0 at port B
+       of the slope SRAM
+     - A table access goes to port B only in the cycle after a read on port A
+       of the same table. Accesses from the link are at least four cycles
+       apart, and lookups run only during a pass, while a table write reaches
+       a fitter only when every fitter is idle and dispatch is held. Every
+       table write therefore uses port A in any traffic that the interface
+       allows, and the 67 slope words with bit 10 set are written and read
+       back correctly. This mutant is taken as equivalent under the interface's
+       rules. No proof was run. A write in the cycle after a lookup, which the
+       interface rules out, would show it at the partition's ports.
+     - survives
+   * - 12, ``reset_sync``: ``test_mode`` ignored, so the partition always
+       takes the synchronized reset
+     - It differs only while ``test_mode`` is high. The top bench cannot show
+       it: ``test_mode`` opens every clock gate of the top, so the top does not
+       work in that mode. In a trial on a scratch copy, ``test_mode`` was
+       raised for 20 cycles around a 1.5 ns ``rst_n`` pulse in traffic, and
+       with no mutant the top sent dropped-frame markers of frames 4 to 8
+       after the pulse. The fitter unit testbench now drops ``rst_n`` in
+       ``test_mode`` while a cluster is being received and requires
+       ``lnk_credit`` and ``res_valid`` to stay 0. The mutant fails there
+       (``lnk_credit 1 and res_valid 0 after rst_n fell in test_mode``). The
+       unit testbench is not part of the sign-off run.
+     - survives in sign-off
+   * - 111, ``solver``: the pivot bypass (``sum_j == pivot``) stuck at 0
+     - The reciprocal takes the pivot a cycle later from the stored matrix,
+       with the same value. Only the timing changes. In the fitter unit
+       testbench at 12 columns a solve takes 133 instead of 131 cycles and a
+       lone 25-pixel fit 942 instead of 934, and all 1,280 parameter sets
+       still match the model. That testbench now fails a solve longer than
+       the 131 cycles of the fitter note (``a solve took 133 cycles``). The
+       top bench does not time a fit to the cycle.
+     - survives in sign-off
+   * - 92, ``mac_array``: bit 0 of ``slot`` inverted when the last slot
+       ends
+     - ``slot`` becomes 3 instead of 2 while ``slot_valid`` is low, and the
+       next pixel loads 0. The columns use ``slot`` only together with
+       ``slot_valid``, and the fan-in selects by ``fan_slot``, so no
+       accumulator or sum changes. Equivalent by this reasoning. No proof was
+       run.
+     - survives
+   * - 105, ``solver``: ``scale_product_kind == SCALE_L`` stuck at 1 in the
+       ``row_ready`` flags
+     - A w write has row 6, so it sets no flag. The first position step has
+       row 1 and column 0, so it sets ``row_ready[1]``, but only after the
+       dot sequence has gone idle, and the next solve's start clears every
+       flag before the dot sequence reads one. Equivalent by this reasoning.
+       No proof was run.
+     - survives
+   * - 110, ``solver``: ``sum_kind == DOT_W`` inverted in the write of W to
+       entry (3, 0)
+     - Column 0 of W needs no dot (W[i][0] is M[i][0]), and the dot sequence
+       starts at column 1. z and u dots carry row 6 or column 5. No dot
+       writes entry (3, 0) with the mutant or without it. Equivalent by this
+       reasoning. No proof was run.
+     - survives
+   * - 112, ``fit_ctrl``: ``start_wait`` loaded with 3 instead of 1
+     - The divider is busy for ten cycles after its start, and the start
+       stage leaves its divide state only once the divider is idle. Waiting 3
+       cycles first instead of 1 therefore ends in the same cycle.
+       Equivalent by this reasoning. No proof was run.
+     - survives
+
+With these answers, 28 of the 30 mutants of this draw over all
+modules are expected to be caught, and still 15 of the 20 control mutants. This is not a
+figure from a sign-off run.
+
+The new cases add to the limits run only. That run now ends at 4,089.8 us of
+simulated time instead of 3,732.3 us. With the basic run (3,090.1 us) and the
+workload run (1,390.1 us), the three runs simulate 8,570 us against 8,212 us
+before, or 4.4 % more.
 
 Coverage
 --------

@@ -492,6 +492,29 @@ def case_overrun(rng):
     return dict(threshold=64, background=0, exact=False, frames=[first, second])
 
 
+# Table words of case patched: the x offsets of spot 2 read a full profile, those
+# that both spots share half of it, those of spot 1 none, every y offset a full
+# profile, and no slope, so the positions stay where the start point put them.
+PATCH_Y = (192, 224, 256, 288, 320)
+PATCH_SECOND = (144, 176, 208)
+PATCH_SHARED = (240, 272)
+PATCH_FIRST = (304, 336, 368)
+
+
+def case_patched(rng):
+    """A 5x5 block of 4,095 fitted with patched tables. The first solve takes spot 2's
+    amplitude to 182,259, so the second pass models well over 131,072 ADU and the
+    residual saturates at its floor."""
+    profile = {index: 0xFFFF for index in PATCH_Y + PATCH_SECOND}
+    profile.update({index: 0x8000 for index in PATCH_SHARED})
+    profile.update({index: 0 for index in PATCH_FIRST})
+    patch = [(0, index, word) for index, word in sorted(profile.items())]
+    patch += [(1, index, 0) for index in sorted(profile)]
+    plan = FramePlan(idle=4)
+    plan.put(block(5, 5, 4095), 100, 1)
+    return dict(threshold=64, background=0, exact=True, frames=[plan], patch=patch)
+
+
 BENCH_CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -500,17 +523,25 @@ BENCH_CASES = {
     "malformed": case_malformed,
     "order": case_order,
     "overrun": case_overrun,
+    "patched": case_patched,
 }
 
 
-def write_case(out, name, seed_value, fitter):
+def write_case(out, name, seed_value):
     rng = random.Random("%s-%d" % (name, seed_value))
     case = BENCH_CASES[name](rng)
     frames = [plan.frame_input() for plan in case["frames"]]
+    profile, slope = tables.default_tables()
+    for table, index, word in case.get("patch", []):
+        (slope if table else profile)[index] = word
     trace = []
-    expected = clf_model.run(frames, case["threshold"], case["background"], fitter, trace)
+    expected = clf_model.run(frames, case["threshold"], case["background"],
+                             fit.FixedFit(profile, slope), trace)
     directory = os.path.join(out, name)
     os.makedirs(directory, exist_ok=True)
+    if "patch" in case:
+        write_words(os.path.join(directory, "patch.hex"),
+                    [(table << 44) | (index << 32) | word for table, index, word in case["patch"]], 12)
     config = [case["threshold"], len(frames), case["background"],
               FLAG_EXACT if case["exact"] else 0]
     for frame in frames:
@@ -536,8 +567,7 @@ def generate(out, targets, seed_value=2024, verbose=False):
         elif target == "fit_vectors":
             write_fit_vectors(os.path.join(out, "fit_vectors"), seed_value)
         elif target in BENCH_CASES:
-            profile, slope = tables.default_tables()
-            trace = write_case(out, target, seed_value, fit.FixedFit(profile, slope))
+            trace = write_case(out, target, seed_value)
             if verbose:
                 for number, frame in enumerate(trace):
                     print("%s frame %d: %d clusters, %d events, peak labels %d, misses %d" % (

@@ -36,6 +36,8 @@ module clf_tb;
   localparam int EXPECTED_WORDS = 1 << 18;
   localparam logic [43:0] PIXEL_END = {44{1'b1}};
   localparam logic [63:0] EXPECTED_END = {64{1'b1}};
+  localparam int PATCH_WORDS = 64;
+  localparam logic [47:0] PATCH_END = {48{1'b1}};
 
   // TIMEOUTS
   localparam int APB_TIMEOUT_PCLK = 2000;
@@ -471,6 +473,10 @@ module clf_tb;
   int marker_row_at [MAX_FRAMES];
   logic [4:0] received_flags;
   longint fit_end_cycles [$];
+  longint end_cycle [$];                // last event of every cluster in the segment
+  int end_frame [$];
+  int end_x [$];
+  int end_y [$];
   bit random_ready = 1'b0;
   logic [15:0] ready_lfsr = 16'hACE1;
 
@@ -499,6 +505,10 @@ module clf_tb;
     dropped_flags = '0;
     received_flags = '0;
     fit_end_cycles.delete();
+    end_cycle.delete();
+    end_frame.delete();
+    end_x.delete();
+    end_y.delete();
     open_frame(0);
     reset_seen = 1'b0;
     segment_active = 1'b1;
@@ -587,6 +597,12 @@ module clf_tb;
     if (is_fit_end(word)) begin
       received_fit_ends++;
       fit_end_cycles.push_back(cycle);
+    end
+    if (is_cluster_end(word)) begin
+      end_cycle.push_back(cycle);
+      end_frame.push_back(next_frame);
+      end_x.push_back(int'(word[39:27]));
+      end_y.push_back(int'(word[52:40]));
     end
     foreach (pool[i]) begin
       if (pool[i] === word) begin
@@ -867,6 +883,51 @@ module clf_tb;
     expect_error(1'b1, table_address(4, 1, 7), "broadcast write without hold");
   endtask
 
+  // TABLE PATCH
+  // A case with patch.hex is fitted with these words in place of the default ones. They
+  // are written to all four fitters before its segment and the default words after it.
+  logic [47:0] patch_words [PATCH_WORDS];
+  int patch_count;
+
+  task automatic load_patch(input string name);
+    string path = {"tests/cases/", name, "/patch.hex"};
+    int lines;
+    lines = count_lines(path);
+    if (lines < 2 || lines > PATCH_WORDS)
+      stop_now($sformatf("case %s: patch.hex holds %0d lines, 2 to %0d expected", name, lines,
+                         PATCH_WORDS));
+    $readmemh(path, patch_words);
+    patch_count = -1;
+    for (int i = 0; i < lines; i++) begin
+      if (patch_words[i] == PATCH_END) begin
+        patch_count = i;
+        break;
+      end
+      if (patch_words[i][47:45] != 3'd0 || patch_words[i][43:41] != 3'd0)
+        stop_now($sformatf("case %s: patch.hex line %0d names no table word", name, i + 1));
+    end
+    if (patch_count < 1) stop_now($sformatf("case %s: patch.hex has no words or no end line", name));
+  endtask
+
+  task automatic write_patch(input bit restore);
+    int t;
+    int index;
+    logic [31:0] word;
+    apb_write(REG_CTRL, 32'h1);
+    wait_idle("table patch");
+    for (int i = 0; i < patch_count; i++) begin
+      t = int'(patch_words[i][44]);
+      index = int'(patch_words[i][40:32]);
+      word = restore ? table_word(t, index) : patch_words[i][31:0];
+      apb_write(table_address(4, t, index), word);
+      for (int fitter = 0; fitter < 4; fitter++)
+        expect_register(table_address(fitter, t, index), word,
+                        $sformatf("%s table %0d word %0d of fitter %0d", restore ? "restored" : "patched",
+                                  t, index, fitter));
+    end
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
   // NEW VALUE FOR A TABLE WORD
   function automatic logic [31:0] other_word(input logic [31:0] word);
     return ~word ^ 32'h0100_0001;
@@ -947,6 +1008,39 @@ module clf_tb;
     else reset_all();
   endtask
 
+  // TWO FITS IN ONE FITTER
+  // Every band of frame 1 of case limits ends with two 3-pixel fits that close in one
+  // row, at columns 30 and 34. A fitter that holds both interleaves their iterations, so
+  // the second ends about one solve (131 cycles) after the first, and two fitters end
+  // them closer still. One after the other they would end a whole fit apart, about 680
+  // cycles.
+  localparam int PAIR_GAP_CYCLES = 250;
+
+  task automatic check_pair_overlap(input int frame);
+    longint cycles [$];
+    int rows [$];
+    longint gap;
+    foreach (end_cycle[i])
+      if (end_frame[i] == frame && end_x[i] >= 29 * 32 && end_x[i] < 37 * 32) begin
+        cycles.push_back(end_cycle[i]);
+        rows.push_back(end_y[i] / 32);
+      end
+    if (cycles.size() < 2 || cycles.size() % 2 != 0) begin
+      fail($sformatf("frame %0d: %0d fits at columns 29 to 36, expected pairs", frame, cycles.size()));
+      return;
+    end
+    for (int i = 0; i < cycles.size(); i += 2) begin
+      gap = cycles[i + 1] - cycles[i];
+      if (rows[i + 1] - rows[i] > 1 || rows[i] - rows[i + 1] > 1)
+        fail($sformatf("frame %0d: fits at columns 29 to 36 in rows %0d and %0d do not pair", frame,
+                       rows[i], rows[i + 1]));
+      else if (gap > PAIR_GAP_CYCLES)
+        fail($sformatf("frame %0d: the two fits of row %0d ended %0d cycles apart, at most %0d allowed",
+                       frame, rows[i], gap, PAIR_GAP_CYCLES));
+    end
+    $display("frame %0d: %0d pairs of fits checked for overlap", frame, cycles.size() / 2);
+  endtask
+
   task automatic test_limits();
     start_test();
     expect_register(REG_ID, ID_VALUE, "ID");
@@ -954,6 +1048,7 @@ module clf_tb;
     prepare_traffic(case_threshold);
     run_case(case_frames, case_exact);
     finish_segment(case_frames, 1'b0, 1'b1);
+    check_pair_overlap(1);
 
     next_segment("malformed");
     run_case(case_frames, case_exact);
@@ -962,6 +1057,13 @@ module clf_tb;
     next_segment("labels");
     run_case(case_frames, case_exact);
     finish_segment(case_frames, 1'b0, 1'b1);
+
+    next_segment("patched");
+    load_patch("patched");
+    write_patch(1'b0);
+    run_case(case_frames, case_exact);
+    finish_segment(case_frames, 1'b0, 1'b1);
+    write_patch(1'b1);
   endtask
 
   // WORKLOAD

@@ -14,9 +14,16 @@ module fitter_tb;
   localparam int READ_BACKS = 16;          // table words read back after loading
   localparam int QUEUE = 3;                // clusters queued at one fitter
 
+  // THROUGHPUT BOUNDS
+  // The plan's fit time binds the back-to-back interval, and a solve takes the cycles
+  // given in "Fitter partition", section Fit time.
+  localparam int INTERVAL_LIMIT = 3840 / COLUMNS + 240;
+  localparam int SOLVE_LIMIT = (COLUMNS > 12) ? 105 : 131;
+
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   always #4 clk = !clk;
 
@@ -41,7 +48,7 @@ module fitter_tb;
     .res_data   (res_data),
     .res_credit (res_credit),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (8'd0),
     .scan_out   (scan_out)
   );
@@ -364,6 +371,7 @@ module fitter_tb;
 
   localparam int BURST = 10;
   int burst_cluster = -1;
+  int interval = 0;
 
   initial begin
     #1;
@@ -428,12 +436,43 @@ module fitter_tb;
     $display("FIGURE solve_cycles %0d", solve_cycles);
     if (burst_done.size() == BURST) begin
       // two clusters are in flight, so fits end in pairs and an even count of intervals is taken
+      interval = int'((burst_done[BURST - 1] - burst_done[1]) / (BURST - 2));
       $display("FIGURE fit_interval_25_pixels %0d (mean of the last %0d intervals of %0d back-to-back fits)",
-               (burst_done[BURST - 1] - burst_done[1]) / (BURST - 2), BURST - 2, BURST);
+               interval, BURST - 2, BURST);
+      if (interval > INTERVAL_LIMIT) begin
+        $error("back-to-back interval of %0d cycles, the limit is %0d", interval, INTERVAL_LIMIT);
+        errors++;
+      end
     end else begin
       $error("burst gave %0d fits, expected %0d", burst_done.size(), BURST);
       errors++;
     end
+    if (solve_cycles > SOLVE_LIMIT) begin
+      $error("a solve took %0d cycles, the schedule gives %0d", solve_cycles, SOLVE_LIMIT);
+      errors++;
+    end
+
+    // TEST-MODE RESET
+    // In test_mode a reset acts on the flops at once. It falls here while a 25-pixel
+    // cluster is being received, so a partition that reset through its synchronizer
+    // would go on taking flits and returning credits for a few cycles.
+    for (int f = 0; f < 6; f++) begin
+      wait_credits(2);
+      send(flits[first_flit[burst_cluster] + f]);
+    end
+    #1;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    repeat (6) begin
+      @(posedge clk);
+      #1;
+      if (lnk_credit !== 1'b0 || res_valid !== 1'b0) begin
+        $error("lnk_credit %b and res_valid %b after rst_n fell in test_mode", lnk_credit, res_valid);
+        errors++;
+      end
+    end
+    rst_n = 1'b1;
+    test_mode = 1'b0;
     if (errors != 0 || results_exact != result_total + (BURST + 1) * result_count[burst_cluster] || fits_25 == 0) begin
       $fatal(1, "FAIL %0d errors", errors);
     end
