@@ -18,5 +18,9 @@ export CLUSTER_SRAM = *cluster*
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 
+# CLOCK TRUNK
+# Reroute trunk nets that the detailed router took onto Metal2 or Metal3.
+export TRUNK_REROUTE = 1
+
 # SCAN
 export SCAN_CHAINS = {clk 8 0}
