@@ -1,3 +1,8 @@
+# TRUNK
+# The trunk goes back onto Metal4 and Metal5 first, so that the repair below
+# sees the final clock wires.
+source $::env(FLOW_DIR)/trunk_route.tcl
+
 # REPAIR ON EXTRACTED WIRES
 # The repair after the tree works on placement estimates, and the routed
 # partition came back at 0.05 ns of hold against the 0.1 ns margin, so hold is
