@@ -27,17 +27,19 @@ own-checks: flat-timing trunk-check current-check outline-check
 
 # LOG VERDICTS
 # A name in the constraints that matches nothing is only a warning to the timer,
-# so the logs are searched for it. The views' SPEF names the antenna diodes,
-# which the netlists leave out; any other SPEF mismatch fails. The top's
+# so the logs are searched for it. The views' SPEF names the antenna diodes
+# (ANTENNA_ from the router's repair, partition_diode_ beside the partitions'
+# inputs at the top), which the netlists leave out; any other SPEF mismatch
+# fails. The top's
 # diodes alone pass the timer's limit of 1,000 such warnings, so its notice
 # that later ones are no longer printed is expected, and a mismatch after it
 # would go unseen.
 UNMATCHED := WARNING STA-[0-9]+\].*( not found|does nothing)
 log_clean = if grep -E '$(UNMATCHED)' $(1) | head -5 | grep .; then \
 	echo "FAIL $(2): a constraint matches nothing (log $(1))"; exit 1; fi
-spef_clean = if grep -E 'STA-16[0-9]+\]' $(1) | grep -v 'no \(pin\|node\) ANTENNA_[0-9]*:A' | grep -v 'STA-1654\] message limit' | head -5 | grep .; then \
+spef_clean = if grep -E 'STA-16[0-9]+\]' $(1) | grep -v 'no \(pin\|node\) \(ANTENNA\|partition_diode\)_[0-9]*:A' | grep -v 'STA-1654\] message limit' | head -5 | grep .; then \
 	echo "FAIL $(2): the parasitics do not match the netlist (log $(1))"; exit 1; fi; \
-	echo "$(2): $$(grep 'has no pin ANTENNA_' $(1) | sort -u | wc -l) diode pins in the parasitics are not in the netlists (each partition's counted once)"
+	echo "$(2): $$(grep -E 'has no pin (ANTENNA|partition_diode)_' $(1) | sort -u | wc -l) diode pins in the parasitics are not in the netlists (each partition's counted once)"
 
 # FLAT TIMING
 # One session per corner; the netlists are linked from Liberty, so the
