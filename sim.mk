@@ -20,6 +20,10 @@ SIM_TOP_NETLIST := $(SIM_NETLISTS)/clf_top.v
 SIM_FITTER_CHAINS := $(SIM_NETLISTS)/clf_fitter_scan_chains.tsv
 SIM_TOP_CHAINS := $(SIM_NETLISTS)/clf_top_scan_chains.tsv
 
+# A level's netlist is written with its views.
+$(FITTER)/views/clf_fitter.v: $(FITTER)/views/clf_fitter.lef ;
+$(TOP)/views/clf_top.v: $(TOP)/views/clf_top.gds ;
+
 $(SIM_FITTER_NETLIST): $(FITTER)/views/clf_fitter.v
 	@mkdir -p $(@D)
 	cp $< $@
