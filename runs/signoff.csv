@@ -1,30 +1,30 @@
 name,figure,value
 clf_fitter,bench_fit_interval_cycles,132
-clf_fitter,cell_area_um2,938449
-clf_fitter,core_area_um2,1.91034e+06
+clf_fitter,cell_area_um2,9.3843e+05
+clf_fitter,core_area_um2,1.9103e+06
 clf_fitter,die_area_um2,1.9701e+06
 clf_fitter,excepted_endpoints,1370
 clf_fitter,exceptions,5
-clf_fitter,hold_slack_ns,0.130959
+clf_fitter,hold_slack_ns,0.13179
 clf_fitter,max_delays_ns,8
 clf_fitter,multicycles,3
 clf_fitter,period_ns,8
-clf_fitter,power_mw,39.4567
-clf_fitter,setup_slack_ns,0.368427
+clf_fitter,power_mw,39.465
+clf_fitter,setup_slack_ns,0.36613
 clf_fitter,synth_cells,56936
 clf_fitter,timed_endpoints,25740
-clf_fitter,wire_length_um,2.51235e+06
+clf_fitter,wire_length_um,2.513e+06
 clf_top,bench_fit_interval_cycles,132
-clf_top,cell_area_um2,1.87422e+06
+clf_top,cell_area_um2,1.6806e+06
 clf_top,core_area_um2,1.4026e+07
-clf_top,die_area_um2,1.43221e+07
-clf_top,excepted_endpoints,5948
-clf_top,exceptions,11
-clf_top,hold_slack_ns,0.121817
+clf_top,die_area_um2,1.4322e+07
+clf_top,excepted_endpoints,6078
+clf_top,exceptions,12
+clf_top,hold_slack_ns,0.003328
 clf_top,max_delays_ns,8
 clf_top,period_ns,8
-clf_top,power_mw,265.527
-clf_top,setup_slack_ns,0.060563
-clf_top,synth_cells,82975
-clf_top,timed_endpoints,71934
-clf_top,wire_length_um,6.59445e+06
+clf_top,power_mw,198.55
+clf_top,setup_slack_ns,0.086896
+clf_top,synth_cells,53962
+clf_top,timed_endpoints,72782
+clf_top,wire_length_um,6.7001e+06
