@@ -13,64 +13,51 @@ and status are on APB.
 
 ## Targets and results
 
-Figures are from the runs named in the last column; their records are in
-[runs/](runs/README.rst). Both levels' figures come from the full sign-off runs
-and the project's own checks on the routed build of commit 7a7566f.
+Figures are from the full sign-off run and the project's own checks on a clean
+build of commit 3f73832 (run record ``signoff_release`` in
+[runs/](runs/README.rst)) unless another run is named.
 
 | target | specification | partition `clf_fitter` | top `clf_top` / flat | run |
 | --- | --- | --- | --- | --- |
-| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.368 ns | setup +0.061 ns; flat -0.007 ns on one classifier path | signoff_fitter_pass, signoff_top_first, own_checks_final |
-| hold at the fast corner | met | +0.131 ns | +0.122 ns | same |
-| shift mode, 40 ns | met | setup +3.884 ns | setup +1.318 ns | same |
-| APB clock, asynchronous | 20 ns | | met; crossings bounded | signoff_top_first |
-| max transition, data / clock | 1.0 / 0.5 ns | met | met | same |
-| clock insertion, flat, slow corner | 5.1 ns | 1.05 ns | 2.25 ns over 40,604 sinks, SRAM pins included | own_checks_final |
-| clock skew, flat, slow corner | 0.8 ns | 0.06 ns | 0.33 ns | own_checks_final |
-| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets; 13 short runs on Metal2/Metal3 | 387 nets; 50 short runs on Metal2/Metal3 | own_checks_final (open) |
-| port budgets (pix 3.2, evt 4.4, apb 9 ns) | met | the top owns 60% of the period | met | signoff_top_first |
-| starting utilization in partitions | 62% | 61.8% (64.3% final) | | own_checks_final |
-| channels between partitions | at most 40 um | | 40.0 um | own_checks_final |
-| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | own_checks_final |
-| static IR drop per rail | 1.0% per level | 0.041% | 0.071% | signoff runs |
-| grid DC current density | half the LEF limit | 0.22 of it | 0.26 of it where matched (open) | own_checks_final |
-| fit throughput | one fit per 250 cycles | | 132 cycles per fit | testbench |
-| cells, planned / specification's limit | 27,000 / 54,000 and 20,000 / 40,000 | 54,606 logic (56,936 synthesized) | 77,285 logic, over 60,000 (open) | signoff runs, columns |
-| DRC and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | signoff runs |
-| scan chains | about 1,000 flops, one domain each | 8 chains | 23 clk chains of 703 and one pclk chain of 92; shift simulation through all 56 passes | own_checks_final |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.3% / 96.9% | 98.8% / 97.0%; 96.7% and 80% caught | signoff runs |
-| power in the workload | | 39.5 mW | 265.5 mW for the whole chip | signoff runs |
+| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.087 ns; flat +0.021 ns | signoff_release |
+| hold at the fast corner | met | +0.132 ns | +0.003 ns; flat +0.008 ns | signoff_release |
+| shift mode, 40 ns | met | met | flat setup +0.608 ns | signoff_release |
+| max transition, data / clock | 1.0 / 0.5 ns | met | two data pins at 1.082 and 1.076 ns (open) | signoff_release |
+| max fanout | 8 | met | pclk port drives 12 (open) | signoff_release |
+| clock insertion, flat, slow corner | 5.1 ns | | 2.977 ns over 40,618 sinks, SRAM pins included | signoff_release |
+| clock skew, flat, slow corner | 0.8 ns | | 0.592 ns | signoff_release |
+| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets, none below Metal4 | 164 nets; 25 runs, 201.5 um on Metal2/Metal3 (open) | signoff_release |
+| starting utilization in partitions | 62% | 61.8% | | own_checks_final |
+| channels between partitions | at most 40 um | | 40.00 um | signoff_release |
+| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | signoff_release |
+| grid DC current density | half the LEF limit | met | 0.213 of it (VSS, Metal1) | signoff_release |
+| fit throughput | one fit per 250 cycles | | 132 cycles per fit | signoff_release |
+| cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 53,962 synthesized; size passes | signoff_release |
+| DRC and LVS | clean | pass | pass | signoff_release |
+| coverage, mutants | 90% | pass | pass | signoff_release |
+| power in the workload | | 39.5 mW | 198.6 mW | signoff_release |
 
 ## Status
 
-The RTL, the testbench, the reference model, the Murphi models, the constraints
-and the flow are complete at full size, and both levels route to GDS with their
-hand-off views. The partition `clf_fitter` passes its full sign-off (SIGNOFF
-PASS at commit 7a7566f). The top is **not signed off**: its full run failed on
-size, structure and crossings; the last two were configuration faults, since
-corrected, and the misses that stand are listed in
-[signoff/pending](signoff/pending) with their figures:
+Both levels route to GDS from a clean checkout with their hand-off views. The
+partition `clf_fitter` passes its full sign-off (SIGNOFF PASS). The top is
+**not signed off**: its full run failed on `electrical` (two data pins over the
+transition limit at the slow corner, and the pclk port driving 12 leaf clock
+buffers) and on `record` (figures changed; the record was updated from that
+run but not rerun). The project's own checks pass except the trunk check at
+the top. Every miss stands in [signoff/pending](signoff/pending) with its figure.
 
-- the top holds 77,285 cells against the specification's 40,000 (at most
-  60,000 are allowed);
-- the project's flat timing reads -0.007 ns at the slow corner on one path of
-  the classifier's pixel packing, where the top's own sign-off reads +0.061 ns;
-- the clock trunk leaves short runs on Metal2 and Metal3 near its buffers;
-- the current-density check cannot place the top's TopMetal1 to TopMetal2
-  joins over the partitions, though every segment it matched is under a third
-  of its limit;
-- the partition's equivalence check ends undecided within its time budget.
-
-CI (`make ci`) runs the model self-test, the testbench with coverage and
-mutants, both levels placed at full size, the floorplan and scan check with
-its bad-input test, and the early sign-off run on each placed level. The flow
-through detailed routing (`make ci-route`) and the equivalence check are not
-yet part of it.
+CI (`make ci`) runs the model self-test, the unit testbenches, the testbench
+with coverage and mutants, both levels placed at full size, the floorplan and
+scan check with its bad-input test, the early sign-off run on each placed
+level, both levels through detailed routing, and the equivalence of both
+levels' final netlists with the RTL.
 
 ## Building and testing
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, the testbench and mutants through the sign-off command, both levels placed at full size, the floorplan and scan check and its bad-input test, and the early sign-off run on each placed level |
+| `make ci` | the test command: model self-test, unit testbenches, the testbench and mutants through the sign-off command, both levels placed and routed at full size, the floorplan and scan check and its bad-input test, the early sign-off run on each placed level, and equivalence |
 | `make` | both levels through placement |
 | `make views` | both levels routed to GDS, with the partition's LEF, Liberty per corner, netlist, SPEF and SDC, and the top's GDS, netlist, SPEF and SDC |
 | `make model` | the Murphi models of the link protocol and the labeler pipeline (needs Debian's rumur) |
