@@ -145,8 +145,15 @@ Pins
      - left
      - along the band
 
-Signal pins are on Metal3 (horizontal edges) and Metal4 (vertical edges), at
-least two tracks apart.
+The floorplan places signal pins on Metal3 along the left and right edges and
+on Metal4 along the top and bottom edges, at least two tracks apart. The stock
+flow places the pins again after global placement with its own layers, so in
+the final layouts the pins on the top and bottom edges are on Metal2, at the
+places the floorplan gave them. Matching those layers to the floorplan's was
+tried once (both levels rebuilt at commit db0b6db): the partition then missed
+setup by 0.066 ns on a solver path that its placement had moved, so the change
+was not kept, and the partition's ``clk`` trunk keeps a short Metal2 and Metal3
+run from its pin.
 
 Power grid
 ----------
@@ -327,6 +334,11 @@ Placement runs with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
 above, so that cells leave room for wires. Global routing then counts every
 track (no adjustment), and ends with no overflow at either level. Antennas are
 repaired on the global routes with a 30% margin and by the detailed router.
+A partition's view carries the antenna area of its own input wires, which the
+router's antenna repair does not add to the top's wire, so before global
+routing the top puts a diode (``sg13g2_antennanp``) beside each of the
+partitions' 308 signal inputs. Without them, sign-off's antenna check found
+``u_fitter1/res_credit`` at a ratio of 279.9 against 200.
 Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in after detailed
 routing; decap cells are left out because they break rule M1.b.
 
@@ -367,21 +379,17 @@ slow corner's delays, and a driver would be counted into every arc.
 Open items
 ----------
 
-- The top is over the specification's cell limit: 77,285 cells, buffers and
-  ties aside, against 40,000 (60,000 allowed). Synthesis infers no clock gate,
-  and explicit gates in the merger and the classifier (66,527 synthesized
-  cells) spread the gated registers of each window row over the SRAM stack of
-  region T and broke the top's routing, so they were taken out again (run
-  records *Explicit clock gates in the merger and the classifier* and the top's
-  routing congestion). The partition, at 54,606 cells, is within its limit.
-- Flat timing, insertion and skew across both levels are measured by the own
-  checks: 2.25 ns and 0.33 ns at the slow corner against 5.1 ns and 0.8 ns.
-  Flat timing reads -0.007 ns on one classifier path at the slow corner, where
-  the top's sign-off run reads +0.061 ns.
-- The clock trunk keeps its width and spacing rule but takes short runs on
-  Metal2 and Metal3 away from its pins; its lowest routing layer must also be
-  set to Metal4.
-- The antenna diodes beside the partition's inputs and the top's gates that
-  the partitions drive, which the partition's abstract cannot show, are not in.
-  Sign-off's antenna check passes at both levels; the stricter deck of the
-  closing notes has not been run on the top's GDS.
+Figures from the run record *Full sign-off of both levels at commit 3f73832*.
+
+- The top's sign-off fails ``electrical``: two data pins read 1.082 and 1.076
+  ns of transition at the slow corner against 1.0 ns, and the tree builder
+  hung pclk's 12 leaf buffers straight on the port, against a fanout limit of
+  8. The flow's repair judged both met on its own wire estimate.
+- The top's trunk keeps 25 runs, 201.5 um in all, on Metal2 and Metal3. The
+  partition's trunk reroute (``TRUNK_REROUTE``) clears the partition but at
+  the top left three nets across the SRAM stack unrouted on Metal4 and missed
+  hold by 0.038 ns, so the top does not use it.
+- The top's hold slack is thin: +0.003 ns in sign-off, +0.008 ns flat, on
+  scan-path and SRAM write-data paths at the fast corner.
+- The stricter antenna deck of the closing notes has not been run on the
+  top's GDS.
