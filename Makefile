@@ -23,6 +23,7 @@ CORNERS := slow typ fast
 SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
+CORNER_RULES := $(BUILD_DIR)/kit/rcx_slow.rules $(BUILD_DIR)/kit/rcx_fast.rules
 
 # RTL
 SHARED_RTL := rtl/clf_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/sram_2p_256x32.sv rtl/sram_2p_512x32.sv
@@ -75,8 +76,8 @@ $$($(2))/cts.def: $$($(2))/cts.inputs
 	$$(call report_run,$(1),cts,$$($(2)_RESULTS)/4_cts.odb,slow,$$(call $(3),slow))
 	$$(call report_run,$(1),cts,$$($(2)_RESULTS)/4_cts.odb,fast,$$(call $(3),fast))
 
-$$($(2))/route.inputs: $$($(2))/cts.def $$(BUILD_DIR)/kit/long_life.json FORCE
-	$$(call stamp,$$@,$$($(2))/cts.def $$(BUILD_DIR)/kit/long_life.tcl $$(ROUTE_HOOKS) flow/$(1)/config.mk)
+$$($(2))/route.inputs: $$($(2))/cts.def $$(BUILD_DIR)/kit/long_life.json $$(CORNER_RULES) FORCE
+	$$(call stamp,$$@,$$($(2))/cts.def $$(BUILD_DIR)/kit/long_life.tcl $$(CORNER_RULES) $$(ROUTE_HOOKS) flow/$(1)/config.mk)
 
 $$($(2))/routed.def: $$($(2))/route.inputs
 	$$(call flow_run,$(1),do-route,route)
@@ -265,7 +266,18 @@ $(KIT_DIR)/long_life.inputs: FORCE
 $(KIT_DIR)/long_life.json: $(KIT_DIR)/long_life.inputs
 	$(PYTHON) scripts/kit_limits.py --tech-lef $(KIT_TECH_LEF) --liberty $(KIT_CELLS_SLOW) --out $(KIT_DIR)/long_life > $(KIT_DIR)/long_life.log
 
-kit: $(KIT_DIR)/long_life.json
+# Extraction rules for the routed repair at the slow and fast corners.
+KIT_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CAPACITANCE_slow := 1.12
+CAPACITANCE_fast := 0.88
+
+$(KIT_DIR)/rules.inputs: FORCE
+	$(call stamp,$@,$(KIT_RULES) scripts/corner_rules.py)
+
+$(KIT_DIR)/rcx_%.rules: $(KIT_DIR)/rules.inputs
+	$(PYTHON) scripts/corner_rules.py $(KIT_RULES) --factor $(CAPACITANCE_$*) --out $@
+
+kit: $(KIT_DIR)/long_life.json $(CORNER_RULES)
 .PHONY: kit
 
 # OWN CHECKS AND SIMULATION CHECKS

@@ -23,3 +23,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 # SCAN
 # Chains 0 to 22 on clk, chain 23 on pclk; the partitions' chains follow from 24.
 export SCAN_CHAINS = {clk 23 0} {pclk 1 23}
+
+# ROUTED REPAIR
+# The flow's repair on nominal extraction rules read the slow corner's data
+# slews up to 0.14 ns under sign-off's (limit 1.0 ns) and the fast corner's
+# hold 0.12 ns over it, so the top repairs on each corner's own rules and keeps
+# a tenth of each slew limit in hand.
+export ROUTED_CORNER_RULES = 1
+export ROUTED_SLEW_MARGIN = 10
