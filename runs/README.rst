@@ -165,6 +165,15 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0
      - 1,873,090 (top)
+   * - ``top_limits_closure``
+     - clf_top
+     - full sign-off, pending row only
+     - +0.123
+     - 0
+     - +0.095
+     - 97 edges
+     - 0, 0
+     - 1,679,882
    * - ``testbench``
      - clf_top
      - RTL bench and mutants

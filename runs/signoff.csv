@@ -15,16 +15,16 @@ clf_fitter,synth_cells,56936
 clf_fitter,timed_endpoints,25740
 clf_fitter,wire_length_um,2.513e+06
 clf_top,bench_fit_interval_cycles,132
-clf_top,cell_area_um2,1.6806e+06
+clf_top,cell_area_um2,1.6799e+06
 clf_top,core_area_um2,1.4026e+07
 clf_top,die_area_um2,1.4322e+07
 clf_top,excepted_endpoints,6078
 clf_top,exceptions,12
-clf_top,hold_slack_ns,0.003328
+clf_top,hold_slack_ns,0.095069
 clf_top,max_delays_ns,8
 clf_top,period_ns,8
-clf_top,power_mw,198.55
-clf_top,setup_slack_ns,0.086896
+clf_top,power_mw,198.575
+clf_top,setup_slack_ns,0.1225
 clf_top,synth_cells,53962
 clf_top,timed_endpoints,72782
-clf_top,wire_length_um,6.7001e+06
+clf_top,wire_length_um,6.7049e+06
