@@ -197,7 +197,10 @@ The tree is built after placement with sink clusters of at most eight, because
 IHP's fanout limit of 8 also binds clock nets. It is balanced with no skew on
 purpose (a skew limit of 0 for the tree builder), which also keeps the later
 timing repair from moving sinks. With a limit of 0.3 ns the repair had clocked
-the SRAMs 0.7 ns ahead of the flops.
+the SRAMs 0.7 ns ahead of the flops. A clock with few sinks can end up with
+its leaf buffers straight on the port (pclk at the top had 12), so after the
+tree a port with more than eight loads gets root buffers, each for at most
+eight of them.
 
 The trunk is every net of the clock network that reaches no register, clock
 gate or macro clock pin. A clock gate ends the trunk because its registers sit
@@ -206,7 +209,7 @@ spacing of Metal4 and Metal5, which ``scripts/kit_limits.py`` reads from the
 technology LEF at build time (0.40 um wide, 0.42 um apart), and the router keeps
 clock nets without sinks on Metal4 and Metal5. The SRAMs' obstructions cover
 Metal1 to Metal4, so the trunk crosses them on Metal5 only. The leaves keep the
-default rule. In the routed layouts:
+default rule. In the routed layouts of commit acfe007 (trunk check):
 
 .. list-table::
    :header-rows: 1
@@ -218,13 +221,13 @@ default rule. In the routed layouts:
      - Metal4 trunk over an SRAM
    * - ``clf_fitter``
      - 187
-     - 45,981 um
-     - 913 um
+     - 46,543 um
+     - 527 um
      - none
    * - ``clf_top``
-     - 392
-     - 113,507 um
-     - 1,764 um
+     - 166
+     - 49,772 um
+     - 774 um
      - none
 
 The partition gets 2.0 ns of insertion and 0.3 ns of skew, the top 3.0 ns and
@@ -318,7 +321,12 @@ flop's reset, are repaired under their 8 ns bound as well. After the tree the
 constraints are read again so that the port budgets count from the built tree,
 and setup and hold are repaired at the slow and fast corners together, with a
 hold margin of 0.1 ns (the SRAMs' inputs need it). After detailed routing the
-router repairs hold once more on extracted wires, to the same margin.
+router repairs hold once more on extracted wires, to the same margin. One
+extraction serves both corners in that repair, and on the nominal rules the
+top's repair read slews 0.14 ns lower and hold 0.12 ns higher than sign-off
+did. The top therefore repairs setup and limits on the slow corner's rules
+(capacitance times 1.12, as in sign-off), hold on the fast corner's (0.88),
+and setup and limits once more, keeping a tenth of each slew limit in hand.
 
 Each stage is reported in sessions of one corner each. Routed wires are
 extracted with the platform's rules after the technology LEF's via resistances
@@ -379,17 +387,16 @@ slow corner's delays, and a driver would be counted into every arc.
 Open items
 ----------
 
-Figures from the run record *Full sign-off of both levels at commit 3f73832*.
+Figures from the run record *Full sign-off of both levels at commit acfe007*.
 
-- The top's sign-off fails ``electrical``: two data pins read 1.082 and 1.076
-  ns of transition at the slow corner against 1.0 ns, and the tree builder
-  hung pclk's 12 leaf buffers straight on the port, against a fanout limit of
-  8. The flow's repair judged both met on its own wire estimate.
-- The top's trunk keeps 25 runs, 201.5 um in all, on Metal2 and Metal3. The
-  partition's trunk reroute (``TRUNK_REROUTE``) clears the partition but at
-  the top left three nets across the SRAM stack unrouted on Metal4 and missed
-  hold by 0.038 ns, so the top does not use it.
-- The top's hold slack is thin: +0.003 ns in sign-off, +0.008 ns flat, on
-  scan-path and SRAM write-data paths at the fast corner.
-- The stricter antenna deck of the closing notes has not been run on the
-  top's GDS.
+- The top's trunk keeps 26 runs, 233.5 um in all, on Metal2 and Metal3, where
+  the router could not keep the trunk rule clear of pins. The partition's
+  trunk reroute (``TRUNK_REROUTE``) clears the partition, but at the top it
+  left two nets on Metal2, and the routed repair's later routing put more
+  runs down again (53 runs), so the top does not use it.
+- Global routing of the top ends with 97 gcell edges over capacity, mostly
+  Metal4 next to the stripe-buffer SRAM stack (tightest near 1,584 / 2,794
+  um). The detailed router clears them (0 markers), but the margin is thin.
+- The top's routed repair runs on corner-scaled extraction rules, the
+  partition's on the nominal ones. The partition passes with +0.366 ns of
+  setup and +0.132 ns of hold, so it was left unchanged.

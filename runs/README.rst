@@ -165,6 +165,24 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0
      - 1,873,090 (top)
+   * - ``signoff_release``
+     - clf_fitter
+     - full sign-off, PASS
+     - +0.366
+     - 0
+     - +0.132
+     - 0
+     - 0, 0
+     - 938,435
+   * - ``signoff_release``
+     - clf_top
+     - full sign-off, PASS
+     - +0.123
+     - 0
+     - +0.095
+     - 97 edges
+     - 0, 0
+     - 1,679,882
    * - ``top_limits_closure``
      - clf_top
      - full sign-off, pending row only

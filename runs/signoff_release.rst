@@ -1,34 +1,62 @@
-Full sign-off of both levels at commit 3f73832
+Full sign-off of both levels at commit acfe007
 =============================================
 
-A clean clone of commit 3f73832 ran ``make signoff THREADS=8``: both levels
-rebuilt to GDS (partition trunk reroute on, top without it), the sign-off
-command on ``signoff/clf_fitter.toml`` and ``signoff/clf_top.toml`` in full,
-then the own checks. The flat-timing step first failed on the top's
-``partition_diode_`` names in the SPEF; with the filter of commit 72983e9 it
-was run again on the same build (``make flat-timing``) and passed. The top's
-sign-off was not run again after ``runs/signoff.csv`` was updated from its
-figures, so its ``record`` group is unconfirmed.
+A clean clone of commit acfe007 ran ``make signoff THREADS=8``: both levels
+rebuilt to GDS (partition trunk reroute on, top without it; the top's routed
+repair on the corner rules), the sign-off command on
+``signoff/clf_fitter.toml`` and ``signoff/clf_top.toml`` in full, then the
+own checks. The make target ended ``signoff: 8 passed, 1 failed``, the one
+failure being the trunk check. The clone has no copy of the locked limits
+beside it, so ``lock`` read not applicable there. The same commit's build in
+the working folder, where ``lock`` ran, gave the same figures
+(``top_limits_closure``).
 
 Sign-off command
 ----------------
 
-- ``clf_fitter``: SIGNOFF PASS, 28 groups passed (1,356 s). Setup slack
-  +0.366 ns, hold +0.132 ns, 25,740 timed endpoints, 39.5 mW.
-- ``clf_top``: SIGNOFF FAIL (1,828 s), 28 groups passed; failed:
+- ``clf_fitter``: SIGNOFF PASS, 28 groups (2,384 s, beside a CI trial).
+  Setup slack +0.366 ns (slow), hold +0.132 ns (fast), 25,740 timed
+  endpoints, lines 99.7%, branches 97.9%, mutants 93.3%, IR drop 0.04%,
+  39.5 mW.
+- ``clf_top``: SIGNOFF PASS, 30 groups (3,052 s). Setup slack +0.123 ns
+  (slow), hold +0.095 ns (fast), 72,782 timed endpoints, lines 99.0%,
+  branches 97.5%, mutants 93.3%, IR drop 0.05%, 198.6 mW, 0 DRC.
 
-  - ``electrical``: ``slew/func/slow_1p08V_125C: 2 pins over; worst
-    rebuffer23518/A 1.082 ns (at most 1), rebuffer37991/X 1.076 ns``, and
-    ``fanout/*: worst pclk 12 (at most 8)`` at all three corners, both modes.
-    The tree builder hung pclk's 12 leaf buffers straight on the port.
-  - ``record``: figures changed since the recorded run (cell area 1.68e6
-    against 1.87e6 um2, synthesized cells 53,962 against 82,975, power
-    198.6 against 265.5 mW, 12 exceptions against 11); ``runs/signoff.csv``
-    now holds this run's figures.
+.. code-block:: text
 
-  Passed among others: size, slack (45 of 45; setup +0.087 ns, hold
-  +0.003 ns), antenna, drc, lvs, routing, ir, equiv, coverage, mutants,
-  gatesim, crossings.
+   SIGNOFF PASS clf_fitter: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS clf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Worst paths in sign-off, functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - check
+     - slack (ns)
+     - path
+   * - ``clf_fitter``, slow
+     - setup
+     - +0.366
+     - ``u_solver.scale_state[0]`` to ``u_solver.divisor[1]``
+   * - ``clf_fitter``, fast
+     - hold
+     - +0.132
+     - ``u_mac_array.g_column[3].u_column.accumulator[1][27]`` to ``accumulator[2][24]``
+   * - ``clf_top``, slow
+     - setup
+     - +0.123
+     - ``u_labeler.u_loop.x_root[6]`` to ``u_labeler.u_labels.next_label[0]``
+   * - ``clf_top``, typ
+     - hold
+     - +0.179
+     - ``u_classifier.u_window.stripe_rd_addr[27]`` to stripe bank 3's SRAM
+   * - ``clf_top``, fast
+     - hold
+     - +0.095
+     - ``u_merger.g_queue[1].g_entry[14].entry[8]`` to a classifier
+       ``group_flags[3]`` scan input
 
 Own checks
 ----------
@@ -39,21 +67,22 @@ Own checks
    * - check
      - result
    * - flat timing, func setup / hold (ns)
-     - slow +0.021 / +0.237, typ +1.880 / +0.148, fast +2.363 / +0.008
+     - slow +0.063 / +0.174, typ +1.891 / +0.145, fast +2.375 / +0.080
    * - flat timing, shift setup / hold (ns)
-     - slow +0.608 / +0.237, typ +3.801 / +0.148, fast +5.312 / +0.008
+     - slow +0.586 / +0.174, typ +3.823 / +0.145, fast +5.340 / +0.080
    * - clk insertion / skew, 40,618 sinks with SRAM pins (ns)
-     - slow 2.977 / 0.592, typ 1.941 / 0.458, fast 1.363 / 0.391
+     - slow 2.968 / 0.584, typ 1.910 / 0.432, fast 1.305 / 0.339
    * - trunk
-     - partition: 187 nets, 0 runs below Metal4; top: 164 nets, 25 runs
-       below Metal4, 201.5 um (fails, pending)
+     - partition: 187 nets, 0 runs below Metal4; top: 166 nets, 26 runs
+       below Metal4, 233.5 um (fails, pending)
    * - current density
-     - passes; worst top VSS Metal1 at 0.213 of half the LEF limit
+     - passes; worst top VSS Metal1 at 0.214 of half the LEF limit
    * - outline
      - passes; utilization 60.8%, notch 20.1%, channels 40.00 um
    * - scan shift and four-state simulations
-     - pass
+     - pass (8 partition chains, 56 top chains, 859 shift cycles)
 
 Routed flow figures of the same build: partition setup +0.293 ns (slow),
-hold +0.130 ns (fast), 0 router DRC markers; top setup +0.021 ns (slow), hold
-+0.008 ns (fast), 0 router DRC markers.
+hold +0.130 ns (fast), 0 overflow at the end of global routing, 0 router DRC
+markers; top setup +0.063 ns (slow), hold +0.097 ns (fast), 97 gcell edges
+over capacity at the end of global routing, 0 router DRC markers.

@@ -14,23 +14,23 @@ and status are on APB.
 ## Targets and results
 
 Figures are from the full sign-off run and the project's own checks on a clean
-build of commit 3f73832 (run record ``signoff_release`` in
+build of commit acfe007 (run record ``signoff_release`` in
 [runs/](runs/README.rst)) unless another run is named.
 
 | target | specification | partition `clf_fitter` | top `clf_top` / flat | run |
 | --- | --- | --- | --- | --- |
-| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.087 ns; flat +0.021 ns | signoff_release |
-| hold at the fast corner | met | +0.132 ns | +0.003 ns; flat +0.008 ns | signoff_release |
-| shift mode, 40 ns | met | met | flat setup +0.608 ns | signoff_release |
-| max transition, data / clock | 1.0 / 0.5 ns | met | two data pins at 1.082 and 1.076 ns (open) | signoff_release |
-| max fanout | 8 | met | pclk port drives 12 (open) | signoff_release |
-| clock insertion, flat, slow corner | 5.1 ns | | 2.977 ns over 40,618 sinks, SRAM pins included | signoff_release |
-| clock skew, flat, slow corner | 0.8 ns | | 0.592 ns | signoff_release |
-| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets, none below Metal4 | 164 nets; 25 runs, 201.5 um on Metal2/Metal3 (open) | signoff_release |
+| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.123 ns; flat +0.063 ns | signoff_release |
+| hold at the fast corner | met | +0.132 ns | +0.095 ns; flat +0.080 ns | signoff_release |
+| shift mode, 40 ns | met | met | flat setup +0.586 ns | signoff_release |
+| max transition, data / clock | 1.0 / 0.5 ns | met | met | signoff_release |
+| max fanout | 8 | met | met | signoff_release |
+| clock insertion, flat, slow corner | 5.1 ns | | 2.968 ns over 40,618 sinks, SRAM pins included | signoff_release |
+| clock skew, flat, slow corner | 0.8 ns | | 0.584 ns | signoff_release |
+| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets, none below Metal4 | 166 nets; 26 runs, 233.5 um on Metal2/Metal3 (open) | signoff_release |
 | starting utilization in partitions | 62% | 61.8% | | own_checks_final |
 | channels between partitions | at most 40 um | | 40.00 um | signoff_release |
 | notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | signoff_release |
-| grid DC current density | half the LEF limit | met | 0.213 of it (VSS, Metal1) | signoff_release |
+| grid DC current density | half the LEF limit | met | 0.214 of it (VSS, Metal1) | signoff_release |
 | fit throughput | one fit per 250 cycles | | 132 cycles per fit | signoff_release |
 | cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 53,962 synthesized; size passes | signoff_release |
 | DRC and LVS | clean | pass | pass | signoff_release |
@@ -39,13 +39,13 @@ build of commit 3f73832 (run record ``signoff_release`` in
 
 ## Status
 
-Both levels route to GDS from a clean checkout with their hand-off views. The
-partition `clf_fitter` passes its full sign-off (SIGNOFF PASS). The top is
-**not signed off**: its full run failed on `electrical` (two data pins over the
-transition limit at the slow corner, and the pclk port driving 12 leaf clock
-buffers) and on `record` (figures changed; the record was updated from that
-run but not rerun). The project's own checks pass except the trunk check at
-the top. Every miss stands in [signoff/pending](signoff/pending) with its figure.
+Both levels route to GDS from a clean checkout with their hand-off views, and
+both pass the full sign-off command (SIGNOFF PASS for `clf_fitter` and
+`clf_top`). The design is **not signed off** as a whole, because one of the
+project's own checks fails: at the top, 26 short runs of the clock trunk
+(233.5 um of about 50,000 um) lie on Metal2 and Metal3, where the trunk
+should be on Metal4 and Metal5 only. The other own checks pass. The miss
+stands in [signoff/pending](signoff/pending) with its figure.
 
 CI (`make ci`) runs the model self-test, the unit testbenches, the testbench
 with coverage and mutants, both levels placed at full size, the floorplan and
