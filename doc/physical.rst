@@ -340,13 +340,17 @@ Routing
 Signals route on Metal2 to Metal5, with Metal1 for pin access, at both levels.
 Placement runs with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
 above, so that cells leave room for wires. Global routing then counts every
-track (no adjustment), and ends with no overflow at either level. Antennas are
+track (no adjustment). It ends with no overflow at the partition and with 97
+gcell edges over capacity at the top, which the detailed router clears. Antennas are
 repaired on the global routes with a 30% margin and by the detailed router.
 A partition's view carries the antenna area of its own input wires, which the
 router's antenna repair does not add to the top's wire, so before global
 routing the top puts a diode (``sg13g2_antennanp``) beside each of the
 partitions' 308 signal inputs. Without them, sign-off's antenna check found
-``u_fitter1/res_credit`` at a ratio of 279.9 against 200.
+``u_fitter1/res_credit`` at a ratio of 279.9 against 200. The kit's antenna
+deck counts a diode that only a higher metal joins as protection, so a copy of
+it that does not was run once on the top's GDS (build of commit a0cb63d, 84
+minutes on one core, outside sign-off). It reported no violation.
 Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in after detailed
 routing; decap cells are left out because they break rule M1.b.
 
