@@ -25,3 +25,9 @@ uncertainty_ns = [0.05, 0.24]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# OUTLINE
+# 1,431.84 x 1,375.92 um at 62% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1971000

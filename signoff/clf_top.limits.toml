@@ -59,3 +59,10 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_fit_interval_cycles"
 max = 250
+
+# OUTLINE
+# The L at 62% starting utilization in the partitions: bounding box
+# 4,416.00 x 3,243.24 um, notch included.
+[[goal]]
+figure = "die_area_um2"
+max = 14330000
