@@ -87,7 +87,7 @@ trunk_run = $(PYTHON) scripts/trunk_check.py --tech-lef $(TECH_LEF) --cell-lef $
 
 trunk-check:
 	@mkdir -p $(CHECKS)
-	@$(call trunk_run,--level clf_fitter $(CHECK_FITTER_DEF) --level clf_top $(CHECK_TOP_DEF) --report $(CHECKS)/trunk_nets.tsv) > $(CHECKS)/trunk.txt; \
+	@$(call trunk_run,--level clf_fitter $(CHECK_FITTER_DEF) --level clf_top $(CHECK_TOP_DEF) --report $(CHECKS)/trunk_nets.tsv --runs $(CHECKS)/trunk_runs.tsv) > $(CHECKS)/trunk.txt; \
 		status=$$?; cat $(CHECKS)/trunk.txt; exit $$status
 
 # GRID CURRENT DENSITY

@@ -288,7 +288,7 @@ def distance(point, box):
     return max(box[0] - point[0], point[0] - box[2], box[1] - point[1], point[1] - box[3], 0.0)
 
 
-def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sram_pattern, report):
+def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sram_pattern, report, runs_table):
     design = read_def(path)
     components = design["components"]
     srams = {name: footprint(master, place, sizes) for name, (master, place) in components.items()
@@ -351,8 +351,9 @@ def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sr
         if not net["wires"]:
             miss(f"{level}: trunk net {name} is not routed")
         places = pin_places(net["terms"])
+        owners = [(owner, pin) for owner, pin in net["terms"] if owner == "PIN" or components[owner][1]]
         for wire in net["wires"]:
-            layer, x1, y1, x2, y2, _, _ = wire
+            layer, x1, y1, x2, y2, kind, _ = wire
             run = abs(x2 - x1) + abs(y2 - y1)
             length[layer] = length.get(layer, 0.0) + run
             if layer in TRUNK_LAYERS:
@@ -362,6 +363,11 @@ def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sr
             far = max(min((distance(point, box) for box in places), default=1e9) for point in ((x1, y1), (x2, y2)))
             if run > 0 and far > PIN_ACCESS_UM:
                 low_runs.append((run, name, layer))
+                nearest = min(zip(places, owners), key=lambda item: min(distance(point, item[0]) for point in ((x1, y1), (x2, y2))))
+                owner, pin = nearest[1]
+                runs_table.write("\t".join([level, name, layer, f"{run:.2f}", kind, f"{x1:.2f}", f"{y1:.2f}", f"{x2:.2f}", f"{y2:.2f}",
+                                             f"{owner}/{pin}", components[owner][0] if owner != "PIN" else "port",
+                                             f"{min(distance(point, nearest[0]) for point in ((x1, y1), (x2, y2))):.2f}"]) + "\n")
     for layer in sorted(length):
         print(f"trunk_wire_{layer}_um {length[layer]:.1f}")
     print(f"trunk_runs_below_metal4 {len(low_runs)}")
@@ -409,6 +415,7 @@ def main():
     parser.add_argument("--sram", default=r"^RM_IHPSG13_", help="pattern of SRAM masters")
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "DEF"), required=True)
     parser.add_argument("--report", help="table of every trunk net")
+    parser.add_argument("--runs", help="table of every trunk run below Metal4, with the pin nearest to it")
     args = parser.parse_args()
     for path in [args.tech_lef, args.liberty, args.cell_lef, *args.macro_lef, *(pair[1] for pair in args.level)]:
         if not os.path.isfile(path):
@@ -431,9 +438,12 @@ def main():
     pads = via_pads(args.tech_lef, set(TRUNK_LAYERS))
     report = open(args.report or os.devnull, "w")
     report.write("level\tnet\trule\twidth/spacing by layer (um)\twire by layer (um)\tleast spacing (um)\tnearest net\n")
+    runs_table = open(args.runs or os.devnull, "w")
+    runs_table.write("level\tnet\tlayer\tlength (um)\tkind\tx1\ty1\tx2\ty2\tnearest pin\tits master\tdistance to it (um)\n")
     for level, path in args.level:
-        check(level, path, limits, widths, pads, sizes, cells, sequential, gates, args.sram, report)
+        check(level, path, limits, widths, pads, sizes, cells, sequential, gates, args.sram, report, runs_table)
     report.close()
+    runs_table.close()
     if misses:
         print(f"TRUNK CHECK FAILED: {len(misses)} misses")
         sys.exit(1)
