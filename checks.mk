@@ -111,6 +111,34 @@ outline-check:
 	@mkdir -p $(CHECKS)
 	@$(call outline_run) > $(CHECKS)/outline.txt; status=$$?; cat $(CHECKS)/outline.txt; exit $$status
 
+# EXTRA DRC RULES
+# The kit's extra rules, which the sign-off command leaves out at this size,
+# run on each level's GDS on one core; they take hours, so a release runs them
+# once, in the background. Every marker fails the check.
+EXTRA_RULES := $(CHECKS)/extra_rules
+EXTRA_RULES_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+EXTRA_RULES_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+extra_rules_gds = $(if $(filter clf_top,$(1)),$(TOP)/final.gds,$(FITTER)/views/clf_fitter.gds)
+.PHONY: extra-rules extra-rules-test $(foreach level,clf_fitter clf_top,extra-rules-$(level))
+
+extra-rules: extra-rules-clf_fitter extra-rules-clf_top
+
+$(foreach level,clf_fitter clf_top,extra-rules-$(level)):
+	@mkdir -p $(EXTRA_RULES)
+	klayout -b -r $(EXTRA_RULES_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 -rd run_mode=deep \
+		-rd drc_json_default=$(EXTRA_RULES_DECKS)/rule_decks/sg13g2_tech_default.json -rd drc_json=$(EXTRA_RULES_TECH) \
+		-rd topcell=$(subst extra-rules-,,$@) -rd input=$(abspath $(call extra_rules_gds,$(subst extra-rules-,,$@))) \
+		-rd report=$(EXTRA_RULES)/$(subst extra-rules-,,$@).lyrdb -rd log=$(EXTRA_RULES)/$(subst extra-rules-,,$@).log \
+		> $(EXTRA_RULES)/$(subst extra-rules-,,$@).run.log 2>&1 || { tail -20 $(EXTRA_RULES)/$(subst extra-rules-,,$@).run.log; exit 1; }
+	@$(PYTHON) scripts/drc_markers.py $(EXTRA_RULES)/$(subst extra-rules-,,$@).lyrdb --level $(subst extra-rules-,,$@)
+
+# The marker count must fail on a report with one marker in it.
+extra-rules-test:
+	@mkdir -p $(CHECK_TEST)
+	@sed 's|<items>|<items><item><category>M1.b</category><cell>clf_fitter</cell><values/></item>|' \
+		$(EXTRA_RULES)/clf_fitter.lyrdb > $(CHECK_TEST)/extra_rules_marker.lyrdb
+	@$(call expect_fail,$(PYTHON) scripts/drc_markers.py $(CHECK_TEST)/extra_rules_marker.lyrdb --level clf_fitter,extra_rules,MISS clf_fitter: rule M1.b)
+
 # BAD INPUTS
 # Each own check must fail on a deliberately bad input and name the fault. A
 # case passes only when the check exits non-zero and prints the expected line.
