@@ -27,3 +27,12 @@ if {[dict exists $::plan channels]} {
     $blockage setSoft
   }
 }
+
+# CLOSED GAPS
+# Hard blockages where a cell would have no way out below Metal5.
+if {[dict exists $::plan blocked]} {
+  foreach gap [dict get $::plan blocked] {
+    lassign [lmap value $gap {to_dbu $value}] x1 y1 x2 y2
+    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  }
+}

@@ -17,6 +17,7 @@ TOP_MAX_UTILIZATION = 0.70
 CHANNEL = 40.0                 # between partitions, wires and repeaters only
 NOTCH_SHARE = 0.20             # of the bounding rectangle
 MACRO_GAP = 40.0               # between neighbouring SRAMs
+BACK_GAP = 20.0                # between SRAMs whose pin edges face away from each other
 PIN_HALO = 20.0                # free rows in front of an SRAM's pin edge
 SIDE_HALO = 10.0               # beside an SRAM's other edges
 T_SIDE_CHANNEL = 80.0          # each side of T's SRAM stack, the only way across it below Metal5
@@ -162,14 +163,19 @@ def top(args):
     macros["u_fitter3"] = {"x": x0, "y": top_y, "orient": "R0"}
     # stripe buffer: two facing pairs at the head of T, the lower SRAM of each pair
     # flipped. The classifier and merger then sit at T's foot, open to the band.
+    # The pairs stand back to back. Cells between them would reach the rest
+    # only through that gap's two ends, on the horizontal layers, and with a
+    # 40 um gap they overflowed its left end; the gap is kept narrow and empty.
     strip = up(4 * PIN_HALO, ROW_HEIGHT)
     pair_h = 2 * sram_h + strip
+    pair_pitch = up(pair_h + BACK_GAP, ROW_HEIGHT)
     sram_x = t_x + down((t_right - t_x - sram_w) / 2, SITE_WIDTH)
-    head = down(y0 + core_h - SIDE_HALO - 2 * pair_h - MACRO_GAP, ROW_HEIGHT)
+    head = down(y0 + core_h - SIDE_HALO - pair_h - pair_pitch, ROW_HEIGHT)
     for pair in range(2):
-        base = head + pair * up(pair_h + MACRO_GAP, ROW_HEIGHT)
+        base = head + pair * pair_pitch
         macros[f"stripe{2 * pair}"] = {"x": sram_x, "y": base, "orient": "MX"}
         macros[f"stripe{2 * pair + 1}"] = {"x": sram_x, "y": base + sram_h + strip, "orient": "R0"}
+    blocked = [[sram_x, head + pair_h, sram_x + sram_w, head + pair_pitch]]
     # labeler: both SRAMs side by side along the top of the band, pins down, right
     # of T and under the notch. Under T they would close T's foot, its only open
     # edge below Metal5.
@@ -191,6 +197,7 @@ def top(args):
         "band": [x0, band_y, x0 + core_w, top_y],
         "region_t": [t_x, top_y, t_right, y0 + core_h],
         "channels": channels,
+        "blocked": blocked,
         "partition": [part_w, part_h],
         "std_cell_area": std_area,
         "macro_area": sram_area,
