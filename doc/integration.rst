@@ -1,0 +1,545 @@
+Chip integration
+================
+
+``clf_top`` goes into the chip as one hard block with an L-shaped outline. The
+pixels come in from the column ADCs along its bottom edge, the events leave
+from its top edge towards the output pads left of the notch, and the host
+reaches the registers over APB on its left edge, where the test pins sit too.
+The notch at the top-right corner belongs to the chip's bias and reference
+block. Behaviour at the ports is given in the specification and the interface
+note, and the inside of the block in the physical design note.
+
+Figures marked *release* come from the run record *Full sign-off of both
+levels at commit acfe007*. Figures marked *build* were read from the named
+file of the same commit's build in ``build/`` and must be refreshed after the
+next release run. The floorplan inside region T (the stripe-buffer SRAM stack)
+is being changed. The outline, the notch, the pin spans and the grid described
+here do not depend on it, but the build figures and the pin offsets within
+their spans will move.
+
+Outline and notch
+-----------------
+
+Coordinates are in um from the block's lower-left corner, in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feature
+     - x
+     - y
+     - size
+     - source
+   * - bounding rectangle (die)
+     - 0 to 4,416.00
+     - 0 to 3,243.24
+     - 14.32 mm2
+     - build, ``build/checks/outline.txt``
+   * - core
+     - 20.16 to 4,395.84
+     - 18.90 to 3,224.34
+     -
+     - build, ``build/clf_top/plan.json``
+   * - notch
+     - 2,356.80 to 4,416.00
+     - 1,848.42 to 3,243.24
+     - 2,059.20 x 1,394.82 um
+     - build, ``build/clf_top/plan.json``
+   * - notch share of the rectangle
+     -
+     -
+     - 20.1%
+     - release
+   * - L outline
+     -
+     -
+     - 11.45 mm2
+     - build, ``build/checks/outline.txt``
+
+The notch reaches the block's top and right edges, so its only inner corner is
+at (2,356.80, 1,848.42). The GDS boundary and the DEF's ``DIEAREA`` are the
+whole rectangle. The notch is cut out only by a hard placement blockage and a
+routing obstruction on every layer from Metal1 to TopMetal2, and it has no
+rows and no straps. The block has no abstract view (physical design note,
+*Hand-off views*), so an abstract made for the chip must leave the notch open.
+
+What lies at the notch's edges:
+
+- Nothing of the block lies inside the notch. In the routed layout there is no
+  cell, wire or supply shape in it (build, ``build/clf_top/final.def`` and
+  ``final.gds``), so the bias block and the chip's wires can use every layer
+  there.
+- The cells of region T abut the left edge. Their NWell reaches up to 0.24 um
+  and their pSD up to 0.07 um past x = 2,356.80 along that edge (build,
+  ``build/clf_top/final.gds``). The bias block must keep its own spacing to
+  these layers.
+- The 29 upper TopMetal2 straps of each supply net end at x = 2,354.80, 2.0 um
+  short of the left edge (build, ``final.def``).
+- The labeler's two SRAMs lie under the lower edge, from x = 2,397.12 to
+  3,842.99, with their top edges 2.89 um below it (build, ``final.def``).
+
+The rest of the outline leaves no layer free for chip wiring. Signals use
+Metal2 to Metal5 over the whole core, and TopMetal1 and TopMetal2 carry the
+grid.
+
+Signal pins
+-----------
+
+Pins sit on the block's edges as 0.20 x 0.72 um shapes on Metal2 (top and
+bottom) and 0.72 x 0.20 um shapes on Metal3 (left), two tracks apart. The right
+edge has none. The flow places the pins again after global placement, inside
+the same spans and in the same order and pitch, so the offset of a group
+within its span follows the placement. In the acfe007 build the event group
+moved from x = 2,202.24 at the floorplan to 1,702.56 in the routed layout
+(build, ``build/clf_top/floorplan.def`` and ``final.def``).
+Positions must therefore be taken from the routed DEF of the release build
+that the chip uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - faces
+     - layer
+     - span allowed
+     - placed (build, ``final.def``)
+     - pitch
+   * - bottom
+     - column ADCs
+     - Metal2
+     - x 1,452.00 to 1,492.00, foot of the ``u_fitter0``/``u_fitter1`` channel
+     - x 1,465.44 to 1,491.36, 28 pins
+     - 0.96 um
+   * - top
+     - output pads left of the notch
+     - Metal2
+     - x 1,492.00 to 2,356.80, above region T
+     - x 1,702.56 to 1,764.96, 66 pins
+     - 0.96 um
+   * - left
+     - APB host and test pins
+     - Metal3
+     - y 1,394.82 to 1,848.42, along the band
+     - y 1,507.38 to 1,675.38, 201 pins
+     - 0.84 um
+
+Pin centres in the acfe007 build (build, ``build/clf_top/final.def``), in
+order along each edge:
+
+.. list-table:: Bottom edge, y = 0.36, left to right
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - x, first to last
+   * - ``clk``
+     - in
+     - 1,465.44
+   * - ``rst_n``
+     - in
+     - 1,466.40
+   * - ``pix_valid``
+     - in
+     - 1,467.36
+   * - ``pix_sof``
+     - in
+     - 1,468.32
+   * - ``pix_data[0]`` to ``pix_data[23]``
+     - in
+     - 1,469.28 to 1,491.36
+
+.. list-table:: Top edge, y = 3,242.88, left to right
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - x, first to last
+   * - ``evt_valid``
+     - out
+     - 1,702.56
+   * - ``evt_ready``
+     - in
+     - 1,703.52
+   * - ``evt_data[0]`` to ``evt_data[63]``
+     - out
+     - 1,704.48 to 1,764.96
+
+.. list-table:: Left edge, x = 0.36, bottom to top
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - y, first to last
+   * - ``pclk``
+     - in
+     - 1,507.38
+   * - ``presetn``
+     - in
+     - 1,508.22
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1,509.06 to 1,510.74
+   * - ``apb_paddr[0]`` to ``apb_paddr[15]``
+     - in
+     - 1,511.58 to 1,524.18
+   * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
+     - in
+     - 1,525.02 to 1,551.06
+   * - ``apb_prdata[0]`` to ``apb_prdata[31]``
+     - out
+     - 1,551.90 to 1,577.94
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1,578.78 to 1,579.62
+   * - ``scan_en``
+     - in
+     - 1,580.46
+   * - ``test_mode``
+     - in
+     - 1,581.30
+   * - ``scan_in[0]`` to ``scan_in[55]``
+     - in
+     - 1,582.14 to 1,628.34
+   * - ``scan_out[0]`` to ``scan_out[55]``
+     - out
+     - 1,629.18 to 1,675.38
+
+Every signal input drives a single buffer or inverter, some with an antenna
+diode beside it, and every output is driven by a single cell.
+``apb_paddr[1:0]`` have no load, because the byte address bits are not
+decoded (build, ``final.def``).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, with the SRAMs'
+``VDD!`` and ``VDDARRAY!`` on ``VDD``. Its supply pins are the TopMetal2 straps
+themselves. TopMetal2 is the kit's top layer and runs horizontally, so the
+chip's grid joins the straps at their ends. Every strap starts at the core's
+left edge, 20.16 um inside the block's left edge. The 38 lower straps of each
+net end at the core's right edge, 20.16 um inside the block's right edge, and
+the 29 upper ones end at the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - supply pins
+     - 67 ``VDD`` and 67 ``VSS`` straps on TopMetal2, 4.0 um wide
+     - build, ``final.def``
+   * - pitch
+     - 48.0 um on each net, ``VDD`` and ``VSS`` alternating 24.0 um apart
+     - build, ``final.def``
+   * - strap centres
+     - ``VDD`` at y = 54.90 + 48.0 k, ``VSS`` at y = 30.90 + 48.0 k, k = 0 to 66
+     - build, ``final.def``
+   * - strap ends
+     - x = 20.16 to 4,395.84 for the 38 lower straps of each net, x = 20.16 to
+       2,354.80 for the 29 above the notch's lower edge
+     - build, ``final.def``
+   * - grid below the pins
+     - TopMetal1 straps 2.2 um wide at 45.6 um, Metal5 over the SRAMs at
+       15.12 um, Metal1 rails (physical design note, *Power grid*)
+     -
+   * - power in the workload
+     - 198.6 mW, about 165 mA at 1.2 V
+     - release
+
+The specification allows 2% static drop on each rail and splits it 1.0% to the
+top and 1.0% to the partition. Both levels use far less, and what is left of
+the 2% is the drop that the chip's own grid may add. Adding the two levels'
+worst points gives an upper bound, because the partition's drop counts from
+its own pins.
+
+.. list-table:: Static drop per rail, of 24 mV (2% of 1.2 V)
+   :header-rows: 1
+
+   * - rail
+     - ``clf_top``
+     - ``clf_fitter``
+     - both levels
+     - left for the chip
+   * - ``VDD``
+     - 0.0525%, 0.630 mV
+     - 0.0412%, 0.494 mV
+     - 0.0937%, 1.124 mV
+     - 1.906%, 22.88 mV
+   * - ``VSS``
+     - 0.0548%, 0.658 mV
+     - 0.0393%, 0.472 mV
+     - 0.0942%, 1.130 mV
+     - 1.906%, 22.87 mV
+
+The per-rail figures are build figures, from
+``build/signoff_full/clf_top/report.json`` and
+``build/signoff_full/clf_fitter/report.json`` (check ``ir``). The release
+record gives the worst rail of each level, 0.05% and 0.04%, which agree.
+
+Sign-off feeds each level over the whole length of every pin shape, so each
+TopMetal2 strap is held at the supply from end to end. The drop along the
+straps from the points where the chip feeds them is therefore not in these
+figures and comes out of the chip's share. At 0.0145 ohm per square, the
+sheet resistance in sign-off's drop analysis (build,
+``build/signoff_full/clf_top/ir/VDD.tcl``), a full-width strap is about
+15.9 ohm from end to end and an upper strap about 8.5 ohm. This drop has not
+been analyzed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - func
+     - shift
+     - load at the pin (build, ``final.def``)
+   * - ``clk``
+     - bottom
+     - 8.0 ns
+     - 40 ns
+     - one ``sg13g2_buf_8``
+   * - ``pclk``
+     - left
+     - 20 ns
+     - 40 ns
+     - two ``sg13g2_buf_8``
+
+The two clocks are asynchronous. The ``clk`` tree reaches every register and
+SRAM clock pin of the block, the partitions' included, and the ``pclk`` tree
+the 92 registers on the pclk side of the APB bridge. The figures below run
+from the pin to the sinks, with the derates off.
+
+.. list-table:: Insertion delay and skew from the pin
+   :header-rows: 1
+
+   * - clock, corner
+     - sinks
+     - insertion, latest sink (ns)
+     - skew (ns)
+     - source
+   * - ``clk``, slow
+     - 40,618
+     - 2.968
+     - 0.584
+     - release
+   * - ``clk``, typical
+     - 40,618
+     - 1.910
+     - 0.432
+     - release
+   * - ``clk``, fast
+     - 40,618
+     - 1.305
+     - 0.339
+     - release
+   * - ``pclk``, slow
+     - 92
+     - 0.389
+     - 0.013
+     - build, ``build/checks/flat/flat_slow.txt``
+   * - ``pclk``, typical
+     - 92
+     - 0.242
+     - 0.009
+     - build, ``build/checks/flat/clock_tree_typ.txt``
+   * - ``pclk``, fast
+     - 92
+     - 0.160
+     - 0.006
+     - build, ``build/checks/flat/clock_tree_fast.txt``
+
+The port budgets count from the mean clock arrival at the registers that
+serve the ports, not from the pin. Sign-off gives that mean per corner (build,
+``build/signoff_full/clf_top/report.json``, check ``clocks``). The port
+registers lie within 0.21 ns of it on ``clk`` and 0.01 ns on ``pclk`` at every
+corner.
+
+.. list-table:: Mean clock arrival at the port registers
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk``
+     - 2.658
+     - 1.672
+     - 1.133
+   * - ``pclk``
+     - 0.373
+     - 0.229
+     - 0.152
+
+Port budgets
+------------
+
+The chip's paths must meet the budgets below, which count from the mean
+arrival above. For an input, the maximum is the latest time after the mean
+arrival at which data may reach the pin. For an output, it is the time that
+the chip's path from the pin, setup included, may take before the next edge
+reaches the port registers. A minimum of 0 means that data launched by an
+edge must not reach an input before that edge reaches the port registers, and
+that the chip must not need an output's old value after that time. The
+block was timed with every input driven by an ``sg13g2_buf_4`` and every
+output loaded with 20 fF, with 0.24 ns of setup and 0.05 ns of hold
+uncertainty. A chip path outside these assumptions must be timed again with
+the block's netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - maximum outside
+     - minimum
+   * - ``pix_valid``, ``pix_sof``, ``pix_data`` in
+     - ``clk``
+     - 3.2 ns
+     - 0
+   * - ``evt_ready`` in, ``evt_valid``, ``evt_data`` out
+     - ``clk``
+     - 4.4 ns
+     - 0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata`` in, ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
+     - ``pclk``
+     - 9.0 ns
+     - 0
+   * - ``scan_in``, ``scan_out`` in shift
+     - ``clk``, ``pclk`` for chain 23
+     - 40% of the period, 16 ns
+     - 0
+   * - ``scan_in``, ``scan_out`` in func
+     - ``clk``, ``pclk`` for chain 23
+     - 0.1 ns, nominal
+     - 0
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+     - none
+     -
+   * - ``scan_en``, ``test_mode``
+     - static within a mode
+     - none
+     -
+
+The pixel, event and APB budgets hold in shift as well. In func the scan pins
+see no tester, so their nominal 0.1 ns only keeps the scan-data pins timed.
+Inside the block the reset wires are bounded to 8.0 ns from the pin to the
+synchronizers, and in ``test_mode`` to every flop.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. They are described
+in the specification (*Clocks, resets and modes*) and the interface note
+(*Reset*). What the chip needs from them:
+
+- Each reset is synchronized in each domain that it resets, for assertion and
+  release alike. A pulse of any width is seen.
+- The clock of each domain must run while its reset is applied.
+- The synchronizer disables every SRAM two cycles before the registers that
+  drive it are reset, so SRAM contents survive a reset.
+- Each partition synchronizes ``rst_n`` itself and can leave reset a cycle
+  before or after the top. A receiver waits at least three cycles after its
+  own reset before it grants credits, so nothing is sent into logic that is
+  still in reset.
+- In ``test_mode`` both resets act directly on the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - applied alone
+   * - ``rst_n``
+     - every ``clk`` register at both levels except the core half of the APB
+       bridge
+     - buffered clusters, partial frames, queued events and counters are
+       discarded, SRAM contents and the fitters' tables are kept,
+       ``evt_valid`` is 0 within five ``clk`` cycles, pixels are ignored until
+       the first ``pix_sof`` after release and frame numbers restart at 0. An
+       APB access that reaches the core in reset, or is in the core when
+       ``rst_n`` falls, ends with ``apb_pslverr`` = 1
+   * - ``presetn``
+     - both halves of the APB bridge
+     - the APB slave returns to idle with ``apb_pready`` at 0 until the next
+       access. A request already taken by the core completes there and its
+       answer is discarded. Pixels, events and registers are not affected
+
+Scan
+----
+
+The block has two modes. In func ``scan_en`` and ``test_mode`` are both held
+at 0. In shift both are 1 and both clocks run at 25 MHz. ``test_mode`` makes
+every clock gate transparent and lets the resets reach the flops directly, so
+a reset asserted during shift clears the flops. Chains are cut by clock
+domain and stitched by location after placement (physical design note,
+*Scan*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+     - source
+   * - 0 to 21
+     - ``clk``
+     - 704
+     - build, ``build/clf_top/scan_chains.tsv``
+   * - 22
+     - ``clk``
+     - 694
+     - build, ``build/clf_top/scan_chains.tsv``
+   * - 23
+     - ``pclk``
+     - 92
+     - build, ``build/clf_top/scan_chains.tsv``
+   * - 24 + 8f to 30 + 8f, fitter f
+     - ``clk``
+     - 763
+     - build, ``build/clf_fitter/scan_chains.tsv``
+   * - 31 + 8f, fitter f
+     - ``clk``
+     - 759
+     - build, ``build/clf_fitter/scan_chains.tsv``
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain holds
+763 flops. The scan shift simulation of the release run passed on all 56
+chains over 859 cycles.
+
+SRAM BIST
+---------
+
+The block holds 18 SRAMs with BIST pins (six ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+in the top and three ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in each partition).
+Their wrappers tie every BIST input of both ports to 0, the bit masks to all
+ones and ``A_DLY`` and ``B_DLY`` to 1. No BIST pin reaches the block's ports,
+and the SRAMs are not in the scan chains, so the chip has no test access to
+the memories through ``clf_top``.
+
+Limits and open items
+---------------------
+
+- The design is not signed off as a whole. Both levels pass the sign-off
+  command, but the project's trunk check fails at the top, where 26 runs of
+  the clock trunk (233.5 um) lie on Metal2 and Metal3 (release). The miss is
+  on the pending list.
+- Pin offsets within their spans are set by each build (see *Signal pins*).
+  Region T is being changed, so the event pins in particular can move.
+- The kit's extra DRC rules were not run and density was not checked, at
+  either level (build, both levels' ``report.json``, check ``drc``). The
+  layout holds no metal fill (build, ``final.gds``).
+- The block has no abstract and no timing view. The chip gets the GDS, the
+  netlist, the SPEF of the slow and fast corners and the constraints, and
+  must time the block flat.
+- The drop along the supply straps from the chip's feed points has not been
+  analyzed (see *Power*). The drop figures hold at the workload's activity.
+- The scan check covers shift only. Capture and the test-mode reset path have
+  not been simulated.
+- Global routing of the top ends with 97 gcell edges over capacity, which the
+  detailed router clears, so the routing margin is thin (release).

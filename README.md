@@ -76,6 +76,7 @@ runs each step.
 - [doc/interface.rst](doc/interface.rst): ports, registers, flits, events and the outcome where requests meet
 - [doc/fit.rst](doc/fit.rst), [doc/labeler.rst](doc/labeler.rst), [doc/classifier.rst](doc/classifier.rst), [doc/fitter.rst](doc/fitter.rst), [doc/top_units.rst](doc/top_units.rst): unit notes
 - [doc/physical.rst](doc/physical.rst): floorplan, power grid, clock and scan
+- [doc/integration.rst](doc/integration.rst): outline, notch, pins, supply, clocks, port budgets, resets and scan for placing `clf_top` in the chip
 - [doc/verification.rst](doc/verification.rst), [doc/model_checking.rst](doc/model_checking.rst): test plan and model checking
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and tests
 - [runs/README.rst](runs/README.rst): the run table and the run records
