@@ -282,6 +282,7 @@ kit: $(KIT_DIR)/long_life.json $(CORNER_RULES)
 
 # OWN CHECKS AND SIMULATION CHECKS
 include checks.mk
+include handoff.mk
 -include sim.mk
 
 # CONTINUOUS INTEGRATION
