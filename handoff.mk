@@ -1,15 +1,19 @@
 # HAND-OFF
 # Every view of both levels in one folder for chip integration, with each
-# level's trunk report and a manifest. make views builds them after the levels.
+# level's trunk report and a manifest. make views builds them after the levels,
+# and make handoff reads each view back.
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_LEVELS := clf_fitter clf_top
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_modes.tcl flow/parasitics.tcl scripts/handoff_files.py
+HANDOFF_SUPPLY_clf_fitter := TopMetal1
+HANDOFF_SUPPLY_clf_top := TopMetal2
 handoff_libraries = $(if $(filter clf_top,$(1)),$(call top_libraries,$(2)),$(call fitter_libraries,$(2)))
+handoff_plan = $$($(PYTHON) scripts/handoff_files.py plan $(BUILD_DIR)/$(1)/plan.json $(2))
 handoff_manifest = $(PYTHON) scripts/handoff_files.py manifest $(HANDOFF) --require $(1)
 
-.PHONY: handoff handoff-views handoff-trunk \
+.PHONY: handoff handoff-views handoff-trunk handoff-check test-handoff-check \
 	$(addsuffix -handoff,$(HANDOFF_LEVELS))
 views: handoff-views
 
@@ -57,8 +61,91 @@ $(HANDOFF)/%_trunk.txt $(HANDOFF)/%_trunk_nets.tsv: $(BUILD_DIR)/%/final.def $(F
 
 handoff-trunk: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_trunk.txt)
 
+# READ-BACK
+# Each view is read once by the tool that will use it: abstract and models in
+# the router, netlists, constraints and parasitics in the timer, layouts in
+# KLayout. The partition's views must also equal those the top was built
+# with, and each level's slow and fast parasitics those of its final report.
+READBACK := $(HANDOFF_WORK)/readback
+handoff_check_libraries = $(if $(filter clf_top,$(1)),$(CELLS_$(call upper,$(2))) \
+	$(SRAM_VIEWS)/lib/$(SRAM_256)_$(SRAM_CORNER_$(2)).lib $(HANDOFF)/clf_fitter_$(2).lib,$(call fitter_libraries,$(2)))
+handoff_lef_check = LEVEL=$(1) LEF=$(2) LIBERTY_FILES="$(3)" PINS=$(HANDOFF_WORK)/$(1)_pins.tsv TECH_LEF=$(TECH_LEF) \
+	DIE="$(call handoff_plan,$(1),die)" NOTCH="$(call handoff_plan,$(1),notch)" SUPPLY_LAYER=$(HANDOFF_SUPPLY_$(1)) \
+	$(call pnr_run,$(PROJECT)/flow/handoff_lef_check.tcl)
+handoff_timing_check = LEVEL=$(1) CORNER=$(2) MODE=$(3) NETLIST=$(4) SDC=$(5) SPEF=$(6) \
+	CORNER_LIB_FILES="$(call handoff_check_libraries,$(1),$(2))" $(call pnr_run,$(PROJECT)/flow/handoff_timing_check.tcl)
+handoff_gds_check = $(PYTHON) scripts/handoff_gds.py $(2) --top $(1) --lef $(3) --map $(PLATFORM_DIR)/sg13g2.map \
+	--tech-lef $(TECH_LEF) $(if $(filter clf_top,$(1)),--notch $(call handoff_plan,$(1),notch))
+
+# readback NAME,COMMAND: the command's log, and its PASS and FAIL lines; a
+# command that fails without one, or prints none, gets a FAIL of its own.
+readback = { $(2); } > $(READBACK)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|lef/|timing/|gds/)' $(READBACK)/$(1).log; \
+	if ! grep -q -E '^(PASS|FAIL)' $(READBACK)/$(1).log; then echo "FAIL $(1): no result (log $(READBACK)/$(1).log)"; \
+	elif [ $$status -ne 0 ] && ! grep -q '^FAIL' $(READBACK)/$(1).log; then echo "FAIL $(1): exit status $$status (log $(READBACK)/$(1).log)"; fi
+readback_timing = ( $(call readback,$(1),$(2)); ( $(call log_clean,$(READBACK)/$(1).log,timing/$(1)) ); \
+	( $(call spef_clean,$(READBACK)/$(1).log,timing/$(1)) ) ) >> $(READBACK)/results.txt
+
+$(HANDOFF)/readback.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).views) flow/handoff_lef_check.tcl \
+		flow/handoff_timing_check.tcl scripts/handoff_gds.py
+	@rm -rf $(READBACK) && mkdir -p $(READBACK) && rm -f $@
+	@$(foreach level,$(HANDOFF_LEVELS),( $(call readback,lef_$(level),$(call handoff_lef_check,$(level),$(HANDOFF)/$(level).lef,$(foreach corner,$(CORNERS),$(HANDOFF)/$(level)_$(corner).lib))) ) >> $(READBACK)/results.txt$(newline))
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(call readback_timing,$(level)_$(corner)_func,$(call handoff_timing_check,$(level),$(corner),func,$(HANDOFF)/$(level).v,$(HANDOFF)/$(level)_func.sdc,$(HANDOFF)/$(level)_$(corner).spef))$(newline)))
+	@$(foreach level,$(HANDOFF_LEVELS),$(call readback_timing,$(level)_slow_shift,$(call handoff_timing_check,$(level),slow,shift,$(HANDOFF)/$(level).v,$(HANDOFF)/$(level)_shift.sdc,$(HANDOFF)/$(level)_slow.spef))$(newline))
+	@$(foreach level,$(HANDOFF_LEVELS),( $(call readback,$(level)_lvs_slow_func,$(call handoff_timing_check,$(level),slow,func,$(HANDOFF)/$(level)_lvs.v,$(HANDOFF)/$(level)_func.sdc,$(HANDOFF)/$(level)_slow.spef)); \
+		if grep -q -E 'STA-16[0-9]+\]' $(READBACK)/$(level)_lvs_slow_func.log; then echo "FAIL timing/$(level)_lvs_slow_func: parasitics without a pin or node in the LVS netlist"; \
+		else echo "PASS timing/$(level)_lvs_slow_func: every pin and node of the slow parasitics is in the LVS netlist"; fi ) >> $(READBACK)/results.txt$(newline))
+	@$(foreach level,$(HANDOFF_LEVELS),( $(call readback,gds_$(level),$(call handoff_gds_check,$(level),$(HANDOFF)/$(level).gds,$(HANDOFF)/$(level).lef)) ) >> $(READBACK)/results.txt$(newline))
+	@( $(foreach file,clf_fitter.lef $(foreach corner,$(CORNERS),clf_fitter_$(corner).lib clf_fitter_$(corner).spef),$(PYTHON) scripts/handoff_files.py same $(HANDOFF)/$(file) $(FITTER)/views/$(file);) \
+		$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,$(PYTHON) scripts/handoff_files.py same $(HANDOFF)/$(level)_$(corner).spef $(BUILD_DIR)/$(level)/final_$(corner).spef;)) \
+		for file in clf_fitter.gds clf_fitter.v; do \
+			if cmp -s $(HANDOFF)/$$file $(FITTER)/views/$$file; then echo "PASS same: $(HANDOFF)/$$file is $(FITTER)/views/$$file byte for byte"; \
+			else echo "FAIL same: $(HANDOFF)/$$file differs from $(FITTER)/views/$$file"; fi; done ) >> $(READBACK)/results.txt 2>&1
+	@passed=$$(grep -c '^PASS' $(READBACK)/results.txt); failed=$$(grep -c '^FAIL' $(READBACK)/results.txt); \
+		grep '^FAIL' $(READBACK)/results.txt; echo "read-back: $$passed passed, $$failed failed (log $(READBACK))"; \
+		test $$failed -eq 0 && cp $(READBACK)/results.txt $@
+
 # TARGETS
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff) handoff-trunk
 	@$(call handoff_manifest,$(addsuffix -handoff,$(HANDOFF_LEVELS)) handoff-trunk)
 
-handoff: handoff-views
+handoff-check: handoff-views $(HANDOFF)/readback.txt
+	@$(call handoff_manifest,$(addsuffix -handoff,$(HANDOFF_LEVELS)) handoff-trunk handoff-check)
+
+handoff: handoff-views handoff-check
+	@$(call handoff_manifest,$(addsuffix -handoff,$(HANDOFF_LEVELS)) handoff-trunk handoff-check)
+
+# BAD INPUTS
+# Each read-back check and the manifest must fail on a deliberately bad view
+# and name the fault.
+test-handoff-check: CHECK_TEST := $(HANDOFF_WORK)/test
+test-handoff-check: $(HANDOFF)/readback.txt
+	@rm -rf $(CHECK_TEST) && mkdir -p $(CHECK_TEST)/lib $(CHECK_TEST)/stray
+	@$(call expect_fail,$(call handoff_lef_check,clf_top,$(HANDOFF_WORK)/clf_top_abstract.lef,),lef_notch,FAIL lef/clf_top: obstructions in the notch: [1-9])
+	@sed '/LAYER OVERLAP/,+2d' $(HANDOFF)/clf_top.lef > $(CHECK_TEST)/no_overlap.lef
+	@$(call expect_fail,$(call handoff_lef_check,clf_top,$(CHECK_TEST)/no_overlap.lef,),lef_overlap,FAIL lef/clf_top: OVERLAP 0 boxes)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		text = re.sub(r"(\n  PIN \S+\n(?:.*\n)*?\s+RECT  )0 (\S+) ([\d.]+) ", lambda found: "%s5 %s %g " % (found.group(1), found.group(2), float(found.group(3)) + 5), text, count=1); \
+		open(sys.argv[2], "w").write(text)' $(HANDOFF)/clf_top.lef $(CHECK_TEST)/pin_inside.lef
+	@$(call expect_fail,$(call handoff_lef_check,clf_top,$(CHECK_TEST)/pin_inside.lef,),lef_pin,FAIL lef/clf_top: signal pin shapes off the die.s edge or in the notch: 1)
+	@sed 's/pin("evt_valid")/pin("evt_valid_renamed")/' $(HANDOFF)/clf_top_slow.lib > $(CHECK_TEST)/lib/clf_top_slow.lib
+	@grep -q evt_valid_renamed $(CHECK_TEST)/lib/clf_top_slow.lib
+	@$(call expect_fail,$(call handoff_lef_check,clf_top,$(HANDOFF)/clf_top.lef,$(CHECK_TEST)/lib/clf_top_slow.lib),lib_pin,FAIL lef/clf_top: clf_top_slow: .* 1 without a LEF pin)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		open(sys.argv[2], "w").write(re.sub(r"\*D_NET .*?\*END\n", "", text, count=1, flags=re.S))' \
+		$(HANDOFF)/clf_fitter_slow.spef $(CHECK_TEST)/missing_net.spef
+	@$(call expect_fail,$(call handoff_timing_check,clf_fitter,slow,func,$(HANDOFF)/clf_fitter.v,$(HANDOFF)/clf_fitter_func.sdc,$(CHECK_TEST)/missing_net.spef),spef_net,FAIL timing/clf_fitter_slow_func: .* 1 with loads)
+	@{ cat $(HANDOFF)/clf_fitter_func.sdc; echo 'set_false_path -to [get_cells no_such_register]'; } > $(CHECK_TEST)/unmatched.sdc
+	@$(call expect_fail,( $(call handoff_timing_check,clf_fitter,slow,func,$(HANDOFF)/clf_fitter.v,$(CHECK_TEST)/unmatched.sdc,$(HANDOFF)/clf_fitter_slow.spef) \
+		> $(CHECK_TEST)/unmatched_timing.log 2>&1; $(call log_clean,$(CHECK_TEST)/unmatched_timing.log,timing/unmatched) ),sdc_unmatched,a constraint matches nothing)
+	@$(call expect_fail,$(call handoff_gds_check,clf_top,$(HANDOFF)/clf_fitter.gds,$(HANDOFF)/clf_top.lef),gds_top,FAIL gds/clf_top: top cells \[.clf_fitter.\])
+	@$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.dbu = 0.001; top = layout.create_cell("clf_top"); \
+		die = [float(value) for value in sys.argv[1:5]]; notch = [float(value) for value in sys.argv[5:9]]; \
+		top.shapes(layout.layer(189, 4)).insert(db.DBox(*die)); \
+		top.shapes(layout.layer(30, 0)).insert(db.DBox(notch[0] + 10, notch[1] + 10, notch[0] + 20, notch[1] + 20)); \
+		layout.write(sys.argv[9])' $(call handoff_plan,clf_top,die) $(call handoff_plan,clf_top,notch) $(CHECK_TEST)/metal_in_notch.gds
+	@$(call expect_fail,$(call handoff_gds_check,clf_top,$(CHECK_TEST)/metal_in_notch.gds,$(HANDOFF)/clf_top.lef),gds_notch,FAIL gds/clf_top: metal and vias in the notch .*Metal3)
+	@echo "views of another design" > $(CHECK_TEST)/stray/notes.txt
+	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/stray,manifest_stray,holds files that the manifest does not know: notes.txt)
+	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/lib --require clf_top-handoff,manifest_missing,FAIL .*clf_top.gds is missing)
+	@echo "test-handoff-check: every bad input was caught"
