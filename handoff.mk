@@ -1,7 +1,8 @@
 # HAND-OFF
 # Every view of both levels in one folder for chip integration, with each
-# level's trunk report and a manifest. make views builds them after the levels,
-# and make handoff reads each view back.
+# level's trunk report and a manifest. make views builds them after the levels.
+# The read-back checks and the grid current reports come with make handoff;
+# the current reports need a full sign-off run of the same layouts.
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_LEVELS := clf_fitter clf_top
@@ -9,11 +10,13 @@ HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_modes.tcl flow/parasitics.tcl scripts/handoff_files.py
 HANDOFF_SUPPLY_clf_fitter := TopMetal1
 HANDOFF_SUPPLY_clf_top := TopMetal2
+HANDOFF_RUN_clf_fitter = $(CURRENT_FITTER_RUN)
+HANDOFF_RUN_clf_top = $(CURRENT_TOP_RUN)
 handoff_libraries = $(if $(filter clf_top,$(1)),$(call top_libraries,$(2)),$(call fitter_libraries,$(2)))
 handoff_plan = $$($(PYTHON) scripts/handoff_files.py plan $(BUILD_DIR)/$(1)/plan.json $(2))
 handoff_manifest = $(PYTHON) scripts/handoff_files.py manifest $(HANDOFF) --require $(1)
 
-.PHONY: handoff handoff-views handoff-trunk handoff-check test-handoff-check \
+.PHONY: handoff handoff-views handoff-trunk handoff-check handoff-currents test-handoff-check \
 	$(addsuffix -handoff,$(HANDOFF_LEVELS))
 views: handoff-views
 
@@ -60,6 +63,22 @@ $(HANDOFF)/%_trunk.txt $(HANDOFF)/%_trunk_nets.tsv: $(BUILD_DIR)/%/final.def $(F
 		echo "$*: $$(tail -1 $(HANDOFF)/$*_trunk.txt)"
 
 handoff-trunk: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_trunk.txt)
+
+# GRID CURRENT REPORTS
+# The current density check on the currents of the level's last full sign-off
+# run, and every segment and via array that it judged, with its current, limit
+# and ratio. The run must have judged this layout and GDS.
+$(HANDOFF)/clf_fitter_current.txt: $(wildcard $(CURRENT_FITTER_RUN)/report.json)
+$(HANDOFF)/clf_top_current.txt: $(wildcard $(CURRENT_TOP_RUN)/report.json)
+$(HANDOFF)/%_current.txt $(HANDOFF)/%_grid_currents.tsv: $(HANDOFF_WORK)/%.views $(FITTER)/views/clf_fitter.lef \
+		scripts/current_density.py scripts/handoff_currents.py
+	@$(call current_run,--level $* $(HANDOFF_RUN_$*) $(BUILD_DIR)/$*/final.def) > $(HANDOFF)/$*_current.txt; \
+		if ! tail -1 $(HANDOFF)/$*_current.txt | grep -q -E '^CURRENT DENSITY CHECK (PASSED|FAILED)'; then \
+			tail -5 $(HANDOFF)/$*_current.txt; echo "FAIL the current density check of $* did not finish"; exit 1; fi; \
+		echo "$*: $$(tail -1 $(HANDOFF)/$*_current.txt)"
+	$(PYTHON) scripts/handoff_currents.py --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEFS) $(FITTER)/views/clf_fitter.lef \
+		--level $* $(HANDOFF_RUN_$*) $(BUILD_DIR)/$*/final.def --gds $(HANDOFF)/$*.gds \
+		--check $(HANDOFF)/$*_current.txt --report $(HANDOFF)/$*_grid_currents.tsv
 
 # READ-BACK
 # Each view is read once by the tool that will use it: abstract and models in
@@ -112,14 +131,17 @@ handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff) handoff-trunk
 handoff-check: handoff-views $(HANDOFF)/readback.txt
 	@$(call handoff_manifest,$(addsuffix -handoff,$(HANDOFF_LEVELS)) handoff-trunk handoff-check)
 
-handoff: handoff-views handoff-check
-	@$(call handoff_manifest,$(addsuffix -handoff,$(HANDOFF_LEVELS)) handoff-trunk handoff-check)
+handoff-currents: handoff-views $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_current.txt)
+	@$(call handoff_manifest,$(addsuffix -handoff,$(HANDOFF_LEVELS)) handoff-trunk handoff-currents)
+
+handoff: handoff-views handoff-check handoff-currents
+	@$(call handoff_manifest,$(addsuffix -handoff,$(HANDOFF_LEVELS)) handoff-trunk handoff-check handoff-currents)
 
 # BAD INPUTS
-# Each read-back check and the manifest must fail on a deliberately bad view
+# Each read-back check and report writer must fail on a deliberately bad view
 # and name the fault.
 test-handoff-check: CHECK_TEST := $(HANDOFF_WORK)/test
-test-handoff-check: $(HANDOFF)/readback.txt
+test-handoff-check: $(HANDOFF)/readback.txt $(HANDOFF)/clf_fitter_current.txt
 	@rm -rf $(CHECK_TEST) && mkdir -p $(CHECK_TEST)/lib $(CHECK_TEST)/stray
 	@$(call expect_fail,$(call handoff_lef_check,clf_top,$(HANDOFF_WORK)/clf_top_abstract.lef,),lef_notch,FAIL lef/clf_top: obstructions in the notch: [1-9])
 	@sed '/LAYER OVERLAP/,+2d' $(HANDOFF)/clf_top.lef > $(CHECK_TEST)/no_overlap.lef
@@ -145,6 +167,14 @@ test-handoff-check: $(HANDOFF)/readback.txt
 		top.shapes(layout.layer(30, 0)).insert(db.DBox(notch[0] + 10, notch[1] + 10, notch[0] + 20, notch[1] + 20)); \
 		layout.write(sys.argv[9])' $(call handoff_plan,clf_top,die) $(call handoff_plan,clf_top,notch) $(CHECK_TEST)/metal_in_notch.gds
 	@$(call expect_fail,$(call handoff_gds_check,clf_top,$(CHECK_TEST)/metal_in_notch.gds,$(HANDOFF)/clf_top.lef),gds_notch,FAIL gds/clf_top: metal and vias in the notch .*Metal3)
+	@sed 's/ratio 0.218 at/ratio 0.300 at/' $(HANDOFF)/clf_fitter_current.txt > $(CHECK_TEST)/current_changed.txt
+	@grep -q 'ratio 0.300 at' $(CHECK_TEST)/current_changed.txt
+	@$(call expect_fail,$(PYTHON) scripts/handoff_currents.py --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEFS) $(FITTER)/views/clf_fitter.lef \
+		--level clf_fitter $(CURRENT_FITTER_RUN) $(FITTER)/final.def --gds $(HANDOFF)/clf_fitter.gds --check $(CHECK_TEST)/current_changed.txt \
+		--report $(CHECK_TEST)/currents.tsv,current_table,FAIL clf_fitter: worst ratio of V.. on Metal1 is 0.218 in the table. 0.300)
+	@$(call expect_fail,$(PYTHON) scripts/handoff_currents.py --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEFS) $(FITTER)/views/clf_fitter.lef \
+		--level clf_fitter $(CURRENT_FITTER_RUN) $(FITTER)/placed.def --gds $(HANDOFF)/clf_fitter.gds --check $(HANDOFF)/clf_fitter_current.txt \
+		--report $(CHECK_TEST)/currents.tsv,current_run,FAIL clf_fitter: the sign-off run in .* was not made on)
 	@echo "views of another design" > $(CHECK_TEST)/stray/notes.txt
 	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/stray,manifest_stray,holds files that the manifest does not know: notes.txt)
 	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/lib --require clf_top-handoff,manifest_missing,FAIL .*clf_top.gds is missing)
