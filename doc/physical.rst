@@ -388,6 +388,15 @@ slow corner's delays, and a driver would be counted into every arc.
      - ``clf_fitter.sdc``
      - ``clf_top.sdc``
 
+The set handed to chip integration is collected from these layouts in
+``build/handoff/``, also by ``make views``: both levels' GDS, abstracts (the
+top's with its L outline), timing models and parasitics for the slow, typical
+and fast corners, netlists with and without supply pins, and plain SDC for
+func and shift, with each level's trunk report and a manifest. ``make
+handoff`` adds the grid current reports and reads every view back. The note
+*Hand-off views of both levels* describes each file, its corner and derates,
+and what was checked on it.
+
 Open items
 ----------
 

@@ -1,0 +1,389 @@
+Hand-off views of both levels
+=============================
+
+Chip integration places ``clf_top`` as one hard block with an L-shaped
+outline, and a later derivative may reuse ``clf_fitter`` on its own. Both
+levels are handed over as the same set of views, written from the final
+layouts into one folder, ``build/handoff/``, together with each level's clock
+trunk report, its grid current report and a manifest. Nothing in the folder is
+committed. The rules are in ``handoff.mk``, the tool scripts in
+``flow/handoff_*.tcl``, and the file handling in ``scripts/handoff_*.py`` and
+``scripts/lef_outline.py``.
+
+Figures in this note come from ``make handoff`` and ``make
+test-handoff-check`` with the scripts of commit b0b0450, run on the build of
+commit acfe007 in the working folder, which the run record *Full sign-off of
+both levels at commit acfe007* names beside its clean clone. No flow stage ran
+again, since the content stamps of both levels matched.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - makes
+   * - ``make views``
+     - both levels to GDS, then ``handoff-views``
+   * - ``make handoff-views``
+     - every view of both levels, the trunk reports and the manifest
+   * - ``make handoff-check``
+     - the read-back checks, ``readback.txt``
+   * - ``make handoff-currents``
+     - the grid current reports, from the last full sign-off run
+   * - ``make handoff``
+     - all of the above
+   * - ``make test-handoff-check``
+     - the read-back checks and report writers on deliberately bad inputs
+
+Every rule depends on the level's final layout, so on a clean checkout ``make
+views`` routes both levels first. The grid currents come from the IR analysis
+of the sign-off command, so the current reports can only follow a full
+sign-off run of the same layouts. ``make signoff`` builds the views itself
+(through ``make views``), and on a clean checkout the order is ``make
+signoff``, then ``make handoff``. ``make handoff-currents`` fails when the
+sign-off report does not list the handed-off DEF and GDS with the same
+sha256.
+
+Contents
+--------
+
+Each level has the files below, named with its own name in place of LEVEL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - holds
+   * - ``LEVEL.gds``
+     - the final layout, the same file that sign-off reads; the top's has the
+       partition's and the SRAMs' layouts merged in
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the timing model of each corner, one cell named LEVEL
+   * - ``LEVEL.v``
+     - the final netlist, without fill cells and antenna diodes
+   * - ``LEVEL_lvs.v``
+     - the netlist for LVS at the next level: every instance of the layout,
+       fill cells and diodes included, with ``VDD`` and ``VSS`` as ports and
+       every supply pin connected (the SRAMs' ``VDD!`` and ``VDDARRAY!`` to
+       ``VDD``, ``VSS!`` to ``VSS``)
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the parasitics of each extraction corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as plain SDC
+   * - ``LEVEL_trunk_nets.tsv``, ``LEVEL_trunk.txt``
+     - every clock trunk net, and the trunk check's verdict
+   * - ``LEVEL_grid_currents.tsv``, ``LEVEL_current.txt``
+     - every grid segment and via array judged, and the current density
+       check's verdict
+   * - ``readback.txt``
+     - the result of every read-back check
+   * - ``manifest.tsv``
+     - each file with its level, view, corner or mode, the make target that
+       made it, its size and sha256
+
+The folder holds 1.2 GB, most of it in the SPEF (92 MB a corner for the
+partition, 154 MB for the top) and the GDS (76 MB and 197 MB).
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - extraction
+     - late cell derate
+     - late net, early derates
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - capacitance x 1.12
+     - 1.134 data, 1.092 clock (end of life)
+     - 1.05, 0.95
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+     - 1.05
+     - 1.05, 0.95
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - capacitance x 0.88
+     - 1.05
+     - 1.05, 0.95
+
+The derates are those of the constraints, section DERATES, for the corner
+role that ``CLF_ROLE`` names. The extraction is the flow's own (*Physical
+design*, section Timing in the flow): the platform's
+rules after the technology LEF's via resistances are put back, with the
+capacitance unit of the SPEF scaled for the slow and fast corners.
+
+Abstract
+--------
+
+The router writes the abstract with every layer in use blocked over the whole
+die. For the top, ``scripts/lef_outline.py`` then cuts every obstruction back
+to the L and adds the L as an ``OVERLAP`` shape, so the bias and reference
+block and its wires can use the notch on every layer. The notch comes from
+the top's plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - size (um)
+     - OVERLAP
+     - obstructions
+   * - ``clf_top``
+     - 4,416.00 x 3,243.24
+     - (0, 0)-(4,416.00, 1,848.42) and (0, 1,848.42)-(2,356.80, 3,243.24),
+       11.45 mm2
+     - the same two rectangles on Metal1 to TopMetal2
+   * - ``clf_fitter``
+     - 1,431.84 x 1,375.92
+     - none (rectangular)
+     - the die on Metal1 to TopMetal1
+
+.. list-table:: Pins in the abstracts
+   :header-rows: 1
+
+   * - level
+     - edge
+     - layer
+     - shapes
+   * - ``clf_top``
+     - left
+     - Metal3
+     - 201
+   * - ``clf_top``
+     - bottom
+     - Metal2
+     - 28
+   * - ``clf_top``
+     - top, left of the notch
+     - Metal2
+     - 66
+   * - ``clf_top``
+     - supply, ``VDD`` and ``VSS``
+     - TopMetal2
+     - 67 each
+   * - ``clf_fitter``
+     - bottom
+     - Metal2
+     - 152
+   * - ``clf_fitter``
+     - supply, ``VDD`` and ``VSS``
+     - TopMetal1
+     - 32 and 31
+
+The layout itself is still a rectangle. Three things at the notch matter to
+the chip:
+
+- No metal or via shape of the block lies in the notch.
+- The NWell of the cells along the notch's left edge reaches 0.24 um into it,
+  and their pSD 0.07 um. The bias block must keep its own spacing to them.
+- The GDS's die marker (layer 189/4) is the whole rectangle. Only the
+  abstract carries the L.
+
+Timing models
+-------------
+
+Each corner's model is written in a session of its own, because with several
+corners loaded the fast model takes the slow corner's delays. The session
+reads the final database, the corner's Liberty and its extracted parasitics,
+and the level's constraints in the functional mode, without their
+``set_driving_cell`` lines, since the model would count an input driver into
+every arc. Clocks are propagated. The constraints that the session applied are
+kept in ``build/handoff_work/`` and their derates are copied into a comment at
+the head of the model.
+
+The derates go into the check tables only. We wrote the partition's slow model
+a second time in the same session after ``unset_timing_derate``, once, by
+hand. Of its values, 2,083 lines of setup, hold, pulse-width and period tables
+changed (for example the hold requirement of ``lnk_valid`` at the smallest
+slews, 0.329 ns with the derates and 0.208 ns without), and no delay table
+changed. A design that instantiates the model applies its own derates to the
+cell's arcs, so the delays are not derated twice.
+
+The top's model times the partitions through their own models. For the top the
+router warns (LPN-0006) that exceptions with ``-through`` or ``-to`` are left
+out of the model. At the top these are the bounds on the clock-domain
+crossings and on the partitions' reset pins, all of them inside the block. In
+both levels ``scan_en`` and ``test_mode`` have no arcs, because the mode holds
+them by case analysis.
+
+Netlists, parasitics and constraints
+------------------------------------
+
+``LEVEL.v`` is the flow's final netlist. The SPEF also names the antenna
+diodes, which only ``LEVEL_lvs.v`` holds (5 pins in the partition, 397 at the
+top, counting the top's diodes beside the partitions' inputs).
+
+The slow and fast SPEF are those of the flow's final report, byte for byte.
+The top's typical SPEF is new.
+
+The SDC of each mode is written by the timer from ``constraints/LEVEL.sdc``,
+read with ``CLF_MODE`` set to the mode and the slow corner's role, on the
+built tree. It names every object plainly. The port budgets refer to the
+register at the mean clock arrival of this layout (``-reference_pin``), and the
+input drivers and output loads of the committed constraints are kept. Both
+files carry the slow corner's end-of-life derates. At the typical and fast
+corners the late cell derate is 1.05 on every cell instead.
+
+Reports
+-------
+
+The trunk report is the trunk check's table, one row for each trunk net with
+its rule's width and spacing on Metal4 and Metal5, its wire length on each
+layer, and its least spacing to another net. The partition's 187 trunk nets
+pass. The top's 166 nets have 26 runs, 233.5 um in all, on Metal2 and Metal3,
+an open item of *Physical design* (section Open items), and
+``clf_top_trunk.txt`` ends with ``TRUNK CHECK FAILED: 11 misses``. The top is
+handed over with them.
+
+The grid current report takes the per-segment currents of the last full
+sign-off run of each level (``build/signoff_full/``). The current density
+check runs first. The table then lists every segment and via array that it
+judged, with its current in mA, its width in um or its number of cuts, its
+density, the limit (half the technology LEF's ``DCCURRENTDENSITY``) and the
+ratio. Segments of the cells' own supply pins on Metal1 are listed with the
+note that they were not judged. The table's worst ratio on every layer and its
+counts must equal those that the check printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - net
+     - segments judged
+     - via arrays judged
+     - cell supply pin segments
+     - worst ratio
+   * - ``clf_fitter``
+     - ``VDD``
+     - 271,947
+     - 23,160
+     - 21,154
+     - 0.218 (Metal1)
+   * - ``clf_fitter``
+     - ``VSS``
+     - 263,344
+     - 23,400
+     - 13,077
+     - 0.149 (Metal1)
+   * - ``clf_top``
+     - ``VDD``
+     - 458,376
+     - 46,804
+     - 26,211
+     - 0.208 (Metal1)
+   * - ``clf_top``
+     - ``VSS``
+     - 462,527
+     - 45,487
+     - 14,591
+     - 0.214 (Metal1)
+
+That sign-off run's report lists the handed-off DEF and GDS of each level.
+Its IR check, which gave the currents, passed at both levels. The top's run as
+a whole ended FAIL, on its electrical check.
+
+Read-back checks
+----------------
+
+``make handoff-check`` reads every view once with the tool that will use it.
+It passed 53 checks and failed none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read by
+     - checked
+   * - LEF and Liberty
+     - the router
+     - class BLOCK and size equal to the plan's die; for the top, no
+       obstruction in the notch and OVERLAP boxes inside the die, disjoint, and
+       adding up to the die less the notch; every pin with exactly the shapes
+       and layers of the layout's terminal; every signal pin on the die's
+       edge; supply pins on their layer; each corner's Liberty cell with the
+       LEF's signal pins, in the same directions
+   * - netlist, SDC and SPEF
+     - the timer
+     - each corner in func and the slow corner in shift: every driver with a
+       load annotated (the unannotated ones drive nothing: 44 unused SRAM
+       outputs in the partition, 152 SRAM outputs and 20 ``res_data`` bits of
+       the partitions at the top); no constraint that matches nothing; no SPEF
+       mismatch but the diodes
+   * - LVS netlist and slow SPEF
+     - the timer
+     - every pin and node of the SPEF in the netlist
+   * - GDS
+     - KLayout
+     - one top cell of the level's name; bounding box equal to the LEF's
+       size; a label for every pin of the LEF on its layer and shape; for the
+       top, no metal or via in the notch and no other layer more than 0.5 um
+       into it
+   * - partition views
+     - comparison
+     - LEF, Liberty and SPEF of each corner equal to those the top was built
+       with, GDS and netlist byte for byte; slow and fast SPEF of both levels
+       equal to the flow's final report's
+
+The timer's slack on the handed-off files, for the record (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - slow, func
+     - typ, func
+     - fast, func
+     - slow, shift
+   * - ``clf_fitter``
+     - setup +0.293, hold +0.367
+     - +1.942, +0.207
+     - +2.325, +0.120
+     - +3.837, +0.367
+   * - ``clf_top``
+     - setup +0.063, hold +0.231
+     - +1.754, +0.160
+     - +2.282, +0.100
+     - +1.935, +0.231
+
+At the slow corner these equal the flow's final report. At the typical and
+fast corners they carry the slow corner's derates of the handed-off SDC. They
+are not sign-off figures, which the run record gives.
+
+``make test-handoff-check`` gave each check a bad input, and each failed with
+the expected line: the router's abstract with the notch obstructed, the
+abstract without its OVERLAP, a pin moved 5 um inside the edge, a Liberty pin
+renamed, a SPEF without one loaded net, an SDC line that matches nothing, the
+partition's GDS given as the top's, a GDS with Metal3 in the notch, a current
+check output with a changed ratio, a sign-off run of another layout, and a
+manifest folder with a stray file or a missing view.
+
+Not checked
+-----------
+
+- The abstract was only read back by the router. It was not used to place the
+  block in a chip floorplan, no router reached its pins from outside, and
+  whether a placer keeps other blocks out of the L by its OVERLAP alone is
+  untested.
+- The GDS was not run through DRC or LVS again. It is the file that the
+  sign-off run judged (the sha256 in its report), where DRC and LVS passed with
+  the partitions and SRAMs as black boxes at the top.
+- The LVS netlist was not compared with a layout by an LVS tool.
+- The timing models were not compared with the flat timing of the netlists
+  they stand for. The derates in the check tables were shown once by hand on
+  the partition's slow model, and the target does not repeat that.
+- The plain SDC was read by the timer but not by the sign-off command.
+- The grid currents are those of the sign-off workload and its static IR
+  analysis, with ideal supplies at the level's own supply pins.
