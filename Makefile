@@ -63,6 +63,11 @@ define newline
 
 endef
 
+# The trunk ECO runs outside the stock flow and takes its settings from it.
+setting = $(shell sed -n 's/^export $(1) = //p' flow/settings.mk)
+ECO_SETTINGS = MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	FILL_CELLS="$(call setting,FILL_CELLS)"
+
 # ROUTED STAGES
 # routed_stages LEVEL,PREFIX,LIBRARIES: clock tree with repair, routing, and the
 # finished layout with its GDS. Each stage reports at the slow and fast corners
@@ -84,11 +89,26 @@ $$($(2))/routed.def: $$($(2))/route.inputs
 	$$(call report_run,$(1),routed,$$($(2)_RESULTS)/5_route.odb,slow,$$(call $(3),slow))
 	$$(call report_run,$(1),routed,$$($(2)_RESULTS)/5_route.odb,fast,$$(call $(3),fast))
 
-$$($(2))/final.inputs: $$($(2))/routed.def FORCE
-	$$(call stamp,$$@,$$($(2))/routed.def flow/$(1)/config.mk)
+# Trunk ECO on the routed database, the last routing step.
+$$($(2))/trunk_eco.inputs: $$($(2))/routed.def FORCE
+	$$(call stamp,$$@,$$($(2))/routed.def flow/trunk_eco.tcl flow/settings.mk flow/$(1)/config.mk)
+
+$$($(2))/trunk_eco.def: $$($(2))/trunk_eco.inputs
+	DATABASE=$$($(2)_RESULTS)/5_route.odb ECO_DATABASE=$$($(2)_RESULTS)/5_4_trunk_eco.odb ECO_DEF=$$@ \
+		REPORTS_DIR=$$(BUILD_DIR)/$(1) BUILD=$$(BUILD_DIR) $$(ECO_SETTINGS) \
+		$$(call pnr_run,$$(PROJECT)/flow/trunk_eco.tcl) > $$($(2))/trunk_eco.log 2>&1 || \
+		{ tail -30 $$($(2))/trunk_eco.log; rm -f $$@; exit 1; }
+	$$(call report_run,$(1),trunk_eco,$$($(2)_RESULTS)/5_4_trunk_eco.odb,slow,$$(call $(3),slow))
+	$$(call report_run,$(1),trunk_eco,$$($(2)_RESULTS)/5_4_trunk_eco.odb,fast,$$(call $(3),fast))
+
+# The platform's finish step copies the routed database when it adds no metal
+# fill; the ECO's database takes that copy's place.
+$$($(2))/final.inputs: $$($(2))/trunk_eco.def FORCE
+	$$(call stamp,$$@,$$($(2))/trunk_eco.def flow/$(1)/config.mk)
 
 $$($(2))/final.def: $$($(2))/final.inputs
-	$$(call flow_run,$(1),do-finish do-gds,final)
+	cp $$($(2)_RESULTS)/5_4_trunk_eco.odb $$($(2)_RESULTS)/6_1_fill.odb
+	$$(call flow_run,$(1),do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,final)
 	cp $$($(2)_RESULTS)/6_final.gds $$($(2))/final.gds
 	$$(call report_run,$(1),final,$$($(2)_RESULTS)/6_final.odb,slow,$$(call $(3),slow))
 	$$(call report_run,$(1),final,$$($(2)_RESULTS)/6_final.odb,fast,$$(call $(3),fast))
@@ -200,6 +220,7 @@ clf_fitter-floorplan: $(FITTER)/floorplan.def
 clf_fitter-place: $(FITTER)/placed.def
 clf_fitter-cts: $(FITTER)/cts.def
 clf_fitter-route: $(FITTER)/routed.def
+clf_fitter-trunk-eco: $(FITTER)/trunk_eco.def
 clf_fitter-gds: $(FITTER)/final.def
 clf_fitter-views: $(FITTER)/views/clf_fitter.lef
 clf_top-synth: $(TOP)/synth.v
@@ -207,18 +228,20 @@ clf_top-floorplan: $(TOP)/floorplan.def
 clf_top-place: $(TOP)/placed.def
 clf_top-cts: $(TOP)/cts.def
 clf_top-route: $(TOP)/routed.def
+clf_top-trunk-eco: $(TOP)/trunk_eco.def
 clf_top-gds: $(TOP)/final.def
 clf_top-views: $(TOP)/views/clf_top.gds
-.PHONY: clf_fitter-synth clf_fitter-floorplan clf_fitter-place clf_fitter-cts clf_fitter-route clf_fitter-gds \
-	clf_fitter-views clf_top-synth clf_top-floorplan clf_top-place clf_top-cts clf_top-route clf_top-gds clf_top-views
+.PHONY: clf_fitter-synth clf_fitter-floorplan clf_fitter-place clf_fitter-cts clf_fitter-route clf_fitter-trunk-eco clf_fitter-gds \
+	clf_fitter-views clf_top-synth clf_top-floorplan clf_top-place clf_top-cts clf_top-route clf_top-trunk-eco clf_top-gds clf_top-views
 
 synth: clf_fitter-synth clf_top-synth
 floorplan: clf_fitter-floorplan clf_top-floorplan
 place: clf_fitter-place clf_fitter-views clf_top-place
 route: clf_fitter-route clf_top-route
+trunk-eco: clf_fitter-trunk-eco clf_top-trunk-eco
 gds: clf_fitter-gds clf_top-gds
 views: clf_fitter-views clf_top-views
-.PHONY: route gds
+.PHONY: route trunk-eco gds
 
 # FLOORPLAN AND SCAN CHECK
 STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -249,6 +272,14 @@ pictures:
 	$(call PICTURE_RUN,$(TOP)/placed.def,runs/clf_top_placed.png,$(SRAM_VIEWS)/lef/$(SRAM_256).lef $(FITTER)/views/clf_fitter.lef)
 	$(call PICTURE_RUN,$(FITTER)/final.def,runs/clf_fitter_routed.png,$(SRAM_VIEWS)/lef/$(SRAM_512).lef,300)
 	$(call PICTURE_RUN,$(TOP)/final.def,runs/clf_top_routed.png,$(SRAM_VIEWS)/lef/$(SRAM_256).lef $(FITTER)/views/clf_fitter.lef)
+
+# Global-route overflow around region T, drawn on the layout after the clock tree.
+TOP_REPORTS := $(BUILD_DIR)/clf_top/flow/reports/ihp-sg13g2/clf_top/base
+congestion-picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(TOP)/cts.def MACRO_LEFS="$(SRAM_VIEWS)/lef/$(SRAM_256).lef $(FITTER)/views/clf_fitter.lef" \
+		CONGESTION=$(wildcard $(TOP_REPORTS)/congestion.rpt) PICTURE_AREA="1450 1800 2400 3243" PICTURE=runs/clf_top_congestion.png \
+		openroad -gui -exit -no_init flow/congestion_picture.tcl
+.PHONY: congestion-picture
 
 # MODELS
 -include model/murphi.mk

@@ -7,11 +7,9 @@
 # the other nets. The second pass can move a trunk net down again, so the round
 # repeats a few times.
 #
-# Only a level that sets TRUNK_REROUTE = 1 runs it. At the top, three trunk
-# nets that cross region T's SRAM stack find no Metal4 path, and the rerouted
-# trunk clocked the stripe-buffer SRAMs 0.47 ns after their writing registers
-# at the fast corner, which missed hold by 0.038 ns after repair; the top keeps
-# the router's trunk (doc/physical.rst, Clock).
+# Only a level that sets TRUNK_REROUTE = 1 runs it. At the top the routed
+# repair that follows moved trunk runs down again, so the top leaves its trunk
+# to the trunk ECO after the repair (flow/trunk_eco.tcl).
 if {![info exists ::env(TRUNK_REROUTE)] || $::env(TRUNK_REROUTE) ne "1"} {
   puts "trunk reroute: not asked for at this level"
   return
