@@ -67,8 +67,9 @@ corner for the bias and reference block.
 - The top row holds ``u_fitter3`` (R0, pins down into the band), then region T,
   and then the notch. T holds the four stripe-buffer SRAMs at its head, in two
   facing pairs (the lower one of each pair flipped) with an 80 um logic strip
-  between them. The rest of T, at its foot and open to the band, is left to the
-  classifier and merger.
+  between them. The pairs stand back to back, 20.9 um apart, and that gap is a
+  hard placement blockage. The rest of T, at its foot and open to the band, is
+  left to the classifier and merger.
 
 Region T is closed on the left by ``u_fitter3`` and on the right by the notch,
 and the stripe-buffer SRAMs block Metal1 to Metal4 over their whole width. Its
@@ -81,6 +82,15 @@ vertical tracks a micron together at global route, so 600 nets need about
 The labeler's SRAMs were first placed under T and closed its foot, and global
 routing failed on both layouts (run record *Clock tree, routing and GDS at both
 levels*).
+
+The gap between the two pairs has no pins on either side, so a cell placed in
+it reaches the rest of the design only through the gap's two ends, on the
+horizontal layers. With the pairs 43.6 um apart, placement put classifier
+window registers there, and global routing ended with 97 gcell edges over
+capacity, all at that gap: 94 vertical edges of zero capacity over the SRAMs
+next to it and three at its left end. The pairs now stand 20.9 um apart, the
+gap is a hard placement blockage, and global routing of the top ends without
+overflow (run record *Top closure*).
 
 The notch is kept at a fifth of the bounding rectangle. Its height is that of
 the top row, so its width is 0.2 x W x H / H_row. The band is grown from its
