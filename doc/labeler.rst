@@ -323,13 +323,113 @@ Running out of labels
 
 A label is in use while its cluster is open, until the row end after its
 merge row when it was absorbed, and until the close reader takes it when it
-closes. We found no image that uses up the 256 labels while the classifier
-takes records, and expect none. A run takes a new label only where three
-pixels above its first pixel are background, so at most 64 runs a row take one unless the row above
-is empty, and the close reader frees one label in every cycle that leaves a
-port free, which every pair that allocates does (a new label's first flush
-is a write without a read). The densest patterns we ran peaked at 130 labels
-in use (probe run in the results below).
+closes. The count below shows that the interface's rule, under which a
+closed label is free at its row end, never needs more than 255 labels. The
+close reader keeps a closed label a little longer, and for that part we
+give a port count and a probe, not a proof.
+
+Take any cycle in which row r+1 of a frame is in stage K, and let k be the
+number of runs in row r. Every label in use then is in one of four sets:
+
+* R, the roots at the end of row r-1. Each has a pixel in row r-1, and one
+  that row r does not touch closes at the end of row r.
+* N, the labels allocated in row r.
+* N', the labels allocated so far in row r+1.
+* U, labels closed at an earlier row end and not yet read.
+
+A label absorbed in row r-1 or before is free by the end of row r, so no
+other label can be in use. The two bounds below come from giving runs pairs
+of columns that never overlap, within columns 0 to 256:
+
+* Give each run of row r-1 the column of its first pixel and the next one,
+  and each run of row r that takes a new label, starting at x, columns x and
+  x+1. Such a run needs a(x-1), a(x) and a(x+1) background (``u0`` to ``u2``
+  for an even x, ``u1`` to ``u3`` for an odd one), so no run of row r-1
+  starts within one column of x. Runs of one row start at least two columns
+  apart. A root of R has a run of its own, so |R| + |N| <= 128.
+* Give each run of row r its columns from its first pixel to one past its
+  last, and each run of row r+1 that takes a new label columns x and x+1 as
+  before. This gives |N'| <= 128 - k.
+
+Under the interface's rule the roots of R that row r did not touch are
+already free, and none is left when row r is empty. Labels in use are then
+at most 256 - k when row r has a pixel (k >= 1) and at most 128 when it has
+none. The reference model frees labels by this rule, so it never reports a
+label miss.
+
+In the design, U and the unread closes of R add to this. The close reader
+takes one label in every cycle with a free port, from four cycles after a
+row end. A pair uses the ports for the read of a flushed delta that is not
+fresh, for the read of an absorbed root and for the write of each flushed
+record, and a delta is flushed only where the root changes. A row of k runs
+and m merges therefore takes at most 2(k + 1) + m of the 256 port cycles of
+a row, and a new label's first flush is a write without a read. The reader
+falls behind only in rows where nearly every pair changes between roots
+carried from the row above. A cluster that closes leaves background around
+its column in the row after, so the pairs there need no flush read and the
+reader gets their ports.
+
+The probe ran the labeler alone on two frames of each pattern, back to back,
+with ``close_ready`` high, then low for all but one cycle in 13 and in 80 at
+random (about the classifier's time for a pair and for a 25-pixel fit). It
+counted the labels that are not FREE in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - pattern
+     - labels in use, most
+     - misses
+   * - 128 vertical stripes at even x over the whole frame
+     - 133
+     - 0
+   * - a comb hanging from row 0 (teeth at x = 0 mod 4) and 64 teeth at x =
+       2 mod 4 from row 2, so that the root changes at every pair; the same
+       with those teeth every other row, and with all of them ending in row
+       250
+     - 65 to 67
+     - 0
+   * - a dot at every even x of every even row
+     - 133
+     - 0
+   * - the checkerboard of dots below
+     - 131
+     - 0
+   * - three rows repeated: a dot at every odd x, then at x = 0 mod 4, then
+       at x = 2 mod 4 (192 labels by the count above)
+     - 190
+     - 0
+   * - one frame of such rows from row 200, or of stripes, followed by a
+       frame of the comb; the comb followed by the three rows
+     - 127 to 190
+     - 0
+   * - one stripe at every even x that stops for two rows, stripe k at row
+       20 + k
+     - 133
+     - 0
+   * - random pixels at 20%, 35% and 50%
+     - 75 to 78
+     - 0
+
+The stalled runs gave the same figures. The close FIFO does not hold the
+reader: a record that finds the FIFO full is dropped, counted in ``LOST``,
+and its label is free all the same. Only a frame-end record waits for space,
+and only while the frame-end record before it fills the sixteenth entry, so
+it waits for one record to leave. At the top the classifier takes one at
+least once in a window time, about 80 cycles for a 25-pixel fit (see the
+classifier note, section Throughput), and the next frame's first closes come
+at the end of its row 1.
+
+We therefore take it that no image runs the labeler out of labels at the
+top's ports. The label-miss path is then unreachable there: ``x_miss`` and
+``label_miss``, the ``label`` flag of a frame-end record, ``LABEL_MISS`` and
+``FRAME_FLAGS`` bit 2. So is every change to the free label choice that
+keeps a free label in ``next_label`` while more than a few are free, for
+example one bit of ``free_vector`` stuck at 0 or ``next_label`` refilled in
+every cycle. Mutants there are equivalent at the top's ports by this
+argument and are answered by the labeler's unit bench, which holds the
+closes (below), not by the top-level testbench.
 
 Labels do run out when closes are held. While the frame-end record of a
 frame waits for space in a full FIFO, the close reader serves only that
