@@ -4,7 +4,7 @@ set database $::env(DATABASE)
 set level_dir $::env(LEVEL_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set clocked [expr {$stage ni {floorplan placed}}]
-set routed [expr {$stage in {routed final}}]
+set routed [expr {$stage in {routed trunk_eco final}}]
 
 # One corner a session, so that no corner's delays leak into another's paths.
 foreach library $::env(CORNER_LIB_FILES) {
