@@ -219,7 +219,30 @@ spacing of Metal4 and Metal5, which ``scripts/kit_limits.py`` reads from the
 technology LEF at build time (0.40 um wide, 0.42 um apart), and the router keeps
 clock nets without sinks on Metal4 and Metal5. The SRAMs' obstructions cover
 Metal1 to Metal4, so the trunk crosses them on Metal5 only. The leaves keep the
-default rule. In the routed layouts of commit acfe007 (trunk check):
+default rule.
+
+The detailed router still treats a trunk net's run from a pin as pin access,
+and joins a buffer to the next level placed beside it on Metal2 and Metal3.
+At the top it also gave way to the signals in the corridors beside the SRAM
+stack, and every later repair routes again. Both levels therefore end their
+routing with the trunk ECO (``make trunk-eco``), a stage of its own on the
+routed database:
+
+- Trunk nets with a run on Metal2 or Metal3 more than 2 um from their pins
+  lose their wires.
+- Every other net is held as it is (marked special, which the router leaves
+  alone), and Metal2 and Metal3 are closed by obstructions round the rerouted
+  nets, open only over their cells and 0.6 um round them. Metal4 is closed
+  2 um round every macro, because the trunk never ends at one and signal
+  wires leave the SRAM pins there at the default spacing.
+- The trunk nets are routed with Metal4 as the lowest layer, the obstructions
+  and the hold are removed, and a pass on every layer checks the result.
+  Antennas are repaired as after routing, and the fill cells go back.
+
+A level whose trunk is already clean passes through unchanged, which is the
+case at the partition, where the reroute during routing suffices. The
+attempts that led to this stage are in the run record *Top closure*. In the
+routed layouts of the release (trunk check):
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +373,9 @@ Routing
 Signals route on Metal2 to Metal5, with Metal1 for pin access, at both levels.
 Placement runs with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
 above, so that cells leave room for wires. Global routing then counts every
-track (no adjustment). It ends with no overflow at the partition and with 97
-gcell edges over capacity at the top, which the detailed router clears. Antennas are
+track (no adjustment). It ends with no overflow at both levels since the gap
+between the stripe-buffer pairs was closed (97 gcell edges over capacity at
+the top before, run record *Top closure*). Antennas are
 repaired on the global routes with a 30% margin and by the detailed router.
 A partition's view carries the antenna area of its own input wires, which the
 router's antenna repair does not add to the top's wire, so before global
@@ -373,30 +397,9 @@ a session of their own, from constraints without the input drivers
 (``CLF_VIEWS``), because with several corners loaded the fast view takes the
 slow corner's delays, and a driver would be counted into every arc.
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - ``clf_fitter``
-     - ``clf_top``
-   * - layout
-     - ``clf_fitter.gds``
-     - ``clf_top.gds``
-   * - abstract
-     - ``clf_fitter.lef``
-     - none
-   * - timing
-     - ``clf_fitter_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - none
-   * - netlist
-     - ``clf_fitter.v``
-     - ``clf_top.v``
-   * - parasitics
-     - ``clf_fitter_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - ``clf_top_slow.spef``, ``clf_top_fast.spef``
-   * - constraints
-     - ``clf_fitter.sdc``
-     - ``clf_top.sdc``
+These are the views that the flow itself uses: the top is placed and timed
+with the partition's abstract and timing views, and the own checks read both
+levels' netlists and parasitics.
 
 The set handed to chip integration is collected from these layouts in
 ``build/handoff/``, also by ``make views``: both levels' GDS, abstracts (the
