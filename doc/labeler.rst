@@ -370,9 +370,8 @@ its column in the row after, so the pairs there need no flush read and the
 reader gets their ports.
 
 The probe ran the labeler alone on two frames of each pattern, back to back,
-with ``close_ready`` high, then low for all but one cycle in 13 and in 80 at
-random (about the classifier's time for a pair and for a 25-pixel fit). It
-counted the labels that are not FREE in every cycle:
+with ``close_ready`` high. It counted the labels that are not FREE in every
+cycle:
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +411,11 @@ counted the labels that are not FREE in every cycle:
      - 75 to 78
      - 0
 
-The stalled runs gave the same figures. The close FIFO does not hold the
+Five of the patterns (the three rows, the checkerboard, stripes then the comb,
+the comb then the three rows, and 35% noise) were run again with
+``close_ready`` high in one cycle of 13 and in one of 80 at random, about the
+classifier's time for a pair and for a 25-pixel fit, and gave the same
+figures. The close FIFO does not hold the
 reader: a record that finds the FIFO full is dropped, counted in ``LOST``,
 and its label is free all the same. Only a frame-end record waits for space,
 and only while the frame-end record before it fills the sixteenth entry, so

@@ -109,10 +109,11 @@ A run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with
 the reason and stops with ``$fatal``. Times are the CPU seconds of the
 Verilator binary that sign-off built (``signoff run signoff/clf_top.toml --only
 lock,design,bench``, last run of this revision), one core each, with other jobs
-on the machine at a load of about 5 on 15 cores. The three runs that pass took
+on the machine at a load of about 5 on 15 cores. The first three runs took
 36.9 s (33.7 s in the run before, at a load of about 3). ``test=overrun``
-prints no time because it stops with ``$fatal``; it simulates 0.37 ms, about
-1.5 s at the same speed. The four runs simulate 8.6 ms in all, against 12.9 ms
+simulates 0.37 ms, about 1.5 s at the same speed. In the run of record
+``verification_closure``, at a load of about 9, the four runs took 147 s in
+all, which was not measured again on a quiet machine. The four runs simulate 8.6 ms in all, against 12.9 ms
 for the nine runs of the previous revision, which took 61 s under a load of
 about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
 
@@ -187,12 +188,13 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
        together, and a pair behind 48 singles that close two pairs before a
        cut; ``LOST`` must be non-zero
      - close FIFO overflow, short frame end
-     - passes since the interface settled the marker count and the rules of
-       ``LOST`` (see below)
+     - pass
      - about 1.5 s
 
 The partition configuration runs ``workload``, ``basic`` and ``limits``, the
-runs that exercise the fitters.
+runs that exercise the fitters, and ``test=overrun`` as an extra bench run
+(``[[extra_bench]]`` in its sign-off configuration), so that both levels run
+every run of the bench. No cluster of case ``overrun`` reaches a fitter.
 
 Review cases
 ~~~~~~~~~~~~
@@ -373,17 +375,12 @@ first stall (the altered case above failed on its queue first).
 Mutants
 -------
 
-Sign-off's mutant check needs every run to pass with no mutant on, and
-``test=overrun`` does not. It was therefore run from a scratch copy of the
-configuration without that run (``signoff run ... --only mutants -j 3``, 1,415
-s). That run was made before frames 0 and 1 of case ``order`` were given thirty
-singles each; everything else was as committed. It caught 27 of the 30 mutants
-drawn over all modules (26 needed; two more were proved equivalent and
-replaced) and 16 of the 20 control mutants (14 needed).
-
-The survivors of the last run of the previous revision were answered as
-follows. Each was also applied by hand to a copy of the RTL, to every instance
-of its module, and the run named failed.
+The mutant and coverage checks were run with every run of the bench, through
+``signoff run signoff/clf_top.toml --only design,bench,coverage,mutants -j 4``
+(run record ``verification_closure``, mutant check 1,927 s). It caught 28 of
+the 30 mutants drawn over all modules (26 needed; two more were proved
+equivalent and replaced) and 14 of the 20 control mutants (14 needed). The
+survivors and what stands against each:
 
 .. list-table::
    :header-rows: 1
@@ -391,37 +388,49 @@ of its module, and the run named failed.
 
    * - mutant
      - answer
-   * - ``classifier_window``: one bit of the allowed-pixel mask (row 3,
-       column 16 of the window) stuck at 0
-     - frames 0 to 2 of case ``basic`` each hold a fit that grows down column
-       0 and along row 3 to window column 19; caught by ``test=basic``
-   * - ``labeler_labels``: ``state[i] != CLOSING`` stuck at 1 in the cut
-     - frame 5 of case ``malformed`` is cut two pairs after 48 singles closed,
-       so their labels are still closing; caught by ``test=limits`` when every
-       label is mutated, but it survives sign-off's draw, which mutates one
-       label index that these 50 labels do not reach
-   * - ``fit_ctrl``: ``start_state`` bit 0 stuck at 0 where a cluster is popped
-     - frame 1 of case ``limits`` sends two small fits to fitter 0 eleven
-       cycles apart while fitters 1 to 3 are busy, so the second arrives during
-       the first's start division; caught by ``test=limits`` when every fitter
-       is mutated, but sign-off's draw mutates fitter 2, which this pattern
-       does not reach
-   * - ``labeler_close``: ``record_drop`` stuck at 0
-     - only ``test=overrun`` overflows the close FIFO, and that run fails with
-       no mutant on
-   * - ``labeler_labels``: ``x_valid`` inverted in ``x_valid && x_cut`` (the
-       ``touched`` bits at a cut)
-     - none found. The ``touched`` bits are cleared at every row end, and every
-       label allocated in the new frame's first row is touched, so this one is
-       taken as equivalent at the ports, though no proof was run
-   * - ``labeler_labels``: ``free_vector[48]`` stuck at 0, and the refill of
-       ``next_label`` in every cycle
-     - only visible when the labeler runs out of labels, which no case does
+   * - 0, ``fit_ctrl``: ``start_state`` bit 0 stuck at 0 where a cluster is
+       popped, in fitter 2
+     - Frame 1 of case ``limits`` catches it in fitter 0 (a second small fit
+       that arrives during the first's start division), but the draw mutates
+       fitter 2, which that pattern does not reach. No case yet steers the
+       pair to fitter 2. Open.
+   * - 30, ``clock_gate``: the clock of the gate of write-history entry 3 of
+       the labeler inverted
+     - Entry 3 then loads half a cycle early, so entries 3 and 4 both take
+       entry 2's record and the record that was in entry 3 never reaches
+       entries 4 and 5. It shows only when a read is answered from entry 4
+       or 5, a record flushed four or five flushes before the read reaches
+       stage F. No case was found that does this at the top. Open.
+   * - 91, ``labeler_labels``: ``state[i] == ROOT`` stuck at 1 in
+       ``label_root``
+     - Every label then counts as a root for the equivalence table, so an
+       absorbed label reads as itself. It shows only where a row buffer
+       entry that names an absorbed label is looked up after the bypass
+       window. Open.
+   * - 94, ``labeler_labels``: ``x_valid`` inverted in ``x_valid && x_cut``
+       (the ``touched`` bits at a cut)
+     - The ``touched`` bits are cleared at every row end, and every label
+       allocated in the new frame's first row is touched, so this one is
+       taken as equivalent at the ports. No proof was run.
+   * - 97, ``labeler_labels``: ``state[i] != CLOSING`` stuck at 1 in the cut
+     - Frame 5 of case ``malformed`` is cut while 48 labels are closing and
+       catches it when every label is mutated; the draw mutates one label
+       index that these labels do not reach. Open.
+   * - 99, ``labeler_labels``: ``free_vector[48]`` stuck at 0; 109: the
+       refill of ``next_label`` in every cycle
+     - Equivalent at the top's ports by the count in the labeler note
+       (section Running out of labels): no image runs the labeler out of
+       labels there. No proof was run.
+   * - 108, ``labeler_loop``: the write enable of equivalence entry 30
+       inverted (``merge1_from == 30``)
+     - Entry 30 is then rewritten at every merge but its own. It shows only
+       when label 30 is absorbed and a row buffer entry that names it is
+       looked up after the bypass window. Open.
 
-The new draw also has a survivor in a clock gate of entry 25 of the merger's
-second frame queue, which needs 26 events queued for a frame behind a stalled
-one. Frames 0 and 1 of case ``order`` now give thirty, but the mutant run was
-not repeated.
+The merger's survivor of the draw before, a clock gate of entry 25 of the
+second frame queue, is not in this draw. It was applied by hand to a copy of
+the RTL (that gate's enable stuck at 0) and run with ``test=basic``, see the
+run record.
 
 Fitter partition
 ~~~~~~~~~~~~~~~~
@@ -437,7 +446,16 @@ Each mutant that is now caught was applied by hand to a copy of the RTL outside
 the repository and run with the current bench and cases, and was also run from
 that sign-off run's mutated netlist (``+signoff_mutant``, current top RTL and
 bench). Both failed ``test=limits`` with the same first message, and both
-passed with no mutant. The full mutant set was not run again.
+passed with no mutant.
+
+The full set was then run again with every bench run (``signoff run
+signoff/clf_fitter.toml --only design,bench,coverage,mutants -j 4``, mutant
+check 1,702 s, run record ``verification_closure``). The draw is the same. It
+caught 28 of the 30 mutants over all modules and 15 of the 20 control
+mutants, with one and three more proved equivalent, and 4 and 7 are now
+caught. Survivors 2, 12, 92, 105, 110, 111 and 112 remain as the table
+gives. Coverage in that run was 99.70 % of lines (999 of 1,002) and 97.92 %
+of branches (471 of 481).
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +547,9 @@ passed with no mutant. The full mutant set was not run again.
        Equivalent by this reasoning. No proof was run.
      - survives
 
-With these answers, 28 of the 30 mutants of this draw over all
-modules are expected to be caught, and still 15 of the 20 control mutants. This is not a
-figure from a sign-off run.
+With these answers, 28 of the 30 mutants of this draw over all modules were
+expected to be caught, and still 15 of the 20 control mutants. The run above
+gave exactly these figures.
 
 The new cases add to the limits run only. That run now ends at 4,089.8 us of
 simulated time instead of 3,732.3 us. With the basic run (3,090.1 us) and the
@@ -541,37 +559,35 @@ before, or 4.4 % more.
 Coverage
 --------
 
-``signoff run ... --only coverage`` needs every run to pass too, so it was run
-from the same scratch configuration and revision: 98.7 % of lines (2,299 of 2,330) and
-96.9 % of branches (990 of 1,022) against 90 % each, with no exclusion. What
-stays uncovered is mostly saturation arms that no pixel value reaches,
-``default`` arms of full case statements, the ``test_mode`` arms of the reset
-synchronizers, the label miss (no case runs out of labels), a core reset met
-by an access in a state that the bench does not hit, and the close FIFO
-overflow, which only ``test=overrun`` reaches.
+The same run reached 98.99 % of lines (2,344 of 2,368) and 97.46 % of
+branches (997 of 1,023) against 90 % each, with no exclusion. What stays
+uncovered is mostly saturation arms that no pixel value reaches, ``default``
+arms of full case statements, the ``test_mode`` arms of the reset
+synchronizers, the label miss (unreachable at the top, see the labeler note,
+section Running out of labels), and a core reset met by an access in a state
+that the bench does not hit.
 
 Open items
 ----------
 
-* ``test=overrun`` first failed on two counts. When a row of 85 pairs closes
-  at once, 62 of the frame's 134 clusters are counted in ``LOST`` and
-  ``CLUSTERS`` counts all 134, but the frame's marker counted 73 clusters. And
-  a pair that closes two pairs before a cut, behind 48 singles, was counted in
-  ``LOST`` although no row of it was overwritten. The interface now says that
-  an incomplete frame's marker counts the clusters that reached the
-  classifier, and that ``LOST`` also takes clusters lost in the close FIFO and
-  those of a cut frame still waiting when the next frame begins; the bench
-  checks an incomplete frame's count as at most the frame's clusters, and the
-  run passes.
-* The mutant and coverage figures above come from a scratch copy of the
-  configuration run while ``test=overrun`` still failed. The full set, with
-  ``test=overrun``, runs in CI.
-* No case runs the labeler out of labels (see "Meiktila-CLF test cases"), so
-  the label flag, ``LABEL_MISS`` and the label-choice mutants are not reached.
-* With every register started at random (``+verilator+rand+reset+2``), the
-  assertion ``start_into_empty`` in ``fit_ctrl`` failed at the first clock
-  edge in the previous revision, before the partition's reset had acted. This
-  was not run again.
+* Survivors 0, 30, 91, 97 and 108 of the top's draw (see Mutants) have no
+  better test yet, and the partition's survivors are listed under Fitter
+  partition. The top's control mutants meet the bar of 14 exactly, with no
+  margin.
+* No case runs the labeler out of labels, and none can at the top's ports:
+  the count in the labeler note (section Running out of labels) bounds the
+  labels in use under the interface's rule, and the close reader's extra delay
+  rests on a port count and a probe, not on a proof. The label flag,
+  ``LABEL_MISS`` and the label-choice mutants are therefore not reached by
+  this bench; the labeler's unit bench reaches them with closes held.
+* With every register started at random, the assertion ``start_into_empty``
+  of ``fit_ctrl`` once failed at the first clock edge. The fault was the
+  assertions' reset qualification, not the design: they were disabled only by
+  the partition's synchronized reset, which itself starts at random for four
+  cycles. Every unit's assertions now also wait for ``settled`` of the reset
+  synchronizer, and the random-start runs pass (run record
+  ``verification_closure``). A copy of ``fit_ctrl`` with the old qualification
+  fails at 4 ns with the same start.
 
 The workload run's figure follows the RTL of the fitter. The last run of
 ``signoff run signoff/clf_top.toml --only lock,design,bench`` gave
