@@ -201,3 +201,12 @@ the run did not reach the stage that gives the figure.
      - 
      - 
      - 
+   * - ``verification_closure``
+     - both
+     - RTL bench, coverage and mutants with every run; random-start runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -1,0 +1,160 @@
+Verification closure: mutants, coverage, label exhaustion, random start
+=======================================================================
+
+Three items were left open by the testbench revision: the mutant and coverage
+figures came from a scratch configuration without ``test=overrun``, no case
+ran the labeler out of labels, and an assertion of ``fit_ctrl`` had failed
+from a random start. All runs below are at commit a7dc788 with the RTL
+unchanged.
+
+Mutants and coverage
+--------------------
+
+Both levels were run through the sign-off command with every bench run. The
+top runs workload, basic, limits and overrun from its design description. The
+partition runs workload, basic and limits from its own, and now overrun as an
+extra bench run in ``signoff/clf_fitter.toml``.
+
+.. code-block:: text
+
+   signoff run signoff/clf_top.toml --only design,bench,coverage,mutants -j 4 --out /var/cache/clf/verif_top
+   PASS  bench        8 of 8 items passed, 242 s
+           note: the runs took 147 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 243 s
+   PASS  mutants      2 of 2 items passed, 1927 s
+
+   signoff run signoff/clf_fitter.toml --only design,bench,coverage,mutants -j 4 --out /var/cache/clf/verif_fitter
+   PASS  coverage     3 of 3 items passed, 454 s
+   PASS  bench        6 of 6 items passed, 516 s
+           note: the runs took 148 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 1702 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - clf_top
+     - 98.99 % (2,344 of 2,368)
+     - 97.46 % (997 of 1,023)
+     - 28 of 30 (2 proved equivalent)
+     - 14 of 20
+   * - clf_fitter
+     - 99.70 % (999 of 1,002)
+     - 97.92 % (471 of 481)
+     - 28 of 30 (1 proved equivalent)
+     - 15 of 20 (3 proved equivalent)
+
+The bench runs took 147 s of CPU in all at the top, against 36.9 s in the
+testbench revision's record. The machine ran at a load of about 9 during this
+run, with other jobs and this session's own simulations beside it, so the
+figure is not comparable. It was not measured again on a quiet machine.
+
+Survivors at the top, by number:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - survivor
+     - what was done
+   * - 0, ``fit_ctrl`` start state bit 0 stuck at 0 at the pop, fitter 2
+     - nothing new; caught in fitter 0 by case ``limits``, not in fitter 2. Open
+   * - 30, clock of the gate of the labeler's write-history entry 3 inverted
+     - analysed: the record in entry 3 never reaches entries 4 and 5, which
+       only a read answered from those entries shows. No test. Open
+   * - 91, ``label_root`` taken as 1 for every label
+     - analysed: needs a lookup of an absorbed label after the bypass window.
+       No test. Open
+   * - 94, ``touched`` bits at a cut
+     - equivalent at the ports by the argument in the verification note; no
+       proof
+   * - 97, closing labels freed at a cut
+     - caught by case ``malformed`` when every label is mutated, not for the
+       drawn label. Open
+   * - 99 and 109, free-label choice
+     - equivalent at the top's ports by the count in the labeler note
+       (section Running out of labels); no proof
+   * - 108, write enable of equivalence entry 30 inverted
+     - analysed as 91, for label 30. No test. Open
+
+The merger's survivor of the earlier draw (clock gate of entry 25 of the second
+frame queue) is not in this draw. Applied by hand to a copy of the RTL, with
+that gate's enable stuck at 0, it fails ``test=basic`` in the four-state
+simulator at the first event read from that entry (``frame 1 lacks 3 events but
+its marker is not incomplete``, after ``event with unknown bits``).
+
+The partition's draw is the one of its last full sign-off run. Mutants 4
+(the residual's floor) and 7 (only the older slot starts a pass), answered
+since by case ``patched`` and the limits run's bound on the spacing of two
+fits, are now caught. Survivors 2 (bit 10 of the slope table's port-B write
+data), 12 (``test_mode`` ignored in the reset synchronizer), 92, 105, 110,
+111 and 112 remain, each with the answer in the verification note (section
+Fitter partition): 2, 92, 105, 110 and 112 equivalent by reasoning, 12 and 111
+caught by the fitter's unit bench only, which sign-off does not run.
+
+Label exhaustion
+----------------
+
+No case was added. The count now in the labeler note shows that the
+interface's rule never needs more than 255 labels. For the close reader's
+delay, a probe (a bench of the labeler alone, outside the repository) ran
+fourteen patterns of two frames each with ``close_ready`` high, and five of
+them with ``close_ready`` high one cycle in 13 and one in 80:
+
+.. code-block:: text
+
+   stripes: PROBE peak 133 misses 0 lost 0
+   comb: PROBE peak 66 misses 0 lost 0
+   tile: PROBE peak 190 misses 0 lost 0
+   comb_then_tile stall 80: PROBE peak 190 misses 0 lost 111
+   noise50: PROBE peak 78 misses 0 lost 0
+
+No pattern ran out of labels. The miss logic stays unreached at the top, and
+its mutants are listed as equivalent there by argument, not by proof.
+
+Random start
+------------
+
+The failure of ``start_into_empty`` came from the assertions' reset
+qualification. Before commit 5807a79 the assertions were disabled by the
+partition's synchronized reset alone, and that reset starts at random for the
+four cycles of the synchronizer. That commit made every unit wait for
+``settled`` of the reset synchronizer, which the raw reset clears at once. A
+copy of ``fit_ctrl`` with the old qualification, run in the four-state
+simulator with the partition in two states from a random start
+(``--two-state=random:1 --two-state-module clf_fitter``), failed at 4 ns in
+``u_fitter1``; seeds 2 and 3 passed. With the current RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - run
+     - seeds
+     - result
+   * - bench built with Verilator, ``+verilator+rand+reset+2``, runs
+       workload, basic, limits and overrun
+     - 1 to 5 (20 runs)
+     - all pass
+   * - four-state simulator, partition ``clf_fitter`` in two states from a
+       random start, workload run
+     - 2 to 4 (seed 1 ran 120 s of simulation with no failure and was
+       stopped)
+     - all pass
+   * - the same with ``clf_top`` in two states, limits run (seed 1) and
+       workload run
+     - 1 (limits), 2 to 4 (workload)
+     - all pass
+
+The design was not at fault, and the RTL was not changed.
+
+Not run
+-------
+
+Gate-level runs from random starts (sign-off's ``gatesim``) were not part of
+this work. No survivor got a new case or a sharper check in this run.
