@@ -36,3 +36,26 @@ if {[dict exists $::plan blocked]} {
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2
   }
 }
+
+# PIXEL INPUT REGISTERS
+# Their wires run up the channel from the pins, and with nothing else to hold
+# them, placement spread the registers along the channel. A fence keeps them
+# in the band at the channel's head.
+if {[dict exists $::plan pixel_registers]} {
+  lassign [lmap value [dict get $::plan pixel_registers] {to_dbu $value}] x1 y1 x2 y2
+  set region [odb::dbRegion_create $block pixel_registers]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region pixel_registers]
+  set members 0
+  foreach instance [$block getInsts] {
+    if {[string match $::env(PIXEL_REGISTERS) [$instance getName]]} {
+      $group addInst $instance
+      incr members
+    }
+  }
+  puts "pixel input registers: $members in the fence"
+  if {$members == 0} {
+    utl::error FLW 903 "no instance matches $::env(PIXEL_REGISTERS)"
+  }
+}

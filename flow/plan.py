@@ -187,6 +187,9 @@ def top(args):
         sys.exit("plan: the labeler's SRAMs do not fit between T and the core's right edge")
     channels = [[x0 + part_w + index * (part_w + CHANNEL), y0, x0 + part_w + index * (part_w + CHANNEL) + CHANNEL, band_y]
                 for index in range(2)]
+    # pixel input registers: in the band at the head of the channel that
+    # carries their wires up from the pins
+    pixel_registers = [channels[0][0] - CHANNEL, band_y, channels[0][2] + CHANNEL, band_y + 14 * ROW_HEIGHT]
     plan = {
         "level": "clf_top",
         "die": [0.0, 0.0, die_w, die_h],
@@ -198,6 +201,7 @@ def top(args):
         "region_t": [t_x, top_y, t_right, y0 + core_h],
         "channels": channels,
         "blocked": blocked,
+        "pixel_registers": pixel_registers,
         "partition": [part_w, part_h],
         "std_cell_area": std_area,
         "macro_area": sram_area,

@@ -15,6 +15,7 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(FITTER_VIEWS)/clf_fitter_typ.lib
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(FITTER_VIEWS)/clf_fitter.gds
 export STRIPE_SRAM = *stripe*
+export PIXEL_REGISTERS = pix_*_q*
 export LABEL_SRAM = *label*
 
 # POWER GRID
