@@ -62,7 +62,10 @@ corner for the bias and reference block.
   pins face up into the band, 40 um apart. The channels between them are soft
   placement blockages, so only repeaters go there.
 - The band runs the full width above them. It holds the APB bridge, registers,
-  link stages and the labeler. The labeler's two SRAMs sit side by side at the
+  link stages and the labeler. The pixel input registers are fenced into
+  the band at the head of the channel between ``u_fitter0`` and
+  ``u_fitter1`` (120 x 52.9 um), because their wires run up that channel from
+  the pins and, with nothing to hold them, placement spread them along it. The labeler's two SRAMs sit side by side at the
   band's top edge, pins down, right of region T and under the notch.
 - The top row holds ``u_fitter3`` (R0, pins down into the band), then region T,
   and then the notch. T holds the four stripe-buffer SRAMs at its head, in two
