@@ -379,6 +379,19 @@ between partitions that sit side by side.
      - 68.2%
      -
 
+Extra DRC rules
+---------------
+
+The sign-off command runs the kit's DRC deck without its extra rules at this
+size (``extra_rules = false`` in both configurations, since they run on one
+core for hours). ``make extra-rules`` runs the kit's extra deck
+(``sg13g2_maximal.drc``) with KLayout on each level's final GDS, on one
+thread, and ``scripts/drc_markers.py`` counts the markers in its report by
+rule. Any marker, a missing report or one without a marker list fails the
+check. A release runs it once, in the background, and its run record gives the
+result. ``make extra-rules-test`` plants one marker in a copy of the
+partition's report and must see the check fail on it.
+
 Bad inputs
 ----------
 
