@@ -8,7 +8,8 @@
 # other net is held as it is (marked special, which the router leaves alone).
 # Without the hold, the passes that settle the faults moved the same nets down
 # again, and a pass with Metal4 as the lowest layer for every net multiplied
-# the faults.
+# the faults. The held pass stops after 16 iterations, since a pin walled in
+# by supply wires never settles.
 read_db $::env(DATABASE)
 
 set block [ord::get_db_block]
@@ -44,8 +45,9 @@ proc distance {x y boxes} {
   return $least
 }
 
-proc low_trunk_nets {nets} {
+proc low_runs {nets} {
   set low {}
+  set length 0.0
   set shape [odb::dbShape]
   set iterator [odb::dbWireShapeItr]
   set reach [expr {2.0 * $::micron}]
@@ -53,16 +55,24 @@ proc low_trunk_nets {nets} {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set boxes [pin_boxes $net]
+    set found 0
     $iterator begin $wire
     while {[$iterator next $shape]} {
       if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal2 Metal3}} continue
       if {[distance [$shape xMin] [$shape yMin] $boxes] > $reach || [distance [$shape xMax] [$shape yMax] $boxes] > $reach} {
-        lappend low $net
-        break
+        set found 1
+        set length [expr {$length + max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) / double($::micron)}]
       }
     }
+    if {$found} {
+      lappend low $net
+    }
   }
-  return $low
+  return [list $low $length]
+}
+
+proc low_trunk_nets {nets} {
+  return [lindex [low_runs $nets] 0]
 }
 
 # Even with Metal4 as its lowest layer the router still stepped down to Metal3
@@ -155,6 +165,8 @@ if {[llength [low_trunk_nets $trunk]] == 0} {
   exit
 }
 
+set before [lindex [low_runs $trunk] 1]
+
 # FILLERS OUT
 # Antenna diodes need free sites.
 remove_fillers
@@ -162,7 +174,7 @@ remove_fillers
 # REROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set report $::env(REPORTS_DIR)/5_4_trunk_eco_drc.rpt
-set upper_args [list -bottom_routing_layer Metal4 -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+set upper_args [list -bottom_routing_layer Metal4 -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 16 -verbose 1]
 set every_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $report -verbose 1]
 set rounds 0
@@ -193,6 +205,16 @@ for {set round 0} {$round < 3} {incr round} {
   foreach net $held {
     $net clearSpecial
   }
+
+  # Where the trunk could not get past a held wire, the signals give way: the
+  # trunk is held in turn while a pass on every layer settles the faults.
+  foreach net $trunk {
+    $net setSpecial
+  }
+  detailed_route {*}$every_args
+  foreach net $trunk {
+    $net clearSpecial
+  }
   detailed_route {*}$every_args
 }
 
@@ -207,7 +229,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-set low [low_trunk_nets $trunk]
+lassign [low_runs $trunk] low after
 puts "trunk ECO: $rounds rounds, [llength $low] trunk nets left with runs below Metal4"
+
+# The routed database is kept when the ECO leaves more trunk wire below Metal4
+# than it found.
+if {$after > $before} {
+  puts [format "trunk ECO: %.1f um below Metal4 against %.1f um before, the routed database is kept" $after $before]
+  file copy -force $::env(DATABASE) $::env(ECO_DATABASE)
+  exit
+}
 write_db $::env(ECO_DATABASE)
 write_def $::env(ECO_DEF)
