@@ -111,6 +111,35 @@ routed database of the top:
    * - Metal4 also closed 2 um round every macro during the held pass
      - no run below Metal4, least spacing 0.420 um, trunk check passed
 
+The pixel input registers were then fenced into the band (the floorplan
+check had found 12 of them spread along channel 0 in the rebuilt top), and
+that placement gave a new tree of 159 trunk nets. On its routed database
+(release attempt of commit 455101b, stopped before sign-off) the ECO made the
+trunk worse: 24 runs, 148.2 um after routing, 77 runs, 355.3 um after the
+ECO, with six nets left low, all at the left end of the strip between stripe0
+and stripe1 and in the corridor beside it. The router reported the trunk pins
+there as "hemmed in by obstructions or supply wires": trunk buffers stand
+within a few microns of the SRAMs' edges and the SRAM grid's straps, and the
+held signal wires leave no way out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt on the 455101b routed database
+     - result
+   * - after the held pass, the trunk held in turn while a pass on every
+       layer settles the faults, then one free pass (with the Metal4 ring)
+     - 12 nets to 3 in the first round; the trunk-held pass left 12 to 41
+       faults at the hemmed-in pins, which the free pass settled by moving
+       the same 3 nets down; stopped in the third round
+   * - the same without the Metal4 ring round the macros
+     - the same 3 nets left after the first round; stopped
+
+The ECO now keeps the trunk held while signals give way, stops its held pass
+after 16 iterations, and keeps the routed database when it would leave more
+trunk wire below Metal4 than it found, so it can no longer make the trunk
+worse. The release run gives its effect on the released layout.
+
 In the ECO the held pass reports every held wire under an obstruction as a
 short (1.86 million). These are not faults: the obstructions are removed
 before the pass on every layer, which found no fault, and the router's DRC
@@ -123,6 +152,11 @@ paths did not change.
 
 What was not done
 -----------------
+
+- Trunk buffers that the tree builder puts next to an SRAM edge, among the
+  SRAM grid's straps, are walled in for a trunk held to Metal4 and Metal5.
+  Keeping clock buffers out of those few microns (a placement blockage for
+  them alone, or moving them in the ECO) was not tried.
 
 - The corridors beside the SRAM stack stay the tightest area of the top. The
   clock tree builder puts trunk buffers inside the logic strips between the
