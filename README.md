@@ -59,7 +59,10 @@ levels' final netlists with the RTL.
 | --- | --- |
 | `make ci` | the test command: model self-test, unit testbenches, the testbench and mutants through the sign-off command, both levels placed and routed at full size, the floorplan and scan check and its bad-input test, the early sign-off run on each placed level, and equivalence |
 | `make` | both levels through placement |
-| `make views` | both levels routed to GDS, with the partition's LEF, Liberty per corner, netlist, SPEF and SDC, and the top's GDS, netlist, SPEF and SDC |
+| `make trunk-eco` | both levels through routing and the trunk ECO on the routed database |
+| `make views` | both levels to GDS, and every hand-off view of both levels in `build/handoff/` with its manifest |
+| `make handoff` | after `make signoff`: adds the grid current reports to `build/handoff/` and reads every view back |
+| `make extra-rules` | the kit's extra DRC rules on each level's GDS (hours, on one core) |
 | `make model` | the Murphi models of the link protocol and the labeler pipeline (needs Debian's rumur) |
 | `make cases` | regenerates the testbench's case files from the reference model |
 | `make signoff` | rebuilds every level to GDS and runs the full sign-off and the project's own checks |
@@ -77,6 +80,8 @@ runs each step.
 - [doc/fit.rst](doc/fit.rst), [doc/labeler.rst](doc/labeler.rst), [doc/classifier.rst](doc/classifier.rst), [doc/fitter.rst](doc/fitter.rst), [doc/top_units.rst](doc/top_units.rst): unit notes
 - [doc/physical.rst](doc/physical.rst): floorplan, power grid, clock and scan
 - [doc/integration.rst](doc/integration.rst): outline, notch, pins, supply, clocks, port budgets, resets and scan for placing `clf_top` in the chip
+- [doc/views.rst](doc/views.rst): the hand-off views, their corners and derates, and what was checked on them
+- [doc/checks.rst](doc/checks.rst): the project's own sign-off checks
 - [doc/verification.rst](doc/verification.rst), [doc/model_checking.rst](doc/model_checking.rst): test plan and model checking
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and tests
 - [runs/README.rst](runs/README.rst): the run table and the run records
