@@ -7,15 +7,23 @@ from its top edge towards the output pads left of the notch, and the host
 reaches the registers over APB on its left edge, where the test pins sit too.
 The notch at the top-right corner belongs to the chip's bias and reference
 block. Behaviour at the ports is given in the specification and the interface
-note, and the inside of the block in the physical design note.
+note, and the inside of the block in the physical design note. The views that
+the chip takes (GDS, abstract, timing models, netlists, parasitics and
+constraints) are described in the note *Hand-off views of both levels*.
 
 Figures marked *release* come from the run record *Full sign-off of both
-levels at commit acfe007*. Figures marked *build* were read from the named
-file of the same commit's build in ``build/`` and must be refreshed after the
-next release run. The floorplan inside region T (the stripe-buffer SRAM stack)
-is being changed. The outline, the notch, the pin spans and the grid described
-here do not depend on it, but the build figures and the pin offsets within
-their spans will move.
+levels at release 1.0*. Figures marked *build* were read from the named file
+in ``build/`` of that run's clean clone, the release build of commit c654710.
+Figures marked *acfe007* were read from the named file of the build of commit
+acfe007 and have not yet been read again from the release build.
+
+The outline, the notch, the pin spans and the supply grid are set by the
+floorplan and did not change between the acfe007 build and the release build.
+Region T did change (the stripe-buffer SRAM pairs now stand 20.9 um apart with
+a hard blockage between them), the pixel input registers are fenced into the
+band at the head of the ``u_fitter0``/``u_fitter1`` channel, and the trunk ECO
+runs after routing. Pin positions within their spans follow placement, so
+they moved (see *Signal pins*).
 
 Outline and notch
 -----------------
@@ -34,7 +42,7 @@ Coordinates are in um from the block's lower-left corner, in R0.
      - 0 to 4,416.00
      - 0 to 3,243.24
      - 14.32 mm2
-     - build, ``build/checks/outline.txt``
+     - build, ``build/clf_top/plan.json``
    * - core
      - 20.16 to 4,395.84
      - 18.90 to 3,224.34
@@ -49,34 +57,39 @@ Coordinates are in um from the block's lower-left corner, in R0.
      -
      -
      - 20.1%
-     - release
+     - build, ``build/clf_top/plan.json``
    * - L outline
      -
      -
      - 11.45 mm2
-     - build, ``build/checks/outline.txt``
+     - build, ``build/handoff/clf_top.lef``
 
 The notch reaches the block's top and right edges, so its only inner corner is
 at (2,356.80, 1,848.42). The GDS boundary and the DEF's ``DIEAREA`` are the
-whole rectangle. The notch is cut out only by a hard placement blockage and a
-routing obstruction on every layer from Metal1 to TopMetal2, and it has no
-rows and no straps. The block has no abstract view (physical design note,
-*Hand-off views*), so an abstract made for the chip must leave the notch open.
+whole rectangle. In the layout the notch is cut out only by a hard placement
+blockage and a routing obstruction on every layer from Metal1 to TopMetal2,
+and it has no rows and no straps. The block's abstract carries the L as an
+``OVERLAP`` of two rectangles, (0, 0) to (4,416.00, 1,848.42) and
+(0, 1,848.42) to (2,356.80, 3,243.24), and its obstructions on Metal1 to
+TopMetal2 are cut back to the same two rectangles (build,
+``build/handoff/clf_top.lef``). The note *Hand-off views of both levels*
+describes the abstract and what was checked on it.
 
 What lies at the notch's edges:
 
 - Nothing of the block lies inside the notch. In the routed layout there is no
   cell, wire or supply shape in it (build, ``build/clf_top/final.def`` and
-  ``final.gds``), so the bias block and the chip's wires can use every layer
-  there.
+  ``build/clf_top/final.gds``), so the bias block and the chip's wires can use
+  every layer there.
 - The cells of region T abut the left edge. Their NWell reaches up to 0.24 um
   and their pSD up to 0.07 um past x = 2,356.80 along that edge (build,
   ``build/clf_top/final.gds``). The bias block must keep its own spacing to
   these layers.
 - The 29 upper TopMetal2 straps of each supply net end at x = 2,354.80, 2.0 um
-  short of the left edge (build, ``final.def``).
+  short of the left edge (build, ``build/clf_top/final.def``).
 - The labeler's two SRAMs lie under the lower edge, from x = 2,397.12 to
-  3,842.99, with their top edges 2.89 um below it (build, ``final.def``).
+  3,842.99, with their top edges 2.89 um below it (build,
+  ``build/clf_top/final.def``).
 
 The rest of the outline leaves no layer free for chip wiring. Signals use
 Metal2 to Metal5 over the whole core, and TopMetal1 and TopMetal2 carry the
@@ -89,11 +102,14 @@ Pins sit on the block's edges as 0.20 x 0.72 um shapes on Metal2 (top and
 bottom) and 0.72 x 0.20 um shapes on Metal3 (left), two tracks apart. The right
 edge has none. The flow places the pins again after global placement, inside
 the same spans and in the same order and pitch, so the offset of a group
-within its span follows the placement. In the acfe007 build the event group
-moved from x = 2,202.24 at the floorplan to 1,702.56 in the routed layout
-(build, ``build/clf_top/floorplan.def`` and ``final.def``).
-Positions must therefore be taken from the routed DEF of the release build
-that the chip uses.
+within its span follows the placement. In the release build the event group
+moved from x = 2,202.24 at the floorplan to 1,666.08 in the routed layout, and
+the host group from y = 1,406.16 to 1,491.42 (build,
+``build/clf_top/floorplan.def`` and ``build/clf_top/final.def``). In the
+acfe007 build these groups started at x = 1,702.56 and y = 1,507.38, so they
+have moved by 36.48 um and 15.96 um since then. The pixel group did not move.
+Positions must therefore be taken from the routed DEF of the build that the
+chip uses.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +118,7 @@ that the chip uses.
      - faces
      - layer
      - span allowed
-     - placed (build, ``final.def``)
+     - placed (build, ``build/clf_top/final.def``)
      - pitch
    * - bottom
      - column ADCs
@@ -114,16 +130,16 @@ that the chip uses.
      - output pads left of the notch
      - Metal2
      - x 1,492.00 to 2,356.80, above region T
-     - x 1,702.56 to 1,764.96, 66 pins
+     - x 1,666.08 to 1,728.48, 66 pins
      - 0.96 um
    * - left
      - APB host and test pins
      - Metal3
      - y 1,394.82 to 1,848.42, along the band
-     - y 1,507.38 to 1,675.38, 201 pins
+     - y 1,491.42 to 1,659.42, 201 pins
      - 0.84 um
 
-Pin centres in the acfe007 build (build, ``build/clf_top/final.def``), in
+Pin centres in the release build (build, ``build/clf_top/final.def``), in
 order along each edge:
 
 .. list-table:: Bottom edge, y = 0.36, left to right
@@ -156,13 +172,13 @@ order along each edge:
      - x, first to last
    * - ``evt_valid``
      - out
-     - 1,702.56
+     - 1,666.08
    * - ``evt_ready``
      - in
-     - 1,703.52
+     - 1,667.04
    * - ``evt_data[0]`` to ``evt_data[63]``
      - out
-     - 1,704.48 to 1,764.96
+     - 1,668.00 to 1,728.48
 
 .. list-table:: Left edge, x = 0.36, bottom to top
    :header-rows: 1
@@ -172,42 +188,43 @@ order along each edge:
      - y, first to last
    * - ``pclk``
      - in
-     - 1,507.38
+     - 1,491.42
    * - ``presetn``
      - in
-     - 1,508.22
+     - 1,492.26
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
-     - 1,509.06 to 1,510.74
+     - 1,493.10 to 1,494.78
    * - ``apb_paddr[0]`` to ``apb_paddr[15]``
      - in
-     - 1,511.58 to 1,524.18
+     - 1,495.62 to 1,508.22
    * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
      - in
-     - 1,525.02 to 1,551.06
+     - 1,509.06 to 1,535.10
    * - ``apb_prdata[0]`` to ``apb_prdata[31]``
      - out
-     - 1,551.90 to 1,577.94
+     - 1,535.94 to 1,561.98
    * - ``apb_pready``, ``apb_pslverr``
      - out
-     - 1,578.78 to 1,579.62
+     - 1,562.82 to 1,563.66
    * - ``scan_en``
      - in
-     - 1,580.46
+     - 1,564.50
    * - ``test_mode``
      - in
-     - 1,581.30
+     - 1,565.34
    * - ``scan_in[0]`` to ``scan_in[55]``
      - in
-     - 1,582.14 to 1,628.34
+     - 1,566.18 to 1,612.38
    * - ``scan_out[0]`` to ``scan_out[55]``
      - out
-     - 1,629.18 to 1,675.38
+     - 1,613.22 to 1,659.42
 
-Every signal input drives a single buffer or inverter, some with an antenna
-diode beside it, and every output is driven by a single cell.
-``apb_paddr[1:0]`` have no load, because the byte address bits are not
-decoded (build, ``final.def``).
+Every signal input drives a single buffer, delay buffer or inverter, 48 of
+them with an antenna diode beside it, and every output is driven by a single
+cell. ``apb_paddr[1:0]`` have no load,
+because the byte address bits are not decoded (build,
+``build/clf_top/final.def``).
 
 Power
 -----
@@ -228,24 +245,24 @@ the 29 upper ones end at the notch.
      - source
    * - supply pins
      - 67 ``VDD`` and 67 ``VSS`` straps on TopMetal2, 4.0 um wide
-     - build, ``final.def``
+     - build, ``build/clf_top/final.def``
    * - pitch
      - 48.0 um on each net, ``VDD`` and ``VSS`` alternating 24.0 um apart
-     - build, ``final.def``
+     - build, ``build/clf_top/final.def``
    * - strap centres
      - ``VDD`` at y = 54.90 + 48.0 k, ``VSS`` at y = 30.90 + 48.0 k, k = 0 to 66
-     - build, ``final.def``
+     - build, ``build/clf_top/final.def``
    * - strap ends
      - x = 20.16 to 4,395.84 for the 38 lower straps of each net, x = 20.16 to
        2,354.80 for the 29 above the notch's lower edge
-     - build, ``final.def``
+     - build, ``build/clf_top/final.def``
    * - grid below the pins
      - TopMetal1 straps 2.2 um wide at 45.6 um, Metal5 over the SRAMs at
        15.12 um, Metal1 rails (physical design note, *Power grid*)
      -
    * - power in the workload
      - 198.6 mW, about 165 mA at 1.2 V
-     - release
+     - acfe007, ``build/signoff_full/clf_top/report.json``, check ``power``
 
 The specification allows 2% static drop on each rail and splits it 1.0% to the
 top and 1.0% to the partition. Both levels use far less, and what is left of
@@ -272,19 +289,19 @@ its own pins.
      - 0.0942%, 1.130 mV
      - 1.906%, 22.87 mV
 
-The per-rail figures are build figures, from
-``build/signoff_full/clf_top/report.json`` and
-``build/signoff_full/clf_fitter/report.json`` (check ``ir``). The release
-record gives the worst rail of each level, 0.05% and 0.04%, which agree.
+The ``clf_fitter`` figures are build figures, from
+``build/signoff_full/clf_fitter/report.json`` (check ``ir``). The ``clf_top``
+figures, and so the sums, are from the acfe007 build's
+``build/signoff_full/clf_top/report.json``.
 
 Sign-off feeds each level over the whole length of every pin shape, so each
 TopMetal2 strap is held at the supply from end to end. The drop along the
 straps from the points where the chip feeds them is therefore not in these
-figures and comes out of the chip's share. At 0.0145 ohm per square, the
-sheet resistance in sign-off's drop analysis (build,
-``build/signoff_full/clf_top/ir/VDD.tcl``), a full-width strap is about
-15.9 ohm from end to end and an upper strap about 8.5 ohm. This drop has not
-been analyzed.
+figures and comes out of the chip's share. At 0.0145 ohm per square, the sheet
+resistance in sign-off's drop analysis (build,
+``build/signoff_full/clf_fitter/ir/VDD.tcl``), a full-width strap is about 15.9
+ohm from end to end and an upper strap about 8.5 ohm. This drop has not been
+analyzed.
 
 Clocks
 ------
@@ -296,22 +313,22 @@ Clocks
      - edge
      - func
      - shift
-     - load at the pin (build, ``final.def``)
+     - load at the pin (build, ``build/clf_top/final.def``)
    * - ``clk``
      - bottom
      - 8.0 ns
      - 40 ns
-     - one ``sg13g2_buf_8``
+     - one ``sg13g2_inv_4``
    * - ``pclk``
      - left
      - 20 ns
      - 40 ns
-     - two ``sg13g2_buf_8``
+     - one ``sg13g2_inv_8``
 
 The two clocks are asynchronous. The ``clk`` tree reaches every register and
 SRAM clock pin of the block, the partitions' included, and the ``pclk`` tree
-the 92 registers on the pclk side of the APB bridge. The figures below run
-from the pin to the sinks, with the derates off.
+the 92 registers on the pclk side of the APB bridge. The figures
+below run from the pin to the sinks, with the derates off.
 
 .. list-table:: Insertion delay and skew from the pin
    :header-rows: 1
@@ -325,35 +342,35 @@ from the pin to the sinks, with the derates off.
      - 40,618
      - 2.968
      - 0.584
-     - release
+     - acfe007, ``build/checks/flat/flat_slow.txt``
    * - ``clk``, typical
      - 40,618
      - 1.910
      - 0.432
-     - release
+     - acfe007, ``build/checks/flat/flat_typ.txt``
    * - ``clk``, fast
      - 40,618
      - 1.305
      - 0.339
-     - release
+     - acfe007, ``build/checks/flat/flat_fast.txt``
    * - ``pclk``, slow
      - 92
      - 0.389
      - 0.013
-     - build, ``build/checks/flat/flat_slow.txt``
+     - acfe007, ``build/checks/flat/flat_slow.txt``
    * - ``pclk``, typical
      - 92
      - 0.242
      - 0.009
-     - build, ``build/checks/flat/clock_tree_typ.txt``
+     - acfe007, ``build/checks/flat/flat_typ.txt``
    * - ``pclk``, fast
      - 92
      - 0.160
      - 0.006
-     - build, ``build/checks/flat/clock_tree_fast.txt``
+     - acfe007, ``build/checks/flat/flat_fast.txt``
 
-The port budgets count from the mean clock arrival at the registers that
-serve the ports, not from the pin. Sign-off gives that mean per corner (build,
+The port budgets count from the mean clock arrival at the registers that serve
+the ports, not from the pin. Sign-off gives that mean per corner (acfe007,
 ``build/signoff_full/clf_top/report.json``, check ``clocks``). The port
 registers lie within 0.21 ns of it on ``clk`` and 0.01 ns on ``pclk`` at every
 corner.
@@ -386,8 +403,9 @@ edge must not reach an input before that edge reaches the port registers, and
 that the chip must not need an output's old value after that time. The
 block was timed with every input driven by an ``sg13g2_buf_4`` and every
 output loaded with 20 fF, with 0.24 ns of setup and 0.05 ns of hold
-uncertainty. A chip path outside these assumptions must be timed again with
-the block's netlist and SPEF.
+uncertainty. A chip path outside these assumptions must be timed again, with
+the block's timing models or flat with its netlist and SPEF (note *Hand-off
+views of both levels*).
 
 .. list-table::
    :header-rows: 1
@@ -509,37 +527,50 @@ domain and stitched by location after placement (physical design note,
      - build, ``build/clf_fitter/scan_chains.tsv``
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain holds
-763 flops. The scan shift simulation of the release run passed on all 56
-chains over 859 cycles.
+763 flops. The scan shift simulation of the acfe007 release run passed on all
+56 chains over 859 cycles (acfe007).
 
 SRAM BIST
 ---------
 
-The block holds 18 SRAMs with BIST pins (six ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-in the top and three ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in each partition).
-Their wrappers tie every BIST input of both ports to 0, the bit masks to all
-ones and ``A_DLY`` and ``B_DLY`` to 1. No BIST pin reaches the block's ports,
-and the SRAMs are not in the scan chains, so the chip has no test access to
-the memories through ``clf_top``.
+The block holds 18 SRAMs with BIST pins (six
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` in the top and three
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` in each partition). Their wrappers tie
+every BIST input of both ports to 0, the bit masks to all ones and ``A_DLY``
+and ``B_DLY`` to 1. No BIST pin reaches the block's ports, and the SRAMs are
+not in the scan chains, so the chip has no test access to the memories through
+``clf_top``.
 
 Limits and open items
 ---------------------
 
-- The design is not signed off as a whole. Both levels pass the sign-off
-  command, but the project's trunk check fails at the top, where 26 runs of
-  the clock trunk (233.5 um) lie on Metal2 and Metal3 (release). The miss is
-  on the pending list.
+- The design is not signed off as a whole. The project's trunk check fails at
+  the top, where 24 runs of the clock trunk (148.2 um) lie on Metal2 and
+  Metal3 (build, ``build/handoff/clf_top_trunk.txt``). The trunk ECO would
+  have left 309.2 um of trunk below Metal4 against the 144.0 um that it found,
+  so the routed layout was kept without it (build,
+  ``build/clf_top/trunk_eco.log``). The partition passes the sign-off command
+  (build, ``build/signoff_full/signoff-clf_fitter.log``). The top's sign-off
+  run and the other own checks of the release run were not yet finished when
+  this note was written.
+- The kit's extra DRC rules are not part of sign-off at this size. They were
+  run outside sign-off on the release GDS of both levels, and their result is
+  in the run record *Extra DRC rules on the release GDS*. Density was not
+  checked at either level (build,
+  ``build/signoff_full/clf_fitter/report.json``, and acfe007 for ``clf_top``,
+  check ``drc``), and the layout holds no metal fill (build,
+  ``build/clf_top/final.gds``).
 - Pin offsets within their spans are set by each build (see *Signal pins*).
-  Region T is being changed, so the event pins in particular can move.
-- The kit's extra DRC rules were not run and density was not checked, at
-  either level (build, both levels' ``report.json``, check ``drc``). The
-  layout holds no metal fill (build, ``final.gds``).
-- The block has no abstract and no timing view. The chip gets the GDS, the
-  netlist, the SPEF of the slow and fast corners and the constraints, and
-  must time the block flat.
+- The abstract and the timing models were read back by the tools that will use
+  them, but the abstract has not been placed in a chip floorplan and the
+  models have not been compared with flat timing. The note *Hand-off views of
+  both levels* (section Not checked) lists what was left unchecked on each
+  view.
 - The drop along the supply straps from the chip's feed points has not been
   analyzed (see *Power*). The drop figures hold at the workload's activity.
 - The scan check covers shift only. Capture and the test-mode reset path have
   not been simulated.
-- Global routing of the top ends with 97 gcell edges over capacity, which the
-  detailed router clears, so the routing margin is thin (release).
+- Global routing of the top ends without overflow (build,
+  ``build/clf_top/route.log``). Its tightest area, at (2,347.2, 2,491.2) um
+  beside the stripe-buffer SRAM stack, is at 132% of what detailed routing can
+  fill.
