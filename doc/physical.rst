@@ -245,7 +245,8 @@ routed database:
 A level whose trunk is already clean passes through unchanged, which is the
 case at the partition, where the reroute during routing suffices. The
 attempts that led to this stage are in the run record *Top closure*. In the
-routed layouts of the release (trunk check):
+routed layouts of release 1.0 (trunk check, run record *Full sign-off of
+both levels at release 1.0*):
 
 .. list-table::
    :header-rows: 1
@@ -253,18 +254,23 @@ routed layouts of the release (trunk check):
    * - level
      - trunk nets
      - trunk wire on Metal4 and Metal5
-     - trunk wire on Metal2 and Metal3 (pin access)
-     - Metal4 trunk over an SRAM
+     - trunk wire on Metal2 and Metal3
+     - runs below Metal4 away from the pins
    * - ``clf_fitter``
      - 187
-     - 46,543 um
-     - 527 um
+     - 46,558 um
+     - 512 um
      - none
    * - ``clf_top``
-     - 166
-     - 49,772 um
-     - 774 um
-     - none
+     - 159
+     - 52,667 um
+     - 721 um
+     - 24, 148.2 um
+
+No trunk wire runs on Metal4 over an SRAM, and the least spacing is 0.420 um
+at both levels. On this placement the trunk ECO left three nets hemmed in at
+the left end of the strip between stripe0 and stripe1 and kept the routed
+trunk, so the top's trunk check fails (pending list).
 
 The partition gets 2.0 ns of insertion and 0.3 ns of skew, the top 3.0 ns and
 0.4 ns, against the specification's 5.1 ns and 0.8 ns flat. The top's tree
@@ -416,16 +422,18 @@ and what was checked on it.
 Open items
 ----------
 
-Figures from the run record *Full sign-off of both levels at commit acfe007*.
+Figures from the run record *Full sign-off of both levels at release 1.0*.
 
-- The top's trunk keeps 26 runs, 233.5 um in all, on Metal2 and Metal3, where
-  the router could not keep the trunk rule clear of pins. The partition's
-  trunk reroute (``TRUNK_REROUTE``) clears the partition, but at the top it
-  left two nets on Metal2, and the routed repair's later routing put more
-  runs down again (53 runs), so the top does not use it.
-- Global routing of the top ends with 97 gcell edges over capacity, mostly
-  Metal4 next to the stripe-buffer SRAM stack (tightest near 1,584 / 2,794
-  um). The detailed router clears them (0 markers), but the margin is thin.
-- The top's routed repair runs on corner-scaled extraction rules, the
-  partition's on the nominal ones. The partition passes with +0.366 ns of
-  setup and +0.132 ns of hold, so it was left unchanged.
+- The top's trunk keeps 24 runs, 148.2 um, on Metal2 and Metal3. Trunk
+  buffers that the tree builder puts at the ends of the logic strips, next to
+  an SRAM edge and among the SRAM grid's straps, are walled in for a trunk
+  held to Metal4 and Metal5.
+- Three classifier registers see a clock slew of 173.75 ps at the typical
+  corner (sign-off's limit 150 ps): their gated leaf net clocks registers on
+  both sides of stripe0. The tree builder clusters sinks across the
+  stripe-buffer SRAMs, which also causes the trunk's crossings above.
+- The corridors beside the SRAM stack are the tightest area of the top (132%
+  of what detailed routing can fill at global route), although global
+  routing ends without overflow.
+- The partition's routed repair runs on the nominal extraction rules. It
+  passes with +0.366 ns of setup and +0.132 ns of hold, so it was left as is.

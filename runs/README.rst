@@ -210,3 +210,39 @@ the run did not reach the stage that gives the figure.
      - 
      - 
      - 
+   * - ``top_closure``
+     - clf_top
+     - routed, trunk ECO trials
+     - +0.698 (flow)
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 1,712,843
+   * - ``release_1_0``
+     - clf_fitter
+     - full sign-off, PASS
+     - +0.366
+     - 0
+     - +0.132
+     - 0
+     - 0, 0
+     - 938,430
+   * - ``release_1_0``
+     - clf_top
+     - full sign-off, FAIL (clocks, record); trunk check fails
+     - +0.130
+     - 0
+     - +0.119
+     - 0
+     - 0, 0
+     - 1,715,107
+   * - ``extra_rules_release``
+     - both
+     - the kit's extra DRC rules, unfinished
+     - 
+     - 
+     - 
+     - 
+     - not finished
+     - 

@@ -1,6 +1,6 @@
 name,figure,value
 clf_fitter,bench_fit_interval_cycles,132
-clf_fitter,cell_area_um2,9.3843e+05
+clf_fitter,cell_area_um2,938430
 clf_fitter,core_area_um2,1.9103e+06
 clf_fitter,die_area_um2,1.9701e+06
 clf_fitter,excepted_endpoints,1370
@@ -15,9 +15,9 @@ clf_fitter,synth_cells,56936
 clf_fitter,timed_endpoints,25740
 clf_fitter,wire_length_um,2.513e+06
 clf_top,bench_fit_interval_cycles,132
-clf_top,cell_area_um2,1.6799e+06
+clf_top,cell_area_um2,1.71511e+06
 clf_top,core_area_um2,1.4026e+07
-clf_top,die_area_um2,1.4322e+07
+clf_top,die_area_um2,1.43221e+07
 clf_top,excepted_endpoints,6078
 clf_top,exceptions,12
 clf_top,hold_slack_ns,0.095069

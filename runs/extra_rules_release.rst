@@ -1,0 +1,24 @@
+Extra DRC rules on the release GDS
+==================================
+
+The sign-off command leaves the kit's extra DRC rules out at this size, so
+``make extra-rules`` runs the kit's extra deck on each level's final GDS with
+KLayout, on one thread, outside sign-off.
+
+- ``clf_fitter``: started at 01:05 UTC on the partition's GDS from the first
+  release attempt (commit 455101b), whose DEF is identical to the release's.
+  When this record was written (04:05 UTC), three hours later, it had not
+  finished. The deck writes its log only at the end of each rule group, and
+  no group had ended.
+- ``clf_top``: started at 02:42 UTC on the release GDS of commit c654710, and
+  it had not finished by then either.
+
+An earlier trial on the acfe007 partition GDS through the kit's own script
+(its main tables first, then the extra deck) took 35 minutes for the main
+tables and had run the extra deck for over an hour when it was stopped.
+
+Neither level has a result, so the check counts as not passed, and the
+README says so. The marker count (``scripts/drc_markers.py``) was seen to
+fail on a report with one planted marker (``make extra-rules-test``) and to
+pass on the partition's main-table report of the acfe007 trial (423 rules,
+no marker).

@@ -11,41 +11,61 @@ and status are on APB.
 
 ![clf_top after routing: four fitter partitions, the band, region T and the notch](runs/clf_top_routed.png)
 
-## Targets and results
+## Release 1.0
 
-Figures are from the full sign-off run and the project's own checks on a clean
-build of commit acfe007 (run record ``signoff_release`` in
-[runs/](runs/README.rst)) unless another run is named.
+Release 1.0 is commit c654710. Figures below are from one `make signoff` on a
+clean clone of it (run record ``release_1_0`` in [runs/](runs/README.rst)),
+unless another run is named. Power and IR drop are for the typical corner with
+the activity of the workload run.
 
 | target | specification | partition `clf_fitter` | top `clf_top` / flat | run |
 | --- | --- | --- | --- | --- |
-| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.123 ns; flat +0.063 ns | signoff_release |
-| hold at the fast corner | met | +0.132 ns | +0.095 ns; flat +0.080 ns | signoff_release |
-| shift mode, 40 ns | met | met | flat setup +0.586 ns | signoff_release |
-| max transition, data / clock | 1.0 / 0.5 ns | met | met | signoff_release |
-| max fanout | 8 | met | met | signoff_release |
-| clock insertion, flat, slow corner | 5.1 ns | | 2.968 ns over 40,618 sinks, SRAM pins included | signoff_release |
-| clock skew, flat, slow corner | 0.8 ns | | 0.584 ns | signoff_release |
-| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets, none below Metal4 | 166 nets; 26 runs, 233.5 um on Metal2/Metal3 (open) | signoff_release |
-| starting utilization in partitions | 62% | 61.8% | | own_checks_final |
-| channels between partitions | at most 40 um | | 40.00 um | signoff_release |
-| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | signoff_release |
-| grid DC current density | half the LEF limit | met | 0.214 of it (VSS, Metal1) | signoff_release |
-| fit throughput | one fit per 250 cycles | | 132 cycles per fit | signoff_release |
-| cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 53,962 synthesized; size passes | signoff_release |
-| DRC and LVS | clean | pass | pass | signoff_release |
-| coverage, mutants | 90% | pass | pass | signoff_release |
-| power in the workload | | 39.5 mW | 198.6 mW | signoff_release |
+| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.130 ns; flat +0.088 ns | release_1_0 |
+| hold at the fast corner | met | +0.132 ns | +0.119 ns; flat +0.119 ns | release_1_0 |
+| shift mode, 40 ns | met | met | flat setup +0.686 ns | release_1_0 |
+| max transition, data / clock | 1.0 / 0.5 ns | met | met | release_1_0 |
+| clock-pin slew at the typical corner (sign-off's limit) | 150 ps | met | **173.75 ps on 3 pins (open)** | release_1_0 |
+| max fanout | 8 | met | met | release_1_0 |
+| clock insertion, flat, slow corner | 5.1 ns | | 3.203 ns over 40,618 sinks, SRAM pins included | release_1_0 |
+| clock skew, flat, slow corner | 0.8 ns | | 0.580 ns | release_1_0 |
+| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets, none below Metal4 | **159 nets; 24 runs, 148.2 um on Metal2/Metal3 (open)** | release_1_0 |
+| die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_0 |
+| starting utilization in partitions | 62% | 61.8% | | release_1_0 |
+| channels between partitions | at most 40 um | | 40.00 um | release_1_0 |
+| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | release_1_0 |
+| global-route overflow | none | 0 | 0 (97 edges at acfe007) | release_1_0 |
+| static IR drop, VDD / VSS | 2% per rail, both levels together | 0.041% / 0.039% | 0.037% / 0.047%; sum 0.078% / 0.086% | release_1_0 |
+| grid DC current density | half the LEF limit | 0.218 of it (VDD, Metal1) | 0.217 of it (VSS, Metal1) | release_1_0 |
+| fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_0 |
+| cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 53,962 synthesized; size passes | release_1_0 |
+| DRC and LVS (sign-off deck) | clean | pass | pass | release_1_0 |
+| the kit's extra DRC rules | clean | not finished | not finished | extra_rules_release |
+| coverage, mutants | 90% | 99.7% lines, 93.3% mutants | 99.0% lines, 93.3% mutants | release_1_0 |
+| power in the workload | | 39.5 mW | 198.3 mW | release_1_0 |
 
 ## Status
 
-Both levels route to GDS from a clean checkout with their hand-off views, and
-both pass the full sign-off command (SIGNOFF PASS for `clf_fitter` and
-`clf_top`). The design is **not signed off** as a whole, because one of the
-project's own checks fails: at the top, 26 short runs of the clock trunk
-(233.5 um of about 50,000 um) lie on Metal2 and Metal3, where the trunk
-should be on Metal4 and Metal5 only. The other own checks pass. The miss
-stands in [signoff/pending](signoff/pending) with its figure.
+Closed in this release: global routing of the top ends without overflow (the
+gap between the stripe-buffer SRAM pairs is closed), the outline sits inside
+the lock's die-area goals, a trunk ECO stage runs after routing at both
+levels, and every hand-off view is built by `make views`
+([doc/views.rst](doc/views.rst)); the integration notes are in
+[doc/integration.rst](doc/integration.rst).
+
+The design is **not signed off**. `clf_fitter` gives SIGNOFF PASS. `clf_top`
+gives SIGNOFF FAIL on two items, and one own check fails:
+
+- clock-pin slew at the typical corner, 173.75 ps against 150 ps on three
+  classifier registers, whose leaf net runs round a stripe-buffer SRAM;
+- the sign-off command's run table (`record`), because the top's cell area
+  moved by 2.1%; the table was renewed after the run and is committed;
+- the trunk check at the top: 24 runs, 148.2 um of trunk on Metal2 and
+  Metal3 (26 runs, 233.5 um before). The trunk ECO clears them on other
+  placements but not on this one.
+
+The kit's extra DRC rules were started on both levels' release GDS and had
+not finished. Each open item stands in [signoff/pending](signoff/pending)
+with its figure and cause.
 
 CI (`make ci`) runs the model self-test, the unit testbenches, the testbench
 with coverage and mutants, both levels placed at full size, the floorplan and
