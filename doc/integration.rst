@@ -14,8 +14,6 @@ constraints) are described in the note *Hand-off views of both levels*.
 Figures marked *release* come from the run record *Full sign-off of both
 levels at release 1.0*. Figures marked *build* were read from the named file
 in ``build/`` of that run's clean clone, the release build of commit c654710.
-Figures marked *acfe007* were read from the named file of the build of commit
-acfe007 and have not yet been read again from the release build.
 
 The outline, the notch, the pin spans and the supply grid are set by the
 floorplan and did not change between the acfe007 build and the release build.
@@ -222,9 +220,8 @@ order along each edge:
 
 Every signal input drives a single buffer, delay buffer or inverter, 48 of
 them with an antenna diode beside it, and every output is driven by a single
-cell. ``apb_paddr[1:0]`` have no load,
-because the byte address bits are not decoded (build,
-``build/clf_top/final.def``).
+cell. ``apb_paddr[1:0]`` have no load, because the byte address bits are not
+decoded (build, ``build/clf_top/final.def``).
 
 Power
 -----
@@ -261,8 +258,8 @@ the 29 upper ones end at the notch.
        15.12 um, Metal1 rails (physical design note, *Power grid*)
      -
    * - power in the workload
-     - 198.6 mW, about 165 mA at 1.2 V
-     - acfe007, ``build/signoff_full/clf_top/report.json``, check ``power``
+     - 198.3 mW, about 165 mA at 1.2 V
+     - build, ``build/signoff_full/clf_top/report.json``, check ``power``
 
 The specification allows 2% static drop on each rail and splits it 1.0% to the
 top and 1.0% to the partition. Both levels use far less, and what is left of
@@ -279,27 +276,26 @@ its own pins.
      - both levels
      - left for the chip
    * - ``VDD``
-     - 0.0525%, 0.630 mV
+     - 0.0371%, 0.445 mV
      - 0.0412%, 0.494 mV
-     - 0.0937%, 1.124 mV
-     - 1.906%, 22.88 mV
+     - 0.0783%, 0.939 mV
+     - 1.922%, 23.06 mV
    * - ``VSS``
-     - 0.0548%, 0.658 mV
+     - 0.0471%, 0.565 mV
      - 0.0393%, 0.472 mV
-     - 0.0942%, 1.130 mV
-     - 1.906%, 22.87 mV
+     - 0.0864%, 1.037 mV
+     - 1.914%, 22.96 mV
 
-The ``clf_fitter`` figures are build figures, from
-``build/signoff_full/clf_fitter/report.json`` (check ``ir``). The ``clf_top``
-figures, and so the sums, are from the acfe007 build's
-``build/signoff_full/clf_top/report.json``.
+The per-rail figures are build figures, from
+``build/signoff_full/clf_top/report.json`` and
+``build/signoff_full/clf_fitter/report.json`` (check ``ir``).
 
 Sign-off feeds each level over the whole length of every pin shape, so each
 TopMetal2 strap is held at the supply from end to end. The drop along the
 straps from the points where the chip feeds them is therefore not in these
 figures and comes out of the chip's share. At 0.0145 ohm per square, the sheet
 resistance in sign-off's drop analysis (build,
-``build/signoff_full/clf_fitter/ir/VDD.tcl``), a full-width strap is about 15.9
+``build/signoff_full/clf_top/ir/VDD.tcl``), a full-width strap is about 15.9
 ohm from end to end and an upper strap about 8.5 ohm. This drop has not been
 analyzed.
 
@@ -340,39 +336,39 @@ below run from the pin to the sinks, with the derates off.
      - source
    * - ``clk``, slow
      - 40,618
-     - 2.968
-     - 0.584
-     - acfe007, ``build/checks/flat/flat_slow.txt``
+     - 3.203
+     - 0.580
+     - build, ``build/checks/flat/flat_slow.txt``
    * - ``clk``, typical
      - 40,618
-     - 1.910
-     - 0.432
-     - acfe007, ``build/checks/flat/flat_typ.txt``
+     - 2.041
+     - 0.421
+     - build, ``build/checks/flat/flat_typ.txt``
    * - ``clk``, fast
      - 40,618
-     - 1.305
-     - 0.339
-     - acfe007, ``build/checks/flat/flat_fast.txt``
+     - 1.354
+     - 0.310
+     - build, ``build/checks/flat/flat_fast.txt``
    * - ``pclk``, slow
      - 92
-     - 0.389
-     - 0.013
-     - acfe007, ``build/checks/flat/flat_slow.txt``
+     - 0.364
+     - 0.006
+     - build, ``build/checks/flat/flat_slow.txt``
    * - ``pclk``, typical
      - 92
-     - 0.242
-     - 0.009
-     - acfe007, ``build/checks/flat/flat_typ.txt``
+     - 0.231
+     - 0.005
+     - build, ``build/checks/flat/flat_typ.txt``
    * - ``pclk``, fast
      - 92
-     - 0.160
-     - 0.006
-     - acfe007, ``build/checks/flat/flat_fast.txt``
+     - 0.156
+     - 0.005
+     - build, ``build/checks/flat/flat_fast.txt``
 
 The port budgets count from the mean clock arrival at the registers that serve
-the ports, not from the pin. Sign-off gives that mean per corner (acfe007,
+the ports, not from the pin. Sign-off gives that mean per corner (build,
 ``build/signoff_full/clf_top/report.json``, check ``clocks``). The port
-registers lie within 0.21 ns of it on ``clk`` and 0.01 ns on ``pclk`` at every
+registers lie within 0.29 ns of it on ``clk`` and 0.01 ns on ``pclk`` at every
 corner.
 
 .. list-table:: Mean clock arrival at the port registers
@@ -383,13 +379,13 @@ corner.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.658
-     - 1.672
-     - 1.133
+     - 2.707
+     - 1.669
+     - 1.108
    * - ``pclk``
-     - 0.373
-     - 0.229
-     - 0.152
+     - 0.355
+     - 0.223
+     - 0.151
 
 Port budgets
 ------------
@@ -527,8 +523,8 @@ domain and stitched by location after placement (physical design note,
      - build, ``build/clf_fitter/scan_chains.tsv``
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain holds
-763 flops. The scan shift simulation of the acfe007 release run passed on all
-56 chains over 859 cycles (acfe007).
+763 flops. The scan shift simulation of the release run passed on all 56
+chains over 859 cycles (release).
 
 SRAM BIST
 ---------
@@ -544,22 +540,26 @@ not in the scan chains, so the chip has no test access to the memories through
 Limits and open items
 ---------------------
 
-- The design is not signed off as a whole. The project's trunk check fails at
-  the top, where 24 runs of the clock trunk (148.2 um) lie on Metal2 and
-  Metal3 (build, ``build/handoff/clf_top_trunk.txt``). The trunk ECO would
-  have left 309.2 um of trunk below Metal4 against the 144.0 um that it found,
-  so the routed layout was kept without it (build,
-  ``build/clf_top/trunk_eco.log``). The partition passes the sign-off command
-  (build, ``build/signoff_full/signoff-clf_fitter.log``). The top's sign-off
-  run and the other own checks of the release run were not yet finished when
-  this note was written.
+- The design is not signed off as a whole. The release run ended with 7 of its
+  9 steps passed (release). The partition passes the sign-off command. The
+  top fails it on two checks (build,
+  ``build/signoff_full/signoff-clf_top.log``): the clock slew at the typical
+  corner is 173.75 ps against 150 ps at 3 of 16,274 register clock pins, in
+  the classifier window, and the layout's cell area (1.7151e+06 um2) differs
+  from the recorded figure (1.6799e+06 um2) by more than the check allows.
+- The project's trunk check fails at the top, where 24 runs of the clock trunk
+  (148.2 um) lie on Metal2 and Metal3 (build, ``build/checks/trunk.txt``). The
+  trunk ECO would have left 309.2 um of trunk below Metal4 against the
+  144.0 um that it found, so the routed layout was kept without it (build,
+  ``build/clf_top/trunk_eco.log``). The partition's trunk passes.
+- Flat timing at all three corners, the current density, the outline, the
+  scan shift simulation and the four-state reset simulation pass (build, the
+  step logs in ``build/signoff_full/``).
 - The kit's extra DRC rules are not part of sign-off at this size. They were
   run outside sign-off on the release GDS of both levels, and their result is
   in the run record *Extra DRC rules on the release GDS*. Density was not
-  checked at either level (build,
-  ``build/signoff_full/clf_fitter/report.json``, and acfe007 for ``clf_top``,
-  check ``drc``), and the layout holds no metal fill (build,
-  ``build/clf_top/final.gds``).
+  checked at either level (build, both levels' ``report.json``, check ``drc``),
+  and the layout holds no metal fill (build, ``build/clf_top/final.gds``).
 - Pin offsets within their spans are set by each build (see *Signal pins*).
 - The abstract and the timing models were read back by the tools that will use
   them, but the abstract has not been placed in a chip floorplan and the
