@@ -215,7 +215,11 @@ For every trunk net the check reads from the final DEF:
 ``trunk_nets.tsv`` lists every trunk net with its rule, its wire by layer and
 its least spacing. This is the trunk report of the hand-off.
 
-.. list-table:: Trunk figures
+``trunk_runs.tsv`` lists every run below Metal4 away from the pins with its
+place, its layer and the nearest pin of its net, so that each run can be
+traced to its cause.
+
+.. list-table:: Trunk figures of release 1.0
    :header-rows: 1
 
    * - figure
@@ -223,19 +227,19 @@ its least spacing. This is the trunk report of the hand-off.
      - ``clf_top``
    * - trunk nets
      - 187
-     - 392
+     - 159
    * - Metal4 / Metal5 wire (um)
-     - 22,417 / 23,565
-     - 48,915 / 64,593
+     - 22,541 / 24,018
+     - 22,137 / 30,530
    * - Metal2 / Metal3 wire (um)
-     - 226 / 686
-     - 463 / 1,301
+     - 127 / 385
+     - 274 / 446
    * - runs below Metal4 away from the pins
-     - 13, 60.7 um
-     - 53, 331.9 um
+     - none
+     - 24, 148.2 um
    * - longest such run
-     - 18.2 um on Metal3 (``clk``, port to root buffer)
-     - 32.2 um on Metal3 (``clknet_8_177__f_clk``)
+     - 
+     - 36.1 um on Metal2 (``clknet_5_0_0_clk``)
    * - Metal4 over an SRAM
      - none
      - none
@@ -243,12 +247,9 @@ its least spacing. This is the trunk report of the hand-off.
      - 0.420 um
      - 0.420 um
 
-The check fails on the runs below Metal4. Most are a few microns long where the
-router left Metal4 to step round a blockage, but the root net of each level
-runs from its port pin on Metal3 to the root buffer on Metal2 and Metal3 (29 um
-in the partition, 19 um at the top), and some top nets near the stripe-buffer
-SRAMs run 10 to 32 um on Metal3. The miss stands in the pending list under the
-key ``trunk_check`` with these figures.
+The check fails at the top, and the miss stands in the pending list under the
+key ``trunk-check`` with these figures (run record *Full sign-off of both
+levels at release 1.0*).
 
 Grid current density
 --------------------
