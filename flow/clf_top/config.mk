@@ -18,6 +18,16 @@ export STRIPE_SRAM = *stripe*
 export PIXEL_REGISTERS = pix_*_q*
 export LABEL_SRAM = *label*
 
+# CLOCK TREE
+# Registers behind a stripe-buffer SRAM get their own leaf buffer, and trunk
+# cells stand 1 um clear of the supply via columns (flow/clock_tree.tcl).
+export CLOCK_DETOUR_SPLIT = 1
+export TRUNK_PIN_CLEARANCE = 1.0
+
+# DETAILED ROUTE
+# The trunk is routed first and kept on its layers (see tools/).
+export TRUNK_FIRST = 1
+
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 
