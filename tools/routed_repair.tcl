@@ -14,6 +14,11 @@ if {[info exists ::env(ROUTED_SLEW_MARGIN)]} {
   set slew_margin $::env(ROUTED_SLEW_MARGIN)
 }
 set design_args [list -slew_margin $slew_margin]
+# A level that routes its trunk first keeps it first here too (trunk_first.tcl).
+set route_args {}
+if {[info exists ::trunk_first_nets] && [llength $::trunk_first_nets]} {
+  set route_args [list -route_args [list -first_nets $::trunk_first_nets]]
+}
 
 # One extraction serves both corners in a repair, and the nominal rules read
 # the slow corner's capacitance 12% low and the fast one's 12% high. A level
@@ -28,7 +33,7 @@ if {[info exists ::env(ROUTED_CORNER_RULES)] && $::env(ROUTED_CORNER_RULES) eq "
   }
   foreach {rules hold} {slow 0 fast 1 slow 0} {
     puts "routed repair on the $rules corner's extraction rules"
-    set options [list -extract_args [list -ext_model_file $::env(BUILD)/kit/rcx_$rules.rules] -design_args $design_args]
+    set options [list -extract_args [list -ext_model_file $::env(BUILD)/kit/rcx_$rules.rules] -design_args $design_args {*}$route_args]
     if {$hold} {
       repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$options
     } else {
@@ -38,5 +43,5 @@ if {[info exists ::env(ROUTED_CORNER_RULES)] && $::env(ROUTED_CORNER_RULES) eq "
 } else {
   repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -design_args $design_args
+    -design_args $design_args {*}$route_args
 }

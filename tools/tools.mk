@@ -14,5 +14,6 @@ pnr_run = $(PNR_TOOL) -exit -no_init -threads $(THREADS) $(1)
 
 # The stock flow takes the router as its OpenROAD, and the router's own repair
 # on extracted wires after detailed routing.
-TOOL_ROUTE_HOOKS := tools/routed_repair.tcl
-FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL) POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl
+TOOL_ROUTE_HOOKS := tools/trunk_first.tcl tools/routed_repair.tcl
+FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL) PRE_DETAIL_ROUTE_TCL=$(PROJECT)/tools/trunk_first.tcl \
+	POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl
