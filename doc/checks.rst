@@ -81,7 +81,7 @@ The limit is a slack of at least 0 ns for setup (with recovery and the
 modes. A name in the constraints that matches nothing, a SPEF net or pin that
 is missing from the netlists, or a session that stops, fails the check.
 
-.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes
+.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes (release 1.1)
    :header-rows: 1
 
    * - corner
@@ -90,32 +90,30 @@ is missing from the netlists, or a session that stops, fails the check.
      - shift setup
      - shift hold
    * - slow
-     - -1.269 (TNS -8.495)
-     - +0.367
-     - +0.230
-     - +0.367
+     - +0.085
+     - +0.291
+     - +1.431
+     - +0.291
    * - typical
-     - +1.419
-     - +0.224
-     - +3.520
-     - +0.224
+     - +1.539
+     - +0.195
+     - +4.309
+     - +0.195
    * - fast
-     - +2.365
-     - +0.114
-     - +5.052
-     - +0.114
+     - +2.140
+     - +0.122
+     - +5.643
+     - +0.122
 
-The check fails at the slow corner in func. The layouts were built while the
-scan ports had no share in func, and the scan flops' ``SCD`` pins keep their
-setup check while ``scan_en`` is held at 0. So the paths from ``scan_in`` to
-the first flop of each chain, and from the last flop to ``scan_out``, now carry
-3.2 ns outside the top. The worst runs from ``scan_in[45]`` on the left edge to
-the first flop of a chain in ``u_fitter2``, with 4.9 ns of repeaters across the
-top. With the earlier constraints every corner and mode passed, and the slow
-functional setup was +0.089 ns on the labeler's loop, the same as the top's own
-routed report. The worst shift path at the slow corner is one that only the
-flat run sees: ``rst_n`` through the partition's pin to its flops under
-``test_mode`` (+0.230 ns against the 8 ns bound).
+Every corner and mode passes (run record *Full sign-off of both levels at
+release 1.1*). The slow functional setup path is the labeler's one-cycle loop
+(``u_labeler.u_loop.merge1_from[7]`` to ``g_written[2].label[2]``). The worst
+shift path at the slow corner is one that only the flat run sees: ``rst_n``
+through a partition's pin to its flops under ``test_mode`` (+1.431 ns against
+the 8 ns bound). An earlier layout, built while the scan ports had no share in
+func, failed at the slow corner in func by 1.269 ns on the paths from
+``scan_in`` to the first flop of each chain (run record *Own checks on the
+routed levels*).
 
 Not covered:
 
@@ -139,7 +137,7 @@ is the stricter reading. Every sink must be reached by exactly one clock, and
 each kind of sink (top and partition registers, top and partition SRAMs) must be
 found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
 
-.. list-table:: Flat clock tree, ns
+.. list-table:: Flat clock tree, ns (release 1.1)
    :header-rows: 1
 
    * - clock
@@ -149,40 +147,43 @@ found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
      - skew (limit 0.8)
    * - ``clk``
      - slow
-     - 40,604
-     - 2.564
-     - 0.311
+     - 40,618
+     - 3.301
+     - 0.631
    * - ``clk``
      - typical
-     - 40,604
-     - 1.687
-     - 0.245
+     - 40,618
+     - 2.107
+     - 0.460
    * - ``clk``
      - fast
-     - 40,604
-     - 1.181
-     - 0.203
+     - 40,618
+     - 1.425
+     - 0.353
    * - ``pclk``
      - slow
      - 92
-     - 0.831
-     - 0.007
+     - 0.369
+     - 0.005
    * - ``pclk``
      - typical
      - 92
-     - 0.543
-     - 0.007
+     - 0.235
+     - 0.005
    * - ``pclk``
      - fast
      - 92
-     - 0.378
-     - 0.007
+     - 0.158
+     - 0.005
 
-The ``clk`` sinks are 16,168 top registers, 12 top SRAM pins, 24,400
+The ``clk`` sinks are 16,182 top registers, 12 top SRAM pins, 24,400
 partition registers and 24 partition SRAM pins. At the slow corner the earliest
-sink is a partition register (2.253 ns) and the latest a top register
-(2.564 ns). The flat skew (0.311 ns) is below the sum of the two levels'
-budgets (0.7 ns).
+sink is a partition register (2.670 ns) and the latest a top register
+(3.301 ns, a classifier window register in region T). The partition's sinks
+span 0.072 ns, and the top's registers 0.627 ns, so the flat skew (0.631 ns)
+is mostly the top's, above the 0.4 ns that the plan budgets for it and below
+the specification's 0.8 ns (run record *Full sign-off of both levels at
+release 1.1*).
 
 Clock trunk
 -----------
@@ -219,7 +220,7 @@ its least spacing. This is the trunk report of the hand-off.
 place, its layer and the nearest pin of its net, so that each run can be
 traced to its cause.
 
-.. list-table:: Trunk figures of release 1.0
+.. list-table:: Trunk figures of release 1.1
    :header-rows: 1
 
    * - figure
@@ -230,16 +231,13 @@ traced to its cause.
      - 159
    * - Metal4 / Metal5 wire (um)
      - 22,541 / 24,018
-     - 22,137 / 30,530
-   * - Metal2 / Metal3 wire (um)
+     - 22,385 / 30,847
+   * - Metal2 / Metal3 wire (um), via stacks at the pins
      - 127 / 385
-     - 274 / 446
+     - 47 / 98
    * - runs below Metal4 away from the pins
      - none
-     - 24, 148.2 um
-   * - longest such run
-     - 
-     - 36.1 um on Metal2 (``clknet_5_0_0_clk``)
+     - none (24, 148.2 um at release 1.0)
    * - Metal4 over an SRAM
      - none
      - none
@@ -247,9 +245,8 @@ traced to its cause.
      - 0.420 um
      - 0.420 um
 
-The check fails at the top, and the miss stands in the pending list under the
-key ``trunk-check`` with these figures (run record *Full sign-off of both
-levels at release 1.0*).
+The check passes at both levels (run record *Full sign-off of both levels at
+release 1.1*).
 
 Grid current density
 --------------------

@@ -215,6 +215,16 @@ its leaf buffers straight on the port (pclk at the top had 12), so after the
 tree a port with more than eight loads gets root buffers, each for at most
 eight of them.
 
+Two more steps follow the tree at the top. The tree builder clusters sinks by
+distance alone, so a leaf could hold registers on both sides of a stripe-buffer
+SRAM, and its wire then ran round the SRAM (174 ps of clock-pin slew at the
+typical corner against sign-off's 150 ps). Registers that a leaf reaches only
+round a macro therefore get a buffer of their own on their side. Then every
+cell with a pin on the trunk moves sideways in its row until those pins stand
+1 um clear of the via columns under the core grid's TopMetal1 straps, since the
+router found trunk pins beneath them walled in by the stacks' pads on Metal2
+to Metal5.
+
 The trunk is every net of the clock network that reaches no register, clock
 gate or macro clock pin. A clock gate ends the trunk because its registers sit
 in one group, so the small tree below it is a leaf branch. Before global routing it gets a rule of twice the minimum width and
@@ -224,29 +234,38 @@ clock nets without sinks on Metal4 and Metal5. The SRAMs' obstructions cover
 Metal1 to Metal4, so the trunk crosses them on Metal5 only. The leaves keep the
 default rule.
 
-The detailed router still treats a trunk net's run from a pin as pin access,
-and joins a buffer to the next level placed beside it on Metal2 and Metal3.
-At the top it also gave way to the signals in the corridors beside the SRAM
-stack, and every later repair routes again. Both levels therefore end their
-routing with the trunk ECO (``make trunk-eco``), a stage of its own on the
-routed database:
+The detailed router treats a trunk net's run from a pin as pin access, and
+joined a buffer to the next level placed beside it on Metal2 and Metal3. At the
+top it also gave way to the signals in the corridors beside the SRAM stack, and
+every later repair routed again. So the top's router takes the trunk nets as
+the nets that route first and give way last, and keeps them on Metal4 and
+Metal5 through detailed routing and the repair that follows (``TRUNK_FIRST``,
+with the hook in ``tools/``). Holding the routed trunk as fixed wire instead
+was tried and dropped, because the router keeps other wires from a fixed wire
+by the default spacing only. The partition reroutes any trunk net with such a
+run after detailed routing, with Metal4 as its lowest layer, and then lets a
+pass on every layer settle the spacing faults.
 
-- Trunk nets with a run on Metal2 or Metal3 more than 2 um from their pins
-  lose their wires.
+Both levels end their routing with the trunk ECO (``make trunk-eco``), a stage
+of its own on the routed database, which passes through unchanged when no
+trunk net has a run on Metal2 or Metal3 more than 2 um from its pins. Where one
+has, it works as follows:
+
+- Those trunk nets lose their wires.
 - Every other net is held as it is (marked special, which the router leaves
   alone), and Metal2 and Metal3 are closed by obstructions round the rerouted
   nets, open only over their cells and 0.6 um round them. Metal4 is closed
   2 um round every macro, because the trunk never ends at one and signal
   wires leave the SRAM pins there at the default spacing.
 - The trunk nets are routed with Metal4 as the lowest layer, the obstructions
-  and the hold are removed, and a pass on every layer checks the result.
+  and the hold are removed, and passes on every layer settle the faults.
   Antennas are repaired as after routing, and the fill cells go back.
+- The routed database is kept if the ECO would leave more trunk wire below
+  Metal4 than it found.
 
-A level whose trunk is already clean passes through unchanged, which is the
-case at the partition, where the reroute during routing suffices. The
-attempts that led to this stage are in the run record *Top closure*. In the
-routed layouts of release 1.0 (trunk check, run record *Full sign-off of
-both levels at release 1.0*):
+The attempts that led to this are in the run records *Top closure* and *Top
+clock tree and trunk-first routing*. In the routed layouts of release 1.1
+(trunk check, run record *Full sign-off of both levels at release 1.1*):
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +282,14 @@ both levels at release 1.0*):
      - none
    * - ``clf_top``
      - 159
-     - 52,667 um
-     - 721 um
-     - 24, 148.2 um
+     - 53,232 um
+     - 145 um
+     - none
 
 No trunk wire runs on Metal4 over an SRAM, and the least spacing is 0.420 um
-at both levels. On this placement the trunk ECO left three nets hemmed in at
-the left end of the strip between stripe0 and stripe1 and kept the routed
-trunk, so the top's trunk check fails (pending list).
+at both levels. The Metal2 and Metal3 wire is that of the via stacks and
+access stubs at the trunk's pins. At the partition the trunk ECO moved 4 nets
+back onto Metal4 and Metal5; at the top it had nothing to do.
 
 The partition gets 2.0 ns of insertion and 0.3 ns of skew, the top 3.0 ns and
 0.4 ns, against the specification's 5.1 ns and 0.8 ns flat. The top's tree
@@ -422,18 +441,15 @@ and what was checked on it.
 Open items
 ----------
 
-Figures from the run record *Full sign-off of both levels at release 1.0*.
+Figures from the run record *Full sign-off of both levels at release 1.1*.
 
-- The top's trunk keeps 24 runs, 148.2 um, on Metal2 and Metal3. Trunk
-  buffers that the tree builder puts at the ends of the logic strips, next to
-  an SRAM edge and among the SRAM grid's straps, are walled in for a trunk
-  held to Metal4 and Metal5.
-- Three classifier registers see a clock slew of 173.75 ps at the typical
-  corner (sign-off's limit 150 ps): their gated leaf net clocks registers on
-  both sides of stripe0. The tree builder clusters sinks across the
-  stripe-buffer SRAMs, which also causes the trunk's crossings above.
-- The corridors beside the SRAM stack are the tightest area of the top (132%
-  of what detailed routing can fill at global route), although global
-  routing ends without overflow.
+- The corridors beside the SRAM stack are the tightest area of the top,
+  although global routing ends without overflow.
+- The top's own clock skew is 0.627 ns at its registers at the slow corner,
+  above the 0.4 ns that the plan budgets for the top; the flat skew (0.631 ns)
+  stays under the specification's 0.8 ns. The classifier's window registers
+  in region T are the latest sinks.
 - The partition's routed repair runs on the nominal extraction rules. It
   passes with +0.366 ns of setup and +0.132 ns of hold, so it was left as is.
+- The kit's extra DRC rules had not finished on the release GDS when this note
+  was written (run record *Extra DRC rules on the release GDS*).

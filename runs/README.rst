@@ -237,6 +237,33 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0, 0
      - 1,715,107
+   * - ``top_clock_trunk``
+     - clf_top
+     - rebuilt from placement, three trials, routed (flow's figures)
+     - +0.085 (trial C)
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 1,714,835
+   * - ``release_1_1``
+     - clf_fitter
+     - full sign-off, PASS
+     - +0.366
+     - 0
+     - +0.132
+     - 0
+     - 0, 0
+     - 938,430
+   * - ``release_1_1``
+     - clf_top
+     - full sign-off, PASS; every own check passes
+     - +0.179
+     - 0
+     - +0.122
+     - 0
+     - 0, 0
+     - 1,717,083
    * - ``extra_rules_release``
      - both
      - the kit's extra DRC rules, unfinished

@@ -11,61 +11,60 @@ and status are on APB.
 
 ![clf_top after routing: four fitter partitions, the band, region T and the notch](runs/clf_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit c654710. Figures below are from one `make signoff` on a
-clean clone of it (run record ``release_1_0`` in [runs/](runs/README.rst)),
+Release 1.1 is commit 7288312. Figures below are from one `make signoff` on a
+clean clone of it (run record ``release_1_1`` in [runs/](runs/README.rst)),
 unless another run is named. Power and IR drop are for the typical corner with
 the activity of the workload run.
 
 | target | specification | partition `clf_fitter` | top `clf_top` / flat | run |
 | --- | --- | --- | --- | --- |
-| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.130 ns; flat +0.088 ns | release_1_0 |
-| hold at the fast corner | met | +0.132 ns | +0.119 ns; flat +0.119 ns | release_1_0 |
-| shift mode, 40 ns | met | met | flat setup +0.686 ns | release_1_0 |
-| max transition, data / clock | 1.0 / 0.5 ns | met | met | release_1_0 |
-| clock-pin slew at the typical corner (sign-off's limit) | 150 ps | met | **173.75 ps on 3 pins (open)** | release_1_0 |
-| max fanout | 8 | met | met | release_1_0 |
-| clock insertion, flat, slow corner | 5.1 ns | | 3.203 ns over 40,618 sinks, SRAM pins included | release_1_0 |
-| clock skew, flat, slow corner | 0.8 ns | | 0.580 ns | release_1_0 |
-| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets, none below Metal4 | **159 nets; 24 runs, 148.2 um on Metal2/Metal3 (open)** | release_1_0 |
-| die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_0 |
-| starting utilization in partitions | 62% | 61.8% | | release_1_0 |
-| channels between partitions | at most 40 um | | 40.00 um | release_1_0 |
-| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | release_1_0 |
-| global-route overflow | none | 0 | 0 (97 edges at acfe007) | release_1_0 |
-| static IR drop, VDD / VSS | 2% per rail, both levels together | 0.041% / 0.039% | 0.037% / 0.047%; sum 0.078% / 0.086% | release_1_0 |
-| grid DC current density | half the LEF limit | 0.218 of it (VDD, Metal1) | 0.217 of it (VSS, Metal1) | release_1_0 |
-| fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_0 |
-| cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 53,962 synthesized; size passes | release_1_0 |
-| DRC and LVS (sign-off deck) | clean | pass | pass | release_1_0 |
-| the kit's extra DRC rules | clean | not finished | not finished | extra_rules_release |
-| coverage, mutants | 90% | 99.7% lines, 93.3% mutants | 99.0% lines, 93.3% mutants | release_1_0 |
-| power in the workload | | 39.5 mW | 198.3 mW | release_1_0 |
+| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.179 ns; flat +0.085 ns | release_1_1 |
+| hold at the fast corner | met | +0.132 ns | +0.122 ns; flat +0.122 ns | release_1_1 |
+| shift mode, 40 ns | met | met | flat setup +1.431 ns | release_1_1 |
+| max transition, data / clock | 1.0 / 0.5 ns | met | met | release_1_1 |
+| clock-pin slew at the typical corner (sign-off's limit) | 150 ps | 83.7 ps | 117.3 ps | release_1_1 |
+| max fanout | 8 | met | met | release_1_1 |
+| clock insertion, flat, slow corner | 5.1 ns | | 3.301 ns over 40,618 sinks, SRAM pins included | release_1_1 |
+| clock skew, flat, slow corner | 0.8 ns | | 0.631 ns | release_1_1 |
+| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets, none below Metal4 | 159 nets, none below Metal4 | release_1_1 |
+| die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_1 |
+| starting utilization in partitions | 62% | 61.8% | | release_1_1 |
+| channels between partitions | at most 40 um | | 40.00 um | release_1_1 |
+| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | release_1_1 |
+| global-route overflow | none | 0 | 0 | release_1_1 |
+| static IR drop, VDD / VSS | 2% per rail, both levels together | 0.041% / 0.039% | 0.049% / 0.046%; sum 0.090% / 0.086% | release_1_1 |
+| grid DC current density | half the LEF limit | 0.218 of it (VDD, Metal1) | 0.226 of it (VDD, Metal1) | release_1_1 |
+| fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_1 |
+| cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 53,962 synthesized; size passes | release_1_1 |
+| DRC and LVS (sign-off deck) | clean | pass | pass | release_1_1 |
+| the kit's extra DRC rules | clean | running | running | extra_rules_release |
+| coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.0% lines, 93.3% mutants, 70% control; 96.7% and 85% with case `reach`, which landed after the release | release_1_1, verification_closure |
+| power in the workload | | 39.5 mW | 198.4 mW | release_1_1 |
 
 ## Status
 
-Closed in this release: global routing of the top ends without overflow (the
-gap between the stripe-buffer SRAM pairs is closed), the outline sits inside
-the lock's die-area goals, a trunk ECO stage runs after routing at both
-levels, and every hand-off view is built by `make views`
+**Both levels are signed off at release 1.1.** The release run gives SIGNOFF
+PASS for `clf_fitter` and `clf_top`, every own check passes (flat timing at
+three corners in both modes, flat clock insertion and skew, the clock trunk,
+grid current density, the outline, scan shift through every chain and the
+four-state reset check), and [signoff/pending](signoff/pending) is empty.
+
+Closed in this release: the top's clock tree gives registers behind a
+stripe-buffer SRAM a leaf buffer of their own (typical clock-pin slew 173.75
+ps at release 1.0), and the top's trunk is routed first and kept on Metal4
+and Metal5 (24 trunk runs below Metal4 at release 1.0), run record
+``top_clock_trunk``. The partition's layout is the same as at release 1.0.
+Every hand-off view is built by `make views` and read back by `make handoff`
 ([doc/views.rst](doc/views.rst)); the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-The design is **not signed off**. `clf_fitter` gives SIGNOFF PASS. `clf_top`
-gives SIGNOFF FAIL on two items, and one own check fails:
-
-- clock-pin slew at the typical corner, 173.75 ps against 150 ps on three
-  classifier registers, whose leaf net runs round a stripe-buffer SRAM;
-- the sign-off command's run table (`record`), because the top's cell area
-  moved by 2.1%; the table was renewed after the run and is committed;
-- the trunk check at the top: 24 runs, 148.2 um of trunk on Metal2 and
-  Metal3 (26 runs, 233.5 um before). The trunk ECO clears them on other
-  placements but not on this one.
-
-The kit's extra DRC rules were started on both levels' release GDS and had
-not finished. Each open item stands in [signoff/pending](signoff/pending)
-with its figure and cause.
+Still open: the kit's extra DRC rules, which sign-off leaves out at this size,
+were started on the release GDS of both levels and had no result when this was
+written (run record ``extra_rules_release``). Two top mutant survivors have no
+test that reaches them (30, taken as equivalent at the ports by argument, and
+91), see [doc/verification.rst](doc/verification.rst).
 
 CI (`make ci`) runs the model self-test, the unit testbenches, the testbench
 with coverage and mutants, both levels placed at full size, the floorplan and
