@@ -515,6 +515,73 @@ def case_patched(rng):
     return dict(threshold=64, background=0, exact=True, frames=[plan], patch=patch)
 
 
+def absorbed_lookup():
+    """Label 30 is absorbed late in row 4, after its own leg at x = 70 was written to the
+    row buffer, so row 5 finds that leg only through label 30's equivalence entry."""
+    plan = FramePlan(pairs=12 * 128, idle=6)
+    # stripes at even x hold labels 0 to 29 through row 7
+    for x in range(0, 60, 2):
+        for y in range(8):
+            plan.pixels[(x, y)] = 300 + x
+    # label 30: a bar with a leg down to row 6 at x = 70 and one to row 3 at x = 90
+    for x in range(70, 91):
+        plan.pixels[(x, 0)] = 500
+    for y in range(1, 7):
+        plan.pixels[(70, y)] = 510 + y
+    for y in range(1, 4):
+        plan.pixels[(90, y)] = 520 + y
+    # labels 31 and 32 merge in row 2 while label 30 is a root
+    for y in (0, 1):
+        plan.pixels[(110, y)] = 600
+        plan.pixels[(114, y)] = 610
+    for x in range(110, 115):
+        plan.pixels[(x, 2)] = 620
+    # label 33 from row 2; the run of row 4 reaches it first and absorbs label 30
+    for y in (2, 3):
+        plan.pixels[(80, y)] = 530 + y
+    for x in range(79, 92):
+        plan.pixels[(x, 4)] = 540
+    return plan
+
+
+def high_label_cut():
+    """Rows 0 to 2 of the label tile hold 192 labels in row 2, where the single at
+    x = 4k + 2 takes label 128 + k. The columns at x = 0 mod 4 go on through row 3, so
+    only those singles close, at the end of row 3, and the frame is cut two pairs into
+    row 4 before the close reader reaches them."""
+    plan = FramePlan(pairs=4 * 128 + 2, idle=0)
+    for y in range(3):
+        for x in range(256):
+            if (x % 4, y % 3) in LABEL_TILE:
+                plan.pixels[(x, y)] = 150
+    for x in range(0, 256, 4):
+        plan.pixels[(x, 3)] = 160
+    return plan
+
+
+def fitter_two_bands(gaps, period=20):
+    """Per band six fits close together and go to fitters 0, 1, 2, 3, 0 and 1; the third
+    is a 5-pixel line, so fitter 2 is empty again while fitters 0 and 1 still hold two
+    each and fitter 3 one. Two 3-pixel fits that close together a few rows later then
+    both go to fitter 2, the second during the first's start division."""
+    plan = FramePlan(idle=0)
+    line = {(0, dy): 700 + 60 * dy for dy in range(5)}
+    y = 2
+    for gap in gaps:
+        for x, shape in ((0, block(5, 5, 1500)), (6, block(5, 5, 1600)), (12, line),
+                         (18, block(5, 5, 1700)), (24, block(5, 5, 1800)), (30, block(5, 5, 1900))):
+            plan.put(shape, x, y)
+        plan.put({(0, 0): 900, (1, 0): 1700, (0, 1): 800}, 60, y + 4 + gap)
+        plan.put({(0, 0): 1900, (1, 0): 700, (0, 1): 1000}, 64, y + 4 + gap)
+        y += period
+    return plan
+
+
+def case_reach(rng):
+    frames = [absorbed_lookup(), high_label_cut(), fitter_two_bands((5, 6, 7, 8, 9, 10) * 2)]
+    return dict(threshold=64, background=0, exact=True, frames=frames)
+
+
 BENCH_CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -524,6 +591,7 @@ BENCH_CASES = {
     "order": case_order,
     "overrun": case_overrun,
     "patched": case_patched,
+    "reach": case_reach,
 }
 
 

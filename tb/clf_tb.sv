@@ -1064,6 +1064,10 @@ module clf_tb;
     run_case(case_frames, case_exact);
     finish_segment(case_frames, 1'b0, 1'b1);
     write_patch(1'b1);
+
+    next_segment("reach");
+    run_case(case_frames, case_exact);
+    finish_segment(case_frames, 1'b0, 1'b1);
   endtask
 
   // WORKLOAD
