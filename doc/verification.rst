@@ -173,16 +173,17 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
        a broadcast table write cut by ``presetn``; a table read cut by
        ``presetn`` in traffic; a one-cycle ``presetn`` pulse; an access in the
        first ``pclk`` cycle after each; frame 0 of case ``basic`` exactly
-       throughout. Then cases ``limits``, ``malformed``, ``labels`` and
-       ``patched`` exactly, each after an ``rst_n`` pulse. In frame 1 of case
+       throughout. Then cases ``limits``, ``malformed``, ``labels``,
+       ``patched`` and ``reach`` exactly, each after an ``rst_n`` pulse. In frame 1 of case
        ``limits`` the last events of the two 3-pixel fits that close together
        in each band must come at most 250 cycles apart. Case ``patched`` runs
        with its table words written to all four fitters, and the default
        words are written back and read back after it.
      - R1, R6, R11, R12, S1, S3, S4, CE1, CE5, CE6, CE8 to CE12,
-       resynchronization on ``pix_sof``
+       resynchronization on ``pix_sof``, mutants 0, 97 and 108 of the top's
+       draw (case ``reach``)
      - pass
-     - 16.6 s
+     - 16.6 s before case ``reach``
    * - ``test=overrun``
      - case ``overrun`` (not exact, no tables): a row of 85 pairs that close
        together, and a pair behind 48 singles that close two pairs before a
@@ -190,6 +191,13 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
      - close FIFO overflow, short frame end
      - pass
      - about 1.5 s
+
+Case ``reach`` adds 285.9 us to the limits run, which now ends at 4,375.7 us of
+simulated time instead of 4,089.8 us (7.0 % more). The four runs simulate
+9,228.6 us against 8,942.8 us before (3.2 % more). Their CPU time was not
+measured on a quiet machine. In ``signoff run signoff/clf_top.toml --only
+design,bench`` at a load of about 8 on 15 cores they took 220 s in all (run
+record ``verification_closure``, section Survivors at the top: case reach).
 
 The partition configuration runs ``workload``, ``basic`` and ``limits``, the
 runs that exercise the fitters, and ``test=overrun`` as an extra bench run
@@ -361,6 +369,17 @@ the stand-in are part of the project.
    * - copy of the RTL without the residual's floor
      - ``frame 0: event 00c06064807fffd9 is not among the expected`` (case
        ``patched``)
+   * - copy of the RTL with mutant 0 of the top's draw (fitter 2 pops a
+       cluster during a start division)
+     - ``frame 2: event 02c4103c0001c903 is not among the expected`` (case
+       ``reach``)
+   * - copy of the RTL with mutant 97 (label 184 freed at a cut while
+       closing)
+     - ``marker of frame 1 counts 64 clusters, expected 65`` (case ``reach``)
+   * - copy of the RTL with mutant 108 (entry 30 of the equivalence table not
+       rewritten when label 30 is absorbed)
+     - ``frame 0: event 800004465b15ae6b is not among the expected`` (case
+       ``reach``)
 
 These checks have not yet been seen to fail, because each fault above was
 caught by an earlier check first: the dropped-frame marker format, the frame
@@ -390,32 +409,45 @@ survivors and what stands against each:
      - answer
    * - 0, ``fit_ctrl``: ``start_state`` bit 0 stuck at 0 where a cluster is
        popped, in fitter 2
-     - Frame 1 of case ``limits`` catches it in fitter 0 (a second small fit
-       that arrives during the first's start division), but the draw mutates
-       fitter 2, which that pattern does not reach. No case yet steers the
-       pair to fitter 2. Open.
+     - A second cluster that arrives during the start division overwrites the
+       first one's slot. Dispatch takes the fitter with the fewest queued
+       clusters and the lowest index, so two clusters in a row reach fitter 2
+       only while fitters 0 and 1 each hold at least two more than it and
+       fitter 3 at least one more. Frame 2 of case ``reach`` has twelve bands in which six fits
+       close together and go to fitters 0, 1, 2, 3, 0 and 1. The third is a
+       5-pixel line, so fitter 2 is empty again while the others still work.
+       Two 3-pixel fits close together 5 to 10 rows later, and in four of the
+       bands both go to fitter 2, the second during the first's start
+       division (probe on the scratch copy). With the mutation on a copy of the
+       RTL, ``test=limits`` fails with ``frame 2: event 02c4103c0001c903 is
+       not among the expected``. Caught.
    * - 30, ``clock_gate``: the clock of the gate of write-history entry 3 of
        the labeler inverted
-     - Entry 3 then loads half a cycle early, so entries 3 and 4 both take
-       entry 2's record and the record that was in entry 3 never reaches
-       entries 4 and 5. It shows only when a read is answered from entry 4
-       or 5, a record flushed four or five flushes before the read reaches
-       stage F. No case was found that does this at the top. Open.
+     - Entry 3 then loads at the falling edge of a flush cycle, so in the
+       second half of that cycle it already holds entry 2's record, and at
+       every flush entry 4 takes the same record as entry 3. The record that
+       would have reached entry 5 is lost. We take this as equivalent at the
+       ports, by the argument below. No proof was run.
    * - 91, ``labeler_labels``: ``state[i] == ROOT`` stuck at 1 in
-       ``label_root``
-     - Every label then counts as a root for the equivalence table, so an
-       absorbed label reads as itself. It shows only where a row buffer
-       entry that names an absorbed label is looked up after the bypass
-       window. Open.
+       ``label_root``, for label 201
+     - Label 201 then reads as its own root when absorbed. It is only
+       allocated while labels 0 to 200 are all in use, because ``next_label``
+       is the lowest free label other than itself and the one allocated in the
+       cycle before. No image was found that holds that many (see below). Not
+       reached, and not shown to be unreachable. Survives.
    * - 94, ``labeler_labels``: ``x_valid`` inverted in ``x_valid && x_cut``
        (the ``touched`` bits at a cut)
      - The ``touched`` bits are cleared at every row end, and every label
        allocated in the new frame's first row is touched, so this one is
        taken as equivalent at the ports. No proof was run.
-   * - 97, ``labeler_labels``: ``state[i] != CLOSING`` stuck at 1 in the cut
-     - Frame 5 of case ``malformed`` is cut while 48 labels are closing and
-       catches it when every label is mutated; the draw mutates one label
-       index that these labels do not reach. Open.
+   * - 97, ``labeler_labels``: ``state[i] != CLOSING`` stuck at 1 in the cut,
+       for label 184
+     - The label is freed at a cut while it is closing, so its record is never
+       read. Frame 1 of case ``reach`` takes rows 0 to 2 of the label tile,
+       whose 64 singles in row 2 take labels 127 to 190. The frame is cut two
+       pairs into row 4, while all of them are closing (probe on the scratch
+       copy). With the mutation, ``test=limits`` fails with
+       ``marker of frame 1 counts 64 clusters, expected 65``. Caught.
    * - 99, ``labeler_labels``: ``free_vector[48]`` stuck at 0; 109: the
        refill of ``next_label`` in every cycle
      - Equivalent at the top's ports by the count in the labeler note
@@ -423,9 +455,43 @@ survivors and what stands against each:
        labels there. No proof was run.
    * - 108, ``labeler_loop``: the write enable of equivalence entry 30
        inverted (``merge1_from == 30``)
-     - Entry 30 is then rewritten at every merge but its own. It shows only
-       when label 30 is absorbed and a row buffer entry that names it is
-       looked up after the bypass window. Open.
+     - Entry 30 is then rewritten at every merge but its own. In frame 0 of
+       case ``reach``, 30 stripes hold labels 0 to 29, and a run of row 4
+       absorbs label 30 after the leg of label 30 at x = 70 was written to the
+       row buffer. Row 5 reaches that leg only through entry 30. With the
+       mutation, ``test=limits`` fails with ``frame 0: event 800004465b15ae6b
+       is not among the expected``. Caught.
+
+The mutations were applied by hand to a scratch copy of the RTL outside the
+repository, each switched on by its own plusarg, and ``test=limits`` of the
+committed bench was run on it (run record ``verification_closure``). Each
+fails only in case ``reach``, and the copy passes with no mutation on.
+
+Mutant 30 is taken as equivalent for these reasons. Entries 3 to 5 of the
+history are always written to the SRAMs (assertion ``history_bound``). A read
+issued in cycle t needs the history only for a record whose write is issued in
+cycle t or later. That record is in entry 2 or newer during t, so in entry 3
+or newer when stage Y looks the label up in cycle t + 1. Where the mutant has
+already overwritten entry 3 in that cycle, entry 4 still holds the record,
+because at every flush entry 4 takes entry 3's record. Entry 4 is valid from
+the fifth flush after reset. Before that, the record would have to be the
+first flush after reset and still unwritten two flushes later. That needs two
+pairs in a row with two reads each, which the labeler never has (labeler
+note, section Record unit), since the oldest unwritten entry takes port A in
+any other cycle. The record that the mutant drops from entry 5 was written at
+least two flushes before, so the SRAM word gives the same result. A probe on
+the scratch copy, which printed every read answered from entry 2 or older
+with an SRAM word that differs, printed nothing in case ``reach``.
+
+For mutant 91 the count in the labeler note allows up to 256 - k labels
+under the interface's rule, which does not rule out 199. The heaviest pattern
+found is the label tile of case ``labels``. By the count it holds 192 labels in
+its row 2, and the probe counted at most 190 in use, with labels up to 190
+allocated. Closes can be held only while a frame-end record waits for a
+place in a full close FIFO, which lasts until the classifier takes one record,
+at most about one window time (80 cycles) for each of the two frame-end
+records that may wait. That ends before the next frame's first closes, at the
+end of its row 1.
 
 The merger's survivor of the draw before, a clock gate of entry 25 of the
 second frame queue, is not in this draw. It was applied by hand to a copy of

@@ -545,10 +545,10 @@ def absorbed_lookup():
 
 
 def high_label_cut():
-    """Rows 0 to 2 of the label tile hold 192 labels in row 2, where the single at
-    x = 4k + 2 takes label 128 + k. The columns at x = 0 mod 4 go on through row 3, so
-    only those singles close, at the end of row 3, and the frame is cut two pairs into
-    row 4 before the close reader reaches them."""
+    """Rows 0 to 2 of the label tile take about 190 labels, and the singles at
+    x = 2 mod 4 of row 2 the highest of them. The columns at x = 0 mod 4 go on through
+    row 3, so only those singles close, at the end of row 3, and the frame is cut two
+    pairs into row 4 before the close reader reaches them."""
     plan = FramePlan(pairs=4 * 128 + 2, idle=0)
     for y in range(3):
         for x in range(256):
@@ -562,8 +562,9 @@ def high_label_cut():
 def fitter_two_bands(gaps, period=20):
     """Per band six fits close together and go to fitters 0, 1, 2, 3, 0 and 1; the third
     is a 5-pixel line, so fitter 2 is empty again while fitters 0 and 1 still hold two
-    each and fitter 3 one. Two 3-pixel fits that close together a few rows later then
-    both go to fitter 2, the second during the first's start division."""
+    each and fitter 3 one. Two 3-pixel fits that close together 5 to 10 rows later
+    both go to fitter 2 in the bands where they come in that window, the second during
+    the first's start division."""
     plan = FramePlan(idle=0)
     line = {(0, dy): 700 + 60 * dy for dy in range(5)}
     y = 2

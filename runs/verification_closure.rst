@@ -158,3 +158,80 @@ Not run
 
 Gate-level runs from random starts (sign-off's ``gatesim``) were not part of
 this work. No survivor got a new case or a sharper check in this run.
+
+Survivors at the top: case reach
+--------------------------------
+
+Five survivors of the top's draw were left without a test: 0, 30, 91, 97 and
+108. We worked out from the RTL and the labeler note which traffic at the ports
+makes each one differ, and added case ``reach`` (three frames, exact) to the
+limits run after case ``patched``. The RTL was not changed.
+
+* Mutant 0 (``start_state`` bit 0 stuck at 0 at the pop, fitter 2) lets a
+  cluster overwrite the slot of one still in its start division. Dispatch takes
+  the fewest queued clusters and then the lowest index, so two clusters in a
+  row reach fitter 2 only while fitters 0 and 1 each hold at least two more
+  than it and fitter 3 at least one more. Frame 2 of ``reach`` sets that up in twelve bands with six
+  fits that close together, the third of them a 5-pixel line for fitter 2, and
+  two 3-pixel fits 5 to 10 rows later.
+* Mutant 97 (``state != CLOSING`` stuck at 1 at a cut) is drawn for label 184
+  and mutant 91 (``label_root`` stuck at 1) for label 201. We traced both from
+  the comparison constants in the draw's mutated netlist. Frame 1 of ``reach``
+  takes rows 0 to 2 of the label tile, whose singles in row 2 take labels 127
+  to 190, and is cut two pairs into row 4 while they are closing.
+* Mutant 108 (write enable of equivalence entry 30) needs label 30 absorbed
+  after a row buffer entry was written with it, and that entry looked up in
+  the next row. Frame 0 of ``reach`` does this with 30 stripes that hold labels
+  0 to 29.
+
+Each mutation was applied by hand to a scratch copy of the RTL outside the
+repository, behind a plusarg of its own, with print-only probes behind
+``+probe``. The copy was built with the committed bench (and a scratch-only test
+that runs one case) in Verilator, as sign-off builds it, and ``test=limits`` was
+run from the project's root:
+
+.. code-block:: text
+
+   prlimit --stack=1000000000 obj_dev/bench +verilator+seed+1 +test=limits +period_ns=8 +mut0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - plusarg
+     - first failure printed
+   * - none
+     - ``BENCH PASS`` (4,375.7 us simulated)
+   * - ``+mut0``
+     - ``BENCH FAIL limits: frame 2: event 02c4103c0001c903 is not among the
+       expected (at 4147972000)``, then the run stops at its watchdog with
+       ``only 2 of 3 end markers arrived``
+   * - ``+mut97``
+     - ``BENCH FAIL limits: marker of frame 1 counts 64 clusters, expected 65
+       (at 4107100000)``
+   * - ``+mut108``
+     - ``BENCH FAIL limits: frame 0: event 800004465b15ae6b is not among the
+       expected (at 4096540000)``
+
+Every earlier segment of the run passed with each mutation, so the failures
+come from case ``reach`` alone. With ``+mut30`` and ``+mut91`` the bench ran
+case ``reach`` alone and passed.
+
+The probes confirmed what each frame is for. In frame 0 the lookup of label 30
+in row 5 returns its root 33. At the cut of frame 1 labels 127 to 190 are
+closing. In frame 2 a cluster waits at fitter 2 during a start division in four
+of the twelve bands. A probe that printed every read answered from history
+entry 2 or older with an SRAM word that differs printed nothing in case
+``reach`` or in the tile frames tried.
+
+Mutant 30 is taken as equivalent at the ports and mutant 91 as not reached,
+each with its reason in the verification note (section Mutants). For 91 we
+also ran the tile cut in each of rows 13 to 28 and in row 31. At most 65 labels
+were closing at a cut, because the tile's rows join into one cluster, and
+labels in use peaked at 190, in row 2.
+
+The bench on the real RTL passes: ``signoff run signoff/clf_top.toml --only
+design,bench -j 4`` gave ``PASS bench 8 of 8 items passed``. Its four runs took
+220 s of CPU at a load of about 8 (limits 103.1 s, basic 72.8 s, workload
+35.7 s, overrun 8.0 s). The limits run ends at 4,375.7 us of simulated time,
+against 4,089.8 us before.
