@@ -180,7 +180,7 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
        with its table words written to all four fitters, and the default
        words are written back and read back after it.
      - R1, R6, R11, R12, S1, S3, S4, CE1, CE5, CE6, CE8 to CE12,
-       resynchronization on ``pix_sof``, mutants 0, 97 and 108 of the top's
+       resynchronization on ``pix_sof``, mutants 0, 97 and 109 of the top's
        draw (case ``reach``)
      - pass
      - 16.6 s before case ``reach``
@@ -376,7 +376,7 @@ the stand-in are part of the project.
    * - copy of the RTL with mutant 97 (label 184 freed at a cut while
        closing)
      - ``marker of frame 1 counts 64 clusters, expected 65`` (case ``reach``)
-   * - copy of the RTL with mutant 108 (entry 30 of the equivalence table not
+   * - copy of the RTL with mutant 109 (entry 30 of the equivalence table not
        rewritten when label 30 is absorbed)
      - ``frame 0: event 800004465b15ae6b is not among the expected`` (case
        ``reach``)
@@ -396,10 +396,14 @@ Mutants
 
 The mutant and coverage checks were run with every run of the bench, through
 ``signoff run signoff/clf_top.toml --only design,bench,coverage,mutants -j 4``
-(run record ``verification_closure``, mutant check 1,927 s). It caught 28 of
-the 30 mutants drawn over all modules (26 needed; two more were proved
-equivalent and replaced) and 14 of the 20 control mutants (14 needed). The
-survivors and what stands against each:
+(run record ``verification_closure``, section Survivors at the top: case
+reach, mutant check 2,128 s). It caught 29 of the 30 mutants drawn over all
+modules (26 needed; two more were proved equivalent and replaced) and 17 of the
+20 control mutants (14 needed). The run before caught 28 and 14. Case
+``reach`` added 0, 97 and 109, and one control survivor of that run, the
+refill of ``next_label`` in every cycle, is no longer drawn. In its place the
+draw holds ``flit_empty`` stuck at 0 in the link receiver of fitter 1, which
+the workload run catches. The survivors and what stands against each:
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +452,12 @@ survivors and what stands against each:
        pairs into row 4, while all of them are closing (probe on the scratch
        copy). With the mutation, ``test=limits`` fails with
        ``marker of frame 1 counts 64 clusters, expected 65``. Caught.
-   * - 99, ``labeler_labels``: ``free_vector[48]`` stuck at 0; 109: the
-       refill of ``next_label`` in every cycle
+   * - 99, ``labeler_labels``: ``free_vector[48]`` stuck at 0
      - Equivalent at the top's ports by the count in the labeler note
        (section Running out of labels): no image runs the labeler out of
        labels there. No proof was run.
-   * - 108, ``labeler_loop``: the write enable of equivalence entry 30
-       inverted (``merge1_from == 30``)
+   * - 109 (108 in the run before), ``labeler_loop``: the write enable of
+       equivalence entry 30 inverted (``merge1_from == 30``)
      - Entry 30 is then rewritten at every merge but its own. In frame 0 of
        case ``reach``, 30 stripes hold labels 0 to 29, and a run of row 4
        absorbs label 30 after the leg of label 30 at x = 70 was written to the
@@ -636,10 +639,10 @@ that the bench does not hit.
 Open items
 ----------
 
-* Survivors 0, 30, 91, 97 and 108 of the top's draw (see Mutants) have no
-  better test yet, and the partition's survivors are listed under Fitter
-  partition. The top's control mutants meet the bar of 14 exactly, with no
-  margin.
+* Survivor 30 of the top's draw is taken as equivalent at the ports by
+  argument, and survivor 91 is not reached by any image found (see Mutants).
+  Neither has a proof. The partition's survivors are listed under Fitter
+  partition.
 * No case runs the labeler out of labels, and none can at the top's ports:
   the count in the labeler note (section Running out of labels) bounds the
   labels in use under the interface's rule, and the close reader's extra delay

@@ -235,3 +235,46 @@ design,bench -j 4`` gave ``PASS bench 8 of 8 items passed``. Its four runs took
 220 s of CPU at a load of about 8 (limits 103.1 s, basic 72.8 s, workload
 35.7 s, overrun 8.0 s). The limits run ends at 4,375.7 us of simulated time,
 against 4,089.8 us before.
+
+The mutant group was then run at the top:
+
+.. code-block:: text
+
+   signoff run signoff/clf_top.toml --only design,bench,coverage,mutants -j 4 --out /var/cache/clf/mut_top_full
+   PASS  coverage     3 of 3 items passed, 354 s
+   PASS  bench        8 of 8 items passed, 384 s
+           note: the runs took 187 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 2128 s
+           note: survivor 30 (all): rtl/clock_gate.sv:9: ... g_history[3].u_gate.u_cell
+           note: survivor 91 (control): rtl/labeler_labels.sv:137: ...
+           note: survivor 94 (control): rtl/labeler_labels.sv:70: ...
+           note: survivor 99 (control): rtl/labeler_labels.sv:54: ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clf_top
+     - lines, branches
+     - mutants, all
+     - mutants, control
+   * - before (a7dc788)
+     - 98.99 %, 97.46 %
+     - 28 of 30
+     - 14 of 20
+   * - with case ``reach``
+     - 98.99 %, 97.46 %
+     - 29 of 30
+     - 17 of 20
+
+Sign-off's own mutants failed with the same first lines as the scratch copy:
+0 and 97 in ``test=limits`` (``frame 2: event 02c4103c0001c903 is not among
+the expected`` and ``marker of frame 1 counts 64 clusters, expected 65``). The
+write enable of equivalence entry 30 is numbered 109 in this run and fails
+``test=limits`` with ``frame 0: event 800004465b15ae6b is not among the
+expected``, also as on the copy. Mutants 30 and 91 pass every run. Two of the three new
+control catches come from case ``reach``. The third comes from the draw
+itself: the refill of ``next_label`` in every cycle, a survivor of the run
+before, is no longer among the 20 control mutants, and ``flit_empty`` stuck at
+0 in the link receiver of fitter 1 (104, caught by ``test=workload``) is. The
+RTL is the same in both runs. We did not find out why the draw moved.
