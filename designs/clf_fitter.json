@@ -64,7 +64,8 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=limits"
+      "+test=limits",
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",

@@ -199,10 +199,9 @@ measured on a quiet machine. In ``signoff run signoff/clf_top.toml --only
 design,bench`` at a load of about 8 on 15 cores they took 220 s in all (run
 record ``verification_closure``, section Survivors at the top: case reach).
 
-The partition configuration runs ``workload``, ``basic`` and ``limits``, the
-runs that exercise the fitters, and ``test=overrun`` as an extra bench run
-(``[[extra_bench]]`` in its sign-off configuration), so that both levels run
-every run of the bench. No cluster of case ``overrun`` reaches a fitter.
+The partition configuration runs the same four runs, all from its design
+description, so a release run counts ``test=overrun`` at both levels. No
+cluster of case ``overrun`` reaches a fitter.
 
 Review cases
 ~~~~~~~~~~~~

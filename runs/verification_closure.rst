@@ -278,3 +278,29 @@ itself: the refill of ``next_label`` in every cycle, a survivor of the run
 before, is no longer among the 20 control mutants, and ``flit_empty`` stuck at
 0 in the link receiver of fitter 1 (104, caught by ``test=workload``) is. The
 RTL is the same in both runs. We did not find out why the draw moved.
+
+Overrun at the partition
+------------------------
+
+``test=overrun`` ran at the partition as ``[[extra_bench]]``, which sign-off
+counts for coverage and mutants but not at a release. The sign-off help on the
+bench and on hardened blocks sets no rule that keeps it out of the partition's
+own list of runs. It is now the fourth entry of the bench's plusargs in the
+partition's design description, and the ``[[extra_bench]]`` entry is gone.
+
+.. code-block:: text
+
+   signoff run signoff/clf_fitter.toml --only design,bench -j 4 --out /var/cache/clf/mut_fitter
+   PASS  bench        7 of 7 items passed, 201 s
+           note: the runs took 170 s in all; over 40 s makes gatesim and mutants slow
+           note: tested through a level above, as clf_tb.dut.u_fitter0, clf_tb.dut.u_fitter1, clf_tb.dut.u_fitter2, clf_tb.dut.u_fitter3
+
+The four runs passed, overrun in 6.5 s of CPU. The partition's coverage and
+mutant groups were not run again with this change, nor with case ``reach``.
+
+Not run in this part
+--------------------
+
+Gate-level runs (``gatesim``) and the partition's coverage and mutant groups
+were not run. The runs' CPU times were taken at loads of 8 to 13 and were not
+measured on a quiet machine.

@@ -38,36 +38,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# BENCH
-# The partition runs every run of the top's bench. The overrun case holds
-# pairs and singles only, so no cluster of it reaches a fitter.
-[[extra_bench]]
-top = "clf_tb"
-files = [
-  "rtl/apb_bridge.sv",
-  "rtl/apb_bridge_core.sv",
-  "rtl/apb_bridge_pclk.sv",
-  "rtl/classifier.sv",
-  "rtl/classifier_pair.sv",
-  "rtl/classifier_window.sv",
-  "rtl/clf_top.sv",
-  "rtl/clock_gate.sv",
-  "rtl/csr.sv",
-  "rtl/labeler.sv",
-  "rtl/labeler_close.sv",
-  "rtl/labeler_labels.sv",
-  "rtl/labeler_loop.sv",
-  "rtl/labeler_record.sv",
-  "rtl/link_stage.sv",
-  "rtl/merger.sv",
-  "rtl/merger_skid.sv",
-  "rtl/sram_2p_256x32.sv",
-  "rtl/stripe_buffer.sv",
-  "rtl/sync_2ff.sv",
-  "tb/clf_tb.sv",
-]
-plusargs = ["+test=overrun"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
