@@ -482,8 +482,8 @@ pairs in a row with two reads each, which the labeler never has (labeler
 note, section Record unit), since the oldest unwritten entry takes port A in
 any other cycle. The record that the mutant drops from entry 5 was written at
 least two flushes before, so the SRAM word gives the same result. A probe on
-the scratch copy, which printed every read answered from entry 2 or older
-with an SRAM word that differs, printed nothing in case ``reach``.
+the scratch copy counted the reads whose forwarded record differs from the
+SRAM word. In all four runs it counted 258, every one from entry 0.
 
 For mutant 91 the count in the labeler note allows up to 256 - k labels
 under the interface's rule, which does not rule out 199. The heaviest pattern

@@ -171,15 +171,16 @@ limits run after case ``patched``. The RTL was not changed.
   cluster overwrite the slot of one still in its start division. Dispatch takes
   the fewest queued clusters and then the lowest index, so two clusters in a
   row reach fitter 2 only while fitters 0 and 1 each hold at least two more
-  than it and fitter 3 at least one more. Frame 2 of ``reach`` sets that up in twelve bands with six
-  fits that close together, the third of them a 5-pixel line for fitter 2, and
-  two 3-pixel fits 5 to 10 rows later.
+  than it and fitter 3 at least one more. Frame 2 of ``reach`` sets that up in
+  twelve bands with six fits that close together, the third of them a 5-pixel
+  line for fitter 2, and two 3-pixel fits 5 to 10 rows later.
 * Mutant 97 (``state != CLOSING`` stuck at 1 at a cut) is drawn for label 184
   and mutant 91 (``label_root`` stuck at 1) for label 201. We traced both from
   the comparison constants in the draw's mutated netlist. Frame 1 of ``reach``
   takes rows 0 to 2 of the label tile, whose singles in row 2 take labels 127
   to 190, and is cut two pairs into row 4 while they are closing.
-* Mutant 108 (write enable of equivalence entry 30) needs label 30 absorbed
+* Mutant 108 (write enable of equivalence entry 30, numbered 109 in the
+  mutant run below) needs label 30 absorbed
   after a row buffer entry was written with it, and that entry looked up in
   the next row. Frame 0 of ``reach`` does this with 30 stripes that hold labels
   0 to 29.
@@ -220,9 +221,10 @@ case ``reach`` alone and passed.
 The probes confirmed what each frame is for. In frame 0 the lookup of label 30
 in row 5 returns its root 33. At the cut of frame 1 labels 127 to 190 are
 closing. In frame 2 a cluster waits at fitter 2 during a start division in four
-of the twelve bands. A probe that printed every read answered from history
-entry 2 or older with an SRAM word that differs printed nothing in case
-``reach`` or in the tile frames tried.
+of the twelve bands. A second probe counted, by history entry, the reads
+whose forwarded record differs from the SRAM word. Over all four runs
+(workload, basic, limits and overrun) it counted 258, all in the limits run
+and all from entry 0, and none from entries 1 to 5.
 
 Mutant 30 is taken as equivalent at the ports and mutant 91 as not reached,
 each with its reason in the verification note (section Mutants). For 91 we
@@ -272,8 +274,8 @@ Sign-off's own mutants failed with the same first lines as the scratch copy:
 the expected`` and ``marker of frame 1 counts 64 clusters, expected 65``). The
 write enable of equivalence entry 30 is numbered 109 in this run and fails
 ``test=limits`` with ``frame 0: event 800004465b15ae6b is not among the
-expected``, also as on the copy. Mutants 30 and 91 pass every run. Two of the three new
-control catches come from case ``reach``. The third comes from the draw
+expected``, the same line as on the copy. Mutants 30 and 91 pass every run.
+Two of the three new control catches come from case ``reach``. The third comes from the draw
 itself: the refill of ``next_label`` in every cycle, a survivor of the run
 before, is no longer among the 20 control mutants, and ``flit_empty`` stuck at
 0 in the link receiver of fitter 1 (104, caught by ``test=workload``) is. The
