@@ -12,16 +12,18 @@ the chip takes (GDS, abstract, timing models, netlists, parasitics and
 constraints) are described in the note *Hand-off views of both levels*.
 
 Figures marked *release* come from the run record *Full sign-off of both
-levels at release 1.0*. Figures marked *build* were read from the named file
-in ``build/`` of that run's clean clone, the release build of commit c654710.
+levels at release 1.1*. Figures marked *build* were read from the named file
+in ``build/`` of that run's clean clone, the release build of commit 7288312.
 
-The outline, the notch, the pin spans and the supply grid are set by the
-floorplan and did not change between the acfe007 build and the release build.
-Region T did change (the stripe-buffer SRAM pairs now stand 20.9 um apart with
-a hard blockage between them), the pixel input registers are fenced into the
-band at the head of the ``u_fitter0``/``u_fitter1`` channel, and the trunk ECO
-runs after routing. Pin positions within their spans follow placement, so
-they moved (see *Signal pins*).
+Release 1.1 keeps the floorplan and the placement of release 1.0. The outline,
+the notch, the pin spans, the pin positions, the supply grid and the SRAM
+positions are the same in both release builds (build,
+``build/clf_top/plan.json`` and ``build/clf_top/final.def`` of each). The
+top's clock tree was built again from that placement. Registers that a leaf
+reached only round a stripe-buffer SRAM now have a buffer of their own, the
+trunk cells stand clear of the supply via columns, and the trunk nets are
+routed first. The partition's layout is unchanged (the same final DEF), so its
+figures are those of release 1.0, read again from the release 1.1 build.
 
 Outline and notch
 -----------------
@@ -104,9 +106,10 @@ within its span follows the placement. In the release build the event group
 moved from x = 2,202.24 at the floorplan to 1,666.08 in the routed layout, and
 the host group from y = 1,406.16 to 1,491.42 (build,
 ``build/clf_top/floorplan.def`` and ``build/clf_top/final.def``). In the
-acfe007 build these groups started at x = 1,702.56 and y = 1,507.38, so they
-have moved by 36.48 um and 15.96 um since then. The pixel group did not move.
-Positions must therefore be taken from the routed DEF of the build that the
+acfe007 build these groups started at x = 1,702.56 and y = 1,507.38, 36.48 um
+and 15.96 um away. The pixel group did not move. Release 1.1 was rebuilt from
+the placement of release 1.0, so its pins stand where they stood in release
+1.0. Positions must still be taken from the routed DEF of the build that the
 chip uses.
 
 .. list-table::
@@ -218,10 +221,10 @@ order along each edge:
      - out
      - 1,613.22 to 1,659.42
 
-Every signal input drives a single buffer, delay buffer or inverter, 48 of
-them with an antenna diode beside it, and every output is driven by a single
-cell. ``apb_paddr[1:0]`` have no load, because the byte address bits are not
-decoded (build, ``build/clf_top/final.def``).
+Every signal input drives a single buffer, delay buffer or inverter, 46 of
+them with an antenna diode beside it (48 in release 1.0), and every output is
+driven by a single cell. ``apb_paddr[1:0]`` have no load, because the byte
+address bits are not decoded (build, ``build/clf_top/final.def``).
 
 Power
 -----
@@ -258,7 +261,7 @@ the 29 upper ones end at the notch.
        15.12 um, Metal1 rails (physical design note, *Power grid*)
      -
    * - power in the workload
-     - 198.3 mW, about 165 mA at 1.2 V
+     - 198.4 mW, about 165 mA at 1.2 V
      - build, ``build/signoff_full/clf_top/report.json``, check ``power``
 
 The specification allows 2% static drop on each rail and splits it 1.0% to the
@@ -276,15 +279,15 @@ its own pins.
      - both levels
      - left for the chip
    * - ``VDD``
-     - 0.0371%, 0.445 mV
+     - 0.0490%, 0.588 mV
      - 0.0412%, 0.494 mV
-     - 0.0783%, 0.939 mV
-     - 1.922%, 23.06 mV
+     - 0.0902%, 1.082 mV
+     - 1.910%, 22.92 mV
    * - ``VSS``
-     - 0.0471%, 0.565 mV
+     - 0.0462%, 0.554 mV
      - 0.0393%, 0.472 mV
-     - 0.0864%, 1.037 mV
-     - 1.914%, 22.96 mV
+     - 0.0855%, 1.026 mV
+     - 1.915%, 22.97 mV
 
 The per-rail figures are build figures, from
 ``build/signoff_full/clf_top/report.json`` and
@@ -336,40 +339,40 @@ below run from the pin to the sinks, with the derates off.
      - source
    * - ``clk``, slow
      - 40,618
-     - 3.203
-     - 0.580
+     - 3.301
+     - 0.631
      - build, ``build/checks/flat/flat_slow.txt``
    * - ``clk``, typical
      - 40,618
-     - 2.041
-     - 0.421
+     - 2.107
+     - 0.460
      - build, ``build/checks/flat/flat_typ.txt``
    * - ``clk``, fast
      - 40,618
-     - 1.354
-     - 0.310
+     - 1.425
+     - 0.353
      - build, ``build/checks/flat/flat_fast.txt``
    * - ``pclk``, slow
      - 92
-     - 0.364
-     - 0.006
+     - 0.369
+     - 0.005
      - build, ``build/checks/flat/flat_slow.txt``
    * - ``pclk``, typical
      - 92
-     - 0.231
+     - 0.235
      - 0.005
      - build, ``build/checks/flat/flat_typ.txt``
    * - ``pclk``, fast
      - 92
-     - 0.156
+     - 0.158
      - 0.005
      - build, ``build/checks/flat/flat_fast.txt``
 
 The port budgets count from the mean clock arrival at the registers that serve
 the ports, not from the pin. Sign-off gives that mean per corner (build,
 ``build/signoff_full/clf_top/report.json``, check ``clocks``). The port
-registers lie within 0.29 ns of it on ``clk`` and 0.01 ns on ``pclk`` at every
-corner.
+registers lie within 0.34 ns of it on ``clk`` (0.335 ns at the slow corner)
+and 0.01 ns on ``pclk`` at every corner.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -379,13 +382,13 @@ corner.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.707
-     - 1.669
-     - 1.108
+     - 2.749
+     - 1.699
+     - 1.130
    * - ``pclk``
-     - 0.355
-     - 0.223
-     - 0.151
+     - 0.359
+     - 0.225
+     - 0.152
 
 Port budgets
 ------------
@@ -540,26 +543,30 @@ not in the scan chains, so the chip has no test access to the memories through
 Limits and open items
 ---------------------
 
-- The design is not signed off as a whole. The release run ended with 7 of its
-  9 steps passed (release). The partition passes the sign-off command. The
-  top fails it on two checks (build,
-  ``build/signoff_full/signoff-clf_top.log``): the clock slew at the typical
-  corner is 173.75 ps against 150 ps at 3 of 16,274 register clock pins, in
-  the classifier window, and the layout's cell area (1.7151e+06 um2) differs
-  from the recorded figure (1.6799e+06 um2) by more than the check allows.
-- The project's trunk check fails at the top, where 24 runs of the clock trunk
-  (148.2 um) lie on Metal2 and Metal3 (build, ``build/checks/trunk.txt``). The
-  trunk ECO would have left 309.2 um of trunk below Metal4 against the
-  144.0 um that it found, so the routed layout was kept without it (build,
-  ``build/clf_top/trunk_eco.log``). The partition's trunk passes.
+- Both levels give SIGNOFF PASS, ``clf_fitter`` on 30 checks and ``clf_top``
+  on 31, and the release run ended with all 9 of its steps passed in 7,299 s
+  (release). The top's worst clock-pin slew at the typical corner is 117.33 ps
+  against 150 ps, with no register clock pin over (build,
+  ``build/signoff_full/clf_top/report.json``, check ``clocks``).
+- The project's trunk check passes at both levels. The top's 159 trunk nets
+  have no run below Metal4 and keep at least 0.420 um to other nets (build,
+  ``build/checks/trunk.txt``), and the trunk ECO found nothing to move (build,
+  ``build/clf_top/trunk_eco.log``).
 - Flat timing at all three corners, the current density, the outline, the
   scan shift simulation and the four-state reset simulation pass (build, the
-  step logs in ``build/signoff_full/``).
-- The kit's extra DRC rules are not part of sign-off at this size. They were
-  run outside sign-off on the release GDS of both levels, and their result is
-  in the run record *Extra DRC rules on the release GDS*. Density was not
-  checked at either level (build, both levels' ``report.json``, check ``drc``),
-  and the layout holds no metal fill (build, ``build/clf_top/final.gds``).
+  step logs in ``build/signoff_full/``). The flat worst setup slack at the slow
+  corner is +0.085 ns in func and +1.431 ns in shift
+  (build, ``build/signoff_full/flat-timing.log``).
+- The kit's extra DRC rules are not part of sign-off at this size and are
+  still open. They run outside sign-off, on the top's release 1.1 GDS since
+  06:23 UTC and on the partition's release 1.0 GDS (the same final DEF as
+  release 1.1) since 05:15 UTC, and neither run had a result when these notes
+  were written. The run record *Extra DRC rules on the release GDS* follows
+  these runs. Density was not checked at either level (build, both levels'
+  ``report.json``, check ``drc``), and the layout holds no metal fill (build,
+  ``build/clf_top/final.gds``).
+- The pending list of sign-off misses is empty from commit 7288312 on, so no
+  miss of either level is carried into this release.
 - Pin offsets within their spans are set by each build (see *Signal pins*).
 - The abstract and the timing models were read back by the tools that will use
   them, but the abstract has not been placed in a chip floorplan and the
@@ -572,5 +579,5 @@ Limits and open items
   not been simulated.
 - Global routing of the top ends without overflow (build,
   ``build/clf_top/route.log``). Its tightest area, at (2,347.2, 2,491.2) um
-  beside the stripe-buffer SRAM stack, is at 132% of what detailed routing can
-  fill.
+  beside the stripe-buffer SRAM stack, is at 139% of what detailed routing can
+  fill (132% in release 1.0), and detailed routing ends with no violation.
