@@ -158,3 +158,151 @@ Not run
 
 Gate-level runs from random starts (sign-off's ``gatesim``) were not part of
 this work. No survivor got a new case or a sharper check in this run.
+
+Survivors at the top: case reach
+--------------------------------
+
+Five survivors of the top's draw were left without a test: 0, 30, 91, 97 and
+108. We worked out from the RTL and the labeler note which traffic at the ports
+makes each one differ, and added case ``reach`` (three frames, exact) to the
+limits run after case ``patched``. The RTL was not changed.
+
+* Mutant 0 (``start_state`` bit 0 stuck at 0 at the pop, fitter 2) lets a
+  cluster overwrite the slot of one still in its start division. Dispatch takes
+  the fewest queued clusters and then the lowest index, so two clusters in a
+  row reach fitter 2 only while fitters 0 and 1 each hold at least two more
+  than it and fitter 3 at least one more. Frame 2 of ``reach`` sets that up in
+  twelve bands with six fits that close together, the third of them a 5-pixel
+  line for fitter 2, and two 3-pixel fits 5 to 10 rows later.
+* Mutant 97 (``state != CLOSING`` stuck at 1 at a cut) is drawn for label 184
+  and mutant 91 (``label_root`` stuck at 1) for label 201. We traced both from
+  the comparison constants in the draw's mutated netlist. Frame 1 of ``reach``
+  takes rows 0 to 2 of the label tile, whose singles in row 2 take labels 127
+  to 190, and is cut two pairs into row 4 while they are closing.
+* Mutant 108 (write enable of equivalence entry 30, numbered 109 in the
+  mutant run below) needs label 30 absorbed
+  after a row buffer entry was written with it, and that entry looked up in
+  the next row. Frame 0 of ``reach`` does this with 30 stripes that hold labels
+  0 to 29.
+
+Each mutation was applied by hand to a scratch copy of the RTL outside the
+repository, behind a plusarg of its own, with print-only probes behind
+``+probe``. The copy was built with the committed bench (and a scratch-only test
+that runs one case) in Verilator, as sign-off builds it, and ``test=limits`` was
+run from the project's root:
+
+.. code-block:: text
+
+   prlimit --stack=1000000000 obj_dev/bench +verilator+seed+1 +test=limits +period_ns=8 +mut0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - plusarg
+     - first failure printed
+   * - none
+     - ``BENCH PASS`` (4,375.7 us simulated)
+   * - ``+mut0``
+     - ``BENCH FAIL limits: frame 2: event 02c4103c0001c903 is not among the
+       expected (at 4147972000)``, then the run stops at its watchdog with
+       ``only 2 of 3 end markers arrived``
+   * - ``+mut97``
+     - ``BENCH FAIL limits: marker of frame 1 counts 64 clusters, expected 65
+       (at 4107100000)``
+   * - ``+mut108``
+     - ``BENCH FAIL limits: frame 0: event 800004465b15ae6b is not among the
+       expected (at 4096540000)``
+
+Every earlier segment of the run passed with each mutation, so the failures
+come from case ``reach`` alone. With ``+mut30`` and ``+mut91`` the bench ran
+case ``reach`` alone and passed.
+
+The probes confirmed what each frame is for. In frame 0 the lookup of label 30
+in row 5 returns its root 33. At the cut of frame 1 labels 127 to 190 are
+closing. In frame 2 a cluster waits at fitter 2 during a start division in four
+of the twelve bands. A second probe counted, by history entry, the reads
+whose forwarded record differs from the SRAM word. Over all four runs
+(workload, basic, limits and overrun) it counted 258, all in the limits run
+and all from entry 0, and none from entries 1 to 5.
+
+Mutant 30 is taken as equivalent at the ports and mutant 91 as not reached,
+each with its reason in the verification note (section Mutants). For 91 we
+also ran the tile cut in each of rows 13 to 28 and in row 31. At most 65 labels
+were closing at a cut, because the tile's rows join into one cluster, and
+labels in use peaked at 190, in row 2.
+
+The bench on the real RTL passes: ``signoff run signoff/clf_top.toml --only
+design,bench -j 4`` gave ``PASS bench 8 of 8 items passed``. Its four runs took
+220 s of CPU at a load of about 8 (limits 103.1 s, basic 72.8 s, workload
+35.7 s, overrun 8.0 s). The limits run ends at 4,375.7 us of simulated time,
+against 4,089.8 us before.
+
+The mutant group was then run at the top:
+
+.. code-block:: text
+
+   signoff run signoff/clf_top.toml --only design,bench,coverage,mutants -j 4 --out /var/cache/clf/mut_top_full
+   PASS  coverage     3 of 3 items passed, 354 s
+   PASS  bench        8 of 8 items passed, 384 s
+           note: the runs took 187 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 2128 s
+           note: survivor 30 (all): rtl/clock_gate.sv:9: ... g_history[3].u_gate.u_cell
+           note: survivor 91 (control): rtl/labeler_labels.sv:137: ...
+           note: survivor 94 (control): rtl/labeler_labels.sv:70: ...
+           note: survivor 99 (control): rtl/labeler_labels.sv:54: ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clf_top
+     - lines, branches
+     - mutants, all
+     - mutants, control
+   * - before (a7dc788)
+     - 98.99 %, 97.46 %
+     - 28 of 30
+     - 14 of 20
+   * - with case ``reach``
+     - 98.99 %, 97.46 %
+     - 29 of 30
+     - 17 of 20
+
+Sign-off's own mutants failed with the same first lines as the scratch copy:
+0 and 97 in ``test=limits`` (``frame 2: event 02c4103c0001c903 is not among
+the expected`` and ``marker of frame 1 counts 64 clusters, expected 65``). The
+write enable of equivalence entry 30 is numbered 109 in this run and fails
+``test=limits`` with ``frame 0: event 800004465b15ae6b is not among the
+expected``, the same line as on the copy. Mutants 30 and 91 pass every run.
+Two of the three new control catches come from case ``reach``. The third comes from the draw
+itself: the refill of ``next_label`` in every cycle, a survivor of the run
+before, is no longer among the 20 control mutants, and ``flit_empty`` stuck at
+0 in the link receiver of fitter 1 (104, caught by ``test=workload``) is. The
+RTL is the same in both runs. We did not find out why the draw moved.
+
+Overrun at the partition
+------------------------
+
+``test=overrun`` ran at the partition as ``[[extra_bench]]``, which sign-off
+counts for coverage and mutants but not at a release. The sign-off help on the
+bench and on hardened blocks sets no rule that keeps it out of the partition's
+own list of runs. It is now the fourth entry of the bench's plusargs in the
+partition's design description, and the ``[[extra_bench]]`` entry is gone.
+
+.. code-block:: text
+
+   signoff run signoff/clf_fitter.toml --only design,bench -j 4 --out /var/cache/clf/mut_fitter
+   PASS  bench        7 of 7 items passed, 201 s
+           note: the runs took 170 s in all; over 40 s makes gatesim and mutants slow
+           note: tested through a level above, as clf_tb.dut.u_fitter0, clf_tb.dut.u_fitter1, clf_tb.dut.u_fitter2, clf_tb.dut.u_fitter3
+
+The four runs passed, overrun in 6.5 s of CPU. The partition's coverage and
+mutant groups were not run again with this change, nor with case ``reach``.
+
+Not run in this part
+--------------------
+
+Gate-level runs (``gatesim``) and the partition's coverage and mutant groups
+were not run. The runs' CPU times were taken at loads of 8 to 13 and were not
+measured on a quiet machine.
