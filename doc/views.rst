@@ -10,11 +10,14 @@ committed. The rules are in ``handoff.mk``, the tool scripts in
 ``flow/handoff_*.tcl``, and the file handling in ``scripts/handoff_*.py`` and
 ``scripts/lef_outline.py``.
 
-Figures in this note come from ``make handoff`` and ``make
-test-handoff-check`` with the scripts of commit b0b0450, run on the build of
-commit acfe007 in the working folder, which the run record *Full sign-off of
-both levels at commit acfe007* names beside its clean clone. No flow stage ran
-again, since the content stamps of both levels matched.
+Figures in this note come from ``make handoff`` on the release build of
+commit 7288312, the clean clone of the run record *Full sign-off of both levels
+at release 1.1*, after that run's ``make signoff``. It ended with exit 0 after
+149 s, and its files are in ``build/handoff/`` of that build (build,
+``readback.txt``, ``manifest.tsv`` and the trunk and current reports). The
+views themselves were written by the sign-off run's ``make views`` and no flow
+stage ran again. The partition's views come from the same final DEF as in
+release 1.0.
 
 Building
 --------
@@ -85,8 +88,9 @@ Each level has the files below, named with its own name in place of LEVEL.
      - each file with its level, view, corner or mode, the make target that
        made it, its size and sha256
 
-The folder holds 1.2 GB, most of it in the SPEF (92 MB a corner for the
-partition, 154 MB for the top) and the GDS (76 MB and 197 MB).
+The folder holds 1.25 GB, most of it in the SPEF (92 MB a corner for the
+partition, 157 MB for the top), the GDS (76 MB and 199 MB) and the grid
+current tables (56 MB and 100 MB).
 
 Corners
 -------
@@ -206,15 +210,16 @@ the head of the model.
 
 The derates go into the check tables only. We wrote the partition's slow model
 a second time in the same session after ``unset_timing_derate``, once, by
-hand. Of its values, 2,083 lines of setup, hold, pulse-width and period tables
-changed (for example the hold requirement of ``lnk_valid`` at the smallest
-slews, 0.329 ns with the derates and 0.208 ns without), and no delay table
-changed. A design that instantiates the model applies its own derates to the
-cell's arcs, so the delays are not derated twice.
+hand, on the build of commit acfe007. Of its values, 2,083 lines of setup,
+hold, pulse-width and period tables changed (for example the hold requirement
+of ``lnk_valid`` at the smallest slews, 0.329 ns with the derates and 0.208 ns
+without), and no delay table changed. A design that instantiates the model
+applies its own derates to the cell's arcs, so the delays are not derated
+twice.
 
 The top's model times the partitions through their own models. For the top the
-router warns (LPN-0006) that exceptions with ``-through`` or ``-to`` are left
-out of the model. At the top these are the bounds on the clock-domain
+router warns that exceptions with ``-through`` or ``-to`` are left out of the
+model, at each corner. At the top these are the bounds on the clock-domain
 crossings and on the partitions' reset pins, all of them inside the block. In
 both levels ``scan_en`` and ``test_mode`` have no arcs, because the mode holds
 them by case analysis.
@@ -223,11 +228,11 @@ Netlists, parasitics and constraints
 ------------------------------------
 
 ``LEVEL.v`` is the flow's final netlist. The SPEF also names the antenna
-diodes, which only ``LEVEL_lvs.v`` holds (5 pins in the partition, 397 at the
+diodes, which only ``LEVEL_lvs.v`` holds (5 pins in the partition, 413 at the
 top, counting the top's diodes beside the partitions' inputs).
 
-The slow and fast SPEF are those of the flow's final report, byte for byte.
-The top's typical SPEF is new.
+The slow and fast SPEF are those of the flow's final report, byte for byte
+(compared with ``cmp`` on the release build). The top's typical SPEF is new.
 
 The SDC of each mode is written by the timer from ``constraints/LEVEL.sdc``,
 read with ``CLF_MODE`` set to the mode and the slow corner's role, on the
@@ -242,11 +247,11 @@ Reports
 
 The trunk report is the trunk check's table, one row for each trunk net with
 its rule's width and spacing on Metal4 and Metal5, its wire length on each
-layer, and its least spacing to another net. The partition's 187 trunk nets
-pass. The top's 166 nets have 26 runs, 233.5 um in all, on Metal2 and Metal3,
-an open item of *Physical design* (section Open items), and
-``clf_top_trunk.txt`` ends with ``TRUNK CHECK FAILED: 11 misses``. The top is
-handed over with them.
+layer, and its least spacing to another net. Both levels pass, and each
+``LEVEL_trunk.txt`` ends with ``TRUNK CHECK PASSED``. The partition's 187
+trunk nets and the top's 159 have no run below Metal4, and each level keeps
+0.420 um to its nearest other net (on Metal4 in the partition, on Metal5 to
+``VDD`` at the top).
 
 The grid current report takes the per-segment currents of the last full
 sign-off run of each level (``build/signoff_full/``). The current density
@@ -280,20 +285,20 @@ counts must equal those that the check printed.
      - 0.149 (Metal1)
    * - ``clf_top``
      - ``VDD``
-     - 458,376
-     - 46,804
-     - 26,211
-     - 0.208 (Metal1)
+     - 468,063
+     - 46,954
+     - 27,197
+     - 0.226 (Metal1)
    * - ``clf_top``
      - ``VSS``
-     - 462,527
-     - 45,487
-     - 14,591
-     - 0.214 (Metal1)
+     - 472,717
+     - 45,247
+     - 13,547
+     - 0.211 (Metal1)
 
 That sign-off run's report lists the handed-off DEF and GDS of each level.
-Its IR check, which gave the currents, passed at both levels. The top's run as
-a whole ended FAIL, on its electrical check.
+Its IR check, which gave the currents, passed at both levels, and both levels'
+runs ended with SIGNOFF PASS.
 
 Read-back checks
 ----------------
@@ -353,17 +358,20 @@ The timer's slack on the handed-off files, for the record (ns):
      - +2.325, +0.120
      - +3.837, +0.367
    * - ``clf_top``
-     - setup +0.063, hold +0.231
-     - +1.754, +0.160
-     - +2.282, +0.100
-     - +1.935, +0.231
+     - setup +0.085, hold +0.291
+     - +1.366, +0.174
+     - +1.974, +0.106
+     - +2.053, +0.291
 
 At the slow corner these equal the flow's final report. At the typical and
 fast corners they carry the slow corner's derates of the handed-off SDC. They
 are not sign-off figures, which the run record gives.
 
-``make test-handoff-check`` gave each check a bad input, and each failed with
-the expected line: the router's abstract with the notch obstructed, the
+``make test-handoff-check`` is not part of ``make handoff`` and was not run on
+the release build. It last ran with the scripts of commit b0b0450 on the build
+of commit acfe007, and the hand-off rules and scripts are the same at commit
+7288312. There it gave each check a bad input, and each failed with the
+expected line: the router's abstract with the notch obstructed, the
 abstract without its OVERLAP, a pin moved 5 um inside the edge, a Liberty pin
 renamed, a SPEF without one loaded net, an SDC line that matches nothing, the
 partition's GDS given as the top's, a GDS with Metal3 in the notch, a current
@@ -379,7 +387,9 @@ Not checked
   untested.
 - The GDS was not run through DRC or LVS again. It is the file that the
   sign-off run judged (the sha256 in its report), where DRC and LVS passed with
-  the partitions and SRAMs as black boxes at the top.
+  the partitions and SRAMs as black boxes at the top. The kit's extra DRC
+  rules had no result on either level's release GDS when this note was
+  written (note *Chip integration*, section Limits and open items).
 - The LVS netlist was not compared with a layout by an LVS tool.
 - The timing models were not compared with the flat timing of the netlists
   they stand for. The derates in the check tables were shown once by hand on
