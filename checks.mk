@@ -113,9 +113,10 @@ outline-check:
 
 # EXTRA DRC RULES
 # The kit's extra rules, which the sign-off command leaves out at this size,
-# run on each level's GDS on one core; they take hours, so a release runs them
-# once, in the background. Every marker fails the check.
+# run on each level's GDS on one core by default; they take hours, so a release
+# runs them once, in the background. Every marker fails the check.
 EXTRA_RULES := $(CHECKS)/extra_rules
+EXTRA_RULES_THREADS ?= 1
 EXTRA_RULES_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 EXTRA_RULES_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 extra_rules_gds = $(if $(filter clf_top,$(1)),$(TOP)/final.gds,$(FITTER)/views/clf_fitter.gds)
@@ -125,7 +126,7 @@ extra-rules: extra-rules-clf_fitter extra-rules-clf_top
 
 $(foreach level,clf_fitter clf_top,extra-rules-$(level)):
 	@mkdir -p $(EXTRA_RULES)
-	klayout -b -r $(EXTRA_RULES_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=1 -rd run_mode=deep \
+	klayout -b -r $(EXTRA_RULES_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=$(EXTRA_RULES_THREADS) -rd run_mode=deep \
 		-rd drc_json_default=$(EXTRA_RULES_DECKS)/rule_decks/sg13g2_tech_default.json -rd drc_json=$(EXTRA_RULES_TECH) \
 		-rd topcell=$(subst extra-rules-,,$@) -rd input=$(abspath $(call extra_rules_gds,$(subst extra-rules-,,$@))) \
 		-rd report=$(EXTRA_RULES)/$(subst extra-rules-,,$@).lyrdb -rd log=$(EXTRA_RULES)/$(subst extra-rules-,,$@).log \

@@ -22,3 +22,19 @@ README says so. The marker count (``scripts/drc_markers.py``) was seen to
 fail on a report with one planted marker (``make extra-rules-test``) and to
 pass on the partition's main-table report of the acfe007 trial (423 rules,
 no marker).
+
+Release 1.1
+-----------
+
+The runs above were stopped with the session that started them. For release
+1.1 (commit 7288312) the deck was started again:
+
+- ``clf_fitter``: at 05:15 UTC on one thread, on the partition's GDS of
+  release 1.0, and at 08:18 UTC on four threads (``EXTRA_RULES_THREADS=4``,
+  with the report in a folder of its own) on that of release 1.1. The
+  two files differ in their bytes, but KLayout's layout comparison
+  (``LayoutDiff`` with smart cell mapping) found them identical, as are the
+  final DEFs (sha256), so either run judges the release 1.1 partition.
+- ``clf_top``: at 06:23 UTC on one thread (``make extra-rules-clf_top``), on
+  the release 1.1 GDS.
+
