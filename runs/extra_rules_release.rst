@@ -30,8 +30,9 @@ The runs above were stopped with the session that started them. For release
 1.1 (commit 7288312) the deck was started again:
 
 - ``clf_fitter``: at 05:15 UTC on one thread, on the partition's GDS of
-  release 1.0, and at 08:18 UTC on four threads (``EXTRA_RULES_THREADS=4``,
-  with the report in a folder of its own) on that of release 1.1. The
+  release 1.0. A second run on four threads (``EXTRA_RULES_THREADS=4``) on
+  the GDS of release 1.1, started at 08:16 UTC, used one core in the deck's
+  deep mode all the same and was stopped after 38 minutes. The
   two files differ in their bytes, but KLayout's layout comparison
   (``LayoutDiff`` with smart cell mapping) found them identical, as are the
   final DEFs (sha256), so either run judges the release 1.1 partition.
