@@ -133,6 +133,21 @@ $(foreach level,clf_fitter clf_top,extra-rules-$(level)):
 		> $(EXTRA_RULES)/$(subst extra-rules-,,$@).run.log 2>&1 || { tail -20 $(EXTRA_RULES)/$(subst extra-rules-,,$@).run.log; exit 1; }
 	@$(PYTHON) scripts/drc_markers.py $(EXTRA_RULES)/$(subst extra-rules-,,$@).lyrdb --level $(subst extra-rules-,,$@)
 
+# The same rules through the sign-off command, on its drc group alone, from a
+# copy of each level's configuration with the extra rules switched on. It takes
+# the kit's macros as black boxes, where the deck above also reads inside them.
+EXTRA_SIGNOFF := $(BUILD_DIR)/signoff_extra
+.PHONY: extra-rules-signoff
+extra-rules-signoff:
+	@mkdir -p $(EXTRA_SIGNOFF)
+	@for level in clf_fitter clf_top; do \
+		sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml > $(EXTRA_SIGNOFF)/$${level}_extra.toml; \
+		grep -q '^extra_rules = true$$' $(EXTRA_SIGNOFF)/$${level}_extra.toml || { echo "no extra_rules switch in signoff/$$level.toml"; exit 1; }; \
+	done
+	signoff run $(EXTRA_SIGNOFF)/clf_fitter_extra.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_fitter
+	signoff run $(EXTRA_SIGNOFF)/clf_top_extra.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
+		-j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_top
+
 # The marker count must fail on a report with one marker in it.
 extra-rules-test:
 	@mkdir -p $(CHECK_TEST)

@@ -39,3 +39,52 @@ The runs above were stopped with the session that started them. For release
 - ``clf_top``: at 06:23 UTC on one thread (``make extra-rules-clf_top``), on
   the release 1.1 GDS.
 
+Results
+~~~~~~~
+
+The kit's deck on one thread (``make extra-rules-clf_fitter``) ended on the
+partition at 08:55 UTC, after 13,202 s: 272 rules, 4 markers, all of rule
+M2.c1 (Metal2 endcap enclosure of Via1, 0.05 um) and all inside the kit's
+SRAM ``RM_IHPSG13_2P_512x32_c2_bm_bist``, in its row decoder cell:
+
+.. code-block:: text
+
+   clf_fitter: 272 rules checked, 4 markers
+   MISS clf_fitter: rule M2.c1, 4 markers
+   'M2.c1' RM_IHPSG13_2P_ROWDEC7:r0  ['polygon: (9.99,5.14;9.99,5.33;10.18,5.33;10.18,5.14)']
+   'M2.c1' RM_IHPSG13_2P_ROWDEC7:r0  ['polygon: (9.51,5.14;9.51,5.33;9.7,5.33;9.7,5.14)']
+   (the same two in the mirrored placement of the cell)
+
+None lies in the design's own shapes. The macro's layout is the kit's and
+cannot be changed here, so the markers stand in the pending list under
+``extra-rules`` with that cause.
+
+The one-thread deck is too slow for the top, so the extra rules were also run
+through the sign-off command itself, on its drc group alone, from a copy of
+each level's configuration with ``extra_rules = true`` (now ``make
+extra-rules-signoff``), on the release 1.1 build. The command splits the deck
+into parts that run side by side, and takes the kit's macros as black boxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rules
+     - markers
+     - time
+     - result
+   * - ``clf_fitter``
+     - 862 (main and extra)
+     - 0
+     - 3,947 s at ``-j 6``
+     - ``PASS  drc  3 of 3 items passed``
+   * - ``clf_top``
+     - 
+     - 
+     - 
+     - running when this was written
+
+The partition's run notes ``black boxes, not checked inside:
+RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)`` and ``density was not checked``.
+Density is not checked because the layouts carry no metal fill.
+

@@ -39,7 +39,7 @@ the activity of the workload run.
 | fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_1 |
 | cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 53,962 synthesized; size passes | release_1_1 |
 | DRC and LVS (sign-off deck) | clean | pass | pass | release_1_1 |
-| the kit's extra DRC rules | clean | running | running | extra_rules_release |
+| the kit's extra DRC rules | clean | through sign-off: 862 rules, no marker; the kit's deck alone: 4 markers of M2.c1 inside the kit's SRAM (open) | through sign-off: running | extra_rules_release |
 | coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.0% lines, 93.3% mutants, 70% control; 96.7% and 85% with case `reach`, which landed after the release | release_1_1, verification_closure |
 | power in the workload | | 39.5 mW | 198.4 mW | release_1_1 |
 
@@ -49,7 +49,7 @@ the activity of the workload run.
 PASS for `clf_fitter` and `clf_top`, every own check passes (flat timing at
 three corners in both modes, flat clock insertion and skew, the clock trunk,
 grid current density, the outline, scan shift through every chain and the
-four-state reset check), and [signoff/pending](signoff/pending) is empty.
+four-state reset check). Sign-off's own pending list had no row for that run.
 
 Closed in this release: the top's clock tree gives registers behind a
 stripe-buffer SRAM a leaf buffer of their own (typical clock-pin slew 173.75
@@ -60,9 +60,14 @@ Every hand-off view is built by `make views` and read back by `make handoff`
 ([doc/views.rst](doc/views.rst)); the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-Still open: the kit's extra DRC rules, which sign-off leaves out at this size,
-were started on the release GDS of both levels and had no result when this was
-written (run record ``extra_rules_release``). Two top mutant survivors have no
+Still open: the kit's extra DRC rules, which sign-off leaves out at this size.
+Run through the sign-off command (`make extra-rules-signoff`, with the kit's
+macros as black boxes) they pass at the partition with 862 rules and no
+marker, and the top's run had not finished when this was written. The kit's
+deck alone, on one core, found 4 markers of rule M2.c1 at the partition, all
+inside the kit's 512 x 32 SRAM (its row decoder cell) and none in the design's
+own shapes; they stand in [signoff/pending](signoff/pending) under
+`extra-rules` (run record ``extra_rules_release``). Two top mutant survivors have no
 test that reaches them (30, taken as equivalent at the ports by argument, and
 91), see [doc/verification.rst](doc/verification.rst).
 
@@ -81,7 +86,8 @@ levels' final netlists with the RTL.
 | `make trunk-eco` | both levels through routing and the trunk ECO on the routed database |
 | `make views` | both levels to GDS, and every hand-off view of both levels in `build/handoff/` with its manifest |
 | `make handoff` | after `make signoff`: adds the grid current reports to `build/handoff/` and reads every view back |
-| `make extra-rules` | the kit's extra DRC rules on each level's GDS (hours, on one core) |
+| `make extra-rules` | the kit's extra DRC deck on each level's GDS (hours, on one core) |
+| `make extra-rules-signoff` | after `make signoff`: the sign-off command's drc group with the kit's extra rules, on each level |
 | `make model` | the Murphi models of the link protocol and the labeler pipeline (needs Debian's rumur) |
 | `make cases` | regenerates the testbench's case files from the reference model |
 | `make signoff` | rebuilds every level to GDS and runs the full sign-off and the project's own checks |
