@@ -381,14 +381,21 @@ Extra DRC rules
 ---------------
 
 The sign-off command runs the kit's DRC deck without its extra rules at this
-size (``extra_rules = false`` in both configurations, since they run on one
-core for hours). ``make extra-rules`` runs the kit's extra deck
-(``sg13g2_maximal.drc``) with KLayout on each level's final GDS, on one
-thread, and ``scripts/drc_markers.py`` counts the markers in its report by
-rule. Any marker, a missing report or one without a marker list fails the
-check. A release runs it once, in the background, and its run record gives the
-result. ``make extra-rules-test`` plants one marker in a copy of the
-partition's report and must see the check fail on it.
+size (``extra_rules = false`` in both configurations, since they take hours).
+Two targets run them once a release is built:
+
+- ``make extra-rules-signoff`` runs the sign-off command's drc group alone
+  from a copy of each level's configuration with ``extra_rules = true``. The
+  command splits the deck into parts that run side by side and takes the
+  kit's macros as black boxes. It judges the result itself.
+- ``make extra-rules`` runs the kit's deck (``sg13g2_maximal.drc``) with
+  KLayout on each level's final GDS, on one thread, and reads inside the
+  kit's macros too. ``scripts/drc_markers.py`` counts the markers in its
+  report by rule. Any marker, a missing report or one without a marker list
+  fails the check. ``make extra-rules-test`` plants one marker in a copy of
+  the partition's report and must see the check fail on it.
+
+The run record *Extra DRC rules on the release GDS* gives the results.
 
 Bad inputs
 ----------

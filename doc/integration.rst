@@ -557,16 +557,18 @@ Limits and open items
   step logs in ``build/signoff_full/``). The flat worst setup slack at the slow
   corner is +0.085 ns in func and +1.431 ns in shift
   (build, ``build/signoff_full/flat-timing.log``).
-- The kit's extra DRC rules are not part of sign-off at this size and are
-  still open. They run outside sign-off, on the top's release 1.1 GDS since
-  06:23 UTC and on the partition's release 1.0 GDS (the same final DEF as
-  release 1.1) since 05:15 UTC, and neither run had a result when these notes
-  were written. The run record *Extra DRC rules on the release GDS* follows
-  these runs. Density was not checked at either level (build, both levels'
-  ``report.json``, check ``drc``), and the layout holds no metal fill (build,
-  ``build/clf_top/final.gds``).
-- The pending list of sign-off misses is empty from commit 7288312 on, so no
-  miss of either level is carried into this release.
+- The kit's extra DRC rules are not part of sign-off at this size. Run
+  through the sign-off command on the release 1.1 build, with the kit's
+  macros as black boxes, they pass at the partition (862 rules, no marker);
+  the top's run had no result when these notes were written. The kit's deck
+  alone found 4 markers of rule M2.c1 inside the kit's 512 x 32 SRAM (its row
+  decoder cell) and none in the design's own shapes (run record *Extra DRC
+  rules on the release GDS*). Density was not checked at either level
+  (build, both levels' ``report.json``, check ``drc``), and the layout holds
+  no metal fill (build, ``build/clf_top/final.gds``).
+- The pending list held no row for the release 1.1 run, so no miss of either
+  level is carried into this release. It now holds the extra-rules markers
+  inside the kit's SRAM.
 - Pin offsets within their spans are set by each build (see *Signal pins*).
 - The abstract and the timing models were read back by the tools that will use
   them, but the abstract has not been placed in a chip floorplan and the

@@ -451,5 +451,7 @@ Figures from the run record *Full sign-off of both levels at release 1.1*.
   in region T are the latest sinks.
 - The partition's routed repair runs on the nominal extraction rules. It
   passes with +0.366 ns of setup and +0.132 ns of hold, so it was left as is.
-- The kit's extra DRC rules had not finished on the release GDS when this note
-  was written (run record *Extra DRC rules on the release GDS*).
+- The kit's extra DRC rules pass at the partition through the sign-off
+  command; the top's run had no result when this note was written, and the
+  kit's deck alone found 4 markers inside the kit's 512 x 32 SRAM (run record
+  *Extra DRC rules on the release GDS*).
