@@ -80,11 +80,31 @@ into parts that run side by side, and takes the kit's macros as black boxes.
      - ``PASS  drc  3 of 3 items passed``
    * - ``clf_top``
      - 
-     - 
-     - 
-     - running when this was written
+     - 1 so far (M3.d)
+     - over 100 minutes at ``-j 6``
+     - unfinished when this was written, 6 of 9 parts done
 
 The partition's run notes ``black boxes, not checked inside:
 RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)`` and ``density was not checked``.
 Density is not checked because the layouts carry no metal fill.
+
+The top's finished parts (front and back end, wells, and three of the six
+parts of the extra rules) found one marker:
+
+.. code-block:: text
+
+   Rule M3.d: 1 error(s)
+   'M3.d' clf_top ['polygon: (888.525,1849.16;888.525,1849.36;889.045,1849.36;889.045,1849.16)']
+   Min. Metal3 area (um2) = 0.144
+
+The polygon lies inside ``u_fitter3``, 0.74 um above its lower edge, and is
+the Metal3 patch that the router put on the partition's pin ``res_data[58]``
+(``ROUTED Metal3 ( 868320 840 ) RECT ( 45 -100 565 100 )`` in the partition's
+DEF, 0.104 um2 alone). The partition's layout has Via2 and Via3 at the same
+point, whose Metal3 pads join it. Neither of the partition's own runs, which
+read its whole layout, reports M3.d, so we take the marker as coming from the
+top's view of the partition as a black box, which keeps the patch without the
+vias. This is not proved: the same patch on ``res_data[59]`` gives no marker.
+It stands in the pending list under ``clf_top_extra:drc`` until the top's run
+ends and the cause is shown.
 
