@@ -102,9 +102,9 @@ the Metal3 patch that the router put on the partition's pin ``res_data[58]``
 (``ROUTED Metal3 ( 868320 840 ) RECT ( 45 -100 565 100 )`` in the partition's
 DEF, 0.104 um2 alone). The partition's layout has Via2 and Via3 at the same
 point, whose Metal3 pads join it. Neither of the partition's own runs, which
-read its whole layout, reports M3.d, so we take the marker as coming from the
-top's view of the partition as a black box, which keeps the patch without the
-vias. This is not proved: the same patch on ``res_data[59]`` gives no marker.
-It stands in the pending list under ``clf_top_extra:drc`` until the top's run
-ends and the cause is shown.
+read its whole layout, reports M3.d. That points at the top's view of the
+partition as a black box, keeping the patch without the vias, but the same
+patch with the same vias on ``res_data[59]`` gives no marker, so the cause is
+not shown. The marker stands in the pending list under ``clf_top_extra:drc``
+as an open DRC miss.
 
