@@ -102,9 +102,25 @@ the Metal3 patch that the router put on the partition's pin ``res_data[58]``
 (``ROUTED Metal3 ( 868320 840 ) RECT ( 45 -100 565 100 )`` in the partition's
 DEF, 0.104 um2 alone). The partition's layout has Via2 and Via3 at the same
 point, whose Metal3 pads join it. Neither of the partition's own runs, which
-read its whole layout, reports M3.d. That points at the top's view of the
-partition as a black box, keeping the patch without the vias, but the same
-patch with the same vias on ``res_data[59]`` gives no marker, so the cause is
-not shown. The marker stands in the pending list under ``clf_top_extra:drc``
-as an open DRC miss.
+read its whole layout, reports M3.d.
 
+The two files were then read around the pin with KLayout. In the top's GDS
+under check (``build/clf_top/final.gds``) the via cells ``VIA_Via2_YX`` and
+``VIA_Via3_XY`` stand at (888.38, 1849.26) um, their Metal3 pads (888.335 to
+888.625 um) join the patch, and the pin's Metal4 wire runs 59.3 um up into the
+partition. The joined polygon is about 0.145 um2, just over the limit. In the
+command's own flattened copy (``drc/checked.gds`` of that run) the two vias
+and the Metal4 wire of ``res_data[58]`` are missing, while those of
+``res_data[59]``, whose Metal4 wire is 13.1 um long, are kept:
+
+.. code-block:: text
+
+   final.gds    30/0 VIA_Via3_XY 888.335 1849.155 888.625 1849.365
+   final.gds    50/0 clf_fitter  888.380 1849.160 888.580 1907.740
+   checked.gds  30/0 clf_top     888.525 1849.160 889.045 1849.360   (the patch alone)
+   checked.gds  30/0 clf_top     889.295 1849.155 889.585 1849.365   (res_data[59]'s pad, kept)
+
+So the marker comes from the command's view of the partition, not from the
+layout. It stands in the pending list under ``clf_top_extra:drc`` with a
+reason starting ``tool:``, and the partition's own runs, which read the whole
+partition, stand in for this shape.
