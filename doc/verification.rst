@@ -434,10 +434,11 @@ the workload run catches. The survivors and what stands against each:
    * - 91, ``labeler_labels``: ``state[i] == ROOT`` stuck at 1 in
        ``label_root``, for label 201
      - Label 201 then reads as its own root when absorbed. It is only
-       allocated while labels 0 to 200 are all in use, because ``next_label``
-       is the lowest free label other than itself and the one allocated in the
-       cycle before. No image was found that holds that many (see below). Not
-       reached, and not shown to be unreachable. Survives.
+       allocated while labels 0 to 200 are all taken, counting the labels
+       allocated in that cycle and the one before, because ``next_label`` is
+       the lowest free label other than those two. The most found in use at
+       once is 192, which is also the most that the interface's rule allows
+       (see below). Not reached, and not shown to be unreachable. Survives.
    * - 94, ``labeler_labels``: ``x_valid`` inverted in ``x_valid && x_cut``
        (the ``touched`` bits at a cut)
      - The ``touched`` bits are cleared at every row end, and every label
@@ -485,15 +486,46 @@ least two flushes before, so the SRAM word gives the same result. A probe on
 the scratch copy counted the reads whose forwarded record differs from the
 SRAM word. In all four runs it counted 258, every one from entry 0.
 
-For mutant 91 the count in the labeler note allows up to 256 - k labels
-under the interface's rule, which does not rule out 199. The heaviest pattern
-found is the label tile of case ``labels``. By the count it holds 192 labels in
-its row 2, and the probe counted at most 190 in use, with labels up to 190
-allocated. Closes can be held only while a frame-end record waits for a
-place in a full close FIFO, which lasts until the classifier takes one record,
-at most about one window time (80 cycles) for each of the two frame-end
-records that may wait. That ends before the next frame's first closes, at the
-end of its row 1.
+For mutant 91 we looked for an image that makes the labeler allocate label
+201, absorb it and then look it up. None was found. The probes and their
+figures are in the run record ``verification_closure`` (section Mutant 91:
+label 201). Two limits stand against it.
+
+Under the interface's rule the count in the labeler note (section Running out
+of labels) can be made tighter. A run of row r that is L pixels long touches at
+most (L + 3) / 2 roots of R, and it takes L + 1 of the columns that the new
+labels of row r+1 need. Summed over the k runs of row r, at most 128 + k labels
+are then in use, and with the note's bound of 256 - k at most 192. Four rows
+repeated (a dot at x = 0 mod 4, then at x = 1 mod 4, then at every odd x, then
+at x = 2 mod 4) reach exactly 192, with labels up to 192 allocated. No pattern
+that we ran held more.
+
+The design holds more only while closed labels wait for the close reader, and
+201 labels need at least nine of them at the allocation. The reader takes a
+closed label in every cycle in which the pair in stage X leaves it a port,
+from the fifth pair of a row on:
+
+* A root that closes at the end of row r leaves at least one empty pair in
+  row r under its last run, and an empty pair always leaves the reader a
+  port.
+* Up to any pair of a row, the labels allocated in that row exceed these
+  cycles by at most four, the pairs in which the reader waits after the row
+  end. The first record of a new label is written without a read, so the pair
+  that ends it leaves a port free unless it merges. The probe found no
+  two-row pattern that did better.
+
+The roots at the end of row r-1 and the labels allocated in row r are at
+most 128 (the note's count), so 201 labels during row r+1 need at least 69
+closed labels left unread from the end of row r-1 or before. Such a backlog can only grow through the four pairs
+after each row end, and in every pattern that we ran beside a zone that keeps
+the reader's ports busy it did not grow: when those pairs hold no flush, the
+first pairs of the busy zone find no record waiting to be written and leave
+the reader port A. Closes of a new frame are also held while the frame-end
+record before them waits for a place in a full close FIFO, but only until the
+classifier takes one record, at most about one window time (80 cycles) for
+each of the two frame-end records that may wait, which ends before that
+frame's first closes at the end of its row 1. This rests on probes and on the
+argument above, not on a proof.
 
 The merger's survivor of the draw before, a clock gate of entry 25 of the
 second frame queue, is not in this draw. It was applied by hand to a copy of
@@ -639,9 +671,9 @@ Open items
 ----------
 
 * Survivor 30 of the top's draw is taken as equivalent at the ports by
-  argument, and survivor 91 is not reached by any image found (see Mutants).
-  Neither has a proof. The partition's survivors are listed under Fitter
-  partition.
+  argument, and survivor 91 is not reached by any image found (see Mutants:
+  at most 192 labels were in use at once, and it needs 201). Neither has a
+  proof. The partition's survivors are listed under Fitter partition.
 * No case runs the labeler out of labels, and none can at the top's ports:
   the count in the labeler note (section Running out of labels) bounds the
   labels in use under the interface's rule, and the close reader's extra delay

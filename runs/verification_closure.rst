@@ -306,3 +306,108 @@ Not run in this part
 Gate-level runs (``gatesim``) and the partition's coverage and mutant groups
 were not run. The runs' CPU times were taken at loads of 8 to 13 and were not
 measured on a quiet machine.
+
+Mutant 91: label 201
+--------------------
+
+Mutant 91 of the top's draw makes ``label_root`` true for label 201 whatever
+its state, so a lookup of a row buffer entry written with 201 after 201 was
+absorbed returns 201 instead of its root. To show it at the ports an image has
+to make the labeler allocate label 201, absorb it, and look it up at least two
+cycles after the merge. Label 201 is allocated only while labels 0 to 200 are
+all taken, counting the labels allocated in that cycle and the one before,
+since ``next_label`` leaves both out. We looked for an image that holds 201
+labels at once and found none, so no case was added and the RTL, the draw and
+the bench are unchanged.
+
+The probe is a bench of the labeler alone in Verilator, outside the
+repository, with stand-ins of its own for the kit's clock gate and SRAM. It
+reads frames from a pattern file, holds ``close_ready`` at 1 and reports:
+
+* the most labels that are not FREE in any cycle, and the highest label
+  allocated;
+* the most labels that are CLOSING at once;
+* for every row, the labels allocated so far less the cycles so far in which
+  the close reader had a port (stage X after the close wait, with no read, or
+  with one read and no history write waiting), whether or not a label was
+  closing. We call the largest value over all prefixes of a row its gain.
+
+.. code-block:: text
+
+   obj/probe +pattern=tile.pat +tail=200
+   tile peak 192 at frame 0 row 4 pair 127, highest allocated 192, misses 0, lost 0
+   three_rows peak 190 at frame 0 row 2 pair 126, highest allocated 191, misses 0, lost 0
+
+Patterns run, each on the labeler alone from reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - patterns
+     - how many
+     - most found
+   * - random periodic tiles, 2 to 6 rows high and 2 to 16 columns wide, 12 or
+       16 rows
+     - 14,000
+     - 192 in use, label 192 allocated, 128 closing, no label miss
+   * - two rows, the second under the first, every pattern of period 2 to 6
+       and random ones of period 3 to 16
+     - 5,456 and 9,300
+     - gain 4
+   * - a comb (teeth at every fourth column, joined by a bar in row 0) with a
+       stripe between every two teeth, about 62 of each, starting at a column
+       from 3 to 10, and random rows of 1 to 4 repeated in the columns to
+       their left, 24 rows
+     - 10,000
+     - no growth of the labels in use from row 11 to row 23; 71 in use
+   * - the same with the rightmost 2 to 12 columns random as well
+     - 3,000
+     - no growth; 72 in use
+
+The heaviest pattern repeats four rows: a dot at x = 0 mod 4, then at x = 1
+mod 4, then at every odd x, then at x = 2 mod 4. At the end of every fourth
+row it holds 64 roots, the 64 labels absorbed in the row before and 64 new
+labels, 192 in all. That is the most the interface's rule allows, by the count
+in the verification note (section Mutants), which adds a bound of 128 + k to
+the labeler note's 256 - k for k runs in the row above. The three rows of case
+``labels`` reach 190, as recorded before.
+
+Beyond the interface's rule the labeler holds only closed labels that the
+reader has not taken. A gain of 4 is reached only in the four pairs after a
+row end, while the reader waits, so in the rows we ran every label allocated
+gave the reader a cycle. The comb and its stripes keep both ports busy (a
+flush read on port B and a history write on port A in every pair), which is
+what a backlog of closed labels needs. Rows to the left of them can close a
+few labels a row in the pairs where the reader waits, but the pairs after an
+empty corner then have no flush, so the first pairs of the comb find no write
+waiting and the reader takes port A (``rb`` and ``ra`` are the pair's reads on
+ports B and A, ``wa`` a history write and ``ca`` a close read on port A):
+
+.. code-block:: text
+
+   TRACE row 13 pair 4 xv 1 join 1 root 3 new 0 merge 0 | rb 1 ra 0 wa 0 ca 1 cb 0 allow 1 wait 0 any 1 used 70
+   TRACE row 13 pair 5 xv 1 join 1 root 8 new 0 merge 0 | rb 1 ra 0 wa 0 ca 1 cb 0 allow 1 wait 0 any 1 used 69
+   TRACE row 13 pair 6 xv 1 join 1 root 3 new 0 merge 0 | rb 1 ra 0 wa 0 ca 1 cb 0 allow 1 wait 0 any 1 used 68
+
+That corner (dots at x = 0, 2 and 4 every other row, stripes from column 6)
+closes three labels every two rows and gives the reader three cycles in the
+same two rows, so the count stays at 70. No corner or edge pattern did better.
+
+Mutant 91 therefore stays a survivor, not reached and not shown unreachable.
+Reaching it would take at least 69 labels that closed at the end of some row
+r-1 or earlier and are still unread when row r+1 starts to allocate, and in
+no pattern here did the backlog of closed labels grow from row to row.
+
+Only the two notes changed. Before they landed, the model's self-test passed
+(``make -f model/model.mk model-check``, 0 of 5 checks failed) and so did the
+bench at the top:
+
+.. code-block:: text
+
+   signoff run signoff/clf_top.toml --only design,bench -j 2 --out /var/cache/clf/m91_bench
+   PASS  bench        8 of 8 items passed, 219 s
+           note: the runs took 162 s in all; over 40 s makes gatesim and mutants slow
+
+The load on the machine was about 13. The mutant group was not run again, since no case changed. Gate-level runs
+were not run.
