@@ -364,6 +364,11 @@ Patterns run, each on the labeler alone from reset:
    * - the same with the rightmost 2 to 12 columns random as well
      - 3,000
      - no growth; 72 in use
+   * - the same, 48 rows, by hill climbing from empty corner and edge rows
+       towards growth from rows 12 to 23 to rows 36 to 47 (two climbs of 30
+       rounds)
+     - 4,860
+     - no growth; 70 in use
 
 The heaviest pattern repeats four rows: a dot at x = 0 mod 4, then at x = 1
 mod 4, then at every odd x, then at x = 2 mod 4. At the end of every fourth
