@@ -156,9 +156,10 @@ its pixels are background, ``label_miss`` pulses once and the frame's label
 flag is set. A run that starts on a pixel above never misses.
 
 New labels come from ``next_label``, a register that always holds a free
-label when one exists. In every cycle it is refilled with the lowest-numbered
-free label other than itself and the label allocated in the cycle before,
-whose state only changes in stage X.
+label when one exists. It keeps its label until a run takes it, and is then
+(or while it holds none) refilled with the lowest-numbered free label other
+than itself and the label allocated in the cycle before, whose state only
+changes in stage X.
 
 The pair's joined flags, root and merge are registered at the end of K. The
 loop is therefore: bypass compare, first and second root selection, root

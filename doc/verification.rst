@@ -180,7 +180,7 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
        with its table words written to all four fitters, and the default
        words are written back and read back after it.
      - R1, R6, R11, R12, S1, S3, S4, CE1, CE5, CE6, CE8 to CE12,
-       resynchronization on ``pix_sof``, mutants 0, 97 and 109 of the top's
+       resynchronization on ``pix_sof``, mutants 0, 97 and 108 of the top's
        draw (case ``reach``)
      - pass
      - 16.6 s before case ``reach``
@@ -375,7 +375,7 @@ the stand-in are part of the project.
    * - copy of the RTL with mutant 97 (label 184 freed at a cut while
        closing)
      - ``marker of frame 1 counts 64 clusters, expected 65`` (case ``reach``)
-   * - copy of the RTL with mutant 109 (entry 30 of the equivalence table not
+   * - copy of the RTL with mutant 108 (entry 30 of the equivalence table not
        rewritten when label 30 is absorbed)
      - ``frame 0: event 800004465b15ae6b is not among the expected`` (case
        ``reach``)
@@ -393,16 +393,16 @@ first stall (the altered case above failed on its queue first).
 Mutants
 -------
 
-The mutant and coverage checks were run with every run of the bench, through
-``signoff run signoff/clf_top.toml --only design,bench,coverage,mutants -j 4``
-(run record ``verification_closure``, section Survivors at the top: case
-reach, mutant check 2,128 s). It caught 29 of the 30 mutants drawn over all
-modules (26 needed; two more were proved equivalent and replaced) and 17 of the
-20 control mutants (14 needed). The run before caught 28 and 14. Case
-``reach`` added 0, 97 and 109, and one control survivor of that run, the
-refill of ``next_label`` in every cycle, is no longer drawn. In its place the
-draw holds ``flit_empty`` stuck at 0 in the link receiver of fitter 1, which
-the workload run catches. The survivors and what stands against each:
+The mutant and coverage checks run with every run of the bench. The last
+full sign-off of main (run record ``main_signoff``) caught 29 of the 30
+mutants drawn over all modules (26 needed) and 16 of the 20 control mutants
+(14 needed). The release 1.1 run, before case ``reach``, caught 28 and 14.
+Case ``reach`` added 0, 97 and 108. A separate run through ``signoff run
+signoff/clf_top.toml --only design,bench,coverage,mutants -j 4`` (run record
+``verification_closure``, section Survivors at the top: case reach) drew a
+slightly different set, in which the write enable of equivalence entry 30 is
+number 109 and the refill of ``next_label`` is not drawn, and caught 29 and 17.
+Numbers below are those of the full runs. The survivors and what stands against each:
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +456,7 @@ the workload run catches. The survivors and what stands against each:
      - Equivalent at the top's ports by the count in the labeler note
        (section Running out of labels): no image runs the labeler out of
        labels there. No proof was run.
-   * - 109 (108 in the run before), ``labeler_loop``: the write enable of
+   * - 108 (109 in the separate run), ``labeler_loop``: the write enable of
        equivalence entry 30 inverted (``merge1_from == 30``)
      - Entry 30 is then rewritten at every merge but its own. In frame 0 of
        case ``reach``, 30 stripes hold labels 0 to 29, and a run of row 4
@@ -464,6 +464,18 @@ the workload run catches. The survivors and what stands against each:
        row buffer. Row 5 reaches that leg only through entry 30. With the
        mutation, ``test=limits`` fails with ``frame 0: event 800004465b15ae6b
        is not among the expected``. Caught.
+   * - 109, ``labeler_labels``: ``!next_valid || next_taken`` stuck at 1,
+       so ``next_label`` is refilled in every cycle
+     - A label that is not taken is then swapped in every cycle for the
+       lowest free label other than itself and the one allocated in the
+       cycle before. Which free label a run gets, and so the order in which
+       the close reader takes labels at a row end, changes. Label numbers do
+       not reach the ports, the order of events within a frame is free, and
+       the bench compares each frame's events as a set. The one difference
+       that could show is that while a single label is free,
+       ``next_valid`` falls in every other cycle and a new run there is a
+       label miss. That needs 255 labels in use, and at most 192 were found
+       (see mutant 91). Taken as equivalent at the ports. No proof was run.
 
 The mutations were applied by hand to a scratch copy of the RTL outside the
 repository, each switched on by its own plusarg, and ``test=limits`` of the
@@ -670,9 +682,9 @@ that the bench does not hit.
 Open items
 ----------
 
-* Survivor 30 of the top's draw is taken as equivalent at the ports by
-  argument, and survivor 91 is not reached by any image found (see Mutants:
-  at most 192 labels were in use at once, and it needs 201). Neither has a
+* Survivors 30, 94, 99 and 109 of the top's draw are taken as equivalent at
+  the ports by argument, and survivor 91 is not reached by any image found (see Mutants:
+  at most 192 labels were in use at once, and it needs 201). None has a
   proof. The partition's survivors are listed under Fitter partition.
 * No case runs the labeler out of labels, and none can at the top's ports:
   the count in the labeler note (section Running out of labels) bounds the

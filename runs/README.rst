@@ -264,6 +264,24 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0, 0
      - 1,717,083
+   * - ``main_signoff``
+     - clf_fitter
+     - full sign-off of main after release 1.1, PASS; same layout
+     - +0.366
+     - 0
+     - +0.132
+     - 0
+     - 0, 0
+     - 938,430
+   * - ``main_signoff``
+     - clf_top
+     - full sign-off of main after release 1.1, PASS; every own check passes
+     - +0.179
+     - 0
+     - +0.122
+     - 0
+     - 0, 0
+     - 1,717,083
    * - ``extra_rules_release``
      - both
      - the kit's extra DRC rules, unfinished
