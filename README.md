@@ -40,7 +40,7 @@ the activity of the workload run.
 | cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 53,962 synthesized; size passes | release_1_1 |
 | DRC and LVS (sign-off deck) | clean | pass | pass | release_1_1 |
 | the kit's extra DRC rules | clean | through sign-off: 862 rules, no marker; the kit's deck alone: 4 markers of M2.c1 inside the kit's SRAM (open) | through sign-off: 1 marker of M3.d so far, from vias missing in the command's copy of the layout (pending, tool:) | extra_rules_release |
-| coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.0% lines, 93.3% mutants, 70% control; 96.7% and 85% with case `reach`, which landed after the release | release_1_1, verification_closure |
+| coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.0% lines, 93.3% mutants, 70% control; 96.7% and 80% with case `reach`, which landed after the release | release_1_1, main_signoff |
 | power in the workload | | 39.5 mW | 198.4 mW | release_1_1 |
 
 ## Status
@@ -72,9 +72,17 @@ command ('tool:'). The kit's
 deck alone, on one core, found 4 markers of rule M2.c1 at the partition, all
 inside the kit's 512 x 32 SRAM (its row decoder cell) and none in the design's
 own shapes; they stand in [signoff/pending](signoff/pending) under
-`extra-rules` (run record ``extra_rules_release``). Two top mutant survivors have no
-test that reaches them (30, taken as equivalent at the ports by argument, and
-91), see [doc/verification.rst](doc/verification.rst).
+`extra-rules` (run record ``extra_rules_release``). Five top mutant survivors have no
+test that reaches them: 30, 94, 99 and 109 are taken as equivalent at the
+ports by argument, and 91 needs 201 labels in use at once, where at most 192
+were found (see [doc/verification.rst](doc/verification.rst)). The top's own
+register skew is 0.627 ns at the slow corner, above the 0.4 ns that the plan
+budgets for the top, while the flat skew (0.631 ns) meets the specification's
+0.8 ns.
+
+A full `make signoff` of main after the release (commit 48c9817, run record
+``main_signoff``) gave SIGNOFF PASS at both levels with every own check
+passed, on the same layout (identical final DEFs).
 
 CI (`make ci`) runs the model self-test, the unit testbenches, the testbench
 with coverage and mutants, both levels placed at full size, the floorplan and
