@@ -284,10 +284,10 @@ the run did not reach the stage that gives the figure.
      - 1,717,083
    * - ``extra_rules_release``
      - both
-     - the kit's extra DRC rules, unfinished
+     - the kit's extra DRC rules; top through sign-off at 8 of 9 parts
      - 
      - 
      - 
      - 
-     - not finished
+     - partition 0 (sign-off), 4 inside the kit's SRAM (kit's deck); top 1 (M3.d, tool:)
      - 

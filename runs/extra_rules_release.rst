@@ -79,10 +79,12 @@ into parts that run side by side, and takes the kit's macros as black boxes.
      - 3,947 s at ``-j 6``
      - ``PASS  drc  3 of 3 items passed``
    * - ``clf_top``
-     - 
-     - 1 so far (M3.d)
-     - over 100 minutes at ``-j 6``
-     - unfinished when this was written, 6 of 9 parts done
+     - main and extra
+     - 1 (M3.d), in the 8 of 9 parts that ended
+     - first run stopped after about 140 minutes at ``-j 6``; second run
+       (below) over 3 hours at ``-j 9``
+     - unfinished when this was written, only the part with the extra
+       front-end rules still running
 
 The partition's run notes ``black boxes, not checked inside:
 RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)`` and ``density was not checked``.
@@ -124,3 +126,43 @@ So the marker comes from the command's view of the partition, not from the
 layout. It stands in the pending list under ``clf_top_extra:drc`` with a
 reason starting ``tool:``, and the partition's own runs, which read the whole
 partition, stand in for this shape.
+
+Second run at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The first top run died with the session that started it. The same command
+was started again at 12:20 UTC on the unchanged release 1.1 build (sign-off
+command 1.6d, ``-j 9``, its own ``--out``), so the ``tool:`` row was tried
+again. The command wrote its flattened copy of the layout in 20 minutes and
+then ran nine parts side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - markers
+     - time (s)
+   * - front end, back end, wells (main deck)
+     - 0, 0, 0
+     - 953, 838, 1,181
+   * - extra parts 1 to 3
+     - 0, 0, 0
+     - 1,813, 2,415, 2,135
+   * - extra part 4
+     - 0
+     - 8,931
+   * - extra part 5 (93 rules, metal and slot rules among them)
+     - 1 (M3.d)
+     - 1,395
+   * - extra part 0 (the extra front-end rules: wells, active, gate,
+       implants)
+     - none yet
+     - still running after 3 hours
+
+Part 5 flags the same polygon as before,
+``(888.525,1849.16;888.525,1849.36;889.045,1849.36;889.045,1849.16)``,
+and the new copy of the layout again lacks the Via2 and Via3 cells and the
+Metal4 wire of ``u_fitter3``'s ``res_data[58]`` pin at that point, as the copy
+of the plain sign-off run of release 1.1 does. The GDS under check and the
+partition's own GDS hold them. So the row ``clf_top_extra:drc`` stays as a
+fault of the command, and no other marker was found in the parts that ended.
