@@ -136,12 +136,15 @@ $(foreach level,clf_fitter clf_top,extra-rules-$(level)):
 # The same rules through the sign-off command, on its drc group alone, from a
 # copy of each level's configuration with the extra rules switched on. It takes
 # the kit's macros as black boxes, where the deck above also reads inside them.
+# The extra front-end rules at the top ran past the command's 180-minute limit,
+# so the copies raise its patience.
 EXTRA_SIGNOFF := $(BUILD_DIR)/signoff_extra
+EXTRA_PATIENCE ?= 6
 .PHONY: extra-rules-signoff
 extra-rules-signoff:
 	@mkdir -p $(EXTRA_SIGNOFF)
 	@for level in clf_fitter clf_top; do \
-		sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml > $(EXTRA_SIGNOFF)/$${level}_extra.toml; \
+		{ echo 'patience = $(EXTRA_PATIENCE)'; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml; } > $(EXTRA_SIGNOFF)/$${level}_extra.toml; \
 		grep -q '^extra_rules = true$$' $(EXTRA_SIGNOFF)/$${level}_extra.toml || { echo "no extra_rules switch in signoff/$$level.toml"; exit 1; }; \
 	done
 	signoff run $(EXTRA_SIGNOFF)/clf_fitter_extra.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_fitter

@@ -387,7 +387,10 @@ Two targets run them once a release is built:
 - ``make extra-rules-signoff`` runs the sign-off command's drc group alone
   from a copy of each level's configuration with ``extra_rules = true``. The
   command splits the deck into parts that run side by side and takes the
-  kit's macros as black boxes. It judges the result itself.
+  kit's macros as black boxes. It judges the result itself. The copies set
+  ``patience = 6`` (``EXTRA_PATIENCE``), because the top's part with the
+  extra front-end rules did not end within the command's default limit of
+  180 minutes.
 - ``make extra-rules`` runs the kit's deck (``sg13g2_maximal.drc``) with
   KLayout on each level's final GDS, on one thread, and reads inside the
   kit's macros too. ``scripts/drc_markers.py`` counts the markers in its
