@@ -82,9 +82,9 @@ into parts that run side by side, and takes the kit's macros as black boxes.
      - main and extra
      - 1 (M3.d), in the 8 of 9 parts that ended
      - first run stopped after about 140 minutes at ``-j 6``; second run
-       (below) over 3 hours at ``-j 9``
-     - unfinished when this was written, only the part with the extra
-       front-end rules still running
+       (below) 12,012 s at ``-j 9``
+     - ``ERROR drc 2 of 3 items passed``: the M3.d marker, and the extra
+       front-end part stopped at the command's 180-minute time-out
 
 The partition's run notes ``black boxes, not checked inside:
 RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)`` and ``density was not checked``.
@@ -156,8 +156,8 @@ then ran nine parts side by side:
      - 1,395
    * - extra part 0 (the extra front-end rules: wells, active, gate,
        implants)
-     - none yet
-     - still running after 3 hours
+     - no result
+     - stopped by the command at 180 minutes
 
 Part 5 flags the same polygon as before,
 ``(888.525,1849.16;888.525,1849.36;889.045,1849.36;889.045,1849.16)``,
@@ -166,3 +166,22 @@ Metal4 wire of ``u_fitter3``'s ``res_data[58]`` pin at that point, as the copy
 of the plain sign-off run of release 1.1 does. The GDS under check and the
 partition's own GDS hold them. So the row ``clf_top_extra:drc`` stays as a
 fault of the command, and no other marker was found in the parts that ended.
+
+The run ended after 12,012 s with:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 12012 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra0.log
+           note: black boxes, not checked inside: clf_fitter (passed in .../signoff_full/clf_fitter/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The time-out is ours to set, not a fault of the command: the configuration
+may multiply every time-out by ``patience``. The extra front-end rules
+therefore have no result at the top. At the partition they passed within the
+command's run (862 rules), which covers the partition's cells and not the
+top's. ``make extra-rules-signoff`` now writes ``patience = 6`` into both
+copies of the configuration (``EXTRA_PATIENCE``). A third run with that
+setting was started at 16:01 UTC on the same build and had not ended when this
+was written.
