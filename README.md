@@ -60,29 +60,32 @@ Every hand-off view is built by `make views` and read back by `make handoff`
 ([doc/views.rst](doc/views.rst)); the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-Still open: the kit's extra DRC rules, which sign-off leaves out at this size.
-Run through the sign-off command (`make extra-rules-signoff`, with the kit's
-macros as black boxes) they pass at the partition with 862 rules and no
-marker. At the top, a second run gave the same result as the first: 1
-marker of rule M3.d, on a Metal3 patch at a pin of `u_fitter3`, in the 8 of
-its 9 parts that ended. The ninth, the extra front-end rules, stopped at the
-command's 180-minute time-out, so those rules have no result at the top; the
-target now raises the command's patience, and a run with it had not ended
-when this was written. The
-command's flattened copy of the layout lacks two vias that join that patch in
-the GDS under check, and the partition's own runs, which read its whole
-layout, do not flag it, so it stands in the pending list as a fault of the
-command ('tool:'). The kit's
-deck alone, on one core, found 4 markers of rule M2.c1 at the partition, all
-inside the kit's 512 x 32 SRAM (its row decoder cell) and none in the design's
-own shapes; they stand in [signoff/pending](signoff/pending) under
-`extra-rules` (run record ``extra_rules_release``). Five top mutant survivors have no
-test that reaches them: 30, 94, 99 and 109 are taken as equivalent at the
-ports by argument, and 91 needs 201 labels in use at once, where at most 192
-were found (see [doc/verification.rst](doc/verification.rst)). The top's own
-register skew is 0.627 ns at the slow corner, above the 0.4 ns that the plan
-budgets for the top, while the flat skew (0.631 ns) meets the specification's
-0.8 ns.
+Still open:
+
+- The kit's extra DRC rules, which sign-off leaves out at this size (run
+  record ``extra_rules_release``). Run through the sign-off command (`make
+  extra-rules-signoff`, with the kit's macros as black boxes) they pass at the
+  partition with 862 rules and no marker. At the top, two runs gave 1 marker
+  of rule M3.d, on a Metal3 patch at a pin of `u_fitter3`, in the 8 of 9 parts
+  that ended. The command's flattened copy of the layout lacks two vias that
+  join that patch in the GDS under check, and the partition's own runs, which
+  read its whole layout, do not flag it, so it stands in
+  [signoff/pending](signoff/pending) as a fault of the command ('tool:').
+- The ninth part at the top, the extra front-end rules, stopped at the
+  command's 180-minute time-out and has no result. The target now raises the
+  command's patience to 6, and a run with it had not ended when this was
+  written.
+- The kit's deck alone, on one core, found 4 markers of rule M2.c1 at the
+  partition, all inside the kit's 512 x 32 SRAM (its row decoder cell) and
+  none in the design's own shapes. They stand in the pending list under
+  `extra-rules`.
+- Five top mutant survivors have no test that reaches them: 30, 94, 99 and
+  109 are taken as equivalent at the ports by argument, and 91 needs 201
+  labels in use at once, where at most 192 were found (see
+  [doc/verification.rst](doc/verification.rst)).
+- The top's own register skew is 0.627 ns at the slow corner, above the 0.4
+  ns that the plan budgets for the top, while the flat skew (0.631 ns) meets
+  the specification's 0.8 ns.
 
 A full `make signoff` of main after the release (commit 48c9817, run record
 ``main_signoff``) gave SIGNOFF PASS at both levels with every own check
