@@ -185,3 +185,18 @@ top's. ``make extra-rules-signoff`` now writes ``patience = 6`` into both
 copies of the configuration (``EXTRA_PATIENCE``). A third run with that
 setting was started at 16:01 UTC on the same build and had not ended when this
 was written.
+
+Front end at the top through the kit's own script
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As the smallest check that could stand in for the missing part, the kit's
+DRC script was run at 16:02 UTC on the top's whole release GDS, partitions and
+SRAMs read inside, with the back-end and density rules left out (``run_drc.py
+--topcell=clf_top --mp=5 --run_mode=deep --no_beol --no_density``). Its 17
+main front-end tables (``activ``, ``activfiller``, ``cont``, ``contbar``,
+``forbidden``, ``gatpoly``, ``gatpolyfiller``, ``latchup``, ``nbulay``,
+``npnsubstratetie``, ``nwell``, ``offgrid``, ``pin``, ``psd``,
+``pwellblock``, ``schottkydiode``, ``thickgateox``) ended within 37 minutes
+each, with no marker in any report. Its extra-rule part (``sg13g2_maximal``,
+deep mode, one core) was still running after 80 minutes when this was written,
+so the extra front-end rules have no result at the top from either run.
