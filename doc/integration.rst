@@ -562,8 +562,10 @@ Limits and open items
   macros as black boxes, they pass at the partition (862 rules, no marker).
   At the top, 8 of the 9 parts ended with 1 marker of rule M3.d, which comes
   from vias that the command's own copy of the layout lacks (pending row
-  ``clf_top_extra:drc``). The ninth part, the extra front-end rules, stopped
-  at the command's 180-minute time-out and has no result at the top. The
+  ``clf_top_extra:drc``). The ninth part, the extra front-end rules, has no
+  result at the top. It stopped at the command's 180-minute time-out, and the
+  later runs with six times that limit died with their sessions or had not
+  ended when this was written. The
   kit's deck
   alone found 4 markers of rule M2.c1 inside the kit's 512 x 32 SRAM (its row
   decoder cell) and none in the design's own shapes (run record *Extra DRC

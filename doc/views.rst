@@ -390,8 +390,8 @@ Not checked
   the partitions and SRAMs as black boxes at the top. The kit's extra DRC
   rules pass at the partition through the sign-off command. At the top, 8 of
   9 parts ended with 1 marker that comes from the command's own copy of the
-  layout, and the extra front-end rules stopped at the command's time-out
-  with no result (note *Chip integration*, section Limits and open items).
+  layout, and the extra front-end rules have no result, since no run of them
+  ended (note *Chip integration*, section Limits and open items).
 - The LVS netlist was not compared with a layout by an LVS tool.
 - The timing models were not compared with the flat timing of the netlists
   they stand for. The derates in the check tables were shown once by hand on

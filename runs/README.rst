@@ -284,7 +284,7 @@ the run did not reach the stage that gives the figure.
      - 1,717,083
    * - ``extra_rules_release``
      - both
-     - the kit's extra DRC rules; top through sign-off at 8 of 9 parts
+     - the kit's extra DRC rules; top through sign-off at 8 of 9 parts in five runs
      - 
      - 
      - 

@@ -200,3 +200,68 @@ main front-end tables (``activ``, ``activfiller``, ``cont``, ``contbar``,
 each, with no marker in any report. Its extra-rule part (``sg13g2_maximal``,
 deep mode, one core) was still running after 80 minutes when this was written,
 so the extra front-end rules have no result at the top from either run.
+
+Later runs at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The third run (patience 6, started at 16:01 UTC) and a fourth (patience 6,
+started at 18:50 UTC) both died with the sessions that started them, each
+before the extra front-end part ended. The third run
+finished extra parts 1 to 3 and 5, the wells and the front and back ends, with
+the same result as the second run (the one M3.d marker in part 5, none
+elsewhere). The fourth finished extra parts 1 and 2, with no marker. Neither
+left a result for extra part 0.
+
+The build folder was lost with the machine of the fourth run. The release
+commit 7288312 was built again from its clean clone (``make signoff-build
+THREADS=8``, 484 s) and the partition's sign-off run repeated on it (``make
+signoff-clf_fitter THREADS=6``, 1,735 s). That run gives ``SIGNOFF PASS
+clf_fitter`` with setup +0.36613 ns, hold +0.13179 ns, 56,936 synthesized
+cells and 39.465 mW, the figures of the release run, so the rebuilt layout is
+taken to be the release layout. The final DEFs of this build have the sha256
+sums ``b3ea55df...caecbb3121`` (``clf_top``) and ``533b647d...1669fdf09aecf217``
+(``clf_fitter``).
+
+The fifth run is the same command on that build, with patience 6:
+
+.. code-block:: text
+
+   signoff run signoff/clf_top_extra6.toml -D build=BUILD \
+       -D fitter_report=BUILD/signoff_full/clf_fitter/report.json \
+       -j 9 --only drc --out OUT/clf_top
+
+It started at 21:21 UTC. The flattened copy of the layout took 11 minutes,
+and the command then ran four KLayout processes at a time, each on one core
+(flat mode, one thread), extra part 0 among the first four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - markers
+     - time (s)
+   * - front end, back end, wells (main deck)
+     - 0, 0, 0
+     - 551, 552, 651
+   * - extra parts 1 to 3
+     - 0, 0, 0
+     - 1,024, 1,266, 1,257
+   * - extra part 4
+     - 0
+     - 5,086
+   * - extra part 5
+     - 1 (M3.d, the same polygon)
+     - 792
+   * - extra part 0 (179 rules: wells, active, gate, implants, salicide,
+       contacts)
+     - no result yet
+     - running since 21:33 UTC
+
+The copy of the layout was read again around the marker. As in the earlier
+runs, ``drc/checked.gds`` holds the Metal3 patch of ``res_data[58]`` alone,
+without the Via2 and Via3 cells, their Metal3 pad at 888.335 to 888.625 um,
+or the pin's Metal4 wire, all of which stand in ``build/clf_top/final.gds``.
+So the ``tool:`` row stays, tried again with the same result.
+
+When this was written (23:05 UTC), extra part 0 had run for 92 minutes and
+was the only part left.
