@@ -390,7 +390,7 @@ Two targets run them once a release is built:
   kit's macros as black boxes. It judges the result itself. The copies set
   ``patience = 6`` (``EXTRA_PATIENCE``), because the top's part with the
   extra front-end rules did not end within the command's default limit of
-  180 minutes.
+  180 minutes. With it, the top's run ended in 8,147 s.
 - ``make extra-rules`` runs the kit's deck (``sg13g2_maximal.drc``) with
   KLayout on each level's final GDS, on one thread, and reads inside the
   kit's macros too. ``scripts/drc_markers.py`` counts the markers in its

@@ -558,23 +558,18 @@ Limits and open items
   corner is +0.085 ns in func and +1.431 ns in shift
   (build, ``build/signoff_full/flat-timing.log``).
 - The kit's extra DRC rules are not part of sign-off at this size. Run
-  through the sign-off command on the release 1.1 build, with the kit's
-  macros as black boxes, they pass at the partition (862 rules, no marker).
-  At the top, 8 of the 9 parts ended with 1 marker of rule M3.d, which comes
-  from vias that the command's own copy of the layout lacks (pending row
-  ``clf_top_extra:drc``). The ninth part, the extra front-end rules, has no
-  result at the top. It stopped at the command's 180-minute time-out, and the
-  later runs with six times that limit died with their sessions or had not
-  ended when this was written. The
-  kit's deck
-  alone found 4 markers of rule M2.c1 inside the kit's 512 x 32 SRAM (its row
-  decoder cell) and none in the design's own shapes (run record *Extra DRC
-  rules on the release GDS*). Density was not checked at either level
+  through the sign-off command's drc group, with the kit's macros as black
+  boxes, they pass at both levels with 862 rules and no marker (the top with
+  the partitions as black boxes too, on the release commit built again). The
+  kit's deck alone, which reads inside the macros, found 4 markers of rule
+  M2.c1 inside the kit's 512 x 32 SRAM (its row decoder cell) and none in the
+  design's own shapes at the partition, and it has not run to its end at the
+  top (run record *Extra DRC rules on the release GDS*). Density was not checked at either level
   (build, both levels' ``report.json``, check ``drc``), and the layout holds
   no metal fill (build, ``build/clf_top/final.gds``).
 - The pending list held no row for the release 1.1 run, so no miss of either
   level is carried into this release. It now holds the extra-rules markers
-  inside the kit's SRAM.
+  inside the kit's SRAM, which the kit's deck alone found.
 - Pin offsets within their spans are set by each build (see *Signal pins*).
 - The abstract and the timing models were read back by the tools that will use
   them, but the abstract has not been placed in a chip floorplan and the

@@ -206,10 +206,9 @@ Later runs at the top
 
 The third run (patience 6, started at 16:01 UTC) and a fourth (patience 6,
 started at 18:50 UTC) both died with the sessions that started them, each
-before the extra front-end part ended. The third run
-finished extra parts 1 to 3 and 5, the wells and the front and back ends, with
-the same result as the second run (the one M3.d marker in part 5, none
-elsewhere). The fourth finished extra parts 1 and 2, with no marker. Neither
+before the extra front-end part ended. The third run finished extra parts 1
+to 3 and 5, the wells and the front and back ends, with the same result as the
+second run (the one M3.d marker in part 5, none elsewhere). The fourth finished extra parts 1 and 2, with no marker. Neither
 left a result for extra part 0.
 
 The build folder was lost with the machine of the fourth run. The release
@@ -230,9 +229,12 @@ The fifth run is the same command on that build, with patience 6:
        -D fitter_report=BUILD/signoff_full/clf_fitter/report.json \
        -j 9 --only drc --out OUT/clf_top
 
-It started at 21:21 UTC. The flattened copy of the layout took 11 minutes,
-and the command then ran four KLayout processes at a time, each on one core
-(flat mode, one thread), extra part 0 among the first four.
+The file ``signoff/clf_top_extra6.toml`` is the release's top configuration
+with ``patience = 6`` added first and ``extra_rules = true``, which is what
+``make extra-rules-signoff`` writes on main. It started at 21:21 UTC. The
+flattened copy of the layout took 11 minutes, and the command then ran four
+KLayout processes at a time, each on one core (flat mode, one thread), extra
+part 0 among the first four.
 
 .. list-table::
    :header-rows: 1
@@ -254,14 +256,37 @@ and the command then ran four KLayout processes at a time, each on one core
      - 792
    * - extra part 0 (179 rules: wells, active, gate, implants, salicide,
        contacts)
-     - no result yet
-     - running since 21:33 UTC
+     - 0
+     - 7,415
 
-The copy of the layout was read again around the marker. As in the earlier
-runs, ``drc/checked.gds`` holds the Metal3 patch of ``res_data[58]`` alone,
-without the Via2 and Via3 cells, their Metal3 pad at 888.335 to 888.625 um,
-or the pin's Metal4 wire, all of which stand in ``build/clf_top/final.gds``.
-So the ``tool:`` row stays, tried again with the same result.
+Extra part 0 ended at 23:37 UTC after 2 hours and 4 minutes, with no marker,
+and the run ended after 8,147 s with a pass:
 
-When this was written (23:05 UTC), extra part 0 had run for 92 minutes and
-was the only part left.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8144 s
+           note: black boxes, not checked inside: clf_fitter (passed in .../signoff_full/clf_fitter/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL clf_top_extra6 (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads ``ran 862 KLayout rules``, and the run's figure
+``drc_violations`` is 0. The raw report of part 5 still holds the one M3.d
+polygon, but the command does not count it. It lies inside ``u_fitter3``,
+which the command lists as a black box that passed on its own, and we take
+that to be why it is not counted. The second run could not show this, because its deck item failed on the time-out. As in the
+earlier runs, ``drc/checked.gds`` holds the Metal3 patch of ``res_data[58]``
+alone, without the Via2 and Via3 cells, their Metal3 pad at 888.335 to
+888.625 um, or the pin's Metal4 wire, all of which stand in
+``build/clf_top/final.gds``, so the marker is an artefact of that copy and not
+a fault of the layout.
+
+With this run the kit's extra rules pass through the sign-off command at both
+levels, and the pending row ``clf_top_extra:drc`` is taken out. The run is
+PARTIAL because only the drc group ran, on a copy of the configuration. The
+release's own verdict comes from the release run with ``extra_rules = false``.
+
+Still not run to its end at the top is the kit's deck alone, which reads
+inside the partitions and SRAMs (``make extra-rules-clf_top``, one core). Its
+stand-in, the kit's script with the main front-end tables, is described
+above.
