@@ -124,14 +124,43 @@ extra_rules_gds = $(if $(filter clf_top,$(1)),$(TOP)/final.gds,$(FITTER)/views/c
 
 extra-rules: extra-rules-clf_fitter extra-rules-clf_top
 
+# $(1) top cell, $(2) GDS, $(3) report and log name, $(4) run mode
+extra_rules_deck = klayout -b -r $(EXTRA_RULES_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=$(EXTRA_RULES_THREADS) -rd run_mode=$(4) \
+	-rd drc_json_default=$(EXTRA_RULES_DECKS)/rule_decks/sg13g2_tech_default.json -rd drc_json=$(EXTRA_RULES_TECH) \
+	-rd topcell=$(1) -rd input=$(abspath $(2)) -rd report=$(3).lyrdb -rd log=$(3).log \
+	> $(3).run.log 2>&1 || { tail -20 $(3).run.log; exit 1; }
+
 $(foreach level,clf_fitter clf_top,extra-rules-$(level)):
 	@mkdir -p $(EXTRA_RULES)
-	klayout -b -r $(EXTRA_RULES_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=$(EXTRA_RULES_THREADS) -rd run_mode=deep \
-		-rd drc_json_default=$(EXTRA_RULES_DECKS)/rule_decks/sg13g2_tech_default.json -rd drc_json=$(EXTRA_RULES_TECH) \
-		-rd topcell=$(subst extra-rules-,,$@) -rd input=$(abspath $(call extra_rules_gds,$(subst extra-rules-,,$@))) \
-		-rd report=$(EXTRA_RULES)/$(subst extra-rules-,,$@).lyrdb -rd log=$(EXTRA_RULES)/$(subst extra-rules-,,$@).log \
-		> $(EXTRA_RULES)/$(subst extra-rules-,,$@).run.log 2>&1 || { tail -20 $(EXTRA_RULES)/$(subst extra-rules-,,$@).run.log; exit 1; }
+	$(call extra_rules_deck,$(subst extra-rules-,,$@),$(call extra_rules_gds,$(subst extra-rules-,,$@)),$(EXTRA_RULES)/$(subst extra-rules-,,$@),deep)
 	@$(PYTHON) scripts/drc_markers.py $(EXTRA_RULES)/$(subst extra-rules-,,$@).lyrdb --level $(subst extra-rules-,,$@)
+
+# The partition's M2.c1 markers lie inside the kit's 512 x 32 SRAM. This target
+# runs the same deck on each SRAM of the design with no design around it:
+# alone, placed once upright, once mirrored, and upright and mirrored side by
+# side as in both levels, in deep and in flat mode. It prints each run's markers
+# and fails only when a run or its report fails.
+EXTRA_RULES_SRAM := $(EXTRA_RULES)/sram
+EXTRA_RULES_SRAM_CASES := r0 m0 r0,m0
+.PHONY: extra-rules-sram
+extra-rules-sram: $(addprefix extra-rules-sram-,$(SRAM_512) $(SRAM_256))
+
+extra-rules-sram-%:
+	@mkdir -p $(EXTRA_RULES_SRAM)/$*
+	$(call extra_rules_deck,$*,$(SRAM_VIEWS)/gds/$*.gds,$(EXTRA_RULES_SRAM)/$*/alone,deep)
+	@for case in $(EXTRA_RULES_SRAM_CASES); do \
+		$(PYTHON) scripts/macro_placements.py $(SRAM_VIEWS)/gds/$*.gds --cell $* \
+			--orientations $$case --out $(EXTRA_RULES_SRAM)/$*/placed_$$(echo $$case | tr , _).gds || exit 1; \
+	done
+	$(call extra_rules_deck,macro_placements,$(EXTRA_RULES_SRAM)/$*/placed_r0.gds,$(EXTRA_RULES_SRAM)/$*/placed_r0,deep)
+	$(call extra_rules_deck,macro_placements,$(EXTRA_RULES_SRAM)/$*/placed_m0.gds,$(EXTRA_RULES_SRAM)/$*/placed_m0,deep)
+	$(call extra_rules_deck,macro_placements,$(EXTRA_RULES_SRAM)/$*/placed_r0_m0.gds,$(EXTRA_RULES_SRAM)/$*/placed_r0_m0,deep)
+	$(call extra_rules_deck,macro_placements,$(EXTRA_RULES_SRAM)/$*/placed_r0_m0.gds,$(EXTRA_RULES_SRAM)/$*/placed_r0_m0_flat,flat)
+	@for run in alone placed_r0 placed_m0 placed_r0_m0 placed_r0_m0_flat; do \
+		$(PYTHON) scripts/drc_markers.py $(EXTRA_RULES_SRAM)/$*/$$run.lyrdb --level $*/$$run > $(EXTRA_RULES_SRAM)/$*/$$run.markers; \
+		cat $(EXTRA_RULES_SRAM)/$*/$$run.markers; \
+		grep -q '^FAIL' $(EXTRA_RULES_SRAM)/$*/$$run.markers && exit 1; \
+	done; true
 
 # The same rules through the sign-off command, on its drc group alone, from a
 # copy of each level's configuration with the extra rules switched on. It takes

@@ -398,6 +398,12 @@ Two targets run them once a release is built:
   fails the check. ``make extra-rules-test`` plants one marker in a copy of
   the partition's report and must see the check fail on it.
 
+- ``make extra-rules-sram`` runs the same deck on each of the kit's SRAMs
+  with no design around it, alone, placed upright, mirrored, and both ways
+  side by side, in deep mode and the last also in flat mode. It prints the
+  markers of every run and fails only when a run or its report fails. It
+  shows where the markers inside the kit's SRAM come from.
+
 The run record *Extra DRC rules on the release GDS* gives the results.
 
 Bad inputs

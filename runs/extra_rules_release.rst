@@ -290,3 +290,54 @@ Still not run to its end at the top is the kit's deck alone, which reads
 inside the partitions and SRAMs (``make extra-rules-clf_top``, one core). Its
 stand-in, the kit's script with the main front-end tables, is described
 above.
+
+The M2.c1 markers inside the kit's SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's deck alone (``make extra-rules-clf_fitter``, deep mode) found 4
+markers of M2.c1 in the row decoder of the partition's 512 x 32 SRAM, while
+the sign-off command's run, which uses flat mode and takes the SRAM as a black
+box, found none. To find where they come from, the same deck was run on the
+kit's SRAMs with no design around them (``make extra-rules-sram``, new
+target, ``scripts/macro_placements.py`` writes the placements; 2,480 s with
+``make -j2``, 272 rules in each run). The SRAM
+copy in the partition's GDS was first compared with the kit's own file
+(KLayout's ``LayoutDiff`` with smart cell mapping), and they are identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, with the deck's mode
+     - 512 x 32 markers
+     - 256 x 32 markers
+   * - the SRAM alone as top cell, deep
+     - 0
+     - 0
+   * - placed once upright, deep
+     - 0
+     - 0
+   * - placed once mirrored, deep
+     - 0
+     - 0
+   * - placed upright and mirrored side by side, 20 um apart, deep
+     - 4 (M2.c1)
+     - 4 (M2.c1)
+   * - the same two placements, flat
+     - 0
+     - 0
+
+With both orientations in one layout, deep mode reports M2.c1 at the same
+four vias as in the partition, ``(9.51,5.14;9.7,5.33)`` and
+``(9.99,5.14;10.18,5.33)`` in the cell variants ``RM_IHPSG13_2P_ROWDEC7:r0``,
+``:r180`` and ``:m0`` (``RM_IHPSG13_2P_ROWDEC6`` in the 256 x 32). No design
+shape is near them, and each orientation alone passes. The partition places
+two of its SRAMs upright and one mirrored, and the top places its six 256 x
+32 SRAMs both ways too. So the markers come from the deck's deep-mode
+handling of a macro placed in two orientations, not from the layout, and the
+``extra-rules`` row in the pending list now says so. It stays listed because
+the project's own check, the kit's deck in deep mode, still reports them. The
+kit's deck and macros are not changed here.
+
+The target fails when a run fails. It was seen to do so once, on a macro name
+with no GDS in the kit (``make extra-rules-sram-NO_SUCH_MACRO``, KLayout
+stops and make reports ``Error 1``).

@@ -74,8 +74,10 @@ Still open:
   record ``extra_rules_release``).
 - The kit's deck alone, on one core, found 4 markers of rule M2.c1 at the
   partition, all inside the kit's 512 x 32 SRAM (its row decoder cell) and
-  none in the design's own shapes. They stand in the pending list under
-  `extra-rules`.
+  none in the design's own shapes. `make extra-rules-sram` gives the same
+  markers on the kit's SRAM alone once it is placed both upright and
+  mirrored, and none in flat mode, so they come from the deck's deep mode.
+  They stand in the pending list under `extra-rules`.
 - Five top mutant survivors have no test that reaches them: 30, 94, 99 and
   109 are taken as equivalent at the ports by argument, and 91 needs 201
   labels in use at once, where at most 192 were found (see
@@ -104,6 +106,7 @@ levels' final netlists with the RTL.
 | `make views` | both levels to GDS, and every hand-off view of both levels in `build/handoff/` with its manifest |
 | `make handoff` | after `make signoff`: adds the grid current reports to `build/handoff/` and reads every view back |
 | `make extra-rules` | the kit's extra DRC deck on each level's GDS (hours, on one core) |
+| `make extra-rules-sram` | the kit's extra DRC deck on each of the kit's SRAMs alone, placed upright, mirrored and both ways |
 | `make extra-rules-signoff` | after `make signoff`: the sign-off command's drc group with the kit's extra rules, on each level |
 | `make model` | the Murphi models of the link protocol and the labeler pipeline (needs Debian's rumur) |
 | `make cases` | regenerates the testbench's case files from the reference model |
