@@ -382,7 +382,8 @@ Extra DRC rules
 
 The sign-off command runs the kit's DRC deck without its extra rules at this
 size (``extra_rules = false`` in both configurations, since they take hours).
-Two targets run them once a release is built:
+Two targets run them once a release is built, and a third looks at the kit's
+SRAMs alone:
 
 - ``make extra-rules-signoff`` runs the sign-off command's drc group alone
   from a copy of each level's configuration with ``extra_rules = true``. The
@@ -397,7 +398,6 @@ Two targets run them once a release is built:
   report by rule. Any marker, a missing report or one without a marker list
   fails the check. ``make extra-rules-test`` plants one marker in a copy of
   the partition's report and must see the check fail on it.
-
 - ``make extra-rules-sram`` runs the same deck on each of the kit's SRAMs
   with no design around it, alone, placed upright, mirrored, and both ways
   side by side, in deep mode and the last also in flat mode. It prints the

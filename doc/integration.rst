@@ -564,9 +564,11 @@ Limits and open items
   kit's deck alone, which reads inside the macros, found 4 markers of rule
   M2.c1 inside the kit's 512 x 32 SRAM (its row decoder cell) and none in the
   design's own shapes at the partition, and it has not run to its end at the
-  top (run record *Extra DRC rules on the release GDS*). Density was not checked at either level
-  (build, both levels' ``report.json``, check ``drc``), and the layout holds
-  no metal fill (build, ``build/clf_top/final.gds``).
+  top. The same markers appear on the kit's SRAM alone in the deck's deep
+  mode once it is placed both upright and mirrored, and not in flat mode (run
+  record *Extra DRC rules on the release GDS*). Density was not checked at
+  either level (build, both levels' ``report.json``, check ``drc``), and the
+  layout holds no metal fill (build, ``build/clf_top/final.gds``).
 - The pending list held no row for the release 1.1 run, so no miss of either
   level is carried into this release. It now holds the extra-rules markers
   inside the kit's SRAM, which the kit's deck alone found.
