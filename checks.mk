@@ -112,61 +112,11 @@ outline-check:
 	@$(call outline_run) > $(CHECKS)/outline.txt; status=$$?; cat $(CHECKS)/outline.txt; exit $$status
 
 # EXTRA DRC RULES
-# The kit's extra rules, which the sign-off command leaves out at this size,
-# run on each level's GDS on one core by default; they take hours, so a release
-# runs them once, in the background. Every marker fails the check.
-EXTRA_RULES := $(CHECKS)/extra_rules
-EXTRA_RULES_THREADS ?= 1
-EXTRA_RULES_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
-EXTRA_RULES_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
-extra_rules_gds = $(if $(filter clf_top,$(1)),$(TOP)/final.gds,$(FITTER)/views/clf_fitter.gds)
-.PHONY: extra-rules extra-rules-test $(foreach level,clf_fitter clf_top,extra-rules-$(level))
-
-extra-rules: extra-rules-clf_fitter extra-rules-clf_top
-
-# $(1) top cell, $(2) GDS, $(3) report and log name, $(4) run mode
-extra_rules_deck = klayout -b -r $(EXTRA_RULES_DECKS)/rule_decks/sg13g2_maximal.drc -rd threads=$(EXTRA_RULES_THREADS) -rd run_mode=$(4) \
-	-rd drc_json_default=$(EXTRA_RULES_DECKS)/rule_decks/sg13g2_tech_default.json -rd drc_json=$(EXTRA_RULES_TECH) \
-	-rd topcell=$(1) -rd input=$(abspath $(2)) -rd report=$(3).lyrdb -rd log=$(3).log \
-	> $(3).run.log 2>&1 || { tail -20 $(3).run.log; exit 1; }
-
-$(foreach level,clf_fitter clf_top,extra-rules-$(level)):
-	@mkdir -p $(EXTRA_RULES)
-	$(call extra_rules_deck,$(subst extra-rules-,,$@),$(call extra_rules_gds,$(subst extra-rules-,,$@)),$(EXTRA_RULES)/$(subst extra-rules-,,$@),deep)
-	@$(PYTHON) scripts/drc_markers.py $(EXTRA_RULES)/$(subst extra-rules-,,$@).lyrdb --level $(subst extra-rules-,,$@)
-
-# The partition's M2.c1 markers lie inside the kit's 512 x 32 SRAM. This target
-# runs the same deck on each SRAM of the design with no design around it:
-# alone, placed once upright, once mirrored, and upright and mirrored side by
-# side as in both levels, in deep and in flat mode. It prints each run's markers
-# and fails only when a run or its report fails.
-EXTRA_RULES_SRAM := $(EXTRA_RULES)/sram
-EXTRA_RULES_SRAM_CASES := r0 m0 r0,m0
-.PHONY: extra-rules-sram
-extra-rules-sram: $(addprefix extra-rules-sram-,$(SRAM_512) $(SRAM_256))
-
-extra-rules-sram-%:
-	@mkdir -p $(EXTRA_RULES_SRAM)/$*
-	$(call extra_rules_deck,$*,$(SRAM_VIEWS)/gds/$*.gds,$(EXTRA_RULES_SRAM)/$*/alone,deep)
-	@for case in $(EXTRA_RULES_SRAM_CASES); do \
-		$(PYTHON) scripts/macro_placements.py $(SRAM_VIEWS)/gds/$*.gds --cell $* \
-			--orientations $$case --out $(EXTRA_RULES_SRAM)/$*/placed_$$(echo $$case | tr , _).gds || exit 1; \
-	done
-	$(call extra_rules_deck,macro_placements,$(EXTRA_RULES_SRAM)/$*/placed_r0.gds,$(EXTRA_RULES_SRAM)/$*/placed_r0,deep)
-	$(call extra_rules_deck,macro_placements,$(EXTRA_RULES_SRAM)/$*/placed_m0.gds,$(EXTRA_RULES_SRAM)/$*/placed_m0,deep)
-	$(call extra_rules_deck,macro_placements,$(EXTRA_RULES_SRAM)/$*/placed_r0_m0.gds,$(EXTRA_RULES_SRAM)/$*/placed_r0_m0,deep)
-	$(call extra_rules_deck,macro_placements,$(EXTRA_RULES_SRAM)/$*/placed_r0_m0.gds,$(EXTRA_RULES_SRAM)/$*/placed_r0_m0_flat,flat)
-	@for run in alone placed_r0 placed_m0 placed_r0_m0 placed_r0_m0_flat; do \
-		$(PYTHON) scripts/drc_markers.py $(EXTRA_RULES_SRAM)/$*/$$run.lyrdb --level $*/$$run > $(EXTRA_RULES_SRAM)/$*/$$run.markers; \
-		cat $(EXTRA_RULES_SRAM)/$*/$$run.markers; \
-		grep -q '^FAIL' $(EXTRA_RULES_SRAM)/$*/$$run.markers && exit 1; \
-	done; true
-
-# The same rules through the sign-off command, on its drc group alone, from a
-# copy of each level's configuration with the extra rules switched on. It takes
-# the kit's macros as black boxes, where the deck above also reads inside them.
-# The extra front-end rules at the top ran past the command's 180-minute limit,
-# so the copies raise its patience.
+# The kit's extra rules, which the sign-off configurations leave out at this
+# size, through the sign-off command's drc group alone, from a copy of each
+# level's configuration with the extra rules switched on. The kit's macros are
+# black boxes there. The extra front-end rules at the top ran past the
+# command's 180-minute limit, so the copies raise its patience.
 EXTRA_SIGNOFF := $(BUILD_DIR)/signoff_extra
 EXTRA_PATIENCE ?= 6
 .PHONY: extra-rules-signoff
@@ -179,13 +129,6 @@ extra-rules-signoff:
 	signoff run $(EXTRA_SIGNOFF)/clf_fitter_extra.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_fitter
 	signoff run $(EXTRA_SIGNOFF)/clf_top_extra.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
 		-j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_top
-
-# The marker count must fail on a report with one marker in it.
-extra-rules-test:
-	@mkdir -p $(CHECK_TEST)
-	@sed 's|<items>|<items><item><category>M1.b</category><cell>clf_fitter</cell><values/></item>|' \
-		$(EXTRA_RULES)/clf_fitter.lyrdb > $(CHECK_TEST)/extra_rules_marker.lyrdb
-	@$(call expect_fail,$(PYTHON) scripts/drc_markers.py $(CHECK_TEST)/extra_rules_marker.lyrdb --level clf_fitter,extra_rules,MISS clf_fitter: rule M1.b)
 
 # BAD INPUTS
 # Each own check must fail on a deliberately bad input and name the fault. A

@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it,
-and a second set of cases was worked through the plan and the requirements
-later. Each finding below has its failing case in a sentence, its severity, the
+a second set of cases was worked through the plan and the requirements
+later, and a third set against the figures of release 1.1. Each finding below has its failing case in a sentence, its severity, the
 fix or the reason for none, and the test or run that covers it. Run names are
 the testbench's ``+test=`` values and the records in runs/.
 
@@ -150,3 +150,30 @@ Second review
        sees the core reset, latched so a short pulse is not missed.
      - link Murphi model; ``+test=limits`` (``rst_n`` during a
        table access); bridge unit bench
+
+After release 1.1
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The specification split the flat 0.8 ns of clock skew into 0.3 ns
+       inside a partition and 0.4 ns in the top, as if the two spreads added.
+       The top's own registers spread 0.627 ns at the slow corner, over their
+       share, while the flat skew is 0.631 ns.
+     - low
+     - The split is derived again from the arrival windows. The partitions'
+       sinks arrive inside the top's spread, so the flat skew is the top's
+       spread and the overhang (0.004 ns). The shares are now 0.1 ns inside a
+       partition and 0.7 ns in the top (specification, *Timing budget*).
+     - flat clock-tree check at every corner in every full sign-off run
+       (``release_1_1``, ``main_signoff``), which judges the flat 0.8 ns
+       only; the shares are read from its sink list and from the flow's
+       clock-tree reports, and no check judges them

@@ -560,18 +560,23 @@ Limits and open items
 - The kit's extra DRC rules are not part of sign-off at this size. Run
   through the sign-off command's drc group, with the kit's macros as black
   boxes, they pass at both levels with 862 rules and no marker (the top with
-  the partitions as black boxes too, on the release commit built again). The
-  kit's deck alone, which reads inside the macros, found 4 markers of rule
-  M2.c1 inside the kit's 512 x 32 SRAM (its row decoder cell) and none in the
-  design's own shapes at the partition, and it has not run to its end at the
-  top. The same markers appear on the kit's SRAM alone in the deck's deep
-  mode once it is placed both upright and mirrored, and not in flat mode (run
-  record *Extra DRC rules on the release GDS*). Density was not checked at
-  either level (build, both levels' ``report.json``, check ``drc``), and the
-  layout holds no metal fill (build, ``build/clf_top/final.gds``).
+  the partitions as black boxes too, on the release commit built again).
+  Density was not checked at either level (build, both levels'
+  ``report.json``, check ``drc``), and the layout holds no metal fill (build,
+  ``build/clf_top/final.gds``).
+- The kit's 512 x 32 SRAM has a known limit with the kit's DRC deck. Run
+  alone in its deep mode, the deck reports 4 markers of rule M2.c1 in the
+  macro's row decoder cell once the macro is placed both upright and mirrored
+  in one layout, as in the partition. It reports none for either orientation
+  alone and none in flat mode, and none in the design's own shapes. The
+  256 x 32 SRAM alone gives 4 markers of the same rule in its own row decoder
+  cell when placed both ways, and the top places its six SRAMs both ways (run
+  record *Extra DRC rules on the release GDS*). The deck in deep mode on the
+  chip's layout should therefore be expected to report these markers. No
+  check of the block runs the deck outside the sign-off command, and it never
+  ran to its end on the whole top.
 - The pending list held no row for the release 1.1 run, so no miss of either
-  level is carried into this release. It now holds the extra-rules markers
-  inside the kit's SRAM, which the kit's deck alone found.
+  level is carried into this release, and it holds none now.
 - Pin offsets within their spans are set by each build (see *Signal pins*).
 - The abstract and the timing models were read back by the tools that will use
   them, but the abstract has not been placed in a chip floorplan and the

@@ -284,10 +284,10 @@ the run did not reach the stage that gives the figure.
      - 1,717,083
    * - ``extra_rules_release``
      - both
-     - the kit's extra DRC rules through sign-off's drc group, PASS at both levels (top at the fifth run)
+     - the kit's extra DRC rules through sign-off's drc group, PASS at both levels (top at the fifth run); the deck-alone targets removed afterwards
      - 
      - 
      - 
      - 
-     - partition 0 (sign-off), 4 inside the kit's SRAM (kit's deck); top 0 (sign-off)
+     - partition 0 (sign-off), 4 inside the kit's SRAM (kit's deck alone, a finding); top 0 (sign-off)
      - 

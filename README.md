@@ -65,26 +65,19 @@ Every hand-off view is built by `make views` and read back by `make handoff`
 
 Still open:
 
-- The kit's extra DRC rules through the sign-off command take the kit's
-  macros and, at the top, the partitions as black boxes. The kit's deck
-  alone, which reads inside them (`make extra-rules`), has not run to its end
-  at the top, where it takes longer than a session on one core. The kit's
-  script, reading the whole top layout with partitions and SRAMs, passed its
-  17 main front-end tables there, and its extra-rule part did not end (run
-  record ``extra_rules_release``).
-- The kit's deck alone, on one core, found 4 markers of rule M2.c1 at the
-  partition, all inside the kit's 512 x 32 SRAM (its row decoder cell) and
-  none in the design's own shapes. `make extra-rules-sram` gives the same
-  markers on the kit's SRAM alone once it is placed both upright and
-  mirrored, and none in flat mode, so they come from the deck's deep mode.
-  They stand in the pending list under `extra-rules`.
+- The kit's 512 x 32 SRAM has a known limit. The kit's DRC deck in its deep
+  mode reports 4 markers of rule M2.c1 in the macro's row decoder cell once
+  the macro is placed both upright and mirrored in one layout, as the
+  partition places it, and none for either orientation alone or in flat mode.
+  No design shape is near them. The sign-off command's drc with the kit's
+  extra rules takes the kit's macros as black boxes and passes at both levels
+  (`make extra-rules-signoff`). The project no longer runs the kit's deck
+  outside the sign-off command, so the deck alone never ran to its end on the
+  whole top (run record ``extra_rules_release``).
 - Five top mutant survivors have no test that reaches them: 30, 94, 99 and
   109 are taken as equivalent at the ports by argument, and 91 needs 201
   labels in use at once, where at most 192 were found (see
   [doc/verification.rst](doc/verification.rst)).
-- The top's own register skew is 0.627 ns at the slow corner, above the 0.4
-  ns that the plan budgets for the top, while the flat skew (0.631 ns) meets
-  the specification's 0.8 ns.
 
 A full `make signoff` of main after the release (commit 48c9817, run record
 ``main_signoff``) gave SIGNOFF PASS at both levels with every own check
@@ -105,8 +98,6 @@ levels' final netlists with the RTL.
 | `make trunk-eco` | both levels through routing and the trunk ECO on the routed database |
 | `make views` | both levels to GDS, and every hand-off view of both levels in `build/handoff/` with its manifest |
 | `make handoff` | after `make signoff`: adds the grid current reports to `build/handoff/` and reads every view back |
-| `make extra-rules` | the kit's extra DRC deck on each level's GDS (hours, on one core) |
-| `make extra-rules-sram` | the kit's extra DRC deck on each of the kit's SRAMs alone, placed upright, mirrored and both ways |
 | `make extra-rules-signoff` | after `make signoff`: the sign-off command's drc group with the kit's extra rules, on each level |
 | `make model` | the Murphi models of the link protocol and the labeler pipeline (needs Debian's rumur) |
 | `make cases` | regenerates the testbench's case files from the reference model |
