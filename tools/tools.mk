@@ -17,3 +17,6 @@ pnr_run = $(PNR_TOOL) -exit -no_init -threads $(THREADS) $(1)
 TOOL_ROUTE_HOOKS := tools/trunk_first.tcl tools/routed_repair.tcl
 FLOW_TOOLS := OPENROAD_EXE=$(PNR_TOOL) PRE_DETAIL_ROUTE_TCL=$(PROJECT)/tools/trunk_first.tcl \
 	POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl
+
+# The ECO's netlist changes come from the router's own netlist update.
+ECO_CHANGES_SCRIPT := $(PROJECT)/tools/eco_changes.tcl
