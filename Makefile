@@ -312,6 +312,7 @@ kit: $(KIT_DIR)/long_life.json $(CORNER_RULES)
 .PHONY: kit
 
 # OWN CHECKS AND SIMULATION CHECKS
+include eco.mk
 include checks.mk
 include handoff.mk
 -include sim.mk

@@ -2,7 +2,7 @@
 # Flat timing and the clock tree across both levels, the clock trunk, the grid's
 # current density and the outline. Each reads the finished layouts and views and
 # never builds them: make views first, or make signoff.
-CHECKS := $(BUILD_DIR)/checks
+CHECKS ?= $(BUILD_DIR)/checks
 SIGNOFF_FULL := $(BUILD_DIR)/signoff_full
 CHECK_FITTER_VIEWS ?= $(FITTER)/views
 CHECK_TOP_VIEWS ?= $(TOP)/views
@@ -244,22 +244,28 @@ ci-route:
 # command on each level, one at a time, and the own checks. Every step runs
 # even after another failed, except after a failed build, and the last line
 # counts the steps.
-SIGNOFF_STEPS := signoff-clf_fitter signoff-clf_top flat-timing trunk-check current-check outline-check scan-sim xprop-sim
+# The ECO of release 1.2 follows on the released top, with the same own checks.
+SIGNOFF_STEPS := released-defs signoff-clf_fitter signoff-clf_top flat-timing trunk-check current-check outline-check scan-sim xprop-sim \
+	signoff-clf_top_eco $(addprefix eco-,$(ECO_CHECK_STEPS))
 .PHONY: signoff-build signoff-clf_fitter signoff-clf_top
 
 signoff-build:
 	$(MAKE) --no-print-directory kit views
+	$(MAKE) --no-print-directory eco-gds eco-views
 
 # SIGNOFF_ONLY (groups or checks) shortens the command's runs while the target
 # itself is being tried; a run with it ends PARTIAL and signs nothing off.
 signoff_only = $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY))
 
+# RELEASE=1 runs the command with its release bars.
+signoff_release = $(if $(filter 1,$(RELEASE)),--release)
+
 signoff-clf_fitter:
-	signoff run signoff/clf_fitter.toml -D build=$(BUILD) -j $(THREADS) $(signoff_only) --out $(SIGNOFF_FULL)/clf_fitter
+	signoff run signoff/clf_fitter.toml -D build=$(BUILD) -j $(THREADS) $(signoff_only) $(signoff_release) --out $(SIGNOFF_FULL)/clf_fitter
 
 signoff-clf_top:
 	signoff run signoff/clf_top.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
-		-j $(THREADS) $(signoff_only) --out $(SIGNOFF_FULL)/clf_top
+		-j $(THREADS) $(signoff_only) $(signoff_release) --out $(SIGNOFF_FULL)/clf_top
 
 signoff:
 	@mkdir -p $(SIGNOFF_FULL); \

@@ -1,11 +1,11 @@
 include tools/sim_tools.mk
 
-SIM_DIR := $(BUILD_DIR)/sim
+SIM_DIR ?= $(BUILD_DIR)/sim
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIM_SRAM_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_VIEWS)/verilog/$(SRAM_512).v $(SRAM_VIEWS)/verilog/$(SRAM_256).v
-SIM_RTL := $(abspath rtl/clf_pkg.sv $(filter-out rtl/clf_pkg.sv,$(sort $(TOP_RTL) $(FITTER_RTL))))
+SIM_RTL ?= $(abspath rtl/clf_pkg.sv $(filter-out rtl/clf_pkg.sv,$(sort $(TOP_RTL) $(FITTER_RTL))))
 
 .PHONY: unit-benches sim-checks scan-sim scan-sim-test xprop-sim xprop-sim-netlist xprop-sim-test eq-check eq-check-top eq-check-test
 
@@ -28,7 +28,9 @@ $(SIM_FITTER_NETLIST): $(FITTER)/views/clf_fitter.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(SIM_TOP_NETLIST): $(TOP)/views/clf_top.v
+SIM_TOP_SOURCE ?= $(TOP)/views/clf_top.v
+
+$(SIM_TOP_NETLIST): $(SIM_TOP_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
