@@ -412,8 +412,11 @@ Register map (byte addresses, 32-bit registers):
      - sticky: bit 0 short, bit 1 long, bit 2 label, bit 3 incomplete, bit 4 dropped
 
 Counters are 32 bits and saturate. Writing any value to a counter marked W1C
-clears it; a count in the same cycle as the write is lost. Writing ``FRAME_FLAGS``
-clears the bits that are 1 in the written value. Writes to RO registers are
+clears it. From release 1.2 the count of the write's own cycle is kept, so the
+counter reads 1, or 2 where two events count at once, after a write in a cycle
+that counts; in release 1.1 that count is lost. Writing ``FRAME_FLAGS`` clears
+the bits that are 1 in the written value, and from release 1.2 a bit set in
+the same cycle stays set. Writes to RO registers are
 ignored and complete without error. Every other address below 0x8000 fails.
 
 Tables (``apb_paddr[15]`` = 1):
@@ -584,7 +587,10 @@ Where requests meet
    * - a broadcast write
      - sent to the four fitters in order 0 to 3; completes when all four answered
    * - a counter increment and a clearing write in one cycle
-     - the write wins
+     - release 1.2: the counter holds that cycle's step (1 or 2); release 1.1:
+       the write wins and the counter reads 0
+   * - a ``FRAME_FLAGS`` bit set and cleared in one cycle
+     - release 1.2: the bit stays set; release 1.1: the write wins
    * - ``THRESHOLD`` written during a frame
      - takes effect at the next ``pix_sof``
    * - ``CTRL.hold`` set while clusters are queued
