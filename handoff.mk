@@ -10,11 +10,38 @@ HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_modes.tcl flow/parasitics.tcl scripts/handoff_files.py
 HANDOFF_SUPPLY_clf_fitter := TopMetal1
 HANDOFF_SUPPLY_clf_top := TopMetal2
+
+# RELEASES
+# The partition is handed over as in release 1.1, the top from the functional
+# ECO of release 1.2. Note Hand-off views of both levels, section Releases,
+# gives the settings that hand over the release 1.1 top instead.
+HANDOFF_TOP_RELEASE ?= 1.2
+HANDOFF_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_DB:.odb=.v)
+HANDOFF_TOP_DEF ?= $(ECO)/final.def
+HANDOFF_TOP_GDS ?= $(ECO)/final.gds
+HANDOFF_TOP_SPEF_DIR ?= $(ECO)
+HANDOFF_RUN_clf_top ?= $(SIGNOFF_FULL)/clf_top_eco
+
+HANDOFF_RELEASE_clf_fitter := 1.1
+HANDOFF_DB_clf_fitter := $(FITTER_RESULTS)/6_final.odb
+HANDOFF_NETLIST_clf_fitter := $(FITTER_RESULTS)/6_final.v
+HANDOFF_DEF_clf_fitter := $(FITTER)/final.def
+HANDOFF_GDS_clf_fitter := $(FITTER)/final.gds
+HANDOFF_SPEF_DIR_clf_fitter := $(FITTER)
 HANDOFF_RUN_clf_fitter = $(CURRENT_FITTER_RUN)
-HANDOFF_RUN_clf_top = $(CURRENT_TOP_RUN)
+HANDOFF_RELEASE_clf_top = $(HANDOFF_TOP_RELEASE)
+HANDOFF_DB_clf_top = $(HANDOFF_TOP_DB)
+HANDOFF_NETLIST_clf_top = $(HANDOFF_TOP_NETLIST)
+HANDOFF_DEF_clf_top = $(HANDOFF_TOP_DEF)
+HANDOFF_GDS_clf_top = $(HANDOFF_TOP_GDS)
+HANDOFF_SPEF_DIR_clf_top = $(HANDOFF_TOP_SPEF_DIR)
+
 handoff_libraries = $(if $(filter clf_top,$(1)),$(call top_libraries,$(2)),$(call fitter_libraries,$(2)))
 handoff_plan = $$($(PYTHON) scripts/handoff_files.py plan $(BUILD_DIR)/$(1)/plan.json $(2))
-handoff_manifest = $(PYTHON) scripts/handoff_files.py manifest $(HANDOFF) --require $(1)
+handoff_level = --level $(1) $(HANDOFF_RELEASE_$(1)) $(HANDOFF_DB_$(1)) $(HANDOFF_DEF_$(1))
+handoff_sources = --build $(BUILD_DIR) $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level)) --run $(level) $(HANDOFF_RUN_$(level)))
+handoff_manifest = $(PYTHON) scripts/handoff_files.py manifest $(HANDOFF) $(handoff_sources) --require $(1)
 
 .PHONY: handoff handoff-views handoff-trunk handoff-check handoff-currents test-handoff-check \
 	$(addsuffix -handoff,$(HANDOFF_LEVELS))
@@ -24,17 +51,24 @@ views: handoff-views
 # Each corner's model, parasitics and applied constraints in a session of its
 # own, since with several corners loaded the fast model takes the slow
 # corner's delays. The top's abstract gets its L outline from the plan.
-handoff_corner = CORNER=$(2) DESIGN_NAME=$(1) PROJECT=$(PROJECT) BUILD=$(BUILD_DIR) DATABASE=$(call results,$(1))/6_final.odb \
+handoff_corner = CORNER=$(2) DESIGN_NAME=$(1) PROJECT=$(PROJECT) BUILD=$(BUILD_DIR) DATABASE=$(HANDOFF_DB_$(1)) \
 	CORNER_LIB_FILES="$(call handoff_libraries,$(1),$(2))" VIEWS_SDC=$(HANDOFF_WORK)/$(1)_views.sdc \
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(call pnr_run,$(PROJECT)/flow/handoff_views.tcl) \
 	> $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)_$(2).log; exit 1; }
-handoff_mode = MODE=$(2) DESIGN_NAME=$(1) PROJECT=$(PROJECT) DATABASE=$(call results,$(1))/6_final.odb \
+handoff_mode = MODE=$(2) DESIGN_NAME=$(1) PROJECT=$(PROJECT) DATABASE=$(HANDOFF_DB_$(1)) \
 	CORNER_LIB_FILES="$(call handoff_libraries,$(1),slow)" HANDOFF_DIR=$(HANDOFF) \
 	$(call pnr_run,$(PROJECT)/flow/handoff_modes.tcl) > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 || \
 	{ tail -30 $(HANDOFF_WORK)/$(1)_$(2).log; exit 1; }
 
-$(HANDOFF_WORK)/clf_fitter.views: $(FITTER)/final.def
-$(HANDOFF_WORK)/clf_top.views: $(TOP)/final.def $(TOP)/plan.json scripts/lef_outline.py
+# The top's views and trunk report are made again whenever another release or
+# source is chosen for them, since the files' dates alone would not show it.
+handoff_top_sources = $(HANDOFF_TOP_RELEASE) $(HANDOFF_TOP_DB) $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_SPEF_DIR) $(HANDOFF_RUN_clf_top)
+
+$(HANDOFF_WORK)/clf_top.sources: $(HANDOFF_DEF_clf_top) FORCE
+	$(call stamp,$@,$(HANDOFF_DEF_clf_top),$(handoff_top_sources))
+
+$(HANDOFF_WORK)/clf_fitter.views: $(HANDOFF_DEF_clf_fitter)
+$(HANDOFF_WORK)/clf_top.views: $(HANDOFF_DEF_clf_top) $(HANDOFF_WORK)/clf_top.sources $(TOP)/plan.json scripts/lef_outline.py
 $(HANDOFF_WORK)/%.views: $(FITTER)/views/clf_fitter.lef $(KIT_DIR)/long_life.json constraints/%.sdc $(HANDOFF_SCRIPTS)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	rm -f $(HANDOFF)/$*_grid_currents.tsv $(HANDOFF)/$*_current.txt $(HANDOFF)/readback.txt
@@ -45,8 +79,8 @@ $(HANDOFF_WORK)/%.views: $(FITTER)/views/clf_fitter.lef $(KIT_DIR)/long_life.jso
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_mode,$*,$(mode))$(newline))
 	$(if $(filter clf_top,$*),$(PYTHON) scripts/lef_outline.py $(HANDOFF_WORK)/$*_abstract.lef --plan $(TOP)/plan.json \
 		--out $(HANDOFF)/$*.lef,cp $(HANDOFF_WORK)/$*_abstract.lef $(HANDOFF)/$*.lef)
-	cp $(BUILD_DIR)/$*/final.gds $(HANDOFF)/$*.gds
-	cp $(call results,$*)/6_final.v $(HANDOFF)/$*.v
+	cp $(HANDOFF_GDS_$*) $(HANDOFF)/$*.gds
+	cp $(HANDOFF_NETLIST_$*) $(HANDOFF)/$*.v
 	touch $@
 
 clf_fitter-handoff: $(HANDOFF_WORK)/clf_fitter.views
@@ -55,9 +89,11 @@ clf_top-handoff: $(HANDOFF_WORK)/clf_top.views
 # TRUNK REPORTS
 # The trunk check's table and its verdict for each level. A level whose trunk
 # has misses is still handed over with them; only an unfinished check fails.
-$(HANDOFF)/%_trunk.txt $(HANDOFF)/%_trunk_nets.tsv: $(BUILD_DIR)/%/final.def $(FITTER)/views/clf_fitter.lef scripts/trunk_check.py
+$(HANDOFF)/clf_fitter_trunk.txt: $(HANDOFF_DEF_clf_fitter)
+$(HANDOFF)/clf_top_trunk.txt: $(HANDOFF_DEF_clf_top) $(HANDOFF_WORK)/clf_top.sources
+$(HANDOFF)/%_trunk.txt $(HANDOFF)/%_trunk_nets.tsv: $(FITTER)/views/clf_fitter.lef scripts/trunk_check.py
 	@mkdir -p $(HANDOFF)
-	@$(call trunk_run,--level $* $(BUILD_DIR)/$*/final.def --report $(HANDOFF)/$*_trunk_nets.tsv) > $(HANDOFF)/$*_trunk.txt; \
+	@$(call trunk_run,--level $* $(HANDOFF_DEF_$*) --report $(HANDOFF)/$*_trunk_nets.tsv) > $(HANDOFF)/$*_trunk.txt; \
 		if ! tail -1 $(HANDOFF)/$*_trunk.txt | grep -q -E '^TRUNK CHECK (PASSED|FAILED)'; then \
 			tail -5 $(HANDOFF)/$*_trunk.txt; echo "FAIL the trunk check of $* did not finish"; exit 1; fi; \
 		echo "$*: $$(tail -1 $(HANDOFF)/$*_trunk.txt)"
@@ -68,16 +104,16 @@ handoff-trunk: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_trunk.txt)
 # The current density check on the currents of the level's last full sign-off
 # run, and every segment and via array that it judged, with its current, limit
 # and ratio. The run must have judged this layout and GDS.
-$(HANDOFF)/clf_fitter_current.txt: $(wildcard $(CURRENT_FITTER_RUN)/report.json)
-$(HANDOFF)/clf_top_current.txt: $(wildcard $(CURRENT_TOP_RUN)/report.json)
+$(HANDOFF)/clf_fitter_current.txt: $(wildcard $(HANDOFF_RUN_clf_fitter)/report.json)
+$(HANDOFF)/clf_top_current.txt: $(wildcard $(HANDOFF_RUN_clf_top)/report.json)
 $(HANDOFF)/%_current.txt $(HANDOFF)/%_grid_currents.tsv: $(HANDOFF_WORK)/%.views $(FITTER)/views/clf_fitter.lef \
 		scripts/current_density.py scripts/handoff_currents.py
-	@$(call current_run,--level $* $(HANDOFF_RUN_$*) $(BUILD_DIR)/$*/final.def) > $(HANDOFF)/$*_current.txt; \
+	@$(call current_run,--level $* $(HANDOFF_RUN_$*) $(HANDOFF_DEF_$*)) > $(HANDOFF)/$*_current.txt; \
 		if ! tail -1 $(HANDOFF)/$*_current.txt | grep -q -E '^CURRENT DENSITY CHECK (PASSED|FAILED)'; then \
 			tail -5 $(HANDOFF)/$*_current.txt; echo "FAIL the current density check of $* did not finish"; exit 1; fi; \
 		echo "$*: $$(tail -1 $(HANDOFF)/$*_current.txt)"
 	$(PYTHON) scripts/handoff_currents.py --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEFS) $(FITTER)/views/clf_fitter.lef \
-		--level $* $(HANDOFF_RUN_$*) $(BUILD_DIR)/$*/final.def --gds $(HANDOFF)/$*.gds \
+		--level $* $(HANDOFF_RUN_$*) $(HANDOFF_DEF_$*) --gds $(HANDOFF)/$*.gds \
 		--check $(HANDOFF)/$*_current.txt --report $(HANDOFF)/$*_grid_currents.tsv
 
 # READ-BACK
@@ -116,7 +152,7 @@ $(HANDOFF)/readback.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(lev
 		else echo "PASS timing/$(level)_lvs_slow_func: every pin and node of the slow parasitics is in the LVS netlist"; fi ) >> $(READBACK)/results.txt$(newline))
 	@$(foreach level,$(HANDOFF_LEVELS),( $(call readback,gds_$(level),$(call handoff_gds_check,$(level),$(HANDOFF)/$(level).gds,$(HANDOFF)/$(level).lef)) ) >> $(READBACK)/results.txt$(newline))
 	@( $(foreach file,clf_fitter.lef $(foreach corner,$(CORNERS),clf_fitter_$(corner).lib clf_fitter_$(corner).spef),$(PYTHON) scripts/handoff_files.py same $(HANDOFF)/$(file) $(FITTER)/views/$(file);) \
-		$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,$(PYTHON) scripts/handoff_files.py same $(HANDOFF)/$(level)_$(corner).spef $(BUILD_DIR)/$(level)/final_$(corner).spef;)) \
+		$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,$(PYTHON) scripts/handoff_files.py same $(HANDOFF)/$(level)_$(corner).spef $(HANDOFF_SPEF_DIR_$(level))/final_$(corner).spef;)) \
 		for file in clf_fitter.gds clf_fitter.v; do \
 			if cmp -s $(HANDOFF)/$$file $(FITTER)/views/$$file; then echo "PASS same: $(HANDOFF)/$$file is $(FITTER)/views/$$file byte for byte"; \
 			else echo "FAIL same: $(HANDOFF)/$$file differs from $(FITTER)/views/$$file"; fi; done ) >> $(READBACK)/results.txt 2>&1
@@ -142,7 +178,7 @@ handoff: handoff-views handoff-check handoff-currents
 # and name the fault.
 test-handoff-check: CHECK_TEST := $(HANDOFF_WORK)/test
 test-handoff-check: $(HANDOFF)/readback.txt $(HANDOFF)/clf_fitter_current.txt
-	@rm -rf $(CHECK_TEST) && mkdir -p $(CHECK_TEST)/lib $(CHECK_TEST)/stray
+	@rm -rf $(CHECK_TEST) && mkdir -p $(CHECK_TEST)/lib $(CHECK_TEST)/stray $(CHECK_TEST)/currents
 	@$(call expect_fail,$(call handoff_lef_check,clf_top,$(HANDOFF_WORK)/clf_top_abstract.lef,),lef_notch,FAIL lef/clf_top: obstructions in the notch: [1-9])
 	@sed '/LAYER OVERLAP/,+2d' $(HANDOFF)/clf_top.lef > $(CHECK_TEST)/no_overlap.lef
 	@$(call expect_fail,$(call handoff_lef_check,clf_top,$(CHECK_TEST)/no_overlap.lef,),lef_overlap,FAIL lef/clf_top: OVERLAP 0 boxes)
@@ -176,6 +212,13 @@ test-handoff-check: $(HANDOFF)/readback.txt $(HANDOFF)/clf_fitter_current.txt
 		--level clf_fitter $(CURRENT_FITTER_RUN) $(FITTER)/placed.def --gds $(HANDOFF)/clf_fitter.gds --check $(HANDOFF)/clf_fitter_current.txt \
 		--report $(CHECK_TEST)/currents.tsv,current_run,FAIL clf_fitter: the sign-off run in .* was not made on)
 	@echo "views of another design" > $(CHECK_TEST)/stray/notes.txt
-	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/stray,manifest_stray,holds files that the manifest does not know: notes.txt)
-	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/lib --require clf_top-handoff,manifest_missing,FAIL .*clf_top.gds is missing)
+	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/stray $(handoff_sources),manifest_stray,holds files that the manifest does not know: notes.txt)
+	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/lib $(handoff_sources) --require clf_top-handoff,manifest_missing,FAIL .*clf_top.gds is missing)
+	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/lib --build $(BUILD_DIR) $(call handoff_level,clf_fitter),manifest_level,FAIL clf_top_slow.lib: no source given for clf_top)
+	@cp $(HANDOFF)/clf_fitter_current.txt $(CHECK_TEST)/currents/
+	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/currents --build $(BUILD_DIR) $(call handoff_level,clf_fitter),manifest_run,FAIL clf_fitter_current.txt: no sign-off run given for clf_fitter)
+	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/lib --build $(BUILD_DIR) \
+		--level clf_top $(HANDOFF_RELEASE_clf_top) $(BUILD_DIR)/no_such_database.odb $(HANDOFF_DEF_clf_top),manifest_source,FAIL source .*no_such_database.odb does not exist)
+	@$(call expect_fail,$(PYTHON) scripts/handoff_files.py manifest $(CHECK_TEST)/lib --build $(BUILD_DIR) \
+		--level clf_top $(HANDOFF_RELEASE_clf_top) $(PROJECT)/constraints/clf_top.sdc $(HANDOFF_DEF_clf_top),manifest_outside,FAIL source .*clf_top.sdc is not in the build folder)
 	@echo "test-handoff-check: every bad input was caught"

@@ -25,6 +25,16 @@ trunk cells stand clear of the supply via columns, and the trunk nets are
 routed first. The partition's layout is unchanged (the same final DEF), so its
 figures are those of release 1.0, read again from the release 1.1 build.
 
+Release 1.2 changes the top's logic by a functional ECO on the routed layout of
+release 1.1, so that the W1C counters and the ``FRAME_FLAGS`` bits keep the
+count or flag of the clearing write's own cycle (interface note, section APB).
+The outline, the notch, the pins and the supply grid are those of release 1.1,
+and the partition is unchanged. The chip therefore takes new GDS, timing
+models, netlists and parasitics of the top together with the partition's
+views of release 1.1, and the hand-off's manifest names the release and the
+source database of every file (note *Hand-off views of both levels*, section
+Releases). Figures in this note are those of release 1.1.
+
 Outline and notch
 -----------------
 

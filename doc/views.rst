@@ -8,11 +8,13 @@ layouts into one folder, ``build/handoff/``, together with each level's clock
 trunk report, its grid current report and a manifest. Nothing in the folder is
 committed. The rules are in ``handoff.mk``, the tool scripts in
 ``flow/handoff_*.tcl``, and the file handling in ``scripts/handoff_*.py`` and
-``scripts/lef_outline.py``.
+``scripts/lef_outline.py``. Release 1.2 hands over the top from its functional
+ECO and the partition as in release 1.1 (section Releases).
 
-Figures in this note come from ``make handoff`` on the release build of
-commit 7288312, the clean clone of the run record *Full sign-off of both levels
-at release 1.1*, after that run's ``make signoff``. It ended with exit 0 after
+Figures in this note are those of release 1.1. They come from ``make
+handoff`` on the release build of commit 7288312, the clean clone of the run
+record *Full sign-off of both levels at release 1.1*, after that run's ``make
+signoff``. It ended with exit 0 after
 149 s, and its files are in ``build/handoff/`` of that build (build,
 ``readback.txt``, ``manifest.tsv`` and the trunk and current reports). The
 views themselves were written by the sign-off run's ``make views`` and no flow
@@ -41,13 +43,95 @@ Building
      - the read-back checks and report writers on deliberately bad inputs
 
 Every rule depends on the level's final layout, so on a clean checkout ``make
-views`` routes both levels first. The grid currents come from the IR analysis
+views`` routes both levels first, and the top's rules wait for the ECO's final
+layout (``make eco-gds``). The grid currents come from the IR analysis
 of the sign-off command, so the current reports can only follow a full
 sign-off run of the same layouts. ``make signoff`` builds the views itself
 (through ``make views``), and on a clean checkout the order is ``make
 signoff``, then ``make handoff``. ``make handoff-currents`` fails when the
 sign-off report does not list the handed-off DEF and GDS with the same
 sha256.
+
+Releases
+--------
+
+Release 1.2 changes only the top. A functional ECO on the routed database of
+release 1.1 makes the W1C counters and the ``FRAME_FLAGS`` bits keep the count
+or flag of the clearing write's own cycle (interface note, section APB). The
+partition is unchanged, so its views are those of release 1.1, written from
+the same database.
+
+The ECO keeps the outline, the notch, the pins and the supply grid. The
+``DIEAREA``, ``PINS``, ``BLOCKAGES``, ``SPECIALNETS``, ``ROW`` and ``TRACKS``
+sections of the two final DEFs were compared on the build that made the ECO,
+and they are the same. The abstract therefore has the outline, pin shapes and
+supply pins of release 1.1. Its antenna figures of a pin can still change
+where the ECO routes that pin's net again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``clf_fitter``
+     - ``clf_top``
+   * - GDS, timing models, netlists, parasitics
+     - release 1.1
+     - new, from the ECO's database
+   * - abstract
+     - release 1.1
+     - from the ECO's database, with the outline, pins and supply pins of
+       release 1.1
+   * - constraints
+     - release 1.1
+     - written again from the ECO's database
+   * - trunk report
+     - release 1.1
+     - from the ECO's final DEF
+   * - grid current report
+     - release 1.1
+     - from the full sign-off run of the ECO's top
+
+The top's sources are set by the make variables below, whose defaults give
+release 1.2. The netlist is taken from beside the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - release 1.2 (default)
+     - release 1.1
+   * - ``HANDOFF_TOP_RELEASE``
+     - ``1.2``
+     - ``1.1``
+   * - ``HANDOFF_TOP_DB``
+     - ``build/clf_top/flow/results/ihp-sg13g2/clf_top/eco/6_final.odb``
+     - the same in ``base`` instead of ``eco``
+   * - ``HANDOFF_TOP_DEF``
+     - ``build/eco/final.def``
+     - ``build/clf_top/final.def``
+   * - ``HANDOFF_TOP_GDS``
+     - ``build/eco/final.gds``
+     - ``build/clf_top/final.gds``
+   * - ``HANDOFF_TOP_SPEF_DIR``
+     - ``build/eco``
+     - ``build/clf_top``
+   * - ``HANDOFF_RUN_clf_top``
+     - ``build/signoff_full/clf_top_eco``
+     - ``build/signoff_full/clf_top``
+
+The release 1.1 hand-off is built as below. The paths are given through the
+Makefile's own variables, because make knows the DEF by that absolute name
+and would otherwise not rebuild it when it is out of date.
+
+.. code-block:: sh
+
+   make views HANDOFF_TOP_RELEASE=1.1 'HANDOFF_TOP_DB=$(TOP_RESULTS)/6_final.odb' \
+       'HANDOFF_TOP_DEF=$(TOP)/final.def' 'HANDOFF_TOP_GDS=$(TOP)/final.gds' \
+       'HANDOFF_TOP_SPEF_DIR=$(TOP)' 'HANDOFF_RUN_clf_top=$(SIGNOFF_FULL)/clf_top'
+
+The same settings go with ``make handoff``. The top's views and trunk report
+are written again whenever these settings change, so a later ``make views``
+without them hands over release 1.2 again.
 
 Contents
 --------
@@ -85,8 +169,14 @@ Each level has the files below, named with its own name in place of LEVEL.
    * - ``readback.txt``
      - the result of every read-back check
    * - ``manifest.tsv``
-     - each file with its level, view, corner or mode, the make target that
-       made it, its size and sha256
+     - each file with its level, view, corner or mode, release and source, the
+       make target that made it, its size and sha256
+
+The source column names, from ``build/``, the database that a view was
+written from, the final DEF that a trunk report was read from, or the sign-off
+run that gave a grid current report. The rules pass the sources to the
+manifest, and it fails when a file's source is not given or does not lie in
+``build/``.
 
 The folder holds 1.25 GB, most of it in the SPEF (92 MB a corner for the
 partition, 157 MB for the top), the GDS (76 MB and 199 MB) and the grid
@@ -340,7 +430,8 @@ It passed 53 checks and failed none.
      - comparison
      - LEF, Liberty and SPEF of each corner equal to those the top was built
        with, GDS and netlist byte for byte; slow and fast SPEF of both levels
-       equal to the flow's final report's
+       equal to those of the level's final report (for the top of release 1.2,
+       the ECO's)
 
 The timer's slack on the handed-off files, for the record (ns):
 
@@ -378,6 +469,14 @@ partition's GDS given as the top's, a GDS with Metal3 in the notch, a current
 check output with a changed ratio, a sign-off run of another layout, and a
 manifest folder with a stray file or a missing view.
 
+The manifest's source checks came with release 1.2 and have four bad inputs
+of their own: a level without its source, a current report without its
+sign-off run, a source that does not exist and one outside ``build/``. Each
+failed with the expected line, but only with the target's commands run by
+hand. The target itself needs the partition's current report, which could not
+be made on that build, because the partition's GDS had been written again
+since the last full sign-off run of the partition.
+
 Not checked
 -----------
 
@@ -397,3 +496,6 @@ Not checked
 - The plain SDC was read by the timer but not by the sign-off command.
 - The grid currents are those of the sign-off workload and its static IR
   analysis, with ideal supplies at the level's own supply pins.
+- This note gives no figure of the release 1.2 top. Its grid current report
+  needs the full sign-off run of the ECO's top in
+  ``build/signoff_full/clf_top_eco``.

@@ -63,7 +63,7 @@ def main():
         fail(f"{level}: no readable sign-off report in {run}; run make signoff first")
     for path, name in ((def_path, "final.def"), (args.gds, "final.gds")):
         digest = sha256(path)
-        if not any(key.endswith(f"{level}/{name}") and value == digest for key, value in inputs.items()):
+        if not any(key.endswith(f"/{name}") and value == digest for key, value in inputs.items()):
             fail(f"{level}: the sign-off run in {run} was not made on {path}")
         print(f"{level}: the sign-off run in {run} judged {path} (sha256 {digest[:12]})")
 

@@ -96,24 +96,24 @@ def plan(args):
 
 # MANIFEST
 def entries():
-    """(file, level, view, corner or mode, target) of every file that the hand-off can hold."""
+    """(file, level, view, corner or mode, target, source) of every file that the hand-off can hold."""
     for level in LEVELS:
         target = f"{level}-handoff"
-        yield f"{level}.gds", level, "layout", "", target
-        yield f"{level}.lef", level, "abstract", "", target
+        yield f"{level}.gds", level, "layout", "", target, "database"
+        yield f"{level}.lef", level, "abstract", "", target, "database"
         for corner in CORNERS:
-            yield f"{level}_{corner}.lib", level, "timing model", MODEL_CORNERS[corner], target
-        yield f"{level}.v", level, "netlist", "", target
-        yield f"{level}_lvs.v", level, "netlist with supply pins", "", target
+            yield f"{level}_{corner}.lib", level, "timing model", MODEL_CORNERS[corner], target, "database"
+        yield f"{level}.v", level, "netlist", "", target, "database"
+        yield f"{level}_lvs.v", level, "netlist with supply pins", "", target, "database"
         for corner in CORNERS:
-            yield f"{level}_{corner}.spef", level, "parasitics", EXTRACTION_CORNERS[corner], target
+            yield f"{level}_{corner}.spef", level, "parasitics", EXTRACTION_CORNERS[corner], target, "database"
         for mode in MODES:
-            yield f"{level}_{mode}.sdc", level, "constraints", f"{mode}, slow corner's derates", target
-        yield f"{level}_trunk_nets.tsv", level, "trunk report", "", "handoff-trunk"
-        yield f"{level}_trunk.txt", level, "trunk check", "", "handoff-trunk"
-        yield f"{level}_grid_currents.tsv", level, "grid current report", "sign-off workload", "handoff-currents"
-        yield f"{level}_current.txt", level, "current density check", "sign-off workload", "handoff-currents"
-    yield "readback.txt", "both", "read-back checks", "", "handoff-check"
+            yield f"{level}_{mode}.sdc", level, "constraints", f"{mode}, slow corner's derates", target, "database"
+        yield f"{level}_trunk_nets.tsv", level, "trunk report", "", "handoff-trunk", "def"
+        yield f"{level}_trunk.txt", level, "trunk check", "", "handoff-trunk", "def"
+        yield f"{level}_grid_currents.tsv", level, "grid current report", "sign-off workload", "handoff-currents", "run"
+        yield f"{level}_current.txt", level, "current density check", "sign-off workload", "handoff-currents", "run"
+    yield "readback.txt", "both", "read-back checks", "", "handoff-check", "handoff"
 
 
 def sha256(path):
@@ -124,6 +124,34 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def in_build(path, build):
+    """The path relative to the build folder, which must hold it."""
+    if not os.path.exists(path):
+        fail(f"source {path} does not exist")
+    relative = os.path.relpath(os.path.realpath(path), os.path.realpath(build))
+    if relative.split(os.sep)[0] == os.pardir:
+        fail(f"source {path} is not in the build folder {build}")
+    return relative
+
+
+def source(args, name, level, kind):
+    """(release, source) of one file, from the levels and runs given on the command line."""
+    given = {found[0]: found[1:] for found in args.level}
+    runs = dict(args.run)
+    levels = LEVELS if level == "both" else (level,)
+    for each in levels:
+        if each not in given:
+            fail(f"{name}: no source given for {each} (--level {each} RELEASE DATABASE DEF)")
+    release = ", ".join(sorted({given[each][0] for each in levels}))
+    if kind == "handoff":
+        return release, in_build(args.dir, args.build)
+    if kind == "run":
+        if level not in runs:
+            fail(f"{name}: no sign-off run given for {level} (--run {level} RUN)")
+        return release, in_build(runs[level], args.build)
+    return release, in_build(given[level][1 if kind == "database" else 2], args.build)
+
+
 def manifest(args):
     known = list(entries())
     names = {entry[0] for entry in known}
@@ -131,7 +159,7 @@ def manifest(args):
     if stray:
         fail(f"{args.dir} holds files that the manifest does not know: {', '.join(stray)}")
     rows = []
-    for name, level, view, setting, target in known:
+    for name, level, view, setting, target, kind in known:
         path = os.path.join(args.dir, name)
         if not os.path.exists(path):
             if target in args.require:
@@ -139,9 +167,10 @@ def manifest(args):
             continue
         if os.path.getsize(path) == 0:
             fail(f"{path} is empty")
-        rows.append([name, level, view, setting, target, str(os.path.getsize(path)), sha256(path)])
+        release, origin = source(args, name, level, kind)
+        rows.append([name, level, view, setting, release, origin, target, str(os.path.getsize(path)), sha256(path)])
     with open(os.path.join(args.dir, "manifest.tsv"), "w") as stream:
-        stream.write("file\tlevel\tview\tcorner or mode\tmake target\tbytes\tsha256\n")
+        stream.write("file\tlevel\tview\tcorner or mode\trelease\tsource\tmake target\tbytes\tsha256\n")
         for row in rows:
             stream.write("\t".join(row) + "\n")
     print(f"{args.dir}/manifest.tsv: {len(rows)} files")
@@ -167,6 +196,11 @@ def main():
     command.add_argument("key", choices=("die", "notch"))
     command = commands.add_parser("manifest")
     command.add_argument("dir")
+    command.add_argument("--build", required=True, help="the build folder, which the sources are named from")
+    command.add_argument("--level", nargs=4, action="append", default=[], metavar=("NAME", "RELEASE", "DATABASE", "DEF"),
+                         help="a level's release, the database of its views and the DEF of its trunk report")
+    command.add_argument("--run", nargs=2, action="append", default=[], metavar=("NAME", "RUN"),
+                         help="the sign-off run of a level's grid current report")
     command.add_argument("--require", nargs="*", default=[], help="targets whose files must all be there")
     args = parser.parse_args()
     {"drivers": drivers, "liberty-note": liberty_note, "same": same, "plan": plan, "manifest": manifest}[args.command](args)
