@@ -246,7 +246,7 @@ ci-route:
 # counts the steps.
 # The ECO of release 1.2 follows on the released top, with the same own checks.
 SIGNOFF_STEPS := released-defs signoff-clf_fitter signoff-clf_top flat-timing trunk-check current-check outline-check scan-sim xprop-sim \
-	signoff-clf_top_eco $(addprefix eco-,$(ECO_CHECK_STEPS))
+	eco-unit-benches signoff-clf_top_eco $(addprefix eco-,$(ECO_CHECK_STEPS))
 .PHONY: signoff-build signoff-clf_fitter signoff-clf_top
 
 signoff-build:

@@ -16,7 +16,7 @@ ci-bench:
 
 # The ECO's patches on a copy of the sources, and its bench on the patched RTL.
 ci-eco-bench:
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source eco-unit-benches
 	$(CI_SIGNOFF) signoff/clf_top_eco.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco
 
 ci-fitter-config:

@@ -21,6 +21,11 @@ $(ECO_SOURCE)/designs/clf_top.json: $(ECO)/source.inputs
 eco-source: $(ECO_SOURCE)/designs/clf_top.json
 .PHONY: eco-source
 
+# The unit testbenches on the patched copy, run from its root.
+eco-unit-benches: $(ECO_SOURCE)/designs/clf_top.json
+	$(MAKE) --no-print-directory UNIT_ROOT=$(ECO_SOURCE) UNIT_DIR=$(ECO)/unit unit-benches
+.PHONY: eco-unit-benches
+
 # PATCHED SYNTHESIS
 # The same script and constraints as the released top, on the patched sources.
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))

@@ -128,12 +128,13 @@ xprop-sim-test:
 # Each unit bench has its file list in tb/unit and runs from the project's root
 # with the kit's cell and SRAM models.
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
-UNIT_DIR := $(SIM_DIR)/unit
+UNIT_DIR ?= $(SIM_DIR)/unit
+UNIT_ROOT ?= $(PROJECT)
 
 unit-benches:
 	@mkdir -p $(UNIT_DIR); failed=0; \
 	for bench in $(UNIT_BENCHES); do \
-		if $(call sim_run,$(PROJECT),tb/unit/$$bench.f,$${bench}_tb,$(SIM_CELL_MODELS) $(SIM_SRAM_MODELS),,$(UNIT_DIR)/$$bench.log); then \
+		if $(call sim_run,$(UNIT_ROOT),tb/unit/$$bench.f,$${bench}_tb,$(SIM_CELL_MODELS) $(SIM_SRAM_MODELS),,$(UNIT_DIR)/$$bench.log); then \
 			echo "PASS $$bench"; else echo "FAIL $$bench (log $(UNIT_DIR)/$$bench.log)"; failed=$$((failed + 1)); fi; \
 	done; \
 	test $$failed -eq 0

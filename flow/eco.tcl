@@ -409,39 +409,17 @@ puts "eco: [llength $rerouted] nets to route"
 # ROUTING
 global_route -end_incremental
 
-# The clock nets are held as they are, since the router leaves special nets
-# alone. Holding every other net too shut the new cells' pins in under the
-# held wires (DRT-0073), so signal wires may give way where a new one needs
-# the room.
+# No net is held. Holding every other net, or only the clock nets, as special
+# nets shut pins of the new cells in under the held wires (DRT-0073), so the
+# router may move a neighbouring wire where a new one needs the room.
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-proc route_touched {} {
-  set held {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [dict exists $::touched [$net getName]]} continue
-    if {[info exists ::env(ECO_HOLD_CLOCKS)] && ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
-      $net setSpecial
-      lappend held $net
-    }
-  }
-  detailed_route {*}$::route_args
-  foreach net $held {
-    $net clearSpecial
-  }
-}
-route_touched
+detailed_route {*}$route_args
 
 # ANTENNAS
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp
-  foreach instance [$block getInsts] {
-    if {[string match ANTENNA* [$instance getName]] && ![dict exists $start_status [$instance getName]]} {
-      foreach term [$instance getITerms] {
-        touch [$term getNet]
-      }
-    }
-  }
-  route_touched
+  detailed_route {*}$route_args
 }
 
 # FILL
