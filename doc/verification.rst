@@ -763,3 +763,73 @@ The clock-domain crossings are the APB bridge's request and answer toggles
 toggles), both resets (reset synchronizers in each domain), and ``scan_en`` and
 ``test_mode`` (static within a mode). The crossing check needs a final netlist
 and was not run with this bench revision.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps a count or a flag that comes in the cycle of its clearing
+write (interface note, *Where requests meet*). Its RTL, testbench and unit
+testbench changes are patches in ``eco/``, applied to a copy of the sources
+(``make eco-source``), and sign-off runs the patched bench through
+``signoff/clf_top_eco.toml``.
+
+The new run ``+test=clearing`` of the top-level testbench stays at the ports.
+The cycle in which a write acts inside the core depends on the bridge's
+synchronizers, so the case never counts core cycles. It runs two trials for
+each of five offsets, after the same resets and from the common period of
+``clk`` and ``pclk``, with the same pixels and ``evt_ready`` held low. Trial A
+reads each W1C register at a set time and trial B writes it at that time, and
+both read everything at the end. The read of trial A holds what counted
+before the write's cycle, so A's read plus B's last read must equal A's last
+read, exactly, at every offset. Each offset sends the pixels one cycle later,
+so the events cross the write's cycle.
+
+.. list-table:: Steps that landed in the clearing write's cycle (patched RTL)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - register
+     - stepped by
+     - steps at offsets 1 to 4
+   * - ``FITS``
+     - a fit sent to a fitter
+     - 1 0 0 0
+   * - ``DROP_FIT``
+     - a fit with no fitter free
+     - 1 0 1 0
+   * - ``DROP_EVENTS``
+     - an event dropped for a full queue
+     - 1 1 1 1
+   * - ``CLUSTERS``
+     - ``count_cluster`` and ``close_lost``
+     - 1 2 0 0
+   * - ``LOST``
+     - ``count_lost`` and ``close_lost``
+     - 1 2 0 1
+   * - ``DROP_FRAME_CLUSTERS``
+     - a cluster of a dropped frame
+     - 1 1 1 0
+   * - ``FRAME_FLAGS`` bits 0, 3, 4
+     - the end of a dropped short frame
+     - set in the write's cycle at offset 3, kept
+
+On the release 1.1 RTL the run fails with nine lines, each short by the step
+that landed in the write's cycle, for example ``CLUSTERS: read before plus
+read after the clearing write is short of the total, offset 1: 72 + 219 of
+292, offset 2: 70 + 220 of 292``. On the patched RTL it passes, in 2.3 to
+2.8 s. ``LABEL_MISS`` and the label flag cannot be reached from the ports,
+since no image runs the labeler out of labels (labeler note, *Running out of
+labels*), and the long flag needs a full frame in every trial. The run only
+checks that these stay 0. The access times are set for the present RTL's
+latencies, so a change that moves them makes the run fail with "no offset put
+a step of N in the clearing write's cycle".
+
+The unit testbench of the APB bridge and ``csr`` covers the rest exactly. It
+raises the counting inputs for the one cycle in which ``csr`` decodes the
+clearing write, checks that the write was decoded in that cycle, and reads the
+register back. Its 17 new cases cover every W1C counter with a step of 1
+(``CLUSTERS`` and ``LOST`` from each input), a step of 2 for ``CLUSTERS`` and
+``LOST``, and each ``FRAME_FLAGS`` bit, ``LABEL_MISS``, the label and the long
+flag included. On the release 1.1 ``csr`` all 17 fail. ``make
+eco-unit-benches`` runs every unit testbench on the patched copy. Saturation
+in the clearing cycle is exercised by neither bench.
