@@ -28,3 +28,17 @@ clf_top,setup_slack_ns,0.1225
 clf_top,synth_cells,53962
 clf_top,timed_endpoints,72782
 clf_top,wire_length_um,6.7049e+06
+clf_top_eco,bench_fit_interval_cycles,132
+clf_top_eco,cell_area_um2,1.71736e+06
+clf_top_eco,core_area_um2,1.4026e+07
+clf_top_eco,die_area_um2,1.43221e+07
+clf_top_eco,excepted_endpoints,6078
+clf_top_eco,exceptions,12
+clf_top_eco,hold_slack_ns,0.121482
+clf_top_eco,max_delays_ns,8
+clf_top_eco,period_ns,8
+clf_top_eco,power_mw,198.387
+clf_top_eco,setup_slack_ns,0.178504
+clf_top_eco,synth_cells,54138
+clf_top_eco,timed_endpoints,72782
+clf_top_eco,wire_length_um,6.73261e+06
