@@ -514,3 +514,19 @@ runs even when another has failed, except after a failed build. Each step's log
 is in ``build/signoff_full/``, and the summary ends with the count of passed and
 failed steps. On a clean checkout everything is built. In a used work tree only
 what the content stamps show as changed is built again.
+
+Release 1.2
+-----------
+
+The functional ECO of release 1.2 changes the top's logic on the routed top of
+release 1.1. ``make signoff`` rebuilds both released levels first and holds
+their final DEFs to the sums of release 1.1 (``make released-defs``, sums in
+``eco/release_1_1_defs.sha256``). A DEF that differs in one line fails it
+(``make released-defs-test``). It then builds the ECO and runs every check
+above on the ECO's top, with the partition's release 1.1 netlists, views and
+sign-off run: ``eco-flat-timing``, ``eco-trunk-check``, ``eco-current-check``,
+``eco-outline-check``, ``eco-scan-sim``, ``eco-xprop-sim`` (the patched RTL)
+and ``eco-xprop-sim-netlist``. The current check reads the ECO's own sign-off
+run. The slack at the register inputs that the ECO's new cells reach is
+reported on both tops by ``make eco-endpoints`` (run record *Functional ECO of
+release 1.2*), which is a report and judges nothing.

@@ -21,6 +21,12 @@ views themselves were written by the sign-off run's ``make views`` and no flow
 stage ran again. The partition's views come from the same final DEF as in
 release 1.0.
 
+For release 1.2, ``make handoff`` ran on the build of the release run (run
+record *Full sign-off of release 1.2*) and read every view back (``read-back:
+53 passed, 0 failed``). The top's grid current report comes from the sign-off
+run of the ECO's top, whose worst ratio is 0.226 of the limit (VDD, Metal1),
+and the manifest lists 33 files with their release and source.
+
 Building
 --------
 
@@ -496,6 +502,5 @@ Not checked
 - The plain SDC was read by the timer but not by the sign-off command.
 - The grid currents are those of the sign-off workload and its static IR
   analysis, with ideal supplies at the level's own supply pins.
-- This note gives no figure of the release 1.2 top. Its grid current report
-  needs the full sign-off run of the ECO's top in
-  ``build/signoff_full/clf_top_eco``.
+- Apart from the read-back below, the figures of this note are those of
+  release 1.1.

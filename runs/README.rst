@@ -291,3 +291,39 @@ the run did not reach the stage that gives the figure.
      - 
      - partition 0 (sign-off), 4 inside the kit's SRAM (kit's deck alone, a finding); top 0 (sign-off)
      - 
+   * - ``eco_release_1_2``
+     - clf_top
+     - functional ECO on the routed top of release 1.1; the ECO's sign-off passes in three parts (logic to decks, LVS again, every group but the decks)
+     - +0.179
+     - 0
+     - +0.121
+     - 0
+     - 0, 0
+     - 1,717,364
+   * - ``release_1_2``
+     - clf_fitter
+     - release run of release 1.2 (``--release``), PASS; layout of release 1.1
+     - +0.366
+     - 0
+     - +0.132
+     - 0
+     - 0, 0
+     - 938,435
+   * - ``release_1_2``
+     - clf_top
+     - released top rebuilt and signed off again (``--release``), PASS; DEF equal to release 1.1's
+     - +0.179
+     - 0
+     - +0.122
+     - 0
+     - 0, 0
+     - 1,717,083
+   * - ``release_1_2``
+     - clf_top_eco
+     - the ECO's top (``--release``), PASS; every own check passes on both tops
+     - +0.179
+     - 0
+     - +0.121
+     - 0
+     - 0, 0
+     - 1,717,364

@@ -145,6 +145,24 @@ at the fast corner, clock insertion 3.301 ns and skew 0.631 ns over 40,618
 sinks. The trunk check passes with 159 trunk nets and no run below Metal4,
 and the outline, scan shift (56 chains at the top) and four-state checks pass.
 
+Tests
+-----
+
+The testbench's new run ``+test=clearing`` (``eco/tb.patch``) and 17 new
+cases of the APB bridge's unit testbench (``eco/unit.patch``) check the new
+rule (verification notes, section Release 1.2). Both were run once on the
+release 1.1 RTL and failed there: the testbench run with nine ``BENCH FAIL``
+lines, each short by the step that landed in the write's cycle, for example
+
+.. code-block:: text
+
+   BENCH FAIL clearing: CLUSTERS: read before plus read after the clearing write is short of the total, offset 1: 72 + 219 of 292, offset 2: 70 + 220 of 292
+   BENCH FAIL clearing: FRAME_FLAGS bit 4: read before plus read after the clearing write is short of the total, offset 3: 0 + 0 of 1
+
+and the unit testbench with all 17 new cases reading 0. On the patched RTL
+both pass, and the released testbench still passes on the released RTL (CI's
+``ci-bench``).
+
 Sign-off
 --------
 
