@@ -177,3 +177,16 @@ After release 1.1
        (``release_1_1``, ``main_signoff``), which judges the flat 0.8 ns
        only; the shares are read from its sink list and from the flow's
        clock-tree reports, and no check judges them
+   * - T2
+     - The plan gave the top 3.0 ns of the 5.1 ns insertion without saying at
+       which sinks. The top's own registers arrive at up to 3.301 ns at the
+       slow corner, over that share if it counts at them.
+     - low
+     - The top's share is now the insertion to a partition's clock pin, so
+       that a partition's sinks stay within 5.0 ns; the top's own sinks have
+       no partition part and are held to the flat 5.1 ns (specification,
+       *Timing budget*). The pins were reached at about 1.6 to 1.7 ns.
+     - flat clock-tree check at every corner in every full sign-off run
+       (``release_1_1``, ``release_1_2``), which judges the flat 5.1 ns; the
+       pin arrival is derived from the flat sink list and the partition's
+       own arrival, and no check judges the shares

@@ -291,8 +291,9 @@ at both levels. The Metal2 and Metal3 wire is that of the via stacks and
 access stubs at the trunk's pins. At the partition the trunk ECO moved 4 nets
 back onto Metal4 and Metal5; at the top it had nothing to do.
 
-The partition gets 2.0 ns of insertion and 0.1 ns of skew, the top 3.0 ns and
-0.7 ns, against the specification's 5.1 ns and 0.8 ns flat. The skew shares
+The partition gets 2.0 ns of insertion and 0.1 ns of skew, the top 3.0 ns to
+each partition's clock pin and 0.7 ns of skew, against the specification's
+5.1 ns and 0.8 ns flat. The top's own sinks are held to the flat 5.1 ns. The skew shares
 are set so that they add up to the flat limit, although the partitions' sinks
 arrive inside the top's spread and the two do not add in practice
 (specification, *Timing budget*). The top's tree

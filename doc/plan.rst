@@ -249,7 +249,13 @@ period between the registers.
 
 Clock tree targets are 5.1 ns insertion and 0.8 ns skew across the flat design,
 SRAM clock pins included. Of the insertion we budget 2.0 ns inside a partition
-and 3.0 ns in the top. The trunk, from the root to the last buffer level
+and 3.0 ns from the root to a partition's clock pin, so that a partition's
+sinks arrive within 5.0 ns. The top's own registers and SRAM pins have no
+partition part and are held to the flat 5.1 ns alone. In the release 1.1
+layout the partition's own arrival is 1.048 ns at the slow corner (sign-off's
+figure for the partition), the partitions' sinks arrive at 2.670 to 2.742 ns
+in the flat run, which puts their clock pins at about 1.6 to 1.7 ns, and the
+top's own sinks at 2.674 to 3.301 ns. The trunk, from the root to the last buffer level
 before the leaves, is on Metal4 and Metal5 at twice the minimum width and
 spacing read from the technology LEF at build time, and never on Metal4 over an
 SRAM.

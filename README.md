@@ -96,11 +96,6 @@ Still open:
   109 are taken as equivalent at the ports by argument, and 91 needs 201
   labels in use at once, where at most 192 were found (see
   [doc/verification.rst](doc/verification.rst)).
-- The top's own registers are clocked up to 3.301 ns after the root at the
-  slow corner, above the 3.0 ns of insertion that the plan gives the top,
-  while the flat insertion meets the specification's 5.1 ns. The plan's
-  insertion split has not been derived again from the measured figures, as
-  its skew split was.
 - The top-level testbench cannot make `LABEL_MISS`, the label flag or the
   long flag count in their clearing write's cycle from the ports in a short
   run. The unit testbench of `csr` covers them.
