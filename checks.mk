@@ -122,13 +122,15 @@ EXTRA_PATIENCE ?= 6
 .PHONY: extra-rules-signoff
 extra-rules-signoff:
 	@mkdir -p $(EXTRA_SIGNOFF)
-	@for level in clf_fitter clf_top; do \
+	@for level in clf_fitter clf_top clf_top_eco; do \
 		{ echo 'patience = $(EXTRA_PATIENCE)'; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml; } > $(EXTRA_SIGNOFF)/$${level}_extra.toml; \
 		grep -q '^extra_rules = true$$' $(EXTRA_SIGNOFF)/$${level}_extra.toml || { echo "no extra_rules switch in signoff/$$level.toml"; exit 1; }; \
 	done
 	signoff run $(EXTRA_SIGNOFF)/clf_fitter_extra.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_fitter
 	signoff run $(EXTRA_SIGNOFF)/clf_top_extra.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
 		-j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_top
+	signoff run $(EXTRA_SIGNOFF)/clf_top_eco_extra.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
+		-j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_top_eco
 
 # BAD INPUTS
 # Each own check must fail on a deliberately bad input and name the fault. A
