@@ -164,7 +164,10 @@ was put back from the views' copy of the signed-off file (sha256
 DEF was written again from the final database by the stage report, equal to
 the release sum. ``make handoff`` and ``make eco-endpoints`` then ran one after
 the other with the levels' final DEFs and views held as they were (``make
--o``). The signed-off results of the run above were not touched.
+-o``). The signed-off results of the run above were not touched. ``make
+test-handoff-check`` on the same build then caught all 16 bad inputs, the four
+new manifest cases among them (``test-handoff-check: every bad input was
+caught``).
 
 What was not run
 ----------------
