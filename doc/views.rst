@@ -477,11 +477,9 @@ manifest folder with a stray file or a missing view.
 
 The manifest's source checks came with release 1.2 and have four bad inputs
 of their own: a level without its source, a current report without its
-sign-off run, a source that does not exist and one outside ``build/``. Each
-failed with the expected line, but only with the target's commands run by
-hand. The target itself needs the partition's current report, which could not
-be made on that build, because the partition's GDS had been written again
-since the last full sign-off run of the partition.
+sign-off run, a source that does not exist and one outside ``build/``. On the
+build of the release 1.2 run, ``make test-handoff-check`` caught all 16 bad
+inputs, these four among them (run record *Full sign-off of release 1.2*).
 
 Not checked
 -----------
