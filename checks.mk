@@ -119,18 +119,20 @@ outline-check:
 # command's 180-minute limit, so the copies raise its patience.
 EXTRA_SIGNOFF := $(BUILD_DIR)/signoff_extra
 EXTRA_PATIENCE ?= 6
+# EXTRA_LEVELS picks the levels; each run takes about one to two hours.
+EXTRA_LEVELS ?= clf_fitter clf_top clf_top_eco
+extra_rules_top = signoff run $(EXTRA_SIGNOFF)/$(1)_extra.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
+	-j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/$(1)
 .PHONY: extra-rules-signoff
 extra-rules-signoff:
 	@mkdir -p $(EXTRA_SIGNOFF)
-	@for level in clf_fitter clf_top clf_top_eco; do \
+	@for level in $(EXTRA_LEVELS); do \
 		{ echo 'patience = $(EXTRA_PATIENCE)'; sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$level.toml; } > $(EXTRA_SIGNOFF)/$${level}_extra.toml; \
 		grep -q '^extra_rules = true$$' $(EXTRA_SIGNOFF)/$${level}_extra.toml || { echo "no extra_rules switch in signoff/$$level.toml"; exit 1; }; \
 	done
-	signoff run $(EXTRA_SIGNOFF)/clf_fitter_extra.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_fitter
-	signoff run $(EXTRA_SIGNOFF)/clf_top_extra.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
-		-j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_top
-	signoff run $(EXTRA_SIGNOFF)/clf_top_eco_extra.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
-		-j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_top_eco
+	$(if $(filter clf_fitter,$(EXTRA_LEVELS)),signoff run $(EXTRA_SIGNOFF)/clf_fitter_extra.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_fitter)
+	$(if $(filter clf_top,$(EXTRA_LEVELS)),$(call extra_rules_top,clf_top))
+	$(if $(filter clf_top_eco,$(EXTRA_LEVELS)),$(call extra_rules_top,clf_top_eco))
 
 # BAD INPUTS
 # Each own check must fail on a deliberately bad input and name the fault. A

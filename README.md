@@ -120,7 +120,7 @@ levels' final netlists with the RTL.
 | `make eco-gds` | the ECO's final database, netlist and GDS, with stage reports at three corners |
 | `make eco-endpoints` | setup and hold at every register input that the ECO's new cells reach, on both tops |
 | `make eco-unit-benches` | the unit testbenches on the patched copy |
-| `make extra-rules-signoff` | after `make signoff`: the sign-off command's drc group with the kit's extra rules, on each level and on the ECO's top |
+| `make extra-rules-signoff` | after `make signoff`: the sign-off command's drc group with the kit's extra rules, on each level and on the ECO's top (`EXTRA_LEVELS` picks some of them) |
 | `make model` | the Murphi models of the link protocol and the labeler pipeline (needs Debian's rumur) |
 | `make cases` | regenerates the testbench's case files from the reference model |
 | `make signoff` | rebuilds every level to GDS, checks the released DEFs against their sums, builds the ECO, and runs the full sign-off and the project's own checks on the partition, the released top and the ECO's top (`RELEASE=1` adds the sign-off command's release bars) |
