@@ -389,7 +389,8 @@ with ``extra_rules = true``. The command splits the deck into parts that run
 side by side, takes the kit's macros as black boxes and judges the result
 itself. The copies set ``patience = 6`` (``EXTRA_PATIENCE``), because the
 top's part with the extra front-end rules did not end within the command's
-default limit of 180 minutes. With it, the top's run ended in 8,147 s.
+default limit of 180 minutes. With it, the released top's run ended in
+8,147 s and the ECO's top's in 7,060 s (``EXTRA_LEVELS=clf_top_eco``).
 
 The project does not run the kit's deck outside the sign-off command, since
 that would repeat a check which the command makes. No check of the project

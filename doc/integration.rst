@@ -570,7 +570,9 @@ Limits and open items
 - The kit's extra DRC rules are not part of sign-off at this size. Run
   through the sign-off command's drc group, with the kit's macros as black
   boxes, they pass at both levels with 862 rules and no marker (the top with
-  the partitions as black boxes too, on the release commit built again).
+  the partitions as black boxes too, on the release 1.1 commit built again),
+  and on the ECO's top of release 1.2 (run record *Extra DRC rules on the
+  release GDS*, section *The ECO's top of release 1.2*).
   Density was not checked at either level (build, both levels'
   ``report.json``, check ``drc``), and the layout holds no metal fill (build,
   ``build/clf_top/final.gds``).

@@ -451,8 +451,8 @@ Figures from the run record *Full sign-off of both levels at release 1.1*.
   although global routing ends without overflow.
 - The partition's routed repair runs on the nominal extraction rules. It
   passes with +0.366 ns of setup and +0.132 ns of hold, so it was left as is.
-- The kit's extra DRC rules pass at both levels through the sign-off
-  command, which takes the macros as black boxes. The kit's deck alone, in
+- The kit's extra DRC rules pass at both levels, and on the ECO's top,
+  through the sign-off command, which takes the macros as black boxes. The kit's deck alone, in
   its deep mode, reports 4 markers of M2.c1 inside the kit's 512 x 32 SRAM
   when the macro is placed both upright and mirrored, as in the partition.
   This is a limit of the kit's macro, and no check of the project runs that

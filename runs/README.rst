@@ -284,7 +284,7 @@ the run did not reach the stage that gives the figure.
      - 1,717,083
    * - ``extra_rules_release``
      - both
-     - the kit's extra DRC rules through sign-off's drc group, PASS at both levels (top at the fifth run); the deck-alone targets removed afterwards
+     - the kit's extra DRC rules through sign-off's drc group, PASS at both levels (top at the fifth run) and on the ECO's top of release 1.2; the deck-alone targets removed afterwards
      - 
      - 
      - 

@@ -362,3 +362,69 @@ The notes keep them as a known limit of the kit's macro. Since no check of
 the project reports them any more, the ``extra-rules`` row was taken out of
 the pending list, which is empty again. The kit's deck alone never ran to its
 end on the whole top, and no target runs it now.
+
+The ECO's top of release 1.2
+----------------------------
+
+Release 1.2 changes the top by ECO (run record *Functional ECO of release
+1.2*), so its top was run through the same check. The build was made from a
+clean start on commit 80522a7, whose design sources, scripts, constraints and
+patches are those of the release commit b335557 (only notes and the
+``EXTRA_LEVELS`` switch of this target changed since): ``make signoff-build
+THREADS=8``, with the released final DEFs equal to their sums in
+``eco/release_1_1_defs.sha256`` and the ECO's final DEF equal to the release
+run's (sha256 ``a54257385a93...``). ``make signoff THREADS=8`` on that build
+ended with ``signoff: 19 passed, 0 failed``, SIGNOFF PASS for ``clf_fitter``,
+``clf_top`` and ``clf_top_eco`` and the figures of the release run (ECO's top:
+setup +0.1785 ns, hold +0.1215 ns). Its partition report is the one the
+check below names for the partition's black box.
+
+.. code-block:: text
+
+   make extra-rules-signoff EXTRA_LEVELS=clf_top_eco THREADS=7
+
+It started at 12:20 UTC beside the end of ``make signoff`` and ran nine parts,
+on one core each, seven at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - markers
+     - time (s)
+   * - front end, back end, wells (main deck)
+     - 0, 0, 0
+     - 497, 473, 585
+   * - extra parts 1 to 3
+     - 0, 0, 0
+     - 970, 1,212, 1,118
+   * - extra part 4
+     - 0
+     - 4,191
+   * - extra part 5
+     - 1 (M3.d, the polygon of ``u_fitter3``'s ``res_data[58]`` pin, as at
+       the released top)
+     - 688
+   * - extra part 0 (the extra front-end rules)
+     - 0
+     - 6,394
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7060 s
+           note: black boxes, not checked inside: clf_fitter (passed in build/signoff_full/clf_fitter/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL clf_top_eco_extra (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads ``ran 862 KLayout rules``, and ``drc_violations`` is 0.
+The raw report of part 5 holds the same M3.d polygon as the released top's
+fifth run,
+``(888.525,1849.16;888.525,1849.36;889.045,1849.36;889.045,1849.16)``,
+inside the partition that the command takes as a black box, and the command
+does not count it. The ECO does not touch the partition, and the nearest of
+its 59 new cells stands 155 um from the polygon (placements in the two final
+DEFs compared). So the kit's extra rules pass through the sign-off command on the
+partition, the released top and the ECO's top. As before, the run is PARTIAL
+because only the drc group ran, on a copy of the configuration, and it reads
+neither inside the partitions nor inside the kit's SRAMs.

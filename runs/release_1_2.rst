@@ -174,6 +174,9 @@ What was not run
 
 - The kit's extra DRC rules on the ECO's top. The release 1.1 top passed them
   through the sign-off command (run record *Extra DRC rules on the release
-  GDS*).
+  GDS*). They were run on the ECO's top later, on a build from a clean start
+  of commit 80522a7 with the release's design sources and the same ECO DEF,
+  and passed there too (same record, section *The ECO's top of release
+  1.2*).
 - The ECO changes no partition, so the partition's views and sign-off are
   those of release 1.1, judged again in this run.

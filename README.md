@@ -48,7 +48,7 @@ workload run.
 | fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_2 |
 | cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 54,138 synthesized; size passes | release_1_2 |
 | DRC and LVS (sign-off deck) | clean | pass | pass | release_1_2 |
-| the kit's extra DRC rules | clean | through sign-off: pass, 862 rules, no marker | release 1.1 top through sign-off: pass, 862 rules; ECO's top not run | extra_rules_release |
+| the kit's extra DRC rules | clean | through sign-off: pass, 862 rules, no marker | through sign-off: pass, 862 rules, no marker counted, on the release 1.1 top and on the ECO's top | extra_rules_release |
 | coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.1% lines, 96.7% mutants, 80% control | release_1_2 |
 | power in the workload | | 39.5 mW | 198.4 mW | release_1_2 |
 | ECO size (the ECO's goals) | 65 added, 32 removed, 200 nets | | 59 added, 27 removed, 0 moved or resized, 172 nets | release_1_2 |
@@ -86,12 +86,9 @@ Still open:
   partition places it, and none for either orientation alone or in flat mode.
   No design shape is near them. The sign-off command's drc with the kit's
   extra rules takes the kit's macros as black boxes and passes at both levels
-  of release 1.1 (`make extra-rules-signoff`). The project no longer runs the
+  of release 1.1 and on the ECO's top (`make extra-rules-signoff`). The project no longer runs the
   kit's deck outside the sign-off command, so the deck alone never ran to its
   end on the whole top (run record ``extra_rules_release``).
-- The kit's extra DRC rules have not been run on the ECO's top. The ECO
-  changes cells and wires in `csr` only, and the release 1.1 top passed them
-  in 8,147 s.
 - Five top mutant survivors have no test that reaches them: 30, 94, 99 and
   109 are taken as equivalent at the ports by argument, and 91 needs 201
   labels in use at once, where at most 192 were found (see
