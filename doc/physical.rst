@@ -416,7 +416,10 @@ partitions' 308 signal inputs. Without them, sign-off's antenna check found
 ``u_fitter1/res_credit`` at a ratio of 279.9 against 200. The kit's antenna
 deck counts a diode that only a higher metal joins as protection, so a copy
 that does not count it was run once on the top's GDS (build of commit a0cb63d, 84
-minutes on one core, outside sign-off). It reported no violation.
+minutes on one core, outside sign-off). It reported no violation. The same
+copy ran once on the final GDS of the ECO's top of release 1.2 (build of
+commit 80522a7, 51 minutes on one core): 26 ratio evaluations and no
+violation.
 Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in after detailed
 routing; decap cells are left out because they break rule M1.b.
 
