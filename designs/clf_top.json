@@ -76,7 +76,8 @@
       "+test=workload",
       "+test=basic",
       "+test=limits",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=clearing"
     ]
   },
   "spec": "doc/plan.rst",
