@@ -439,12 +439,12 @@ so the fitter can be compared stage by stage.
 
 ``clf_model.py`` models the whole pipeline, from the pixels of a frame to its
 events and end marker, with no drop or loss. It gives the expected events of
-the bench cases. Where the interface note leaves a choice open, the model takes
+the bench cases. The model takes a new label only when no pixel of the whole
+run touches a labelled pixel of the row above, where the design looks at the
+run's first pair (interface note, *Clusters*). The two differ only in the
+labels used. Where the interface note leaves a choice open, the model takes
 the following one:
 
-* A run needs a new label only when no pixel of the whole run touches a
-  labelled pixel of the row above. A run that starts beside background and
-  reaches a labelled pixel further on joins that cluster without a new label.
 * The cluster count of a short frame's marker counts only the reported
   clusters. Clusters discarded at the cut are not counted.
 * The ``long`` flag is set on the marker of every frame that received more than
@@ -453,7 +453,7 @@ the following one:
 * Clusters close in the order of their first pixel within a row, which only
   sets the order of the expected file.
 
-Under the first of these choices the labels never ran out in our search: every label in use
+Under the model's label rule the labels never ran out in our search: every label in use
 belongs to a cluster with a pixel in the current or the previous row, or was
 absorbed in one of those two rows, so the clusters must be two columns apart,
 and the heaviest pattern found holds 191 of the 256 labels (see the test case

@@ -163,10 +163,10 @@ be low for any number of cycles at any point.
   other cluster of the frame is discarded. The end marker carries the ``short``
   flag, and the new frame starts with that ``pix_sof``.
 * Pairs after the 32,768th of a frame and before the next ``pix_sof`` are
-  ignored and set ``FRAME_FLAGS`` bit 1. The frame itself ends normally after
-  its 32,768th pair. Its end marker carries the ``long`` flag when such a pair
-  arrives within 128 cycles after the 32,768th, which is the case for a source
-  that simply sends too many pairs.
+  ignored, and the frame ends normally after its 32,768th pair. When such a
+  pair arrives at most 126 cycles after the 32,768th, which is the case for a
+  source that simply sends too many pairs, the frame's end marker carries the
+  ``long`` flag and ``FRAME_FLAGS`` bit 1 is set; a later one sets neither.
 
 Clusters
 --------
@@ -316,10 +316,9 @@ it, and keeps the frame order:
 * At most two frames are open in the merger: the frame whose events are
   leaving, and the next one. A frame is admitted when its first cluster is
   classified (or at its end, if it has none) and at most one frame is open at
-  that moment. The decision holds to the frame's end, even when the end marker
-  of a dropped frame leaves before the frame itself has ended. A frame that is not admitted is dropped whole: every cluster of
-  it is counted in ``DROP_FRAME_CLUSTERS``, and its end marker carries
-  ``dropped``.
+  that moment. The decision holds to the frame's end. A frame that is not
+  admitted is dropped whole: every cluster of it is counted in
+  ``DROP_FRAME_CLUSTERS``, and its end marker carries ``dropped``.
 * A single, pair or oversize event that finds its frame's queue full is
   dropped and counted in ``DROP_EVENTS``.
 * A cluster that needs a fit and finds no fitter with fewer than three queued
@@ -342,8 +341,9 @@ APB
 
 The slave is APB3 with wait states. Every access takes at least four ``pclk``
 cycles in the access phase, because the request crosses to ``clk`` and back.
-One access is in progress at a time. An access that fails has
-``apb_pslverr`` = 1 with ``apb_pready`` and has no effect.
+One access is in progress at a time. ``pclk`` may stop while no access is in
+progress. An access that fails has ``apb_pslverr`` = 1 with ``apb_pready`` and
+has no effect.
 
 Register map (byte addresses, 32-bit registers):
 
@@ -411,6 +411,8 @@ Register map (byte addresses, 32-bit registers):
      - RO/W1C
      - sticky: bit 0 short, bit 1 long, bit 2 label, bit 3 incomplete, bit 4 dropped
 
+Bits not listed read 0 and ignore writes.
+
 Counters are 32 bits and saturate. Writing any value to a counter marked W1C
 clears it. From release 1.2 the count of the write's own cycle is kept, so the
 counter reads 1, or 2 where two events count at once, after a write in a cycle
@@ -463,11 +465,15 @@ width is seen. In ``test_mode`` both resets act directly on the flops.
   restart at 0.
 * An APB access that reaches the core while it is in reset, or that is in
   progress in the core when ``rst_n`` falls, completes with ``apb_pslverr`` = 1.
-  A table write in progress at that moment may or may not have written the table.
+  A table write in progress at that moment may or may not have written the
+  table, in each fitter of a broadcast write separately.
 
 ``presetn`` alone:
 
-* The APB slave returns to idle and ``apb_pready`` is 0 until the next access.
+* The APB slave returns to idle. An access in progress may end with
+  ``apb_pready`` and ``apb_pslverr`` = 1 up to five ``pclk`` cycles after
+  ``presetn`` falls, even after it has risen; ``apb_pready`` is then 0 until
+  the next access.
 * A request already taken by the core completes there, and its answer is
   discarded. The next request is taken only after that.
 * Pixels, events and the registers are not affected.

@@ -163,10 +163,10 @@ first and keeps the core marked in reset until the second has ended. While the
 core is in reset the core half sends nothing to ``csr``, ends a request that
 is waiting to be sent, and ends a request that ``csr`` has taken, all with
 ``apb_pslverr`` = 1. A table write ended this way may or may not have reached
-the fitter. The moment that counts as "``rst_n`` falls" is ``mem_enable``
-falling, two ``clk`` cycles after the synchronizer samples the pin, so an
-access that finishes in those two cycles completes normally and its register
-write is then cleared by the reset.
+the fitter, or each fitter of a broadcast write separately. The moment that
+counts as "``rst_n`` falls" is ``mem_enable`` falling, two ``clk`` cycles after
+the synchronizer samples the pin, so an access that finishes in those two
+cycles completes normally and its register write is then cleared by the reset.
 
 presetn and the request toggle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +223,8 @@ A request is taken when ``csr`` is idle and copied. The next cycle decodes it:
    * - ``FRAMES``
      - ``frame_started`` of the labeler, wrapping
    * - ``CLUSTERS``
-     - ``count_cluster``
+     - ``count_cluster`` plus ``close_lost`` of the labeler; both in one cycle
+       add 2
    * - ``FITS``
      - ``count_fit``
    * - ``DROP_EVENTS``
@@ -242,9 +243,8 @@ Counters saturate at 2^32 - 1. ``FRAME_FLAGS`` collects ``frame_end_flags`` at
 every ``frame_end``, dropped frames included, and sets ``incomplete`` on every
 ``count_drop_event``. In release 1.1 a clearing write wins over a count or a
 flag set in the same cycle. Release 1.2 loads the counter with that cycle's
-step instead of 0 and keeps a flag set in the clearing cycle, so a host that
-reads and then clears loses nothing; its logic comes as an ECO on the released
-layout (run record *Functional ECO of release 1.2*).
+step instead of 0 and keeps a flag set in the clearing cycle; its logic comes
+as an ECO on the released layout (run record *Functional ECO of release 1.2*).
 
 ``STATUS.idle`` is the AND of ``fitter_idle`` and no table access in progress.
 Since ``csr`` runs one request at a time, a ``STATUS`` read never overlaps a
@@ -272,9 +272,9 @@ register, ``csr``, the bridge and its two ``presetn`` synchronizers, the link
 stages and ``u_fitter0`` to ``u_fitter3``. The fitters get the ``rst_n`` pin and
 synchronize it themselves.
 
-Scan chains 0 to 15 of the top are stitched in layout, so ``scan_out[15:0]`` is
-tied to 0 in the RTL and ``scan_in[15:0]`` is unused there. Fitter f takes
-``scan_in`` and ``scan_out`` bits 16 + 8f to 23 + 8f.
+Scan chains 0 to 23 of the top are stitched in layout, so ``scan_out[23:0]`` is
+tied to 0 in the RTL and ``scan_in[23:0]`` is unused there. Fitter f takes
+``scan_in`` and ``scan_out`` bits 24 + 8f to 31 + 8f.
 
 Review cases
 ------------
