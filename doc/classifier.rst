@@ -107,7 +107,7 @@ rate for each kind of record and the cycles for which it holds the stage.
    * - frame end
      - one a cycle
      - until the slot is empty and no pair event is outstanding
-   * - first record of a frame
+   * - first cluster of a frame
      - as its kind
      - one more cycle, in which the frame opens
 
@@ -240,39 +240,41 @@ Rows overwritten
 ----------------
 
 The stripe buffer holds eight rows, so row y_min is overwritten when row
-y_min + 8 starts. The check is made from ``stripe_write_row``, the row of the
-last word written, when the record is classified and again in the hand-off
-cycle. A record found lost at the first check goes no further, and the second
-check is the one that protects the read. We count it as a linear
-row W: the row itself if its bit 8 equals bit 0 of the cluster's frame,
-otherwise the row plus 256. A counter A gives the cycles for which
-``stripe_write_row`` has held its value. The cluster is lost when
+y_min + 8 starts. The check is made from the row and pair of the last word
+written (``stripe_write_row`` and ``stripe_write_pair``), when the record is
+classified and again in the hand-off cycle. A record found lost at the first
+check goes no further, and the second check is the one that protects the read.
 
+The classifier counts the writer's frames from the changes of bit 8 of
+``stripe_write_row``, which the labeler sets to bit 0 of the frame and which
+changes with the first word of every frame. With D the writer's frame minus the
+cluster's frame, the writer's linear row W is its row for D = 0 and its row plus
+256 for D = 1. With P the pair of the last word written, the cluster is lost when
+
+* D >= 2, or
 * W > y_min + 7, or
-* W = y_min + 7 and A >= 100.
+* W = y_min + 7 and P >= 100.
 
-The limit follows from the write rate. The labeler writes at most one word a
-cycle, so row y_min + 8 starts at least 128 cycles after row y_min + 7 did. The
+The limit follows from the write rate. Row y_min + 8 starts only after the
+pairs of row y_min + 7 from P + 1 to 127 are written, at most one word a cycle,
+so its first word comes at least 128 - P cycles after the word that P names. The
 last read of row y_min is sampled at most 15 cycles after hand-off (one cycle to
-start, 13 pairs, one cycle into the memory), and ``stripe_write_row`` may lag
-the first write of a row by two register stages. The read is therefore safe
-while A + 15 + 2 < 128, and 100 leaves at least 10 cycles of margin. Rows y_min + 1 to
-y_min + 5 are overwritten later still.
+start, 13 pairs, one cycle into the memory), and the row and pair may lag the
+writes by two register stages. The read is therefore safe while P + 15 + 2 <
+128, and 100 leaves at least ten cycles of margin. Rows y_min + 1 to y_min + 5 are
+overwritten later still. Since the rule counts words and not cycles, a pause
+in ``pix_valid`` loses nothing.
 
 A six-row cluster closes during row y_max + 1, when W is y_min + 6, and must be
-handed off before row y_max + 2 is 100 cycles old. That is between about 0.8
-and 1.8 row times after it closes, depending on where in row y_max + 1 the
-labeler closes it.
+handed off before pair 100 of row y_max + 2 is written, about 0.8 to 1.8 row
+times after it closes at one pair a cycle.
 
-Two limits are known:
-
-* After a short frame, rows of the next frame count from 256 although the ring
-  was left at the cut row, so a cluster read after the next frame has started
-  is counted lost even where its rows are still intact.
-* The rule cannot tell frame F + 2 from frame F. A cluster of frame F still
-  waiting when the writer is in frame F + 2 would be read as if its rows were
-  current. This needs a backlog longer than a whole frame, or a run of frames
-  that are each cut within a few rows, and is not detected.
+After a short frame the next frame's rows count from 256 although the ring was
+left at the cut row. A cluster of the short frame that is still waiting when the
+next frame's first word is written is therefore lost even where its rows are
+still intact, as the interface note requires. Frame numbers differ by less
+than 65,536 between the writer and any waiting record, because the labeler's
+frame-end queue and FIFO hold fewer frames than that.
 
 Fitter choice
 -------------
@@ -346,11 +348,13 @@ length in cycles. An assertion checks this bound.
 Frames
 ------
 
-The first record of a frame, a cluster or its frame-end record, opens the frame
-one cycle before it is processed. ``frame_begin`` then pulses with the record's
-frame number and with ``frame_begin_admit`` = 1 if (frame - ``out_frame``) mod
-65,536 is at most 1. In a frame that is not admitted no window is read and no
-event or dispatch is sent.
+The first cluster record of a frame opens the frame one cycle before it is
+processed. A frame-end record that finds no frame open opens and closes its
+frame in one cycle, so frames without clusters are taken at one a cycle.
+``frame_begin`` pulses with the record's frame number and with
+``frame_begin_admit`` equal to the merger's ``frame_room``, which is 1 when at
+most one earlier frame still waits for its end marker. In a frame that is not
+admitted no window is read and no event or dispatch is sent.
 
 The frame-end record closes the frame once the window slot is empty and no pair
 event is outstanding, so every local event and dispatch of the frame comes

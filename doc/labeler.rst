@@ -298,7 +298,8 @@ Frames
   number counts from 0 at the first ``pix_sof`` after reset. Pairs before the
   first ``pix_sof`` are ignored.
 * The frame ends after pair 127 of row 255. Every ROOT closes, every
-  ABSORBED label is freed, and a frame-end entry {frame, flags} is queued.
+  ABSORBED label is freed, and the frame's flags are queued in the frame-end
+  queue.
 * Pairs after the end and before the next ``pix_sof`` are ignored and set
   the long flag.
 * A ``pix_sof`` before the end cuts the frame short. In stage X of the new
@@ -307,17 +308,36 @@ Frames
   short flag. CLOSING labels, whose close came from complete rows, are still
   reported.
 * The frame-end record (``frame_end`` = 1, the frame number, the four flags,
-  all record fields zero) is pushed when no label of that frame is CLOSING
-  or in the close read, and, for a frame that was not cut, either 128 cycles
+  all record fields zero) is pushed when the frame is the oldest in the
+  frame-end queue, no label of it is CLOSING or in the close read, and, for a
+  frame that was not cut, either 128 cycles
   after its last pair reaches stage X or when the next frame's first pair
   does, so that a long frame is seen. A pair past the end that arrives after
   that is ignored without setting ``long``. ``incomplete`` is set when a
   close of the frame was dropped.
 
 Frames may follow each other with no idle cycle, so the closes of frame n
-overlap row 0 of frame n+1. A CLOSING label carries its frame's parity, and
-the frame-end queue holds two entries. An assertion checks that no third
-frame ends while two wait.
+overlap row 0 of frame n+1. A CLOSING label carries its frame's parity. While
+the frame-end queue holds a frame, the close reader serves only the parity of
+the oldest one, and the closes of later frames wait.
+
+The frame-end queue has eight entries {released, closes, parity, repeats,
+flags}, the oldest at the head. A label closes at the earliest at its frame's
+second row end, because the row that allocates it also touches it. A frame
+that ends before its second row end therefore has no close (``closes`` = 0),
+and its frame-end record needs nothing but a FIFO place. Such a frame joins the
+entry at the tail when that entry is also without closes and released and has
+the same four flags, and ``repeats`` counts the frames of the run, up to 256.
+While a run is at the head no label is read, and one frame-end record is pushed
+a cycle while the FIFO has room. Every other frame takes an entry of its own.
+
+The classifier takes frame-end records of frames without clusters at one a
+cycle, so runs of short frames drain as fast as they arrive. The queue waits
+longest behind a frame whose closes are still being read, at most 256 of them.
+Frames with closes end at least 256 cycles apart, and a run of short frames
+takes one entry unless its flags change, which only the ``label`` flag can do
+within a run. The assertion ``end_queue_bound`` checks that every frame end
+finds its entry.
 
 Running out of labels
 ---------------------
@@ -607,7 +627,8 @@ reaches the macro in the same cycle is not checked.
 
 Assertions in the RTL check that a merge absorbs a ROOT, that a new label
 was FREE, that the history never holds an unwritten entry beyond its third
-place, and that the frame-end queue never overflows.
+place, that every frame end finds an entry in the frame-end queue, and that no
+close record arrives while a run without closes is at the head.
 
 Results
 -------

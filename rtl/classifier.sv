@@ -12,6 +12,7 @@ module classifier
   input  close_record_t    close_data,
   // STRIPE BUFFER READ
   input  logic [8:0]       stripe_write_row,
+  input  logic [6:0]       stripe_write_pair,
   output logic [3:0]       stripe_rd_en,
   output logic [3:0][7:0]  stripe_rd_addr,
   input  logic [3:0][31:0] stripe_rd_data,
@@ -26,7 +27,7 @@ module classifier
   output logic             cfg_ready,       // the flit was sent this cycle
   input  logic             hold,
   // MERGER
-  input  logic [15:0]      out_frame,       // frame whose end marker is next
+  input  logic             frame_room,      // at most one frame would be open before this one
   input  logic [3:0]       result_done,     // pulse: a fitter's cluster returned its last event
   output logic             frame_begin,     // pulse: classification of a frame starts
   output logic [15:0]      frame_begin_number,
@@ -46,9 +47,9 @@ module classifier
   output logic             count_lost
 );
 
-  // A read of row y_min that starts while row y_min + 7 has been written for fewer
-  // cycles than this ends before row y_min + 8 can start (see the classifier notes).
-  localparam int ROW_SAFE_CYCLES = 100;
+  // A read of row y_min that starts while row y_min + 7 has fewer pairs written
+  // than this ends before row y_min + 8 can start, at one pair a cycle.
+  localparam int ROW_SAFE_PAIRS = 100;
 
   // INPUT SKID
   // Ready comes from a flop, so the labeler sees none of the decision logic. A record
@@ -120,7 +121,7 @@ module classifier
   // that need no window keep flowing.
   typedef struct packed {
     logic        pair;
-    logic [5:0]  frame;
+    logic [15:0] frame;
     logic [7:0]  number;                  // index among the frame's cluster records
     logic [7:0]  x_min;
     logic [7:0]  x_max;
@@ -137,48 +138,55 @@ module classifier
   logic  slot_done;
 
   // ROWS OVERWRITTEN
-  // Rows of the next frame count from 256. Row y_min is safe while the writer is
-  // at most at row y_min + 6, or early enough in row y_min + 7. The rule is applied
-  // when a record is classified and again when it is handed to the window.
-  logic [8:0] write_row;
-  logic [6:0] write_row_age;
-  logic       record_rows_lost;
-  logic       slot_rows_lost;
+  // The writer's frame is counted from the changes of its frame bit, so rows of the
+  // frame after the record's count from 256 and any later frame has overwritten them.
+  // Row y_min is safe while the writer is at most at row y_min + 6, or in row
+  // y_min + 7 with fewer than ROW_SAFE_PAIRS pairs written. The rule is applied when
+  // a record is classified and again when it is handed to the window.
+  logic [8:0]  write_row;
+  logic [6:0]  write_pair;
+  logic [15:0] write_frame;
+  logic        record_rows_lost;
+  logic        slot_rows_lost;
 
-  function automatic logic rows_lost(input logic parity, input logic [7:0] y_min,
-                                     input logic [8:0] row, input logic [6:0] age);
-    logic [8:0] linear;
-    logic [8:0] last_safe;
-    linear = {row[8] ^ parity, row[7:0]};
+  function automatic logic rows_lost(input logic [15:0] frame, input logic [7:0] y_min,
+                                     input logic [15:0] writer_frame, input logic [7:0] row,
+                                     input logic [6:0] pair);
+    logic [15:0] distance;
+    logic [8:0]  linear;
+    logic [8:0]  last_safe;
+    distance = writer_frame - frame;
+    linear = {distance[0], row};
     last_safe = {1'b0, y_min} + 9'd7;
-    return (linear > last_safe) || ((linear == last_safe) && (age >= 7'(ROW_SAFE_CYCLES)));
+    return (distance > 16'd1) || (linear > last_safe)
+        || ((linear == last_safe) && (pair >= 7'(ROW_SAFE_PAIRS)));
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_row <= '0;
-      write_row_age <= '0;
+      write_pair <= '0;
+      write_frame <= '0;
     end else begin
       write_row <= stripe_write_row;
-      if (stripe_write_row != write_row) begin
-        write_row_age <= '0;
-      end else if (write_row_age != '1) begin
-        write_row_age <= write_row_age + 7'd1;
+      write_pair <= stripe_write_pair;
+      if (stripe_write_row[8] != write_row[8]) begin
+        write_frame <= write_frame + 16'd1;
       end
     end
   end
 
-  assign record_rows_lost = rows_lost(record.frame[0], record.y_min, write_row, write_row_age);
-  assign slot_rows_lost = rows_lost(slot.frame[0], slot.y_min, write_row, write_row_age);
+  assign record_rows_lost = rows_lost(record.frame, record.y_min, write_frame, write_row[7:0], write_pair);
+  assign slot_rows_lost = rows_lost(slot.frame, slot.y_min, write_frame, write_row[7:0], write_pair);
 
   // FRAME
   logic        frame_open;
   logic        frame_admit;
   logic        frame_incomplete;
   logic [15:0] frame_clusters;
-  logic [15:0] frame_distance;
+  logic        end_admit;
 
-  assign frame_distance = record.frame - out_frame;
+  assign end_admit = frame_open ? frame_admit : frame_room;
 
   // FITTER CHOICE
   // Fewest queued clusters first, then the lowest index. A configuration flit sent
@@ -226,7 +234,7 @@ module classifier
   assign begin_now = record_valid && !frame_open;
   assign act_now = record_valid && frame_open;
   assign cluster_now = act_now && !record.frame_end;
-  assign end_now = act_now && record.frame_end && !slot_valid && !pair_busy;
+  assign end_now = record_valid && record.frame_end && !slot_valid && !pair_busy;
   assign drop_frame_now = cluster_now && !frame_admit;
 
   assign local_now = cluster_now && frame_admit && !class_pair && !class_fit && !pair_event_valid;
@@ -274,7 +282,7 @@ module classifier
 
   always_ff @(posedge slot_clk) begin
     slot.pair <= class_pair;
-    slot.frame <= record.frame[5:0];
+    slot.frame <= record.frame;
     slot.number <= frame_clusters[7:0];
     slot.x_min <= record.x_min;
     slot.x_max <= record.x_max;
@@ -294,7 +302,7 @@ module classifier
     end else begin
       if (begin_now) begin
         frame_open <= 1'b1;
-        frame_admit <= (frame_distance <= 16'd1);
+        frame_admit <= frame_room;
         frame_incomplete <= 1'b0;
         frame_clusters <= '0;
       end
@@ -338,7 +346,7 @@ module classifier
     end else begin
       frame_begin <= begin_now;
       if (begin_now) begin
-        frame_begin_admit <= (frame_distance <= 16'd1);
+        frame_begin_admit <= frame_room;
       end
       frame_end <= end_now;
       dispatch <= fit_now;
@@ -385,12 +393,12 @@ module classifier
       frame_end_flags <= '0;
       frame_end_clusters <= '0;
     end else begin
-      frame_end_flags[4] <= !frame_admit;
-      frame_end_flags[3] <= !frame_admit || frame_incomplete || record.incomplete;
+      frame_end_flags[4] <= !end_admit;
+      frame_end_flags[3] <= !end_admit || (frame_open && frame_incomplete) || record.incomplete;
       frame_end_flags[2] <= record.label_miss;
       frame_end_flags[1] <= record.long_frame;
       frame_end_flags[0] <= record.short_frame;
-      frame_end_clusters <= frame_clusters;
+      frame_end_clusters <= frame_open ? frame_clusters : 16'd0;
     end
   end
 
@@ -470,7 +478,7 @@ module classifier
     .settled      (settled),
     .test_enable  (test_enable),
     .start        (pair_now),
-    .frame        (slot.frame),
+    .frame        (slot.frame[5:0]),
     .x_min        (slot.x_min),
     .x_max        (slot.x_max),
     .y_min        (slot.y_min),
@@ -517,7 +525,7 @@ module classifier
   );
 
   always_ff @(posedge header_clk) begin
-    header_flit <= {FLIT_HEADER, slot.frame, slot.number, slot.count[4:0], slot.x_min, slot.y_min,
+    header_flit <= {FLIT_HEADER, slot.frame[5:0], slot.number, slot.count[4:0], slot.x_min, slot.y_min,
                     3'(slot.y_max - slot.y_min), 5'(slot.x_max - slot.x_min), 19'b0};
   end
 

@@ -78,6 +78,7 @@ module clf_top
   logic [6:0]        stripe_pair;
   logic [31:0]       stripe_word;
   logic [8:0]        stripe_write_row;
+  logic [6:0]        stripe_write_pair;
   logic [3:0]        stripe_rd_en;
   logic [3:0][7:0]   stripe_rd_addr;
   logic [3:0][31:0]  stripe_rd_data;
@@ -119,6 +120,7 @@ module clf_top
     .wr_pair    (stripe_pair),
     .wr_word    (stripe_word),
     .write_row  (stripe_write_row),
+    .write_pair (stripe_write_pair),
     .rd_en      (stripe_rd_en),
     .rd_addr    (stripe_rd_addr),
     .rd_data    (stripe_rd_data)
@@ -133,7 +135,7 @@ module clf_top
   logic [63:0]       cfg_flit;
   logic              cfg_ready;
   logic              hold;
-  logic [15:0]       out_frame;
+  logic              frame_room;
   logic [3:0]        result_done;
   logic              frame_begin;
   logic [15:0]       frame_begin_number;
@@ -160,6 +162,7 @@ module clf_top
     .close_ready        (close_ready),
     .close_data         (close_data),
     .stripe_write_row   (stripe_write_row),
+    .stripe_write_pair  (stripe_write_pair),
     .stripe_rd_en       (stripe_rd_en),
     .stripe_rd_addr     (stripe_rd_addr),
     .stripe_rd_data     (stripe_rd_data),
@@ -171,7 +174,7 @@ module clf_top
     .cfg_flit           (cfg_flit),
     .cfg_ready          (cfg_ready),
     .hold               (hold),
-    .out_frame          (out_frame),
+    .frame_room         (frame_room),
     .result_done        (result_done),
     .frame_begin        (frame_begin),
     .frame_begin_number (frame_begin_number),
@@ -255,7 +258,7 @@ module clf_top
     .frame_end          (frame_end),
     .frame_end_flags    (frame_end_flags),
     .frame_end_clusters (frame_end_clusters),
-    .out_frame          (out_frame),
+    .frame_room         (frame_room),
     .result_done        (result_done),
     .res_valid          (res_valid),
     .res_data           (res_data),

@@ -47,21 +47,28 @@ module labeler_close
   logic        incomplete_flag;
 
   // FRAME-END QUEUE
-  // Entry 0 is the oldest.
+  // Entry 0 is the oldest. A label closes at the earliest at its frame's second
+  // row end, so frames that end before it have no close, and a run of them with
+  // equal flags shares one entry.
+  localparam int END_DEPTH = 8;
+
   typedef struct packed {
     logic        valid;
     logic        released;               // no pair of the frame can still come
-    logic [15:0] frame;
+    logic        closes;                 // two row ends passed, so closes may be pending
+    logic        parity;
+    logic [7:0]  repeats;                // further frames of the run
     logic        short_frame;
     logic        long_frame;
     logic        label_miss;
     logic        incomplete;
   } frame_end_t;
 
-  frame_end_t [1:0] ends;
-  frame_end_t [1:0] ends_next;
+  frame_end_t [END_DEPTH-1:0] ends;
+  frame_end_t [END_DEPTH-1:0] ends_next;
   logic [6:0]       hold_count;
   logic [2:0]       close_wait;
+  logic [1:0]       row_ends;
 
   // FIFO
   // The frame number is not stored: records leave in frame order and every
@@ -84,9 +91,10 @@ module labeler_close
   logic [4:0] count;
 
   // CLOSE CONTROL
+  // A run at the head has no closes, so no label may be read for it.
   assign close_restrict = ends[0].valid;
-  assign close_parity = ends[0].frame[0];
-  assign close_allow = close_any & close_wait == 3'd0;
+  assign close_parity = ends[0].parity;
+  assign close_allow = close_any & close_wait == 3'd0 & ~(ends[0].valid & ~ends[0].closes);
 
   // FIFO WRITE SELECTION
   logic          pop;
@@ -100,8 +108,8 @@ module labeler_close
   assign pop = close_valid & close_ready;
   assign record_push = record_valid & count < 5'(DEPTH - 1);
   assign record_drop = record_valid & ~record_push;
-  assign end_push = ends[0].valid & ends[0].released & ~close_any & ~close_inflight & ~record_valid
-                    & count < 5'(DEPTH);
+  assign end_push = ends[0].valid & ends[0].released & (~ends[0].closes | (~close_any & ~close_inflight))
+                    & ~record_valid & count < 5'(DEPTH);
 
   always_comb begin
     record.frame_end = 1'b0;
@@ -237,6 +245,16 @@ module labeler_close
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      row_ends <= 2'd0;
+    end else if (x_valid && x_first) begin
+      row_ends <= 2'd0;
+    end else if (x_valid && x_row_last && row_ends != 2'd2) begin
+      row_ends <= row_ends + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       label_flag <= 1'b0;
       incomplete_flag <= 1'b0;
     end else begin
@@ -278,11 +296,14 @@ module labeler_close
 
   // END QUEUE
   frame_end_t created;
+  logic       created_placed;
 
   always_comb begin
+    created = '0;
     created.valid = 1'b1;
     created.released = end_create_short;
-    created.frame = frame;
+    created.closes = row_ends == 2'd2;
+    created.parity = frame[0];
     created.short_frame = end_create_short;
     created.long_frame = 1'b0;
     created.label_miss = label_flag | (x_miss & x_frame_last);
@@ -290,8 +311,10 @@ module labeler_close
   end
 
   always_comb begin
+    logic       tail_found;
+    logic [2:0] tail;
     ends_next = ends;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < END_DEPTH; i++) begin
       if (ends[i].valid && !ends[i].released) begin
         ends_next[i].long_frame = ends[i].long_frame | x_long;
         ends_next[i].released = end_release;
@@ -301,14 +324,41 @@ module labeler_close
       ends_next[0].incomplete = 1'b1;
     end
     if (end_push) begin
-      ends_next[0] = ends_next[1];
-      ends_next[1] = '0;
-    end
-    if (end_create) begin
-      if (ends_next[0].valid) begin
-        ends_next[1] = created;
+      if (ends[0].repeats != 8'd0) begin
+        ends_next[0].repeats = ends[0].repeats - 8'd1;
       end else begin
+        for (int i = 0; i < END_DEPTH - 1; i++) begin
+          ends_next[i] = ends_next[i + 1];
+        end
+        ends_next[END_DEPTH - 1] = '0;
+      end
+    end
+
+    // A frame without closes joins the run at the tail when its flags match.
+    tail_found = 1'b0;
+    tail = '0;
+    for (int i = 0; i < END_DEPTH; i++) begin
+      if (ends_next[i].valid) begin
+        tail_found = 1'b1;
+        tail = 3'(i);
+      end
+    end
+    created_placed = 1'b0;
+    if (end_create) begin
+      if (!tail_found) begin
         ends_next[0] = created;
+        created_placed = 1'b1;
+      end else if (!ends_next[tail].closes && ends_next[tail].released && !created.closes
+                   && ends_next[tail].short_frame == created.short_frame
+                   && ends_next[tail].long_frame == created.long_frame
+                   && ends_next[tail].label_miss == created.label_miss
+                   && ends_next[tail].incomplete == created.incomplete
+                   && ends_next[tail].repeats != 8'hFF) begin
+        ends_next[tail].repeats = ends_next[tail].repeats + 8'd1;
+        created_placed = 1'b1;
+      end else if (tail != 3'(END_DEPTH - 1)) begin
+        ends_next[tail + 3'd1] = created;
+        created_placed = 1'b1;
       end
     end
   end
@@ -323,7 +373,11 @@ module labeler_close
 
   // CHECKS
   end_queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled)
-    end_create |-> !ends[1].valid || end_push)
-    else $error("labeler: a third frame ended while two frame-end records wait");
+    end_create |-> created_placed)
+    else $error("labeler: a frame ended with no room in the frame-end queue");
+
+  run_without_closes: assert property (@(posedge clk) disable iff (!rst_n || !settled)
+    ends[0].valid && !ends[0].closes |-> !record_valid && !close_inflight)
+    else $error("labeler: a close record arrived while a run without closes waits");
 
 endmodule

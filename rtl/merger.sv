@@ -16,7 +16,7 @@ module merger
   input  logic             frame_end,
   input  logic [4:0]       frame_end_flags,
   input  logic [15:0]      frame_end_clusters,
-  output logic [15:0]      out_frame,
+  output logic             frame_room,      // at most one frame open once the ended ones are counted
   output logic [3:0]       result_done,
   // RESULT LINKS, after the link stages
   input  logic [3:0]       res_valid,
@@ -46,7 +46,7 @@ module merger
   logic [15:0] begin_frame;
   logic        begin_admit;
   logic        begin_slot;
-  logic [15:0] end_frame;                      // frames below this one have ended
+  logic [15:0] out_frame;                      // frame whose end marker is next
 
   assign begin_frame = frame_begin ? frame_begin_number : class_frame;
   assign begin_admit = frame_begin ? frame_begin_admit : class_admit;
@@ -56,20 +56,12 @@ module merger
   // registers see clock edges in reset as the others do. A simulation that starts
   // with rst_n already low has no falling edge to reset them otherwise.
   logic begin_clk;
-  logic end_clk;
 
   clock_gate u_begin_gate (
     .clk         (clk),
     .enable      (frame_begin | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (begin_clk)
-  );
-
-  clock_gate u_end_gate (
-    .clk         (clk),
-    .enable      (frame_end | ~rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (end_clk)
   );
 
   always_ff @(posedge begin_clk or negedge rst_n) begin
@@ -82,13 +74,24 @@ module merger
     end
   end
 
-  always_ff @(posedge end_clk or negedge rst_n) begin
+  // OWED MARKERS
+  // Frames that ended and wait for their marker. The count must not wrap while
+  // evt_ready is low, so it is wide enough for ten years at one frame a cycle.
+  localparam int OWED_BITS = 56;
+
+  logic [OWED_BITS-1:0] owed;
+  logic                 marker_send;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      end_frame <= '0;
-    end else begin
-      end_frame <= begin_frame + 16'd1;
+      owed <= '0;
+    end else if (frame_end != marker_send) begin
+      owed <= frame_end ? owed + OWED_BITS'(1) : owed - OWED_BITS'(1);
     end
   end
+
+  // A frame that begins in the cycle of the previous frame's end pulse counts it too.
+  assign frame_room = (owed == '0) || ((owed == OWED_BITS'(1)) && !frame_end);
 
   // RECEIVE FIFOS
   logic [3:0]                       rx_push;
@@ -272,7 +275,6 @@ module merger
   logic [1:0][3:0]  slot_outstanding;
   logic [1:0]       slot_done;
   logic             out_slot;
-  logic             marker_send;
   logic             marker_ready;
 
   assign out_slot = out_frame[0];
@@ -363,7 +365,7 @@ module merger
   logic [15:0]       marker_clusters;
   logic              frame_owed;
 
-  assign frame_owed = (out_frame != end_frame);
+  assign frame_owed = (owed != '0);
   assign queue_ready = (queue_count[out_slot] != 6'd0);
   assign queue_head = queue_data[out_slot][queue_read[out_slot]];
   assign marker_ready = frame_owed

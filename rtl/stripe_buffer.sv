@@ -9,6 +9,7 @@ module stripe_buffer (
   input  logic [6:0]       wr_pair,
   input  logic [31:0]      wr_word,
   output logic [8:0]       write_row,       // row of the last word written
+  output logic [6:0]       write_pair,      // and its pair
   // READ, one port a bank; bank = row mod 4, address = 128 * ((row / 4) mod 2) + pair
   input  logic [3:0]       rd_en,
   input  logic [3:0][7:0]  rd_addr,
@@ -19,6 +20,7 @@ module stripe_buffer (
   // The labeler sits in the band below, so the write is registered again at the macros.
   logic        write_enable;
   logic [8:0]  write_row_next;
+  logic [6:0]  write_pair_next;
   logic [7:0]  write_address;
   logic [31:0] write_word;
 
@@ -26,16 +28,19 @@ module stripe_buffer (
     if (!rst_n) begin
       write_enable <= 1'b0;
       write_row <= 9'd0;
+      write_pair <= 7'd0;
     end else begin
       write_enable <= wr_en;
       if (write_enable) begin
         write_row <= write_row_next;
+        write_pair <= write_pair_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     write_row_next <= wr_row;
+    write_pair_next <= wr_pair;
     write_address <= {wr_row[2], wr_pair};
     write_word <= wr_word;
   end
