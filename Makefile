@@ -312,7 +312,6 @@ kit: $(KIT_DIR)/long_life.json $(CORNER_RULES)
 .PHONY: kit
 
 # OWN CHECKS AND SIMULATION CHECKS
-include eco.mk
 include checks.mk
 include handoff.mk
 -include sim.mk

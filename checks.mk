@@ -120,7 +120,7 @@ outline-check:
 EXTRA_SIGNOFF := $(BUILD_DIR)/signoff_extra
 EXTRA_PATIENCE ?= 6
 # EXTRA_LEVELS picks the levels; each run takes about one to two hours.
-EXTRA_LEVELS ?= clf_fitter clf_top clf_top_eco
+EXTRA_LEVELS ?= clf_fitter clf_top
 extra_rules_top = signoff run $(EXTRA_SIGNOFF)/$(1)_extra.toml -D build=$(BUILD) -D fitter_report=$(SIGNOFF_FULL)/clf_fitter/report.json \
 	-j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/$(1)
 .PHONY: extra-rules-signoff
@@ -132,7 +132,6 @@ extra-rules-signoff:
 	done
 	$(if $(filter clf_fitter,$(EXTRA_LEVELS)),signoff run $(EXTRA_SIGNOFF)/clf_fitter_extra.toml -D build=$(BUILD) -j $(THREADS) --only drc --out $(EXTRA_SIGNOFF)/clf_fitter)
 	$(if $(filter clf_top,$(EXTRA_LEVELS)),$(call extra_rules_top,clf_top))
-	$(if $(filter clf_top_eco,$(EXTRA_LEVELS)),$(call extra_rules_top,clf_top_eco))
 
 # BAD INPUTS
 # Each own check must fail on a deliberately bad input and name the fault. A
@@ -248,14 +247,12 @@ ci-route:
 # command on each level, one at a time, and the own checks. Every step runs
 # even after another failed, except after a failed build, and the last line
 # counts the steps.
-# The ECO of release 1.2 follows on the released top, with the same own checks.
-SIGNOFF_STEPS := released-defs signoff-clf_fitter signoff-clf_top flat-timing trunk-check current-check outline-check scan-sim xprop-sim \
-	eco-unit-benches signoff-clf_top_eco $(addprefix eco-,$(ECO_CHECK_STEPS))
+SIGNOFF_STEPS := signoff-clf_fitter signoff-clf_top flat-timing trunk-check current-check outline-check scan-sim xprop-sim \
+	xprop-sim-netlist
 .PHONY: signoff-build signoff-clf_fitter signoff-clf_top
 
 signoff-build:
 	$(MAKE) --no-print-directory kit views
-	$(MAKE) --no-print-directory eco-gds eco-views
 
 # SIGNOFF_ONLY (groups or checks) shortens the command's runs while the target
 # itself is being tried; a run with it ends PARTIAL and signs nothing off.

@@ -3,7 +3,7 @@
 # misses; the last line counts the steps.
 CI_OUT := $(BUILD_DIR)/ci
 CI_SIGNOFF := signoff run
-CI_STEPS := ci-model ci-units ci-bench ci-eco-bench ci-fitter-config ci-flow ci-floorplan ci-floorplan-test ci-early ci-route ci-equivalence
+CI_STEPS := ci-model ci-units ci-bench ci-fitter-config ci-flow ci-floorplan ci-floorplan-test ci-early ci-route ci-equivalence
 
 ci-model:
 	$(MAKE) --no-print-directory -f model/model.mk model-check MODEL_BUILD=$(CI_OUT)/model
@@ -13,11 +13,6 @@ ci-units:
 
 ci-bench:
 	$(CI_SIGNOFF) signoff/clf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_top
-
-# The ECO's patches on a copy of the sources, and its bench on the patched RTL.
-ci-eco-bench:
-	$(MAKE) --no-print-directory eco-source eco-unit-benches
-	$(CI_SIGNOFF) signoff/clf_top_eco.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco
 
 ci-fitter-config:
 	$(CI_SIGNOFF) signoff/clf_fitter.toml --only lock,design --out $(CI_OUT)/signoff_fitter

@@ -12,18 +12,16 @@ HANDOFF_SUPPLY_clf_fitter := TopMetal1
 HANDOFF_SUPPLY_clf_top := TopMetal2
 
 # RELEASES
-# The partition is handed over as in release 1.1, the top from the functional
-# ECO of release 1.2. Note Hand-off views of both levels, section Releases,
-# gives the settings that hand over the release 1.1 top instead.
-HANDOFF_TOP_RELEASE ?= 1.2
-HANDOFF_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
+# Both levels are handed over as laid out at release 1.3.
+HANDOFF_TOP_RELEASE ?= 1.3
+HANDOFF_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_DB:.odb=.v)
-HANDOFF_TOP_DEF ?= $(ECO)/final.def
-HANDOFF_TOP_GDS ?= $(ECO)/final.gds
-HANDOFF_TOP_SPEF_DIR ?= $(ECO)
-HANDOFF_RUN_clf_top ?= $(SIGNOFF_FULL)/clf_top_eco
+HANDOFF_TOP_DEF ?= $(TOP)/final.def
+HANDOFF_TOP_GDS ?= $(TOP)/final.gds
+HANDOFF_TOP_SPEF_DIR ?= $(TOP)
+HANDOFF_RUN_clf_top ?= $(SIGNOFF_FULL)/clf_top
 
-HANDOFF_RELEASE_clf_fitter := 1.1
+HANDOFF_RELEASE_clf_fitter := 1.3
 HANDOFF_DB_clf_fitter := $(FITTER_RESULTS)/6_final.odb
 HANDOFF_NETLIST_clf_fitter := $(FITTER_RESULTS)/6_final.v
 HANDOFF_DEF_clf_fitter := $(FITTER)/final.def
