@@ -448,8 +448,9 @@ the following one:
 * The cluster count of a short frame's marker counts only the reported
   clusters. Clusters discarded at the cut are not counted.
 * The ``long`` flag is set on the marker of every frame that received more than
-  32,768 pairs. A design can only see the extra pairs if they arrive before
-  the marker leaves, so the bench cases send them right after the 32,768th pair.
+  32,768 pairs. The design sets it only for a pair that comes at most 126
+  cycles after the 32,768th, so the bench cases send the extra pairs right
+  after the 32,768th pair.
 * Clusters close in the order of their first pixel within a row, which only
   sets the order of the expected file.
 

@@ -295,7 +295,7 @@ End marker:
    * - 34
      - ``label``: a run was treated as background for want of a label
    * - 33
-     - ``long``: the frame ran past 32,768 pairs
+     - ``long``: a pair came at most 126 cycles after the frame's 32,768th
    * - 32
      - ``short``: the frame was cut short by ``pix_sof``
    * - 31:16
@@ -343,7 +343,8 @@ The slave is APB3 with wait states. Every access takes at least four ``pclk``
 cycles in the access phase, because the request crosses to ``clk`` and back.
 One access is in progress at a time. ``pclk`` may stop while no access is in
 progress. An access that fails has ``apb_pslverr`` = 1 with ``apb_pready`` and
-has no effect.
+has no effect, except one that ``presetn`` ends after the core has taken it
+(see `Reset`_).
 
 Register map (byte addresses, 32-bit registers):
 
@@ -414,11 +415,10 @@ Register map (byte addresses, 32-bit registers):
 Bits not listed read 0 and ignore writes.
 
 Counters are 32 bits and saturate. Writing any value to a counter marked W1C
-clears it. From release 1.2 the count of the write's own cycle is kept, so the
-counter reads 1, or 2 where two events count at once, after a write in a cycle
-that counts; in release 1.1 that count is lost. Writing ``FRAME_FLAGS`` clears
-the bits that are 1 in the written value, and from release 1.2 a bit set in
-the same cycle stays set. Writes to RO registers are
+clears it and keeps the count of the write's own cycle, so the counter reads 1,
+or 2 where two events count at once, after a write in a cycle that counts.
+Writing ``FRAME_FLAGS`` clears the bits that are 1 in the written value, and a
+bit set in the same cycle stays set. Writes to RO registers are
 ignored and complete without error. Every other address below 0x8000 fails.
 
 Tables (``apb_paddr[15]`` = 1):
@@ -593,10 +593,9 @@ Where requests meet
    * - a broadcast write
      - sent to the four fitters in order 0 to 3; completes when all four answered
    * - a counter increment and a clearing write in one cycle
-     - release 1.2: the counter holds that cycle's step (1 or 2); release 1.1:
-       the write wins and the counter reads 0
+     - the counter holds that cycle's step (1 or 2)
    * - a ``FRAME_FLAGS`` bit set and cleared in one cycle
-     - release 1.2: the bit stays set; release 1.1: the write wins
+     - the bit stays set
    * - ``THRESHOLD`` written during a frame
      - takes effect at the next ``pix_sof``
    * - ``CTRL.hold`` set while clusters are queued

@@ -300,8 +300,8 @@ Frames
 * The frame ends after pair 127 of row 255. Every ROOT closes, every
   ABSORBED label is freed, and the frame's flags are queued in the frame-end
   queue.
-* Pairs after the end and before the next ``pix_sof`` are ignored and set
-  the long flag.
+* Pairs after the end and before the next ``pix_sof`` are ignored. One that
+  reaches stage X before the frame-end record is released sets the long flag.
 * A ``pix_sof`` before the end cuts the frame short. In stage X of the new
   frame's first pair every ROOT and ABSORBED label of the old frame is freed
   without a record, the delta is dropped, and the frame-end entry has the

@@ -140,8 +140,7 @@ module csr
 
     assign sum = {1'b0, counter[c]} + 33'(counter_step[c]);
 
-    // A clearing write keeps the count of its own cycle, so no event is lost
-    // between the host's read and its clear.
+    // A clearing write keeps the count of its own cycle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[c] <= '0;
