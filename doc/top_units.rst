@@ -186,9 +186,12 @@ This relies on the core half being reset before the pclk half can start a new
 access after ``presetn``. That takes at least seven ``pclk`` edges (four to
 reset the pclk half, one in reset, setup, access) against four ``clk`` edges,
 which holds in both modes. The core half's answer error resets to 1. If the
-abandoned request had toggle 0, the core half's reset makes the acknowledge
-match it, and the pclk half, if its own reset has not yet arrived, ends the
-access as failed.
+answer of the abandoned access was already crossing when the core half was
+reset, the pclk half, whose own reset has not yet arrived, loads that error
+and ends the access as failed, even when ``csr`` had done the write. If no
+answer was crossing and the request had toggle 0, the acknowledge that the core
+half's reset makes match arrives in the pclk cycle of the pclk half's own
+reset, and no failed end is seen.
 
 The request that ``csr`` had taken is finished there. Its answer reaches the
 core half while that is idle or waiting to hand over a new request, and is
