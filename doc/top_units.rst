@@ -58,9 +58,10 @@ frame. When the last event of a fitted cluster (source ``fit1``, or
 End markers
 ~~~~~~~~~~~
 
-The merger keeps ``out_frame``, the frame whose marker is next, and the number
-of the frame after the last one the classifier ended. Every frame in between
-has ended and owes a marker. The marker of ``out_frame`` leaves when:
+The merger keeps ``out_frame``, the frame whose marker is next, and ``owed``,
+the number of frames that the classifier has ended and whose markers have not
+left. ``owed`` counts up at ``frame_end`` and down at each marker sent. The
+marker of ``out_frame`` leaves when ``owed`` is not 0 and:
 
 * the frame was admitted, its queue is empty and no fitted cluster of it is
   outstanding, or
@@ -71,14 +72,15 @@ An admitted frame's marker carries the flags from ``frame_end_flags`` with
 ``incomplete`` added if the merger dropped one of its local events, the number
 of its events that left the merger (saturating at 65,535) and
 ``frame_end_clusters``. Then ``out_frame`` advances and the frame's queue is
-free for the frame two ahead. The classifier admits a frame only if
-(frame - ``out_frame``) mod 65,536 is at most 1, so no frame is ever admitted
-into a queue that is still in use. The markers of frames that were dropped
-during a long stall all leave in order once ``evt_ready`` returns.
+free for the frame two ahead.
 
-The owed markers are counted modulo 65,536. A stall of 65,536 frames (about
-17 s) would lose them, and the admission rule of the classifier would fail in
-the same case.
+The classifier admits a frame when ``frame_room`` is 1 at its first record,
+that is when ``owed``, with a ``frame_end`` pulse of the same cycle added, is
+at most 1. The frames between ``out_frame`` and the new one are exactly those
+owed, so no frame is ever admitted into a queue that is still in use. The
+markers of frames that were dropped during a long stall all leave in order
+once ``evt_ready`` returns. ``owed`` has 56 bits, so it cannot wrap within ten
+years of frames of one pair each.
 
 Queue size
 ~~~~~~~~~~
