@@ -14,6 +14,7 @@ module classifier_tb;
   logic             close_ready;
   close_record_t    close_data;
   logic [8:0]       stripe_write_row;
+  logic [6:0]       stripe_write_pair;
   logic [3:0]       stripe_rd_en;
   logic [3:0][7:0]  stripe_rd_addr;
   logic [3:0][31:0] stripe_rd_data;
@@ -25,7 +26,7 @@ module classifier_tb;
   logic [63:0]      cfg_flit;
   logic             cfg_ready;
   logic             hold;
-  logic [15:0]      out_frame;
+  logic             frame_room;
   logic [3:0]       result_done;
   logic             frame_begin;
   logic [15:0]      frame_begin_number;
@@ -53,42 +54,45 @@ module classifier_tb;
   logic             close_valid_late;
   close_record_t    close_data_late;
   logic [8:0]       stripe_write_row_late;
+  logic [6:0]       stripe_write_pair_late;
   logic [3:0][31:0] stripe_rd_data_late;
   logic [3:0]       lnk_credit_late;
   logic             cfg_valid_late;
   logic [1:0]       cfg_fitter_late;
   logic [63:0]      cfg_flit_late;
   logic             hold_late;
-  logic [15:0]      out_frame_late;
+  logic             frame_room_late;
   logic [3:0]       result_done_late;
 
   assign #1ps rst_n_late = rst_n;
   assign #1ps close_valid_late = close_valid;
   assign #1ps close_data_late = close_data;
   assign #1ps stripe_write_row_late = stripe_write_row;
+  assign #1ps stripe_write_pair_late = stripe_write_pair;
   assign #1ps stripe_rd_data_late = stripe_rd_data;
   assign #1ps lnk_credit_late = lnk_credit;
   assign #1ps cfg_valid_late = cfg_valid;
   assign #1ps cfg_fitter_late = cfg_fitter;
   assign #1ps cfg_flit_late = cfg_flit;
   assign #1ps hold_late = hold;
-  assign #1ps out_frame_late = out_frame;
+  assign #1ps frame_room_late = frame_room;
   assign #1ps result_done_late = result_done;
 
   classifier dut (
     .*,
-    .rst_n            (rst_n_late),
-    .close_valid      (close_valid_late),
-    .close_data       (close_data_late),
-    .stripe_write_row (stripe_write_row_late),
-    .stripe_rd_data   (stripe_rd_data_late),
-    .lnk_credit       (lnk_credit_late),
-    .cfg_valid        (cfg_valid_late),
-    .cfg_fitter       (cfg_fitter_late),
-    .cfg_flit         (cfg_flit_late),
-    .hold             (hold_late),
-    .out_frame        (out_frame_late),
-    .result_done      (result_done_late)
+    .rst_n             (rst_n_late),
+    .close_valid       (close_valid_late),
+    .close_data        (close_data_late),
+    .stripe_write_row  (stripe_write_row_late),
+    .stripe_write_pair (stripe_write_pair_late),
+    .stripe_rd_data    (stripe_rd_data_late),
+    .lnk_credit        (lnk_credit_late),
+    .cfg_valid         (cfg_valid_late),
+    .cfg_fitter        (cfg_fitter_late),
+    .cfg_flit          (cfg_flit_late),
+    .hold              (hold_late),
+    .frame_room        (frame_room_late),
+    .result_done       (result_done_late)
   );
 
   int errors = 0;
@@ -396,9 +400,17 @@ module classifier_tb;
   int          counted_drop_fit = 0;
   int          counted_drop_frame = 0;
   int          counted_lost = 0;
+  longint      cycle_count = 0;
+  longint      end_cycles[$];
+  bit          end_with_begin[$];
 
   always @(posedge clk) begin
+    cycle_count++;
     if (rst_n) begin
+      if (frame_end) begin
+        end_cycles.push_back(cycle_count);
+        end_with_begin.push_back(frame_begin);
+      end
       if (frame_begin) begin
         if (frame_is_open) fail("frame_begin while a frame is open");
         frame_is_open = 1'b1;
@@ -443,8 +455,9 @@ module classifier_tb;
   // The test sequence sets these; a clocked process applies them, so the DUT inputs
   // never change at the clock edge from the sequence itself.
   logic [8:0]  write_row_setting = '0;
+  logic [6:0]  write_pair_setting = '0;
   logic        hold_setting = 1'b0;
-  logic [15:0] out_frame_setting = '0;
+  logic        frame_room_setting = 1'b1;
   logic [1:0]  cfg_fitter_setting = '0;
   logic [63:0] cfg_flit_setting = '0;
   int          cfg_requests = 0;
@@ -452,8 +465,9 @@ module classifier_tb;
 
   always @(posedge clk) begin
     stripe_write_row <= write_row_setting;
+    stripe_write_pair <= write_pair_setting;
     hold <= hold_setting;
-    out_frame <= out_frame_setting;
+    frame_room <= frame_room_setting;
     if (cfg_valid && cfg_ready) begin
       cfg_valid <= 1'b0;
       cfg_sent++;
@@ -606,10 +620,27 @@ module classifier_tb;
     while (arrivals.size() > 0) @(posedge clk);
   endtask
 
-  // The write row defaults to row 0 of the frame, which keeps every window readable.
+  // WRITER POSITION
+  // The classifier counts the writer's frames from the changes of bit 8 of the
+  // write row, so the writer passes through every frame, and each step is held
+  // for two cycles to be seen whatever the order of the processes at the edge.
+  int writer_frame = 0;
+
+  task automatic move_writer(input int frame, input int row, input int pair);
+    while (writer_frame < frame) begin
+      writer_frame++;
+      write_row_setting = {1'(writer_frame), 8'd0};
+      write_pair_setting = 7'd0;
+      repeat (2) @(posedge clk);
+    end
+    write_row_setting = {1'(frame), 8'(row)};
+    write_pair_setting = 7'(pair);
+  endtask
+
+  // The writer defaults to row 0 of the frame, which keeps every window readable.
   task automatic start_frame(input int number);
     frame_number = number;
-    write_row_setting = {1'(number), 8'd0};
+    move_writer(number, 0, 0);
     cluster_index = 0;
     stripe_clear();
   endtask
@@ -663,7 +694,6 @@ module classifier_tb;
     // fitted clusters: a U with another cluster inside its box, an odd window origin,
     // six rows across all banks, and a 25-pixel row longer than the credits
     start_frame(1);
-    out_frame_setting = 16'd1;
     c = '{px(101, 10, 11), px(101, 11, 12), px(101, 12, 13), px(101, 13, 14), px(102, 13, 15), px(103, 13, 16),
           px(104, 13, 17), px(105, 13, 18), px(105, 12, 19), px(105, 11, 20), px(105, 10, 21)};
     add_cluster(c, 0, empty_list);
@@ -687,7 +717,6 @@ module classifier_tb;
     // then a box whose third row the fill does not reach and whose last row holds
     // only a pixel that is not connected
     start_frame(2);
-    out_frame_setting = 16'd1;
     c = '{px(40, 30, 1), px(41, 30, 2), px(42, 31, 3), px(43, 32, 4), px(44, 32, 5), px(45, 33, 6), px(46, 33, 7)};
     add_cluster(c, 5, empty_list);
     c = '{px(60, 30, 8), px(61, 31, 9), px(62, 32, 10), px(63, 33, 11)};
@@ -703,26 +732,26 @@ module classifier_tb;
     check_counts(3, 3, 0, 0, 0);
     $display("frame 2: count mismatch done");
 
-    // rows overwritten: beyond y_min + 7, at y_min + 7 for a long time, and early in y_min + 7
+    // rows overwritten: beyond y_min + 7, at y_min + 7 from pair 100, and at y_min + 7
+    // up to pair 99
     start_frame(3);
-    out_frame_setting = 16'd3;
     c = '{px(10, 50, 1), px(11, 50, 2), px(12, 51, 3)};
-    write_row_setting = {1'b1, 8'd58};
+    move_writer(3, 58, 0);
     @(posedge clk);
     record_queue.push_back(make_record(c, 0));
     place(c);
     wait_idle();
-    write_row_setting = {1'b1, 8'd57};
-    repeat (120) @(posedge clk);
+    move_writer(3, 57, 100);
+    repeat (2) @(posedge clk);
     c = '{px(20, 50, 1), px(21, 51, 2)};
     record_queue.push_back(make_record(c, 0));
     place(c);
     wait_idle();
     c = '{px(30, 50, 1), px(31, 50, 2), px(32, 51, 3)};
-    write_row_setting = {1'b1, 8'd56};
+    move_writer(3, 56, 127);
     cluster_index = 2;
     repeat (2) @(posedge clk);
-    write_row_setting = {1'b1, 8'd57};
+    move_writer(3, 57, 99);
     @(posedge clk);
     add_cluster(c, 0, empty_list);
     record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b1));
@@ -734,8 +763,7 @@ module classifier_tb;
 
     // a cluster of frame 4 read while the writer is in frame 5, then one from too far back
     start_frame(4);
-    out_frame_setting = 16'd3;
-    write_row_setting = {1'b1, 8'd1};
+    move_writer(5, 1, 0);
     @(posedge clk);
     c = '{px(10, 250, 1), px(11, 251, 2), px(11, 252, 3), px(12, 253, 4), px(12, 254, 5), px(12, 255, 6)};
     add_cluster(c, 0, empty_list);
@@ -751,8 +779,6 @@ module classifier_tb;
 
     // hold, then every queue full
     start_frame(5);
-    out_frame_setting = 16'd5;
-    write_row_setting = {1'b1, 8'd0};
     hold_setting = 1'b1;
     @(posedge clk);
     c = '{px(10, 50, 1), px(11, 50, 2), px(12, 51, 3)};
@@ -801,8 +827,6 @@ module classifier_tb;
 
     // configuration flits: one at idle, one on the link that a long cluster holds
     start_frame(6);
-    out_frame_setting = 16'd6;
-    write_row_setting = {1'b0, 8'd0};
     cfg_fitter_setting = 2'd3;
     cfg_flit_setting = {FLIT_CONFIG, 1'b1, 1'b0, 3'b0, 9'd17, 8'h5A, 8'h0, 32'h0};
     cfg_requests++;
@@ -837,7 +861,7 @@ module classifier_tb;
 
     // a frame that is not admitted, then an empty frame that is
     start_frame(9);
-    out_frame_setting = 16'd7;
+    frame_room_setting = 1'b0;
     c = '{px(10, 50, 1)};
     record_queue.push_back(make_record(c, 0));
     c = '{px(20, 50, 1), px(21, 50, 2), px(22, 51, 3)};
@@ -849,7 +873,7 @@ module classifier_tb;
     check_frame(1'b0, 5'b11100, 2);
     check_counts(2, 0, 0, 2, 0);
     start_frame(10);
-    out_frame_setting = 16'd9;
+    frame_room_setting = 1'b1;
     record_queue.push_back(frame_end_record(1'b1, 1'b0, 1'b0, 1'b0));
     wait_idle();
     check_frame(1'b1, 5'b01000, 0);
@@ -860,8 +884,7 @@ module classifier_tb;
     // singles, oversize and lost records pass them, and the frame-end record waits
     // for the last fit
     start_frame(11);
-    out_frame_setting = 16'd11;
-    write_row_setting = {1'b1, 8'd44};
+    move_writer(11, 44, 0);
     close_peak = 0;
     for (int i = 0; i < 128; i++) begin
       case (i)
@@ -910,7 +933,6 @@ module classifier_tb;
       end
       schedule(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0), (frame == 12) ? 4 : 0);
     end
-    out_frame_setting = 16'd12;
     wait_idle();
     check_clusters();
     for (int frame = 12; frame <= 13; frame++) begin
@@ -932,7 +954,6 @@ module classifier_tb;
     // hold at both places in the same cycle; the counter pulses must add up
     for (int frame = 15; frame <= 16; frame++) begin
       start_frame(frame);
-      out_frame_setting = 16'(frame);
       credit_stall[0] = 1'b1;
       c.delete();
       for (int x = 3; x <= 27; x++) c.push_back(px(x, 14, 300 + x));
@@ -943,7 +964,7 @@ module classifier_tb;
       wait_schedule();
       repeat (30) @(posedge clk);
       if (frame == 15) begin
-        write_row_setting = {1'b1, 8'd30};
+        move_writer(15, 30, 0);
       end else begin
         hold_setting = 1'b1;
       end
@@ -966,6 +987,82 @@ module classifier_tb;
       end
     end
     $display("frames 15 and 16: lost and dropped at both stages done");
+
+    // the writer in row y_min + 7 for thousands of cycles: kept up to pair 99,
+    // lost from pair 100
+    start_frame(17);
+    move_writer(17, 57, 99);
+    repeat (3000) @(posedge clk);
+    c = '{px(10, 50, 1), px(11, 50, 2), px(12, 51, 3)};
+    add_cluster(c, 0, empty_list);
+    wait_idle();
+    move_writer(17, 57, 100);
+    repeat (3000) @(posedge clk);
+    c = '{px(20, 50, 1), px(21, 50, 2), px(22, 51, 3)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    cluster_index++;
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b01000, 2);
+    check_counts(2, 1, 0, 0, 1);
+    $display("frame 17: pair rule in row y_min + 7 done");
+
+    // the writer two frames on, in a row that looks safe
+    start_frame(18);
+    move_writer(20, 2, 0);
+    repeat (2) @(posedge clk);
+    c = '{px(10, 50, 1), px(11, 50, 2), px(12, 51, 3)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    cluster_index++;
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b01000, 1);
+    check_counts(1, 0, 0, 0, 1);
+    $display("frame 18: a record two frames behind the writer done");
+
+    // frame-end records with no frame open, back to back: each frame begins and
+    // ends in one cycle, admitted and then dropped
+    for (int burst = 0; burst < 2; burst++) begin
+      int first;
+      first = 21 + 8 * burst;
+      start_frame(first);
+      frame_room_setting = (burst == 0);
+      repeat (2) @(posedge clk);
+      end_cycles.delete();
+      end_with_begin.delete();
+      for (int n = 0; n < 8; n++) begin
+        frame_number = first + n;
+        record_queue.push_back(frame_end_record(1'b0, 1'b0, n % 3 == 1, n % 2 == 1));
+      end
+      wait_idle();
+      if (end_cycles.size() != 8 || begin_numbers.size() != 8) begin
+        fail($sformatf("frames %0d to %0d: %0d begins and %0d ends", first, first + 7, begin_numbers.size(),
+                       end_cycles.size()));
+      end else begin
+        for (int n = 0; n < 8; n++) begin
+          logic [4:0] want;
+          want = {burst == 1, burst == 1, 1'b0, n % 3 == 1, n % 2 == 1};
+          if (!end_with_begin[n]) fail($sformatf("frame %0d: frame_end without frame_begin in its cycle", first + n));
+          if (end_cycles[n] != end_cycles[0] + n) fail($sformatf("frame %0d ended %0d cycles after frame %0d", first + n,
+                                                                  end_cycles[n] - end_cycles[0], first));
+          if (begin_numbers[n] != 16'(first + n)) fail($sformatf("frame_begin_number %0d, expected %0d", begin_numbers[n], first + n));
+          if (begin_admits[n] != (burst == 0)) fail($sformatf("frame %0d admit %b", first + n, begin_admits[n]));
+          if (end_flags[n] != want) fail($sformatf("frame %0d flags %b, expected %b", first + n, end_flags[n], want));
+          if (end_clusters[n] != 16'd0) fail($sformatf("frame %0d clusters %0d", first + n, end_clusters[n]));
+        end
+      end
+      begin_numbers.delete();
+      begin_admits.delete();
+      end_flags.delete();
+      end_clusters.delete();
+      check_counts(0, 0, 0, 0, 0);
+    end
+    frame_room_setting = 1'b1;
+    $display("frames 21 to 36: frame-end records at one a cycle done");
 
     if (errors == 0) begin
       $display("PASS classifier_tb");

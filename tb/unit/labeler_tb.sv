@@ -89,11 +89,15 @@ module labeler_tb;
     int   expected_count;
     int   misses;                      // label_miss pulses
     int   missed_runs;                 // runs written to the stripe buffer as background
+    logic quiet;                       // no line for its frame-end record
   } frame_info_t;
 
+  // Runs of short frames keep hundreds of frames in flight at once.
+  localparam int FRAME_SLOTS = 1024;
+
   logic [11:0]  image [256][256];      // [y][x]
-  cluster_t     expected [4][$];       // by frame number mod 4
-  frame_info_t  info [4];
+  cluster_t     expected [FRAME_SLOTS][$];  // by frame number mod FRAME_SLOTS
+  frame_info_t  info [FRAME_SLOTS];
   logic [31:0]  stripe_expected [$];
   int           errors = 0;
   int           frames_checked = 0;
@@ -114,7 +118,7 @@ module labeler_tb;
     cluster_t c;
     expected[slot].delete();
     sent_rows = (pairs > 0) ? rows + 1 : rows;
-    for (int y = 0; y < 256; y++) begin
+    for (int y = 0; y < sent_rows; y++) begin
       for (int x = 0; x < 256; x++) begin
         label_map[y][x] = 0;
       end
@@ -354,7 +358,7 @@ module labeler_tb;
                                    image[y][2 * p + 1], image[y][2 * p]});
         stripe_expected.push_back({23'd0, parity, 8'(y)});
         stripe_expected.push_back(32'(p));
-        stripe_expected.push_back(32'(frame_count % 4));
+        stripe_expected.push_back(32'(frame_count % FRAME_SLOTS));
         sent++;
       end
     end
@@ -368,9 +372,10 @@ module labeler_tb;
 
   // Prepares the reference of the frame about to be sent.
   task automatic frame(input int rows, input int pairs, input logic [11:0] level,
-                       input logic long_frame, input logic check_free, input logic exhausted = 1'b0);
+                       input logic long_frame, input logic check_free, input logic exhausted = 1'b0,
+                       input logic quiet = 1'b0);
     int slot;
-    slot = frame_count % 4;
+    slot = frame_count % FRAME_SLOTS;
     reference(slot, rows, pairs, level);
     info[slot].short_frame = rows < 256;
     info[slot].long_frame = long_frame;
@@ -380,6 +385,7 @@ module labeler_tb;
     info[slot].received = 0;
     info[slot].misses = 0;
     info[slot].missed_runs = 0;
+    info[slot].quiet = quiet;
   endtask
 
   // MONITORS
@@ -443,10 +449,37 @@ module labeler_tb;
       $display("ERROR: label_miss without a pair in stage X");
       errors++;
     end
+  end
+
+  // A close is dropped for the oldest frame in the frame-end queue, or for the
+  // frame in stage X when the queue is empty. The oldest waiting frame is the
+  // count of frame-end records pushed so far.
+  int end_pushes = 0;
+  int lost_owner = 0;
+
+  always @(posedge clk) begin
     if (rst_n && close_lost) begin
-      int lost_frame;
-      lost_frame = dut.u_close.ends[0].valid ? int'(dut.u_close.ends[0].frame) : int'(dut.u_close.frame);
-      info[lost_frame % 4].lost++;
+      info[lost_owner % FRAME_SLOTS].lost++;
+    end
+    lost_owner <= dut.u_close.ends[0].valid ? end_pushes : int'(dut.u_close.frame);
+    if (rst_n && dut.u_close.end_push) begin
+      end_pushes++;
+    end
+  end
+
+  // frames waiting in the frame-end queue, the most seen
+  int ends_waiting_most = 0;
+
+  always @(posedge clk) begin
+    int waiting;
+    waiting = 0;
+    for (int i = 0; i < $size(dut.u_close.ends); i++) begin
+      if (dut.u_close.ends[i].valid) begin
+        waiting += 1 + int'(dut.u_close.ends[i].repeats);
+      end
+    end
+    if (waiting > ends_waiting_most) begin
+      ends_waiting_most = waiting;
     end
   end
 
@@ -462,10 +495,14 @@ module labeler_tb;
   always @(posedge clk) begin
     if (rst_n && close_valid && close_ready) begin
       int slot;
-      slot = int'(close_data.frame) % 4;
+      slot = int'(close_data.frame) % FRAME_SLOTS;
       if (close_data.frame_end) begin
         int missing;
         missing = expected[slot].size();
+        if (close_data.frame != 16'(frames_checked)) begin
+          $display("ERROR: frame-end record of frame %0d after %0d of them", close_data.frame, frames_checked);
+          errors++;
+        end
         if (close_data.short_frame !== info[slot].short_frame || close_data.long_frame !== info[slot].long_frame
             || close_data.label_miss !== (info[slot].misses > 0) || close_data.incomplete !== (info[slot].lost > 0)) begin
           $display("ERROR: frame %0d end flags short %b long %b label %b incomplete %b, expected %b %b %b %b",
@@ -497,9 +534,11 @@ module labeler_tb;
           $display("ERROR: frame %0d: %0d labels free after the frame", close_data.frame, free_labels());
           errors++;
         end
-        $display("frame %0d: %0d of %0d clusters reported, %0d lost, %0d label misses, short %b long %b",
-                 close_data.frame, info[slot].received, info[slot].expected_count, info[slot].lost,
-                 info[slot].misses, close_data.short_frame, close_data.long_frame);
+        if (!info[slot].quiet) begin
+          $display("frame %0d: %0d of %0d clusters reported, %0d lost, %0d label misses, short %b long %b",
+                   close_data.frame, info[slot].received, info[slot].expected_count, info[slot].lost,
+                   info[slot].misses, close_data.short_frame, close_data.long_frame);
+        end
         frames_checked++;
       end else if (info[slot].exhausted) begin
         info[slot].received++;
@@ -541,6 +580,7 @@ module labeler_tb;
   // two, and the data is checked two cycles after rd_en. A read of the word
   // that reaches the macro in the same cycle is not checked.
   logic [8:0]       write_row;
+  logic [6:0]       write_pair;
   logic [3:0]       rd_en;
   logic [3:0][7:0]  rd_addr;
   logic [3:0][31:0] rd_data;
@@ -554,6 +594,7 @@ module labeler_tb;
     .wr_pair    (stripe_pair),
     .wr_word    (stripe_word),
     .write_row  (write_row),
+    .write_pair (write_pair),
     .rd_en      (rd_en),
     .rd_addr    (rd_addr),
     .rd_data    (rd_data)
@@ -567,6 +608,8 @@ module labeler_tb;
   logic [31:0] pending_word;
   logic        applied_write;          // reached the macro at the last edge
   logic [8:0]  applied_row;
+  logic [6:0]  pending_pair;
+  logic [6:0]  applied_pair;
   logic [3:0]  read_check [2];
   logic [31:0] read_expected [2][4];
   int          stripe_reads = 0;
@@ -605,18 +648,21 @@ module labeler_tb;
         read_expected[0][b] = bank_model[b][rd_addr[b]];
       end
 
-      if (applied_write && write_row !== applied_row) begin
-        $display("ERROR: stripe write_row %h, expected %h", write_row, applied_row);
+      if (applied_write && (write_row !== applied_row || write_pair !== applied_pair)) begin
+        $display("ERROR: stripe write_row %h pair %0d, expected %h pair %0d", write_row, write_pair, applied_row,
+                 applied_pair);
         errors++;
       end
       applied_write = pending_write;
       applied_row = pending_row;
+      applied_pair = pending_pair;
       if (pending_write) begin
         bank_model[pending_row[1:0]][pending_address] = pending_word;
         bank_known[pending_row[1:0]][pending_address] = 1'b1;
       end
       pending_write = stripe_we;
       pending_row = stripe_row;
+      pending_pair = stripe_pair;
       pending_address = {stripe_row[2], stripe_pair};
       pending_word = stripe_word;
     end
@@ -628,9 +674,10 @@ module labeler_tb;
 
   // READY
   logic stall;
+  logic ready_always = 1'b0;
 
   always @(posedge clk) begin
-    close_ready <= ~stall & ($urandom_range(0, 9) != 0);
+    close_ready <= ~stall & (ready_always | ($urandom_range(0, 9) != 0));
   end
 
   // SEQUENCE
@@ -764,6 +811,73 @@ module labeler_tb;
     send(256, 0, 0, 0, 12'd64, -1);
     frame_count++;
     idle(400);
+
+    // frame 11: a long frame whose last rows close 128 dots at its end, followed
+    // at once by short frames of 32 pairs and of one pair, then by frame 18
+    ends_waiting_most = 0;
+    clear_image();
+    noise(3, 0, 240);
+    dot_grid(244, 255);
+    frame(256, 0, 12'd64, 1'b1, 1'b0);
+    send(256, 0, 0, 3, 12'd64, -1);
+    frame_count++;
+    for (int n = 0; n < 6; n++) begin
+      int pairs;
+      pairs = (n % 3 == 1) ? 1 : 32;
+      clear_image();
+      noise(30, 0, 0);
+      frame(0, pairs, 12'd64, 1'b0, 1'b0);
+      send(0, pairs, 0, 0, 12'd64, -1);
+      frame_count++;
+    end
+    clear_image();
+    noise(4, 0, 255);
+    frame(256, 0, 12'd64, 1'b0, 1'b1);
+    send(256, 0, 0, 0, 12'd64, -1);
+    frame_count++;
+    idle(400);
+    if (ends_waiting_most < 4) begin
+      $display("ERROR: frames 11 to 17: at most %0d frames waited in the frame-end queue", ends_waiting_most);
+      errors++;
+    end
+    $display("frames 11 to 18: at most %0d frames waited in the frame-end queue", ends_waiting_most);
+
+    // frames 19 to 618: one pair each, back to back, while the classifier stalls;
+    // it then takes a record every cycle, and frame 619 ends the last of them
+    stall = 1'b1;
+    ends_waiting_most = 0;
+    for (int y = 0; y < 256; y++) begin
+      for (int x = 0; x < 256; x++) begin
+        image[y][x] = 12'd0;
+      end
+    end
+    for (int n = 0; n < 600; n++) begin
+      image[0][0] = (n % 3 == 0) ? 12'd900 : 12'd0;
+      image[0][1] = (n % 5 == 0) ? 12'd700 : 12'd0;
+      frame(0, 1, 12'd64, 1'b0, 1'b0, 1'b0, 1'b1);
+      send(0, 1, 0, 0, 12'd64, -1);
+      frame_count++;
+    end
+    clear_image();
+    noise(2, 0, 255);
+    frame(256, 0, 12'd64, 1'b0, 1'b1);
+    fork
+      send(256, 0, 0, 0, 12'd64, -1);
+      begin
+        repeat (1000) @(posedge clk);
+        ready_always = 1'b1;
+        stall = 1'b0;
+        repeat (2000) @(posedge clk);
+        ready_always = 1'b0;
+      end
+    join
+    frame_count++;
+    idle(400);
+    if (ends_waiting_most < 500) begin
+      $display("ERROR: frames 19 to 618: at most %0d frames waited in the frame-end queue", ends_waiting_most);
+      errors++;
+    end
+    $display("frames 19 to 619: at most %0d frames waited in the frame-end queue", ends_waiting_most);
 
     if (frames_checked != frame_count) begin
       $display("ERROR: %0d frame-end records for %0d frames", frames_checked, frame_count);

@@ -20,7 +20,7 @@ module top_merger_tb;
   logic             frame_end = 1'b0;
   logic [4:0]       frame_end_flags = '0;
   logic [15:0]      frame_end_clusters = '0;
-  logic [15:0]      out_frame;
+  logic             frame_room;
   logic [3:0]       result_done;
   logic [3:0]       res_valid = '0;
   logic [3:0][63:0] res_data = '0;
@@ -77,7 +77,7 @@ module top_merger_tb;
     .frame_end          (end_late),
     .frame_end_flags    (end_flags_late),
     .frame_end_clusters (end_clusters_late),
-    .out_frame          (out_frame),
+    .frame_room         (frame_room),
     .result_done        (result_done),
     .res_valid          (res_valid),
     .res_data           (res_data),
@@ -221,9 +221,21 @@ module top_merger_tb;
   // MONITOR
   logic        drop_watch = 1'b0;
   int          drop_watch_id;
+  longint      owed = 0;                // frames ended whose marker has not left the merger
+  longint      room_while_owed = 0;     // cycles with frame_room high and two frames owed
 
   always @(posedge clk) begin
     if (rst_n) begin
+      // frames owed a marker
+      if (frame_room !== ((owed == 0) || (owed == 1 && !end_late))) begin
+        fail($sformatf("frame_room %b with %0d frames owed and frame_end %b", frame_room, owed, end_late));
+      end
+      if (frame_room && owed >= 2) begin
+        room_while_owed++;
+      end
+      owed = owed + longint'(end_late)
+             - longint'(merged_valid && merged_ready && merged_data[63:62] == KIND_MARKER);
+
       // stream rules
       if (last_stalled && !(evt_valid && evt_data == last_data)) begin
         fail("event changed or vanished while evt_ready was low");
@@ -266,10 +278,10 @@ module top_merger_tb;
             end
           end
           KIND_MARKER: begin
-            automatic int frame = int'(evt_data[55:40]);
+            automatic int frame = next_marker;
             automatic logic [4:0] flags = evt_data[36:32];
-            if (frame != next_marker || evt_data[61:56] != 6'(frame)) begin
-              fail($sformatf("marker of frame %0d, expected %0d", frame, next_marker));
+            if (evt_data[55:40] != 16'(frame) || evt_data[61:56] != 6'(frame)) begin
+              fail($sformatf("marker of frame %0d, expected %0d", evt_data[55:40], 16'(frame)));
             end else if (!frame_closed.exists(frame)) begin
               fail($sformatf("marker of frame %0d before the frame ended", frame));
             end else if (!frame_admitted[frame]) begin
@@ -344,7 +356,9 @@ module top_merger_tb;
     int fits_left = fits;
     logic [4:0] flags;
 
-    admit = ((16'(frame) - out_frame) <= 16'd1);
+    // admitted while at most one earlier frame waits for its marker
+    #2ps;
+    admit = (owed <= 1);
     frame_admitted[frame] = admit;
     frame_live[frame] = 0;
     frame_sent[frame] = 0;
@@ -418,6 +432,36 @@ module top_merger_tb;
     class_frame++;
   endtask
 
+  // A frame without clusters: begin and end in one cycle, or end in the next
+  task automatic empty_frame(bit split, logic [2:0] extra_flags);
+    int frame = class_frame;
+    bit admit;
+    logic [4:0] flags;
+
+    #2ps;
+    admit = (owed <= 1);
+    flags = {~admit, ~admit, extra_flags};
+    frame_admitted[frame] = admit;
+    frame_live[frame] = 0;
+    frame_sent[frame] = 0;
+    frame_drops[frame] = 0;
+    frame_flags[frame] = flags;
+    frame_clusters[frame] = 0;
+    frame_closed[frame] = 1'b1;
+
+    frame_begin <= 1'b1;
+    frame_begin_number <= 16'(frame);
+    frame_begin_admit <= admit;
+    if (split) begin
+      step();
+    end
+    frame_end <= 1'b1;
+    frame_end_flags <= flags;
+    frame_end_clusters <= '0;
+    step();
+    class_frame++;
+  endtask
+
   // SEQUENCE
   initial begin
     idle(5);
@@ -449,8 +493,8 @@ module top_merger_tb;
     if (next_marker != 0) begin
       fail("a marker left during the stall");
     end
-    if (out_frame != 16'd0) begin
-      fail("out_frame moved during the stall");
+    if (frame_room) begin
+      fail("frame_room high during the stall");
     end
     stall_mode = 0;
     ready_percent = 60;
@@ -478,6 +522,74 @@ module top_merger_tb;
     stall_mode = 0;
     ready_percent = 100;
     idle(8000);
+
+    // More than 65,536 frames end during one stall. The first frames are admitted
+    // while the output register takes their markers, every later one is dropped,
+    // and all markers leave in order once evt_ready returns.
+    begin
+      int first_frame;
+      int dropped_before;
+      int admitted;
+      int stall_frames;
+      int wait_cycles;
+
+      first_frame = class_frame;
+      dropped_before = markers_dropped;
+      admitted = 0;
+      stall_frames = 65_536 + 1_000;
+      wait_cycles = 0;
+
+      stall_mode = 1;
+      idle(4);
+      room_while_owed = 0;
+      for (int n = 0; n < stall_frames; n++) begin
+        empty_frame(n % 3 == 2, 3'(n % 2));
+        admitted += int'(frame_admitted[first_frame + n]);
+      end
+      idle(20);
+      if (next_marker != first_frame) begin
+        fail($sformatf("%0d markers left during the stall", next_marker - first_frame));
+      end
+      if (owed < stall_frames - 2 || frame_room) begin
+        fail($sformatf("after the stall %0d frames owed, frame_room %b", owed, frame_room));
+      end
+      if (room_while_owed != 0) begin
+        fail($sformatf("frame_room high in %0d cycles with two frames owed", room_while_owed));
+      end
+      if (admitted > 4) begin
+        fail($sformatf("%0d frames admitted during the stall", admitted));
+      end
+      stall_mode = 0;
+      ready_percent = 100;
+      while (next_marker < class_frame && wait_cycles < 4 * stall_frames) begin
+        step();
+        wait_cycles++;
+      end
+      idle(20);
+      if (next_marker != class_frame) begin
+        fail($sformatf("after the stall %0d markers, expected %0d", next_marker - first_frame, stall_frames));
+      end
+      if (markers_dropped - dropped_before != stall_frames - admitted) begin
+        fail($sformatf("%0d dropped markers, expected %0d", markers_dropped - dropped_before,
+                       stall_frames - admitted));
+      end
+      if (owed != 0 || !frame_room) begin
+        fail($sformatf("after the drain %0d frames owed, frame_room %b", owed, frame_room));
+      end
+      $display("stall of %0d frames: %0d admitted, %0d markers in %0d cycles after it", stall_frames,
+               admitted, next_marker - first_frame, wait_cycles);
+
+      // admission returns
+      for (int n = 0; n < 3; n++) begin
+        run_frame(10, 4, 4, 3'b000, 100);
+        idle(1000);
+      end
+      for (int n = 0; n < 3; n++) begin
+        if (!frame_admitted[class_frame - 3 + n]) begin
+          fail($sformatf("frame %0d after the stall not admitted", class_frame - 3 + n));
+        end
+      end
+    end
 
     // final state
     if (class_frame - markers_dropped < 25) begin
