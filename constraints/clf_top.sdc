@@ -119,10 +119,11 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n presetn}]
 # Hold at a synchronizer is meaningless for an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# Each partition synchronizes the core reset itself, and its timing view gives
-# the reset pin no check. Where the partitions are timing views, the wire from
-# the top's reset_sync to that pin is bounded to one clk period like the ports'.
-# Timed flat, the same path ends at the partition's own synchronizer.
+# Each partition's rst_n pin is wired to the rst_n port. The partition
+# synchronizes it itself, and its timing view gives the reset pin no check.
+# Where the partitions are timing views, the wire from the rst_n port to that
+# pin is bounded to one clk period like the ports'. Timed flat, the same path
+# ends at the partition's own synchronizer.
 if {[llength [get_lib_cells -quiet */clf_fitter]] > 0} {
   set_max_delay -ignore_clock_latency 8.0 -to [get_pins {u_fitter0/rst_n u_fitter1/rst_n u_fitter2/rst_n u_fitter3/rst_n}]
 }
