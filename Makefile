@@ -91,13 +91,19 @@ $$($(2))/routed.def: $$($(2))/route.inputs
 
 # Trunk ECO on the routed database, the last routing step.
 $$($(2))/trunk_eco.inputs: $$($(2))/routed.def FORCE
-	$$(call stamp,$$@,$$($(2))/routed.def flow/trunk_eco.tcl flow/settings.mk flow/$(1)/config.mk)
+	$$(call stamp,$$@,$$($(2))/routed.def flow/trunk_eco.tcl flow/route_drc.tcl flow/settings.mk flow/$(1)/config.mk)
 
+# The router's DRC report of the database that the level keeps, which the
+# route checks read.
 $$($(2))/trunk_eco.def: $$($(2))/trunk_eco.inputs
 	DATABASE=$$($(2)_RESULTS)/5_route.odb ECO_DATABASE=$$($(2)_RESULTS)/5_4_trunk_eco.odb ECO_DEF=$$@ \
 		REPORTS_DIR=$$(BUILD_DIR)/$(1) BUILD=$$(BUILD_DIR) $$(ECO_SETTINGS) \
 		$$(call pnr_run,$$(PROJECT)/flow/trunk_eco.tcl) > $$($(2))/trunk_eco.log 2>&1 || \
 		{ tail -30 $$($(2))/trunk_eco.log; rm -f $$@; exit 1; }
+	rm -f $$($(2))/final_route_drc.rpt
+	DATABASE=$$($(2)_RESULTS)/5_4_trunk_eco.odb ROUTE_DRC=$$($(2))/final_route_drc.rpt \
+		$$(call pnr_run,$$(PROJECT)/flow/route_drc.tcl) > $$($(2))/final_route_drc.log 2>&1 || \
+		{ tail -30 $$($(2))/final_route_drc.log; rm -f $$@; exit 1; }
 	$$(call report_run,$(1),trunk_eco,$$($(2)_RESULTS)/5_4_trunk_eco.odb,slow,$$(call $(3),slow))
 	$$(call report_run,$(1),trunk_eco,$$($(2)_RESULTS)/5_4_trunk_eco.odb,fast,$$(call $(3),fast))
 

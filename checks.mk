@@ -20,7 +20,7 @@ SRAM_LEFS := $(SRAM_VIEWS)/lef/$(SRAM_512).lef $(SRAM_VIEWS)/lef/$(SRAM_256).lef
 CLOCK_SKEW_LIMIT ?= 0.8
 CLOCK_INSERTION_LIMIT ?= 5.1
 
-.PHONY: own-checks flat-timing trunk-check current-check outline-check test-checks signoff ci-route \
+.PHONY: own-checks flat-timing trunk-check current-check outline-check test-checks test-route-checks signoff ci-route \
 	$(foreach corner,$(CORNERS),flat-timing-$(corner))
 
 own-checks: flat-timing trunk-check current-check outline-check
@@ -141,7 +141,7 @@ expect_fail = if $(1) > $(CHECK_TEST)/$(2).log 2>&1; then \
 	echo "FAIL $(2): the bad input passed"; exit 1; fi; \
 	if grep -q -E '$(3)' $(CHECK_TEST)/$(2).log; then echo "caught $(2): $$(grep -m1 -E '$(3)' $(CHECK_TEST)/$(2).log)"; \
 	else tail -5 $(CHECK_TEST)/$(2).log; echo "FAIL $(2): failed without the expected line"; exit 1; fi
-CHECK_TEST_FITTER_DB ?= $(FITTER_RESULTS)/5_route.odb
+CHECK_TEST_FITTER_DB ?= $(FITTER_RESULTS)/5_4_trunk_eco.odb
 CHECK_TEST_FITTER_LEVEL ?= $(FITTER)
 CHECK_TEST_CURRENTS ?= $(CURRENT_FITTER_RUN)
 
@@ -200,44 +200,68 @@ test-checks:
 		$(firstword $(wildcard $(CHECK_TEST_CURRENTS)/ir/VSS.current.csv) missing_currents) $(CHECK_TEST)/split/ir/VSS.current.csv
 	@$(call expect_fail,$(call current_run,--level clf_fitter $(CHECK_TEST)/split $(CHECK_FITTER_DEF)),current_split,MISS clf_fitter: VSS on Via4 carries)
 	@$(call expect_fail,$(call outline_run,--max-channel 30),outline_channel,MISS clf_top: the channel between u_fitter0 and u_fitter1 is 40.00 um)
-	@cp $(CHECK_TEST_FITTER_LEVEL)/routed_summary.txt $(CHECK_TEST_FITTER_LEVEL)/routed_fast_summary.txt $(CHECK_TEST)/level/
-	@sed -i 's/^setup_wns_ns .*/setup_wns_ns -0.120/' $(CHECK_TEST)/level/routed_summary.txt
-	@printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2\n' > $(CHECK_TEST)/level/5_route_drc.rpt
-	@grep -v 'set_output_delay.*scan_out' constraints/clf_fitter.sdc > $(CHECK_TEST)/open_outputs.sdc
-	@{ cat constraints/clf_fitter.sdc; echo 'set_false_path -to [get_cells u_solver.no_such_register]'; } > $(CHECK_TEST)/unmatched_partition.sdc
-	@$(call expect_fail,$(call route_check,clf_fitter,func,$(CHECK_TEST_FITTER_DB),$(CHECK_TEST)/level,$(CHECK_TEST)/level/5_route_drc.rpt,$(call fitter_libraries,slow),$(CHECK_TEST)/route,CHECK_SDC=$(CHECK_TEST)/open_outputs.sdc),route_constraints,FAIL constraints/func [1-9])
-	@$(call expect_fail,$(call route_check,clf_fitter,func,$(CHECK_TEST_FITTER_DB),$(CHECK_TEST)/level,$(CHECK_TEST)/level/5_route_drc.rpt,$(call fitter_libraries,slow),$(CHECK_TEST)/route,),route_slack,FAIL setup/slow WNS -0.120)
-	@$(call expect_fail,$(call route_check,clf_fitter,func,$(CHECK_TEST_FITTER_DB),$(CHECK_TEST)/level,$(CHECK_TEST)/level/5_route_drc.rpt,$(call fitter_libraries,slow),$(CHECK_TEST)/route,),route_drc,FAIL router_drc 1 violations)
-	@$(call expect_fail,$(call route_check,clf_fitter,shift,$(CHECK_TEST_FITTER_DB),$(CHECK_TEST_FITTER_LEVEL),$(CHECK_TEST)/level/5_route_drc.rpt,$(call fitter_libraries,slow),$(CHECK_TEST)/route,CHECK_SDC=$(CHECK_TEST)/unmatched_partition.sdc),route_unmatched,a constraint matches nothing)
+	@$(MAKE) --no-print-directory test-route-checks
 	@echo "test-checks: every bad input was caught"
 
+# The route checks' cases need only the routed partition, so CI runs them too.
+ROUTE_TEST := $(CHECK_TEST)/route_checks
+route_test = $(call route_check,clf_fitter,$(1),$(CHECK_TEST_FITTER_DB),$(2),$(3),$(call fitter_libraries,slow),$(ROUTE_TEST)/route,$(4))
+BAD_MARKER := violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2\n
+
+test-route-checks:
+	@rm -rf $(ROUTE_TEST) && mkdir -p $(ROUTE_TEST)/level $(ROUTE_TEST)/clean
+	@cp $(CHECK_TEST_FITTER_LEVEL)/trunk_eco_summary.txt $(CHECK_TEST_FITTER_LEVEL)/trunk_eco_fast_summary.txt $(ROUTE_TEST)/level/
+	@sed -i 's/^setup_wns_ns .*/setup_wns_ns -0.120/' $(ROUTE_TEST)/level/trunk_eco_summary.txt
+	@printf '$(BAD_MARKER)' > $(ROUTE_TEST)/level/marker_drc.rpt
+	@printf '$(BAD_MARKER)\tcongestion: 3 tracks\n' > $(ROUTE_TEST)/clean/unparsed_drc.rpt
+	@printf 'violation type: Short\n\tsrcs: net:a net:b\n' > $(ROUTE_TEST)/clean/boxless_drc.rpt
+	@touch $(ROUTE_TEST)/clean/empty_drc.rpt
+	@touch -d '2000-01-01' $(ROUTE_TEST)/clean/stale_drc.rpt
+	@grep -v 'set_output_delay.*scan_out' constraints/clf_fitter.sdc > $(ROUTE_TEST)/open_outputs.sdc
+	@{ cat constraints/clf_fitter.sdc; echo 'set_false_path -to [get_cells u_solver.no_such_register]'; } > $(ROUTE_TEST)/unmatched_partition.sdc
+	@$(call expect_fail,$(call route_test,func,$(ROUTE_TEST)/level,$(ROUTE_TEST)/level/marker_drc.rpt,CHECK_SDC=$(ROUTE_TEST)/open_outputs.sdc),route_constraints,FAIL constraints/func [1-9])
+	@$(call expect_fail,$(call route_test,func,$(ROUTE_TEST)/level,$(ROUTE_TEST)/level/marker_drc.rpt,),route_slack,FAIL setup/slow WNS -0.120)
+	@$(call expect_fail,$(call route_test,func,$(CHECK_TEST_FITTER_LEVEL),$(ROUTE_TEST)/level/marker_drc.rpt,),route_drc,FAIL router_drc 1 violations)
+	@$(call expect_fail,$(call route_test,func,$(CHECK_TEST_FITTER_LEVEL),$(ROUTE_TEST)/clean/missing_drc.rpt,),route_drc_missing,FAIL router_drc no router DRC report)
+	@$(call expect_fail,$(call route_test,func,$(CHECK_TEST_FITTER_LEVEL),$(ROUTE_TEST)/clean/unparsed_drc.rpt,),route_drc_unparsed,FAIL router_drc 1 unparsed lines)
+	@$(call expect_fail,$(call route_test,func,$(CHECK_TEST_FITTER_LEVEL),$(ROUTE_TEST)/clean/boxless_drc.rpt,),route_drc_boxless,FAIL router_drc 0 unparsed lines and 0 boxes for 1 markers)
+	@$(call expect_fail,$(call route_test,func,$(CHECK_TEST_FITTER_LEVEL),$(ROUTE_TEST)/clean/stale_drc.rpt,),route_drc_stale,FAIL router_drc the router DRC report .* is older than)
+	@$(call expect_fail,$(call route_test,shift,$(CHECK_TEST_FITTER_LEVEL),$(ROUTE_TEST)/clean/empty_drc.rpt,CHECK_SDC=$(ROUTE_TEST)/unmatched_partition.sdc),route_unmatched,a constraint matches nothing)
+	@DATABASE=$(CHECK_TEST_FITTER_DB) FAULT_DATABASE=$(ROUTE_TEST)/short.odb $(call pnr_run,$(PROJECT)/scripts/route_short.tcl) > $(ROUTE_TEST)/short.log 2>&1 && \
+		DATABASE=$(ROUTE_TEST)/short.odb ROUTE_DRC=$(ROUTE_TEST)/short_drc.rpt $(call pnr_run,$(PROJECT)/flow/route_drc.tcl) >> $(ROUTE_TEST)/short.log 2>&1 || \
+		{ tail -20 $(ROUTE_TEST)/short.log; echo "FAIL route_drc_short: no faulty copy or report"; exit 1; }
+	@$(call expect_fail,$(call route_check,clf_fitter,func,$(ROUTE_TEST)/short.odb,$(CHECK_TEST_FITTER_LEVEL),$(ROUTE_TEST)/short_drc.rpt,$(call fitter_libraries,slow),$(ROUTE_TEST)/short,),route_drc_short,FAIL router_drc [1-9][0-9]* violations)
+	@echo "test-route-checks: every bad input was caught"
+
 # CI THROUGH ROUTING
-# Both levels at full size through detailed routing; the top needs the
-# partition's views, so the partition goes on to its GDS. Each level is then
-# held to its constraints in both modes, its placement, macros and supplies, its
-# wiring, the router's DRC count and the slack of the flow's routed reports, at
-# the slow and fast corners. A router DRC marker or negative slack passes only
-# when signoff/pending lists it.
+# Both levels at full size through detailed routing, the routed repair and the
+# trunk ECO, whose database each level keeps; the top needs the partition's
+# views, so the partition goes on to its GDS. Each level's final routed
+# database is then held to its constraints in both modes, its placement, macros
+# and supplies, its wiring, the router's DRC report on that database and the
+# slack of the flow's reports of that stage, at the slow and fast corners. A
+# router DRC marker or negative slack passes only when signoff/pending lists it.
 # route_check LEVEL,MODE,DATABASE,LEVEL_DIR,DRC,LIBRARIES,STEM,ENV
 route_check = ( $(8) DESIGN_NAME=$(1) CLF_MODE=$(2) DATABASE=$(3) LEVEL_DIR=$(4) ROUTE_DRC=$(5) CORNER_LIB_FILES="$(6)" \
-	CHECK_REPORT=$(7)_$(1)_$(2).txt PENDING=$(PROJECT)/$(CHECK_PENDING) PROJECT=$(PROJECT) BUILD=$(BUILD_DIR) \
+	SUMMARY_STAGE=trunk_eco CHECK_REPORT=$(7)_$(1)_$(2).txt PENDING=$(PROJECT)/$(CHECK_PENDING) PROJECT=$(PROJECT) BUILD=$(BUILD_DIR) \
 	$(call pnr_run,$(PROJECT)/flow/route_checks.tcl) > $(7)_$(1)_$(2).log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Error)' $(7)_$(1)_$(2).log; $(call log_clean,$(7)_$(1)_$(2).log,$(1)/$(2)); exit $$status )
-route_drc = $(BUILD_DIR)/$(1)/flow/reports/ihp-sg13g2/$(1)/base/5_route_drc.rpt
+route_drc = $(BUILD_DIR)/$(1)/final_route_drc.rpt
+final_routed = $(call results,$(1))/5_4_trunk_eco.odb
 
 # The checks still run on whatever was routed after a failed build, so that the
 # log shows the router's DRC count and the rest.
 ci-route:
 	@mkdir -p $(CHECKS)/route; failed=0; \
-	if ! $(MAKE) --no-print-directory clf_fitter-route clf_top-route > $(CHECKS)/route/build.log 2>&1; then \
-		tail -30 $(CHECKS)/route/build.log; echo "FAIL build through routing (log $(CHECKS)/route/build.log)"; failed=1; fi; \
+	if ! $(MAKE) --no-print-directory clf_fitter-trunk-eco clf_top-trunk-eco > $(CHECKS)/route/build.log 2>&1; then \
+		tail -30 $(CHECKS)/route/build.log; echo "FAIL build through the trunk ECO (log $(CHECKS)/route/build.log)"; failed=1; fi; \
 	for mode in func shift; do \
-		if [ -f $(FITTER_RESULTS)/5_route.odb ]; then \
-			$(call route_check,clf_fitter,$$mode,$(FITTER_RESULTS)/5_route.odb,$(FITTER),$(call route_drc,clf_fitter),$(call fitter_libraries,slow),$(CHECKS)/route/check,) || failed=$$((failed + 1)); \
-		else echo "FAIL clf_fitter: not routed"; failed=$$((failed + 1)); fi; \
-		if [ -f $(TOP_RESULTS)/5_route.odb ]; then \
-			$(call route_check,clf_top,$$mode,$(TOP_RESULTS)/5_route.odb,$(TOP),$(call route_drc,clf_top),$(call top_libraries,slow),$(CHECKS)/route/check,) || failed=$$((failed + 1)); \
-		else echo "FAIL clf_top: not routed"; failed=$$((failed + 1)); fi; \
+		if [ -f $(call final_routed,clf_fitter) ]; then \
+			$(call route_check,clf_fitter,$$mode,$(call final_routed,clf_fitter),$(FITTER),$(call route_drc,clf_fitter),$(call fitter_libraries,slow),$(CHECKS)/route/check,) || failed=$$((failed + 1)); \
+		else echo "FAIL clf_fitter: no final routed database"; failed=$$((failed + 1)); fi; \
+		if [ -f $(call final_routed,clf_top) ]; then \
+			$(call route_check,clf_top,$$mode,$(call final_routed,clf_top),$(TOP),$(call route_drc,clf_top),$(call top_libraries,slow),$(CHECKS)/route/check,) || failed=$$((failed + 1)); \
+		else echo "FAIL clf_top: no final routed database"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "route checks: $$failed failed"; test $$failed -eq 0
 

@@ -3,7 +3,7 @@
 # misses; the last line counts the steps.
 CI_OUT := $(BUILD_DIR)/ci
 CI_SIGNOFF := signoff run
-CI_STEPS := ci-model ci-units ci-bench ci-fitter-config ci-flow ci-floorplan ci-floorplan-test ci-early ci-route ci-equivalence
+CI_STEPS := ci-model ci-units ci-bench ci-fitter-config ci-flow ci-floorplan ci-floorplan-test ci-early ci-route ci-route-test ci-equivalence
 
 ci-model:
 	$(MAKE) --no-print-directory -f model/model.mk model-check MODEL_BUILD=$(CI_OUT)/model
@@ -25,6 +25,9 @@ ci-floorplan:
 
 ci-floorplan-test:
 	$(MAKE) --no-print-directory test-check-floorplan
+
+ci-route-test:
+	$(MAKE) --no-print-directory test-route-checks
 
 ci-equivalence:
 	$(MAKE) --no-print-directory eq-check eq-check-top

@@ -459,22 +459,43 @@ only when the check exits non-zero and prints the expected line.
      - partition constraints without the ``scan_out`` output delays
      - ``FAIL constraints/func``
    * - route checks
-     - a routed summary with -0.120 ns of setup slack
+     - a stage summary with -0.120 ns of setup slack
      - ``FAIL setup/slow WNS -0.120 ns``
    * - route checks
      - a router DRC report with one short
      - ``FAIL router_drc 1 violations``
    * - route checks
+     - no router DRC report
+     - ``FAIL router_drc no router DRC report``
+   * - route checks
+     - a report with a line that is no part of a marker
+     - ``FAIL router_drc 1 unparsed lines``
+   * - route checks
+     - a marker without its box
+     - ``FAIL router_drc 0 unparsed lines and 0 boxes for 1 markers``
+   * - route checks
+     - a report older than the database
+     - ``FAIL router_drc the router DRC report ... is older than``
+   * - route checks
+     - a copy of the partition's final routed database with a 20 um Metal2
+       wire of an added net across the signal wires, and the router's report
+       on it
+     - ``FAIL router_drc 13 violations``
+   * - route checks
      - a false path to a register that does not exist
      - ``a constraint matches nothing``
+
+The route checks' cases need only the routed partition, so they run on their
+own as ``make test-route-checks``, which CI runs after the route checks
+(``ci-route-test``, 9 to 10 s at both levels of commit 5b3ebd8).
 
 CI through routing
 ------------------
 
-``make ci-route`` builds both levels at full size through detailed routing (the
-partition goes on to its views, which the top's floorplan needs) and then runs
-``flow/route_checks.tcl`` on each level's routed database, once in each mode.
-It fails on:
+``make ci-route`` builds both levels at full size through detailed routing, the
+routed repair and the trunk ECO (the partition goes on to its views, which the
+top's floorplan needs). The trunk ECO's database is the one that each level
+keeps, so ``flow/route_checks.tcl`` runs on it, once in each mode. It fails on:
 
 - an unconstrained endpoint, a clock pin without a clock, a combinational loop
   or a generated clock without its master (``check_setup -verbose``). Two
@@ -489,17 +510,30 @@ It fails on:
   placed, is turned, or lies outside the die;
 - a supply net with a shape that ``check_power_grid`` finds unconnected;
 - a signal net with two or more pins and no wire;
-- a marker in the router's final DRC report, unless the pending list has a row
-  ``LEVEL:routing`` or ``LEVEL:routing:*``;
-- negative setup or hold slack in the flow's routed reports at the slow or the
-  fast corner, unless the pending list has a row whose key matches
-  ``LEVEL:slack:setup/MODE/CORNER`` (or ``hold``), with the corner's library
-  name.
+- a marker in the router's DRC report of that database, unless the pending
+  list has a row ``LEVEL:routing`` or ``LEVEL:routing:*``. A missing report, a
+  report older than the database, a line that is no part of a marker, or a
+  marker without its box also fails;
+- negative setup or hold slack in the flow's reports of the trunk ECO's stage
+  at the slow or the fast corner, unless the pending list has a row whose key
+  matches ``LEVEL:slack:setup/MODE/CORNER`` (or ``hold``), with the corner's
+  library name.
+
+The detailed router writes its report before the routed repair, which inserts
+hold buffers and routes their nets again, and the trunk ECO routes again after
+that. So the trunk ECO's stage ends with the router's own check of the database
+that it keeps (``flow/route_drc.tcl``, ``drt::check_drc``), which writes
+``build/LEVEL/final_route_drc.rpt``. That report is the one read here. On the
+build of commit 5b3ebd8 the check took 0.6 s at the partition and 0.9 s at the
+top and found no marker at either. The reports that the detailed router and
+the trunk ECO write along the way are not read. The ECO's top of release 1.2
+is not routed in CI, and no route check reads its router report; its GDS is
+judged by the sign-off command's DRC in ``make signoff``.
 
 The flow times both modes together in its reports, so a slack row for either
 mode excuses the corner. When the build stops, the checks still run on each
-level that has a routed database, so the log shows the router's DRC count, and
-a level with none fails. The run record gives the figures: the top fails on six
+level that has a trunk ECO database, so the log shows the router's DRC count,
+and a level with none fails. The run record gives the figures: the top fails on six
 unconstrained endpoints, and, with the clock gates in the merger and
 classifier, on 7,265 router DRC markers as well.
 

@@ -155,21 +155,45 @@ foreach net [$block getNets] {
 verdict unrouted [expr {[llength $unrouted] == 0}] "[llength $unrouted] nets without wires [lrange $unrouted 0 4]"
 
 # ROUTER DRC
-if {![file exists $::env(ROUTE_DRC)]} {
-  verdict router_drc 0 "no router DRC report at $::env(ROUTE_DRC)"
+# The router's report on the database under check. A report older than the
+# database belongs to another layout, and a line that is no part of a marker
+# means that the report is not in the form read here; either fails.
+set drc $::env(ROUTE_DRC)
+if {![file exists $drc]} {
+  verdict router_drc 0 "no router DRC report at $drc"
+} elseif {[file mtime $drc] < [file mtime $::env(DATABASE)]} {
+  verdict router_drc 0 "the router DRC report $drc is older than $::env(DATABASE)"
 } else {
-  set stream [open $::env(ROUTE_DRC)]
-  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  set stream [open $drc]
+  set lines [split [read $stream] "\n"]
   close $stream
-  set row [listed [list "$level:routing" "$level:routing:*"]]
-  set excuse [expr {$row ne "" ? ", listed as $row" : ""}]
-  verdict router_drc [expr {$markers == 0 || $row ne ""}] "$markers violations$excuse"
+  set markers 0
+  set boxes 0
+  set unparsed {}
+  foreach line $lines {
+    if {[regexp {^violation type: \S} $line]} {
+      incr markers
+    } elseif {[regexp {^\s+bbox = \([-\d.]+, [-\d.]+\) - \([-\d.]+, [-\d.]+\) on Layer \S+$} $line]} {
+      incr boxes
+    } elseif {![regexp {^\s+(srcs|comment): } $line] && [string trim $line] ne ""} {
+      lappend unparsed $line
+    }
+  }
+  if {[llength $unparsed] > 0 || $boxes != $markers} {
+    verdict router_drc 0 "[llength $unparsed] unparsed lines and $boxes boxes for $markers markers in $drc, first: [lindex $unparsed 0]"
+  } else {
+    set row [listed [list "$level:routing" "$level:routing:*"]]
+    set excuse [expr {$row ne "" ? ", listed as $row" : ""}]
+    verdict router_drc [expr {$markers == 0 || $row ne ""}] "$markers violations in $drc$excuse"
+  }
 }
 
-# SLACK AT THE ROUTED STAGE
-# The flow's own reports, one corner each, with both modes timed together.
-foreach {corner library_corner summary} [list slow slow_1p08V_125C $::env(LEVEL_DIR)/routed_summary.txt \
-    fast fast_1p32V_m40C $::env(LEVEL_DIR)/routed_fast_summary.txt] {
+# SLACK OF THE DATABASE UNDER CHECK
+# The flow's own reports of that stage, one corner each, with both modes timed
+# together.
+set stage $::env(SUMMARY_STAGE)
+foreach {corner library_corner summary} [list slow slow_1p08V_125C $::env(LEVEL_DIR)/${stage}_summary.txt \
+    fast fast_1p32V_m40C $::env(LEVEL_DIR)/${stage}_fast_summary.txt] {
   if {![file exists $summary]} {
     verdict slack/$corner 0 "no summary at $summary"
     continue

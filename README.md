@@ -101,14 +101,16 @@ CI (`make ci`) runs the model self-test, the unit testbenches, the testbench
 with coverage and mutants, the ECO's patches with its unit testbenches and its
 testbench on the patched RTL, both levels placed at full size, the floorplan
 and scan check with its bad-input test, the early sign-off run on each placed
-level, both levels through detailed routing, and the equivalence of both
-levels' final netlists with the RTL.
+level, both levels through detailed routing and the trunk ECO with the checks
+of each level's final routed database (the router's DRC report on it among
+them) and their bad-input tests, and the equivalence of both levels' final
+netlists with the RTL.
 
 ## Building and testing
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, unit testbenches, the testbench and mutants through the sign-off command, both levels placed and routed at full size, the floorplan and scan check and its bad-input test, the early sign-off run on each placed level, and equivalence |
+| `make ci` | the test command: model self-test, unit testbenches, the testbench and mutants through the sign-off command, both levels placed and routed at full size, the floorplan and scan check and its bad-input test, the early sign-off run on each placed level, the route checks on each level's final routed database and their bad-input tests, and equivalence |
 | `make` | both levels through placement |
 | `make trunk-eco` | both levels through routing and the trunk ECO on the routed database |
 | `make views` | both levels and the ECO to GDS, and every hand-off view in `build/handoff/` with its manifest: the partition's from release 1.1, the top's from the ECO |
