@@ -83,7 +83,7 @@ flat-timing:
 
 # CLOCK TRUNK
 trunk_run = $(PYTHON) scripts/trunk_check.py --tech-lef $(TECH_LEF) --cell-lef $(STDCELL_LEF) --liberty $(CELLS_SLOW) \
-	--macro-lef $(SRAM_LEFS) $(CHECK_FITTER_VIEWS)/clf_fitter.lef $(1)
+	--macro-lef $(SRAM_LEFS) $(CHECK_FITTER_VIEWS)/clf_fitter.lef --pending $(CHECK_PENDING) $(1)
 
 trunk-check:
 	@mkdir -p $(CHECKS)
@@ -175,6 +175,8 @@ test-checks:
 		open(sys.argv[2], "w").write(re.sub(r"(^    - clknet_leaf_0_clk .*?\n.*?\n)", lambda found: found.group(1) + wire, text, count=1, flags=re.M))' \
 		$(CHECK_FITTER_DEF) $(CHECK_TEST)/trunk_spacing.def
 	@$(call expect_fail,$(call trunk_run,--level clf_fitter $(CHECK_TEST)/trunk_spacing.def),trunk_spacing,MISS clf_fitter: trunk net clknet_0_clk is 0.300 um from clknet_leaf_0_clk)
+	@touch $(CHECK_TEST)/empty_pending
+	@$(call expect_fail,$(call trunk_run,--level clf_top $(CHECK_TOP_DEF) --pending $(CHECK_TEST)/empty_pending),trunk_gated,MISS clf_top: trunk net \S+ has no non-default rule)
 	@$(PYTHON) -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
 		index = next(i for i, row in enumerate(rows) if i and row[0] == row[3] == "Metal5"); rows[index][6] = "0.05"; \
 		csv.writer(open(sys.argv[2], "w", newline="")).writerows(rows)' \

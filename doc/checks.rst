@@ -189,14 +189,23 @@ shares, and the two figures above were read from its sink list.
 Clock trunk
 -----------
 
-A trunk net is a clock net (``USE CLOCK`` in the DEF) that reaches no register,
-no clock gate and no macro. Registers are the cells with a flip-flop or latch
-in the slow Liberty, clock gates are its integrated clock-gating cells, and
-macros are the SRAMs and, at the top, the partitions. So the top's trunk ends at
-the buffers that drive the partitions' clock pins and at the clock gates, and
-the partition's starts at its own ``clk`` port. ``pclk``'s tree is included. A
-gate's own tree below it is a leaf branch, since the gate's registers sit in
-one group.
+A trunk net is a clock net (``USE CLOCK`` in the DEF) that reaches no register
+and no macro. Registers are the cells with a flip-flop or latch in the slow
+Liberty, and macros are the SRAMs and, at the top, the partitions. A clock gate
+(an integrated clock-gating cell of that Liberty) passes the trunk on like a
+buffer. So the top's trunk ends at the buffers that drive the partitions' clock
+pins and at the last buffer level above the registers, below the gates too,
+and the partition's starts at its own ``clk`` port. ``pclk``'s tree is
+included.
+
+The flow puts the trunk rule only on the nets above the gates. The check counts
+the trunk nets that feed a gate or lie below one, with their wire by layer and
+the longest of them, and judges them like every other trunk net unless the
+pending list has a row ``trunk:LEVEL:gated``. The top has that row (see the
+note *Physical design*, section Clock), so its gated trunk nets are reported
+and not judged. Without it, the top of release 1.1 fails on 1,228 nets without
+the rule, 269 runs below Metal4 away from their pins and 709 nets closer than
+0.42 um to another net.
 
 For every trunk net the check reads from the final DEF:
 
@@ -437,6 +446,10 @@ only when the check exits non-zero and prints the expected line.
    * - trunk
      - another net's Metal4 wire 0.3 um from a trunk wire
      - ``is 0.300 um from clknet_leaf_0_clk``
+   * - trunk
+     - the top's final DEF with an empty pending list, so that the trunk nets
+       below the clock gates are judged
+     - ``MISS clf_top: trunk net ... has no non-default rule``
    * - current density
      - 50 mA on one Metal5 segment
      - ``VSS on Metal5 carries 25 mA/um, over 1``

@@ -225,14 +225,54 @@ cell with a pin on the trunk moves sideways in its row until those pins stand
 router found trunk pins beneath them walled in by the stacks' pads on Metal2
 to Metal5.
 
-The trunk is every net of the clock network that reaches no register, clock
-gate or macro clock pin. A clock gate ends the trunk because its registers sit
-in one group, so the small tree below it is a leaf branch. Before global routing it gets a rule of twice the minimum width and
-spacing of Metal4 and Metal5, which ``scripts/kit_limits.py`` reads from the
-technology LEF at build time (0.40 um wide, 0.42 um apart), and the router keeps
-clock nets without sinks on Metal4 and Metal5. The SRAMs' obstructions cover
-Metal1 to Metal4, so the trunk crosses them on Metal5 only. The leaves keep the
-default rule.
+The trunk is every net of the clock network from the root to the last buffer
+level before the registers and macros, so it goes on through the clock gates.
+The flow puts its rule only on the nets that reach no register, clock gate or
+macro clock pin. Before global routing these get a rule of twice the minimum
+width and spacing of Metal4 and Metal5, which ``scripts/kit_limits.py`` reads
+from the technology LEF at build time (0.40 um wide, 0.42 um apart), and the
+router keeps clock nets without sinks on Metal4 and Metal5. The SRAMs'
+obstructions cover Metal1 to Metal4, so the trunk crosses them on Metal5 only.
+The leaves keep the default rule.
+
+The trunk nets that feed a clock gate or lie below one are not on the rule,
+and the pending list says so (row ``trunk:clf_top:gated``). The partition has
+no clock gate. On the released top (build of commit 5b3ebd8) they are 1,228 of
+its 1,387 trunk nets, with 299,018 um of wire, almost all of it on Metal4 and
+Metal5 at the default width, and the longest net is 2,423.5 um. The top's 432
+gates feed 12,515 registers, 173 of the gates more than eight, and the
+registers of one gate lie up to 2.3 mm from their centre, so their trees have
+several buffer levels. We tried the rule on them on that build:
+
+.. list-table:: Global routing of the top with the trunk rule through the gates (build of commit 5b3ebd8)
+   :header-rows: 1
+
+   * - figure
+     - rule above the gates
+     - rule through the gates
+   * - nets on the rule
+     - 159
+     - 1,387
+   * - gcell edges over capacity
+     - 0
+     - 4
+   * - nets whose rule the router gave up
+     - 0
+     - 39
+   * - tightest area, share of what detailed routing can fill
+     - 139%
+     - 147%
+   * - share of the die above 100%
+     - 1.1%
+     - 1.5%
+
+The overflow lies where region T's side channels meet the lower edge of the
+stripe-buffer SRAMs, and the tightest area is the right channel beside the
+notch. Of the nets that the rule would add, 157 climb the two side channels
+(14.1 mm and 11.4 mm of Metal4 at the default width), where the trunk above the
+gates has six. The channels did not carry them at twice the width and
+spacing, so the run stopped at global routing, before detailed routing, and the
+rule stays at the gates.
 
 The detailed router treats a trunk net's run from a pin as pin access, and
 joined a buffer to the next level placed beside it on Metal2 and Metal3. At the

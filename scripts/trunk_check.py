@@ -66,12 +66,21 @@ def sequential_cells(path):
     for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M):
         end = text.find("\n  cell", match.end())
         body = text[match.end():end if end > 0 else len(text)]
-        # A clock gate ends the trunk like a register.
+        # A clock gate passes the trunk on like a buffer.
         if "clock_gating_integrated_cell" in body:
             gates.add(match.group(1))
-        if re.search(r"^\s*(ff|latch)\s*\(", body, re.M) or "clock_gating_integrated_cell" in body:
+        elif re.search(r"^\s*(ff|latch)\s*\(", body, re.M):
             cells.add(match.group(1))
     return cells, gates
+
+
+def pending_keys(path):
+    keys = []
+    for line in open(path):
+        key = line.split()[0] if line.split() else ""
+        if key and not key.startswith("#"):
+            keys.append(key)
+    return keys
 
 
 # DEF
@@ -288,7 +297,7 @@ def distance(point, box):
     return max(box[0] - point[0], point[0] - box[2], box[1] - point[1], point[1] - box[3], 0.0)
 
 
-def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sram_pattern, report, runs_table):
+def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sram_pattern, pending, report, runs_table):
     design = read_def(path)
     components = design["components"]
     srams = {name: footprint(master, place, sizes) for name, (master, place) in components.items()
@@ -311,28 +320,54 @@ def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sr
                 places.append(footprint(master, place, cells if master in cells else sizes))
         return places
 
-    # GATED BRANCHES
-    # Every net below a clock gate's output, through buffers and inverters, is a
-    # leaf branch and not trunk.
+    trunk = {name: net for name, net in design["nets"].items() if not any(is_sink(owner) for owner, _ in net["terms"])}
+    print(f"level {level}")
+    print(f"clock_nets {len(design['nets'])}")
+    print(f"clock_gates {sum(1 for master, _ in components.values() if master in gates)}")
+    print(f"trunk_nets {len(trunk)}")
+
+    # GATED TRUNK
+    # The flow ends the trunk rule at the clock gates, so the trunk nets that
+    # drive a gate or lie below one, through buffers, inverters and further
+    # gates, run on the default rule. They are counted here, and judged with
+    # the rest unless the pending list has a row trunk:LEVEL:gated.
     net_of = {(owner, pin): name for name, net in design["nets"].items() for owner, pin in net["terms"]}
     todo = [net_of[(owner, "GCLK")] for owner, (master, _) in components.items()
             if master in gates and (owner, "GCLK") in net_of]
-    branches = set()
+    below = set()
     while todo:
         name = todo.pop()
-        if name in branches:
+        if name in below:
             continue
-        branches.add(name)
+        below.add(name)
         for owner, pin in design["nets"][name]["terms"]:
-            if owner != "PIN" and pin == "A" and re.match(r"sg13g2_(buf|inv)_", components[owner][0]):
-                todo += [net_of[(owner, output)] for output in ("X", "Y") if (owner, output) in net_of]
-
-    trunk = {name: net for name, net in design["nets"].items()
-             if name not in branches and not any(is_sink(owner) for owner, _ in net["terms"])}
-    print(f"level {level}")
-    print(f"clock_nets {len(design['nets'])}")
-    print(f"gated_branch_nets {len(branches)}")
-    print(f"trunk_nets {len(trunk)}")
+            if owner == "PIN":
+                continue
+            master = components[owner][0]
+            if (pin == "A" and re.match(r"sg13g2_(buf|inv)_", master)) or (pin == "CLK" and master in gates):
+                todo += [net_of[(owner, output)] for output in ("X", "Y", "GCLK") if (owner, output) in net_of]
+    gated = {name for name in trunk if name in below or any(
+        owner != "PIN" and pin == "CLK" and components[owner][0] in gates for owner, pin in trunk[name]["terms"])}
+    gated_length = {}
+    longest = (0.0, "")
+    for name in gated:
+        net_length = 0.0
+        for layer, x1, y1, x2, y2, _, _ in trunk[name]["wires"]:
+            gated_length[layer] = gated_length.get(layer, 0.0) + abs(x2 - x1) + abs(y2 - y1)
+            net_length += abs(x2 - x1) + abs(y2 - y1)
+        longest = max(longest, (net_length, name))
+    print(f"gated_trunk_nets {len(gated)}")
+    print(f"gated_trunk_nets_on_the_rule {sum(1 for name in gated if trunk[name]['rule'])}")
+    print(f"gated_trunk_wire_um {sum(gated_length.values()):.1f}")
+    for layer in sorted(gated_length):
+        print(f"gated_trunk_wire_{layer}_um {gated_length[layer]:.1f}")
+    if gated:
+        print(f"gated_trunk_longest_um {longest[0]:.1f} {longest[1]}")
+    row = f"trunk:{level}:gated"
+    if gated and row in pending:
+        print(f"gated_trunk_judged no, listed as {row}")
+        trunk = {name: net for name, net in trunk.items() if name not in gated}
+    print(f"trunk_nets_judged {len(trunk)}")
     if not trunk:
         miss(f"{level}: no trunk net found among {len(design['nets'])} clock nets")
     length = {}
@@ -416,8 +451,9 @@ def main():
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "DEF"), required=True)
     parser.add_argument("--report", help="table of every trunk net")
     parser.add_argument("--runs", help="table of every trunk run below Metal4, with the pin nearest to it")
+    parser.add_argument("--pending", required=True, help="the pending list")
     args = parser.parse_args()
-    for path in [args.tech_lef, args.liberty, args.cell_lef, *args.macro_lef, *(pair[1] for pair in args.level)]:
+    for path in [args.tech_lef, args.liberty, args.cell_lef, *args.macro_lef, args.pending, *(pair[1] for pair in args.level)]:
         if not os.path.isfile(path):
             miss(f"cannot read {path}")
     if misses:
@@ -432,6 +468,7 @@ def main():
     sequential, gates = sequential_cells(args.liberty)
     if not sequential:
         sys.exit(f"trunk_check: no register found in {args.liberty}")
+    pending = pending_keys(args.pending)
     sizes = macro_sizes(args.macro_lef)
     cells = macro_sizes([args.cell_lef])
     widths = {layer: values[0] for layer, values in rules.items()}
@@ -441,7 +478,7 @@ def main():
     runs_table = open(args.runs or os.devnull, "w")
     runs_table.write("level\tnet\tlayer\tlength (um)\tkind\tx1\ty1\tx2\ty2\tnearest pin\tits master\tdistance to it (um)\n")
     for level, path in args.level:
-        check(level, path, limits, widths, pads, sizes, cells, sequential, gates, args.sram, report, runs_table)
+        check(level, path, limits, widths, pads, sizes, cells, sequential, gates, args.sram, pending, report, runs_table)
     report.close()
     runs_table.close()
     if misses:

@@ -37,7 +37,7 @@ workload run.
 | max fanout | 8 | met | met | release_1_2 |
 | clock insertion, flat, slow corner | 5.1 ns | | 3.301 ns over 40,618 sinks, SRAM pins included | release_1_2 |
 | clock skew, flat, slow corner | 0.8 ns | | 0.631 ns | release_1_2 |
-| trunk on Metal4/Metal5 at twice width and spacing | every trunk net | 187 nets, none below Metal4 | 159 nets, none below Metal4 | release_1_2 |
+| trunk on Metal4/Metal5 at twice width and spacing | every trunk net, root to the last buffer level before the leaves | 187 nets, none below Metal4 | 159 nets above the clock gates, none below Metal4; the 1,228 trunk nets through and below the gates are not on the rule (open, below) | release_1_2; gated nets from the build of 5b3ebd8 |
 | die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_2 |
 | starting utilization in partitions | 62% | 61.8% | | release_1_2 |
 | channels between partitions | at most 40 um | | 40.00 um | release_1_2 |
@@ -66,7 +66,7 @@ rebuilt release 1.1 DEFs to their sums, and passes every own check on both
 tops (flat timing at three corners in both modes, flat clock insertion and
 skew, the clock trunk, grid current density, the outline, scan shift through
 every chain, the four-state reset check, on the ECO's netlist too), 19 of 19
-steps in 6,198 s. The pending list is empty. The hand-off views of release 1.2 are
+steps in 6,198 s. The pending list was empty for that run. The hand-off views of release 1.2 are
 built by `make views` from that run's build and read back by `make handoff`
 ([doc/views.rst](doc/views.rst)); the integration notes are in
 [doc/integration.rst](doc/integration.rst).
@@ -80,6 +80,16 @@ release 1.1.
 
 Still open:
 
+- The clock trunk rule stops at the clock gates, so the trunk nets that feed a
+  gate or lie below one, down to the last buffer level before the registers,
+  run on the default rule and are not judged by the trunk check (pending row
+  `trunk:clf_top:gated`). On the released top (build of commit 5b3ebd8) they
+  are 1,228 of its 1,387 trunk nets, with 299,018 um of wire (123,366 um on
+  Metal4, 168,976 um on Metal5, 6,675 um on Metal2 and Metal3) and the longest
+  2,423.5 um. With the rule on them, global routing of that top overflowed
+  where region T's side channels meet the stripe-buffer SRAMs and gave the rule
+  up on 39 nets (note *Physical design*, section Clock). The partition has no
+  clock gate, so its trunk is whole.
 - The kit's 512 x 32 SRAM has a known limit. The kit's DRC deck in its deep
   mode reports 4 markers of rule M2.c1 in the macro's row decoder cell once
   the macro is placed both upright and mirrored in one layout, as the
