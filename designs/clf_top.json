@@ -77,7 +77,11 @@
       "+test=basic",
       "+test=limits",
       "+test=overrun",
-      "+test=clearing"
+      "+test=clearing",
+      "+test=frame_ends",
+      "+test=pause_lost",
+      "+test=cut_identity",
+      "+test=stall_wrap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -458,6 +458,9 @@ module clf_tb;
 
   // EVENT MONITOR
   bit segment_active = 1'b0;
+  bit capture = 1'b0;                   // keep every event for a case that checks them itself
+  logic [63:0] captured [$];
+  int captured_markers = 0;
   bit segment_exact;
   int segment_frames;
   int next_frame;
@@ -570,6 +573,11 @@ module clf_tb;
     open_frame(next_frame);
   endtask
 
+  task automatic keep_event(input logic [63:0] word);
+    captured.push_back(word);
+    if (word[63:62] == KIND_MARKER) captured_markers++;
+  endtask
+
   task automatic take_event(input logic [63:0] word);
     int found = -1;
     if ($isunknown(word)) begin
@@ -630,6 +638,7 @@ module clf_tb;
     // TRANSFERS
     if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
       if (segment_active) take_event(evt_data);
+      else if (capture) keep_event(evt_data);
       else if (!reset_seen || cycle - reset_fall_cycle >= 5)
         fail($sformatf("event %h while no frame is open", evt_data));
     end
@@ -1639,6 +1648,514 @@ module clf_tb;
     evt_ready = 1'b1;
   endtask
 
+  // CAPTURED CASES
+  // These cases drive their own pixels and keep every event, so a case can check the
+  // markers of any number of frames. Each frame is given an outcome: exact (the
+  // marker and events as listed), either (exact, or dropped whole with its marker
+  // as the interface gives it), dropped, or own (frame number only; the case checks
+  // the rest).
+  localparam int CAPTURE_DRAIN_CYCLES = 20000;
+  localparam int OUTCOME_EXACT = 0;
+  localparam int OUTCOME_EITHER = 1;
+  localparam int OUTCOME_DROPPED = 2;
+  localparam int OUTCOME_OWN = 3;
+  localparam logic [4:0] FLAG_SHORT = 5'b00001;
+  localparam logic [4:0] FLAG_INCOMPLETE = 5'b01000;
+  localparam logic [4:0] FLAGS_DROPPED = 5'b11000;
+
+  int want_outcome [$];
+  logic [63:0] want_marker [$];
+  int want_first [$];
+  int want_count [$];
+  logic [63:0] want_events [$];
+  int got_marker [$];                   // index in captured of each frame's marker
+  int got_dropped;
+  logic [31:0] counter_read [13];       // registers by address / 4
+
+  function automatic logic [63:0] single_word(input int frame, input int x, input int y,
+                                              input int value);
+    return {KIND_ELECTRON, 6'(frame), 2'b00, 1'b0, 13'(32 * y), 13'(32 * x), 3'b000, 18'(value), 6'd1};
+  endfunction
+
+  function automatic logic [63:0] marker_word(input int frame, input logic [4:0] flags,
+                                              input int events, input int clusters);
+    return {KIND_MARKER, 6'(frame), 16'(frame), 3'b000, flags, 16'(events), 16'(clusters)};
+  endfunction
+
+  task automatic want_event(input logic [63:0] word);
+    want_events.push_back(word);
+  endtask
+
+  // Closes the frame whose events were given since the last call.
+  task automatic want_frame(input int outcome, input logic [4:0] flags, input int clusters);
+    int frame;
+    int first;
+    frame = want_outcome.size();
+    first = frame == 0 ? 0 : want_first[frame - 1] + want_count[frame - 1];
+    want_outcome.push_back(outcome);
+    want_first.push_back(first);
+    want_count.push_back(want_events.size() - first);
+    want_marker.push_back(marker_word(frame, flags, want_events.size() - first, clusters));
+  endtask
+
+  task automatic start_capture();
+    captured.delete();
+    captured_markers = 0;
+    want_outcome.delete();
+    want_marker.delete();
+    want_first.delete();
+    want_count.delete();
+    want_events.delete();
+    got_marker.delete();
+    got_dropped = 0;
+    reset_seen = 1'b0;
+    capture = 1'b1;
+  endtask
+
+  task automatic drain_capture(input int frames, input int cycles);
+    longint limit;
+    limit = cycle + cycles;
+    allow_cycles(cycles + 20000);
+    wait (captured_markers >= frames || cycle >= limit);
+    repeat (300) @(posedge clk);
+    if (captured_markers < frames)
+      fail($sformatf("only %0d of %0d end markers arrived in %0d cycles", captured_markers, frames,
+                     cycles));
+  endtask
+
+  task automatic read_counters();
+    for (int index = 4; index < 13; index++) apb_read(16'(4 * index), counter_read[index]);
+    $display("FRAMES %0d CLUSTERS %0d FITS %0d DROP_EVENTS %0d DROP_FIT %0d DROP_FRAME_CLUSTERS %0d",
+             counter_read[4], counter_read[5], counter_read[6], counter_read[7], counter_read[8],
+             counter_read[9]);
+    $display("  LOST %0d LABEL_MISS %0d FRAME_FLAGS %b, %0d events and %0d markers received",
+             counter_read[10], counter_read[11], counter_read[12][4:0],
+             captured.size() - captured_markers, captured_markers);
+  endtask
+
+  task automatic expect_counter(input logic [15:0] address, input int value, input string name);
+    if (counter_read[address / 4] !== 32'(value))
+      fail($sformatf("%s is %0d, expected %0d", name, counter_read[address / 4], value));
+  endtask
+
+  // Counters that every captured case expects at 0.
+  task automatic expect_no_drops();
+    expect_counter(REG_DROP_EVENTS, 0, "DROP_EVENTS");
+    expect_counter(REG_DROP_FIT, 0, "DROP_FIT");
+    expect_counter(REG_LABEL_MISS, 0, "LABEL_MISS");
+  endtask
+
+  // The flags of every frame reach FRAME_FLAGS, dropped or not.
+  task automatic expect_frame_flags(input logic [4:0] flags);
+    logic [4:0] expected;
+    expected = got_dropped > 0 ? flags | FLAGS_DROPPED : flags;
+    if (counter_read[12] !== 32'(expected))
+      fail($sformatf("FRAME_FLAGS is %b, expected %b", counter_read[12][4:0], expected));
+  endtask
+
+  task automatic check_frame(input int frame, input int first, input int last);
+    logic [63:0] marker;
+    logic [63:0] pool [$];
+    int found;
+    marker = captured[last];
+    if (marker[55:40] !== 16'(frame) || marker[61:56] !== 6'(frame))
+      fail($sformatf("marker %h where the marker of frame %0d is due", marker, frame));
+    for (int i = first; i < last; i++)
+      if ($isunknown(captured[i]) || captured[i][63:62] == 2'b11 || captured[i][61:56] !== 6'(frame))
+        fail($sformatf("event %h inside frame %0d", captured[i], frame));
+
+    if (marker[39:32] == 8'(FLAGS_DROPPED) && marker[31:0] == 32'd0 && last == first) begin
+      got_dropped++;
+      if (want_outcome[frame] == OUTCOME_EXACT || want_outcome[frame] == OUTCOME_OWN)
+        fail($sformatf("frame %0d was dropped, marker %h", frame, marker));
+      return;
+    end
+    if (want_outcome[frame] == OUTCOME_DROPPED) begin
+      fail($sformatf("marker %h of frame %0d, which must be dropped", marker, frame));
+      return;
+    end
+    if (want_outcome[frame] == OUTCOME_OWN) return;
+
+    if (marker !== want_marker[frame])
+      fail($sformatf("marker of frame %0d is %h, expected %h", frame, marker, want_marker[frame]));
+    for (int i = 0; i < want_count[frame]; i++) pool.push_back(want_events[want_first[frame] + i]);
+    for (int i = first; i < last; i++) begin
+      found = -1;
+      foreach (pool[j]) begin
+        if (pool[j] === captured[i]) begin
+          found = j;
+          break;
+        end
+      end
+      if (found < 0) fail($sformatf("frame %0d: event %h is not among the expected", frame, captured[i]));
+      else pool.delete(found);
+    end
+    if (pool.size() != 0)
+      fail($sformatf("frame %0d: %0d expected events never came, first %h", frame, pool.size(),
+                     pool[0]));
+  endtask
+
+  task automatic check_capture();
+    int frames;
+    int frame = 0;
+    int first = 0;
+    frames = want_outcome.size();
+    foreach (captured[i]) begin
+      if (captured[i][63:62] != KIND_MARKER) continue;
+      if (frame < frames) check_frame(frame, first, i);
+      else fail($sformatf("marker %h after the marker of the last frame %0d", captured[i], frames - 1));
+      got_marker.push_back(i);
+      frame++;
+      first = i + 1;
+    end
+    if (first < captured.size())
+      fail($sformatf("%0d events after the last marker, first %h", captured.size() - first,
+                     captured[first]));
+    $display("%0d frames checked, %0d dropped", frame, got_dropped);
+  endtask
+
+  // PIXEL PATTERNS
+  localparam int PATTERN_ZERO = 0;
+  localparam int PATTERN_LAST_ROW = 1;  // 500 at every even x of row 255
+  localparam int PATTERN_SINGLE = 2;    // 700 at x 100, y 100
+  localparam int PATTERN_TWELVE = 3;    // twelve 25-pixel clusters from row top
+  localparam int PATTERN_NOISE = 4;     // 0 to 40 in rows 0 to 23, twelve singles of 2000 in row 2
+  localparam int PATTERN_FIRST_ROW = 5; // 900 at x = 0, 8, ..., 248 of row 0
+
+  // Cluster k takes pixel i at x = 2 + 7k + i mod 4, y = top + i / 4 for i < 20, and
+  // along row top + 5 from x = 2 + 7k for the last five, with the value 300 + 37i + step k.
+  function automatic int twelve_value(input int x, input int y, input int top, input int step);
+    int k;
+    int column;
+    int row;
+    int i;
+    if (x < 2) return 0;
+    k = (x - 2) / 7;
+    column = (x - 2) % 7;
+    row = y - top;
+    if (k >= 12 || row < 0 || row > 5) return 0;
+    if (row < 5 && column < 4) i = 4 * row + column;
+    else if (row == 5 && column < 5) i = 20 + column;
+    else return 0;
+    return 300 + 37 * i + step * k;
+  endfunction
+
+  function automatic int noise_single_x(input int k);
+    return 8 + 21 * k;
+  endfunction
+
+  function automatic logic [11:0] pattern_value(input int pattern, input int top, input int step,
+                                                input int x, input int y);
+    case (pattern)
+      PATTERN_LAST_ROW: return y == 255 && x % 2 == 0 ? 12'd500 : 12'd0;
+      PATTERN_SINGLE: return x == 100 && y == 100 ? 12'd700 : 12'd0;
+      PATTERN_TWELVE: return 12'(twelve_value(x, y, top, step));
+      PATTERN_NOISE: begin
+        if (y >= 24) return 12'd0;
+        if (y == 2 && x >= 8 && (x - 8) % 21 == 0 && (x - 8) / 21 < 12) return 12'd2000;
+        return 12'((3 * x + 5 * y) % 41);
+      end
+      PATTERN_FIRST_ROW: return y == 0 && x % 8 == 0 ? 12'd900 : 12'd0;
+      default: return 12'd0;
+    endcase
+  endfunction
+
+  // One frame of pairs in consecutive cycles, pix_sof on the first, with pix_valid
+  // low for pause_cycles before pair pause_at.
+  task automatic send_pattern(input int pattern, input int pairs, input int top = 0,
+                              input int step = 0, input int pause_at = -1, input int pause_cycles = 0);
+    int x;
+    int y;
+    for (int p = 0; p < pairs; p++) begin
+      x = 2 * (p % PAIRS_PER_ROW);
+      y = p / PAIRS_PER_ROW;
+      if (p == pause_at) send_idle(pause_cycles);
+      send_pair(p == 0, pattern_value(pattern, top, step, x, y),
+                pattern_value(pattern, top, step, x + 1, y));
+    end
+  endtask
+
+  // FRAME ENDS
+  // Part A: two frames of 32 pairs follow a frame whose 128 singles close at its end,
+  // so three frame ends meet while the labeler is still closing. Part B: 201 frames of
+  // one pair in 201 cycles. Every frame must give its own marker in order. A frame
+  // without clusters is admitted at its end only if at most one frame is open then,
+  // so the short frames may be dropped.
+  task automatic test_frame_ends();
+    reset_all();
+    prepare_traffic(12'd64);
+
+    // PART A
+    start_capture();
+    for (int x = 0; x < 256; x += 2) want_event(single_word(0, x, 255, 500));
+    want_frame(OUTCOME_EXACT, 5'b0, 128);
+    want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+    want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+    for (int frame = 3; frame < 6; frame++) begin
+      want_event(single_word(frame, 100, 100, 700));
+      want_frame(OUTCOME_EXACT, 5'b0, 1);
+    end
+    allow_cycles(5 * PAIRS_PER_FRAME);
+    send_pattern(PATTERN_LAST_ROW, PAIRS_PER_FRAME);
+    send_pattern(PATTERN_ZERO, 32);
+    send_pattern(PATTERN_ZERO, 32);
+    for (int frame = 3; frame < 6; frame++) send_pattern(PATTERN_SINGLE, PAIRS_PER_FRAME);
+    send_idle(1);
+    drain_capture(6, CAPTURE_DRAIN_CYCLES);
+    read_counters();
+    check_capture();
+    expect_counter(REG_FRAMES, 6, "FRAMES");
+    expect_counter(REG_CLUSTERS, 131, "CLUSTERS");
+    expect_counter(REG_FITS, 0, "FITS");
+    expect_counter(REG_LOST, 0, "LOST");
+    expect_counter(REG_DROP_FRAME_CLUSTERS, 0, "DROP_FRAME_CLUSTERS");
+    expect_no_drops();
+    expect_frame_flags(FLAG_SHORT);
+    capture = 1'b0;
+
+    // PART B
+    core_reset_pulse();
+    apb_write(REG_THRESHOLD, 32'd64);
+    start_capture();
+    for (int frame = 0; frame < 201; frame++) want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+    for (int frame = 201; frame < 204; frame++) begin
+      want_event(single_word(frame, 100, 100, 700));
+      want_frame(OUTCOME_EXACT, 5'b0, 1);
+    end
+    allow_cycles(4 * PAIRS_PER_FRAME);
+    for (int frame = 0; frame < 201; frame++) send_pair(1'b1, 12'd0, 12'd0);
+    send_idle(200);
+    for (int frame = 201; frame < 204; frame++) send_pattern(PATTERN_SINGLE, PAIRS_PER_FRAME);
+    send_idle(1);
+    drain_capture(204, CAPTURE_DRAIN_CYCLES);
+    read_counters();
+    check_capture();
+    expect_counter(REG_FRAMES, 204, "FRAMES");
+    expect_counter(REG_CLUSTERS, 3, "CLUSTERS");
+    expect_counter(REG_FITS, 0, "FITS");
+    expect_counter(REG_LOST, 0, "LOST");
+    expect_counter(REG_DROP_FRAME_CLUSTERS, 0, "DROP_FRAME_CLUSTERS");
+    expect_no_drops();
+    expect_frame_flags(FLAG_SHORT);
+    capture = 1'b0;
+  endtask
+
+  // FIT WORDS
+  // Printed by tb/gen_fit_words.py from the reference model with the default
+  // tables, frame 0; regenerate rather than edit.
+  localparam int PAUSE_FIT_WORDS = 23;
+  localparam logic [63:0] PAUSE_FIT_WORD [PAUSE_FIT_WORDS] = '{
+    64'h00c5320388024b19,
+    64'h00e5850388005a59,
+    64'h00c5320a88024c99,
+    64'h00e5850a88005a99,
+    64'h00c5321188024dd9,
+    64'h00e5851188005b99,
+    64'h00853c188802a219,
+    64'h00c5321f88024f99,
+    64'h00e5851f880058d9,
+    64'h00c5322688025059,
+    64'h00e5852688005959,
+    64'h00c5322d880251d9,
+    64'h00e5852d88005a59,
+    64'h00c5323488025299,
+    64'h00e5853488005b59,
+    64'h00c5323b88025359,
+    64'h00e5853b88005b99,
+    64'h00c5324288025459,
+    64'h00e5854288005859,
+    64'h00c5324988025599,
+    64'h00e5854988005d59,
+    64'h00c5325088025699,
+    64'h00e58550880059d9
+  };
+  localparam int PAUSE_FIT_CLUSTER [PAUSE_FIT_WORDS] = '{0, 0, 1, 1, 2, 2, 3, 4, 4, 5, 5, 6, 6, 7, 7, 8, 8, 9, 9, 10, 10, 11, 11};
+  localparam int CUT_FIT_WORDS = 24;
+  localparam logic [63:0] CUT_FIT_WORD [CUT_FIT_WORDS] = '{
+    64'h00c1f20388024b19,
+    64'h00e2450388005a59,
+    64'h00c1f20a88025699,
+    64'h00e2450a880059d9,
+    64'h00c1f21188026159,
+    64'h00e2511180040d59,
+    64'h00c1f21880026d19,
+    64'h00e257188003e9d9,
+    64'h00c1f21f800277d9,
+    64'h00e2511f800422d9,
+    64'h00c1f22680028359,
+    64'h00e2512680042d59,
+    64'h00c1f22d80028c99,
+    64'h00e2312d80039459,
+    64'h00c1f234800297d9,
+    64'h00e2313480039f59,
+    64'h00c1f23b8002a259,
+    64'h00e2303b8003a999,
+    64'h00c1f2428002add9,
+    64'h00e230428003b459,
+    64'h00c1f2498002b9d9,
+    64'h00e23149800364d9,
+    64'h00c1f1508002c499,
+    64'h00e230508003bc59
+  };
+  localparam int CUT_FIT_CLUSTER [CUT_FIT_WORDS] = '{0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, 8, 8, 9, 9, 10, 10, 11, 11};
+  // END OF FIT WORDS
+
+  // PAUSE IN THE READ
+  // Twelve fits close at the end of row 46, and the source pauses for 5,000 cycles after
+  // three pairs of row 47. No row is overwritten while the source is paused, so every
+  // cluster must be fitted.
+  task automatic test_pause_lost();
+    reset_all();
+    prepare_traffic(12'd64);
+    start_capture();
+    for (int i = 0; i < PAUSE_FIT_WORDS; i++) want_event(PAUSE_FIT_WORD[i]);
+    want_frame(OUTCOME_EXACT, 5'b0, 12);
+    allow_cycles(2 * PAIRS_PER_FRAME);
+    send_pattern(PATTERN_TWELVE, PAIRS_PER_FRAME, 40, 1, 47 * PAIRS_PER_ROW + 3, 5000);
+    send_idle(1);
+    drain_capture(1, CAPTURE_DRAIN_CYCLES);
+    read_counters();
+    check_capture();
+    expect_counter(REG_FRAMES, 1, "FRAMES");
+    expect_counter(REG_CLUSTERS, 12, "CLUSTERS");
+    expect_counter(REG_FITS, 12, "FITS");
+    expect_counter(REG_LOST, 0, "LOST");
+    expect_counter(REG_DROP_FRAME_CLUSTERS, 0, "DROP_FRAME_CLUSTERS");
+    expect_no_drops();
+    expect_frame_flags(5'b0);
+    capture = 1'b0;
+  endtask
+
+  // CUT WHILE READING
+  // Twelve fits close in row 20 and the frame is cut after row 20 and up to three more
+  // pairs. A cluster still unread when the next frame's rows begin is lost, so each
+  // must be reported from its own pixels or counted in LOST, never fitted from the
+  // rows of frame 2, whose values lie below the threshold. Frames 1 and 2 may be
+  // dropped while frame 0 waits for its fits.
+  task automatic check_cut(input int cut);
+    logic [63:0] marker;
+    int words [12];
+    int expected_words [12];
+    int reported = 0;
+    int found;
+    int events;
+    marker = captured[got_marker[0]];
+    events = got_marker[0];
+    for (int k = 0; k < 12; k++) begin
+      words[k] = 0;
+      expected_words[k] = 0;
+    end
+    for (int i = 0; i < CUT_FIT_WORDS; i++) expected_words[CUT_FIT_CLUSTER[i]]++;
+    for (int e = 0; e < events; e++) begin
+      found = -1;
+      for (int i = 0; i < CUT_FIT_WORDS; i++)
+        if (CUT_FIT_WORD[i] === captured[e]) found = i;
+      if (found < 0) fail($sformatf("frame 0: event %h belongs to no cluster of the frame", captured[e]));
+      else words[CUT_FIT_CLUSTER[found]]++;
+    end
+    for (int k = 0; k < 12; k++) begin
+      if (words[k] == expected_words[k]) reported++;
+      else if (words[k] != 0)
+        fail($sformatf("frame 0: cluster %0d gave %0d of its %0d events", k, words[k], expected_words[k]));
+    end
+    $display("cut after %0d pairs: %0d of 12 clusters reported, LOST %0d", cut, reported,
+             counter_read[REG_LOST / 4]);
+
+    if (marker[39:32] !== {3'b000, 1'b0, 1'(reported < 12), 2'b00, 1'b1})
+      fail($sformatf("marker of frame 0 is %h: flags %b with %0d of 12 clusters reported", marker,
+                     marker[36:32], reported));
+    if (int'(marker[31:16]) != events)
+      fail($sformatf("marker of frame 0 counts %0d events, %0d were received", marker[31:16], events));
+    if (int'(marker[15:0]) < reported || int'(marker[15:0]) > 12)
+      fail($sformatf("marker of frame 0 counts %0d clusters, %0d were reported", marker[15:0], reported));
+    expect_counter(REG_LOST, 12 - reported, "LOST");
+    expect_counter(REG_FITS, reported, "FITS");
+  endtask
+
+  task automatic test_cut_identity();
+    reset_all();
+    prepare_traffic(12'd64);
+    for (int extra = 0; extra < 4; extra++) begin
+      if (extra > 0) begin
+        core_reset_pulse();
+        apb_write(REG_THRESHOLD, 32'd64);
+      end
+      start_capture();
+      want_frame(OUTCOME_OWN, FLAG_SHORT, 12);
+      want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+      for (int k = 0; k < 12; k++) want_event(single_word(2, noise_single_x(k), 2, 2000));
+      want_frame(OUTCOME_EITHER, FLAG_SHORT, 12);
+      want_frame(OUTCOME_EXACT, 5'b0, 0);
+      allow_cycles(2 * PAIRS_PER_FRAME);
+      send_pattern(PATTERN_TWELVE, 21 * PAIRS_PER_ROW + extra, 14, 11);
+      send_idle(1);
+      send_pair(1'b1, 12'd0, 12'd0);
+      send_idle(1);
+      send_pattern(PATTERN_NOISE, 30 * PAIRS_PER_ROW);
+      send_pattern(PATTERN_ZERO, PAIRS_PER_FRAME);
+      send_idle(1);
+      drain_capture(4, CAPTURE_DRAIN_CYCLES);
+      read_counters();
+      check_capture();
+      if (got_marker.size() > 0) check_cut(21 * PAIRS_PER_ROW + extra);
+      expect_counter(REG_FRAMES, 4, "FRAMES");
+      expect_counter(REG_CLUSTERS, 24, "CLUSTERS");
+      expect_counter(REG_DROP_FRAME_CLUSTERS, got_marker.size() > 2
+                     && captured[got_marker[2]][36] ? 12 : 0, "DROP_FRAME_CLUSTERS");
+      expect_no_drops();
+      expect_frame_flags(counter_read[REG_LOST / 4] != 0 ? FLAG_SHORT | FLAG_INCOMPLETE : FLAG_SHORT);
+      capture = 1'b0;
+    end
+  endtask
+
+  // STALL OVER THE FRAME NUMBER WRAP
+  // evt_ready is low from reset, so frames 0 and 1 stay open and every later frame is
+  // dropped, frames 65,536 to 65,543 among them, whose numbers equal those of frames 0
+  // to 7 in 16 bits.
+  localparam int WRAP_FRAMES = 65545;
+
+  task automatic test_stall_wrap();
+    @(negedge clk);
+    evt_ready = 1'b0;
+    reset_all();
+    prepare_traffic(12'd64);
+    start_capture();
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int x = 0; x < 256; x += 8) want_event(single_word(frame, x, 0, 900));
+      want_frame(OUTCOME_EXACT, FLAG_SHORT, 32);
+    end
+    for (int frame = 2; frame < WRAP_FRAMES; frame++) want_frame(OUTCOME_DROPPED, 5'b0, 0);
+    allow_cycles(8 * PAIRS_PER_FRAME);
+    for (int frame = 0; frame < 2; frame++) begin
+      send_idle(1);
+      send_pattern(PATTERN_FIRST_ROW, 3 * PAIRS_PER_ROW);
+    end
+    for (int frame = 2; frame < 65536; frame++) begin
+      send_idle(1);
+      send_pair(1'b1, 12'd0, 12'd0);
+    end
+    for (int frame = 65536; frame < 65544; frame++) begin
+      send_idle(1);
+      send_pattern(PATTERN_FIRST_ROW, 3 * PAIRS_PER_ROW);
+    end
+    send_idle(1);
+    send_pattern(PATTERN_ZERO, PAIRS_PER_FRAME);
+    send_idle(2000);
+    if (captured.size() != 0) fail($sformatf("%0d events taken while evt_ready was low", captured.size()));
+    evt_ready = 1'b1;
+    drain_capture(WRAP_FRAMES, DRAIN_TIMEOUT_CYCLES);
+    read_counters();
+    check_capture();
+    expect_counter(REG_FRAMES, WRAP_FRAMES, "FRAMES");
+    expect_counter(REG_CLUSTERS, 320, "CLUSTERS");
+    expect_counter(REG_FITS, 0, "FITS");
+    expect_counter(REG_LOST, 0, "LOST");
+    expect_counter(REG_DROP_FRAME_CLUSTERS, 256, "DROP_FRAME_CLUSTERS");
+    expect_no_drops();
+    expect_frame_flags(FLAG_SHORT);
+    capture = 1'b0;
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1657,6 +2174,10 @@ module clf_tb;
       end
       "overrun": test_overrun();
       "clearing": test_clearing();
+      "frame_ends": test_frame_ends();
+      "pause_lost": test_pause_lost();
+      "cut_identity": test_cut_identity();
+      "stall_wrap": test_stall_wrap();
       default: stop_now($sformatf("no test named %s", test_name));
     endcase
     repeat (50) @(posedge clk);
