@@ -1632,6 +1632,10 @@ module clf_tb;
   task automatic test_clearing();
     if (period_ns != 8.0 || pclk_ns != 20.0)
       stop_now("the clearing case is timed for clk at 8 ns and pclk at 20 ns");
+    if (!tables_written) begin
+      reset_all();
+      write_tables();
+    end
     @(negedge clk);
     evt_ready = 1'b0;
     segment_active = 1'b0;
