@@ -191,6 +191,44 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
      - close FIFO overflow, short frame end
      - pass
      - about 1.5 s
+   * - ``test=clearing``
+     - counters and ``FRAME_FLAGS`` written in the cycle in which they count
+       (section Clearing writes)
+     - W1C rule
+     - pass
+     - about 3 s
+   * - ``test=frame_ends``
+     - part A: a full frame whose 128 singles in row 255 close at its end, two
+       32-pair frames right after it, then three full frames of one single
+       each; part B: 201 one-pair frames in consecutive cycles, 200 idle
+       cycles and three full frames of one single each. Every marker, event
+       and counter is checked.
+     - frame-end queue, frame-end records at one a cycle
+     - pass
+     - 16.8 s
+   * - ``test=pause_lost``
+     - one frame with twelve 25-pixel clusters side by side in rows 40 to 45;
+       three pairs of row 47, then ``pix_valid`` low for 5,000 cycles. All
+       twelve must be fitted and reported, ``LOST`` 0, no incomplete flag.
+     - rows-lost rule by pairs written
+     - pass
+     - 6.6 s
+   * - ``test=cut_identity``
+     - twelve 25-pixel clusters in rows 14 to 19 of a frame cut after 21 rows
+       (and 0 to 3 more pairs), a one-pair frame, a 30-row frame of background
+       values and twelve singles, then a full frame. Each cluster must be
+       reported with its own events or counted in ``LOST``.
+     - rows-lost rule across frames
+     - pass
+     - 16.7 s
+   * - ``test=stall_wrap``
+     - ``evt_ready`` low from reset while 65,545 frames start (two of 32
+       singles, 65,534 of one pair, eight more of 32 singles, one full frame),
+       then high. Frames 0 and 1 must be admitted, every later one dropped
+       whole, and one marker per frame must leave in order.
+     - owed markers and admission past 65,536 frames
+     - pass
+     - 18.3 s
 
 Case ``reach`` adds 285.9 us to the limits run, which now ends at 4,375.7 us of
 simulated time instead of 4,089.8 us (7.0 % more). The four runs simulate
@@ -764,16 +802,12 @@ toggles), both resets (reset synchronizers in each domain), and ``scan_en`` and
 ``test_mode`` (static within a mode). The crossing check needs a final netlist
 and was not run with this bench revision.
 
-Release 1.2
------------
+Clearing writes
+---------------
 
-Release 1.2 keeps a count or a flag that comes in the cycle of its clearing
-write (interface note, *Where requests meet*). Its RTL, testbench and unit
-testbench changes are patches in ``eco/``, applied to a copy of the sources
-(``make eco-source``), and sign-off runs the patched bench through
-``signoff/clf_top_eco.toml``.
-
-The new run ``+test=clearing`` of the top-level testbench stays at the ports.
+A W1C write keeps a count or a flag that comes in the cycle of the write
+(interface note, *Where requests meet*). The run ``+test=clearing`` stays at
+the ports.
 The cycle in which a write acts inside the core depends on the bridge's
 synchronizers, so the case never counts core cycles. It runs two trials for
 each of five offsets, after the same resets and from the common period of
@@ -784,7 +818,7 @@ before the write's cycle, so A's read plus B's last read must equal A's last
 read, exactly, at every offset. Each offset sends the pixels one cycle later,
 so the events cross the write's cycle.
 
-.. list-table:: Steps that landed in the clearing write's cycle (patched RTL)
+.. list-table:: Steps that landed in the clearing write's cycle
    :header-rows: 1
    :widths: 30 40 30
 
@@ -813,11 +847,7 @@ so the events cross the write's cycle.
      - the end of a dropped short frame
      - set in the write's cycle at offset 3, kept
 
-On the release 1.1 RTL the run fails with nine lines, each short by the step
-that landed in the write's cycle, for example ``CLUSTERS: read before plus
-read after the clearing write is short of the total, offset 1: 72 + 219 of
-292, offset 2: 70 + 220 of 292``. On the patched RTL it passes, in 2.3 to
-2.8 s. ``LABEL_MISS`` and the label flag cannot be reached from the ports,
+The run loads the fit tables before its trials. ``LABEL_MISS`` and the label flag cannot be reached from the ports,
 since no image runs the labeler out of labels (labeler note, *Running out of
 labels*), and the long flag needs a full frame in every trial. The run only
 checks that these stay 0. The access times are set for the present RTL's
@@ -827,9 +857,29 @@ a step of N in the clearing write's cycle".
 The unit testbench of the APB bridge and ``csr`` covers the rest exactly. It
 raises the counting inputs for the one cycle in which ``csr`` decodes the
 clearing write, checks that the write was decoded in that cycle, and reads the
-register back. Its 17 new cases cover every W1C counter with a step of 1
+register back. Its 17 cases cover every W1C counter with a step of 1
 (``CLUSTERS`` and ``LOST`` from each input), a step of 2 for ``CLUSTERS`` and
 ``LOST``, and each ``FRAME_FLAGS`` bit, ``LABEL_MISS``, the label and the long
-flag included. On the release 1.1 ``csr`` all 17 fail. ``make
-eco-unit-benches`` runs every unit testbench on the patched copy. Saturation
-in the clearing cycle is exercised by neither bench.
+flag included. Saturation in the clearing cycle is exercised by neither bench.
+
+Frame ends, rows and stalls
+---------------------------
+
+The runs ``frame_ends``, ``pause_lost``, ``cut_identity`` and ``stall_wrap``
+drive their own pixels and keep every event, so each checks the markers of
+any number of frames. Each frame is given an outcome: exact (marker and
+events as listed), either (exact, or dropped whole with the marker that the
+interface gives a dropped frame), dropped, or own (checked by the run). A
+frame without clusters that ends while two frames are open is dropped by the
+interface's admission rule, so the one-pair and 32-pair frames of
+``frame_ends`` and frames 1 and 2 of ``cut_identity`` take either outcome.
+The fit events of the twelve 25-pixel clusters are computed one cluster at a
+time by the reference model with the default tables, by
+``tb/gen_fit_words.py``, which writes them into the testbench.
+
+* ``cut_identity`` finds every one of the twelve clusters in ``LOST`` at each
+  of its four cut points, since the next frame's first word comes one idle
+  cycle after the cut. Its "reported from its own pixels" branch is therefore
+  not reached.
+* ``frame_ends`` requires frame 0's 128 singles with ``LOST`` 0, which is
+  stricter than the interface, since close-FIFO losses would be allowed.
