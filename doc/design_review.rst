@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it,
 a second set of cases was worked through the plan and the requirements
-later, and a third set against the figures of release 1.1. Each finding below has its failing case in a sentence, its severity, the
+later, a third set against the figures of release 1.1, and a fourth against
+the RTL and checks of release 1.2. Each finding below has its failing case in a sentence, its severity, the
 fix or the reason for none, and the test or run that covers it. Run names are
 the testbench's ``+test=`` values and the records in runs/.
 
@@ -190,3 +191,68 @@ After release 1.1
        (``release_1_1``, ``release_1_2``), which judges the flat 5.1 ns; the
        pin arrival is derived from the flat sink list and the partition's
        own arrival, and no check judges the shares
+
+After release 1.2
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A full frame whose 128 singles close at its end, followed at once by two
+       32-pair frames: the third frame end overwrote the second entry of the
+       labeler's two-entry frame-end queue, one marker was lost and every later
+       frame was numbered one too low. 201 one-pair frames in a row did the
+       same, since the classifier took two cycles for each frame-end record.
+     - high
+     - Frames that end before their second row end can have no close, so a run
+       of them with equal flags shares one entry of an eight-entry queue; the
+       classifier begins and ends a frame without clusters in one cycle
+       (labeler note, *Frames*; classifier note, *Frames*).
+     - ``+test=frame_ends``; labeler and classifier unit benches
+   * - F2
+     - Twelve 25-pixel clusters wait for the window while ``pix_valid`` is low
+       for 5,000 cycles in row y_min + 7: six were counted lost, because the
+       rule aged the row by clock cycles, not by the pairs written.
+     - medium
+     - The rule judges row y_min + 7 by the pair of the last word written
+       (classifier note, *Rows overwritten*).
+     - ``+test=pause_lost``; classifier unit bench
+   * - F3
+     - A cluster of a cut frame still waiting when the writer was two frames on
+       was read as current, from rows that the later frame had written.
+     - high
+     - The classifier counts the writer's frames and counts a record lost when
+       the writer is two frames or more ahead.
+     - ``+test=cut_identity``; classifier unit bench
+   * - F4
+     - 65,536 frame ends in one output stall: the owed markers, a difference of
+       16-bit frame numbers, read 0, so frame 65,536 was admitted into frame 0's
+       queue and the owed markers were lost.
+     - high
+     - The merger counts the owed markers in 56 bits and tells the classifier
+       whether a frame may be admitted (top-level units note, *End markers*).
+     - ``+test=stall_wrap``; merger unit bench
+   * - F5
+     - The CI route check read the router's DRC report written before the
+       routed repair and the trunk ECO, so a fault laid down by the last
+       routing of either level passed.
+     - medium
+     - The router's DRC check runs on each level's final routed database and
+       the route check reads that report.
+     - ``make test-route-checks`` (CI step ``ci-route-test``)
+   * - F6
+     - The trunk rule and the trunk check ended at the clock gates, so the
+       buffer levels below a gate that clocks more than eight registers were
+       on the default rule and checked by nothing.
+     - medium
+     - The trunk check counts the nets through and below the gates and fails
+       on them unless the pending list names them.
+     - ``make trunk-check``, ``make test-checks``
+
