@@ -246,10 +246,8 @@ A request is taken when ``csr`` is idle and copied. The next cycle decodes it:
 
 Counters saturate at 2^32 - 1. ``FRAME_FLAGS`` collects ``frame_end_flags`` at
 every ``frame_end``, dropped frames included, and sets ``incomplete`` on every
-``count_drop_event``. In release 1.1 a clearing write wins over a count or a
-flag set in the same cycle. Release 1.2 loads the counter with that cycle's
-step instead of 0 and keeps a flag set in the clearing cycle; its logic comes
-as an ECO on the released layout (run record *Functional ECO of release 1.2*).
+``count_drop_event``. A clearing write loads the counter with that cycle's
+step instead of 0 and keeps a flag set in the clearing cycle.
 
 ``STATUS.idle`` is the AND of ``fitter_idle`` and no table access in progress.
 Since ``csr`` runs one request at a time, a ``STATUS`` read never overlaps a
