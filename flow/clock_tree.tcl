@@ -217,6 +217,8 @@ if {[info exists ::env(TRUNK_PIN_CLEARANCE)]} {
       lappend keepouts [micron_box $boundary]
     }
   }
+  # Moved cells are locked, so no later cell may land on one.
+  set taken {}
   dict for {name pins} $trunk_pins {
     set instance [$block findInst $name]
     lassign [$instance getLocation] origin_x origin_y
@@ -252,6 +254,13 @@ if {[info exists ::env(TRUNK_PIN_CLEARANCE)]} {
             set clear 0
           }
         }
+        if {$offset != 0 && [dict exists $taken $row_key]} {
+          foreach span [dict get $taken $row_key] {
+            if {$x < [lindex $span 1] - 0.001 && $x + $width > [lindex $span 0] + 0.001} {
+              set clear 0
+            }
+          }
+        }
         foreach column $near {
           lassign $column left right
           foreach pin $pins {
@@ -267,6 +276,7 @@ if {[info exists ::env(TRUNK_PIN_CLEARANCE)]} {
       }
     }
     if {$shift eq "" || $shift == 0} continue
+    dict lappend taken [format %.3f $cell_bottom] [list [expr {$origin_x + $shift}] [expr {$origin_x + $shift + $width}]]
     $instance setLocation [expr {round(($origin_x + $shift) * $units)}] [expr {round($origin_y)}]
     $instance setPlacementStatus LOCKED
     lappend moved $instance
