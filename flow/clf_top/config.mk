@@ -19,6 +19,10 @@ export PIXEL_REGISTERS = pix_*_q*
 export LABEL_SRAM = *label*
 
 # CLOCK TREE
+# A clock gate's registers are split into groups at most this many um across,
+# each with its own copy of the gate (flow/gate_copies.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/gate_copies.tcl
+export CLOCK_GATE_SPAN = 200
 # Registers behind a stripe-buffer SRAM get their own leaf buffer, and trunk
 # cells stand 1 um clear of the supply via columns (flow/clock_tree.tcl).
 export CLOCK_DETOUR_SPLIT = 1
