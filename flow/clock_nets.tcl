@@ -2,6 +2,12 @@ proc clock_cell {master} {
   return [regexp {^sg13g2_(buf|inv)_} [$master getName]]
 }
 
+proc clock_gate {master} {
+  return [regexp {^sg13g2_s?lgcp_} [$master getName]]
+}
+
+# The trunk runs from the port through buffers, inverters and clock gates to
+# the last buffer level before the registers and macros.
 proc trunk_nets {port_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
@@ -21,7 +27,9 @@ proc trunk_nets {port_name} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} continue
       set instance [$term getInst]
-      if {![clock_cell [$instance getMaster]]} {
+      set master [$instance getMaster]
+      set passes [expr {[clock_cell $master] || ([clock_gate $master] && [[$term getMTerm] getName] eq "CLK")}]
+      if {!$passes} {
         set reaches_sink 1
         continue
       }

@@ -36,12 +36,10 @@ if {$diodes > 0} {
 }
 
 # CLOCK TRUNK
-# Nets of the clock network that reach no register, macro clock pin or clock
-# gate take Metal4 and Metal5 at twice the minimum width and spacing of the
-# technology LEF; the leaves keep the default rule. The rule stops at the clock
-# gates, although the trunk goes on below them to the last buffer level: with
-# the rule on those nets too, global routing of the top overflowed where
-# region T's side channels meet its SRAMs. They are listed in signoff/pending.
+# Nets of the clock network that reach no register or macro clock pin form the
+# trunk, through the clock gates down to the last buffer level before the
+# registers. They take Metal4 and Metal5 at twice the minimum width and spacing
+# of the technology LEF; the leaves keep the default rule.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 create_ndr -name clock_trunk -width $::trunk_widths -spacing $::trunk_spacings
 
