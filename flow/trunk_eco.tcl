@@ -75,6 +75,154 @@ proc low_trunk_nets {nets} {
   return [lindex [low_runs $nets] 0]
 }
 
+# The router keeps a trunk wire the rule's spacing from routed nets, but at the
+# top it left the corner of a jog 0.4197 um from a supply via pad on Metal5,
+# measured corner to corner, against the rule's 0.42 um. Trunk nets whose ruled
+# wires on Metal4 or Metal5 come that close to supply metal are found here.
+proc supply_shapes {layers} {
+  set bucket [expr {20 * $::micron}]
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set rects {}
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lassign [$box getViaXY] x y
+          foreach part [$via getBoxes] {
+            if {[$part getTechLayer] eq "NULL"} continue
+            lappend rects [list [[$part getTechLayer] getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+              [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          }
+        } else {
+          lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach rect $rects {
+          lassign $rect layer x1 y1 x2 y2
+          if {$layer ni $layers} continue
+          for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+            for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+              dict lappend shapes $layer,$i,$j [list $x1 $y1 $x2 $y2]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc close_trunk_nets {nets} {
+  if {[llength $nets] == 0} {
+    return {}
+  }
+  set bucket [expr {20 * $::micron}]
+  set widths {}
+  set spacings {}
+  foreach layer_rule [[[lindex $nets 0] getNonDefaultRule] getLayerRules] {
+    dict set widths [[$layer_rule getLayer] getName] [$layer_rule getWidth]
+    dict set spacings [[$layer_rule getLayer] getName] [$layer_rule getSpacing]
+  }
+  set layers [lsearch -all -inline -not -regexp [dict keys $spacings] {^(Metal1|Metal2|Metal3)$}]
+  set shapes [supply_shapes $layers]
+  set close {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set found 0
+    $iterator begin $wire
+    while {!$found && [$iterator next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni $layers} continue
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      # Tapers at the pins keep the default width and are left alone.
+      if {min($x2 - $x1, $y2 - $y1) < [dict get $widths $layer]} continue
+      set spacing [dict get $spacings $layer]
+      for {set i [expr {($x1 - $spacing) / $bucket}]} {!$found && $i <= ($x2 + $spacing) / $bucket} {incr i} {
+        for {set j [expr {($y1 - $spacing) / $bucket}]} {!$found && $j <= ($y2 + $spacing) / $bucket} {incr j} {
+          if {![dict exists $shapes $layer,$i,$j]} continue
+          foreach other [dict get $shapes $layer,$i,$j] {
+            lassign $other ox1 oy1 ox2 oy2
+            set dx [expr {max(0, $ox1 - $x2, $x1 - $ox2)}]
+            set dy [expr {max(0, $oy1 - $y2, $y1 - $oy2)}]
+            if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$found} {
+      lappend close $net
+    }
+  }
+  return $close
+}
+
+# Routed again as it was, that net came back 0.417 um from another corner of
+# the same pad. While such nets are routed again, the supply metal on Metal4
+# and Metal5 within 20 um of their pins is therefore fenced by obstructions one
+# rule spacing wider on every side.
+proc fence_supply {nets} {
+  if {[llength $nets] == 0} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set reach [expr {20 * $::micron}]
+  set spacings {}
+  foreach layer_rule [[[lindex $nets 0] getNonDefaultRule] getLayerRules] {
+    dict set spacings [[$layer_rule getLayer] getName] [$layer_rule getSpacing]
+  }
+  set windows {}
+  foreach net $nets {
+    set x1 1e12
+    set y1 1e12
+    set x2 -1e12
+    set y2 -1e12
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      set x1 [expr {min($x1, [$box xMin] - $reach)}]
+      set y1 [expr {min($y1, [$box yMin] - $reach)}]
+      set x2 [expr {max($x2, [$box xMax] + $reach)}]
+      set y2 [expr {max($y2, [$box yMax] + $reach)}]
+    }
+    lappend windows [list $x1 $y1 $x2 $y2]
+  }
+  set seen {}
+  set fence {}
+  dict for {key rects} [supply_shapes {Metal4 Metal5}] {
+    set layer [lindex [split $key ,] 0]
+    set spacing [dict get $spacings $layer]
+    foreach rect $rects {
+      if {[dict exists $seen $layer,$rect]} continue
+      dict set seen $layer,$rect 1
+      lassign $rect x1 y1 x2 y2
+      foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2
+        if {$x2 > $wx1 && $x1 < $wx2 && $y2 > $wy1 && $y1 < $wy2} {
+          lappend fence [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+          break
+        }
+      }
+    }
+  }
+  puts "trunk ECO: [llength $fence] supply shapes fenced around [llength $nets] nets"
+  return $fence
+}
+
 # Even with Metal4 as its lowest layer the router still stepped down to Metal3
 # for a few microns where held wires crowd Metal4 and Metal5. Around the nets
 # being rerouted, Metal2 and Metal3 are therefore closed by obstructions in
@@ -158,14 +306,15 @@ proc close_lower_layers {nets} {
 }
 
 # A level whose trunk is already clean passes through unchanged.
-if {[llength [low_trunk_nets $trunk]] == 0} {
-  puts "trunk ECO: no trunk net runs below Metal4"
+if {[llength [low_trunk_nets $trunk]] == 0 && [llength [close_trunk_nets $trunk]] == 0} {
+  puts "trunk ECO: no trunk net runs below Metal4 or comes closer than the rule to supply metal"
   write_db $::env(ECO_DATABASE)
   write_def $::env(ECO_DEF)
   exit
 }
 
 set before [lindex [low_runs $trunk] 1]
+set close_before [llength [close_trunk_nets $trunk]]
 
 # FILLERS OUT
 # Antenna diodes need free sites.
@@ -179,10 +328,28 @@ set every_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routin
   -output_drc $report -verbose 1]
 set rounds 0
 for {set round 0} {$round < 3} {incr round} {
+  set close [close_trunk_nets $trunk]
   set low [low_trunk_nets $trunk]
-  puts "trunk ECO: [llength $low] of [llength $trunk] trunk nets with runs below Metal4 in round $round"
-  if {[llength $low] == 0} break
+  puts "trunk ECO: [llength $low] of [llength $trunk] trunk nets with runs below Metal4 and [llength $close] too close to supply metal in round $round"
+  if {[llength $low] == 0 && [llength $close] == 0} break
   incr rounds
+
+  # The nets too close to supply metal are routed again with no net held,
+  # because a held wire is kept at the default spacing only: with the others
+  # held, the fenced net above came 0.216 um from a held trunk net.
+  if {[llength $close] > 0} {
+    global_route -start_incremental
+    foreach net $close {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set fence [fence_supply $close]
+    detailed_route {*}$every_args
+    foreach obstruction $fence {
+      odb::dbObstruction_destroy $obstruction
+    }
+    continue
+  }
 
   global_route -start_incremental
   foreach net $low {
@@ -230,12 +397,14 @@ global_connect
 check_placement
 
 lassign [low_runs $trunk] low after
-puts "trunk ECO: $rounds rounds, [llength $low] trunk nets left with runs below Metal4"
+set close_after [llength [close_trunk_nets $trunk]]
+puts "trunk ECO: $rounds rounds, [llength $low] trunk nets left with runs below Metal4, $close_after closer than the rule to supply metal"
 
-# The routed database is kept when the ECO leaves more trunk wire below Metal4
-# than it found.
-if {$after > $before} {
-  puts [format "trunk ECO: %.1f um below Metal4 against %.1f um before, the routed database is kept" $after $before]
+# The routed database is kept when the ECO leaves more trunk wire below Metal4,
+# or more trunk nets too close to supply metal, than it found.
+if {$after > $before || $close_after > $close_before} {
+  puts [format "trunk ECO: %.1f um below Metal4 and %d close nets against %.1f um and %d before, the routed database is kept" \
+    $after $close_after $before $close_before]
   file copy -force $::env(DATABASE) $::env(ECO_DATABASE)
   exit
 }
