@@ -130,7 +130,12 @@ for input in $static_inputs; do
     jobs+=("rtl_${input}_$level")
   done
 done
-write_job layout synth.v net.v "scan_en: 0" $layout_rule "registers: paired"
+# The layout copies clock gates whose registers lie far apart, each copy on
+# the gate's own inputs. The proof takes every clock gate as the enable of its
+# registers, so that a copy needs no partner: with copies as registers of
+# their own (cloned_gates: allow) a changed gate in the layout gave no answer
+# (exit 2) instead of a difference.
+write_job layout synth.v net.v "scan_en: 0" $layout_rule "registers: paired" "clock_gates: as_enables"
 jobs+=(layout)
 
 # RUN
