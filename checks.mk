@@ -176,7 +176,12 @@ test-checks:
 		$(CHECK_FITTER_DEF) $(CHECK_TEST)/trunk_spacing.def
 	@$(call expect_fail,$(call trunk_run,--level clf_fitter $(CHECK_TEST)/trunk_spacing.def),trunk_spacing,MISS clf_fitter: trunk net clknet_0_clk is 0.300 um from clknet_leaf_0_clk)
 	@touch $(CHECK_TEST)/empty_pending
-	@$(call expect_fail,$(call trunk_run,--level clf_top $(CHECK_TOP_DEF) --pending $(CHECK_TEST)/empty_pending),trunk_gated,MISS clf_top: trunk net \S+ has no non-default rule)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		net = next(found.group(0) for found in re.finditer(r"^    - \S+ .*?;\n", text, re.S | re.M) \
+			if " GCLK )" in found.group(0) and " + NONDEFAULTRULE clock_trunk" in found.group(0)); \
+		open(sys.argv[2], "w").write(text.replace(net, net.replace(" + NONDEFAULTRULE clock_trunk", "")))' \
+		$(CHECK_TOP_DEF) $(CHECK_TEST)/trunk_gated.def
+	@$(call expect_fail,$(call trunk_run,--level clf_top $(CHECK_TEST)/trunk_gated.def --pending $(CHECK_TEST)/empty_pending),trunk_gated,MISS clf_top: trunk net \S+ has no non-default rule)
 	@$(PYTHON) -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
 		index = next(i for i, row in enumerate(rows) if i and row[0] == row[3] == "Metal5"); rows[index][6] = "0.05"; \
 		csv.writer(open(sys.argv[2], "w", newline="")).writerows(rows)' \

@@ -447,9 +447,9 @@ only when the check exits non-zero and prints the expected line.
      - another net's Metal4 wire 0.3 um from a trunk wire
      - ``is 0.300 um from clknet_leaf_0_clk``
    * - trunk
-     - the top's final DEF with an empty pending list, so that the trunk nets
-       below the clock gates are judged
-     - ``MISS clf_top: trunk net ... has no non-default rule``
+     - the top's final DEF with the rule taken off the first trunk net that a
+       clock gate drives, and an empty pending list
+     - ``MISS clf_top: trunk net _000658_ has no non-default rule``
    * - current density
      - 50 mA on one Metal5 segment
      - ``VSS on Metal5 carries 25 mA/um, over 1``
