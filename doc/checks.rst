@@ -198,14 +198,13 @@ pins and at the last buffer level above the registers, below the gates too,
 and the partition's starts at its own ``clk`` port. ``pclk``'s tree is
 included.
 
-The flow puts the trunk rule only on the nets above the gates. The check counts
-the trunk nets that feed a gate or lie below one, with their wire by layer and
-the longest of them, and judges them like every other trunk net unless the
-pending list has a row ``trunk:LEVEL:gated``. The top has that row (see the
-note *Physical design*, section Clock), so its gated trunk nets are reported
-and not judged. Without it, the top of release 1.1 fails on 1,228 nets without
-the rule, 269 runs below Metal4 away from their pins and 709 nets closer than
-0.42 um to another net.
+The flow puts the trunk rule on every trunk net, through the gates too. The
+check counts the trunk nets that feed a gate or lie below one, with their wire
+by layer and the longest of them, and judges them like every other trunk net
+unless the pending list has a row ``trunk:LEVEL:gated``, which it no longer
+has. The top of release 1.1, whose rule stopped at the gates, fails on 1,228
+nets without the rule, 269 runs below Metal4 away from their pins and 709 nets
+closer than 0.42 um to another net.
 
 For every trunk net the check reads from the final DEF:
 
@@ -256,7 +255,11 @@ traced to its cause.
      - 0.420 um
 
 The check passes at both levels (run record *Full sign-off of both levels at
-release 1.1*).
+release 1.1*). With the rule through the gates, the top has 1,971 trunk nets,
+83,809 um on Metal4 and 96,487 um on Metal5, 428 um on Metal2 and 625 um on
+Metal3, no run below Metal4 away from the pins, none over an SRAM and a least
+spacing of 0.420 um, and the check passes with every trunk net judged (run
+record *Clock trunk through the clock gates*).
 
 Grid current density
 --------------------

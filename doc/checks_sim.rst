@@ -211,7 +211,11 @@ netlist in its middle is:
    reset flop holding the complement, which this pairing accepts.
 2. That netlist against the final one, register by register, from every
    state. Layout never moves a register, so if it ever did, this proof would
-   fail rather than pass.
+   fail rather than pass. Each clock gate is taken here as the enable of its
+   registers, because the top's layout copies gates whose registers lie far
+   apart (note *Physical design*, section Clock) and a copy has no partner in
+   the synthesized netlist. Glitches on the gated clocks are therefore not
+   judged by this proof.
 
 In both, ``scan_en`` is held at 0 and ``scan_out`` is taken off both sides,
 because the RTL ties it to 0 and only the stitched netlist drives it. The

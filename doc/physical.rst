@@ -215,6 +215,17 @@ its leaf buffers straight on the port (pclk at the top had 12), so after the
 tree a port with more than eight loads gets root buffers, each for at most
 eight of them.
 
+At the top, before the tree is built, the registers of each clock gate are
+split into groups at most 200 um wide and tall (two-means along the wider side), and every group
+but the one nearest the gate gets a copy of the gate on the same clock, enable
+and test inputs, at the group's centre (``flow/gate_copies.tcl``). Placement
+puts a gate's registers where their data is, and the classifier window's pair
+registers lie in both of region T's side channels, both logic strips between
+the SRAM pairs and T's foot. One tree per gate then climbed both channels, and
+98 gates had registers more than 1 mm apart. With the copies (1,009 on 148 of
+the 431 gates) the long way runs on the trunk above the gates and each gated
+tree stays inside its group, while the enables fan out on the default rule.
+
 Two more steps follow the tree at the top. The tree builder clusters sinks by
 distance alone, so a leaf could hold registers on both sides of a stripe-buffer
 SRAM, and its wire then ran round the SRAM (174 ps of clock-pin slew at the
@@ -226,53 +237,50 @@ router found trunk pins beneath them walled in by the stacks' pads on Metal2
 to Metal5.
 
 The trunk is every net of the clock network from the root to the last buffer
-level before the registers and macros, so it goes on through the clock gates.
-The flow puts its rule only on the nets that reach no register, clock gate or
-macro clock pin. Before global routing these get a rule of twice the minimum
-width and spacing of Metal4 and Metal5, which ``scripts/kit_limits.py`` reads
-from the technology LEF at build time (0.40 um wide, 0.42 um apart), and the
-router keeps clock nets without sinks on Metal4 and Metal5. The SRAMs'
-obstructions cover Metal1 to Metal4, so the trunk crosses them on Metal5 only.
-The leaves keep the default rule.
+level before the registers and macros, so it goes on through the clock gates,
+which the flow takes like buffers from their clock pin to their output. Before
+global routing every net that reaches no register or macro clock pin gets a
+rule of twice the minimum width and spacing of Metal4 and Metal5, which
+``scripts/kit_limits.py`` reads from the technology LEF at build time
+(0.40 um wide, 0.42 um apart), and the router keeps clock nets without sinks
+on Metal4 and Metal5. The SRAMs' obstructions cover Metal1 to Metal4, so the
+trunk crosses them on Metal5 only. The leaves keep the default rule.
 
-The trunk nets that feed a clock gate or lie below one are not on the rule,
-and the pending list says so (row ``trunk:clf_top:gated``). The partition has
-no clock gate. On the released top (build of commit 5b3ebd8) they are 1,228 of
-its 1,387 trunk nets, with 299,018 um of wire, almost all of it on Metal4 and
-Metal5 at the default width, and the longest net is 2,423.5 um. The top's 432
-gates feed 12,515 registers, 173 of the gates more than eight, and the
-registers of one gate lie up to 2.3 mm from their centre, so their trees have
-several buffer levels. We tried the rule on them on that build:
-
-.. list-table:: Global routing of the top with the trunk rule through the gates (build of commit 5b3ebd8)
+.. list-table:: Global routing of the top (placement of commit 39b0a7a, run record *Clock trunk through the clock gates*)
    :header-rows: 1
 
    * - figure
      - rule above the gates
-     - rule through the gates
+     - rule through the gates, one tree per gate
+     - rule through the gates, with copies
    * - nets on the rule
-     - 159
-     - 1,387
+     - 151
+     - 1,467
+     - 1,971
+   * - ruled nets in the left and right side channels
+     - 4 and 3
+     - 47 and 43
+     - 51 and 25
+   * - their Metal4 guides there
+     - 1.1 and 0.6 mm
+     - 9.5 and 9.5 mm
+     - 5.8 and 3.0 mm
    * - gcell edges over capacity
      - 0
-     - 4
-   * - nets whose rule the router gave up
+     - 0, only once the router took closer tracks on the upper layers
      - 0
-     - 39
-   * - tightest area, share of what detailed routing can fill
-     - 139%
-     - 147%
-   * - share of the die above 100%
-     - 1.1%
-     - 1.5%
+   * - setup after the global-route repair
+     - +0.508 ns
+     - +0.265 ns
+     - +0.728 ns
+   * - hold buffers at global routing
+     - 692
+     - 1,383
+     - 461
 
-The overflow lies where region T's side channels meet the lower edge of the
-stripe-buffer SRAMs, and the tightest area is the right channel beside the
-notch. Of the nets that the rule would add, 157 climb the two side channels
-(14.1 mm and 11.4 mm of Metal4 at the default width), where the trunk above the
-gates has six. The channels did not carry them at twice the width and
-spacing, so the run stopped at global routing, before detailed routing, and the
-rule stays at the gates.
+The tightest area stays at 120% of what detailed routing can fill, in the
+right channel, with 1.7% of the die above 100%. On the release top, one tree
+per gate also overflowed by 4 gcell edges and gave the rule up on 39 nets.
 
 The detailed router treats a trunk net's run from a pin as pin access, and
 joined a buffer to the next level placed beside it on Metal2 and Metal3. At the
@@ -288,8 +296,10 @@ pass on every layer settle the spacing faults.
 
 Both levels end their routing with the trunk ECO (``make trunk-eco``), a stage
 of its own on the routed database, which passes through unchanged when no
-trunk net has a run on Metal2 or Metal3 more than 2 um from its pins. Where one
-has, it works as follows:
+trunk net has a run on Metal2 or Metal3 more than 2 um from its pins and no
+ruled trunk wire on Metal4 or Metal5 comes closer than the rule's spacing to
+supply metal, measured corner to corner. A net with such a run is handled as
+follows:
 
 - Those trunk nets lose their wires.
 - Every other net is held as it is (marked special, which the router leaves
@@ -301,7 +311,13 @@ has, it works as follows:
   and the hold are removed, and passes on every layer settle the faults.
   Antennas are repaired as after routing, and the fill cells go back.
 - The routed database is kept if the ECO would leave more trunk wire below
-  Metal4 than it found.
+  Metal4, or more trunk nets too close to supply metal, than it found.
+
+A net too close to supply metal loses its wires and is routed again with no
+net held, because a held wire is kept at the default spacing only, while the
+supply shapes on Metal4 and Metal5 within 20 um of its pins are fenced by
+obstructions one rule spacing wider. The router keeps the rule's spacing along
+a wire, but at the top it left the corner of a jog 0.4197 um from a via pad.
 
 The attempts that led to this are in the run records *Top closure* and *Top
 clock tree and trunk-first routing*. In the routed layouts of release 1.1
@@ -330,6 +346,13 @@ No trunk wire runs on Metal4 over an SRAM, and the least spacing is 0.420 um
 at both levels. The Metal2 and Metal3 wire is that of the via stacks and
 access stubs at the trunk's pins. At the partition the trunk ECO moved 4 nets
 back onto Metal4 and Metal5; at the top it had nothing to do.
+
+With the rule through the gates (run record *Clock trunk through the clock
+gates*) the top has 1,971 trunk nets, 1,831 of them through or below a gate,
+all on the rule, with 83,809 um on Metal4, 96,487 um on Metal5 and 1,053 um on
+Metal2 and Metal3, no run below Metal4 away from the pins, none over an SRAM,
+and a least spacing of 0.420 um. The longest gated net is 836 um. The trunk
+ECO rerouted one net that came too close to supply metal.
 
 The partition gets 2.0 ns of insertion and 0.1 ns of skew, the top 3.0 ns to
 each partition's clock pin and 0.7 ns of skew, against the specification's

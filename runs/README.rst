@@ -327,3 +327,12 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0, 0
      - 1,717,364
+   * - ``gated_trunk``
+     - clf_top
+     - final, trunk rule through the clock gates, gate copies
+     - +0.032
+     - 0
+     - +0.127
+     - 0
+     - 0 (router)
+     - 1,748,809

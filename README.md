@@ -37,7 +37,7 @@ workload run.
 | max fanout | 8 | met | met | release_1_2 |
 | clock insertion, flat, slow corner | 5.1 ns | | 3.301 ns over 40,618 sinks, SRAM pins included | release_1_2 |
 | clock skew, flat, slow corner | 0.8 ns | | 0.631 ns | release_1_2 |
-| trunk on Metal4/Metal5 at twice width and spacing | every trunk net, root to the last buffer level before the leaves | 187 nets, none below Metal4 | 159 nets above the clock gates, none below Metal4; the 1,228 trunk nets through and below the gates are not on the rule (open, below) | release_1_2; gated nets from the build of 5b3ebd8 |
+| trunk on Metal4/Metal5 at twice width and spacing | every trunk net, root to the last buffer level before the leaves | 187 nets, none below Metal4 | release 1.2: 159 nets above the clock gates on the rule, the 1,228 through and below the gates not; the flow since: 1,971 nets through the gates, all on the rule, none below Metal4, least spacing 0.420 um (below) | release_1_2; gated_trunk |
 | die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_2 |
 | starting utilization in partitions | 62% | 61.8% | | release_1_2 |
 | channels between partitions | at most 40 um | | 40.00 um | release_1_2 |
@@ -78,18 +78,22 @@ power and IR figures equal the release 1.1 record's, and its mutant figures
 are higher (96.7% and 85% of control mutants), since case `reach` landed after
 release 1.1.
 
+Since release 1.2 the flow puts the clock trunk rule through the clock gates,
+down to the last buffer level before the registers, and the pending list is
+empty. Before the tree, the top splits each clock gate's registers into groups
+at most 200 um across and gives every further group a copy of the gate, so that
+the long way to them runs on the trunk above the gates (note *Physical design*,
+section Clock). On that build (run record ``gated_trunk``) all 1,971 trunk nets
+of the top are on the rule and the trunk check passes with every one judged,
+global routing ends without overflow, the final routed database has no router
+DRC marker, setup is met by 0.032 ns at the slow corner and hold by 0.127 ns at
+the fast one in the flow's final reports, with 91,641 cells, and the final
+netlist is proved equal to the RTL. Of the sign-off command's groups only
+slack, clocks and electrical were run on it, and passed (setup +0.116 ns,
+clock-pin slew 139.9 ps at the typical corner).
+
 Still open:
 
-- The clock trunk rule stops at the clock gates, so the trunk nets that feed a
-  gate or lie below one, down to the last buffer level before the registers,
-  run on the default rule and are not judged by the trunk check (pending row
-  `trunk:clf_top:gated`). On the released top (build of commit 5b3ebd8) they
-  are 1,228 of its 1,387 trunk nets, with 299,018 um of wire (123,366 um on
-  Metal4, 168,976 um on Metal5, 6,675 um on Metal2 and Metal3) and the longest
-  2,423.5 um. With the rule on them, global routing of that top overflowed
-  where region T's side channels meet the stripe-buffer SRAMs and gave the rule
-  up on 39 nets (note *Physical design*, section Clock). The partition has no
-  clock gate, so its trunk is whole.
 - The kit's 512 x 32 SRAM has a known limit. The kit's DRC deck in its deep
   mode reports 4 markers of rule M2.c1 in the macro's row decoder cell once
   the macro is placed both upright and mirrored in one layout, as the
