@@ -252,7 +252,9 @@ After release 1.2
        buffer levels below a gate that clocks more than eight registers were
        on the default rule and checked by nothing.
      - medium
-     - The trunk check counts the nets through and below the gates and fails
-       on them unless the pending list names them.
-     - ``make trunk-check``, ``make test-checks``
+     - A gate whose registers spread more than 200 um gets a copy for each
+       further group, and the rule and the trunk check run through the gates
+       to the last buffer level before the registers (note *Physical design*,
+       section Clock).
+     - ``make trunk-check``, ``make test-checks``; ``make eq-check-top``
 
