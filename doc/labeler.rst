@@ -339,6 +339,13 @@ takes one entry unless its flags change, which only the ``label`` flag can do
 within a run. The assertion ``end_queue_bound`` checks that every frame end
 finds its entry.
 
+The close reader tells frames apart by parity alone. If the closes of frame
+n are still being read when frame n + 2, after a short frame n + 1, reaches
+its second row end, the closing labels of frame n + 2 are read as frame n's.
+That needs close to 256 closes at the end of frame n, or SRAM ports kept busy
+by frame n + 2 for most of its first two rows. It is a known limit: no test
+reaches it, and no assertion watches for it.
+
 Running out of labels
 ---------------------
 

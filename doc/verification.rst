@@ -720,6 +720,9 @@ that the bench does not hit.
 Open items
 ----------
 
+* No run reaches the labeler's parity limit (labeler note, *Frames*): closes
+  of frame n still being read when frame n + 2 has closing labels.
+
 * Survivors 30, 94, 99 and 109 of the top's draw are taken as equivalent at
   the ports by argument, and survivor 91 is not reached by any image found (see Mutants:
   at most 192 labels were in use at once, and it needs 201). None has a
