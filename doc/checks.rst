@@ -12,10 +12,9 @@ that the sign-off command makes.
 
 The limits are those of the specification (*Meiktila-CLF specification*,
 sections Timing budget and Power) and of the physical design note
-(*Physical design*, sections Top floorplan and Clock). Figures below are from
-the run record *Own checks on the routed levels*. They are of the routed
-levels before the merger and classifier took explicit clock gates, since the
-top with those gates does not route clean yet.
+(*Physical design*, sections Top floorplan and Clock). Figures below are those
+of release 1.3, from the own checks of its release run (run record
+``release_1_3``), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +80,7 @@ The limit is a slack of at least 0 ns for setup (with recovery and the
 modes. A name in the constraints that matches nothing, a SPEF net or pin that
 is missing from the netlists, or a session that stops, fails the check.
 
-.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes (release 1.1)
+.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes (release 1.3)
    :header-rows: 1
 
    * - corner
@@ -90,28 +89,28 @@ is missing from the netlists, or a session that stops, fails the check.
      - shift setup
      - shift hold
    * - slow
-     - +0.085
-     - +0.291
-     - +1.431
-     - +0.291
+     - +0.032
+     - +0.299
+     - +0.776
+     - +0.299
    * - typical
-     - +1.539
-     - +0.195
-     - +4.309
-     - +0.195
+     - +1.861
+     - +0.221
+     - +3.886
+     - +0.221
    * - fast
-     - +2.140
-     - +0.122
-     - +5.643
-     - +0.122
+     - +2.365
+     - +0.106
+     - +5.351
+     - +0.106
 
-Every corner and mode passes (run record *Full sign-off of both levels at
-release 1.1*). The slow functional setup path is the labeler's one-cycle loop
-(``u_labeler.u_loop.merge1_from[7]`` to ``g_written[2].label[2]``). The worst
-shift path at the slow corner is one that only the flat run sees: ``rst_n``
-through a partition's pin to its flops under ``test_mode`` (+1.431 ns against
-the 8 ns bound). An earlier layout, built while the scan ports had no share in
-func, failed at the slow corner in func by 1.269 ns on the paths from
+Every corner and mode passes. The slow functional setup path is the labeler's
+one-cycle loop (``u_labeler.u_loop.x_root[3]`` to
+``u_labeler.u_labels.next_label[0]``). The worst shift path at the slow corner
+is one that only the flat run sees: ``rst_n`` through a partition's pin to its
+flops under ``test_mode`` (+0.776 ns against the 8 ns bound, a recovery check
+in ``u_fitter3``). An earlier layout, built while the scan ports had no share
+in func, failed at the slow corner in func by 1.269 ns on the paths from
 ``scan_in`` to the first flop of each chain (run record *Own checks on the
 routed levels*).
 
@@ -119,7 +118,8 @@ Not covered:
 
 - The antenna diodes are left out of the hand-off netlists, while the SPEF
   still names their pins, so their pin capacitance (about 1.1 fF each) is
-  missing from the flat run: 180 diodes at the top and 5 in each partition.
+  missing from the flat run: 453 diodes at the top, 308 of them beside the
+  partitions' inputs, and 5 in each partition.
   Every other SPEF mismatch fails the check.
 - Crosstalk is not analysed, as in the rest of the flow.
 - The partition views are not compared arc by arc with the flat timing.
@@ -137,7 +137,7 @@ is the stricter reading. Every sink must be reached by exactly one clock, and
 each kind of sink (top and partition registers, top and partition SRAMs) must be
 found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
 
-.. list-table:: Flat clock tree, ns (release 1.1)
+.. list-table:: Flat clock tree, ns (release 1.3)
    :header-rows: 1
 
    * - clock
@@ -147,44 +147,46 @@ found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
      - skew (limit 0.8)
    * - ``clk``
      - slow
-     - 40,618
-     - 3.301
-     - 0.631
+     - 40,778
+     - 2.874
+     - 0.391
    * - ``clk``
      - typical
-     - 40,618
-     - 2.107
-     - 0.460
+     - 40,778
+     - 1.819
+     - 0.247
    * - ``clk``
      - fast
-     - 40,618
-     - 1.425
-     - 0.353
+     - 40,778
+     - 1.253
+     - 0.225
    * - ``pclk``
      - slow
      - 92
-     - 0.369
-     - 0.005
+     - 0.378
+     - 0.009
    * - ``pclk``
      - typical
      - 92
-     - 0.235
-     - 0.005
+     - 0.239
+     - 0.007
    * - ``pclk``
      - fast
      - 92
-     - 0.158
-     - 0.005
+     - 0.159
+     - 0.006
 
-The ``clk`` sinks are 16,182 top registers, 12 top SRAM pins, 24,400
+The ``clk`` sinks are 16,342 top registers, 12 top SRAM pins, 24,400
 partition registers and 24 partition SRAM pins. At the slow corner the earliest
-sink is a partition register (2.670 ns) and the latest a top register
-(3.301 ns, a classifier window register in region T). The partition's sinks
-span 0.072 ns, and the top's registers 0.627 ns, so the flat skew (0.631 ns)
-is mostly the top's. Both lie within their shares of the specification's
-0.8 ns, 0.1 ns and 0.7 ns (run record *Full sign-off of both levels at
-release 1.1*). The check judges the flat figure only. No check judges the
-shares, and the two figures above were read from its sink list.
+sink is a register of ``u_fitter3`` (2.483 ns) and the latest a top register
+(2.874 ns, ``u_labeler.u_labels.state[248]``). Each partition's sinks span
+0.062 ns, but the four partitions' clock pins are reached 0.146 ns apart, so
+their sinks together span 0.208 ns. The top's own sinks span 0.325 ns, and
+the partitions' earliest sink lies 0.066 ns before the top's earliest, so the
+flat skew (0.391 ns) is the top's spread and that 0.066 ns. Each lies within
+its share of the specification's 0.8 ns, 0.1 ns and 0.7 ns. The check judges
+the flat figure only. No check judges the shares, and the figures above were
+read from its sink list (``clock_tree_slow.txt``).
 
 Clock trunk
 -----------
@@ -201,10 +203,7 @@ included.
 The flow puts the trunk rule on every trunk net, through the gates too. The
 check counts the trunk nets that feed a gate or lie below one, with their wire
 by layer and the longest of them, and judges them like every other trunk net
-unless the pending list has a row ``trunk:LEVEL:gated``, which it no longer
-has. The top of release 1.1, whose rule stopped at the gates, fails on 1,228
-nets without the rule, 269 runs below Metal4 away from their pins and 709 nets
-closer than 0.42 um to another net.
+unless the pending list has a row ``trunk:LEVEL:gated``. It has none.
 
 For every trunk net the check reads from the final DEF:
 
@@ -229,7 +228,7 @@ its least spacing. This is the trunk report of the hand-off.
 place, its layer and the nearest pin of its net, so that each run can be
 traced to its cause.
 
-.. list-table:: Trunk figures of release 1.1
+.. list-table:: Trunk figures of release 1.3
    :header-rows: 1
 
    * - figure
@@ -237,16 +236,19 @@ traced to its cause.
      - ``clf_top``
    * - trunk nets
      - 187
-     - 159
+     - 1,971
+   * - of them feeding a clock gate or below one
+     - none
+     - 1,831, longest 836 um
    * - Metal4 / Metal5 wire (um)
      - 22,541 / 24,018
-     - 22,385 / 30,847
+     - 83,809 / 96,487
    * - Metal2 / Metal3 wire (um), via stacks at the pins
      - 127 / 385
-     - 47 / 98
+     - 428 / 625
    * - runs below Metal4 away from the pins
      - none
-     - none (24, 148.2 um at release 1.0)
+     - none
    * - Metal4 over an SRAM
      - none
      - none
@@ -254,12 +256,7 @@ traced to its cause.
      - 0.420 um
      - 0.420 um
 
-The check passes at both levels (run record *Full sign-off of both levels at
-release 1.1*). With the rule through the gates, the top has 1,971 trunk nets,
-83,809 um on Metal4 and 96,487 um on Metal5, 428 um on Metal2 and 625 um on
-Metal3, no run below Metal4 away from the pins, none over an SRAM and a least
-spacing of 0.420 um, and the check passes with every trunk net judged (run
-record *Clock trunk through the clock gates*).
+The check passes at both levels, with every trunk net judged.
 
 Grid current density
 --------------------
@@ -289,7 +286,8 @@ grid. Their count and largest current are printed and not judged. A missing
 current file, a missing net in the DEF or a line that does not parse also fails.
 
 The check needs a full sign-off run of each level and fails until both exist.
-From the partition's run (39.5 mW at its workload):
+From the partition's sign-off run in the release run (39.5 mW at its
+workload):
 
 .. list-table:: Worst current density, ``clf_fitter``
    :header-rows: 1
@@ -308,15 +306,15 @@ From the partition's run (39.5 mW at its workload):
      - 0.149
    * - ``VDD``
      - TopVia1
-     - 0.0129 mA a cut
-     - 0.018
+     - 0.0130 mA a cut
+     - 0.019
    * - ``VSS``
      - Via1 to Via4
      - 0.0052 mA a cut
      - 0.026
 
-From the top's run of the same commit, every via placed in the DEF is judged
-(46,804 for ``VDD`` and 45,487 for ``VSS``), and no row is left unmatched:
+From the top's run (205.4 mW), every via placed in the DEF is judged (46,954
+for ``VDD`` and 45,247 for ``VSS``), and no row is left unmatched:
 
 .. list-table:: Worst current density, ``clf_top``
    :header-rows: 1
@@ -326,16 +324,16 @@ From the top's run of the same commit, every via placed in the DEF is judged
      - ratio to the limit
    * - ``VDD``
      - Metal1
-     - 0.189
+     - 0.219
    * - ``VSS``
      - Metal1
-     - 0.258
-   * - ``VDD``
-     - TopVia2 over ``u_fitter0``
-     - 0.035
+     - 0.190
+   * - ``VSS``
+     - TopMetal1 of ``u_fitter3``'s supply pins
+     - 0.038
    * - ``VSS``
      - Via1 to Via4
-     - 0.035
+     - 0.038
 
 Not covered:
 
@@ -387,7 +385,7 @@ between partitions that sit side by side.
      - 40.00 um each
      - at most 40 um
    * - top utilization, final
-     - 68.2%
+     - 63.4%
      -
 
 Extra DRC rules
@@ -401,8 +399,9 @@ with ``extra_rules = true``. The command splits the deck into parts that run
 side by side, takes the kit's macros as black boxes and judges the result
 itself. The copies set ``patience = 6`` (``EXTRA_PATIENCE``), because the
 top's part with the extra front-end rules did not end within the command's
-default limit of 180 minutes. With it, the released top's run ended in
-8,147 s and the ECO's top's in 7,060 s (``EXTRA_LEVELS=clf_top_eco``).
+default limit of 180 minutes. With it, the run on the top of release 1.1
+ended in 8,147 s (run record *Extra DRC rules on the release GDS*). On the top
+of release 1.3 the rules have not yet been run to their end.
 
 The project does not run the kit's deck outside the sign-off command, since
 that would repeat a check which the command makes. No check of the project
@@ -542,16 +541,17 @@ that it keeps (``flow/route_drc.tcl``, ``drt::check_drc``), which writes
 ``build/LEVEL/final_route_drc.rpt``. That report is the one read here. On the
 build of commit 5b3ebd8 the check took 0.6 s at the partition and 0.9 s at the
 top and found no marker at either. The reports that the detailed router and
-the trunk ECO write along the way are not read. The ECO's top of release 1.2
-is not routed in CI, and no route check reads its router report; its GDS is
-judged by the sign-off command's DRC in ``make signoff``.
+the trunk ECO write along the way are not read.
 
 The flow times both modes together in its reports, so a slack row for either
 mode excuses the corner. When the build stops, the checks still run on each
 level that has a trunk ECO database, so the log shows the router's DRC count,
-and a level with none fails. The run record gives the figures: the top fails on six
-unconstrained endpoints, and, with the clock gates in the merger and
-classifier, on 7,265 router DRC markers as well.
+and a level with none fails. On the build of the run record *Clock trunk
+through the clock gates*, which has the flow, constraints and design sources of
+release 1.3, both levels pass in both modes. The release run does not run
+these checks, but its build ends with the router's check of each final routed
+database, and neither report holds a marker
+(``build/LEVEL/final_route_drc.rpt``).
 
 Full sign-off
 -------------
@@ -560,24 +560,13 @@ Full sign-off
 views, runs the sign-off command on the partition and then on the top (each
 with ``--out build/signoff_full/LEVEL``, the top reading the partition's
 report from there), and then ``flat-timing``, ``trunk-check``,
-``current-check``, ``outline-check``, ``scan-sim`` and ``xprop-sim``. Every step
-runs even when another has failed, except after a failed build. Each step's log
-is in ``build/signoff_full/``, and the summary ends with the count of passed and
-failed steps. On a clean checkout everything is built. In a used work tree only
-what the content stamps show as changed is built again.
+``current-check``, ``outline-check``, ``scan-sim``, ``xprop-sim`` and
+``xprop-sim-netlist``. Every step runs even when another has failed, except
+after a failed build. Each step's log is in ``build/signoff_full/``, and the
+summary ends with the count of passed and failed steps. On a clean checkout
+everything is built. In a used work tree only what the content stamps show as
+changed is built again.
 
-Release 1.2
------------
-
-The functional ECO of release 1.2 changes the top's logic on the routed top of
-release 1.1. ``make signoff`` rebuilds both released levels first and holds
-their final DEFs to the sums of release 1.1 (``make released-defs``, sums in
-``eco/release_1_1_defs.sha256``). A DEF that differs in one line fails it
-(``make released-defs-test``). It then builds the ECO and runs every check
-above on the ECO's top, with the partition's release 1.1 netlists, views and
-sign-off run: ``eco-flat-timing``, ``eco-trunk-check``, ``eco-current-check``,
-``eco-outline-check``, ``eco-scan-sim``, ``eco-xprop-sim`` (the patched RTL)
-and ``eco-xprop-sim-netlist``. The current check reads the ECO's own sign-off
-run. The slack at the register inputs that the ECO's new cells reach is
-reported on both tops by ``make eco-endpoints`` (run record *Functional ECO of
-release 1.2*), which is a report and judges nothing.
+The functional ECO of release 1.2 ran at commit b335557. Its scripts stay in
+``eco/``, ``eco.mk`` and ``flow/eco.tcl``, outside the build, and no target of
+``make signoff`` or CI runs them.

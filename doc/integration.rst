@@ -11,29 +11,19 @@ note, and the inside of the block in the physical design note. The views that
 the chip takes (GDS, abstract, timing models, netlists, parasitics and
 constraints) are described in the note *Hand-off views of both levels*.
 
-Figures marked *release* come from the run record *Full sign-off of both
-levels at release 1.1*. Figures marked *build* were read from the named file
-in ``build/`` of that run's clean clone, the release build of commit 7288312.
+Both levels are those of release 1.3, each handed over from its own final
+layout. Figures marked *release* come from the release run of release 1.3 (run
+record ``release_1_3``), ``make signoff RELEASE=1`` on a clean clone of commit
+7bc106b. Figures marked *build* were read from the named file in ``build/`` of
+that clone.
 
-Release 1.1 keeps the floorplan and the placement of release 1.0. The outline,
-the notch, the pin spans, the pin positions, the supply grid and the SRAM
-positions are the same in both release builds (build,
-``build/clf_top/plan.json`` and ``build/clf_top/final.def`` of each). The
-top's clock tree was built again from that placement. Registers that a leaf
-reached only round a stripe-buffer SRAM now have a buffer of their own, the
-trunk cells stand clear of the supply via columns, and the trunk nets are
-routed first. The partition's layout is unchanged (the same final DEF), so its
-figures are those of release 1.0, read again from the release 1.1 build.
-
-Release 1.2 changes the top's logic by a functional ECO on the routed layout of
-release 1.1, so that the W1C counters and the ``FRAME_FLAGS`` bits keep the
-count or flag of the clearing write's own cycle (interface note, section APB).
-The outline, the notch, the pins and the supply grid are those of release 1.1,
-and the partition is unchanged. The chip therefore takes new GDS, timing
-models, netlists and parasitics of the top together with the partition's
-views of release 1.1, and the hand-off's manifest names the release and the
-source database of every file (note *Hand-off views of both levels*, section
-Releases). Figures in this note are those of release 1.1.
+The top of release 1.3 is laid out with the floorplan scripts of release 1.1,
+so its outline, notch, pin spans, supply grid and SRAM positions are those of
+release 1.1. The run's outline check gives the same die, notch and channels
+(build, ``build/checks/outline.txt``). The top's placement, clock tree and
+routing are new, and the signal pins stand where the new placement put them
+within their spans (section Signal pins). The partition's final DEF is the
+same file as in release 1.1 (sha256 ``533b647d9f5c...``).
 
 Outline and notch
 -----------------
@@ -113,14 +103,12 @@ bottom) and 0.72 x 0.20 um shapes on Metal3 (left), two tracks apart. The right
 edge has none. The flow places the pins again after global placement, inside
 the same spans and in the same order and pitch, so the offset of a group
 within its span follows the placement. In the release build the event group
-moved from x = 2,202.24 at the floorplan to 1,666.08 in the routed layout, and
-the host group from y = 1,406.16 to 1,491.42 (build,
-``build/clf_top/floorplan.def`` and ``build/clf_top/final.def``). In the
-acfe007 build these groups started at x = 1,702.56 and y = 1,507.38, 36.48 um
-and 15.96 um away. The pixel group did not move. Release 1.1 was rebuilt from
-the placement of release 1.0, so its pins stand where they stood in release
-1.0. Positions must still be taken from the routed DEF of the build that the
-chip uses.
+moved from x = 2,084.16 at the floorplan to 1,546.08 in the routed layout, and
+the host group from y = 1,412.04 to 1,634.22 (build,
+``build/clf_top/floorplan.def`` and ``build/clf_top/final.def``). Against
+release 1.1 the event group stands 120.00 um further left and the host group
+142.80 um higher. The pixel group did not move. Positions must be taken from
+the routed DEF of the build that the chip uses.
 
 .. list-table::
    :header-rows: 1
@@ -141,13 +129,13 @@ chip uses.
      - output pads left of the notch
      - Metal2
      - x 1,492.00 to 2,356.80, above region T
-     - x 1,666.08 to 1,728.48, 66 pins
+     - x 1,546.08 to 1,608.48, 66 pins
      - 0.96 um
    * - left
      - APB host and test pins
      - Metal3
      - y 1,394.82 to 1,848.42, along the band
-     - y 1,491.42 to 1,659.42, 201 pins
+     - y 1,634.22 to 1,802.22, 201 pins
      - 0.84 um
 
 Pin centres in the release build (build, ``build/clf_top/final.def``), in
@@ -183,13 +171,13 @@ order along each edge:
      - x, first to last
    * - ``evt_valid``
      - out
-     - 1,666.08
+     - 1,546.08
    * - ``evt_ready``
      - in
-     - 1,667.04
+     - 1,547.04
    * - ``evt_data[0]`` to ``evt_data[63]``
      - out
-     - 1,668.00 to 1,728.48
+     - 1,548.00 to 1,608.48
 
 .. list-table:: Left edge, x = 0.36, bottom to top
    :header-rows: 1
@@ -199,40 +187,40 @@ order along each edge:
      - y, first to last
    * - ``pclk``
      - in
-     - 1,491.42
+     - 1,634.22
    * - ``presetn``
      - in
-     - 1,492.26
+     - 1,635.06
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
-     - 1,493.10 to 1,494.78
+     - 1,635.90 to 1,637.58
    * - ``apb_paddr[0]`` to ``apb_paddr[15]``
      - in
-     - 1,495.62 to 1,508.22
+     - 1,638.42 to 1,651.02
    * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
      - in
-     - 1,509.06 to 1,535.10
+     - 1,651.86 to 1,677.90
    * - ``apb_prdata[0]`` to ``apb_prdata[31]``
      - out
-     - 1,535.94 to 1,561.98
+     - 1,678.74 to 1,704.78
    * - ``apb_pready``, ``apb_pslverr``
      - out
-     - 1,562.82 to 1,563.66
+     - 1,705.62 to 1,706.46
    * - ``scan_en``
      - in
-     - 1,564.50
+     - 1,707.30
    * - ``test_mode``
      - in
-     - 1,565.34
+     - 1,708.14
    * - ``scan_in[0]`` to ``scan_in[55]``
      - in
-     - 1,566.18 to 1,612.38
+     - 1,708.98 to 1,755.18
    * - ``scan_out[0]`` to ``scan_out[55]``
      - out
-     - 1,613.22 to 1,659.42
+     - 1,756.02 to 1,802.22
 
-Every signal input drives a single buffer, delay buffer or inverter, 46 of
-them with an antenna diode beside it (48 in release 1.0), and every output is
+Every signal input but ``pclk`` drives a single buffer, delay buffer or
+inverter, 41 of them with an antenna diode beside it, and every output is
 driven by a single cell. ``apb_paddr[1:0]`` have no load, because the byte
 address bits are not decoded (build, ``build/clf_top/final.def``).
 
@@ -271,7 +259,7 @@ the 29 upper ones end at the notch.
        15.12 um, Metal1 rails (physical design note, *Power grid*)
      -
    * - power in the workload
-     - 198.4 mW, about 165 mA at 1.2 V
+     - 205.4 mW, about 171 mA at 1.2 V
      - build, ``build/signoff_full/clf_top/report.json``, check ``power``
 
 The specification allows 2% static drop on each rail and splits it 1.0% to the
@@ -289,15 +277,15 @@ its own pins.
      - both levels
      - left for the chip
    * - ``VDD``
-     - 0.0490%, 0.588 mV
+     - 0.0495%, 0.594 mV
      - 0.0412%, 0.494 mV
-     - 0.0902%, 1.082 mV
-     - 1.910%, 22.92 mV
+     - 0.0907%, 1.088 mV
+     - 1.909%, 22.91 mV
    * - ``VSS``
-     - 0.0462%, 0.554 mV
+     - 0.0797%, 0.956 mV
      - 0.0393%, 0.472 mV
-     - 0.0855%, 1.026 mV
-     - 1.915%, 22.97 mV
+     - 0.1190%, 1.428 mV
+     - 1.881%, 22.57 mV
 
 The per-rail figures are build figures, from
 ``build/signoff_full/clf_top/report.json`` and
@@ -327,12 +315,12 @@ Clocks
      - bottom
      - 8.0 ns
      - 40 ns
-     - one ``sg13g2_inv_4``
+     - one ``sg13g2_buf_8``
    * - ``pclk``
      - left
      - 20 ns
      - 40 ns
-     - one ``sg13g2_inv_8``
+     - two ``sg13g2_buf_16``
 
 The two clocks are asynchronous. The ``clk`` tree reaches every register and
 SRAM clock pin of the block, the partitions' included, and the ``pclk`` tree
@@ -348,41 +336,41 @@ below run from the pin to the sinks, with the derates off.
      - skew (ns)
      - source
    * - ``clk``, slow
-     - 40,618
-     - 3.301
-     - 0.631
+     - 40,778
+     - 2.874
+     - 0.391
      - build, ``build/checks/flat/flat_slow.txt``
    * - ``clk``, typical
-     - 40,618
-     - 2.107
-     - 0.460
+     - 40,778
+     - 1.819
+     - 0.247
      - build, ``build/checks/flat/flat_typ.txt``
    * - ``clk``, fast
-     - 40,618
-     - 1.425
-     - 0.353
+     - 40,778
+     - 1.253
+     - 0.225
      - build, ``build/checks/flat/flat_fast.txt``
    * - ``pclk``, slow
      - 92
-     - 0.369
-     - 0.005
+     - 0.378
+     - 0.009
      - build, ``build/checks/flat/flat_slow.txt``
    * - ``pclk``, typical
      - 92
-     - 0.235
-     - 0.005
+     - 0.239
+     - 0.007
      - build, ``build/checks/flat/flat_typ.txt``
    * - ``pclk``, fast
      - 92
-     - 0.158
-     - 0.005
+     - 0.159
+     - 0.006
      - build, ``build/checks/flat/flat_fast.txt``
 
 The port budgets count from the mean clock arrival at the registers that serve
 the ports, not from the pin. Sign-off gives that mean per corner (build,
 ``build/signoff_full/clf_top/report.json``, check ``clocks``). The port
-registers lie within 0.34 ns of it on ``clk`` (0.335 ns at the slow corner)
-and 0.01 ns on ``pclk`` at every corner.
+registers lie within 0.15 ns of it on ``clk`` (0.145 ns at the slow corner)
+and 0.005 ns on ``pclk`` at every corner.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -392,12 +380,12 @@ and 0.01 ns on ``pclk`` at every corner.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.749
-     - 1.699
-     - 1.130
+     - 2.692
+     - 1.718
+     - 1.182
    * - ``pclk``
-     - 0.359
-     - 0.225
+     - 0.364
+     - 0.228
      - 0.152
 
 Port budgets
@@ -516,11 +504,11 @@ domain and stitched by location after placement (physical design note,
      - source
    * - 0 to 21
      - ``clk``
-     - 704
+     - 711
      - build, ``build/clf_top/scan_chains.tsv``
    * - 22
      - ``clk``
-     - 694
+     - 700
      - build, ``build/clf_top/scan_chains.tsv``
    * - 23
      - ``pclk``
@@ -553,27 +541,38 @@ not in the scan chains, so the chip has no test access to the memories through
 Limits and open items
 ---------------------
 
-- Both levels give SIGNOFF PASS, ``clf_fitter`` on 30 checks and ``clf_top``
-  on 31, and the release run ended with all 9 of its steps passed in 7,299 s
-  (release). The top's worst clock-pin slew at the typical corner is 117.33 ps
-  against 150 ps, with no register clock pin over (build,
-  ``build/signoff_full/clf_top/report.json``, check ``clocks``).
-- The project's trunk check passes at both levels. The top's 159 trunk nets
-  have no run below Metal4 and keep at least 0.420 um to other nets (build,
-  ``build/checks/trunk.txt``), and the trunk ECO found nothing to move (build,
-  ``build/clf_top/trunk_eco.log``).
+- The release run ended in 4,486 s with 9 of its 10 steps passed (release).
+  ``clf_fitter`` gives SIGNOFF PASS with the release bars on 30 checks.
+  ``clf_top`` gives SIGNOFF FAIL and is not signed off: 30 checks pass, and its
+  record check fails, because five of its figures lie outside the margins of
+  those recorded for the top in ``runs/signoff.csv``, which come from an
+  earlier layout. These are the synthesized cells (56,042 against 53,962), the
+  cell area (1,751,275 um2 against 1,715,110 um2), the power in the workload
+  (205.4 mW against 198.6 mW), and the timed and excepted endpoints (75,728
+  against 72,782, and 6,420 against 6,078) (build,
+  ``build/signoff_full/clf_top/report.json``, check ``record``).
+- Sign-off's worst setup slack of the top is +0.116 ns at the slow corner and
+  its worst hold slack +0.127 ns at the fast corner. Its worst clock-pin slew
+  at the typical corner is 139.9 ps against 150 ps, with no register clock pin
+  over (build, ``build/signoff_full/clf_top/report.json``, checks ``slack``
+  and ``clocks``).
+- The project's trunk check passes at both levels. The top's 1,971 trunk nets,
+  1,831 of them through or below a clock gate, have no run below Metal4 and
+  keep at least 0.420 um to other nets (build, ``build/checks/trunk.txt``).
+  The trunk ECO routed one net again that had come too close to supply metal
+  (build, ``build/clf_top/trunk_eco.log``).
 - Flat timing at all three corners, the current density, the outline, the
-  scan shift simulation and the four-state reset simulation pass (build, the
-  step logs in ``build/signoff_full/``). The flat worst setup slack at the slow
-  corner is +0.085 ns in func and +1.431 ns in shift
-  (build, ``build/signoff_full/flat-timing.log``).
+  scan shift simulation and the four-state reset simulation of the RTL and of
+  the netlists pass (build, the step logs in ``build/signoff_full/``). The flat
+  worst setup slack at the slow corner is +0.032 ns in func and +0.776 ns in
+  shift (build, ``build/signoff_full/flat-timing.log``).
 - The kit's extra DRC rules are not part of sign-off at this size. Run
   through the sign-off command's drc group, with the kit's macros as black
-  boxes, they pass at both levels with 862 rules and no marker (the top with
-  the partitions as black boxes too, on the release 1.1 commit built again),
-  and on the ECO's top of release 1.2 (run record *Extra DRC rules on the
-  release GDS*, section *The ECO's top of release 1.2*).
-  Density was not checked at either level (build, both levels'
+  boxes, they passed at both levels of release 1.1 with 862 rules and no
+  marker, the top with the partitions as black boxes too (run record *Extra
+  DRC rules on the release GDS*). The partition's final DEF is still that of
+  release 1.1. On the top of release 1.3 they have not yet been run to their
+  end. Density was not checked at either level (build, both levels'
   ``report.json``, check ``drc``), and the layout holds no metal fill (build,
   ``build/clf_top/final.gds``).
 - The kit's 512 x 32 SRAM has a known limit with the kit's DRC deck. Run
@@ -587,19 +586,20 @@ Limits and open items
   chip's layout should therefore be expected to report these markers. No
   check of the block runs the deck outside the sign-off command, and it never
   ran to its end on the whole top.
-- The pending list held no row for the release 1.1 run, so no miss of either
-  level is carried into this release, and it holds none now.
+- The pending list was empty for the release run, and it is empty now.
 - Pin offsets within their spans are set by each build (see *Signal pins*).
-- The abstract and the timing models were read back by the tools that will use
-  them, but the abstract has not been placed in a chip floorplan and the
-  models have not been compared with flat timing. The note *Hand-off views of
-  both levels* (section Not checked) lists what was left unchecked on each
-  view.
+- The views of release 1.3 have not been read back, because ``make handoff``
+  has not been run on the release build. Those of release 1.2 were read back
+  by the tools that will use them, but no abstract has been placed in a chip
+  floorplan and no timing model has been compared with flat timing. The note
+  *Hand-off views of both levels* (section Not checked) lists what was left
+  unchecked on each view.
 - The drop along the supply straps from the chip's feed points has not been
   analyzed (see *Power*). The drop figures hold at the workload's activity.
 - The scan check covers shift only. Capture and the test-mode reset path have
   not been simulated.
 - Global routing of the top ends without overflow (build,
-  ``build/clf_top/route.log``). Its tightest area, at (2,347.2, 2,491.2) um
-  beside the stripe-buffer SRAM stack, is at 139% of what detailed routing can
-  fill (132% in release 1.0), and detailed routing ends with no violation.
+  ``build/clf_top/route.log``). Its tightest area, at (2,347.2, 2,692.8) um in
+  the side channel right of the stripe-buffer SRAM stack, is at 120% of what
+  detailed routing can fill, and the router's check of the final routed
+  database finds no marker (build, ``build/clf_top/final_route_drc.log``).

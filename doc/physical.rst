@@ -6,8 +6,11 @@ placed four times in ``clf_top``, which adds the stripe buffer, labeler,
 classifier, merger, APB bridge, registers and link stages. Both levels run the
 same stock flow from floorplan to GDS with our own hooks in ``flow/``. The sizes
 below are derived by ``flow/plan.py`` from each level's synthesis at build time,
-so they follow the RTL. Figures are those of the run record *Clock tree,
-routing and GDS at both levels* unless another record is named.
+so they follow the RTL. Figures of the present layouts are those of release
+1.3, from the build of its release run (run record ``release_1_3``). Figures
+of earlier trials name their run record, except those of the first routed
+layouts, which come from the run record *Clock tree, routing and GDS at both
+levels*.
 
 Partition floorplan
 -------------------
@@ -46,8 +49,8 @@ that have no reset).
      - 1,431.84 x 1,375.92 um, 1.97 mm2
    * - starting utilization, planned and in the floorplan
      - 61.9% and 61.8%
-   * - utilization after placement
-     - 63.7%
+   * - utilization of the final layout
+     - 64.3%
 
 The partition is about a sixth larger than the first estimate of the plan
 (1.7 mm2), since its netlist has 56,939 cells against the 27,000 planned.
@@ -100,7 +103,7 @@ the top row, so its width is 0.2 x W x H / H_row. The band is grown from its
 least height (two SRAM heights and three pin strips) until the top's cells fit
 at 50% over T and the band. Each step of band also widens the notch and narrows
 T, so the band stops where T would no longer hold a stripe-buffer SRAM and its
-two side channels (862.83 um). That limit binds, so the top starts at 63%
+two side channels (862.83 um). That limit binds, so the top starts at 59%
 rather than 50%, which stays under the plan's 70% ceiling.
 
 .. list-table:: Top sizes
@@ -121,9 +124,11 @@ rather than 50%, which stays under the plan's 70% ceiling.
    * - channels between partitions
      - 40 um
    * - top's standard-cell area at the start
-     - 1,746,435 um2
-   * - utilization over T and the band, at the start and after placement
-     - 63.3% and 66.4%
+     - 1,538,024 um2
+   * - utilization over T and the band at the start
+     - 59.2%
+   * - utilization of the final layout, outside the notch and the macros
+     - 63.4%
 
 The notch is closed to our cells and wires: it has a placement blockage, a
 routing obstruction on every routing layer from Metal1 to TopMetal2, no rows,
@@ -198,10 +203,12 @@ Power grid
 The top joins each partition by a macro grid that only adds vias from its
 TopMetal2 straps to the partition's TopMetal1 pins. The 2% static drop of the
 specification is split 1.0% to the top and 1.0% to the partition, because the
-two drops add. The drop and the current density (half of the technology LEF's
-DCCURRENTDENSITY, taken from the installed kit by ``scripts/kit_limits.py``)
-are not analyzed yet. The stock flow's own drop analysis at the end of each
-level checks only that every supply shape is connected.
+two drops add. The flow's own drop analysis at the end of each level checks
+only that every supply shape is connected. The drop itself is judged by
+sign-off's IR analysis of each level, and the current density of every grid
+segment and via against half of the technology LEF's DCCURRENTDENSITY by our
+current check (note *Own sign-off checks*, section Grid current density). The
+note *Chip integration*, section Power, gives both for release 1.3.
 
 Clock
 -----
@@ -279,8 +286,8 @@ trunk crosses them on Metal5 only. The leaves keep the default rule.
      - 461
 
 The tightest area stays at 120% of what detailed routing can fill, in the
-right channel, with 1.7% of the die above 100%. On the release top, one tree
-per gate also overflowed by 4 gcell edges and gave the rule up on 39 nets.
+right channel, with 1.7% of the die above 100%. On the top of release 1.1, one
+tree per gate also overflowed by 4 gcell edges and gave the rule up on 39 nets.
 
 The detailed router treats a trunk net's run from a pin as pin access, and
 joined a buffer to the next level placed beside it on Metal2 and Metal3. At the
@@ -319,9 +326,10 @@ supply shapes on Metal4 and Metal5 within 20 um of its pins are fenced by
 obstructions one rule spacing wider. The router keeps the rule's spacing along
 a wire, but at the top it left the corner of a jog 0.4197 um from a via pad.
 
-The attempts that led to this are in the run records *Top closure* and *Top
-clock tree and trunk-first routing*. In the routed layouts of release 1.1
-(trunk check, run record *Full sign-off of both levels at release 1.1*):
+The attempts that led to this are in the run records *Top closure*, *Top
+clock tree and trunk-first routing* and *Clock trunk through the clock gates*.
+The routed layouts of release 1.3 have these trunks (trunk check of the
+release run):
 
 .. list-table::
    :header-rows: 1
@@ -337,22 +345,17 @@ clock tree and trunk-first routing*. In the routed layouts of release 1.1
      - 512 um
      - none
    * - ``clf_top``
-     - 159
-     - 53,232 um
-     - 145 um
+     - 1,971
+     - 180,296 um
+     - 1,053 um
      - none
 
-No trunk wire runs on Metal4 over an SRAM, and the least spacing is 0.420 um
-at both levels. The Metal2 and Metal3 wire is that of the via stacks and
-access stubs at the trunk's pins. At the partition the trunk ECO moved 4 nets
-back onto Metal4 and Metal5; at the top it had nothing to do.
-
-With the rule through the gates (run record *Clock trunk through the clock
-gates*) the top has 1,971 trunk nets, 1,831 of them through or below a gate,
-all on the rule, with 83,809 um on Metal4, 96,487 um on Metal5 and 1,053 um on
-Metal2 and Metal3, no run below Metal4 away from the pins, none over an SRAM,
-and a least spacing of 0.420 um. The longest gated net is 836 um. The trunk
-ECO rerouted one net that came too close to supply metal.
+Of the top's trunk nets, 1,831 feed a clock gate or lie below one, and the
+longest of them is 836 um. No trunk wire runs on Metal4 over an SRAM, and the
+least spacing is 0.420 um at both levels. The Metal2 and Metal3 wire is that
+of the via stacks and access stubs at the trunk's pins. At the partition the
+trunk ECO moved 4 nets back onto Metal4 and Metal5, and at the top it routed
+again the one net that came too close to supply metal.
 
 The partition gets 2.0 ns of insertion and 0.1 ns of skew, the top 3.0 ns to
 each partition's clock pin and 0.7 ns of skew, against the specification's
@@ -391,7 +394,7 @@ is made transparent while ``scan_en`` or ``test_mode`` is high.
    * - ``clf_top``
      - 0 to 22
      - ``clk``
-     - 702 to 703
+     - 700 to 711
    * - ``clf_top``
      - 23
      - ``pclk``
@@ -401,7 +404,7 @@ is made transparent while ``scan_en`` or ``test_mode`` is high.
      - ``clk``
      - the partitions' chains, passed through (fitter f on 24 + 8f to 31 + 8f)
 
-The top has about 16,200 ``clk`` flops of its own, so it needs 23 chains to stay
+The top has about 16,300 ``clk`` flops of its own, so it needs 23 chains to stay
 under the limit of about 1,000 flops a chain.
 
 Port budgets
@@ -479,10 +482,8 @@ partitions' 308 signal inputs. Without them, sign-off's antenna check found
 ``u_fitter1/res_credit`` at a ratio of 279.9 against 200. The kit's antenna
 deck counts a diode that only a higher metal joins as protection, so a copy
 that does not count it was run once on the top's GDS (build of commit a0cb63d, 84
-minutes on one core, outside sign-off). It reported no violation. The same
-copy ran once on the final GDS of the ECO's top of release 1.2 (build of
-commit 80522a7, 51 minutes on one core): 26 ratio evaluations and no
-violation.
+minutes on one core, outside sign-off). It reported no violation. It has not
+been run on the top of release 1.3.
 Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in after detailed
 routing; decap cells are left out because they break rule M1.b.
 
@@ -511,14 +512,14 @@ and what was checked on it.
 Open items
 ----------
 
-Figures from the run record *Full sign-off of both levels at release 1.1*.
-
 - The corridors beside the SRAM stack are the tightest area of the top,
   although global routing ends without overflow.
-- The partition's routed repair runs on the nominal extraction rules. It
-  passes with +0.366 ns of setup and +0.132 ns of hold, so it was left as is.
-- The kit's extra DRC rules pass at both levels, and on the ECO's top,
-  through the sign-off command, which takes the macros as black boxes. The kit's deck alone, in
+- The partition's routed repair runs on the nominal extraction rules. Its
+  layout passes sign-off with +0.366 ns of setup and +0.132 ns of hold, so it
+  was left as is.
+- The kit's extra DRC rules passed at both levels of release 1.1 through the
+  sign-off command, which takes the macros as black boxes, and have not yet
+  been run to their end on the top of release 1.3. The kit's deck alone, in
   its deep mode, reports 4 markers of M2.c1 inside the kit's 512 x 32 SRAM
   when the macro is placed both upright and mirrored, as in the partition.
   This is a limit of the kit's macro, and no check of the project runs that

@@ -8,24 +8,17 @@ layouts into one folder, ``build/handoff/``, together with each level's clock
 trunk report, its grid current report and a manifest. Nothing in the folder is
 committed. The rules are in ``handoff.mk``, the tool scripts in
 ``flow/handoff_*.tcl``, and the file handling in ``scripts/handoff_*.py`` and
-``scripts/lef_outline.py``. Release 1.2 hands over the top from its functional
-ECO and the partition as in release 1.1 (section Releases).
+``scripts/lef_outline.py``. Both levels are handed over as release 1.3, each
+from its own final database.
 
-Figures in this note are those of release 1.1. They come from ``make
-handoff`` on the release build of commit 7288312, the clean clone of the run
-record *Full sign-off of both levels at release 1.1*, after that run's ``make
-signoff``. It ended with exit 0 after
-149 s, and its files are in ``build/handoff/`` of that build (build,
-``readback.txt``, ``manifest.tsv`` and the trunk and current reports). The
-views themselves were written by the sign-off run's ``make views`` and no flow
-stage ran again. The partition's views come from the same final DEF as in
-release 1.0.
-
-For release 1.2, ``make handoff`` ran on the build of the release run (run
-record *Full sign-off of release 1.2*) and read every view back (``read-back:
-53 passed, 0 failed``). The top's grid current report comes from the sign-off
-run of the ECO's top, whose worst ratio is 0.226 of the limit (VDD, Metal1),
-and the manifest lists 33 files with their release and source.
+Figures in this note are those of release 1.3. They come from the build of
+its release run (run record ``release_1_3``), a clean clone of commit 7bc106b
+on which ``make signoff RELEASE=1`` wrote the views through ``make views``.
+``make handoff`` has not been run on that build, so the read-back checks and
+the grid current reports of release 1.3 are still to be made (section
+Read-back checks). The partition's final DEF is the same file as in release
+1.1 (sha256 ``533b647d9f5c...``), so its views are written from the same
+layout.
 
 Building
 --------
@@ -49,8 +42,7 @@ Building
      - the read-back checks and report writers on deliberately bad inputs
 
 Every rule depends on the level's final layout, so on a clean checkout ``make
-views`` routes both levels first, and the top's rules wait for the ECO's final
-layout (``make eco-gds``). The grid currents come from the IR analysis
+views`` routes both levels first. The grid currents come from the IR analysis
 of the sign-off command, so the current reports can only follow a full
 sign-off run of the same layouts. ``make signoff`` builds the views itself
 (through ``make views``), and on a clean checkout the order is ``make
@@ -58,86 +50,40 @@ signoff``, then ``make handoff``. ``make handoff-currents`` fails when the
 sign-off report does not list the handed-off DEF and GDS with the same
 sha256.
 
-Releases
---------
+Sources
+-------
 
-Release 1.2 changes only the top. A functional ECO on the routed database of
-release 1.1 makes the W1C counters and the ``FRAME_FLAGS`` bits keep the count
-or flag of the clearing write's own cycle (interface note, section APB). The
-partition is unchanged, so its views are those of release 1.1, written from
-the same database.
-
-The ECO keeps the outline, the notch, the pins and the supply grid. The
-``DIEAREA``, ``PINS``, ``BLOCKAGES``, ``SPECIALNETS``, ``ROW`` and ``TRACKS``
-sections of the two final DEFs were compared on the build that made the ECO,
-and they are the same. The abstract therefore has the outline, pin shapes and
-supply pins of release 1.1. Its antenna figures of a pin can still change
-where the ECO routes that pin's net again.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - ``clf_fitter``
-     - ``clf_top``
-   * - GDS, timing models, netlists, parasitics
-     - release 1.1
-     - new, from the ECO's database
-   * - abstract
-     - release 1.1
-     - from the ECO's database, with the outline, pins and supply pins of
-       release 1.1
-   * - constraints
-     - release 1.1
-     - written again from the ECO's database
-   * - trunk report
-     - release 1.1
-     - from the ECO's final DEF
-   * - grid current report
-     - release 1.1
-     - from the full sign-off run of the ECO's top
-
-The top's sources are set by the make variables below, whose defaults give
-release 1.2. The netlist is taken from beside the database.
+The manifest names the release and the source of every file. The top's
+sources are make variables, so that another database of the top can be handed
+over without editing the rules. Their defaults are the top's own final layout.
+The top's views and trunk report are written again whenever one of them
+changes.
 
 .. list-table::
    :header-rows: 1
 
    * - variable
-     - release 1.2 (default)
-     - release 1.1
+     - default
    * - ``HANDOFF_TOP_RELEASE``
-     - ``1.2``
-     - ``1.1``
+     - ``1.3``
    * - ``HANDOFF_TOP_DB``
-     - ``build/clf_top/flow/results/ihp-sg13g2/clf_top/eco/6_final.odb``
-     - the same in ``base`` instead of ``eco``
+     - ``build/clf_top/flow/results/ihp-sg13g2/clf_top/base/6_final.odb``
    * - ``HANDOFF_TOP_DEF``
-     - ``build/eco/final.def``
      - ``build/clf_top/final.def``
    * - ``HANDOFF_TOP_GDS``
-     - ``build/eco/final.gds``
      - ``build/clf_top/final.gds``
    * - ``HANDOFF_TOP_SPEF_DIR``
-     - ``build/eco``
      - ``build/clf_top``
    * - ``HANDOFF_RUN_clf_top``
-     - ``build/signoff_full/clf_top_eco``
      - ``build/signoff_full/clf_top``
 
-The release 1.1 hand-off is built as below. The paths are given through the
-Makefile's own variables, because make knows the DEF by that absolute name
-and would otherwise not rebuild it when it is out of date.
+The netlist is taken from beside the database. A path set on the command
+line must be written with the Makefile's own variables (for example
+``'HANDOFF_TOP_DEF=$(TOP)/final.def'``), because make knows the DEF by that
+absolute name and would otherwise not rebuild it when it is out of date.
 
-.. code-block:: sh
-
-   make views HANDOFF_TOP_RELEASE=1.1 'HANDOFF_TOP_DB=$(TOP_RESULTS)/6_final.odb' \
-       'HANDOFF_TOP_DEF=$(TOP)/final.def' 'HANDOFF_TOP_GDS=$(TOP)/final.gds' \
-       'HANDOFF_TOP_SPEF_DIR=$(TOP)' 'HANDOFF_RUN_clf_top=$(SIGNOFF_FULL)/clf_top'
-
-The same settings go with ``make handoff``. The top's views and trunk report
-are written again whenever these settings change, so a later ``make views``
-without them hands over release 1.2 again.
+The functional ECO of release 1.2 ran at commit b335557. Its scripts stay in
+``eco/``, ``eco.mk`` and ``flow/eco.tcl``, outside the build.
 
 Contents
 --------
@@ -184,9 +130,9 @@ run that gave a grid current report. The rules pass the sources to the
 manifest, and it fails when a file's source is not given or does not lie in
 ``build/``.
 
-The folder holds 1.25 GB, most of it in the SPEF (92 MB a corner for the
-partition, 157 MB for the top), the GDS (76 MB and 199 MB) and the grid
-current tables (56 MB and 100 MB).
+Before the grid current reports are added, the folder holds 29 files and
+1.13 GB, most of it in the SPEF (92 MB a corner for the partition, 166 MB for
+the top) and the GDS (76 MB and 202 MB).
 
 Corners
 -------
@@ -233,6 +179,15 @@ die. For the top, ``scripts/lef_outline.py`` then cuts every obstruction back
 to the L and adds the L as an ``OVERLAP`` shape, so the bias and reference
 block and its wires can use the notch on every layer. The notch comes from
 the top's plan.
+
+Release 1.3 lays the top out again with the same floorplan scripts, so the
+outline, the notch, the pin spans and layers and the supply pins are those of
+release 1.1. The outline check of the release run gives the same bounding box,
+notch and L area (4,416.00 x 3,243.24 um, 2,059.20 x 1,394.82 um, 11.450 mm2),
+and the supply straps of the final DEF lie where they lay in release 1.1. The
+flow places the signal pins again after global placement, so the event and
+host groups stand elsewhere within their spans (note *Chip integration*,
+section Signal pins).
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +279,12 @@ Netlists, parasitics and constraints
 ------------------------------------
 
 ``LEVEL.v`` is the flow's final netlist. The SPEF also names the antenna
-diodes, which only ``LEVEL_lvs.v`` holds (5 pins in the partition, 413 at the
-top, counting the top's diodes beside the partitions' inputs).
+diodes, which only ``LEVEL_lvs.v`` holds (5 pins in the partition, 453 at the
+top, counting the 308 diodes beside the partitions' inputs).
 
 The slow and fast SPEF are those of the flow's final report, byte for byte
-(compared with ``cmp`` on the release build). The top's typical SPEF is new.
+(compared with ``cmp`` on the release 1.3 build). The top's typical SPEF is
+extracted for the hand-off alone.
 
 The SDC of each mode is written by the timer from ``constraints/LEVEL.sdc``,
 read with ``CLF_MODE`` set to the mode and the slow corner's role, on the
@@ -345,9 +301,9 @@ The trunk report is the trunk check's table, one row for each trunk net with
 its rule's width and spacing on Metal4 and Metal5, its wire length on each
 layer, and its least spacing to another net. Both levels pass, and each
 ``LEVEL_trunk.txt`` ends with ``TRUNK CHECK PASSED``. The partition's 187
-trunk nets and the top's 159 have no run below Metal4, and each level keeps
-0.420 um to its nearest other net (on Metal4 in the partition, on Metal5 to
-``VDD`` at the top).
+trunk nets and the top's 1,971, of which 1,831 feed a clock gate or lie below
+one, have no run below Metal4, and each level keeps 0.420 um to its nearest
+other net (on Metal4 in the partition, on Metal5 to ``VSS`` at the top).
 
 The grid current report takes the per-segment currents of the last full
 sign-off run of each level (``build/signoff_full/``). The current density
@@ -381,26 +337,32 @@ counts must equal those that the check printed.
      - 0.149 (Metal1)
    * - ``clf_top``
      - ``VDD``
-     - 468,063
+     - 474,642
      - 46,954
-     - 27,197
-     - 0.226 (Metal1)
+     - 27,942
+     - 0.219 (Metal1)
    * - ``clf_top``
      - ``VSS``
-     - 472,717
+     - 480,196
      - 45,247
-     - 13,547
-     - 0.211 (Metal1)
+     - 14,629
+     - 0.190 (Metal1)
 
-That sign-off run's report lists the handed-off DEF and GDS of each level.
-Its IR check, which gave the currents, passed at both levels, and both levels'
-runs ended with SIGNOFF PASS.
+These are the counts that the current check printed in the release run
+(``build/checks/current.txt``), on the same sign-off runs and final DEFs that
+``make handoff-currents`` reads. The hand-off's own current reports have not
+been written on that build. The sign-off reports of the run list the
+handed-off DEF and GDS of each level, and their IR check, which gave the
+currents, passed at both levels. The partition's run ended with SIGNOFF PASS
+and the top's with SIGNOFF FAIL, on its record check alone (note *Chip
+integration*, section Limits and open items).
 
 Read-back checks
 ----------------
 
 ``make handoff-check`` reads every view once with the tool that will use it.
-It passed 53 checks and failed none.
+It has not been run on the views of release 1.3. On those of release 1.2 it
+passed 53 checks and failed none (run record *Full sign-off of release 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -419,9 +381,8 @@ It passed 53 checks and failed none.
    * - netlist, SDC and SPEF
      - the timer
      - each corner in func and the slow corner in shift: every driver with a
-       load annotated (the unannotated ones drive nothing: 44 unused SRAM
-       outputs in the partition, 152 SRAM outputs and 20 ``res_data`` bits of
-       the partitions at the top); no constraint that matches nothing; no SPEF
+       load annotated (an unannotated one must drive nothing, such as an
+       unused SRAM output); no constraint that matches nothing; no SPEF
        mismatch but the diodes
    * - LVS netlist and slow SPEF
      - the timer
@@ -436,50 +397,25 @@ It passed 53 checks and failed none.
      - comparison
      - LEF, Liberty and SPEF of each corner equal to those the top was built
        with, GDS and netlist byte for byte; slow and fast SPEF of both levels
-       equal to those of the level's final report (for the top of release 1.2,
-       the ECO's)
+       equal to those of the level's final report
 
-The timer's slack on the handed-off files, for the record (ns):
+The timer sessions also print the slack on the handed-off files. At the
+typical and fast corners it carries the slow corner's derates of the
+handed-off SDC, so it is no sign-off figure.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - slow, func
-     - typ, func
-     - fast, func
-     - slow, shift
-   * - ``clf_fitter``
-     - setup +0.293, hold +0.367
-     - +1.942, +0.207
-     - +2.325, +0.120
-     - +3.837, +0.367
-   * - ``clf_top``
-     - setup +0.085, hold +0.291
-     - +1.366, +0.174
-     - +1.974, +0.106
-     - +2.053, +0.291
-
-At the slow corner these equal the flow's final report. At the typical and
-fast corners they carry the slow corner's derates of the handed-off SDC. They
-are not sign-off figures, which the run record gives.
-
-``make test-handoff-check`` is not part of ``make handoff`` and was not run on
-the release build. It last ran with the scripts of commit b0b0450 on the build
-of commit acfe007, and the hand-off rules and scripts are the same at commit
-7288312. There it gave each check a bad input, and each failed with the
-expected line: the router's abstract with the notch obstructed, the
-abstract without its OVERLAP, a pin moved 5 um inside the edge, a Liberty pin
-renamed, a SPEF without one loaded net, an SDC line that matches nothing, the
-partition's GDS given as the top's, a GDS with Metal3 in the notch, a current
-check output with a changed ratio, a sign-off run of another layout, and a
-manifest folder with a stray file or a missing view.
-
-The manifest's source checks came with release 1.2 and have four bad inputs
-of their own: a level without its source, a current report without its
+``make test-handoff-check`` is not part of ``make handoff``. It gives each
+check a bad input, and each must fail with the expected line: the router's
+abstract with the notch obstructed, the abstract without its OVERLAP, a pin
+moved 5 um inside the edge, a Liberty pin renamed, a SPEF without one loaded
+net, an SDC line that matches nothing, the partition's GDS given as the top's,
+a GDS with Metal3 in the notch, a current check output with a changed ratio, a
+sign-off run of another layout, a manifest folder with a stray file or a
+missing view, a level without its source, a current report without its
 sign-off run, a source that does not exist and one outside ``build/``. On the
-build of the release 1.2 run, ``make test-handoff-check`` caught all 16 bad
-inputs, these four among them (run record *Full sign-off of release 1.2*).
+build of the release 1.2 run it caught all 16 bad inputs (run record *Full
+sign-off of release 1.2*). It has not been run on the release 1.3 build. The
+hand-off scripts have not changed since, and ``handoff.mk`` has changed only in
+the top's default sources.
 
 Not checked
 -----------
@@ -491,8 +427,10 @@ Not checked
 - The GDS was not run through DRC or LVS again. It is the file that the
   sign-off run judged (the sha256 in its report), where DRC and LVS passed with
   the partitions and SRAMs as black boxes at the top. The kit's extra DRC
-  rules pass at both levels through the sign-off command, with the same black
-  boxes (note *Chip integration*, section Limits and open items).
+  rules passed through the sign-off command, with the same black boxes, on the
+  partition's layout and on the top of release 1.1, and have not yet been run
+  to their end on the top of release 1.3 (note *Chip integration*, section
+  Limits and open items).
 - The LVS netlist was not compared with a layout by an LVS tool.
 - The timing models were not compared with the flat timing of the netlists
   they stand for. The derates in the check tables were shown once by hand on
@@ -500,5 +438,6 @@ Not checked
 - The plain SDC was read by the timer but not by the sign-off command.
 - The grid currents are those of the sign-off workload and its static IR
   analysis, with ideal supplies at the level's own supply pins.
-- Apart from the read-back below, the figures of this note are those of
-  release 1.1.
+- ``make handoff`` and ``make test-handoff-check`` have not been run on the
+  release 1.3 build, so its views have not been read back and its grid current
+  reports have not been written.
