@@ -14,8 +14,8 @@ constraints) are described in the note *Hand-off views of both levels*.
 Both levels are those of release 1.3, each handed over from its own final
 layout. Figures marked *release* come from the release run of release 1.3 (run
 record ``release_1_3``), ``make signoff RELEASE=1`` on a clean clone of commit
-7bc106b. Figures marked *build* were read from the named file in ``build/`` of
-that clone.
+f2e7d09. Figures marked *build* were read from the named file in ``build/`` of
+that clone or of the clone of commit 7bc106b, which built the same final DEFs.
 
 The top of release 1.3 is laid out with the floorplan scripts of release 1.1,
 so its outline, notch, pin spans, supply grid and SRAM positions are those of
@@ -541,16 +541,9 @@ not in the scan chains, so the chip has no test access to the memories through
 Limits and open items
 ---------------------
 
-- The release run ended in 4,486 s with 9 of its 10 steps passed (release).
-  ``clf_fitter`` gives SIGNOFF PASS with the release bars on 30 checks.
-  ``clf_top`` gives SIGNOFF FAIL and is not signed off: 30 checks pass, and its
-  record check fails, because five of its figures lie outside the margins of
-  those recorded for the top in ``runs/signoff.csv``, which come from an
-  earlier layout. These are the synthesized cells (56,042 against 53,962), the
-  cell area (1,751,275 um2 against 1,715,110 um2), the power in the workload
-  (205.4 mW against 198.6 mW), and the timed and excepted endpoints (75,728
-  against 72,782, and 6,420 against 6,078) (build,
-  ``build/signoff_full/clf_top/report.json``, check ``record``).
+- The release run ended in 4,006 s with 10 of its 10 steps passed (release).
+  ``clf_fitter`` gives SIGNOFF PASS with the release bars on 30 checks and
+  ``clf_top`` on 31.
 - Sign-off's worst setup slack of the top is +0.116 ns at the slow corner and
   its worst hold slack +0.127 ns at the fast corner. Its worst clock-pin slew
   at the typical corner is 139.9 ps against 150 ps, with no register clock pin
@@ -588,9 +581,8 @@ Limits and open items
   ran to its end on the whole top.
 - The pending list was empty for the release run, and it is empty now.
 - Pin offsets within their spans are set by each build (see *Signal pins*).
-- The views of release 1.3 have not been read back, because ``make handoff``
-  has not been run on the release build. Those of release 1.2 were read back
-  by the tools that will use them, but no abstract has been placed in a chip
+- The views of release 1.3 were read back by the tools that will use them
+  (``make handoff`` on the release build, 53 of 53), but no abstract has been placed in a chip
   floorplan and no timing model has been compared with flat timing. The note
   *Hand-off views of both levels* (section Not checked) lists what was left
   unchecked on each view.

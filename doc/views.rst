@@ -12,13 +12,13 @@ committed. The rules are in ``handoff.mk``, the tool scripts in
 from its own final database.
 
 Figures in this note are those of release 1.3. They come from the build of
-its release run (run record ``release_1_3``), a clean clone of commit 7bc106b
+its release run (run record ``release_1_3``), a clean clone of commit f2e7d09
 on which ``make signoff RELEASE=1`` wrote the views through ``make views``.
-``make handoff`` has not been run on that build, so the read-back checks and
-the grid current reports of release 1.3 are still to be made (section
-Read-back checks). The partition's final DEF is the same file as in release
-1.1 (sha256 ``533b647d9f5c...``), so its views are written from the same
-layout.
+``make handoff`` then read every view back on that build (``read-back: 53
+passed, 0 failed``) and wrote both grid current reports, and ``make
+test-handoff-check`` caught all 16 bad inputs (section Read-back checks).
+The partition's final DEF is the same file as in release 1.1 (sha256
+``533b647d9f5c...``), so its views are written from the same layout.
 
 Building
 --------
@@ -350,19 +350,17 @@ counts must equal those that the check printed.
 
 These are the counts that the current check printed in the release run
 (``build/checks/current.txt``), on the same sign-off runs and final DEFs that
-``make handoff-currents`` reads. The hand-off's own current reports have not
-been written on that build. The sign-off reports of the run list the
-handed-off DEF and GDS of each level, and their IR check, which gave the
-currents, passed at both levels. The partition's run ended with SIGNOFF PASS
-and the top's with SIGNOFF FAIL, on its record check alone (note *Chip
-integration*, section Limits and open items).
+``make handoff-currents`` reads. The hand-off's current report of the top
+agrees with the current check's output. The sign-off reports of the run list
+the handed-off DEF and GDS of each level, and their IR check, which gave the
+currents, passed at both levels. Both runs ended with SIGNOFF PASS.
 
 Read-back checks
 ----------------
 
 ``make handoff-check`` reads every view once with the tool that will use it.
-It has not been run on the views of release 1.3. On those of release 1.2 it
-passed 53 checks and failed none (run record *Full sign-off of release 1.2*).
+On the views of release 1.3 it passed 53 checks and failed none (run record
+``release_1_3``).
 
 .. list-table::
    :header-rows: 1
@@ -412,10 +410,8 @@ a GDS with Metal3 in the notch, a current check output with a changed ratio, a
 sign-off run of another layout, a manifest folder with a stray file or a
 missing view, a level without its source, a current report without its
 sign-off run, a source that does not exist and one outside ``build/``. On the
-build of the release 1.2 run it caught all 16 bad inputs (run record *Full
-sign-off of release 1.2*). It has not been run on the release 1.3 build. The
-hand-off scripts have not changed since, and ``handoff.mk`` has changed only in
-the top's default sources.
+build of the release 1.3 run it caught all 16 bad inputs
+(``test-handoff-check: every bad input was caught``).
 
 Not checked
 -----------
@@ -438,6 +434,3 @@ Not checked
 - The plain SDC was read by the timer but not by the sign-off command.
 - The grid currents are those of the sign-off workload and its static IR
   analysis, with ideal supplies at the level's own supply pins.
-- ``make handoff`` and ``make test-handoff-check`` have not been run on the
-  release 1.3 build, so its views have not been read back and its grid current
-  reports have not been written.

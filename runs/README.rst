@@ -336,3 +336,21 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0 (router)
      - 1,748,809
+   * - ``release_1_3``
+     - clf_fitter
+     - release run of release 1.3 (``--release``), PASS; layout of release 1.1
+     - +0.366
+     - 0
+     - +0.132
+     - 0
+     - 0, 0
+     - 938,435
+   * - ``release_1_3``
+     - clf_top
+     - release run of release 1.3, new layout with the trunk through the gates
+     - +0.116
+     - 0
+     - +0.127
+     - 0
+     - 0, 0
+     - 1,751,275
