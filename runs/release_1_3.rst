@@ -193,8 +193,9 @@ Coverage and mutants, top: 99.2% of lines, 97.6% of branches, 96.7% of
 mutants and 80% of control mutants, with the survivors 30, 91, 94, 99 and 109
 of release 1.2. Partition: 99.7%, 97.9%, 93.3% and 75%.
 
-CI (``.ci/run`` with an empty HOME on a clean clone of 7bc106b) passed 11 of
-11 steps in 25.7 minutes, the new route-check test among them.
+CI (``.ci/run`` with an empty HOME) passed 11 of 11 steps on clean clones of
+7bc106b (25.7 minutes) and of c882273, the release commit with its notes
+(26.0 minutes), the new route-check test among them.
 
 What was not run
 ----------------

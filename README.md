@@ -64,9 +64,8 @@ check on the RTL and on the netlist), 10 of 10 steps in 4,006 s. The pending
 list is empty. The hand-off views are built by `make views` from that run's
 build and read back by `make handoff` ([doc/views.rst](doc/views.rst)); the
 integration notes are in [doc/integration.rst](doc/integration.rst). CI
-(`.ci/run` with an empty HOME on a clean clone of 7bc106b, which differs from
-the release commit in notes, pictures and the record of figures only) passed
-11 of 11 steps in 25.7 minutes.
+(`.ci/run` with an empty HOME on a clean clone of c882273, the release commit
+with its notes) passed 11 of 11 steps in 26.0 minutes.
 
 Release 1.2 (commit b335557) was a functional ECO on the routed top of
 release 1.1 (run records ``eco_release_1_2`` and ``release_1_2``). Its
