@@ -470,10 +470,10 @@ width is seen. In ``test_mode`` both resets act directly on the flops.
 
 ``presetn`` alone:
 
-* The APB slave returns to idle. An access in progress may end with
-  ``apb_pready`` and ``apb_pslverr`` = 1 up to five ``pclk`` cycles after
-  ``presetn`` falls, even after it has risen; ``apb_pready`` is then 0 until
-  the next access.
+* The APB slave returns to idle. An access in progress may end, with
+  ``apb_pready`` = 1 and ``apb_pslverr`` 0 or 1, up to five ``pclk`` cycles
+  after ``presetn`` falls, even after it has risen; ``apb_pready`` is then 0
+  until the next access.
 * A request already taken by the core completes there, and its answer is
   discarded. The next request is taken only after that.
 * Pixels, events and the registers are not affected.

@@ -193,7 +193,8 @@ reset, the pclk half, whose own reset has not yet arrived, loads that error
 and ends the access as failed, even when ``csr`` had done the write. If no
 answer was crossing and the request had toggle 0, the acknowledge that the core
 half's reset makes match arrives in the pclk cycle of the pclk half's own
-reset, and no failed end is seen.
+reset, and no failed end is seen. An answer that reaches the pclk half before
+its own reset ends the access as ``csr`` answered it.
 
 The request that ``csr`` had taken is finished there. Its answer reaches the
 core half while that is idle or waiting to hand over a new request, and is
