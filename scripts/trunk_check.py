@@ -327,10 +327,10 @@ def check(level, path, limits, widths, pads, sizes, cells, sequential, gates, sr
     print(f"trunk_nets {len(trunk)}")
 
     # GATED TRUNK
-    # The flow ends the trunk rule at the clock gates, so the trunk nets that
-    # drive a gate or lie below one, through buffers, inverters and further
-    # gates, run on the default rule. They are counted here, and judged with
-    # the rest unless the pending list has a row trunk:LEVEL:gated.
+    # The trunk nets that drive a clock gate or lie below one, through
+    # buffers, inverters and further gates, down to the last buffer level
+    # before the leaves. They are counted apart and judged on the rule with
+    # the rest, unless the pending list has a row trunk:LEVEL:gated.
     net_of = {(owner, pin): name for name, net in design["nets"].items() for owner, pin in net["terms"]}
     todo = [net_of[(owner, "GCLK")] for owner, (master, _) in components.items()
             if master in gates and (owner, "GCLK") in net_of]
