@@ -6,6 +6,12 @@ package clf_pkg;
   localparam int ROWS_PER_FRAME = 256;
   localparam int PAIRS_PER_FRAME = PAIRS_PER_ROW * ROWS_PER_FRAME;
 
+  // LABELER FRAME ENDS
+  // A tag names one of the frames that can hold closing labels at once: those
+  // in the frame-end queue and the frame in stage X.
+  localparam int FRAME_END_DEPTH = 8;
+  localparam int CLOSE_TAG_BITS = $clog2(FRAME_END_DEPTH + 1);
+
   // CLUSTER LIMITS
   localparam int FIT_MIN_PIXELS = 3;
   localparam int FIT_MAX_PIXELS = 25;

@@ -232,7 +232,8 @@ module labeler
 
   // LABEL STATES
   logic        close_restrict;
-  logic        close_parity;
+  logic [CLOSE_TAG_BITS-1:0] close_tag;
+  logic [CLOSE_TAG_BITS-1:0] x_tag;
   logic        close_any;
   logic [7:0]  close_pick;
   logic        close_take;
@@ -241,6 +242,7 @@ module labeler
     .clk            (clk),
     .rst_n          (rst_n),
     .settled        (settled),
+    .test_enable    (test_enable),
     .x_valid        (x_valid),
     .x_join         (x_join0 | x_join1),
     .x_root         (x_root),
@@ -250,13 +252,13 @@ module labeler
     .x_row_last     (x_row_last),
     .x_frame_last   (x_frame_last),
     .x_cut          (x_cut),
-    .x_parity       (x_pair_parity),
+    .x_tag          (x_tag),
     .next_taken     (next_taken),
     .next_valid     (next_valid),
     .next_label     (next_label),
     .label_root     (label_root),
     .close_restrict (close_restrict),
-    .close_parity   (close_parity),
+    .close_tag      (close_tag),
     .close_any      (close_any),
     .close_pick     (close_pick),
     .close_take     (close_take)
@@ -324,7 +326,8 @@ module labeler
     .close_inflight (close_inflight),
     .close_allow    (close_allow),
     .close_restrict (close_restrict),
-    .close_parity   (close_parity),
+    .close_tag      (close_tag),
+    .x_tag          (x_tag),
     .record_valid   (record_valid),
     .record_x_min   (record_x_min),
     .record_x_max   (record_x_max),

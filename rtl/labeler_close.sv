@@ -19,7 +19,8 @@ module labeler_close
   input  logic          close_inflight,
   output logic          close_allow,
   output logic          close_restrict,
-  output logic          close_parity,
+  output logic [CLOSE_TAG_BITS-1:0] close_tag,
+  output logic [CLOSE_TAG_BITS-1:0] x_tag,  // close tag of the frame in stage X
   // CLOSED RECORD FROM STAGE F
   input  logic          record_valid,
   input  logic [7:0]    record_x_min,
@@ -50,13 +51,13 @@ module labeler_close
   // Entry 0 is the oldest. A label closes at the earliest at its frame's second
   // row end, so frames that end before it have no close, and a run of them with
   // equal flags shares one entry.
-  localparam int END_DEPTH = 8;
+  localparam int END_DEPTH = FRAME_END_DEPTH;
 
   typedef struct packed {
     logic        valid;
     logic        released;               // no pair of the frame can still come
     logic        closes;                 // two row ends passed, so closes may be pending
-    logic        parity;
+    logic [CLOSE_TAG_BITS-1:0] tag;
     logic [7:0]  repeats;                // further frames of the run
     logic        short_frame;
     logic        long_frame;
@@ -93,7 +94,7 @@ module labeler_close
   // CLOSE CONTROL
   // A run at the head has no closes, so no label may be read for it.
   assign close_restrict = ends[0].valid;
-  assign close_parity = ends[0].parity;
+  assign close_tag = ends[0].tag;
   assign close_allow = close_any & close_wait == 3'd0 & ~(ends[0].valid & ~ends[0].closes);
 
   // FIFO WRITE SELECTION
@@ -286,7 +287,7 @@ module labeler_close
       end else if (hold_count != 7'd0) begin
         hold_count <= hold_count - 7'd1;
       end
-      if (x_valid && (x_row_last || x_first)) begin
+      if (x_valid && x_row_last) begin
         close_wait <= 3'(CLOSE_WAIT);
       end else if (close_wait != 3'd0) begin
         close_wait <= close_wait - 3'd1;
@@ -303,11 +304,22 @@ module labeler_close
     created.valid = 1'b1;
     created.released = end_create_short;
     created.closes = row_ends == 2'd2;
-    created.parity = frame[0];
+    created.tag = x_tag;
     created.short_frame = end_create_short;
     created.long_frame = 1'b0;
     created.label_miss = label_flag | (x_miss & x_frame_last);
     created.incomplete = incomplete_flag | (record_drop & ~ends[0].valid);
+  end
+
+  // CLOSE TAG
+  // Only a frame with closes takes a new tag, so the frames that can hold
+  // CLOSING labels at once, those queued and the frame in stage X, differ in tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_tag <= '0;
+    end else if (end_create && created.closes) begin
+      x_tag <= x_tag + 1'b1;
+    end
   end
 
   always_comb begin
@@ -375,6 +387,12 @@ module labeler_close
   end_queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     end_create |-> created_placed)
     else $error("labeler: a frame ended with no room in the frame-end queue");
+
+  for (genvar e = 0; e < END_DEPTH; e++) begin : g_tag_check
+    tag_unique: assert property (@(posedge clk) disable iff (!rst_n || !settled)
+      ends[e].valid && ends[e].closes |-> ends[e].tag != x_tag)
+      else $error("labeler: close tag %0d of the frame in stage X is still queued", x_tag);
+  end
 
   run_without_closes: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     ends[0].valid && !ends[0].closes |-> !record_valid && !close_inflight)

@@ -1,8 +1,11 @@
 // Label state table, free label choice and close candidate of the labeler.
-module labeler_labels (
+module labeler_labels
+  import clf_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       settled,  // for assertions only
+  input  logic       test_enable,      // scan_en or test_mode
   // PAIR IN STAGE X
   input  logic       x_valid,
   input  logic       x_join,
@@ -13,7 +16,7 @@ module labeler_labels (
   input  logic       x_row_last,
   input  logic       x_frame_last,
   input  logic       x_cut,            // first pair of a frame that cut the previous one short
-  input  logic       x_parity,         // frame[0] of the pair
+  input  logic [CLOSE_TAG_BITS-1:0] x_tag,   // close tag of the pair's frame
   // NEW LABEL
   input  logic       next_taken,
   output logic       next_valid,
@@ -21,8 +24,8 @@ module labeler_labels (
   // EQUIVALENCE TABLE
   output logic [255:0] label_root,   // ROOT or CLOSING
   // CLOSE
-  input  logic       close_restrict,   // serve only closes of close_parity
-  input  logic       close_parity,
+  input  logic       close_restrict,   // serve only closes of close_tag
+  input  logic [CLOSE_TAG_BITS-1:0] close_tag,
   output logic       close_any,
   output logic [7:0] close_pick,
   input  logic       close_take
@@ -38,7 +41,7 @@ module labeler_labels (
 
   label_state_t [255:0] state;
   logic [255:0] touched;
-  logic [255:0] parity;                  // frame parity of a CLOSING label
+  logic [255:0][CLOSE_TAG_BITS-1:0] tag;  // frame of a CLOSING label
 
   // LOWEST SET BIT
   // A balanced tree of 2:1 choices, eight levels deep, rather than a chain
@@ -121,14 +124,24 @@ module labeler_labels (
     end
   end
 
-  // The parity follows x_parity until the label is CLOSING and then holds the
-  // value of the cycle in which it became CLOSING; it is read only then.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 256; i++) begin
-      if (state[i] != CLOSING) begin
-        parity[i] <= x_parity;
-      end
+  // CLOSE TAGS
+  // A label becomes CLOSING only at a row end, so its tag is taken at every
+  // row end until then and held while it is CLOSING. One gate a label.
+  for (genvar i = 0; i < 256; i++) begin : g_tag
+
+    logic tag_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (x_valid & x_row_last & (state[i] != CLOSING)),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag[i] <= x_tag;
     end
+
   end
 
   // ROOTS FOR THE EQUIVALENCE TABLE
@@ -173,7 +186,7 @@ module labeler_labels (
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      close_vector[i] = state[i] == CLOSING && (!close_restrict || parity[i] == close_parity);
+      close_vector[i] = state[i] == CLOSING && (!close_restrict || tag[i] == close_tag);
     end
   end
 
