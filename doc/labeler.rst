@@ -168,8 +168,8 @@ compare, and the registers ``run_root``, ``merge1`` and ``merge_last``.
 Label states
 ------------
 
-The state table holds, per label, a state, a ``touched`` bit and the frame
-parity of a pending close. It is updated in stage X from the registered
+The state table holds, per label, a state, a ``touched`` bit and the close
+tag of a pending close. It is updated in stage X from the registered
 outputs of stage K.
 
 .. list-table::
@@ -317,11 +317,16 @@ Frames
   close of the frame was dropped.
 
 Frames may follow each other with no idle cycle, so the closes of frame n
-overlap row 0 of frame n+1. A CLOSING label carries its frame's parity. While
-the frame-end queue holds a frame, the close reader serves only the parity of
-the oldest one, and the closes of later frames wait.
+overlap the first rows of the frames after it. Every frame that reaches its
+second row end takes the next value of a 4-bit close tag, and a label that
+becomes CLOSING keeps the tag of its frame. While the frame-end queue holds a
+frame, the close reader serves only closes with the tag of the oldest one, and
+the closes of later frames wait. The frames that can hold CLOSING labels at
+once are the queued frames with closes, at most eight, and the frame in stage
+X, so no two of them share a tag. The assertion ``tag_unique`` checks that the
+frame in stage X never has the tag of a queued frame.
 
-The frame-end queue has eight entries {released, closes, parity, repeats,
+The frame-end queue has eight entries {released, closes, tag, repeats,
 flags}, the oldest at the head. A label closes at the earliest at its frame's
 second row end, because the row that allocates it also touches it. A frame
 that ends before its second row end therefore has no close (``closes`` = 0),
@@ -332,19 +337,25 @@ While a run is at the head no label is read, and one frame-end record is pushed
 a cycle while the FIFO has room. Every other frame takes an entry of its own.
 
 The classifier takes frame-end records of frames without clusters at one a
-cycle, so runs of short frames drain as fast as they arrive. The queue waits
-longest behind a frame whose closes are still being read, at most 256 of them.
-Frames with closes end at least 256 cycles apart, and a run of short frames
-takes one entry unless its flags change, which only the ``label`` flag can do
-within a run. The assertion ``end_queue_bound`` checks that every frame end
-finds its entry.
+cycle, so runs of short frames drain as fast as they arrive. The entry at the
+head waits for the closes of its own frame, at most 256, and for a FIFO place.
+Close reads pause for four cycles after a row end, and otherwise take port B
+in every cycle in which the pair reads no record. A pair reads a record only
+to flush a delta whose root came from an earlier row or to absorb a root, and
+neither happens in row 0 of a frame after its first pair, which flushes the
+last delta of a frame that ended. A frame with closes has a whole row 0,
+which gives the reader at least 124 cycles, so at most three frames with
+closes end while the head waits for its closes. A frame without closes joins
+the run at the tail unless its flags differ, and within a run only the
+``label`` flag can differ. The assertion ``end_queue_bound`` checks that every
+frame end finds its entry.
 
-The close reader tells frames apart by parity alone. If the closes of frame
-n are still being read when frame n + 2, after a short frame n + 1, reaches
-its second row end, the closing labels of frame n + 2 are read as frame n's.
-That needs close to 256 closes at the end of frame n, or SRAM ports kept busy
-by frame n + 2 for most of its first two rows. It is a known limit: no test
-reaches it, and no assertion watches for it.
+That count leaves one case open. A frame without closes misses a label only
+while no label is free. If a frame ended with every label CLOSING, one-pair
+frames that follow before the reader frees a label and alternate between a
+pixel and none would alternate the ``label`` flag and take an entry each, and
+eight entries could run out. This needs the labels to run out, which the next
+section takes as unreachable at the top's ports, and no test reaches it.
 
 Running out of labels
 ---------------------
@@ -490,7 +501,7 @@ Clock gates
 
 The wide registers that load under one enable are clocked through the
 ``clock_gate`` wrapper (the kit's gating cell, ``rtl/clock_gate.sv``) instead
-of a load multiplexer, as in the merger. The labeler has 305 gates:
+of a load multiplexer, as in the merger. The labeler has 561 gates:
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +529,10 @@ of a load multiplexer, as in the merger. The labeler has 305 gates:
        ``carry_*``, ``merge_last``, 45 bits)
      - 1
      - ``b_valid``
+   * - close tag of a label, one gate a label (4 bits)
+     - 256
+     - a row end in X (``x_valid`` and ``x_row_last``) while the label is not
+       CLOSING
    * - close FIFO, one gate an entry (65 bits)
      - 16
      - a record or frame-end push at the write pointer; every entry takes
@@ -549,9 +564,8 @@ label choice of stage K, whose result reaches D pins only. The loop's own
 registers ``merge1``, ``x_*``, ``next_label`` and the label states stay on the
 free-running clock. The gate of a register with a reset is also open while
 ``rst_n`` is low, so that the register sees clock edges in reset as the
-others do. The frame parity of a label follows ``x_parity`` while the label is
-not CLOSING and holds it from the cycle in which the label becomes CLOSING,
-which leaves it a simple enable.
+others do. A label becomes CLOSING only at a row end, so its close tag, taken
+at every row end until then, is that of its frame.
 
 ``test_enable`` is ``scan_en | test_mode`` from the top; it opens every gate,
 so that scan shift and test capture clock every register.

@@ -254,8 +254,8 @@ Left out
 * The record unit's timing: the delta, the write history, the SRAM ports and
   the read latency. Records are folded whole in stage X. The history bound
   and the port schedule are not checked here.
-* The close FIFO, frame-end records, short and long frames, and frame
-  parity. The model has one frame.
+* The close FIFO, frame-end records, short and long frames, and close
+  tags. The model has one frame.
 * Charge, and the saturation of charge and count.
 * The equivalence entry of a new label is written in stage K. In a row of
   128 pairs the last pair's lookup of pixel 0 comes 127 cycles after that
