@@ -81,7 +81,8 @@
       "+test=frame_ends",
       "+test=pause_lost",
       "+test=cut_identity",
-      "+test=stall_wrap"
+      "+test=stall_wrap",
+      "+test=close_frames"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1825,6 +1825,8 @@ module clf_tb;
   localparam int PATTERN_TWELVE = 3;    // twelve 25-pixel clusters from row top
   localparam int PATTERN_NOISE = 4;     // 0 to 40 in rows 0 to 23, twelve singles of 2000 in row 2
   localparam int PATTERN_FIRST_ROW = 5; // 900 at x = 0, 8, ..., 248 of row 0
+  localparam int PATTERN_LOW_LINES = 6; // 500 at every even x of rows 192 to 255
+  localparam int PATTERN_STEP_LINES = 7; // 300 at even x to row 25 + (x / 2) mod 64, but 600 at x 240, y 0
 
   // Cluster k takes pixel i at x = 2 + 7k + i mod 4, y = top + i / 4 for i < 20, and
   // along row top + 5 from x = 2 + 7k for the last five, with the value 300 + 37i + step k.
@@ -1860,6 +1862,12 @@ module clf_tb;
         return 12'((3 * x + 5 * y) % 41);
       end
       PATTERN_FIRST_ROW: return y == 0 && x % 8 == 0 ? 12'd900 : 12'd0;
+      PATTERN_LOW_LINES: return y >= 192 && x % 2 == 0 ? 12'd500 : 12'd0;
+      PATTERN_STEP_LINES: begin
+        if (x % 2 != 0) return 12'd0;
+        if (x == 240) return y == 0 ? 12'd600 : 12'd0;
+        return y <= 25 + (x / 2) % 64 ? 12'd300 : 12'd0;
+      end
       default: return 12'd0;
     endcase
   endfunction
@@ -2160,6 +2168,124 @@ module clf_tb;
     capture = 1'b0;
   endtask
 
+  // CLOSES BEHIND SHORT FRAMES
+  // Frame 0's 128 oversize lines all close at its end, and the next frames follow with
+  // no idle cycle, so its closes are read while they start. Part A: a frame of one
+  // pair, then a frame of frame 0's parity whose single at x 240, y 0 closes at its
+  // second row end and must keep its own frame number. Part B: the same frame after
+  // three frames of one pair. Part C: 2,000 frames of one pair, which the frame-end
+  // queue holds only if frame 0's closes are read meanwhile. A frame without clusters
+  // may be dropped by the admission rule, as in the frame ends case.
+  localparam int CLOSE_RUN_FRAMES = 2000;
+
+  function automatic logic [63:0] oversize_word(input int frame, input int y_min, input int y_max,
+                                                input int x, input int value, input int pixels);
+    return {KIND_OVERSIZE, 6'(frame), 8'(y_min), 8'(y_max), 8'(x), 8'(x), 18'(value * pixels),
+            6'(pixels > 63 ? 63 : pixels)};
+  endfunction
+
+  task automatic want_low_lines(input int frame);
+    for (int x = 0; x < 256; x += 2) want_event(oversize_word(frame, 192, 255, x, 500, 64));
+    want_frame(OUTCOME_EXACT, 5'b0, 128);
+  endtask
+
+  task automatic want_step_lines(input int frame);
+    for (int x = 0; x < 256; x += 2) begin
+      if (x == 240) want_event(single_word(frame, 240, 0, 600));
+      else want_event(oversize_word(frame, 0, 25 + (x / 2) % 64, x, 300, 26 + (x / 2) % 64));
+    end
+    want_frame(OUTCOME_EXACT, 5'b0, 128);
+  endtask
+
+  task automatic want_single(input int frame);
+    want_event(single_word(frame, 100, 100, 700));
+    want_frame(OUTCOME_EXACT, 5'b0, 1);
+  endtask
+
+  // The single must leave once, with the number of its own frame.
+  task automatic expect_single_of(input int frame, input int x, input int y, input int value);
+    logic [63:0] word;
+    int found = 0;
+    word = single_word(frame, x, y, value);
+    foreach (captured[i]) begin
+      if (captured[i] === word) found++;
+      else if (captured[i][63:62] == KIND_ELECTRON && captured[i][55:0] === word[55:0])
+        fail($sformatf("the single at x %0d, y %0d of frame %0d left with frame number %0d: %h", x, y,
+                       frame, captured[i][61:56], captured[i]));
+    end
+    if (found != 1)
+      fail($sformatf("the single at x %0d, y %0d of frame %0d left %0d times as %h", x, y, frame,
+                     found, word));
+  endtask
+
+  task automatic check_close_part(input int frames, input int clusters);
+    read_counters();
+    check_capture();
+    expect_counter(REG_FRAMES, frames, "FRAMES");
+    expect_counter(REG_CLUSTERS, clusters, "CLUSTERS");
+    expect_counter(REG_FITS, 0, "FITS");
+    expect_counter(REG_LOST, 0, "LOST");
+    expect_counter(REG_DROP_FRAME_CLUSTERS, 0, "DROP_FRAME_CLUSTERS");
+    expect_no_drops();
+    expect_frame_flags(FLAG_SHORT);
+    capture = 1'b0;
+  endtask
+
+  task automatic test_close_frames();
+    reset_all();
+    prepare_traffic(12'd64);
+
+    // PART A
+    start_capture();
+    want_low_lines(0);
+    want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+    want_step_lines(2);
+    want_single(3);
+    allow_cycles(4 * PAIRS_PER_FRAME);
+    send_pattern(PATTERN_LOW_LINES, PAIRS_PER_FRAME);
+    send_pair(1'b1, 12'd0, 12'd0);
+    send_pattern(PATTERN_STEP_LINES, PAIRS_PER_FRAME);
+    send_pattern(PATTERN_SINGLE, PAIRS_PER_FRAME);
+    send_idle(1);
+    drain_capture(4, CAPTURE_DRAIN_CYCLES);
+    expect_single_of(2, 240, 0, 600);
+    check_close_part(4, 257);
+
+    // PART B
+    core_reset_pulse();
+    apb_write(REG_THRESHOLD, 32'd64);
+    start_capture();
+    want_low_lines(0);
+    for (int frame = 1; frame < 4; frame++) want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+    want_step_lines(4);
+    want_single(5);
+    allow_cycles(4 * PAIRS_PER_FRAME);
+    send_pattern(PATTERN_LOW_LINES, PAIRS_PER_FRAME);
+    for (int frame = 1; frame < 4; frame++) send_pair(1'b1, 12'd0, 12'd0);
+    send_pattern(PATTERN_STEP_LINES, PAIRS_PER_FRAME);
+    send_pattern(PATTERN_SINGLE, PAIRS_PER_FRAME);
+    send_idle(1);
+    drain_capture(6, CAPTURE_DRAIN_CYCLES);
+    expect_single_of(4, 240, 0, 600);
+    check_close_part(6, 257);
+
+    // PART C
+    core_reset_pulse();
+    apb_write(REG_THRESHOLD, 32'd64);
+    start_capture();
+    want_low_lines(0);
+    for (int frame = 1; frame <= CLOSE_RUN_FRAMES; frame++) want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+    want_single(CLOSE_RUN_FRAMES + 1);
+    allow_cycles(3 * PAIRS_PER_FRAME + CLOSE_RUN_FRAMES);
+    send_pattern(PATTERN_LOW_LINES, PAIRS_PER_FRAME);
+    for (int frame = 1; frame <= CLOSE_RUN_FRAMES; frame++) send_pair(1'b1, 12'd0, 12'd0);
+    send_pattern(PATTERN_SINGLE, PAIRS_PER_FRAME);
+    send_idle(1);
+    drain_capture(CLOSE_RUN_FRAMES + 2, CAPTURE_DRAIN_CYCLES);
+    expect_single_of(CLOSE_RUN_FRAMES + 1, 100, 100, 700);
+    check_close_part(CLOSE_RUN_FRAMES + 2, 129);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2182,6 +2308,7 @@ module clf_tb;
       "pause_lost": test_pause_lost();
       "cut_identity": test_cut_identity();
       "stall_wrap": test_stall_wrap();
+      "close_frames": test_close_frames();
       default: stop_now($sformatf("no test named %s", test_name));
     endcase
     repeat (50) @(posedge clk);
