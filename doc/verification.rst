@@ -229,6 +229,16 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
      - owed markers and admission past 65,536 frames
      - pass
      - 18.3 s
+   * - ``test=close_frames``
+     - frame 0 with 128 oversize lines in rows 192 to 255 that close at its
+       end, followed with no idle cycle by: part A, a one-pair frame, a frame
+       of lines of 26 to 89 rows at even x with a single at x 240, y 0, and a
+       frame of one single; part B, the same with three one-pair frames; part
+       C, 2,000 one-pair frames and a frame of one single. Every marker and
+       event, one marker per frame, and the counters are checked.
+     - close tags, close reads after frame starts, frame-end queue
+     - pass
+     - 29.8 s
 
 Case ``reach`` adds 285.9 us to the limits run, which now ends at 4,375.7 us of
 simulated time instead of 4,089.8 us (7.0 % more). The four runs simulate
@@ -720,9 +730,10 @@ that the bench does not hit.
 Open items
 ----------
 
-* No run reaches the labeler's parity limit (labeler note, *Frames*): closes
-  of frame n still being read when frame n + 2 has closing labels.
-
+* No run reaches the case that the frame-end queue's count leaves open
+  (labeler note, *Frames*): one-pair frames that alternate the ``label`` flag
+  after a frame that ended with every label CLOSING. It needs the labels to
+  run out, which no image at the top's ports is taken to do.
 * Survivors 30, 94, 99 and 109 of the top's draw are taken as equivalent at
   the ports by argument, and survivor 91 is not reached by any image found (see Mutants:
   at most 192 labels were in use at once, and it needs 201). None has a
@@ -868,14 +879,15 @@ flag included. Saturation in the clearing cycle is exercised by neither bench.
 Frame ends, rows and stalls
 ---------------------------
 
-The runs ``frame_ends``, ``pause_lost``, ``cut_identity`` and ``stall_wrap``
-drive their own pixels and keep every event, so each checks the markers of
+The runs ``frame_ends``, ``pause_lost``, ``cut_identity``, ``stall_wrap`` and
+``close_frames`` drive their own pixels and keep every event, so each checks the markers of
 any number of frames. Each frame is given an outcome: exact (marker and
 events as listed), either (exact, or dropped whole with the marker that the
 interface gives a dropped frame), dropped, or own (checked by the run). A
 frame without clusters that ends while two frames are open is dropped by the
 interface's admission rule, so the one-pair and 32-pair frames of
-``frame_ends`` and frames 1 and 2 of ``cut_identity`` take either outcome.
+``frame_ends``, frames 1 and 2 of ``cut_identity`` and the one-pair frames of
+``close_frames`` take either outcome.
 The fit events of the twelve 25-pixel clusters are computed one cluster at a
 time by the reference model with the default tables, by
 ``tb/gen_fit_words.py``, which writes them into the testbench.
@@ -886,3 +898,12 @@ time by the reference model with the default tables, by
   not reached.
 * ``frame_ends`` requires frame 0's 128 singles with ``LOST`` 0, which is
   stricter than the interface, since close-FIFO losses would be allowed.
+  ``close_frames`` likewise requires frames 0, 2 and 4 whole with ``LOST`` 0,
+  where the admission rule would allow frame 2 or 4 to be dropped if frames 0
+  and 1 were both still open when its first cluster is classified.
+* In ``close_frames`` part C, 1,999 of the 2,002 frames were dropped, so its
+  one marker per frame is checked mostly on dropped markers.
+* The assertion ``tag_unique`` was seen to fire on a bad input: the labeler's
+  unit testbench on a scratch copy of the RTL in which the close tag never
+  advances stopped with "close tag 0 of the frame in stage X is still
+  queued".
