@@ -15,19 +15,19 @@ clf_fitter,synth_cells,56936
 clf_fitter,timed_endpoints,25740
 clf_fitter,wire_length_um,2.513e+06
 clf_top,bench_fit_interval_cycles,132
-clf_top,cell_area_um2,1.75128e+06
+clf_top,cell_area_um2,1.8287e+06
 clf_top,core_area_um2,1.4026e+07
 clf_top,die_area_um2,1.43221e+07
-clf_top,excepted_endpoints,6420
+clf_top,excepted_endpoints,6464
 clf_top,exceptions,12
-clf_top,hold_slack_ns,0.127289
+clf_top,hold_slack_ns,0.10046
 clf_top,max_delays_ns,8
 clf_top,period_ns,8
-clf_top,power_mw,205.398
-clf_top,setup_slack_ns,0.116443
-clf_top,synth_cells,56042
-clf_top,timed_endpoints,75728
-clf_top,wire_length_um,6.60835e+06
+clf_top,power_mw,203.73
+clf_top,setup_slack_ns,0.193376
+clf_top,synth_cells,58057
+clf_top,timed_endpoints,78922
+clf_top,wire_length_um,6.51419e+06
 clf_top_eco,bench_fit_interval_cycles,132
 clf_top_eco,cell_area_um2,1.71736e+06
 clf_top_eco,core_area_um2,1.4026e+07
