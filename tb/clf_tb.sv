@@ -1482,7 +1482,7 @@ module clf_tb;
                                         "DROP_FRAME_CLUSTERS", "FRAME_FLAGS"};
   int clear_most_step [CLEAR_TARGETS] = '{1, 1, 1, 2, 2, 1, 1};
   realtime clear_at_ns [CLEAR_TARGETS] = '{3040.5, 3920.5, 6000.5, 8900.5, 18740.5, 22920.5,
-                                           23200.5};
+                                           23180.5};
 
   logic [31:0] clear_read [CLEAR_OFFSETS][CLEAR_TARGETS];    // trial A at the set times
   logic [31:0] clear_total [CLEAR_OFFSETS][CLEAR_TARGETS];   // trial A at the end
