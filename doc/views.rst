@@ -65,7 +65,7 @@ changes.
    * - variable
      - default
    * - ``HANDOFF_TOP_RELEASE``
-     - ``1.3``
+     - ``1.4``
    * - ``HANDOFF_TOP_DB``
      - ``build/clf_top/flow/results/ihp-sg13g2/clf_top/base/6_final.odb``
    * - ``HANDOFF_TOP_DEF``
