@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it,
 a second set of cases was worked through the plan and the requirements
-later, a third set against the figures of release 1.1, and a fourth against
-the RTL and checks of release 1.2. Each finding below has its failing case in a sentence, its severity, the
+later, a third set against the figures of release 1.1, a fourth against
+the RTL and checks of release 1.2, and a fifth against the RTL of release 1.3. Each finding below has its failing case in a sentence, its severity, the
 fix or the reason for none, and the test or run that covers it. Run names are
 the testbench's ``+test=`` values and the records in runs/.
 
@@ -258,3 +258,35 @@ After release 1.2
        section Clock).
      - ``make trunk-check``, ``make test-checks``; ``make eq-check-top``
 
+After release 1.3
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F7
+     - A full frame whose 128 oversize lines close at its end, a one-pair
+       frame, then a frame of vertical lines that keep both record ports busy:
+       its single at x 240, y 0 closed at its second row end with the frame
+       parity of frame 0 while frame 0's closes were still being read, and was
+       sent as an event of frame 0 (frame 0's marker counted 129 clusters).
+     - high
+     - Every frame that reaches its second row end takes a new 4-bit close
+       tag, kept by its closing labels and its queue entry, and the close
+       reader serves only the tag at the head of the frame-end queue (labeler
+       note, *Frames*).
+     - ``+test=close_frames`` parts A and B; assertion ``tag_unique``
+   * - F8
+     - The same full frame followed by 2,000 one-pair frames with no idle
+       cycle: close reads paused four cycles after every frame start, so
+       frame 0's closes were never read, the frame-end queue filled after
+       1,793 frames and 208 markers were lost.
+     - high
+     - Close reads pause only after a row end, which the row-end flush needs.
+     - ``+test=close_frames`` part C; assertion ``end_queue_bound``

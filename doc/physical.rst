@@ -229,9 +229,10 @@ and test inputs, at the group's centre (``flow/gate_copies.tcl``). Placement
 puts a gate's registers where their data is, and the classifier window's pair
 registers lie in both of region T's side channels, both logic strips between
 the SRAM pairs and T's foot. One tree per gate then climbed both channels, and
-98 gates had registers more than 1 mm apart. With the copies (1,009 on 148 of
-the 431 gates) the long way runs on the trunk above the gates and each gated
-tree stays inside its group, while the enables fan out on the default rule.
+98 gates had registers more than 1 mm apart. With the copies (736 on 147 of
+the 686 gates in release 1.4) the long way runs on the trunk above the gates
+and each gated tree stays inside its group, while the enables fan out on the
+default rule.
 
 Two more steps follow the tree at the top. The tree builder clusters sinks by
 distance alone, so a leaf could hold registers on both sides of a stripe-buffer
