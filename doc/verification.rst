@@ -180,8 +180,8 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
        with its table words written to all four fitters, and the default
        words are written back and read back after it.
      - R1, R6, R11, R12, S1, S3, S4, CE1, CE5, CE6, CE8 to CE12,
-       resynchronization on ``pix_sof``, mutants 0, 97 and 108 of the top's
-       draw (case ``reach``)
+       resynchronization on ``pix_sof``, mutants 0 and 97 of the top's
+       draw and release 1.3's mutant 108 (case ``reach``)
      - pass
      - 16.6 s before case ``reach``
    * - ``test=overrun``
@@ -423,8 +423,8 @@ the stand-in are part of the project.
    * - copy of the RTL with mutant 97 (label 184 freed at a cut while
        closing)
      - ``marker of frame 1 counts 64 clusters, expected 65`` (case ``reach``)
-   * - copy of the RTL with mutant 108 (entry 30 of the equivalence table not
-       rewritten when label 30 is absorbed)
+   * - copy of the RTL with release 1.3's mutant 108 (entry 30 of the
+       equivalence table not rewritten when label 30 is absorbed)
      - ``frame 0: event 800004465b15ae6b is not among the expected`` (case
        ``reach``)
 
@@ -441,16 +441,16 @@ first stall (the altered case above failed on its queue first).
 Mutants
 -------
 
-The mutant and coverage checks run with every run of the bench. The last
-full sign-off of main (run record ``main_signoff``) caught 29 of the 30
-mutants drawn over all modules (26 needed) and 16 of the 20 control mutants
-(14 needed). The release 1.1 run, before case ``reach``, caught 28 and 14.
-Case ``reach`` added 0, 97 and 108. A separate run through ``signoff run
-signoff/clf_top.toml --only design,bench,coverage,mutants -j 4`` (run record
-``verification_closure``, section Survivors at the top: case reach) drew a
-slightly different set, in which the write enable of equivalence entry 30 is
-number 109 and the refill of ``next_label`` is not drawn, and caught 29 and 17.
-Numbers below are those of the full runs. The survivors and what stands against each:
+The mutant and coverage checks run with every run of the bench. The draw
+follows the RTL, so the close tags of release 1.4 changed part of it. The
+release 1.4 run (run record ``release_1_4``) caught 29 of the 30 mutants drawn
+over all modules (26 needed), with two more proved equivalent, and 16 of the 20
+control mutants (14 needed). A run of ``signoff run signoff/clf_top.toml
+--only lock,design,bench,coverage,mutants -j 4`` on the same sources gave the
+same figures. Release 1.3's survivors 30 (a history gate's clock) and 109
+(``next_label`` refilled in every cycle) and its mutant 108 (an equivalence
+entry's write enable) are not in this draw. Numbers below are those of the
+release 1.4 draw. The survivors, and what stands against each:
 
 .. list-table::
    :header-rows: 1
@@ -472,13 +472,12 @@ Numbers below are those of the full runs. The survivors and what stands against 
        division (probe on the scratch copy). With the mutation on a copy of the
        RTL, ``test=limits`` fails with ``frame 2: event 02c4103c0001c903 is
        not among the expected``. Caught.
-   * - 30, ``clock_gate``: the clock of the gate of write-history entry 3 of
-       the labeler inverted
-     - Entry 3 then loads at the falling edge of a flush cycle, so in the
-       second half of that cycle it already holds entry 2's record, and at
-       every flush entry 4 takes the same record as entry 3. The record that
-       would have reached entry 5 is lost. We take this as equivalent at the
-       ports, by the argument below. No proof was run.
+   * - 23, ``clock_gate``: the enable of the close-tag gate of label 232
+       stuck at 0
+     - Label 232 then keeps the tag it had at reset and is never read while
+       the frame-end queue holds a frame. It is only allocated while labels 0
+       to 231 are all taken, and at most 192 were found in use at once (see
+       mutant 91). Not reached, and not shown to be unreachable. Survives.
    * - 91, ``labeler_labels``: ``state[i] == ROOT`` stuck at 1 in
        ``label_root``, for label 201
      - Label 201 then reads as its own root when absorbed. It is only
@@ -504,47 +503,20 @@ Numbers below are those of the full runs. The survivors and what stands against 
      - Equivalent at the top's ports by the count in the labeler note
        (section Running out of labels): no image runs the labeler out of
        labels there. No proof was run.
-   * - 108 (109 in the separate run), ``labeler_loop``: the write enable of
-       equivalence entry 30 inverted (``merge1_from == 30``)
-     - Entry 30 is then rewritten at every merge but its own. In frame 0 of
-       case ``reach``, 30 stripes hold labels 0 to 29, and a run of row 4
-       absorbs label 30 after the leg of label 30 at x = 70 was written to the
-       row buffer. Row 5 reaches that leg only through entry 30. With the
-       mutation, ``test=limits`` fails with ``frame 0: event 800004465b15ae6b
-       is not among the expected``. Caught.
-   * - 109, ``labeler_labels``: ``!next_valid || next_taken`` stuck at 1,
-       so ``next_label`` is refilled in every cycle
-     - A label that is not taken is then swapped in every cycle for the
-       lowest free label other than itself and the one allocated in the
-       cycle before. Which free label a run gets, and so the order in which
-       the close reader takes labels at a row end, changes. Label numbers do
-       not reach the ports, the order of events within a frame is free, and
-       the bench compares each frame's events as a set. The one difference
-       that could show is that while a single label is free,
-       ``next_valid`` falls in every other cycle and a new run there is a
-       label miss. That needs 255 labels in use, and at most 192 were found
-       (see mutant 91). Taken as equivalent at the ports. No proof was run.
+   * - 108, ``labeler_labels``: ``tag[i] == close_tag`` stuck at 1 in
+       ``close_vector``, for label 139
+     - Label 139 is then read whenever it is CLOSING, whichever frame is at
+       the head of the frame-end queue. That shows only if label 139 closes
+       in a later frame while an earlier frame's closes are still being read.
+       In ``close_frames`` the later frame's labels are taken in its row 0,
+       while the reader frees frame 0's labels 0 to 127 one a cycle, so they
+       are labels 0 to 127 and the first few above; no run puts label 139 in
+       that place. Not reached. Survives.
 
 The mutations were applied by hand to a scratch copy of the RTL outside the
 repository, each switched on by its own plusarg, and ``test=limits`` of the
 committed bench was run on it (run record ``verification_closure``). Each
 fails only in case ``reach``, and the copy passes with no mutation on.
-
-Mutant 30 is taken as equivalent for these reasons. Entries 3 to 5 of the
-history are always written to the SRAMs (assertion ``history_bound``). A read
-issued in cycle t needs the history only for a record whose write is issued in
-cycle t or later. That record is in entry 2 or newer during t, so in entry 3
-or newer when stage Y looks the label up in cycle t + 1. Where the mutant has
-already overwritten entry 3 in that cycle, entry 4 still holds the record,
-because at every flush entry 4 takes entry 3's record. Entry 4 is valid from
-the fifth flush after reset. Before that, the record would have to be the
-first flush after reset and still unwritten two flushes later. That needs two
-pairs in a row with two reads each, which the labeler never has (labeler
-note, section Record unit), since the oldest unwritten entry takes port A in
-any other cycle. The record that the mutant drops from entry 5 was written at
-least two flushes before, so the SRAM word gives the same result. A probe on
-the scratch copy counted the reads whose forwarded record differs from the
-SRAM word. In all four runs it counted 258, every one from entry 0.
 
 For mutant 91 we looked for an image that makes the labeler allocate label
 201, absorb it and then look it up. None was found. The probes and their
@@ -734,10 +706,11 @@ Open items
   (labeler note, *Frames*): one-pair frames that alternate the ``label`` flag
   after a frame that ended with every label CLOSING. It needs the labels to
   run out, which no image at the top's ports is taken to do.
-* Survivors 30, 94, 99 and 109 of the top's draw are taken as equivalent at
-  the ports by argument, and survivor 91 is not reached by any image found (see Mutants:
-  at most 192 labels were in use at once, and it needs 201). None has a
-  proof. The partition's survivors are listed under Fitter partition.
+* Survivors 94 and 99 of the top's draw are taken as equivalent at the ports
+  by argument. Survivors 23 and 91 are not reached by any image found (see
+  Mutants: at most 192 labels were in use at once, and they need 233 and
+  201), and survivor 108 needs label 139 to close in a frame behind one whose
+  closes are still being read, which no run does. None has a proof. The partition's survivors are listed under Fitter partition.
 * No case runs the labeler out of labels, and none can at the top's ports:
   the count in the labeler note (section Running out of labels) bounds the
   labels in use under the interface's rule, and the close reader's extra delay
