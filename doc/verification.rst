@@ -507,11 +507,17 @@ release 1.4 draw. The survivors, and what stands against each:
        ``close_vector``, for label 139
      - Label 139 is then read whenever it is CLOSING, whichever frame is at
        the head of the frame-end queue. That shows only if label 139 closes
-       in a later frame while an earlier frame's closes are still being read.
-       In ``close_frames`` the later frame's labels are taken in its row 0,
-       while the reader frees frame 0's labels 0 to 127 one a cycle, so they
-       are labels 0 to 127 and the first few above; no run puts label 139 in
-       that place. Not reached. Survives.
+       in a later frame while an earlier frame's closes are still being read,
+       so 140 labels must be in use at once while the later frame allocates.
+       The reader takes the earlier frame's closes one a cycle in the later
+       frame's row 0, where no pair reads a record, so labels in use stay
+       within a few of the earlier frame's closes at its end. Those are its
+       roots, at most 128 when every pair of the last rows keeps the ports
+       busy, and the few closes left unread before. By this count the later
+       frame of ``close_frames`` takes labels from 128 up for its first few
+       runs and frame 0's freed labels after them; the label numbers were not
+       traced in a run. Not reached, and not shown to be unreachable.
+       Survives.
 
 The mutations were applied by hand to a scratch copy of the RTL outside the
 repository, each switched on by its own plusarg, and ``test=limits`` of the
