@@ -13,8 +13,8 @@ that the sign-off command makes.
 The limits are those of the specification (*Meiktila-CLF specification*,
 sections Timing budget and Power) and of the physical design note
 (*Physical design*, sections Top floorplan and Clock). Figures below are those
-of release 1.3, from the own checks of its release run (run record
-``release_1_3``), unless another run is named.
+of release 1.4, from the own checks of its release run (run record
+``release_1_4``), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ The limit is a slack of at least 0 ns for setup (with recovery and the
 modes. A name in the constraints that matches nothing, a SPEF net or pin that
 is missing from the netlists, or a session that stops, fails the check.
 
-.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes (release 1.3)
+.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes (release 1.4)
    :header-rows: 1
 
    * - corner
@@ -89,27 +89,27 @@ is missing from the netlists, or a session that stops, fails the check.
      - shift setup
      - shift hold
    * - slow
-     - +0.032
-     - +0.299
-     - +0.776
-     - +0.299
+     - +0.106
+     - +0.301
+     - +0.920
+     - +0.301
    * - typical
-     - +1.861
-     - +0.221
-     - +3.886
-     - +0.221
+     - +1.792
+     - +0.155
+     - +3.960
+     - +0.155
    * - fast
-     - +2.365
-     - +0.106
-     - +5.351
-     - +0.106
+     - +2.378
+     - +0.046
+     - +5.382
+     - +0.046
 
 Every corner and mode passes. The slow functional setup path is the labeler's
-one-cycle loop (``u_labeler.u_loop.x_root[3]`` to
-``u_labeler.u_labels.next_label[0]``). The worst shift path at the slow corner
+one-cycle loop (``u_labeler.u_labels.next_label[4]`` to
+``u_labeler.u_labels.next_label[1]``). The worst shift path at the slow corner
 is one that only the flat run sees: ``rst_n`` through a partition's pin to its
-flops under ``test_mode`` (+0.776 ns against the 8 ns bound, a recovery check
-in ``u_fitter3``). An earlier layout, built while the scan ports had no share
+flops under ``test_mode`` (+0.920 ns against the 8 ns bound, a recovery check
+in ``u_fitter2``). An earlier layout, built while the scan ports had no share
 in func, failed at the slow corner in func by 1.269 ns on the paths from
 ``scan_in`` to the first flop of each chain (run record *Own checks on the
 routed levels*).
@@ -137,7 +137,7 @@ is the stricter reading. Every sink must be reached by exactly one clock, and
 each kind of sink (top and partition registers, top and partition SRAMs) must be
 found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
 
-.. list-table:: Flat clock tree, ns (release 1.3)
+.. list-table:: Flat clock tree, ns (release 1.4)
    :header-rows: 1
 
    * - clock
@@ -147,43 +147,43 @@ found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
      - skew (limit 0.8)
    * - ``clk``
      - slow
-     - 40,778
-     - 2.874
-     - 0.391
+     - 41,572
+     - 2.716
+     - 0.427
    * - ``clk``
      - typical
-     - 40,778
-     - 1.819
-     - 0.247
+     - 41,572
+     - 1.759
+     - 0.338
    * - ``clk``
      - fast
-     - 40,778
-     - 1.253
-     - 0.225
+     - 41,572
+     - 1.223
+     - 0.285
    * - ``pclk``
      - slow
      - 92
-     - 0.378
-     - 0.009
+     - 0.356
+     - 0.014
    * - ``pclk``
      - typical
      - 92
-     - 0.239
-     - 0.007
+     - 0.223
+     - 0.009
    * - ``pclk``
      - fast
      - 92
-     - 0.159
-     - 0.006
+     - 0.149
+     - 0.007
 
-The ``clk`` sinks are 16,342 top registers, 12 top SRAM pins, 24,400
+The ``clk`` sinks are 17,136 top registers, 12 top SRAM pins, 24,400
 partition registers and 24 partition SRAM pins. At the slow corner the earliest
-sink is a register of ``u_fitter3`` (2.483 ns) and the latest a top register
-(2.874 ns, ``u_labeler.u_labels.state[248]``). Each partition's sinks span
-0.062 ns, but the four partitions' clock pins are reached 0.146 ns apart, so
-their sinks together span 0.208 ns. The top's own sinks span 0.325 ns, and
-the partitions' earliest sink lies 0.066 ns before the top's earliest, so the
-flat skew (0.391 ns) is the top's spread and that 0.066 ns. Each lies within
+sink is a register of ``u_fitter1`` (2.289 ns) and the latest a top register
+(2.716 ns, ``u_stripe_buffer.rd_data[3]``). Each partition's sinks span
+0.062 ns, but the four partitions' clock pins are reached 0.065 ns apart, so
+their sinks together span 0.127 ns. The top's own sinks span 0.349 ns, and
+the partitions' earliest sink lies 0.078 ns before the top's earliest, so the
+flat skew (0.427 ns) is the top's spread and that 0.078 ns. Each lies within
 its share of the specification's 0.8 ns, 0.1 ns and 0.7 ns. The check judges
 the flat figure only. No check judges the shares, and the figures above were
 read from its sink list (``clock_tree_slow.txt``).
@@ -228,7 +228,7 @@ its least spacing. This is the trunk report of the hand-off.
 place, its layer and the nearest pin of its net, so that each run can be
 traced to its cause.
 
-.. list-table:: Trunk figures of release 1.3
+.. list-table:: Trunk figures of release 1.4
    :header-rows: 1
 
    * - figure
@@ -236,16 +236,16 @@ traced to its cause.
      - ``clf_top``
    * - trunk nets
      - 187
-     - 1,971
+     - 2,275
    * - of them feeding a clock gate or below one
      - none
-     - 1,831, longest 836 um
+     - 2,120, longest 899 um
    * - Metal4 / Metal5 wire (um)
      - 22,541 / 24,018
-     - 83,809 / 96,487
+     - 78,406 / 106,685
    * - Metal2 / Metal3 wire (um), via stacks at the pins
      - 127 / 385
-     - 428 / 625
+     - 303 / 973
    * - runs below Metal4 away from the pins
      - none
      - none
@@ -313,7 +313,7 @@ workload):
      - 0.0052 mA a cut
      - 0.026
 
-From the top's run (205.4 mW), every via placed in the DEF is judged (46,954
+From the top's run (203.7 mW), every via placed in the DEF is judged (46,954
 for ``VDD`` and 45,247 for ``VSS``), and no row is left unmatched:
 
 .. list-table:: Worst current density, ``clf_top``
@@ -324,16 +324,16 @@ for ``VDD`` and 45,247 for ``VSS``), and no row is left unmatched:
      - ratio to the limit
    * - ``VDD``
      - Metal1
-     - 0.219
+     - 0.214
    * - ``VSS``
      - Metal1
-     - 0.190
+     - 0.209
    * - ``VSS``
      - TopMetal1 of ``u_fitter3``'s supply pins
      - 0.038
    * - ``VSS``
      - Via1 to Via4
-     - 0.038
+     - 0.041
 
 Not covered:
 

@@ -103,11 +103,11 @@ bottom) and 0.72 x 0.20 um shapes on Metal3 (left), two tracks apart. The right
 edge has none. The flow places the pins again after global placement, inside
 the same spans and in the same order and pitch, so the offset of a group
 within its span follows the placement. In the release build the event group
-moved from x = 2,084.16 at the floorplan to 1,546.08 in the routed layout, and
-the host group from y = 1,412.04 to 1,634.22 (build,
+moved from x = 2,031.36 at the floorplan to 1,492.32 in the routed layout, and
+the host group from y = 1,395.24 to 1,647.66 (build,
 ``build/clf_top/floorplan.def`` and ``build/clf_top/final.def``). Against
-release 1.1 the event group stands 120.00 um further left and the host group
-142.80 um higher. The pixel group did not move. Positions must be taken from
+release 1.1 the event group stands 173.76 um further left and the host group
+156.24 um higher. The pixel group did not move. Positions must be taken from
 the routed DEF of the build that the chip uses.
 
 .. list-table::
@@ -129,13 +129,13 @@ the routed DEF of the build that the chip uses.
      - output pads left of the notch
      - Metal2
      - x 1,492.00 to 2,356.80, above region T
-     - x 1,546.08 to 1,608.48, 66 pins
+     - x 1,492.32 to 1,554.72, 66 pins
      - 0.96 um
    * - left
      - APB host and test pins
      - Metal3
      - y 1,394.82 to 1,848.42, along the band
-     - y 1,634.22 to 1,802.22, 201 pins
+     - y 1,647.66 to 1,815.66, 201 pins
      - 0.84 um
 
 Pin centres in the release build (build, ``build/clf_top/final.def``), in
@@ -171,13 +171,13 @@ order along each edge:
      - x, first to last
    * - ``evt_valid``
      - out
-     - 1,546.08
+     - 1,492.32
    * - ``evt_ready``
      - in
-     - 1,547.04
+     - 1,493.28
    * - ``evt_data[0]`` to ``evt_data[63]``
      - out
-     - 1,548.00 to 1,608.48
+     - 1,494.24 to 1,554.72
 
 .. list-table:: Left edge, x = 0.36, bottom to top
    :header-rows: 1
@@ -187,40 +187,40 @@ order along each edge:
      - y, first to last
    * - ``pclk``
      - in
-     - 1,634.22
+     - 1,647.66
    * - ``presetn``
      - in
-     - 1,635.06
+     - 1,648.50
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
-     - 1,635.90 to 1,637.58
+     - 1,649.34 to 1,651.02
    * - ``apb_paddr[0]`` to ``apb_paddr[15]``
      - in
-     - 1,638.42 to 1,651.02
+     - 1,651.86 to 1,664.46
    * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
      - in
-     - 1,651.86 to 1,677.90
+     - 1,665.30 to 1,691.34
    * - ``apb_prdata[0]`` to ``apb_prdata[31]``
      - out
-     - 1,678.74 to 1,704.78
+     - 1,692.18 to 1,718.22
    * - ``apb_pready``, ``apb_pslverr``
      - out
-     - 1,705.62 to 1,706.46
+     - 1,719.06 to 1,719.90
    * - ``scan_en``
      - in
-     - 1,707.30
+     - 1,720.74
    * - ``test_mode``
      - in
-     - 1,708.14
+     - 1,721.58
    * - ``scan_in[0]`` to ``scan_in[55]``
      - in
-     - 1,708.98 to 1,755.18
+     - 1,722.42 to 1,768.62
    * - ``scan_out[0]`` to ``scan_out[55]``
      - out
-     - 1,756.02 to 1,802.22
+     - 1,769.46 to 1,815.66
 
 Every signal input but ``pclk`` drives a single buffer, delay buffer or
-inverter, 41 of them with an antenna diode beside it, and every output is
+inverter, 26 of them with an antenna diode beside it, and every output is
 driven by a single cell. ``apb_paddr[1:0]`` have no load, because the byte
 address bits are not decoded (build, ``build/clf_top/final.def``).
 

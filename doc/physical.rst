@@ -7,7 +7,7 @@ classifier, merger, APB bridge, registers and link stages. Both levels run the
 same stock flow from floorplan to GDS with our own hooks in ``flow/``. The sizes
 below are derived by ``flow/plan.py`` from each level's synthesis at build time,
 so they follow the RTL. Figures of the present layouts are those of release
-1.3, from the build of its release run (run record ``release_1_3``). Figures
+1.4, from the build of its release run (run record ``release_1_4``). Figures
 of earlier trials name their run record, except those of the first routed
 layouts, which come from the run record *Clock tree, routing and GDS at both
 levels*.
@@ -208,7 +208,7 @@ only that every supply shape is connected. The drop itself is judged by
 sign-off's IR analysis of each level, and the current density of every grid
 segment and via against half of the technology LEF's DCCURRENTDENSITY by our
 current check (note *Own sign-off checks*, section Grid current density). The
-note *Chip integration*, section Power, gives both for release 1.3.
+note *Chip integration*, section Power, gives both for release 1.4.
 
 Clock
 -----
@@ -329,7 +329,7 @@ a wire, but at the top it left the corner of a jog 0.4197 um from a via pad.
 
 The attempts that led to this are in the run records *Top closure*, *Top
 clock tree and trunk-first routing* and *Clock trunk through the clock gates*.
-The routed layouts of release 1.3 have these trunks (trunk check of the
+The routed layouts of release 1.4 have these trunks (trunk check of the
 release run):
 
 .. list-table::
@@ -346,17 +346,17 @@ release run):
      - 512 um
      - none
    * - ``clf_top``
-     - 1,971
-     - 180,296 um
-     - 1,053 um
+     - 2,275
+     - 185,091 um
+     - 1,276 um
      - none
 
-Of the top's trunk nets, 1,831 feed a clock gate or lie below one, and the
-longest of them is 836 um. No trunk wire runs on Metal4 over an SRAM, and the
+Of the top's trunk nets, 2,120 feed a clock gate or lie below one, and the
+longest of them is 899 um. No trunk wire runs on Metal4 over an SRAM, and the
 least spacing is 0.420 um at both levels. The Metal2 and Metal3 wire is that
 of the via stacks and access stubs at the trunk's pins. At the partition the
-trunk ECO moved 4 nets back onto Metal4 and Metal5, and at the top it routed
-again the one net that came too close to supply metal.
+trunk ECO moved 4 nets back onto Metal4 and Metal5, and at the top it found
+no trunk net to route again.
 
 The partition gets 2.0 ns of insertion and 0.1 ns of skew, the top 3.0 ns to
 each partition's clock pin and 0.7 ns of skew, against the specification's
@@ -484,7 +484,7 @@ partitions' 308 signal inputs. Without them, sign-off's antenna check found
 deck counts a diode that only a higher metal joins as protection, so a copy
 that does not count it was run once on the top's GDS (build of commit a0cb63d, 84
 minutes on one core, outside sign-off). It reported no violation. It has not
-been run on the top of release 1.3.
+been run on the top of release 1.4.
 Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in after detailed
 routing; decap cells are left out because they break rule M1.b.
 
