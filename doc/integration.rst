@@ -11,13 +11,14 @@ note, and the inside of the block in the physical design note. The views that
 the chip takes (GDS, abstract, timing models, netlists, parasitics and
 constraints) are described in the note *Hand-off views of both levels*.
 
-Both levels are those of release 1.3, each handed over from its own final
-layout. Figures marked *release* come from the release run of release 1.3 (run
-record ``release_1_3``), ``make signoff RELEASE=1`` on a clean clone of commit
-f2e7d09. Figures marked *build* were read from the named file in ``build/`` of
-that clone or of the clone of commit 7bc106b, which built the same final DEFs.
+Both levels are those of release 1.4, each handed over from its own final
+layout. Figures marked *release* come from the release run of release 1.4 (run
+record ``release_1_4``), ``make signoff RELEASE=1`` on a clean clone of commit
+a33b29e. Figures marked *build* were read from the named file in ``build/`` of
+that clone or of the working build of the same sources, which built the same
+final DEFs.
 
-The top of release 1.3 is laid out with the floorplan scripts of release 1.1,
+The top of release 1.4 is laid out with the floorplan scripts of release 1.1,
 so its outline, notch, pin spans, supply grid and SRAM positions are those of
 release 1.1. The run's outline check gives the same die, notch and channels
 (build, ``build/checks/outline.txt``). The top's placement, clock tree and
@@ -259,7 +260,7 @@ the 29 upper ones end at the notch.
        15.12 um, Metal1 rails (physical design note, *Power grid*)
      -
    * - power in the workload
-     - 205.4 mW, about 171 mA at 1.2 V
+     - 203.7 mW, about 170 mA at 1.2 V
      - build, ``build/signoff_full/clf_top/report.json``, check ``power``
 
 The specification allows 2% static drop on each rail and splits it 1.0% to the
@@ -277,15 +278,15 @@ its own pins.
      - both levels
      - left for the chip
    * - ``VDD``
-     - 0.0495%, 0.594 mV
+     - 0.0489%, 0.587 mV
      - 0.0412%, 0.494 mV
-     - 0.0907%, 1.088 mV
-     - 1.909%, 22.91 mV
+     - 0.0901%, 1.081 mV
+     - 1.910%, 22.92 mV
    * - ``VSS``
-     - 0.0797%, 0.956 mV
+     - 0.0653%, 0.783 mV
      - 0.0393%, 0.472 mV
-     - 0.1190%, 1.428 mV
-     - 1.881%, 22.57 mV
+     - 0.1046%, 1.255 mV
+     - 1.895%, 22.75 mV
 
 The per-rail figures are build figures, from
 ``build/signoff_full/clf_top/report.json`` and
@@ -315,12 +316,12 @@ Clocks
      - bottom
      - 8.0 ns
      - 40 ns
-     - one ``sg13g2_buf_8``
+     - one ``sg13g2_buf_4``
    * - ``pclk``
      - left
      - 20 ns
      - 40 ns
-     - two ``sg13g2_buf_16``
+     - two ``sg13g2_buf_8``
 
 The two clocks are asynchronous. The ``clk`` tree reaches every register and
 SRAM clock pin of the block, the partitions' included, and the ``pclk`` tree
@@ -336,41 +337,41 @@ below run from the pin to the sinks, with the derates off.
      - skew (ns)
      - source
    * - ``clk``, slow
-     - 40,778
-     - 2.874
-     - 0.391
+     - 41,572
+     - 2.716
+     - 0.427
      - build, ``build/checks/flat/flat_slow.txt``
    * - ``clk``, typical
-     - 40,778
-     - 1.819
-     - 0.247
+     - 41,572
+     - 1.759
+     - 0.338
      - build, ``build/checks/flat/flat_typ.txt``
    * - ``clk``, fast
-     - 40,778
-     - 1.253
-     - 0.225
+     - 41,572
+     - 1.223
+     - 0.285
      - build, ``build/checks/flat/flat_fast.txt``
    * - ``pclk``, slow
      - 92
-     - 0.378
-     - 0.009
+     - 0.356
+     - 0.014
      - build, ``build/checks/flat/flat_slow.txt``
    * - ``pclk``, typical
      - 92
-     - 0.239
-     - 0.007
+     - 0.223
+     - 0.009
      - build, ``build/checks/flat/flat_typ.txt``
    * - ``pclk``, fast
      - 92
-     - 0.159
-     - 0.006
+     - 0.149
+     - 0.007
      - build, ``build/checks/flat/flat_fast.txt``
 
 The port budgets count from the mean clock arrival at the registers that serve
 the ports, not from the pin. Sign-off gives that mean per corner (build,
 ``build/signoff_full/clf_top/report.json``, check ``clocks``). The port
-registers lie within 0.15 ns of it on ``clk`` (0.145 ns at the slow corner)
-and 0.005 ns on ``pclk`` at every corner.
+registers lie within 0.14 ns of it on ``clk`` (0.133 ns at the slow corner)
+and 0.007 ns on ``pclk`` at every corner.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -380,13 +381,13 @@ and 0.005 ns on ``pclk`` at every corner.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.692
-     - 1.718
-     - 1.182
+     - 2.507
+     - 1.605
+     - 1.114
    * - ``pclk``
-     - 0.364
-     - 0.228
-     - 0.152
+     - 0.343
+     - 0.212
+     - 0.142
 
 Port budgets
 ------------
@@ -541,23 +542,23 @@ not in the scan chains, so the chip has no test access to the memories through
 Limits and open items
 ---------------------
 
-- The release run ended in 4,006 s with 10 of its 10 steps passed (release).
+- The release run ended in 4,827 s with 10 of its 10 steps passed (release).
   ``clf_fitter`` gives SIGNOFF PASS with the release bars on 30 checks and
   ``clf_top`` on 31.
-- Sign-off's worst setup slack of the top is +0.116 ns at the slow corner and
-  its worst hold slack +0.127 ns at the fast corner. Its worst clock-pin slew
-  at the typical corner is 139.9 ps against 150 ps, with no register clock pin
+- Sign-off's worst setup slack of the top is +0.193 ns at the slow corner and
+  its worst hold slack +0.100 ns at the fast corner. Its worst clock-pin slew
+  at the typical corner is 119.6 ps against 150 ps, with no register clock pin
   over (build, ``build/signoff_full/clf_top/report.json``, checks ``slack``
   and ``clocks``).
-- The project's trunk check passes at both levels. The top's 1,971 trunk nets,
-  1,831 of them through or below a clock gate, have no run below Metal4 and
+- The project's trunk check passes at both levels. The top's 2,275 trunk nets,
+  2,120 of them through or below a clock gate, have no run below Metal4 and
   keep at least 0.420 um to other nets (build, ``build/checks/trunk.txt``).
-  The trunk ECO routed one net again that had come too close to supply metal
-  (build, ``build/clf_top/trunk_eco.log``).
+  The trunk ECO found no net to route again (build,
+  ``build/clf_top/trunk_eco.log``).
 - Flat timing at all three corners, the current density, the outline, the
   scan shift simulation and the four-state reset simulation of the RTL and of
   the netlists pass (build, the step logs in ``build/signoff_full/``). The flat
-  worst setup slack at the slow corner is +0.032 ns in func and +0.776 ns in
+  worst setup slack at the slow corner is +0.106 ns in func and +0.920 ns in
   shift (build, ``build/signoff_full/flat-timing.log``).
 - The kit's extra DRC rules are not part of sign-off at this size. Run
   through the sign-off command's drc group, with the kit's macros as black
@@ -581,7 +582,7 @@ Limits and open items
   ran to its end on the whole top.
 - The pending list was empty for the release run, and it is empty now.
 - Pin offsets within their spans are set by each build (see *Signal pins*).
-- The views of release 1.3 were read back by the tools that will use them
+- The views of release 1.4 were read back by the tools that will use them
   (``make handoff`` on the release build, 53 of 53), but no abstract has been placed in a chip
   floorplan and no timing model has been compared with flat timing. The note
   *Hand-off views of both levels* (section Not checked) lists what was left
@@ -591,7 +592,7 @@ Limits and open items
 - The scan check covers shift only. Capture and the test-mode reset path have
   not been simulated.
 - Global routing of the top ends without overflow (build,
-  ``build/clf_top/route.log``). Its tightest area, at (2,347.2, 2,692.8) um in
+  ``build/clf_top/route.log``). Its tightest area, at (2,304.0, 2,692.8) um in
   the side channel right of the stripe-buffer SRAM stack, is at 120% of what
   detailed routing can fill, and the router's check of the final routed
   database finds no marker (build, ``build/clf_top/final_route_drc.log``).

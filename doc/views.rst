@@ -8,11 +8,11 @@ layouts into one folder, ``build/handoff/``, together with each level's clock
 trunk report, its grid current report and a manifest. Nothing in the folder is
 committed. The rules are in ``handoff.mk``, the tool scripts in
 ``flow/handoff_*.tcl``, and the file handling in ``scripts/handoff_*.py`` and
-``scripts/lef_outline.py``. Both levels are handed over as release 1.3, each
+``scripts/lef_outline.py``. Both levels are handed over as release 1.4, each
 from its own final database.
 
-Figures in this note are those of release 1.3. They come from the build of
-its release run (run record ``release_1_3``), a clean clone of commit f2e7d09
+Figures in this note are those of release 1.4. They come from the build of
+its release run (run record ``release_1_4``), a clean clone of commit a33b29e
 on which ``make signoff RELEASE=1`` wrote the views through ``make views``.
 ``make handoff`` then read every view back on that build (``read-back: 53
 passed, 0 failed``) and wrote both grid current reports, and ``make
@@ -180,7 +180,7 @@ to the L and adds the L as an ``OVERLAP`` shape, so the bias and reference
 block and its wires can use the notch on every layer. The notch comes from
 the top's plan.
 
-Release 1.3 lays the top out again with the same floorplan scripts, so the
+Release 1.4 lays the top out again with the same floorplan scripts, so the
 outline, the notch, the pin spans and layers and the supply pins are those of
 release 1.1. The outline check of the release run gives the same bounding box,
 notch and L area (4,416.00 x 3,243.24 um, 2,059.20 x 1,394.82 um, 11.450 mm2),
@@ -279,11 +279,11 @@ Netlists, parasitics and constraints
 ------------------------------------
 
 ``LEVEL.v`` is the flow's final netlist. The SPEF also names the antenna
-diodes, which only ``LEVEL_lvs.v`` holds (5 pins in the partition, 453 at the
+diodes, which only ``LEVEL_lvs.v`` holds (5 pins in the partition, 415 at the
 top, counting the 308 diodes beside the partitions' inputs).
 
 The slow and fast SPEF are those of the flow's final report, byte for byte
-(compared with ``cmp`` on the release 1.3 build). The top's typical SPEF is
+(compared with ``cmp`` on the release 1.4 build). The top's typical SPEF is
 extracted for the hand-off alone.
 
 The SDC of each mode is written by the timer from ``constraints/LEVEL.sdc``,
@@ -301,7 +301,7 @@ The trunk report is the trunk check's table, one row for each trunk net with
 its rule's width and spacing on Metal4 and Metal5, its wire length on each
 layer, and its least spacing to another net. Both levels pass, and each
 ``LEVEL_trunk.txt`` ends with ``TRUNK CHECK PASSED``. The partition's 187
-trunk nets and the top's 1,971, of which 1,831 feed a clock gate or lie below
+trunk nets and the top's 2,275, of which 2,120 feed a clock gate or lie below
 one, have no run below Metal4, and each level keeps 0.420 um to its nearest
 other net (on Metal4 in the partition, on Metal5 to ``VSS`` at the top).
 
@@ -337,16 +337,16 @@ counts must equal those that the check printed.
      - 0.149 (Metal1)
    * - ``clf_top``
      - ``VDD``
-     - 474,642
+     - 487,725
      - 46,954
-     - 27,942
-     - 0.219 (Metal1)
+     - 29,793
+     - 0.214 (Metal1)
    * - ``clf_top``
      - ``VSS``
-     - 480,196
+     - 495,059
      - 45,247
-     - 14,629
-     - 0.190 (Metal1)
+     - 15,597
+     - 0.209 (Metal1)
 
 These are the counts that the current check printed in the release run
 (``build/checks/current.txt``), on the same sign-off runs and final DEFs that
@@ -359,8 +359,8 @@ Read-back checks
 ----------------
 
 ``make handoff-check`` reads every view once with the tool that will use it.
-On the views of release 1.3 it passed 53 checks and failed none (run record
-``release_1_3``).
+On the views of release 1.4 it passed 53 checks and failed none (run record
+``release_1_4``).
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +410,7 @@ a GDS with Metal3 in the notch, a current check output with a changed ratio, a
 sign-off run of another layout, a manifest folder with a stray file or a
 missing view, a level without its source, a current report without its
 sign-off run, a source that does not exist and one outside ``build/``. On the
-build of the release 1.3 run it caught all 16 bad inputs
+build of the release 1.4 run it caught all 16 bad inputs
 (``test-handoff-check: every bad input was caught``).
 
 Not checked

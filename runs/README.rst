@@ -354,3 +354,31 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0, 0
      - 1,751,275
+   * - ``release_1_4``
+     - clf_top
+     - final, first layout of the close tags with a load multiplexer for each
+       tag bit (flow's final report)
+     - -0.136
+     - -0.554
+     - +0.044
+     -
+     -
+     - 1,861,643
+   * - ``release_1_4``
+     - clf_fitter
+     - release run of release 1.4 (``--release``), PASS; layout of release 1.1
+     - +0.366
+     - 0
+     - +0.132
+     - 0
+     - 0, 0
+     - 938,435
+   * - ``release_1_4``
+     - clf_top
+     - release run of release 1.4, new layout with gated close tags
+     - +0.193
+     - 0
+     - +0.100
+     - 0
+     - 0, 0
+     - 1,828,699
