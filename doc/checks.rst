@@ -401,7 +401,8 @@ itself. The copies set ``patience = 6`` (``EXTRA_PATIENCE``), because the
 top's part with the extra front-end rules did not end within the command's
 default limit of 180 minutes. With it, the run on the top of release 1.1
 ended in 8,147 s (run record *Extra DRC rules on the release GDS*). On the top
-of release 1.3 the rules have not yet been run to their end.
+of release 1.4, at ``-j 4``, it passed in 7,938 s (run record
+``release_1_4``).
 
 The project does not run the kit's deck outside the sign-off command, since
 that would repeat a check which the command makes. No check of the project

@@ -565,8 +565,9 @@ Limits and open items
   boxes, they passed at both levels of release 1.1 with 862 rules and no
   marker, the top with the partitions as black boxes too (run record *Extra
   DRC rules on the release GDS*). The partition's final DEF is still that of
-  release 1.1. On the top of release 1.3 they have not yet been run to their
-  end. Density was not checked at either level (build, both levels'
+  release 1.1. On the top of release 1.4 they passed the same way, 862 rules
+  with no marker counted, on a build of the release sources with the same
+  final DEF (run record ``release_1_4``). Density was not checked at either level (build, both levels'
   ``report.json``, check ``drc``), and the layout holds no metal fill (build,
   ``build/clf_top/final.gds``).
 - The kit's 512 x 32 SRAM has a known limit with the kit's DRC deck. Run

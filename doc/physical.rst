@@ -518,9 +518,9 @@ Open items
 - The partition's routed repair runs on the nominal extraction rules. Its
   layout passes sign-off with +0.366 ns of setup and +0.132 ns of hold, so it
   was left as is.
-- The kit's extra DRC rules passed at both levels of release 1.1 through the
-  sign-off command, which takes the macros as black boxes, and have not yet
-  been run to their end on the top of release 1.3. The kit's deck alone, in
+- The kit's extra DRC rules passed at both levels of release 1.1 and on the
+  top of release 1.4 through the sign-off command, which takes the macros as
+  black boxes. The kit's deck alone, in
   its deep mode, reports 4 markers of M2.c1 inside the kit's 512 x 32 SRAM
   when the macro is placed both upright and mirrored, as in the partition.
   This is a limit of the kit's macro, and no check of the project runs that

@@ -424,9 +424,8 @@ Not checked
   sign-off run judged (the sha256 in its report), where DRC and LVS passed with
   the partitions and SRAMs as black boxes at the top. The kit's extra DRC
   rules passed through the sign-off command, with the same black boxes, on the
-  partition's layout and on the top of release 1.1, and have not yet been run
-  to their end on the top of release 1.3 (note *Chip integration*, section
-  Limits and open items).
+  partition's layout and on the tops of release 1.1 and release 1.4 (note
+  *Chip integration*, section Limits and open items).
 - The LVS netlist was not compared with a layout by an LVS tool.
 - The timing models were not compared with the flat timing of the netlists
   they stand for. The derates in the check tables were shown once by hand on

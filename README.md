@@ -11,77 +11,76 @@ and status are on APB.
 
 ![clf_top after routing: four fitter partitions, the band, region T and the notch](runs/clf_top_routed.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 lays both levels out again from the sources. It mends four
-defects of release 1.2's top: frame-end records lost when frames end faster
-than the labeler could push them, clusters counted lost while the source
-pauses, a cluster of a cut frame read with a later frame's pixels, and end
-markers lost after 65,536 frame ends in one output stall (run record
-``release_1_3``). The clock trunk rule now runs through the clock gates, and
-CI reads the router's DRC count on each level's final routed database. The
-partition's layout is that of release 1.1 (same final DEF), and the top keeps
-its outline, notch, pin spans and order, and supply grid; the pins sit at other
-places within their spans (integration notes). Release 1.3 is commit f2e7d09. Figures below
-are from one `make signoff RELEASE=1` on a clean clone of it (run record
-``release_1_3`` in [runs/](runs/README.rst)). Power
-and IR drop are for the typical corner with the activity of the workload run.
+Release 1.4 lays both levels out again from the sources. It mends two
+defects of release 1.3's labeler: its close reader told frames apart by frame
+parity alone, so a cluster of a frame two frames on could leave as an event
+of the earlier frame, and its close reads paused after every frame start, so
+a long run of one-pair frames filled the frame-end queue and lost end markers
+(run record ``release_1_4``). The partition's layout is that of release 1.1
+(same final DEF), and the top keeps its outline, notch, pin spans and order,
+and supply grid; the pins sit at other places within their spans (integration
+notes). Release 1.4 is commit a33b29e. Figures below are from one `make
+signoff RELEASE=1` on a clean clone of it (run record ``release_1_4`` in
+[runs/](runs/README.rst)). Power and IR drop are for the typical corner with
+the activity of the workload run.
 
 | target | specification | partition `clf_fitter` | top `clf_top` / flat | run |
 | --- | --- | --- | --- | --- |
-| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.116 ns; flat +0.032 ns | release_1_3 |
-| hold at the fast corner | met | +0.132 ns | +0.127 ns; flat +0.106 ns | release_1_3 |
-| shift mode, 40 ns | met | met | flat setup +0.776 ns | release_1_3 |
-| max transition, data / clock | 1.0 / 0.5 ns | met | met | release_1_3 |
-| clock-pin slew at the typical corner (sign-off's limit) | 150 ps | 83.7 ps | 139.9 ps | release_1_3 |
-| max fanout | 8 | met | met | release_1_3 |
-| clock insertion, flat, slow corner | 5.1 ns | | 2.874 ns over 40,778 sinks, SRAM pins included | release_1_3 |
-| clock skew, flat, slow corner | 0.8 ns | | 0.391 ns | release_1_3 |
-| trunk on Metal4/Metal5 at twice width and spacing | every trunk net, root to the last buffer level before the leaves | 187 nets, none below Metal4, least spacing 0.420 um | 1,971 nets, 1,831 of them through or below a clock gate, all on the rule, none below Metal4, least spacing 0.420 um | release_1_3 |
-| die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_3 |
-| starting utilization in partitions | 62% | 61.8% | | release_1_3 |
-| channels between partitions | at most 40 um | | 40.00 um | release_1_3 |
-| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | release_1_3 |
-| global-route overflow | none | 0 | 0 | release_1_3 |
-| router DRC on the final routed database | none | 0 | 0 | release_1_3 |
-| static IR drop, VDD / VSS | 2% per rail, both levels together | 0.041% / 0.039% | 0.050% / 0.080%; sum 0.091% / 0.119% | release_1_3 |
-| grid DC current density | half the LEF limit | 0.218 of it (VDD, Metal1) | 0.219 of it (VDD, Metal1) | release_1_3 |
-| fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_3 |
-| cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 56,042 synthesized; size passes | release_1_3 |
-| DRC and LVS (sign-off deck) | clean | pass | pass | release_1_3 |
-| the kit's extra DRC rules | clean | through sign-off: pass, 862 rules, no marker (release 1.1, same layout) | not run to its end on the release 1.3 top (run record) | extra_rules_release; release_1_3 |
-| coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.2% lines, 96.7% mutants, 80% control | release_1_3 |
-| power in the workload | | 39.5 mW | 205.4 mW | release_1_3 |
+| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.193 ns; flat +0.106 ns | release_1_4 |
+| hold at the fast corner | met | +0.132 ns | +0.100 ns; flat +0.046 ns | release_1_4 |
+| shift mode, 40 ns | met | met | flat setup +0.920 ns | release_1_4 |
+| max transition, data / clock | 1.0 / 0.5 ns | met | met | release_1_4 |
+| clock-pin slew at the typical corner (sign-off's limit) | 150 ps | 83.7 ps | 119.6 ps | release_1_4 |
+| max fanout | 8 | met | met | release_1_4 |
+| clock insertion, flat, slow corner | 5.1 ns | | 2.716 ns over 41,572 sinks, SRAM pins included | release_1_4 |
+| clock skew, flat, slow corner | 0.8 ns | | 0.427 ns | release_1_4 |
+| trunk on Metal4/Metal5 at twice width and spacing | every trunk net, root to the last buffer level before the leaves | 187 nets, none below Metal4, least spacing 0.420 um | 2,275 nets, 2,120 of them through or below a clock gate, all on the rule, none below Metal4, least spacing 0.420 um | release_1_4 |
+| die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_4 |
+| starting utilization in partitions | 62% | 61.8% | | release_1_4 |
+| channels between partitions | at most 40 um | | 40.00 um | release_1_4 |
+| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | release_1_4 |
+| global-route overflow | none | 0 | 0 | release_1_4 |
+| router DRC on the final routed database | none | 0 | 0 | release_1_4 |
+| static IR drop, VDD / VSS | 2% per rail, both levels together | 0.041% / 0.039% | 0.049% / 0.065%; sum 0.090% / 0.105% | release_1_4 |
+| grid DC current density | half the LEF limit | 0.218 of it (VDD, Metal1) | 0.214 of it (VDD, Metal1) | release_1_4 |
+| fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_4 |
+| cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 58,057 synthesized; size passes | release_1_4 |
+| DRC and LVS (sign-off deck) | clean | pass | pass | release_1_4 |
+| the kit's extra DRC rules | clean | through sign-off: pass, 862 rules, no marker (release 1.1, same layout) | through sign-off: pass, 862 rules, no marker counted (release 1.4) | extra_rules_release; release_1_4 |
+| coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.2% lines, 96.7% mutants, 80% control | release_1_4 |
+| power in the workload | | 39.5 mW | 203.7 mW | release_1_4 |
 
 ## Status
 
-**Release 1.3 is signed off.** Its release run gives SIGNOFF PASS with the
+**Release 1.4 is signed off.** Its release run gives SIGNOFF PASS with the
 release bars for `clf_fitter` (30 checks) and `clf_top` (31 checks) and passes
 every own check (flat timing at three corners in both modes, flat clock
 insertion and skew, the clock trunk with every trunk net judged, grid current
 density, the outline, scan shift through every chain, the four-state reset
-check on the RTL and on the netlist), 10 of 10 steps in 4,006 s. The pending
+check on the RTL and on the netlist), 10 of 10 steps in 4,827 s. The pending
 list is empty. The hand-off views are built by `make views` from that run's
 build and read back by `make handoff` ([doc/views.rst](doc/views.rst)); the
 integration notes are in [doc/integration.rst](doc/integration.rst). CI
-(`.ci/run` with an empty HOME on a clean clone of c882273, the release commit
-with its notes) passed 11 of 11 steps in 26.0 minutes.
+(`.ci/run` with an empty HOME on a clean clone of b321be8, the release sources
+with their notes) passed 11 of 11 steps in 28.4 minutes.
 
-Release 1.2 (commit b335557) was a functional ECO on the routed top of
-release 1.1 (run records ``eco_release_1_2`` and ``release_1_2``). Its
-patches, make include, scripts and configuration (`eco/`, `eco.mk`,
-`flow/eco.tcl`, `signoff/clf_top_eco.toml`) stay in the tree outside the build
-and CI, and run at that commit. Release 1.1 is commit 7288312 (run record
-``release_1_1``).
+Release 1.3 is commit f2e7d09 (run record ``release_1_3``). Release 1.2
+(commit b335557) was a functional ECO on the routed top of release 1.1 (run
+records ``eco_release_1_2`` and ``release_1_2``). Its patches, make include,
+scripts and configuration (`eco/`, `eco.mk`, `flow/eco.tcl`,
+`signoff/clf_top_eco.toml`) stay in the tree outside the build and CI, and run
+at that commit. Release 1.1 is commit 7288312 (run record ``release_1_1``).
 
 Still open:
 
-- The close reader of the labeler tells frames apart by frame parity alone.
-  If the closes of frame n are still being read when frame n + 2, after a
-  short frame n + 1, reaches its second row end, the closing labels of frame
-  n + 2 are taken as frame n's. This needs many closes at the end of frame n
-  and SRAM ports kept busy in the first rows of frame n + 2. It was found by
-  reasoning, and no test reaches it (labeler note, *Frames*).
+- The frame-end queue's count leaves one case open, found by reasoning: after
+  a frame that ends with every label closing, one-pair frames that alternate
+  between a pixel and none would alternate the label flag and take a queue
+  entry each, and the eight entries could run out. It needs the labeler to
+  run out of labels, which no image at the top's ports is taken to do, and no
+  test reaches it (labeler note, *Frames*).
 - The kit's 512 x 32 SRAM has a known limit. The kit's DRC deck in its deep
   mode reports 4 markers of rule M2.c1 in the macro's row decoder cell once
   the macro is placed both upright and mirrored in one layout, as the
@@ -90,9 +89,10 @@ Still open:
   extra rules takes the kit's macros as black boxes (`make
   extra-rules-signoff`). The kit's deck alone never ran to its end on the
   whole top (run record ``extra_rules_release``).
-- Five top mutant survivors have no test that reaches them: 30, 94, 99 and
-  109 are taken as equivalent at the ports by argument, and 91 needs 201
-  labels in use at once, where at most 192 were found (see
+- Five top mutant survivors have no test that reaches them: 94 and 99 are
+  taken as equivalent at the ports by argument, 23 and 91 need 233 and 201
+  labels in use at once, where at most 192 were found, and 108 needs label
+  139 to close in a frame behind one whose closes are still being read (see
   [doc/verification.rst](doc/verification.rst)).
 - The top-level testbench cannot make `LABEL_MISS`, the label flag or the
   long flag count in their clearing write's cycle from the ports in a short
