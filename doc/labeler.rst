@@ -385,10 +385,10 @@ of columns that never overlap, within columns 0 to 256:
   x+1. Such a run needs a(x-1), a(x) and a(x+1) background (``u0`` to ``u2``
   for an even x, ``u1`` to ``u3`` for an odd one), so no run of row r-1
   starts within one column of x. Runs of one row start at least two columns
-  apart. A root of R has a run of its own, so |R| + |N| <= 128.
+  apart. A root of R has a run of its own, so ``|R| + |N| <= 128``.
 * Give each run of row r its columns from its first pixel to one past its
   last, and each run of row r+1 that takes a new label columns x and x+1 as
-  before. This gives |N'| <= 128 - k.
+  before. This gives ``|N'| <= 128 - k``.
 
 Under the interface's rule the roots of R that row r did not touch are
 already free, and none is left when row r is empty. Labels in use are then
