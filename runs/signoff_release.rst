@@ -1,5 +1,5 @@
 Full sign-off of both levels at commit acfe007
-=============================================
+==============================================
 
 A clean clone of commit acfe007 ran ``make signoff THREADS=8``: both levels
 rebuilt to GDS (partition trunk reroute on, top without it; the top's routed
