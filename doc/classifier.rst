@@ -239,21 +239,20 @@ this.
 Rows overwritten
 ----------------
 
-The stripe buffer holds eight rows, so row y_min is overwritten when row
-y_min + 8 starts. The check is made from the row and pair of the last word
-written (``stripe_write_row`` and ``stripe_write_pair``), when the record is
-classified and again in the hand-off cycle. A record found lost at the first
-check goes no further, and the second check is the one that protects the read.
+The stripe buffer writes row r of every frame into ring row r mod 8, one word a
+pair, starting from row 0 of each frame. The check is made from the row and
+pair of the last word written (``stripe_write_row`` and ``stripe_write_pair``),
+when the record is classified and again in the hand-off cycle. A record found
+lost at the first check goes no further, and the second check is the one that
+protects the read.
 
 The classifier counts the writer's frames from the changes of bit 8 of
 ``stripe_write_row``, which the labeler sets to bit 0 of the frame and which
-changes with the first word of every frame. With D the writer's frame minus the
-cluster's frame, the writer's linear row W is its row for D = 0 and its row plus
-256 for D = 1. With P the pair of the last word written, the cluster is lost when
+changes with the first word of every frame. With R and P the row and pair of the
+last word written, a cluster of the writer's own frame is lost when
 
-* D >= 2, or
-* W > y_min + 7, or
-* W = y_min + 7 and P >= 100.
+* R > y_min + 7, or
+* R = y_min + 7 and P >= 100.
 
 The limit follows from the write rate. Row y_min + 8 starts only after the
 pairs of row y_min + 7 from P + 1 to 127 are written, at most one word a cycle,
@@ -265,16 +264,41 @@ writes by two register stages. The read is therefore safe while P + 15 + 2 <
 overwritten later still. Since the rule counts words and not cycles, a pause
 in ``pix_valid`` loses nothing.
 
-A six-row cluster closes during row y_max + 1, when W is y_min + 6, and must be
+A six-row cluster closes during row y_max + 1, when R is y_min + 6, and must be
 handed off before pair 100 of row y_max + 2 is written, about 0.8 to 1.8 row
 times after it closes at one pair a cycle.
 
-After a short frame the next frame's rows count from 256 although the ring was
-left at the cut row. A cluster of the short frame that is still waiting when the
-next frame's first word is written is therefore lost even where its rows are
-still intact, as the interface note requires. Frame numbers differ by less
-than 65,536 between the writer and any waiting record, because the labeler's
-frame-end queue and FIFO hold fewer frames than that.
+Once the writer has left the cluster's frame, the cluster is lost when
+
+* its frame was cut short, as the interface note requires, or
+* y_min < 249, or
+* a later frame has written row y_min - 248, or
+* the writer is in row y_min - 249 with P >= 100.
+
+A full frame ends with rows 248 to 255 in the ring, in ring rows 0 to 7. Every
+later frame writes the ring again from ring row 0, so rows 249 to 255 of the
+full frame stay intact until some later frame reaches ring row y_min - 248,
+however many shorter frames pass meanwhile. The cluster's other rows lie in
+higher ring rows and are written later still. The last case is the rule of the
+writer's own frame applied to this row, with the same margin.
+
+The classifier keeps two things for this, both updated from every word written:
+
+* the number of the newest frame whose last pair (row 255, pair 127) was
+  written, with a valid bit. A cluster's frame is full when this number equals
+  its own. A later full frame also replaces the number, and has then written
+  every ring row, so the cluster is lost either way;
+* for each of rows 1 to 7, the number of the newest frame that wrote it. A full
+  frame writes all seven before its last pair, so for a cluster of a full frame
+  the entry for row y_min - 248 holds either the cluster's own frame or a later
+  one.
+
+Frame numbers are 16 bits, so the full-frame number of a frame 65,536 frames
+before the cluster's would match it. The valid bit is cleared whenever the
+writer's frame equals the stored number and its last pair has not been written,
+so no stored number is that old. Frame numbers differ by less than 65,536
+between the writer and any waiting record, because the labeler's frame-end queue
+and FIFO hold fewer frames than that.
 
 Fitter choice
 -------------
@@ -501,7 +525,8 @@ pixel lists are computed from the interface rules, not from the RTL. The bench
 checks the credit rule flit by flit, checks the frame order of
 ``frame_begin``, local events, ``dispatch`` and ``frame_end``, and checks that
 every local event carries the number of the open frame. It prints ``PASS
-classifier_tb`` and finishes after about 4,000 clock cycles. Its file list is
+classifier_tb`` and finishes after about 143,000 clock cycles, 131,000 of them in
+the run of frames before frame 65,579. Its file list is
 ``tb/unit/classifier.f``, and the kit's cell model and primitives are given on
 the command line for the gating cell. The bench drives every input 1 ps after
 the clock edge, so that no gated register can see an input of the next cycle.
@@ -565,6 +590,22 @@ gate always open) made that bench fail.
      - a fit in the slot is lost (15) or dropped for ``hold`` (16) at hand-off
        in a cycle in which the record stage loses or drops another, during a
        run of 60 such records at one a cycle
+   * - 17
+     - the writer in row y_min + 7 for 3,000 cycles at pair 99, then at pair
+       100
+   * - 18
+     - a cluster in rows 50 and 51 with the writer two frames on, in row 2
+   * - 37
+     - after a full frame, two frames cut in rows 1 and 4: a fit in rows 250
+       to 253 kept with the writer in row 1 at pair 99 and lost from pair 100,
+       a pair in rows 252 and 253 kept until a frame reached row 4 and lost
+       after it, and a pair in rows 253 and 254 kept
+   * - 41
+     - a pair in rows 250 and 251 of a frame cut in row 255, lost once the
+       next frame begins
+   * - 65,579
+     - as frame 41, in the frame that has the number of frame 43, the last
+       full frame, after 65,536 frames cut in row 0
 
 Concurrent assertions in the RTL check the credit bound (at most
 ``LNK_CREDITS``), the queue bound, ``result_done`` only for a fitter with a

@@ -138,46 +138,95 @@ module classifier
   logic  slot_done;
 
   // ROWS OVERWRITTEN
-  // The writer's frame is counted from the changes of its frame bit, so rows of the
-  // frame after the record's count from 256 and any later frame has overwritten them.
-  // Row y_min is safe while the writer is at most at row y_min + 6, or in row
-  // y_min + 7 with fewer than ROW_SAFE_PAIRS pairs written. The rule is applied when
-  // a record is classified and again when it is handed to the window.
+  // The writer's frame is counted from the changes of its frame bit. In the record's
+  // own frame, row y_min is safe while the writer is at most at row y_min + 6, or in
+  // row y_min + 7 with fewer than ROW_SAFE_PAIRS pairs written. Once the writer has
+  // left that frame, a record of a frame cut short is lost. A full frame leaves rows
+  // 248 to 255 in the ring, and every later frame writes the ring again from row 0,
+  // so row y_min (249 or more) is safe until a later frame writes row y_min - 248,
+  // with the same pair margin in row y_min - 249. The newest frame to write each of
+  // rows 1 to 7 is kept for that. The rule is applied when a record is classified
+  // and again when it is handed to the window.
   logic [8:0]  write_row;
   logic [6:0]  write_pair;
   logic [15:0] write_frame;
+  logic [15:0] write_frame_next;
+  logic [15:0] full_frame;                // newest frame written to its last pair
+  logic        full_valid;
+  logic [15:0] reach_frame [1:7];         // newest frame to write each row
+  logic [15:0] record_reach;
+  logic [15:0] slot_reach;
   logic        record_rows_lost;
   logic        slot_rows_lost;
 
   function automatic logic rows_lost(input logic [15:0] frame, input logic [7:0] y_min,
+                                     input logic [15:0] reach, input logic frame_full,
                                      input logic [15:0] writer_frame, input logic [7:0] row,
                                      input logic [6:0] pair);
-    logic [15:0] distance;
-    logic [8:0]  linear;
-    logic [8:0]  last_safe;
-    distance = writer_frame - frame;
-    linear = {distance[0], row};
+    logic [8:0] last_safe;
+    logic [7:0] approach_row;
     last_safe = {1'b0, y_min} + 9'd7;
-    return (distance > 16'd1) || (linear > last_safe)
-        || ((linear == last_safe) && (pair >= 7'(ROW_SAFE_PAIRS)));
+    approach_row = y_min - 8'd249;
+    if (writer_frame == frame) begin
+      return ({1'b0, row} > last_safe) || (({1'b0, row} == last_safe) && (pair >= 7'(ROW_SAFE_PAIRS)));
+    end
+    return !frame_full || (y_min < 8'd249) || (reach != frame)
+        || ((row == approach_row) && (pair >= 7'(ROW_SAFE_PAIRS)));
   endfunction
+
+  assign write_frame_next = write_frame + 16'(stripe_write_row[8] != write_row[8]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_row <= '0;
       write_pair <= '0;
       write_frame <= '0;
+      full_valid <= 1'b0;
     end else begin
       write_row <= stripe_write_row;
       write_pair <= stripe_write_pair;
-      if (stripe_write_row[8] != write_row[8]) begin
-        write_frame <= write_frame + 16'd1;
+      write_frame <= write_frame_next;
+      if ((stripe_write_row[7:0] == 8'd255) && (stripe_write_pair == 7'd127)) begin
+        full_valid <= 1'b1;
+      end else if (full_frame == write_frame_next) begin
+        full_valid <= 1'b0;
       end
     end
   end
 
-  assign record_rows_lost = rows_lost(record.frame, record.y_min, write_frame, write_row[7:0], write_pair);
-  assign slot_rows_lost = rows_lost(slot.frame, slot.y_min, write_frame, write_row[7:0], write_pair);
+  // The valid bit above drops a full-frame number once the writer's frame number
+  // comes round to it again. The row entries need no valid bit, because a full
+  // frame writes all of them before its last pair.
+  always_ff @(posedge clk) begin
+    if ((stripe_write_row[7:0] == 8'd255) && (stripe_write_pair == 7'd127)) begin
+      full_frame <= write_frame_next;
+    end
+    for (int row = 1; row < 8; row++) begin
+      if (stripe_write_row[7:0] == 8'(row)) begin
+        reach_frame[row] <= write_frame_next;
+      end
+    end
+  end
+
+  always_comb begin
+    record_reach = write_frame;
+    slot_reach = write_frame;
+    for (int row = 1; row < 8; row++) begin
+      if (record.y_min[2:0] == 3'(row)) begin
+        record_reach = reach_frame[row];
+      end
+      if (slot.y_min[2:0] == 3'(row)) begin
+        slot_reach = reach_frame[row];
+      end
+    end
+  end
+
+  assign record_rows_lost = rows_lost(record.frame, record.y_min, record_reach,
+                                      full_valid && (full_frame == record.frame),
+                                      write_frame, write_row[7:0], write_pair);
+  assign slot_rows_lost = rows_lost(slot.frame, slot.y_min, slot_reach,
+                                    full_valid && (full_frame == slot.frame),
+                                    write_frame, write_row[7:0], write_pair);
 
   // FRAME
   logic        frame_open;

@@ -624,15 +624,35 @@ module classifier_tb;
   // The classifier counts the writer's frames from the changes of bit 8 of the
   // write row, so the writer passes through every frame, and each step is held
   // for two cycles to be seen whatever the order of the processes at the edge.
+  // Rows are written in order, so the writer passes rows 1 to 7 on its way up, and
+  // a frame that it leaves is full, with its last pair written, unless it is cut.
   int writer_frame = 0;
+  int writer_row = 0;
+
+  task automatic set_writer(input int row, input int pair);
+    writer_row = row;
+    write_row_setting = {1'(writer_frame), 8'(row)};
+    write_pair_setting = 7'(pair);
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic climb_writer(input int row);
+    while (writer_row + 1 < row && writer_row < 8) set_writer(writer_row + 1, 127);
+  endtask
+
+  task automatic next_writer_frame(input bit full);
+    if (full) begin
+      climb_writer(255);
+      set_writer(255, 127);
+    end
+    writer_frame++;
+    set_writer(0, 0);
+  endtask
 
   task automatic move_writer(input int frame, input int row, input int pair);
-    while (writer_frame < frame) begin
-      writer_frame++;
-      write_row_setting = {1'(writer_frame), 8'd0};
-      write_pair_setting = 7'd0;
-      repeat (2) @(posedge clk);
-    end
+    while (writer_frame < frame) next_writer_frame(1'b1);
+    climb_writer(row);
+    writer_row = row;
     write_row_setting = {1'(frame), 8'(row)};
     write_pair_setting = 7'(pair);
   endtask
@@ -1063,6 +1083,82 @@ module classifier_tb;
     end
     frame_room_setting = 1'b1;
     $display("frames 21 to 36: frame-end records at one a cycle done");
+
+    // after a full frame, short frames below the clusters' rows keep them, the
+    // writer's approach to row y_min - 249 from pair 100 loses one, and so does a
+    // later frame that reached row y_min - 248
+    start_frame(37);
+    next_writer_frame(1'b1);
+    set_writer(1, 127);
+    next_writer_frame(1'b0);
+    set_writer(1, 99);
+    c = '{px(10, 250, 1), px(11, 251, 2), px(11, 252, 3), px(12, 253, 4)};
+    add_cluster(c, 0, empty_list);
+    wait_idle();
+    set_writer(1, 100);
+    c = '{px(30, 250, 5), px(31, 251, 6), px(32, 252, 7)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    cluster_index++;
+    wait_idle();
+    c = '{px(50, 252, 8), px(50, 253, 9)};
+    add_cluster(c, 0, empty_list);
+    wait_idle();
+    set_writer(4, 0);
+    next_writer_frame(1'b0);
+    c = '{px(70, 252, 10), px(70, 253, 11)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    cluster_index++;
+    c = '{px(90, 253, 12), px(90, 254, 13)};
+    add_cluster(c, 0, empty_list);
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b0));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b01000, 5);
+    check_counts(5, 1, 0, 0, 2);
+    $display("frame 37: rows of a full frame behind short frames done");
+
+    // a frame cut short in row 255: its pair is lost once the next frame begins,
+    // although its rows are still in the ring
+    start_frame(41);
+    move_writer(41, 255, 10);
+    repeat (2) @(posedge clk);
+    next_writer_frame(1'b0);
+    c = '{px(10, 250, 1), px(10, 251, 2)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    cluster_index++;
+    c = '{px(30, 252, 700)};
+    add_cluster(c, 0, empty_list);
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b1));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b01001, 2);
+    check_counts(2, 0, 0, 0, 1);
+    $display("frame 41: pair of a frame cut short in row 255 done");
+
+    // frame 43 is full and the next 65,536 frames are cut in row 0, so frame 65,579
+    // has its number; cut short in row 255, that frame's pair must still be lost
+    start_frame(43);
+    next_writer_frame(1'b1);
+    while (writer_frame < 43 + 65536) next_writer_frame(1'b0);
+    frame_number = 43 + 65536;
+    cluster_index = 0;
+    stripe_clear();
+    move_writer(43 + 65536, 255, 10);
+    repeat (2) @(posedge clk);
+    next_writer_frame(1'b0);
+    c = '{px(10, 250, 1), px(10, 251, 2)};
+    record_queue.push_back(make_record(c, 0));
+    place(c);
+    cluster_index++;
+    record_queue.push_back(frame_end_record(1'b0, 1'b0, 1'b0, 1'b1));
+    wait_idle();
+    check_clusters();
+    check_frame(1'b1, 5'b01001, 1);
+    check_counts(1, 0, 0, 0, 1);
+    $display("frame 65,579: a frame cut short with the number of a full frame done");
 
     if (errors == 0) begin
       $display("PASS classifier_tb");
