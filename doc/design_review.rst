@@ -228,8 +228,9 @@ After release 1.2
      - A cluster of a cut frame still waiting when the writer was two frames on
        was read as current, from rows that the later frame had written.
      - high
-     - The classifier counts the writer's frames and counts a record lost when
-       the writer is two frames or more ahead.
+     - The classifier counts the writer's frames, and a record of a frame cut
+       short is lost once the writer has left that frame (classifier note,
+       *Rows overwritten*).
      - ``+test=cut_identity``; classifier unit bench
    * - F4
      - 65,536 frame ends in one output stall: the owed markers, a difference of
@@ -290,3 +291,29 @@ After release 1.3
      - high
      - Close reads pause only after a row end, which the row-end flush needs.
      - ``+test=close_frames`` part C; assertion ``end_queue_bound``
+
+After release 1.4
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F9
+     - A full frame with two pairs, two fits and a single in rows 250 to 255,
+       then a one-pair frame and a full frame: the writer was two frames on
+       when the records were read, so the pairs and fits were counted lost
+       although no later frame had written their rows (frame 0 marker
+       ``0x4000000800010005``, ``LOST`` 4).
+     - high
+     - After its frame, a record of a full frame is lost only once a later
+       frame has written row y_min - 248, or nearly so, and a record of a frame
+       cut short at once. The classifier keeps the newest frame to write each
+       of rows 1 to 7 and the newest full frame (classifier note, *Rows
+       overwritten*).
+     - ``+test=frame_rows``; classifier unit bench, frames 37, 41 and 65,579
