@@ -54,8 +54,8 @@ report_run = LEVEL_DIR=$(BUILD_DIR)/$(1) DESIGN_NAME=$(1) PROJECT=$(PROJECT) BUI
 FLOORPLAN_HOOKS := flow/settings.mk flow/pins.tcl flow/keepouts.tcl flow/macros.tcl flow/rows.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/report.tcl
 PLACE_HOOKS := flow/settings.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/report.tcl
-CTS_HOOKS := flow/settings.mk flow/gate_copies.tcl flow/clock_nets.tcl flow/clock_tree.tcl flow/port_nets.tcl flow/report.tcl flow/parasitics.tcl
-ROUTE_HOOKS := flow/settings.mk flow/clock_nets.tcl flow/global_route.tcl flow/antennas.tcl flow/trunk_route.tcl flow/port_nets.tcl flow/report.tcl $(TOOL_ROUTE_HOOKS)
+CTS_HOOKS := flow/settings.mk flow/gate_copies.tcl flow/clock_nets.tcl flow/clock_tree.tcl flow/port_buffers.tcl flow/report.tcl flow/parasitics.tcl
+ROUTE_HOOKS := flow/settings.mk flow/clock_nets.tcl flow/global_route.tcl flow/antennas.tcl flow/trunk_route.tcl flow/report.tcl $(TOOL_ROUTE_HOOKS)
 
 upper = $(shell echo $(1) | tr a-z A-Z)
 define newline

@@ -452,10 +452,12 @@ periods, so the paths that only ``test_mode`` opens, such as ``rst_n`` to every
 flop's reset, are repaired under their 8 ns bound as well. After the tree the
 constraints are read again so that the port budgets count from the built tree,
 and setup and hold are repaired at the slow and fast corners together, with a
-hold margin of 0.1 ns (the SRAMs' inputs need it). The nets of the data ports
-are marked do-not-touch for this repair and for the one after routing, because
-the repair once took the buffer behind ``apb_pwdata[31]`` into the gate it fed,
-and every port must meet a buffer. After detailed routing the
+hold margin of 0.1 ns (the SRAMs' inputs need it). Every data port must meet a
+buffer, and the repair once took the buffer behind ``apb_pwdata[31]`` into the
+gate that it fed. After the repair, a port whose net reaches a logic cell other
+than a buffer or an inverter therefore gets a buffer at the port
+(``flow/port_buffers.tcl``). The partition's scan inputs meet their scan flops
+directly until then. After detailed routing the
 router repairs hold once more on extracted wires, to the same margin. One
 extraction serves both corners in that repair, and on the nominal rules the
 top's repair read slews 0.14 ns lower and hold 0.12 ns higher than sign-off

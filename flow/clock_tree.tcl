@@ -286,12 +286,10 @@ if {[info exists ::env(TRUNK_PIN_CLEARANCE)]} {
 
 # REPAIR
 # Setup and hold at the slow and fast corners together, with the hold margin
-# into the SRAMs from the settings. The port nets stay as they are.
-source $::env(FLOW_DIR)/port_nets.tcl
+# into the SRAMs from the settings. Ports that lost their buffer get one again.
 estimate_parasitics -placement
-keep_port_nets 1
 repair_timing_helper
-keep_port_nets 0
+source $::env(FLOW_DIR)/port_buffers.tcl
 detailed_placement
 check_placement
 foreach instance $moved {
