@@ -20,10 +20,6 @@ if {[info exists ::trunk_first_nets] && [llength $::trunk_first_nets]} {
   set route_args [list -route_args [list -first_nets $::trunk_first_nets]]
 }
 
-# The port nets stay as they are (port_nets.tcl).
-source $::env(FLOW_DIR)/port_nets.tcl
-keep_port_nets 1
-
 # One extraction serves both corners in a repair, and the nominal rules read
 # the slow corner's capacitance 12% low and the fast one's 12% high. A level
 # with ROUTED_CORNER_RULES = 1 therefore repairs setup and limits on the slow
@@ -49,4 +45,3 @@ if {[info exists ::env(ROUTED_CORNER_RULES)] && $::env(ROUTED_CORNER_RULES) eq "
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -design_args $design_args {*}$route_args
 }
-keep_port_nets 0
