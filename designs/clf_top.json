@@ -82,7 +82,8 @@
       "+test=pause_lost",
       "+test=cut_identity",
       "+test=stall_wrap",
-      "+test=close_frames"
+      "+test=close_frames",
+      "+test=frame_rows"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1827,6 +1827,11 @@ module clf_tb;
   localparam int PATTERN_FIRST_ROW = 5; // 900 at x = 0, 8, ..., 248 of row 0
   localparam int PATTERN_LOW_LINES = 6; // 500 at every even x of rows 192 to 255
   localparam int PATTERN_STEP_LINES = 7; // 300 at even x to row 25 + (x / 2) mod 64, but 600 at x 240, y 0
+  localparam int PATTERN_END_CLUSTERS = 8; // two pairs, two fits and a single in rows 250 to 255
+  localparam int PATTERN_END_PAIRS = 9;  // the same, with vertical pairs in rows 253 and 254
+  localparam int PATTERN_LOW_PAIRS = 10; // 500 at y 249 and 400 at y 250, every even x
+  localparam int PATTERN_BRIGHT_TOP = 11; // 4095 in rows 0 to 2
+  localparam int PATTERN_CUT_PAIR = 12;  // a pair at x 80 in rows 252 and 253, a single at x 30, y 250
 
   // Cluster k takes pixel i at x = 2 + 7k + i mod 4, y = top + i / 4 for i < 20, and
   // along row top + 5 from x = 2 + 7k for the last five, with the value 300 + 37i + step k.
@@ -1844,6 +1849,32 @@ module clf_tb;
     else if (row == 5 && column < 5) i = 20 + column;
     else return 0;
     return 300 + 37 * i + step * k;
+  endfunction
+
+  // Part A's five clusters. The four that need a window close at the frame's end.
+  function automatic int end_cluster_value(input int x, input int y);
+    if (x == 24 && y == 253) return 500;
+    if (x == 24 && y == 254) return 400;
+    if (x == 80 && y == 255) return 300;
+    if (x == 81 && y == 255) return 600;
+    if (x >= 140 && x <= 142 && y >= 253) return x == 141 && y == 254 ? 800 : 200;
+    if (x == 200 && y >= 250) return 300;
+    if (x == 201 && y == 252) return 250;
+    if (x == 230 && y == 255) return 700;
+    return 0;
+  endfunction
+
+  // Added pairs stand at x mod 4 = 2 up to END_PAIR_LAST_X, where no pixel of the
+  // other clusters is an 8-neighbour. They close with the other five clusters in one
+  // burst at the frame's end, and a few more would overflow the labeler's close FIFO.
+  localparam int END_PAIR_LAST_X = 46;
+
+  function automatic bit end_pair_column(input int x);
+    if (x % 4 != 2 || x > END_PAIR_LAST_X) return 1'b0;
+    for (int column = x - 1; column <= x + 1; column++)
+      for (int row = 252; row <= 255; row++)
+        if (end_cluster_value(column, row) != 0) return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic int noise_single_x(input int k);
@@ -1867,6 +1898,22 @@ module clf_tb;
         if (x % 2 != 0) return 12'd0;
         if (x == 240) return y == 0 ? 12'd600 : 12'd0;
         return y <= 25 + (x / 2) % 64 ? 12'd300 : 12'd0;
+      end
+      PATTERN_END_CLUSTERS: return 12'(end_cluster_value(x, y));
+      PATTERN_END_PAIRS: begin
+        if (y == 253 && end_pair_column(x)) return 12'd500;
+        if (y == 254 && end_pair_column(x)) return 12'd400;
+        return 12'(end_cluster_value(x, y));
+      end
+      PATTERN_LOW_PAIRS: begin
+        if (x % 2 != 0) return 12'd0;
+        return y == 249 ? 12'd500 : y == 250 ? 12'd400 : 12'd0;
+      end
+      PATTERN_BRIGHT_TOP: return y <= 2 ? 12'hFFF : 12'd0;
+      PATTERN_CUT_PAIR: begin
+        if (x == 80 && y == 252) return 12'd500;
+        if (x == 80 && y == 253) return 12'd400;
+        return x == 30 && y == 250 ? 12'd700 : 12'd0;
       end
       default: return 12'd0;
     endcase
@@ -2286,6 +2333,276 @@ module clf_tb;
     check_close_part(CLOSE_RUN_FRAMES + 2, 129);
   endtask
 
+  // ROWS KEPT BEHIND SHORT FRAMES
+  // The clusters of a full frame's last rows keep their rows in the stripe buffer until
+  // a later frame writes one of their ring rows, however many short frames pass first.
+  // Parts A to D close four clusters that need a window at frame 0's end and follow it
+  // with one, three, two (2 and 127 pairs) and 2,000 short frames, then a full frame, so
+  // every cluster must be reported. Part E writes over the ring rows of 128 pairs that
+  // close at once, and part F cuts a frame while its pair still waits. Note that the
+  // close FIFO overflows in part E's burst, and the window reads the pairs that it keeps
+  // before frame 2 begins, so part E alone does not prove that overwritten rows are lost.
+  localparam int ROWS_RUN_FRAMES = 2000;
+  localparam logic [17:0] CHARGE_SATURATED = 18'h3FFFF;
+
+  int rows_short_pairs [$];             // lengths of the short frames after frame 0
+  logic [63:0] end_fit_words [$];       // frame 0's fits as first reported
+
+  function automatic logic [63:0] pair_word(input int frame, input int x_a, input int y_a,
+                                            input int value_a, input int x_b, input int y_b,
+                                            input int value_b);
+    int total;
+    int x;
+    int y;
+    total = value_a + value_b;
+    x = (32 * (x_a * value_a + x_b * value_b) + total / 2) / total;
+    y = (32 * (y_a * value_a + y_b * value_b) + total / 2) / total;
+    return {KIND_ELECTRON, 6'(frame), 2'b01, 1'b0, 13'(y), 13'(x), 3'b000, 18'(total), 6'd2};
+  endfunction
+
+  function automatic int end_pair_count();
+    int count = 0;
+    for (int x = 0; x < 256; x++) count += end_pair_column(x);
+    return count;
+  endfunction
+
+  // A fitted position may lie up to half a pixel outside the window.
+  function automatic bit fit_inside(input logic [63:0] word, input int x_min, input int x_max,
+                                    input int y_min, input int y_max);
+    int x;
+    int y;
+    x = int'(word[39:27]);
+    y = int'(word[52:40]);
+    return x >= 32 * x_min - 16 && x <= 32 * x_max + 15 && y >= 32 * y_min - 16
+           && y <= 32 * y_max + 15;
+  endfunction
+
+  // The seven-pixel cluster gives two fit2 events and the nine-pixel one a fit1 event
+  // with the default tables. Their words must be the same in every part.
+  task automatic check_end_fits(input logic [63:0] fits [$]);
+    logic [63:0] known [$];
+    int seven = 0;
+    int seconds = 0;
+    int nine = 0;
+    int found;
+    foreach (fits[i]) begin
+      $display("frame 0: fit event %h", fits[i]);
+      if (fits[i][26:24] !== 3'b000)
+        fail($sformatf("frame 0: fit event %h has bits 26:24 set", fits[i]));
+      if (fits[i][5:0] == 6'd7 && fits[i][55:54] == SOURCE_FIT2
+          && fit_inside(fits[i], 200, 201, 250, 255)) begin
+        seven++;
+        seconds += int'(fits[i][53]);
+      end else if (fits[i][5:0] == 6'd9 && fits[i][55:54] == SOURCE_FIT1 && !fits[i][53]
+                   && fit_inside(fits[i], 140, 142, 253, 255)) begin
+        nine++;
+      end else begin
+        fail($sformatf("frame 0: fit event %h belongs to neither fitted cluster", fits[i]));
+      end
+    end
+    if (seven != 2 || seconds != 1 || nine != 1)
+      fail($sformatf("frame 0: %0d fit2 events (%0d second) of the seven-pixel cluster and %0d fit1 %s",
+                     seven, seconds, nine, "of the nine-pixel one, expected 2 (1) and 1"));
+
+    if (end_fit_words.size() == 0) begin
+      if (seven == 2 && seconds == 1 && nine == 1) end_fit_words = fits;
+      return;
+    end
+    known = end_fit_words;
+    foreach (fits[i]) begin
+      found = -1;
+      foreach (known[j]) if (found < 0 && known[j] === fits[i]) found = j;
+      if (found < 0) fail($sformatf("frame 0: fit event %h differs from the first part's", fits[i]));
+      else known.delete(found);
+    end
+    if (known.size() != 0)
+      fail($sformatf("frame 0: fit event %h of the first part is missing", known[0]));
+  endtask
+
+  // Frame 0 of parts A to D: the marker and the local events exactly, the fits by
+  // cluster.
+  task automatic check_end_frame(input bit added_pairs);
+    logic [63:0] marker;
+    logic [63:0] expected [$];
+    logic [63:0] fits [$];
+    logic [63:0] want;
+    int clusters;
+    int found;
+    if (got_marker.size() == 0) return;
+    expected.push_back(pair_word(0, 24, 253, 500, 24, 254, 400));
+    expected.push_back(pair_word(0, 80, 255, 300, 81, 255, 600));
+    expected.push_back(single_word(0, 230, 255, 700));
+    if (added_pairs)
+      for (int x = 0; x < 256; x++)
+        if (end_pair_column(x)) expected.push_back(pair_word(0, x, 253, 500, x, 254, 400));
+    clusters = expected.size() + 2;
+    want = marker_word(0, 5'b0, clusters + 1, clusters);
+    marker = captured[got_marker[0]];
+    if (marker !== want) fail($sformatf("marker of frame 0 is %h, expected %h", marker, want));
+
+    for (int i = 0; i < got_marker[0]; i++) begin
+      found = -1;
+      foreach (expected[j]) if (found < 0 && expected[j] === captured[i]) found = j;
+      if (found >= 0) expected.delete(found);
+      else if (captured[i][63:62] == KIND_ELECTRON && captured[i][55]) fits.push_back(captured[i]);
+      else fail($sformatf("frame 0: event %h is not among the expected", captured[i]));
+    end
+    if (expected.size() != 0)
+      fail($sformatf("frame 0: %0d expected events never came, first %h", expected.size(), expected[0]));
+    check_end_fits(fits);
+  endtask
+
+  task automatic expect_rows_counters(input int frames, input int clusters, input int fits,
+                                      input int lost, input logic [4:0] flags);
+    expect_counter(REG_FRAMES, frames, "FRAMES");
+    expect_counter(REG_CLUSTERS, clusters, "CLUSTERS");
+    expect_counter(REG_FITS, fits, "FITS");
+    expect_counter(REG_LOST, lost, "LOST");
+    expect_counter(REG_DROP_FRAME_CLUSTERS, 0, "DROP_FRAME_CLUSTERS");
+    expect_no_drops();
+    expect_frame_flags(flags);
+    capture = 1'b0;
+  endtask
+
+  task automatic run_end_part(input string part, input bit added_pairs);
+    int last;
+    int short_total = 0;
+    last = rows_short_pairs.size() + 1;
+    foreach (rows_short_pairs[i]) short_total += rows_short_pairs[i];
+    $display("part %s: frame 0, %0d short frames, the single in frame %0d", part, last - 1, last);
+    start_capture();
+    want_frame(OUTCOME_OWN, 5'b0, 0);
+    foreach (rows_short_pairs[i]) want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+    want_single(last);
+    allow_cycles(3 * PAIRS_PER_FRAME + short_total);
+    send_pattern(added_pairs ? PATTERN_END_PAIRS : PATTERN_END_CLUSTERS, PAIRS_PER_FRAME);
+    foreach (rows_short_pairs[i]) send_pattern(PATTERN_ZERO, rows_short_pairs[i]);
+    send_pattern(PATTERN_SINGLE, PAIRS_PER_FRAME);
+    send_idle(1);
+    drain_capture(last + 1, CAPTURE_DRAIN_CYCLES);
+    read_counters();
+    check_capture();
+    check_end_frame(added_pairs);
+    expect_rows_counters(last + 1, 6 + (added_pairs ? end_pair_count() : 0), 2, 0, FLAG_SHORT);
+  endtask
+
+  // Part E: every event of frame 0 must carry its own pair's values, never those of
+  // the rows written over them.
+  task automatic check_low_pairs();
+    logic [63:0] marker;
+    logic [63:0] want;
+    bit seen [128];
+    int events;
+    int lost;
+    int reached;
+    int x;
+    if (got_marker.size() == 0) return;
+    marker = captured[got_marker[0]];
+    events = got_marker[0];
+    lost = int'(counter_read[REG_LOST / 4]);
+    reached = int'(marker[15:0]);
+    foreach (seen[i]) seen[i] = 1'b0;
+    for (int i = 0; i < events; i++) begin
+      x = int'(captured[i][39:27]) / 32;
+      if (x % 2 != 0 || captured[i] !== pair_word(0, x, 249, 500, x, 250, 400))
+        fail($sformatf("frame 0: event %h is not the pair at any even x", captured[i]));
+      else if (seen[x / 2]) fail($sformatf("frame 0: the pair at x %0d was reported twice", x));
+      else seen[x / 2] = 1'b1;
+    end
+    // The marker counts only the clusters that reached the classifier, which tells a
+    // loss in the close FIFO from one of overwritten rows.
+    $display("part E: %0d of 128 pairs reported, LOST %0d, %0d lost in the close FIFO and %0d %s",
+             events, lost, 128 - reached, reached - events, "in the classifier");
+
+    if (events + lost != 128)
+      fail($sformatf("part E: %0d pairs reported and %0d lost, expected 128 in all", events, lost));
+    if (lost == 0) fail("part E: no pair was lost");
+    if (events == 0) fail("part E: no pair was reported");
+    if (reached < events || reached > 128)
+      fail($sformatf("part E: marker counts %0d clusters with %0d events", reached, events));
+    want = marker_word(0, lost != 0 ? FLAG_INCOMPLETE : 5'b0, events, reached);
+    if (marker !== want) fail($sformatf("marker of frame 0 is %h, expected %h", marker, want));
+  endtask
+
+  task automatic run_overwrite_part();
+    logic [4:0] flags;
+    $display("part E: 128 pairs in rows 249 and 250, one short frame, rows 0 to 2 at 4095");
+    start_capture();
+    want_frame(OUTCOME_OWN, 5'b0, 0);
+    want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
+    want_event({KIND_OVERSIZE, 6'd2, 8'd0, 8'd2, 8'd0, 8'd255, CHARGE_SATURATED, 6'd63});
+    want_frame(OUTCOME_EXACT, 5'b0, 1);
+    allow_cycles(3 * PAIRS_PER_FRAME);
+    send_pattern(PATTERN_LOW_PAIRS, PAIRS_PER_FRAME);
+    send_pair(1'b1, 12'd0, 12'd0);
+    send_pattern(PATTERN_BRIGHT_TOP, PAIRS_PER_FRAME);
+    send_idle(1);
+    drain_capture(3, CAPTURE_DRAIN_CYCLES);
+    read_counters();
+    check_capture();
+    check_low_pairs();
+    flags = counter_read[REG_LOST / 4] != 0 ? FLAG_SHORT | FLAG_INCOMPLETE : FLAG_SHORT;
+    expect_rows_counters(3, 129, 0, int'(counter_read[REG_LOST / 4]), flags);
+  endtask
+
+  // Part F: the pair closes at the end of row 254, ten pairs before the cut, so its
+  // window is read after the next frame's pix_sof and it must be lost. The single
+  // closed rows earlier.
+  task automatic run_cut_part();
+    $display("part F: frame 0 cut after 10 pairs of row 255, a pair in rows 252 and 253");
+    start_capture();
+    want_event(single_word(0, 30, 250, 700));
+    want_frame(OUTCOME_EXACT, FLAG_SHORT | FLAG_INCOMPLETE, 2);
+    want_single(1);
+    allow_cycles(3 * PAIRS_PER_FRAME);
+    send_pattern(PATTERN_CUT_PAIR, 255 * PAIRS_PER_ROW + 10);
+    send_pattern(PATTERN_SINGLE, PAIRS_PER_FRAME);
+    send_idle(1);
+    drain_capture(2, CAPTURE_DRAIN_CYCLES);
+    read_counters();
+    check_capture();
+    expect_rows_counters(2, 3, 0, 1, FLAG_SHORT | FLAG_INCOMPLETE);
+  endtask
+
+  task automatic next_rows_part();
+    core_reset_pulse();
+    apb_write(REG_THRESHOLD, 32'd64);
+  endtask
+
+  task automatic test_frame_rows();
+    reset_all();
+    prepare_traffic(12'd64);
+    end_fit_words.delete();
+
+    // PART A
+    rows_short_pairs = '{1};
+    run_end_part("A", 1'b0);
+
+    // PART B
+    next_rows_part();
+    rows_short_pairs = '{1, 1, 1};
+    run_end_part("B", 1'b0);
+
+    // PART C
+    next_rows_part();
+    rows_short_pairs = '{2, 127};
+    run_end_part("C", 1'b0);
+
+    // PART D
+    next_rows_part();
+    rows_short_pairs.delete();
+    for (int frame = 0; frame < ROWS_RUN_FRAMES; frame++) rows_short_pairs.push_back(1);
+    run_end_part("D", 1'b1);
+
+    // PART E
+    next_rows_part();
+    run_overwrite_part();
+
+    // PART F
+    next_rows_part();
+    run_cut_part();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2309,6 +2626,7 @@ module clf_tb;
       "cut_identity": test_cut_identity();
       "stall_wrap": test_stall_wrap();
       "close_frames": test_close_frames();
+      "frame_rows": test_frame_rows();
       default: stop_now($sformatf("no test named %s", test_name));
     endcase
     repeat (50) @(posedge clk);
