@@ -1829,8 +1829,8 @@ module clf_tb;
   localparam int PATTERN_STEP_LINES = 7; // 300 at even x to row 25 + (x / 2) mod 64, but 600 at x 240, y 0
   localparam int PATTERN_END_CLUSTERS = 8; // two pairs, two fits and a single in rows 250 to 255
   localparam int PATTERN_END_PAIRS = 9;  // the same, with vertical pairs in rows 253 and 254
-  localparam int PATTERN_LOW_PAIRS = 10; // 500 at y 249 and 400 at y 250, every even x
-  localparam int PATTERN_BRIGHT_TOP = 11; // 4095 in rows 0 to 2
+  localparam int PATTERN_LAST_FITS = 10; // twelve 25-pixel clusters in rows 250 to 255, six pairs below
+  localparam int PATTERN_BRIGHT_TOP = 11; // 4095 in rows 0 to 7
   localparam int PATTERN_CUT_PAIR = 12;  // a pair at x 80 in rows 252 and 253, a single at x 30, y 250
 
   // Cluster k takes pixel i at x = 2 + 7k + i mod 4, y = top + i / 4 for i < 20, and
@@ -1877,6 +1877,19 @@ module clf_tb;
     return 1'b1;
   endfunction
 
+  // Part E's clusters: the twelve of the pause case moved to rows 250 to 255, and
+  // vertical pairs in rows 254 and 255 to the right of them.
+  localparam int LAST_FIT_TOP = 250;
+  localparam int LAST_PAIRS = 6;
+
+  function automatic int last_pair_x(input int j);
+    return 100 + 20 * j;
+  endfunction
+
+  function automatic bit last_pair_column(input int x);
+    return x >= last_pair_x(0) && x <= last_pair_x(LAST_PAIRS - 1) && (x - last_pair_x(0)) % 20 == 0;
+  endfunction
+
   function automatic int noise_single_x(input int k);
     return 8 + 21 * k;
   endfunction
@@ -1905,11 +1918,12 @@ module clf_tb;
         if (y == 254 && end_pair_column(x)) return 12'd400;
         return 12'(end_cluster_value(x, y));
       end
-      PATTERN_LOW_PAIRS: begin
-        if (x % 2 != 0) return 12'd0;
-        return y == 249 ? 12'd500 : y == 250 ? 12'd400 : 12'd0;
+      PATTERN_LAST_FITS: begin
+        if (y == 254 && last_pair_column(x)) return 12'd500;
+        if (y == 255 && last_pair_column(x)) return 12'd400;
+        return 12'(twelve_value(x, y, LAST_FIT_TOP, 1));
       end
-      PATTERN_BRIGHT_TOP: return y <= 2 ? 12'hFFF : 12'd0;
+      PATTERN_BRIGHT_TOP: return y <= 7 ? 12'hFFF : 12'd0;
       PATTERN_CUT_PAIR: begin
         if (x == 80 && y == 252) return 12'd500;
         if (x == 80 && y == 253) return 12'd400;
@@ -2338,10 +2352,9 @@ module clf_tb;
   // a later frame writes one of their ring rows, however many short frames pass first.
   // Parts A to D close four clusters that need a window at frame 0's end and follow it
   // with one, three, two (2 and 127 pairs) and 2,000 short frames, then a full frame, so
-  // every cluster must be reported. Part E writes over the ring rows of 128 pairs that
-  // close at once, and part F cuts a frame while its pair still waits. Note that the
-  // close FIFO overflows in part E's burst, and the window reads the pairs that it keeps
-  // before frame 2 begins, so part E alone does not prove that overwritten rows are lost.
+  // every cluster must be reported. In part E twelve fits and six pairs close at frame
+  // 0's end, and the fits still waiting for link credits when frame 2 writes their ring
+  // rows must be lost. Part F cuts a frame while its pair still waits.
   localparam int ROWS_RUN_FRAMES = 2000;
   localparam logic [17:0] CHARGE_SATURATED = 18'h3FFFF;
 
@@ -2453,12 +2466,13 @@ module clf_tb;
   endtask
 
   task automatic expect_rows_counters(input int frames, input int clusters, input int fits,
-                                      input int lost, input logic [4:0] flags);
+                                      input int lost, input logic [4:0] flags,
+                                      input int dropped_clusters = 0);
     expect_counter(REG_FRAMES, frames, "FRAMES");
     expect_counter(REG_CLUSTERS, clusters, "CLUSTERS");
     expect_counter(REG_FITS, fits, "FITS");
     expect_counter(REG_LOST, lost, "LOST");
-    expect_counter(REG_DROP_FRAME_CLUSTERS, 0, "DROP_FRAME_CLUSTERS");
+    expect_counter(REG_DROP_FRAME_CLUSTERS, dropped_clusters, "DROP_FRAME_CLUSTERS");
     expect_no_drops();
     expect_frame_flags(flags);
     capture = 1'b0;
@@ -2486,76 +2500,162 @@ module clf_tb;
     expect_rows_counters(last + 1, 6 + (added_pairs ? end_pair_count() : 0), 2, 0, FLAG_SHORT);
   endtask
 
-  // Part E: every event of frame 0 must carry its own pair's values, never those of
-  // the rows written over them.
-  task automatic check_low_pairs();
+  // The fit is made in window coordinates, so the model's words for part E's fits are
+  // those of the pause case moved down by 210 rows.
+  function automatic logic [63:0] last_fit_word(input int index);
+    logic [63:0] word;
+    word = PAUSE_FIT_WORD[index];
+    word[52:40] = word[52:40] + 13'(32 * (LAST_FIT_TOP - 40));
+    return word;
+  endfunction
+
+  // Part E: every cluster of frame 0 gives its own events or counts in LOST. A fit read
+  // from the rows of frame 2 would carry values of 4095 and differ from the model's words.
+  task automatic check_last_fits(output int fits);
     logic [63:0] marker;
     logic [63:0] want;
-    bit seen [128];
+    logic [63:0] word;
+    bit pair_seen [LAST_PAIRS];
+    int fit_events [12];
+    int fit_seconds [12];
+    int fit_ones [12];
+    int fit_known [12];
+    int model_events [12];
     int events;
     int lost;
     int reached;
-    int x;
+    int pairs = 0;
+    int reported;
+    int found;
+    int cluster;
+    string fitted = "";
+    fits = 0;
     if (got_marker.size() == 0) return;
     marker = captured[got_marker[0]];
     events = got_marker[0];
     lost = int'(counter_read[REG_LOST / 4]);
     reached = int'(marker[15:0]);
-    foreach (seen[i]) seen[i] = 1'b0;
-    for (int i = 0; i < events; i++) begin
-      x = int'(captured[i][39:27]) / 32;
-      if (x % 2 != 0 || captured[i] !== pair_word(0, x, 249, 500, x, 250, 400))
-        fail($sformatf("frame 0: event %h is not the pair at any even x", captured[i]));
-      else if (seen[x / 2]) fail($sformatf("frame 0: the pair at x %0d was reported twice", x));
-      else seen[x / 2] = 1'b1;
+    foreach (pair_seen[j]) pair_seen[j] = 1'b0;
+    for (int k = 0; k < 12; k++) begin
+      fit_events[k] = 0;
+      fit_seconds[k] = 0;
+      fit_ones[k] = 0;
+      fit_known[k] = 0;
+      model_events[k] = 0;
     end
+    for (int i = 0; i < PAUSE_FIT_WORDS; i++) model_events[PAUSE_FIT_CLUSTER[i]]++;
+
+    // EVENTS BY CLUSTER
+    for (int e = 0; e < events; e++) begin
+      word = captured[e];
+      found = -1;
+      for (int j = 0; j < LAST_PAIRS; j++)
+        if (word === pair_word(0, last_pair_x(j), 254, 500, last_pair_x(j), 255, 400)) found = j;
+      if (found >= 0) begin
+        if (pair_seen[found])
+          fail($sformatf("frame 0: the pair at x %0d was reported twice", last_pair_x(found)));
+        pair_seen[found] = 1'b1;
+        continue;
+      end
+
+      cluster = -1;
+      for (int k = 0; k < 12; k++)
+        if (fit_inside(word, 2 + 7 * k, 6 + 7 * k, LAST_FIT_TOP, LAST_FIT_TOP + 5)) cluster = k;
+      if (word[63:62] != KIND_ELECTRON || !word[55] || word[5:0] != 6'd25 || word[26:24] !== 3'b000
+          || cluster < 0) begin
+        fail($sformatf("frame 0: event %h is neither a pair nor a fit within a cluster's window",
+                       word));
+        continue;
+      end
+      fit_events[cluster]++;
+      fit_seconds[cluster] += int'(word[53]);
+      fit_ones[cluster] += int'(word[55:54] == SOURCE_FIT1);
+      found = -1;
+      for (int i = 0; i < PAUSE_FIT_WORDS; i++)
+        if (PAUSE_FIT_CLUSTER[i] == cluster && last_fit_word(i) === word) found = i;
+      if (found < 0)
+        fail($sformatf("frame 0: fit event %h of cluster %0d is not the model's, %s", word, cluster,
+                       "so it was not fitted from the cluster's own pixels"));
+      else fit_known[cluster]++;
+    end
+
+    // FITS
+    for (int k = 0; k < 12; k++) begin
+      if (fit_events[k] == 0) continue;
+      fits++;
+      if (!(fit_events[k] == 1 && fit_ones[k] == 1 && fit_seconds[k] == 0)
+          && !(fit_events[k] == 2 && fit_ones[k] == 0 && fit_seconds[k] == 1))
+        fail($sformatf("frame 0: cluster %0d gave %0d fit events, %0d fit1 and %0d second", k,
+                       fit_events[k], fit_ones[k], fit_seconds[k]));
+      if (fit_known[k] != model_events[k])
+        fail($sformatf("frame 0: cluster %0d gave %0d of the model's %0d events", k, fit_known[k],
+                       model_events[k]));
+    end
+    foreach (pair_seen[j]) pairs += int'(pair_seen[j]);
+    reported = pairs + fits;
+    for (int k = 0; k < 12; k++) fitted = {fitted, fit_events[k] != 0 ? $sformatf(" %0d", k) : ""};
+    $display("part E: fits reported for clusters%s", fits != 0 ? fitted : " none");
+
+    // ACCOUNTING
     // The marker counts only the clusters that reached the classifier, which tells a
     // loss in the close FIFO from one of overwritten rows.
-    $display("part E: %0d of 128 pairs reported, LOST %0d, %0d lost in the close FIFO and %0d %s",
-             events, lost, 128 - reached, reached - events, "in the classifier");
-
-    if (events + lost != 128)
-      fail($sformatf("part E: %0d pairs reported and %0d lost, expected 128 in all", events, lost));
-    if (lost == 0) fail("part E: no pair was lost");
-    if (events == 0) fail("part E: no pair was reported");
-    if (reached < events || reached > 128)
-      fail($sformatf("part E: marker counts %0d clusters with %0d events", reached, events));
+    $display("part E: %0d of %0d pairs and %0d of 12 fits reported, LOST %0d, %0d lost in the %s",
+             pairs, LAST_PAIRS, fits, lost, 12 + LAST_PAIRS - reached,
+             $sformatf("close FIFO and %0d in the classifier", reached - reported));
+    if (reported + lost != 12 + LAST_PAIRS)
+      fail($sformatf("part E: %0d clusters reported and %0d lost, expected %0d in all", reported, lost,
+                     12 + LAST_PAIRS));
+    if (lost == 0) fail("part E: no cluster was lost");
+    if (fits == 0) fail("part E: no fit was reported");
+    if (reached < reported || reached > 12 + LAST_PAIRS)
+      fail($sformatf("part E: marker counts %0d clusters with %0d reported", reached, reported));
+    else if (reached == reported)
+      fail("part E: no cluster was lost in the classifier, so the rows rule was not reached");
     want = marker_word(0, lost != 0 ? FLAG_INCOMPLETE : 5'b0, events, reached);
     if (marker !== want) fail($sformatf("marker of frame 0 is %h, expected %h", marker, want));
   endtask
 
-  task automatic run_overwrite_part();
+  // Frame 2 is dropped when its oversize cluster is classified while frames 0 and 1
+  // are still open, which depends on how long frame 0's fits take.
+  task automatic run_last_fits_part();
     logic [4:0] flags;
-    $display("part E: 128 pairs in rows 249 and 250, one short frame, rows 0 to 2 at 4095");
+    int fits;
+    bit frame_2_dropped;
+    $display("part E: twelve fits and six pairs in rows 250 to 255, one short frame, %s",
+             "rows 0 to 7 at 4095");
     start_capture();
     want_frame(OUTCOME_OWN, 5'b0, 0);
     want_frame(OUTCOME_EITHER, FLAG_SHORT, 0);
-    want_event({KIND_OVERSIZE, 6'd2, 8'd0, 8'd2, 8'd0, 8'd255, CHARGE_SATURATED, 6'd63});
-    want_frame(OUTCOME_EXACT, 5'b0, 1);
+    want_event({KIND_OVERSIZE, 6'd2, 8'd0, 8'd7, 8'd0, 8'd255, CHARGE_SATURATED, 6'd63});
+    want_frame(OUTCOME_EITHER, 5'b0, 1);
     allow_cycles(3 * PAIRS_PER_FRAME);
-    send_pattern(PATTERN_LOW_PAIRS, PAIRS_PER_FRAME);
+    send_pattern(PATTERN_LAST_FITS, PAIRS_PER_FRAME);
     send_pair(1'b1, 12'd0, 12'd0);
     send_pattern(PATTERN_BRIGHT_TOP, PAIRS_PER_FRAME);
     send_idle(1);
     drain_capture(3, CAPTURE_DRAIN_CYCLES);
     read_counters();
     check_capture();
-    check_low_pairs();
+    check_last_fits(fits);
+    frame_2_dropped = got_marker.size() > 2 && captured[got_marker[2]][36];
     flags = counter_read[REG_LOST / 4] != 0 ? FLAG_SHORT | FLAG_INCOMPLETE : FLAG_SHORT;
-    expect_rows_counters(3, 129, 0, int'(counter_read[REG_LOST / 4]), flags);
+    expect_rows_counters(3, 13 + LAST_PAIRS, fits, int'(counter_read[REG_LOST / 4]), flags,
+                         frame_2_dropped ? 1 : 0);
   endtask
 
-  // Part F: the pair closes at the end of row 254, ten pairs before the cut, so its
-  // window is read after the next frame's pix_sof and it must be lost. The single
-  // closed rows earlier.
+  // Part F: the pair in rows 252 and 253 closes at the end of row 254, and the next
+  // frame's first pair follows that row's last pair at once, so the pair's record is
+  // read after the next frame's first word and must be lost. A cut later in row 255
+  // lets the window read the pair first, and a pair whose row y_max + 1 is cut is freed
+  // at the cut without a record. The single closed rows earlier.
   task automatic run_cut_part();
-    $display("part F: frame 0 cut after 10 pairs of row 255, a pair in rows 252 and 253");
+    $display("part F: frame 0 cut at the start of row 255, a pair in rows 252 and 253");
     start_capture();
     want_event(single_word(0, 30, 250, 700));
     want_frame(OUTCOME_EXACT, FLAG_SHORT | FLAG_INCOMPLETE, 2);
     want_single(1);
     allow_cycles(3 * PAIRS_PER_FRAME);
-    send_pattern(PATTERN_CUT_PAIR, 255 * PAIRS_PER_ROW + 10);
+    send_pattern(PATTERN_CUT_PAIR, 255 * PAIRS_PER_ROW);
     send_pattern(PATTERN_SINGLE, PAIRS_PER_FRAME);
     send_idle(1);
     drain_capture(2, CAPTURE_DRAIN_CYCLES);
@@ -2596,7 +2696,7 @@ module clf_tb;
 
     // PART E
     next_rows_part();
-    run_overwrite_part();
+    run_last_fits_part();
 
     // PART F
     next_rows_part();
