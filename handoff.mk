@@ -12,8 +12,8 @@ HANDOFF_SUPPLY_clf_fitter := TopMetal1
 HANDOFF_SUPPLY_clf_top := TopMetal2
 
 # RELEASES
-# Both levels are handed over as laid out at release 1.4.
-HANDOFF_TOP_RELEASE ?= 1.4
+# Both levels are handed over as laid out at release 1.5.
+HANDOFF_TOP_RELEASE ?= 1.5
 HANDOFF_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP_DB:.odb=.v)
 HANDOFF_TOP_DEF ?= $(TOP)/final.def
@@ -21,7 +21,7 @@ HANDOFF_TOP_GDS ?= $(TOP)/final.gds
 HANDOFF_TOP_SPEF_DIR ?= $(TOP)
 HANDOFF_RUN_clf_top ?= $(SIGNOFF_FULL)/clf_top
 
-HANDOFF_RELEASE_clf_fitter := 1.4
+HANDOFF_RELEASE_clf_fitter := 1.5
 HANDOFF_DB_clf_fitter := $(FITTER_RESULTS)/6_final.odb
 HANDOFF_NETLIST_clf_fitter := $(FITTER_RESULTS)/6_final.v
 HANDOFF_DEF_clf_fitter := $(FITTER)/final.def
