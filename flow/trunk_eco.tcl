@@ -172,8 +172,10 @@ proc close_trunk_nets {nets} {
 
 # Routed again as it was, that net came back 0.417 um from another corner of
 # the same pad. While such nets are routed again, the supply metal on Metal4
-# and Metal5 within 20 um of their pins is therefore fenced by obstructions one
-# rule spacing wider on every side.
+# and Metal5 within 20 um of their pins, and along their new global routes, is
+# therefore fenced by obstructions one rule spacing wider on every side. A trunk
+# net of the release 1.5 top ran 90 um clear of its pins and came back 0.419 um
+# from the same supply via in every round while only its pins were fenced.
 proc fence_supply {nets} {
   if {[llength $nets] == 0} {
     return {}
@@ -181,6 +183,8 @@ proc fence_supply {nets} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set reach [expr {20 * $::micron}]
+  set margin [expr {1 * $::micron}]
+  set bucket [expr {20 * $::micron}]
   set spacings {}
   foreach layer_rule [[[lindex $nets 0] getNonDefaultRule] getLayerRules] {
     dict set spacings [[$layer_rule getLayer] getName] [$layer_rule getSpacing]
@@ -199,22 +203,31 @@ proc fence_supply {nets} {
       set y2 [expr {max($y2, [$box yMax] + $reach)}]
     }
     lappend windows [list $x1 $y1 $x2 $y2]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
   }
+  set shapes [supply_shapes {Metal4 Metal5}]
   set seen {}
   set fence {}
-  dict for {key rects} [supply_shapes {Metal4 Metal5}] {
-    set layer [lindex [split $key ,] 0]
-    set spacing [dict get $spacings $layer]
-    foreach rect $rects {
-      if {[dict exists $seen $layer,$rect]} continue
-      dict set seen $layer,$rect 1
-      lassign $rect x1 y1 x2 y2
-      foreach window $windows {
-        lassign $window wx1 wy1 wx2 wy2
-        if {$x2 > $wx1 && $x1 < $wx2 && $y2 > $wy1 && $y1 < $wy2} {
-          lappend fence [odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
-          break
+  foreach window $windows {
+    lassign $window wx1 wy1 wx2 wy2
+    foreach layer {Metal4 Metal5} {
+      set spacing [dict get $spacings $layer]
+      for {set i [expr {int($wx1) / $bucket}]} {$i <= int($wx2) / $bucket} {incr i} {
+        for {set j [expr {int($wy1) / $bucket}]} {$j <= int($wy2) / $bucket} {incr j} {
+          if {![dict exists $shapes $layer,$i,$j]} continue
+          foreach rect [dict get $shapes $layer,$i,$j] {
+            if {[dict exists $seen $layer,$rect]} continue
+            lassign $rect x1 y1 x2 y2
+            if {$x2 > $wx1 && $x1 < $wx2 && $y2 > $wy1 && $y1 < $wy2} {
+              dict set seen $layer,$rect 1
+              lappend fence [odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+            }
+          }
         }
       }
     }
