@@ -201,11 +201,11 @@ test-handoff-check: $(HANDOFF)/readback.txt $(HANDOFF)/clf_fitter_current.txt
 		top.shapes(layout.layer(30, 0)).insert(db.DBox(notch[0] + 10, notch[1] + 10, notch[0] + 20, notch[1] + 20)); \
 		layout.write(sys.argv[9])' $(call handoff_plan,clf_top,die) $(call handoff_plan,clf_top,notch) $(CHECK_TEST)/metal_in_notch.gds
 	@$(call expect_fail,$(call handoff_gds_check,clf_top,$(CHECK_TEST)/metal_in_notch.gds,$(HANDOFF)/clf_top.lef),gds_notch,FAIL gds/clf_top: metal and vias in the notch .*Metal3)
-	@sed 's/ratio 0.218 at/ratio 0.300 at/' $(HANDOFF)/clf_fitter_current.txt > $(CHECK_TEST)/current_changed.txt
+	@sed -E '/^  Metal1 /s/ratio [0-9.]+ at/ratio 0.300 at/' $(HANDOFF)/clf_fitter_current.txt > $(CHECK_TEST)/current_changed.txt
 	@grep -q 'ratio 0.300 at' $(CHECK_TEST)/current_changed.txt
 	@$(call expect_fail,$(PYTHON) scripts/handoff_currents.py --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEFS) $(FITTER)/views/clf_fitter.lef \
 		--level clf_fitter $(CURRENT_FITTER_RUN) $(FITTER)/final.def --gds $(HANDOFF)/clf_fitter.gds --check $(CHECK_TEST)/current_changed.txt \
-		--report $(CHECK_TEST)/currents.tsv,current_table,FAIL clf_fitter: worst ratio of V.. on Metal1 is 0.218 in the table. 0.300)
+		--report $(CHECK_TEST)/currents.tsv,current_table,FAIL clf_fitter: worst ratio of V.. on Metal1 is 0\.[0-9]* in the table. 0.300)
 	@$(call expect_fail,$(PYTHON) scripts/handoff_currents.py --tech-lef $(TECH_LEF) --macro-lef $(SRAM_LEFS) $(FITTER)/views/clf_fitter.lef \
 		--level clf_fitter $(CURRENT_FITTER_RUN) $(FITTER)/placed.def --gds $(HANDOFF)/clf_fitter.gds --check $(HANDOFF)/clf_fitter_current.txt \
 		--report $(CHECK_TEST)/currents.tsv,current_run,FAIL clf_fitter: the sign-off run in .* was not made on)
