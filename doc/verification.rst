@@ -239,6 +239,19 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
      - close tags, close reads after frame starts, frame-end queue
      - pass
      - 29.8 s
+   * - ``test=frame_rows``
+     - parts A to D: frame 0 with two pairs, two fits and a single in rows 250
+       to 255 (part D with twelve more pairs in rows 253 and 254), followed
+       with no idle cycle by one, three, two (2 and 127 pairs) or 2,000
+       short frames and a full frame; every cluster of frame 0 must be
+       reported, with ``LOST`` 0. Part E: twelve 25-pixel clusters in rows 250
+       to 255 and six pairs in rows 254 and 255, a one-pair frame, then a
+       frame whose rows 0 to 7 are 4,095; each cluster gives its own events or
+       counts in ``LOST``, and both outcomes must occur. Part F: a pair in
+       rows 252 and 253 of a frame cut at the start of row 255 must be lost.
+     - rows-lost rule after short frames
+     - pass
+     - see below
 
 Case ``reach`` adds 285.9 us to the limits run, which now ends at 4,375.7 us of
 simulated time instead of 4,089.8 us (7.0 % more). The four runs simulate
@@ -858,18 +871,22 @@ flag included. Saturation in the clearing cycle is exercised by neither bench.
 Frame ends, rows and stalls
 ---------------------------
 
-The runs ``frame_ends``, ``pause_lost``, ``cut_identity``, ``stall_wrap`` and
-``close_frames`` drive their own pixels and keep every event, so each checks the markers of
+The runs ``frame_ends``, ``pause_lost``, ``cut_identity``, ``stall_wrap``,
+``close_frames`` and ``frame_rows`` drive their own pixels and keep every event, so each checks the markers of
 any number of frames. Each frame is given an outcome: exact (marker and
 events as listed), either (exact, or dropped whole with the marker that the
 interface gives a dropped frame), dropped, or own (checked by the run). A
 frame without clusters that ends while two frames are open is dropped by the
 interface's admission rule, so the one-pair and 32-pair frames of
-``frame_ends``, frames 1 and 2 of ``cut_identity`` and the one-pair frames of
-``close_frames`` take either outcome.
+``frame_ends``, frames 1 and 2 of ``cut_identity`` and the short frames of
+``close_frames`` and ``frame_rows`` take either outcome, as does the last
+frame of ``frame_rows`` part E.
 The fit events of the twelve 25-pixel clusters are computed one cluster at a
 time by the reference model with the default tables, by
-``tb/gen_fit_words.py``, which writes them into the testbench.
+``tb/gen_fit_words.py``, which writes them into the testbench. Part E of
+``frame_rows`` takes the words of ``pause_lost``'s clusters moved down by 210
+rows, since a fit is made in window coordinates. The reference model run
+for the clusters at row 250 gave the same 23 words.
 
 * ``cut_identity`` finds every one of the twelve clusters in ``LOST`` at each
   of its four cut points, since the next frame's first word comes one idle
@@ -882,6 +899,24 @@ time by the reference model with the default tables, by
   and 1 were both still open when its first cluster is classified.
 * In ``close_frames`` part C, 1,999 of the 2,002 frames were dropped, so its
   one marker per frame is checked mostly on dropped markers.
+* ``frame_rows`` fails on the RTL of release 1.4 in parts A to D (frame 0's
+  marker ``4000000800010005`` against ``4000000000060005``, ``LOST`` 4 and
+  ``FITS`` 0 in parts A to C, ``LOST`` 16 in part D, where the run stops at
+  its limit of 20 failures). Parts E and F, run alone in the simulator on
+  that RTL, fail too (part E with ``LOST`` 18 and no fit reported, part F
+  with the pair reported and ``LOST`` 0). A copy of the mended classifier
+  that never loses a full frame's record once the writer has left its frame
+  passes parts A to D and F and fails part E, where it fits all twelve
+  clusters, five of them from rows that frame 2 had written.
+* Part E's split (the six pairs and the first six fits reported, six fits
+  lost in the classifier from row 1, pair 100 of frame 2) depends on fit
+  times and link credits, and part F on the close path's delay: with six
+  idle cycles before the next frame the pair is still lost, with eight it
+  is reported. A correct design that is faster there would fail these
+  parts.
+* Part D has twelve added pairs, not more: with more, the labeler's close
+  FIFO drops closes in frame 0's burst (15 added pairs lost one on release
+  1.4 with idle cycles after frame 0).
 * The assertion ``tag_unique`` was seen to fire on a bad input: the labeler's
   unit testbench on a scratch copy of the RTL in which the close tag never
   advances stopped with "close tag 0 of the frame in stage X is still

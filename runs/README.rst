@@ -382,3 +382,43 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0, 0
      - 1,828,699
+   * - ``release_1_5``
+     - clf_top
+     - final, first layout of the mended classifier (flow's final report);
+       sign-off's port-buffer check failed on ``apb_pwdata[31]``
+     - +0.062
+     - 0
+     - +0.131
+     -
+     -
+     - 1,826,016
+   * - ``release_1_5``
+     - clf_fitter
+     - final, port nets do-not-touch in the repairs (flow's final report);
+       four scan inputs without a buffer
+     - +0.264
+     - 0
+     - +0.024
+     -
+     -
+     - 937,161
+   * - ``release_1_5``
+     - clf_top
+     - final, port nets do-not-touch (flow's final report); sign-off's
+       antenna check failed at ``u_fitter1/lnk_data[9]``
+     - +0.135
+     - 0
+     - +0.084
+     -
+     -
+     -
+   * - ``release_1_5``
+     - clf_fitter
+     - release run of release 1.5 (``--release``), PASS; port buffers after
+       the repair after the tree
+     - +0.480
+     - 0
+     - +0.133
+     - 0
+     - 0, 0
+     - 944,031
