@@ -251,7 +251,7 @@ about 19 and 36.6 s on a quiet machine. The three table loads take about 7 s.
        rows 252 and 253 of a frame cut at the start of row 255 must be lost.
      - rows-lost rule after short frames
      - pass
-     - see below
+     - 46.5 s
 
 Case ``reach`` adds 285.9 us to the limits run, which now ends at 4,375.7 us of
 simulated time instead of 4,089.8 us (7.0 % more). The four runs simulate
@@ -914,6 +914,9 @@ for the clusters at row 250 gave the same 23 words.
   idle cycles before the next frame the pair is still lost, with eight it
   is reported. A correct design that is faster there would fail these
   parts.
+* ``frame_rows`` simulates 3.79 ms and took 46.5 s of CPU in the release
+  1.5 run (Verilator, one core), against the sign-off command's guidance of
+  40 s for all runs together; the eleven runs took 289 s.
 * Part D has twelve added pairs, not more: with more, the labeler's close
   FIFO drops closes in frame 0's burst (15 added pairs lost one on release
   1.4 with idle cycles after frame 0).
