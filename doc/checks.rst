@@ -13,8 +13,8 @@ that the sign-off command makes.
 The limits are those of the specification (*Meiktila-CLF specification*,
 sections Timing budget and Power) and of the physical design note
 (*Physical design*, sections Top floorplan and Clock). Figures below are those
-of release 1.4, from the own checks of its release run (run record
-``release_1_4``), unless another run is named.
+of release 1.5, from the own checks of its release run (run record
+``release_1_5``), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ The limit is a slack of at least 0 ns for setup (with recovery and the
 modes. A name in the constraints that matches nothing, a SPEF net or pin that
 is missing from the netlists, or a session that stops, fails the check.
 
-.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes (release 1.4)
+.. list-table:: Flat slack, ns, with the scan ports' 40% share in both modes (release 1.5)
    :header-rows: 1
 
    * - corner
@@ -89,37 +89,38 @@ is missing from the netlists, or a session that stops, fails the check.
      - shift setup
      - shift hold
    * - slow
-     - +0.106
-     - +0.301
-     - +0.920
-     - +0.301
+     - +0.126
+     - +0.121
+     - +0.553
+     - +0.121
    * - typical
-     - +1.792
-     - +0.155
-     - +3.960
-     - +0.155
+     - +1.789
+     - +0.128
+     - +3.787
+     - +0.128
    * - fast
-     - +2.378
-     - +0.046
-     - +5.382
-     - +0.046
+     - +2.349
+     - +0.063
+     - +5.260
+     - +0.063
 
-Every corner and mode passes. The slow functional setup path is the labeler's
-one-cycle loop (``u_labeler.u_labels.next_label[4]`` to
-``u_labeler.u_labels.next_label[1]``). The worst shift path at the slow corner
-is one that only the flat run sees: ``rst_n`` through a partition's pin to its
-flops under ``test_mode`` (+0.920 ns against the 8 ns bound, a recovery check
-in ``u_fitter2``). An earlier layout, built while the scan ports had no share
-in func, failed at the slow corner in func by 1.269 ns on the paths from
-``scan_in`` to the first flop of each chain (run record *Own checks on the
-routed levels*).
+Every corner and mode passes. The slow functional setup path is the
+classifier's (``u_classifier.record[44]`` to ``u_classifier.record[28]``). The
+worst shift path at the slow corner runs from ``rst_n`` to a top flop under
+``test_mode`` (+0.553 ns against the 8 ns bound, a recovery check at
+``u_classifier.u_window.stripe_rd_addr[0]``). Of the paths that only the flat
+run sees, ``rst_n`` through a partition's pin to its flops is the worst
+(+0.918 ns, a recovery check in ``u_fitter3``). An earlier layout, built
+while the scan ports had no share in func, failed at the slow corner in func
+by 1.269 ns on the paths from ``scan_in`` to the first flop of each chain (run
+record *Own checks on the routed levels*).
 
 Not covered:
 
 - The antenna diodes are left out of the hand-off netlists, while the SPEF
   still names their pins, so their pin capacitance (about 1.1 fF each) is
-  missing from the flat run: 453 diodes at the top, 308 of them beside the
-  partitions' inputs, and 5 in each partition.
+  missing from the flat run: 486 diodes at the top, 308 of them beside the
+  partitions' inputs, and one in each partition.
   Every other SPEF mismatch fails the check.
 - Crosstalk is not analysed, as in the rest of the flow.
 - The partition views are not compared arc by arc with the flat timing.
@@ -137,7 +138,7 @@ is the stricter reading. Every sink must be reached by exactly one clock, and
 each kind of sink (top and partition registers, top and partition SRAMs) must be
 found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
 
-.. list-table:: Flat clock tree, ns (release 1.4)
+.. list-table:: Flat clock tree, ns (release 1.5)
    :header-rows: 1
 
    * - clock
@@ -147,46 +148,46 @@ found, or the check fails. ``clock_tree_CORNER.txt`` lists each sink.
      - skew (limit 0.8)
    * - ``clk``
      - slow
-     - 41,572
-     - 2.716
-     - 0.427
+     - 41,705
+     - 3.134
+     - 0.643
    * - ``clk``
      - typical
-     - 41,572
-     - 1.759
-     - 0.338
+     - 41,705
+     - 2.033
+     - 0.477
    * - ``clk``
      - fast
-     - 41,572
-     - 1.223
-     - 0.285
+     - 41,705
+     - 1.401
+     - 0.374
    * - ``pclk``
      - slow
      - 92
-     - 0.356
-     - 0.014
+     - 0.603
+     - 0.007
    * - ``pclk``
      - typical
      - 92
-     - 0.223
-     - 0.009
+     - 0.390
+     - 0.007
    * - ``pclk``
      - fast
      - 92
-     - 0.149
-     - 0.007
+     - 0.270
+     - 0.009
 
-The ``clk`` sinks are 17,136 top registers, 12 top SRAM pins, 24,400
-partition registers and 24 partition SRAM pins. At the slow corner the earliest
-sink is a register of ``u_fitter1`` (2.289 ns) and the latest a top register
-(2.716 ns, ``u_stripe_buffer.rd_data[3]``). Each partition's sinks span
-0.062 ns, but the four partitions' clock pins are reached 0.065 ns apart, so
-their sinks together span 0.127 ns. The top's own sinks span 0.349 ns, and
-the partitions' earliest sink lies 0.078 ns before the top's earliest, so the
-flat skew (0.427 ns) is the top's spread and that 0.078 ns. Each lies within
-its share of the specification's 0.8 ns, 0.1 ns and 0.7 ns. The check judges
-the flat figure only. No check judges the shares, and the figures above were
-read from its sink list (``clock_tree_slow.txt``).
+The ``clk`` sinks are 17,269 top registers, 12 top SRAM pins, 24,400 partition
+registers and 24 partition SRAM pins. At the slow corner the earliest sink is a
+register of ``u_fitter2`` (2.491 ns) and the latest a top register (3.134 ns,
+``u_merger.g_queue[0].g_entry[20].entry[5]``). Each partition's sinks span
+0.071 ns, but the four partitions' clock pins are reached 0.059 ns apart, so
+their sinks together span 0.130 ns. The top's own sinks span 0.497 ns, and the
+partitions' earliest sink lies 0.146 ns before the top's earliest, so the flat
+skew (0.643 ns) is the top's spread and that 0.146 ns. Each lies within its
+share of the specification's 0.8 ns, 0.1 ns and 0.7 ns. The check judges the
+flat figure only. No check judges the shares, and the figures above were read
+from its sink list (``clock_tree_slow.txt``).
 
 Clock trunk
 -----------
@@ -228,7 +229,7 @@ its least spacing. This is the trunk report of the hand-off.
 place, its layer and the nearest pin of its net, so that each run can be
 traced to its cause.
 
-.. list-table:: Trunk figures of release 1.4
+.. list-table:: Trunk figures of release 1.5
    :header-rows: 1
 
    * - figure
@@ -236,16 +237,16 @@ traced to its cause.
      - ``clf_top``
    * - trunk nets
      - 187
-     - 2,275
+     - 2,543
    * - of them feeding a clock gate or below one
      - none
-     - 2,120, longest 899 um
+     - 2,346, longest 1,277 um
    * - Metal4 / Metal5 wire (um)
-     - 22,541 / 24,018
-     - 78,406 / 106,685
+     - 22,556 / 24,069
+     - 99,633 / 109,246
    * - Metal2 / Metal3 wire (um), via stacks at the pins
-     - 127 / 385
-     - 303 / 973
+     - 128 / 383
+     - 380 / 1,152
    * - runs below Metal4 away from the pins
      - none
      - none
@@ -254,7 +255,7 @@ traced to its cause.
      - none
    * - least spacing on Metal4 and Metal5 (limit 0.42 um)
      - 0.420 um
-     - 0.420 um
+     - 0.420 um, to ``VDD`` on Metal5
 
 The check passes at both levels, with every trunk net judged.
 
@@ -298,22 +299,22 @@ workload):
      - ratio to the limit
    * - ``VDD``
      - Metal1
-     - 0.109 mA/um
-     - 0.218
+     - 0.105 mA/um
+     - 0.211
    * - ``VSS``
      - Metal1
      - 0.074 mA/um
      - 0.149
    * - ``VDD``
      - TopVia1
-     - 0.0130 mA a cut
-     - 0.019
+     - 0.0126 mA a cut
+     - 0.018
    * - ``VSS``
      - Via1 to Via4
      - 0.0052 mA a cut
      - 0.026
 
-From the top's run (203.7 mW), every via placed in the DEF is judged (46,954
+From the top's run (205.5 mW), every via placed in the DEF is judged (46,954
 for ``VDD`` and 45,247 for ``VSS``), and no row is left unmatched:
 
 .. list-table:: Worst current density, ``clf_top``
@@ -324,16 +325,16 @@ for ``VDD`` and 45,247 for ``VSS``), and no row is left unmatched:
      - ratio to the limit
    * - ``VDD``
      - Metal1
-     - 0.214
+     - 0.229
    * - ``VSS``
      - Metal1
-     - 0.209
+     - 0.242
    * - ``VSS``
      - TopMetal1 of ``u_fitter3``'s supply pins
      - 0.038
    * - ``VSS``
      - Via1 to Via4
-     - 0.041
+     - 0.036
 
 Not covered:
 
@@ -370,7 +371,7 @@ between partitions that sit side by side.
      - 1,431.84 x 1,375.92 um, 1.970 mm2
      -
    * - partition utilization, floorplan and final
-     - 61.8% and 64.3%
+     - 61.8% and 64.7%
      - 62% at the start
    * - bounding box
      - 4,416.00 x 3,243.24 um, 14.322 mm2
@@ -385,7 +386,7 @@ between partitions that sit side by side.
      - 40.00 um each
      - at most 40 um
    * - top utilization, final
-     - 63.4%
+     - 67.3%
      -
 
 Extra DRC rules
@@ -402,7 +403,7 @@ top's part with the extra front-end rules did not end within the command's
 default limit of 180 minutes. With it, the run on the top of release 1.1
 ended in 8,147 s (run record *Extra DRC rules on the release GDS*). On the top
 of release 1.4, at ``-j 4``, it passed in 7,938 s (run record
-``release_1_4``).
+``release_1_4``). It was not run on either level of release 1.5.
 
 The project does not run the kit's deck outside the sign-off command, since
 that would repeat a check which the command makes. No check of the project

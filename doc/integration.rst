@@ -11,20 +11,21 @@ note, and the inside of the block in the physical design note. The views that
 the chip takes (GDS, abstract, timing models, netlists, parasitics and
 constraints) are described in the note *Hand-off views of both levels*.
 
-Both levels are those of release 1.4, each handed over from its own final
-layout. Figures marked *release* come from the release run of release 1.4 (run
-record ``release_1_4``), ``make signoff RELEASE=1`` on a clean clone of commit
-a33b29e. Figures marked *build* were read from the named file in ``build/`` of
-that clone or of the working build of the same sources, which built the same
-final DEFs.
+Both levels are those of release 1.5, each handed over from its own final
+layout. Figures marked *release* come from the release run of release 1.5 (run
+record ``release_1_5``), ``make signoff RELEASE=1`` on a clean clone of commit
+eeae24e. Figures marked *build* were read from the named file in ``build/`` of
+that clone.
 
-The top of release 1.4 is laid out with the floorplan scripts of release 1.1,
+The top of release 1.5 is laid out with the floorplan scripts of release 1.1,
 so its outline, notch, pin spans, supply grid and SRAM positions are those of
 release 1.1. The run's outline check gives the same die, notch and channels
 (build, ``build/checks/outline.txt``). The top's placement, clock tree and
 routing are new, and the signal pins stand where the new placement put them
-within their spans (section Signal pins). The partition's final DEF is the
-same file as in release 1.1 (sha256 ``533b647d9f5c...``).
+within their spans (section Signal pins). Release 1.5 lays the partition out
+again as well, because five of its scan inputs now get a buffer at the port,
+so its final DEF is no longer that of release 1.1 (sha256
+``ded64b189f4b...``).
 
 Outline and notch
 -----------------
@@ -82,8 +83,8 @@ What lies at the notch's edges:
   cell, wire or supply shape in it (build, ``build/clf_top/final.def`` and
   ``build/clf_top/final.gds``), so the bias block and the chip's wires can use
   every layer there.
-- The cells of region T abut the left edge. Their NWell reaches up to 0.24 um
-  and their pSD up to 0.07 um past x = 2,356.80 along that edge (build,
+- The cells of region T abut the left edge. Their NWell and their pSD reach
+  up to 0.24 um past x = 2,356.80 along that edge (build,
   ``build/clf_top/final.gds``). The bias block must keep its own spacing to
   these layers.
 - The 29 upper TopMetal2 straps of each supply net end at x = 2,354.80, 2.0 um
@@ -104,11 +105,11 @@ bottom) and 0.72 x 0.20 um shapes on Metal3 (left), two tracks apart. The right
 edge has none. The flow places the pins again after global placement, inside
 the same spans and in the same order and pitch, so the offset of a group
 within its span follows the placement. In the release build the event group
-moved from x = 2,031.36 at the floorplan to 1,492.32 in the routed layout, and
-the host group from y = 1,395.24 to 1,647.66 (build,
+moved from x = 2,002.56 at the floorplan to 1,493.28 in the routed layout, and
+the host group from y = 1,395.24 to 1,622.46 (build,
 ``build/clf_top/floorplan.def`` and ``build/clf_top/final.def``). Against
-release 1.1 the event group stands 173.76 um further left and the host group
-156.24 um higher. The pixel group did not move. Positions must be taken from
+release 1.1 the event group stands 172.80 um further left and the host group
+131.04 um higher. The pixel group did not move. Positions must be taken from
 the routed DEF of the build that the chip uses.
 
 .. list-table::
@@ -130,13 +131,13 @@ the routed DEF of the build that the chip uses.
      - output pads left of the notch
      - Metal2
      - x 1,492.00 to 2,356.80, above region T
-     - x 1,492.32 to 1,554.72, 66 pins
+     - x 1,493.28 to 1,555.68, 66 pins
      - 0.96 um
    * - left
      - APB host and test pins
      - Metal3
      - y 1,394.82 to 1,848.42, along the band
-     - y 1,647.66 to 1,815.66, 201 pins
+     - y 1,622.46 to 1,790.46, 201 pins
      - 0.84 um
 
 Pin centres in the release build (build, ``build/clf_top/final.def``), in
@@ -172,13 +173,13 @@ order along each edge:
      - x, first to last
    * - ``evt_valid``
      - out
-     - 1,492.32
+     - 1,493.28
    * - ``evt_ready``
      - in
-     - 1,493.28
+     - 1,494.24
    * - ``evt_data[0]`` to ``evt_data[63]``
      - out
-     - 1,494.24 to 1,554.72
+     - 1,495.20 to 1,555.68
 
 .. list-table:: Left edge, x = 0.36, bottom to top
    :header-rows: 1
@@ -188,40 +189,40 @@ order along each edge:
      - y, first to last
    * - ``pclk``
      - in
-     - 1,647.66
+     - 1,622.46
    * - ``presetn``
      - in
-     - 1,648.50
+     - 1,623.30
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
-     - 1,649.34 to 1,651.02
+     - 1,624.14 to 1,625.82
    * - ``apb_paddr[0]`` to ``apb_paddr[15]``
      - in
-     - 1,651.86 to 1,664.46
+     - 1,626.66 to 1,639.26
    * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
      - in
-     - 1,665.30 to 1,691.34
+     - 1,640.10 to 1,666.14
    * - ``apb_prdata[0]`` to ``apb_prdata[31]``
      - out
-     - 1,692.18 to 1,718.22
+     - 1,666.98 to 1,693.02
    * - ``apb_pready``, ``apb_pslverr``
      - out
-     - 1,719.06 to 1,719.90
+     - 1,693.86 to 1,694.70
    * - ``scan_en``
      - in
-     - 1,720.74
+     - 1,695.54
    * - ``test_mode``
      - in
-     - 1,721.58
+     - 1,696.38
    * - ``scan_in[0]`` to ``scan_in[55]``
      - in
-     - 1,722.42 to 1,768.62
+     - 1,697.22 to 1,743.42
    * - ``scan_out[0]`` to ``scan_out[55]``
      - out
-     - 1,769.46 to 1,815.66
+     - 1,744.26 to 1,790.46
 
 Every signal input but ``pclk`` drives a single buffer, delay buffer or
-inverter, 26 of them with an antenna diode beside it, and every output is
+inverter, 92 of them with an antenna diode beside it, and every output is
 driven by a single cell. ``apb_paddr[1:0]`` have no load, because the byte
 address bits are not decoded (build, ``build/clf_top/final.def``).
 
@@ -260,7 +261,7 @@ the 29 upper ones end at the notch.
        15.12 um, Metal1 rails (physical design note, *Power grid*)
      -
    * - power in the workload
-     - 203.7 mW, about 170 mA at 1.2 V
+     - 205.5 mW, about 171 mA at 1.2 V
      - build, ``build/signoff_full/clf_top/report.json``, check ``power``
 
 The specification allows 2% static drop on each rail and splits it 1.0% to the
@@ -278,15 +279,15 @@ its own pins.
      - both levels
      - left for the chip
    * - ``VDD``
-     - 0.0489%, 0.587 mV
-     - 0.0412%, 0.494 mV
-     - 0.0901%, 1.081 mV
-     - 1.910%, 22.92 mV
+     - 0.0405%, 0.486 mV
+     - 0.0401%, 0.481 mV
+     - 0.0806%, 0.967 mV
+     - 1.919%, 23.03 mV
    * - ``VSS``
-     - 0.0653%, 0.783 mV
-     - 0.0393%, 0.472 mV
-     - 0.1046%, 1.255 mV
-     - 1.895%, 22.75 mV
+     - 0.0712%, 0.855 mV
+     - 0.0392%, 0.470 mV
+     - 0.1104%, 1.325 mV
+     - 1.890%, 22.68 mV
 
 The per-rail figures are build figures, from
 ``build/signoff_full/clf_top/report.json`` and
@@ -316,12 +317,12 @@ Clocks
      - bottom
      - 8.0 ns
      - 40 ns
-     - one ``sg13g2_buf_4``
+     - one ``sg13g2_buf_8``
    * - ``pclk``
      - left
      - 20 ns
      - 40 ns
-     - two ``sg13g2_buf_8``
+     - one ``sg13g2_inv_8``
 
 The two clocks are asynchronous. The ``clk`` tree reaches every register and
 SRAM clock pin of the block, the partitions' included, and the ``pclk`` tree
@@ -337,41 +338,41 @@ below run from the pin to the sinks, with the derates off.
      - skew (ns)
      - source
    * - ``clk``, slow
-     - 41,572
-     - 2.716
-     - 0.427
+     - 41,705
+     - 3.134
+     - 0.643
      - build, ``build/checks/flat/flat_slow.txt``
    * - ``clk``, typical
-     - 41,572
-     - 1.759
-     - 0.338
+     - 41,705
+     - 2.033
+     - 0.477
      - build, ``build/checks/flat/flat_typ.txt``
    * - ``clk``, fast
-     - 41,572
-     - 1.223
-     - 0.285
+     - 41,705
+     - 1.401
+     - 0.374
      - build, ``build/checks/flat/flat_fast.txt``
    * - ``pclk``, slow
      - 92
-     - 0.356
-     - 0.014
+     - 0.603
+     - 0.007
      - build, ``build/checks/flat/flat_slow.txt``
    * - ``pclk``, typical
      - 92
-     - 0.223
-     - 0.009
+     - 0.390
+     - 0.007
      - build, ``build/checks/flat/flat_typ.txt``
    * - ``pclk``, fast
      - 92
-     - 0.149
-     - 0.007
+     - 0.270
+     - 0.009
      - build, ``build/checks/flat/flat_fast.txt``
 
 The port budgets count from the mean clock arrival at the registers that serve
 the ports, not from the pin. Sign-off gives that mean per corner (build,
 ``build/signoff_full/clf_top/report.json``, check ``clocks``). The port
-registers lie within 0.14 ns of it on ``clk`` (0.133 ns at the slow corner)
-and 0.007 ns on ``pclk`` at every corner.
+registers lie within 0.13 ns of it on ``clk`` (0.123 ns at the slow corner)
+and 0.005 ns on ``pclk`` at every corner.
 
 .. list-table:: Mean clock arrival at the port registers
    :header-rows: 1
@@ -381,13 +382,13 @@ and 0.007 ns on ``pclk`` at every corner.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.507
-     - 1.605
-     - 1.114
+     - 2.805
+     - 1.774
+     - 1.220
    * - ``pclk``
-     - 0.343
-     - 0.212
-     - 0.142
+     - 0.581
+     - 0.376
+     - 0.266
 
 Port budgets
 ------------
@@ -505,11 +506,11 @@ domain and stitched by location after placement (physical design note,
      - source
    * - 0 to 21
      - ``clk``
-     - 711
+     - 751
      - build, ``build/clf_top/scan_chains.tsv``
    * - 22
      - ``clk``
-     - 700
+     - 747
      - build, ``build/clf_top/scan_chains.tsv``
    * - 23
      - ``pclk``
@@ -542,32 +543,32 @@ not in the scan chains, so the chip has no test access to the memories through
 Limits and open items
 ---------------------
 
-- The release run ended in 4,827 s with 10 of its 10 steps passed (release).
+- The release run ended in 3,903 s with 10 of its 10 steps passed (release).
   ``clf_fitter`` gives SIGNOFF PASS with the release bars on 30 checks and
   ``clf_top`` on 31.
-- Sign-off's worst setup slack of the top is +0.193 ns at the slow corner and
-  its worst hold slack +0.100 ns at the fast corner. Its worst clock-pin slew
-  at the typical corner is 119.6 ps against 150 ps, with no register clock pin
+- Sign-off's worst setup slack of the top is +0.225 ns at the slow corner and
+  its worst hold slack +0.133 ns at the fast corner. Its worst clock-pin slew
+  at the typical corner is 141.9 ps against 150 ps, with no register clock pin
   over (build, ``build/signoff_full/clf_top/report.json``, checks ``slack``
   and ``clocks``).
-- The project's trunk check passes at both levels. The top's 2,275 trunk nets,
-  2,120 of them through or below a clock gate, have no run below Metal4 and
+- The project's trunk check passes at both levels. The top's 2,543 trunk nets,
+  2,346 of them through or below a clock gate, have no run below Metal4 and
   keep at least 0.420 um to other nets (build, ``build/checks/trunk.txt``).
-  The trunk ECO found no net to route again (build,
-  ``build/clf_top/trunk_eco.log``).
+  The trunk ECO found 3 nets too close to supply metal and routed them again
+  in one round (build, ``build/clf_top/trunk_eco.log``).
 - Flat timing at all three corners, the current density, the outline, the
   scan shift simulation and the four-state reset simulation of the RTL and of
   the netlists pass (build, the step logs in ``build/signoff_full/``). The flat
-  worst setup slack at the slow corner is +0.106 ns in func and +0.920 ns in
+  worst setup slack at the slow corner is +0.126 ns in func and +0.553 ns in
   shift (build, ``build/signoff_full/flat-timing.log``).
 - The kit's extra DRC rules are not part of sign-off at this size. Run
   through the sign-off command's drc group, with the kit's macros as black
   boxes, they passed at both levels of release 1.1 with 862 rules and no
   marker, the top with the partitions as black boxes too (run record *Extra
-  DRC rules on the release GDS*). The partition's final DEF is still that of
-  release 1.1. On the top of release 1.4 they passed the same way, 862 rules
-  with no marker counted, on a build of the release sources with the same
-  final DEF (run record ``release_1_4``). Density was not checked at either level (build, both levels'
+  DRC rules on the release GDS*). On the top of release 1.4 they passed the
+  same way, 862 rules with no marker counted (run record ``release_1_4``).
+  They were not run on release 1.5, whose partition and top are both laid out
+  again. Density was not checked at either level (build, both levels'
   ``report.json``, check ``drc``), and the layout holds no metal fill (build,
   ``build/clf_top/final.gds``).
 - The kit's 512 x 32 SRAM has a known limit with the kit's DRC deck. Run
@@ -583,7 +584,7 @@ Limits and open items
   ran to its end on the whole top.
 - The pending list was empty for the release run, and it is empty now.
 - Pin offsets within their spans are set by each build (see *Signal pins*).
-- The views of release 1.4 were read back by the tools that will use them
+- The views of release 1.5 were read back by the tools that will use them
   (``make handoff`` on the release build, 53 of 53), but no abstract has been placed in a chip
   floorplan and no timing model has been compared with flat timing. The note
   *Hand-off views of both levels* (section Not checked) lists what was left
@@ -593,7 +594,7 @@ Limits and open items
 - The scan check covers shift only. Capture and the test-mode reset path have
   not been simulated.
 - Global routing of the top ends without overflow (build,
-  ``build/clf_top/route.log``). Its tightest area, at (2,304.0, 2,692.8) um in
-  the side channel right of the stripe-buffer SRAM stack, is at 120% of what
+  ``build/clf_top/route.log``). Its tightest area, at (1,483.2, 2,476.8) um in
+  the side channel left of the stripe-buffer SRAM stack, is at 120% of what
   detailed routing can fill, and the router's check of the final routed
   database finds no marker (build, ``build/clf_top/final_route_drc.log``).

@@ -7,7 +7,7 @@ classifier, merger, APB bridge, registers and link stages. Both levels run the
 same stock flow from floorplan to GDS with our own hooks in ``flow/``. The sizes
 below are derived by ``flow/plan.py`` from each level's synthesis at build time,
 so they follow the RTL. Figures of the present layouts are those of release
-1.4, from the build of its release run (run record ``release_1_4``). Figures
+1.5, from the build of its release run (run record ``release_1_5``). Figures
 of earlier trials name their run record, except those of the first routed
 layouts, which come from the run record *Clock tree, routing and GDS at both
 levels*.
@@ -50,7 +50,7 @@ that have no reset).
    * - starting utilization, planned and in the floorplan
      - 61.9% and 61.8%
    * - utilization of the final layout
-     - 64.3%
+     - 64.7%
 
 The partition is about a sixth larger than the first estimate of the plan
 (1.7 mm2), since its netlist has 56,939 cells against the 27,000 planned.
@@ -103,7 +103,7 @@ the top row, so its width is 0.2 x W x H / H_row. The band is grown from its
 least height (two SRAM heights and three pin strips) until the top's cells fit
 at 50% over T and the band. Each step of band also widens the notch and narrows
 T, so the band stops where T would no longer hold a stripe-buffer SRAM and its
-two side channels (862.83 um). That limit binds, so the top starts at 59%
+two side channels (862.83 um). That limit binds, so the top starts at 63%
 rather than 50%, which stays under the plan's 70% ceiling.
 
 .. list-table:: Top sizes
@@ -124,11 +124,11 @@ rather than 50%, which stays under the plan's 70% ceiling.
    * - channels between partitions
      - 40 um
    * - top's standard-cell area at the start
-     - 1,538,024 um2
+     - 1,628,199 um2
    * - utilization over T and the band at the start
-     - 59.2%
+     - 62.7%
    * - utilization of the final layout, outside the notch and the macros
-     - 63.4%
+     - 67.3%
 
 The notch is closed to our cells and wires: it has a placement blockage, a
 routing obstruction on every routing layer from Metal1 to TopMetal2, no rows,
@@ -208,7 +208,7 @@ only that every supply shape is connected. The drop itself is judged by
 sign-off's IR analysis of each level, and the current density of every grid
 segment and via against half of the technology LEF's DCCURRENTDENSITY by our
 current check (note *Own sign-off checks*, section Grid current density). The
-note *Chip integration*, section Power, gives both for release 1.4.
+note *Chip integration*, section Power, gives both for release 1.5.
 
 Clock
 -----
@@ -229,8 +229,8 @@ and test inputs, at the group's centre (``flow/gate_copies.tcl``). Placement
 puts a gate's registers where their data is, and the classifier window's pair
 registers lie in both of region T's side channels, both logic strips between
 the SRAM pairs and T's foot. One tree per gate then climbed both channels, and
-98 gates had registers more than 1 mm apart. With the copies (736 on 147 of
-the 686 gates in release 1.4) the long way runs on the trunk above the gates
+98 gates had registers more than 1 mm apart. With the copies (790 on 147 of
+the 686 gates in release 1.5) the long way runs on the trunk above the gates
 and each gated tree stays inside its group, while the enables fan out on the
 default rule.
 
@@ -323,13 +323,13 @@ follows:
 
 A net too close to supply metal loses its wires and is routed again with no
 net held, because a held wire is kept at the default spacing only, while the
-supply shapes on Metal4 and Metal5 within 20 um of its pins are fenced by
-obstructions one rule spacing wider. The router keeps the rule's spacing along
+supply shapes on Metal4 and Metal5 within 20 um of its pins, or within 1 um
+of its global route, are fenced by obstructions one rule spacing wider. The router keeps the rule's spacing along
 a wire, but at the top it left the corner of a jog 0.4197 um from a via pad.
 
 The attempts that led to this are in the run records *Top closure*, *Top
 clock tree and trunk-first routing* and *Clock trunk through the clock gates*.
-The routed layouts of release 1.4 have these trunks (trunk check of the
+The routed layouts of release 1.5 have these trunks (trunk check of the
 release run):
 
 .. list-table::
@@ -342,21 +342,22 @@ release run):
      - runs below Metal4 away from the pins
    * - ``clf_fitter``
      - 187
-     - 46,558 um
-     - 512 um
+     - 46,625 um
+     - 511 um
      - none
    * - ``clf_top``
-     - 2,275
-     - 185,091 um
-     - 1,276 um
+     - 2,543
+     - 208,783 um
+     - 1,532 um
      - none
 
-Of the top's trunk nets, 2,120 feed a clock gate or lie below one, and the
-longest of them is 899 um. No trunk wire runs on Metal4 over an SRAM, and the
+Of the top's trunk nets, 2,346 feed a clock gate or lie below one, and the
+longest of them is 1,277 um. No trunk wire runs on Metal4 over an SRAM. The
 least spacing is 0.420 um at both levels. The Metal2 and Metal3 wire is that
 of the via stacks and access stubs at the trunk's pins. At the partition the
-trunk ECO moved 4 nets back onto Metal4 and Metal5, and at the top it found
-no trunk net to route again.
+trunk ECO moved 4 nets back onto Metal4 and Metal5. At the top it found 3 nets
+too close to supply metal, fenced the 1,506 supply shapes along their pins and
+global routes, and routed them again in one round.
 
 The partition gets 2.0 ns of insertion and 0.1 ns of skew, the top 3.0 ns to
 each partition's clock pin and 0.7 ns of skew, against the specification's
@@ -395,7 +396,7 @@ is made transparent while ``scan_en`` or ``test_mode`` is high.
    * - ``clf_top``
      - 0 to 22
      - ``clk``
-     - 700 to 711
+     - 747 to 751
    * - ``clf_top``
      - 23
      - ``pclk``
@@ -405,7 +406,7 @@ is made transparent while ``scan_en`` or ``test_mode`` is high.
      - ``clk``
      - the partitions' chains, passed through (fitter f on 24 + 8f to 31 + 8f)
 
-The top has about 16,300 ``clk`` flops of its own, so it needs 23 chains to stay
+The top has about 17,300 ``clk`` flops of its own, so it needs 23 chains to stay
 under the limit of about 1,000 flops a chain.
 
 Port budgets
@@ -489,7 +490,7 @@ partitions' 308 signal inputs. Without them, sign-off's antenna check found
 deck counts a diode that only a higher metal joins as protection, so a copy
 that does not count it was run once on the top's GDS (build of commit a0cb63d, 84
 minutes on one core, outside sign-off). It reported no violation. It has not
-been run on the top of release 1.4.
+been run on the top of release 1.5.
 Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in after detailed
 routing; decap cells are left out because they break rule M1.b.
 
@@ -521,11 +522,12 @@ Open items
 - The corridors beside the SRAM stack are the tightest area of the top,
   although global routing ends without overflow.
 - The partition's routed repair runs on the nominal extraction rules. Its
-  layout passes sign-off with +0.366 ns of setup and +0.132 ns of hold, so it
+  layout passes sign-off with +0.480 ns of setup and +0.133 ns of hold, so it
   was left as is.
 - The kit's extra DRC rules passed at both levels of release 1.1 and on the
   top of release 1.4 through the sign-off command, which takes the macros as
-  black boxes. The kit's deck alone, in
+  black boxes. They were not run on release 1.5, which lays out both levels
+  again. The kit's deck alone, in
   its deep mode, reports 4 markers of M2.c1 inside the kit's 512 x 32 SRAM
   when the macro is placed both upright and mirrored, as in the partition.
   This is a limit of the kit's macro, and no check of the project runs that

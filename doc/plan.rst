@@ -251,11 +251,11 @@ Clock tree targets are 5.1 ns insertion and 0.8 ns skew across the flat design,
 SRAM clock pins included. Of the insertion we budget 2.0 ns inside a partition
 and 3.0 ns from the root to a partition's clock pin, so that a partition's
 sinks arrive within 5.0 ns. The top's own registers and SRAM pins have no
-partition part and are held to the flat 5.1 ns alone. In the release 1.4
-layout the partition's own arrival is 1.048 ns at the slow corner (sign-off's
-figure for the partition), the partitions' sinks arrive at 2.289 to 2.416 ns
-in the flat run, which puts their clock pins at about 1.2 to 1.4 ns, and the
-top's own sinks at 2.367 to 2.716 ns. The trunk, from the root to the last
+partition part and are held to the flat 5.1 ns alone. In the release 1.5
+layout the partition's own arrival is 1.046 ns at the slow corner (sign-off's
+figure for the partition), the partitions' sinks arrive at 2.491 to 2.621 ns
+in the flat run, which puts their clock pins at about 1.4 to 1.6 ns, and the
+top's own sinks at 2.637 to 3.134 ns. The trunk, from the root to the last
 buffer level before the leaves, is on Metal4 and Metal5 at twice the minimum
 width and spacing read from the technology LEF at build time, and never on
 Metal4 over an SRAM.
@@ -269,16 +269,18 @@ two spreads add only when a partition's sinks lie just outside one end of the
 top's. We budget 0.1 ns inside a partition and 0.7 ns at the top's own
 registers and SRAM pins, which keeps even that case within 0.8 ns.
 
-The figures of the release 1.4 layout bear this out (run record
-``release_1_4``). In the flat run the earliest sink of all is a register of
-``u_fitter1`` and the latest a stripe-buffer register of the top. Each
-partition's sinks span 0.062 ns, and the four partitions' clock pins are
-reached within 0.065 ns of each other, so their sinks together span 0.127 ns.
-Only 0.078 ns of that lies outside the top's own 0.349 ns, so the flat skew is
-0.427 ns and not the sum of the two. The flat run and the flow's reports read the tree with
-the derates off, and sign-off's figure is the command's own.
+The release 1.5 layout shows the case in which the spreads add (run record
+``release_1_5``). In the flat run the earliest sink of all is a register of
+``u_fitter2`` and the latest a merger register of the top. Each partition's
+sinks span 0.071 ns, and the four partitions' clock pins are reached within
+0.059 ns of each other, so their sinks together span 0.130 ns. Every one of
+them arrives before the top's earliest sink, the last of them 0.016 ns before
+it, so 0.146 ns lies outside the top's own 0.497 ns and the flat skew is
+0.643 ns, a little more than the sum of the two spreads. The flat run and the
+flow's reports read the tree with the derates off, and sign-off's figure is the
+command's own.
 
-.. list-table:: Clock skew of ``clk`` at the slow corner (release 1.4 layout)
+.. list-table:: Clock skew of ``clk`` at the slow corner (release 1.5 layout)
    :header-rows: 1
    :widths: 40 10 10 40
 
@@ -288,28 +290,28 @@ the derates off, and sign-off's figure is the command's own.
      - source
    * - a partition's registers, sign-off's figure
      - 0.1
-     - 0.057
+     - 0.065
      - the partition's sign-off run
    * - a partition's registers and SRAM pins, the flow's final report
      - 0.1
-     - 0.062
+     - 0.071
      - the partition's final clock tree report
    * - the partitions' sinks in the flat run, four instances together
      -
-     - 0.127
+     - 0.130
      - the flat run
    * - the top's own registers and SRAM pins in the flat run
      - 0.7
-     - 0.349
+     - 0.497
      - the flat run
    * - the top in the flow's final report, a partition counted at its clock
        pin with its view's latency
      -
-     - 0.426
+     - 0.641
      - the top's final clock tree report
    * - every sink of both levels, flat
      - 0.8
-     - 0.427
+     - 0.643
      - the flat run
 
 Power

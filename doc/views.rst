@@ -8,17 +8,18 @@ layouts into one folder, ``build/handoff/``, together with each level's clock
 trunk report, its grid current report and a manifest. Nothing in the folder is
 committed. The rules are in ``handoff.mk``, the tool scripts in
 ``flow/handoff_*.tcl``, and the file handling in ``scripts/handoff_*.py`` and
-``scripts/lef_outline.py``. Both levels are handed over as release 1.4, each
+``scripts/lef_outline.py``. Both levels are handed over as release 1.5, each
 from its own final database.
 
-Figures in this note are those of release 1.4. They come from the build of
-its release run (run record ``release_1_4``), a clean clone of commit a33b29e
+Figures in this note are those of release 1.5. They come from the build of
+its release run (run record ``release_1_5``), a clean clone of commit eeae24e
 on which ``make signoff RELEASE=1`` wrote the views through ``make views``.
 ``make handoff`` then read every view back on that build (``read-back: 53
 passed, 0 failed``) and wrote both grid current reports, and ``make
 test-handoff-check`` caught all 16 bad inputs (section Read-back checks).
-The partition's final DEF is the same file as in release 1.1 (sha256
-``533b647d9f5c...``), so its views are written from the same layout.
+Release 1.5 lays the partition out again, because five of its scan inputs now
+get a buffer at the port, so its final DEF is no longer that of release 1.1
+(sha256 ``ded64b189f4b...``) and its views are written from the new layout.
 
 Building
 --------
@@ -65,7 +66,7 @@ changes.
    * - variable
      - default
    * - ``HANDOFF_TOP_RELEASE``
-     - ``1.4``
+     - ``1.5``
    * - ``HANDOFF_TOP_DB``
      - ``build/clf_top/flow/results/ihp-sg13g2/clf_top/base/6_final.odb``
    * - ``HANDOFF_TOP_DEF``
@@ -131,8 +132,8 @@ manifest, and it fails when a file's source is not given or does not lie in
 ``build/``.
 
 Before the grid current reports are added, the folder holds 29 files and
-1.13 GB, most of it in the SPEF (92 MB a corner for the partition, 166 MB for
-the top) and the GDS (76 MB and 202 MB).
+1.15 GB, most of it in the SPEF (92 MB a corner for the partition, 171 MB for
+the top) and the GDS (76 MB and 208 MB).
 
 Corners
 -------
@@ -180,7 +181,7 @@ to the L and adds the L as an ``OVERLAP`` shape, so the bias and reference
 block and its wires can use the notch on every layer. The notch comes from
 the top's plan.
 
-Release 1.4 lays the top out again with the same floorplan scripts, so the
+Release 1.5 lays the top out again with the same floorplan scripts, so the
 outline, the notch, the pin spans and layers and the supply pins are those of
 release 1.1. The outline check of the release run gives the same bounding box,
 notch and L area (4,416.00 x 3,243.24 um, 2,059.20 x 1,394.82 um, 11.450 mm2),
@@ -242,8 +243,8 @@ The layout itself is still a rectangle. Three things at the notch matter to
 the chip:
 
 - No metal or via shape of the block lies in the notch.
-- The NWell of the cells along the notch's left edge reaches 0.24 um into it,
-  and their pSD 0.07 um. The bias block must keep its own spacing to them.
+- The NWell and the pSD of the cells along the notch's left edge reach
+  0.24 um into it. The bias block must keep its own spacing to them.
 - The GDS's die marker (layer 189/4) is the whole rectangle. Only the
   abstract carries the L.
 
@@ -279,11 +280,11 @@ Netlists, parasitics and constraints
 ------------------------------------
 
 ``LEVEL.v`` is the flow's final netlist. The SPEF also names the antenna
-diodes, which only ``LEVEL_lvs.v`` holds (5 pins in the partition, 415 at the
+diodes, which only ``LEVEL_lvs.v`` holds (one pin in the partition, 486 at the
 top, counting the 308 diodes beside the partitions' inputs).
 
 The slow and fast SPEF are those of the flow's final report, byte for byte
-(compared with ``cmp`` on the release 1.4 build). The top's typical SPEF is
+(compared with ``cmp`` on the release 1.5 build). The top's typical SPEF is
 extracted for the hand-off alone.
 
 The SDC of each mode is written by the timer from ``constraints/LEVEL.sdc``,
@@ -301,9 +302,9 @@ The trunk report is the trunk check's table, one row for each trunk net with
 its rule's width and spacing on Metal4 and Metal5, its wire length on each
 layer, and its least spacing to another net. Both levels pass, and each
 ``LEVEL_trunk.txt`` ends with ``TRUNK CHECK PASSED``. The partition's 187
-trunk nets and the top's 2,275, of which 2,120 feed a clock gate or lie below
+trunk nets and the top's 2,543, of which 2,346 feed a clock gate or lie below
 one, have no run below Metal4, and each level keeps 0.420 um to its nearest
-other net (on Metal4 in the partition, on Metal5 to ``VSS`` at the top).
+other net (on Metal4 in the partition, on Metal5 to ``VDD`` at the top).
 
 The grid current report takes the per-segment currents of the last full
 sign-off run of each level (``build/signoff_full/``). The current density
@@ -325,28 +326,28 @@ counts must equal those that the check printed.
      - worst ratio
    * - ``clf_fitter``
      - ``VDD``
-     - 271,947
+     - 274,627
      - 23,160
-     - 21,154
-     - 0.218 (Metal1)
+     - 21,885
+     - 0.211 (Metal1)
    * - ``clf_fitter``
      - ``VSS``
-     - 263,344
+     - 266,513
      - 23,400
-     - 13,077
+     - 13,430
      - 0.149 (Metal1)
    * - ``clf_top``
      - ``VDD``
-     - 487,725
+     - 493,468
      - 46,954
-     - 29,793
-     - 0.214 (Metal1)
+     - 30,502
+     - 0.229 (Metal1)
    * - ``clf_top``
      - ``VSS``
-     - 495,059
+     - 501,037
      - 45,247
-     - 15,597
-     - 0.209 (Metal1)
+     - 15,326
+     - 0.242 (Metal1)
 
 These are the counts that the current check printed in the release run
 (``build/checks/current.txt``), on the same sign-off runs and final DEFs that
@@ -359,8 +360,8 @@ Read-back checks
 ----------------
 
 ``make handoff-check`` reads every view once with the tool that will use it.
-On the views of release 1.4 it passed 53 checks and failed none (run record
-``release_1_4``).
+On the views of release 1.5 it passed 53 checks and failed none (run record
+``release_1_5``).
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +411,7 @@ a GDS with Metal3 in the notch, a current check output with a changed ratio, a
 sign-off run of another layout, a manifest folder with a stray file or a
 missing view, a level without its source, a current report without its
 sign-off run, a source that does not exist and one outside ``build/``. On the
-build of the release 1.4 run it caught all 16 bad inputs
+build of the release 1.5 run it caught all 16 bad inputs
 (``test-handoff-check: every bad input was caught``).
 
 Not checked
@@ -423,9 +424,10 @@ Not checked
 - The GDS was not run through DRC or LVS again. It is the file that the
   sign-off run judged (the sha256 in its report), where DRC and LVS passed with
   the partitions and SRAMs as black boxes at the top. The kit's extra DRC
-  rules passed through the sign-off command, with the same black boxes, on the
-  partition's layout and on the tops of release 1.1 and release 1.4 (note
-  *Chip integration*, section Limits and open items).
+  rules passed through the sign-off command, with the same black boxes, on
+  both levels of release 1.1 and on the top of release 1.4. They were not run
+  on the layouts of release 1.5 (note *Chip integration*, section Limits and
+  open items).
 - The LVS netlist was not compared with a layout by an LVS tool.
 - The timing models were not compared with the flat timing of the netlists
   they stand for. The derates in the check tables were shown once by hand on
