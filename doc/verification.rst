@@ -744,6 +744,13 @@ Open items
   synchronizer, and the random-start runs pass (run record
   ``verification_closure``). A copy of ``fit_ctrl`` with the old qualification
   fails at 4 ns with the same start.
+* The model self-test's check that the committed cases match the generator
+  fails when Python has written its bytecode cache of the model in an earlier
+  run in the same checkout. The generator then gives other pixel values in
+  case ``basic`` (first at line 1,622 of its pixel file), and the check names
+  ``basic/expected.hex`` and ``basic/pixels.hex`` as stale. Without the cache
+  it passes, run after run. The cause was not found. CI starts from a clean
+  checkout, where the self-test is the first step to load the model.
 
 The workload run's figure follows the RTL of the fitter. The last run of
 ``signoff run signoff/clf_top.toml --only lock,design,bench`` gave
@@ -914,9 +921,10 @@ for the clusters at row 250 gave the same 23 words.
   idle cycles before the next frame the pair is still lost, with eight it
   is reported. A correct design that is faster there would fail these
   parts.
-* ``frame_rows`` simulates 3.79 ms and took 46.5 s of CPU in the release
-  1.5 run (Verilator, one core), against the sign-off command's guidance of
-  40 s for all runs together; the eleven runs took 289 s.
+* ``frame_rows`` simulates 3.79 ms. It took 46.5 s of CPU (Verilator, one
+  core) in the first release run of release 1.5 and 16.6 s in the second,
+  which ran on another machine, and the eleven runs took 289 s and 133 s,
+  against the sign-off command's guidance of 40 s for all runs together.
 * Part D has twelve added pairs, not more: with more, the labeler's close
   FIFO drops closes in frame 0's burst (15 added pairs lost one on release
   1.4 with idle cycles after frame 0).
