@@ -488,9 +488,9 @@ routing the top puts a diode (``sg13g2_antennanp``) beside each of the
 partitions' 308 signal inputs. Without them, sign-off's antenna check found
 ``u_fitter1/res_credit`` at a ratio of 279.9 against 200. The kit's antenna
 deck counts a diode that only a higher metal joins as protection, so a copy
-that does not count it was run once on the top's GDS (build of commit a0cb63d, 84
-minutes on one core, outside sign-off). It reported no violation. It has not
-been run on the top of release 1.5.
+that does not count it was run on the top's GDS outside sign-off, on the build
+of commit a0cb63d (84 minutes on one core) and on the release build of release
+1.5 (49 minutes). Neither run reported a violation.
 Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``) go in after detailed
 routing; decap cells are left out because they break rule M1.b.
 
