@@ -403,7 +403,9 @@ top's part with the extra front-end rules did not end within the command's
 default limit of 180 minutes. With it, the run on the top of release 1.1
 ended in 8,147 s (run record *Extra DRC rules on the release GDS*). On the top
 of release 1.4, at ``-j 4``, it passed in 7,938 s (run record
-``release_1_4``). It was not run on either level of release 1.5.
+``release_1_4``). On the release build of release 1.5 it passed at both
+levels, in 2,106 s for the partition at ``-j 3`` and 6,550 s for the top at
+``-j 4`` (run record ``release_1_5``).
 
 The project does not run the kit's deck outside the sign-off command, since
 that would repeat a check which the command makes. No check of the project

@@ -565,10 +565,9 @@ Limits and open items
   through the sign-off command's drc group, with the kit's macros as black
   boxes, they passed at both levels of release 1.1 with 862 rules and no
   marker, the top with the partitions as black boxes too (run record *Extra
-  DRC rules on the release GDS*). On the top of release 1.4 they passed the
-  same way, 862 rules with no marker counted (run record ``release_1_4``).
-  They were not run on release 1.5, whose partition and top are both laid out
-  again. Density was not checked at either level (build, both levels'
+  DRC rules on the release GDS*). On both levels of release 1.5 they passed
+  the same way, 862 rules with no marker counted, on the release build (run
+  record ``release_1_5``). Density was not checked at either level (build, both levels'
   ``report.json``, check ``drc``), and the layout holds no metal fill (build,
   ``build/clf_top/final.gds``).
 - The kit's 512 x 32 SRAM has a known limit with the kit's DRC deck. Run

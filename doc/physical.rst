@@ -524,11 +524,9 @@ Open items
 - The partition's routed repair runs on the nominal extraction rules. Its
   layout passes sign-off with +0.480 ns of setup and +0.133 ns of hold, so it
   was left as is.
-- The kit's extra DRC rules passed at both levels of release 1.1 and on the
-  top of release 1.4 through the sign-off command, which takes the macros as
-  black boxes. They were not run on release 1.5, which lays out both levels
-  again. The kit's deck alone, in
-  its deep mode, reports 4 markers of M2.c1 inside the kit's 512 x 32 SRAM
+- The kit's extra DRC rules passed at both levels of release 1.5 through the
+  sign-off command, which takes the macros as black boxes. The kit's deck
+  alone, in its deep mode, reports 4 markers of M2.c1 inside the kit's 512 x 32 SRAM
   when the macro is placed both upright and mirrored, as in the partition.
   This is a limit of the kit's macro, and no check of the project runs that
   deck any more (run record *Extra DRC rules on the release GDS*).

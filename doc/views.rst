@@ -425,8 +425,7 @@ Not checked
   sign-off run judged (the sha256 in its report), where DRC and LVS passed with
   the partitions and SRAMs as black boxes at the top. The kit's extra DRC
   rules passed through the sign-off command, with the same black boxes, on
-  both levels of release 1.1 and on the top of release 1.4. They were not run
-  on the layouts of release 1.5 (note *Chip integration*, section Limits and
+  both levels of release 1.5 (note *Chip integration*, section Limits and
   open items).
 - The LVS netlist was not compared with a layout by an LVS tool.
 - The timing models were not compared with the flat timing of the netlists
