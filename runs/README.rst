@@ -422,3 +422,23 @@ the run did not reach the stage that gives the figure.
      - 0
      - 0, 0
      - 944,031
+   * - ``release_1_5``
+     - clf_top
+     - first release run (commit bae1031), PASS; the project's trunk check
+       failed on one net 0.419 um from ``VDD``
+     - +0.226
+     - 0
+     - +0.133
+     - 0
+     - 0, 0
+     -
+   * - ``release_1_5``
+     - clf_top
+     - release run of release 1.5 (``--release``), PASS; supply metal fenced
+       along the trunk ECO's global routes
+     - +0.225
+     - 0
+     - +0.133
+     - 0
+     - 0, 0
+     - 1,859,415
