@@ -11,65 +11,67 @@ and status are on APB.
 
 ![clf_top after routing: four fitter partitions, the band, region T and the notch](runs/clf_top_routed.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 lays both levels out again from the sources. It mends two
-defects of release 1.3's labeler: its close reader told frames apart by frame
-parity alone, so a cluster of a frame two frames on could leave as an event
-of the earlier frame, and its close reads paused after every frame start, so
-a long run of one-pair frames filled the frame-end queue and lost end markers
-(run record ``release_1_4``). The partition's layout is that of release 1.1
-(same final DEF), and the top keeps its outline, notch, pin spans and order,
-and supply grid; the pins sit at other places within their spans (integration
-notes). Release 1.4 is commit a33b29e. Figures below are from one `make
-signoff RELEASE=1` on a clean clone of it (run record ``release_1_4`` in
+Release 1.5 lays both levels out again from the sources. It mends the
+classifier's rule for rows overwritten in the stripe buffer: release 1.4
+counted a pair or fit cluster in `LOST` once the writer was two frames past
+the cluster's frame, so the clusters in the last rows of a full frame were lost
+behind two or more short frames, although those frames never wrote their rows
+(run record ``release_1_5``). The partition now gets a buffer at five of its
+scan inputs, so it is laid out again too. Both levels keep their floorplan
+scripts, so the top's outline, notch, pin spans and order, and supply grid are
+those of release 1.1; the pins sit at other places within their spans
+(integration notes). Release 1.5 is commit eeae24e. Figures below are from one
+`make signoff RELEASE=1` on a clean clone of it (run record ``release_1_5`` in
 [runs/](runs/README.rst)). Power and IR drop are for the typical corner with
 the activity of the workload run.
 
 | target | specification | partition `clf_fitter` | top `clf_top` / flat | run |
 | --- | --- | --- | --- | --- |
-| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.366 ns | setup +0.193 ns; flat +0.106 ns | release_1_4 |
-| hold at the fast corner | met | +0.132 ns | +0.100 ns; flat +0.046 ns | release_1_4 |
-| shift mode, 40 ns | met | met | flat setup +0.920 ns | release_1_4 |
-| max transition, data / clock | 1.0 / 0.5 ns | met | met | release_1_4 |
-| clock-pin slew at the typical corner (sign-off's limit) | 150 ps | 83.7 ps | 119.6 ps | release_1_4 |
-| max fanout | 8 | met | met | release_1_4 |
-| clock insertion, flat, slow corner | 5.1 ns | | 2.716 ns over 41,572 sinks, SRAM pins included | release_1_4 |
-| clock skew, flat, slow corner | 0.8 ns | | 0.427 ns | release_1_4 |
-| trunk on Metal4/Metal5 at twice width and spacing | every trunk net, root to the last buffer level before the leaves | 187 nets, none below Metal4, least spacing 0.420 um | 2,275 nets, 2,120 of them through or below a clock gate, all on the rule, none below Metal4, least spacing 0.420 um | release_1_4 |
-| die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_4 |
-| starting utilization in partitions | 62% | 61.8% | | release_1_4 |
-| channels between partitions | at most 40 um | | 40.00 um | release_1_4 |
-| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | release_1_4 |
-| global-route overflow | none | 0 | 0 | release_1_4 |
-| router DRC on the final routed database | none | 0 | 0 | release_1_4 |
-| static IR drop, VDD / VSS | 2% per rail, both levels together | 0.041% / 0.039% | 0.049% / 0.065%; sum 0.090% / 0.105% | release_1_4 |
-| grid DC current density | half the LEF limit | 0.218 of it (VDD, Metal1) | 0.214 of it (VDD, Metal1) | release_1_4 |
-| fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_4 |
-| cells (synthesized, buffers aside) | 54,000 and 40,000 limits | 56,936 synthesized | 58,057 synthesized; size passes | release_1_4 |
-| DRC and LVS (sign-off deck) | clean | pass | pass | release_1_4 |
-| the kit's extra DRC rules | clean | through sign-off: pass, 862 rules, no marker (release 1.1, same layout) | through sign-off: pass, 862 rules, no marker counted (release 1.4) | extra_rules_release; release_1_4 |
-| coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.2% lines, 96.7% mutants, 80% control | release_1_4 |
-| power in the workload | | 39.5 mW | 203.7 mW | release_1_4 |
+| clock, slow corner, end-of-life derates, OCV, 0.24 ns uncertainty | 8.0 ns | setup +0.480 ns | setup +0.225 ns; flat +0.126 ns | release_1_5 |
+| hold at the fast corner | met | +0.133 ns | +0.133 ns; flat +0.063 ns | release_1_5 |
+| shift mode, 40 ns | met | met | flat setup +0.553 ns | release_1_5 |
+| max transition, data / clock | 1.0 / 0.5 ns | met | met | release_1_5 |
+| clock-pin slew at the typical corner (sign-off's limit) | 150 ps | 84.1 ps | 141.9 ps | release_1_5 |
+| max fanout | 8 | met | met | release_1_5 |
+| clock insertion, flat, slow corner | 5.1 ns | | 3.134 ns over 41,705 sinks, SRAM pins included | release_1_5 |
+| clock skew, flat, slow corner | 0.8 ns | | 0.643 ns | release_1_5 |
+| trunk on Metal4/Metal5 at twice width and spacing | every trunk net, root to the last buffer level before the leaves | 187 nets, none below Metal4, least spacing 0.420 um | 2,543 nets, 2,346 of them through or below a clock gate, all on the rule, none below Metal4, least spacing 0.420 um | release_1_5 |
+| die area (the lock's goals) | 1,971,000 / 14,330,000 um2 | 1,970,097 um2 | 14,322,148 um2 (L's bounding box) | release_1_5 |
+| starting utilization in partitions | 62% | 61.8% | | release_1_5 |
+| channels between partitions | at most 40 um | | 40.00 um | release_1_5 |
+| notch share of the bounding box | a fifth | | 20.1% of 4,416 x 3,243 um | release_1_5 |
+| global-route overflow | none | 0 | 0 | release_1_5 |
+| router DRC on the final routed database | none | 0 | 0 | release_1_5 |
+| static IR drop, VDD / VSS | 2% per rail, both levels together | 0.040% / 0.039% | 0.041% / 0.071%; sum 0.081% / 0.110% | release_1_5 |
+| grid DC current density | half the LEF limit | 0.211 of it (VDD, Metal1) | 0.242 of it (VSS, Metal1) | release_1_5 |
+| fit throughput | one fit per 250 cycles | | 132 cycles per fit | release_1_5 |
+| cells, synthesized / buffers and ties aside | 54,000 and 40,000 planned | 56,936 / 54,606 | 58,507 / 55,665; size passes | release_1_5 |
+| DRC and LVS (sign-off deck) | clean | pass | pass | release_1_5 |
+| the kit's extra DRC rules | clean | through sign-off: pass, 862 rules, no marker | through sign-off: pass, 862 rules, no marker counted | release_1_5 |
+| coverage, mutants (sign-off's bars) | 90% lines and branches, 85% of mutants, 70% of control mutants | 99.7% lines, 93.3% mutants, 75% control | 99.2% lines, 96.7% mutants, 80% control | release_1_5 |
+| power in the workload | | 39.5 mW | 205.5 mW | release_1_5 |
 
 ## Status
 
-**Release 1.4 is signed off.** Its release run gives SIGNOFF PASS with the
+**Release 1.5 is signed off.** Its release run gives SIGNOFF PASS with the
 release bars for `clf_fitter` (30 checks) and `clf_top` (31 checks) and passes
 every own check (flat timing at three corners in both modes, flat clock
 insertion and skew, the clock trunk with every trunk net judged, grid current
 density, the outline, scan shift through every chain, the four-state reset
-check on the RTL and on the netlist), 10 of 10 steps in 4,827 s. The pending
+check on the RTL and on the netlist), 10 of 10 steps in 3,903 s. The pending
 list is empty. The hand-off views are built by `make views` from that run's
-build and read back by `make handoff` ([doc/views.rst](doc/views.rst)); the
-integration notes are in [doc/integration.rst](doc/integration.rst). CI
-(`.ci/run` with an empty HOME on a clean clone of b321be8, the release sources
-with their notes) passed 11 of 11 steps in 28.4 minutes.
+build and read back by `make handoff` (53 of 53, [doc/views.rst](doc/views.rst));
+the integration notes are in [doc/integration.rst](doc/integration.rst).
+CI (`.ci/run` with an empty HOME on a clean clone of eeae24e) passed 11 of 11
+steps in 20.7 minutes.
 
-Release 1.3 is commit f2e7d09 (run record ``release_1_3``). Release 1.2
-(commit b335557) was a functional ECO on the routed top of release 1.1 (run
-records ``eco_release_1_2`` and ``release_1_2``). Its patches, make include,
-scripts and configuration (`eco/`, `eco.mk`, `flow/eco.tcl`,
+Release 1.4 is commit a33b29e (run record ``release_1_4``), and release 1.3 is
+commit f2e7d09 (run record ``release_1_3``). Release 1.2 (commit b335557) was
+a functional ECO on the routed top of release 1.1 (run records
+``eco_release_1_2`` and ``release_1_2``). Its patches, make include, scripts
+and configuration (`eco/`, `eco.mk`, `flow/eco.tcl`,
 `signoff/clf_top_eco.toml`) stay in the tree outside the build and CI, and run
 at that commit. Release 1.1 is commit 7288312 (run record ``release_1_1``).
 
@@ -100,6 +102,20 @@ Still open:
 - Run `cut_identity` finds all twelve clusters of its cut frame in `LOST` at
   each cut point, so its branch for a cluster reported from its own pixels is
   not reached.
+- Parts E and F of run `frame_rows` rest on the design's timing: which of
+  part E's clusters are lost depends on fit times and link credits, and part
+  F's pair is reported once eight idle cycles follow its frame. A correct
+  design that is faster there would fail them (verification notes).
+- The testbench's eleven runs took 133 s of CPU in the release run, against
+  the sign-off command's guidance of 40 s, which makes its gate-level and
+  mutant checks slow.
+- The flat clock skew rose from 0.427 ns in release 1.4 to 0.643 ns of the
+  0.8 ns target. The top's own sinks span 0.497 ns of their 0.7 ns share, and
+  the partitions' sinks all arrive before the top's (specification, *Timing
+  budget*).
+- The model self-test's check of the committed cases fails once Python's
+  bytecode cache of the model is present from an earlier run in the same
+  checkout. Its cause was not found (verification notes, *Open items*).
 - The equivalence check of the final netlists takes each clock gate as its
   registers' enable, so it does not look for glitches on gated clocks
   (note *Simulation and equivalence checks*).
